@@ -1,0 +1,218 @@
+.. ==========================================================================
+.. interface.rst : Recanati-TR ports, registers and request ordering
+.. ==========================================================================
+
+=========================================
+Recanati-TR interface specification
+=========================================
+
+1 Ports
+=======
+
+Every signal port carries its interface prefix. Input and output delays count
+from the mean clock arrival at the block's registers. The ports are listed in
+the following table.
+
+=====================  =====  ===  =========  ==========================================
+Port                   Width  Dir  Clock      Function
+=====================  =====  ===  =========  ==========================================
+clk_core               1      in              core clock, 1.1 GHz
+clk_cfg                1      in              register port clock, 200 MHz
+core_rst_n             1      in   async      core reset, active low
+cfg_rst_n              1      in   async      register port reset, active low
+adc_a_data             12     in   clk_core   reader A samples, earlier in 5:0
+adc_b_data             12     in   clk_core   reader B samples, earlier in 5:0
+afe_a_gain             6      out  clk_core   reader A front-end gain code
+afe_a_offset           6      out  clk_core   reader A front-end offset code
+afe_b_gain             6      out  clk_core   reader B front-end gain code
+afe_b_offset           6      out  clk_core   reader B front-end offset code
+sd_sample              16     out  clk_core   equalized samples, lane 0 in 7:0
+sd_decision            6      out  clk_core   decisions -2..2, 3 bits a lane, lane 0 in 2:0
+sd_valid               2      out  clk_core   lane valid, lane 0 in bit 0
+sd_lock                1      out  clk_core   loop lock
+fmt_read_gate          1      in   clk_core   read gate
+fmt_select             1      in   clk_core   set load pulse
+fmt_head               4      in   clk_core   head, set address bits 8:5
+fmt_zone               5      in   clk_core   zone, set address bits 4:0
+fmt_single             1      in   clk_core   single-reader mode
+cfg_req                1      in   clk_cfg    request
+cfg_write              1      in   clk_cfg    1 for a write
+cfg_addr               12     in   clk_cfg    address
+cfg_wdata              32     in   clk_cfg    write data
+cfg_ack                1      out  clk_cfg    acknowledge
+cfg_rdata              32     out  clk_cfg    read data, zero while cfg_ack is low
+scan_en                1      in              scan shift enable, 0 in functional mode
+scan_in                8      in              scan chain inputs, chain 7 on clk_cfg
+scan_out               8      out             scan chain outputs
+=====================  =====  ===  =========  ==========================================
+
+The port timing budgets are given in the following table.
+
+=========================  =======================  =========================
+Ports                      Budget                   Load
+=========================  =======================  =========================
+adc_*                      input delay 590 ps       driven by BUFx4
+afe_*                      output delay 590 ps      8 fF
+sd_*                       output delay 410 ps      4 fF
+fmt_*                      input delay 410 ps       driven by BUFx4
+cfg_*                      2.25 ns, in and out      4 fF
+=========================  =======================  =========================
+
+Every output is driven straight from a register. Every input except the
+clocks, resets and scan pins is registered in the first flop it reaches, in
+its own clock domain.
+
+2 Formatter and data ports
+==========================
+
+A sample pair presented with ``fmt_read_gate`` high belongs to the read. The
+first valid output of a read appears EQ_TAPS + 13 cycles after the pair that
+first sees read gate high, and the outputs of a pair appear 7 cycles after the
+cycle in which it is held in the ADC input register. ``sd_valid`` marks each lane that carries a valid
+symbol. At the nominal symbol rate both lanes are valid in every cycle of a
+read after the fill time. When the symbol rate is below the sample rate, a
+cycle can carry one symbol, in lane 1, with lane 0 empty. The function is
+given in the Recanati-TR specification, sections 3 to 7.
+
+``fmt_select`` is a pulse that loads the set {``fmt_head``, ``fmt_zone``}
+(Recanati-TR specification, section 8.2). ``fmt_single`` must be valid with
+``fmt_select`` and with the rising edge of ``fmt_read_gate``. The reader mode
+is sampled when read gate rises and held until the next read starts.
+
+3 Register port
+===============
+
+3.1 Handshake
+-------------
+
+The register port uses a four-phase handshake on clk_cfg. ``cfg_req`` rises
+with ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` valid, and they are held
+until ``cfg_ack`` rises. ``cfg_ack`` rises when the access is done, and
+``cfg_rdata`` is valid while it is high. ``cfg_req`` then falls, and
+``cfg_ack`` and ``cfg_rdata`` fall at the next clk_cfg edge. A new request
+may rise once ``cfg_ack`` is low.
+
+The clk_cfg side holds the request, address, direction and data, and the
+staging register. It passes a request level to clk_core through a two-flop
+synchronizer and takes the core's acknowledge back through another. The core
+carries out the access in one of its cycles and raises its acknowledge. The
+clk_cfg side then captures the result once, raises ``cfg_ack``, drops its
+request level, and holds ``cfg_ack`` until ``cfg_req`` falls. It accepts the
+next request only when the synchronized core acknowledge is low. Every access
+is carried out on the core side, including those of the staging register, so
+that no transfer is accepted while either side is in reset.
+
+The edges are as follows. A synchronized signal is the output of the
+second flop of its synchronizer.
+
+* The clk_cfg side accepts a request at the first clk_cfg edge at which
+  ``cfg_req`` is high, it is idle and the synchronized core acknowledge is
+  low. At that edge it captures address, direction and data (with the staging
+  register as the high half of a store write) and raises its request level.
+* The core carries out the access in the first cycle in which its
+  synchronized request is high, its acknowledge is low, it is not in reset, no
+  access of its own is in progress and sel_q is 0. A store read uses that
+  cycle and the next, and the core captures the SRAM word and raises its
+  acknowledge at the edge that ends the second. Every other access takes one
+  cycle, and the acknowledge rises at the edge that ends it.
+* The core acknowledge falls at the first clk_core edge at which the
+  synchronized request is low. It is not reset by a core reset.
+* At the first clk_cfg edge at which the synchronized acknowledge is high, the
+  clk_cfg side captures the result, raises ``cfg_ack``, updates the staging
+  register where the access does so, and drops its request level.
+* At the first clk_cfg edge at which ``cfg_ack`` is high and ``cfg_req`` is
+  low, ``cfg_ack`` and ``cfg_rdata`` return to zero and the side is idle.
+
+3.2 Address map
+---------------
+
+Address bit 11 clear selects the store. Bits 10:8 then give the SRAM index
+of the Recanati-TR specification, section 8.1, and bits 7:0 the word. A store
+word is 64 bits and the SRAM has no write mask, so the high half is staged.
+A store write writes the staging register as bits 63:32 and ``cfg_wdata`` as
+bits 31:0 in one word. A store read returns bits 31:0 on ``cfg_rdata`` and
+copies bits 63:32 into the staging register. To change one set of a word that
+two sets share, firmware reads the word first.
+
+Address bit 11 set selects the registers of the following table. Any other
+address reads zero and ignores writes, and is acknowledged.
+
+=======  ==========  ====  ==========  =====================================================
+Address  Name        Type  Reset       Fields
+=======  ==========  ====  ==========  =====================================================
+0x800    LOOP_CTRL   RW    0x0000_0331 3:0 kp, 7:4 ki, 11:8 ks
+0x801    LOCK_CTRL   RW    0x0000_0006 3:0 w, lock window 2^w cycles with a valid symbol
+0x802    LOCK_THR    RW    0x0300_0180 15:0 thr_on, 31:16 thr_off
+0x803    STATUS      RW1C  0x0000_0000 0 lock, 1 overrun (write 1 clears), 3:2 W, 4 held_single, 5 rg
+0x804    FREQ        RO    0           23:0 integrator I, sign-extended
+0x805    SKEW_A      RO    0           17:0 sk_A, sign-extended
+0x806    SKEW_B      RO    0           17:0 sk_B, sign-extended
+0x807    PHASE       RO    0           19:0 phi, 21:20 W, 22 one
+0x808    STAGE       RW    none        staging register, bits 63:32 of a store word
+=======  ==========  ====  ==========  =====================================================
+
+The read-only registers and STATUS are sampled in the cycle in which the core
+carries out the read. A register write takes effect at the edge that ends
+that cycle. An overrun in the same cycle as a write that clears it leaves the
+bit set.
+
+4 Resets
+========
+
+A core reset returns every clk_core register with a reset value to it:
+the loop and NCO state, the skews, the integrator, the taps (zero), the
+``afe_*`` outputs (zero), the control registers, the lock state, the valid
+bits and the ``sd_*`` outputs, the read gate and set load registers and the
+core side of the register port, except its acknowledge and read-data
+registers. The SRAM contents are kept. The sample history and the pipeline
+data registers are not reset, because the fill time (Recanati-TR
+specification, section 3.2) keeps them from every valid output.
+
+A configuration reset returns ``cfg_ack`` and ``cfg_rdata`` to zero, drops the
+request level to the core and returns the clk_cfg side to idle. It keeps the
+held address, direction and data and the staging register, which are
+undefined after power-up until firmware writes them.
+
+Each reset alone leaves the other domain running. No access is carried out
+while either side is in reset, and no request is accepted while the clk_cfg
+side is. An access that the core completed just before its reset is still
+acknowledged, with its data. A reset lasts at least two cycles of its own
+clock after its synchronizer.
+
+5 Ordering of requests that meet
+================================
+
+Where two requests meet on one address or resource, the outcome is given in
+the following table.
+
+============================================  ============================================================
+Case                                          Outcome
+============================================  ============================================================
+set load and firmware store access, same      The set load reads the SRAMs in its cycle. The firmware
+cycle                                         access waits for the first cycle with sel_q = 0, so a
+                                              write lands after the load has read the old word.
+firmware store write, then set load of that   The load reads the new word if its cycle comes after the
+word                                          write's cycle at the core.
+two set loads on consecutive cycles           Both load, in order; the second one's values remain.
+fmt_select while read gate is high            The load takes effect from cycle c + 2, mid-read.
+fmt_select during a firmware access           The load goes first, and the access waits as above.
+set load and loop update of I or a skew,      The load wins.
+same edge
+read start and a lock window end, same edge   The read start wins; lock is cleared.
+overrun and a STATUS write that clears it     The overrun bit stays set.
+store read and staging register               The store read's high half replaces the staging register
+                                              when cfg_ack rises.
+store write and staging register              The word is the staging register at the time cfg_req was
+                                              accepted, with cfg_wdata.
+core reset before the core acknowledged       The access is carried out after the core reset ends, and
+                                              cfg_ack rises after it. Accesses are idempotent, so an
+                                              access that was cut short is simply repeated.
+core reset after the core acknowledged        The access is complete. Its read data register is kept,
+                                              cfg_ack rises with the correct data, and the core does not
+                                              repeat the access once the request level has fallen.
+configuration reset during an access          The held address and data do not change, so the core
+                                              carries out the access whole or not at all. cfg_ack stays
+                                              low, and firmware repeats the request after the reset.
+first access after either reset ends          Accepted normally.
+fmt_select while core reset is asserted       Ignored.
+============================================  ============================================================

@@ -1,0 +1,447 @@
+.. ==========================================================================
+.. spec.rst : Recanati-TR specification
+.. ==========================================================================
+
+===============================
+Recanati-TR specification
+===============================
+
+1 Design
+========
+
+Recanati-TR is the read-side timing recovery of a two-reader (TDMR) hard
+disk read channel. It sits between the analog front end and the sequence
+detector. Each reader's ADC delivers two 6-bit samples per clk_core cycle
+(2.2 GS/s at 1.1 GHz). Each reader has a 4-tap, 32-phase interpolator that
+resamples its stream at the position given by a shared NCO, a shared window
+position and that reader's skew. A joint 2-D equalizer combines the two
+interpolated streams into one stream of two 8-bit samples per cycle. A
+Mueller-Muller detector slices the equalized samples to the five levels of
+the 1+2D+D^2 target and drives a shared second-order loop, whose NCO closes
+back to both interpolators. Two first-order skew loops align each reader to
+the shared decisions. A store of eight 256x64 SRAMs holds equalizer taps and
+loop and front-end priors for 512 head-zone sets, written by firmware through
+a register port on its own clock.
+
+The block is one flat macro, ``recanati_tr``, on ASAP7. It is closed at
+1.1 GHz at SS, 0.63 V, 100 C and held at FF. The ports, registers and the
+outcome of every meeting of two requests are given in the Recanati-TR
+interface specification. This document gives the function, the number
+formats, the pipeline and the physical plan.
+
+The parameter ``EQ_TAPS`` (T below) sets the equalizer taps per reader. Its
+legal range is 6 to 12. The value chosen for the block is given in section 9.
+
+2 Number formats
+================
+
+All values are two's complement unless stated. Rounding half up adds half an
+output LSB and shifts right arithmetically (``>>>``). sat8(v) limits v to
+-128..127, satn likewise to n bits. floor and mod are mathematical (mod is
+never negative).
+
+The following table lists every named quantity.
+
+================  =======  =========================================================
+Quantity          Bits     Definition
+================  =======  =========================================================
+x                 6        ADC sample
+C[p][i]           8        interpolator coefficient, phase p 0..31, tap i 0..3
+v_j               16       sum of C[p][i] * h(n_j - 1 + i), products 14 bits
+y                 8        interpolated sample, sat8((v + 8) >>> 4)
+g_r[i]            8        equalizer tap i of reader r
+P_r(n)            20       sum over i < T of g_r[i] * y_r(n - i), products 16 bits
+z(n)              8        sat8((P_A(n) + b * P_B(n) + 32) >>> 6), b = 0 in single mode
+p_r(n)            8        sat8((P_r(n) + 32) >>> 6), reader partial output
+d(n)              3        decision, -2..2
+e_X(n)            11       Mueller-Muller term of z, p_A or p_B
+TE_J, TE_A, TE_B  12       sum of a cycle's e_J, e_A, e_B
+SE                8        sum of a cycle's abs(z(n) - 32 d(n))
+Pterm             20       (TE_J * 256) >>> kp
+I                 24       integrator, saturating
+f                 16       I >>> 8, frequency in 2^-20 sample per symbol
+phi               20       NCO phase, unsigned fraction of a sample
+W                 2        shared window position, -1..1
+sk_A, sk_B        18       skew, units of 2^-15 sample, -65536..65535
+================  =======  =========================================================
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+Both samples of a cycle are handled in parallel, as lane 0 (earlier) and
+lane 1 (later). A register stage k holds its values during cycle k, counted
+from the cycle in which the sample pair is in the ADC input register. The
+stages are given in the following table.
+
+=====  =========================  ============================================
+Stage  Registers                  Logic in the cycle before
+=====  =========================  ============================================
+0      ADC input, read gate       port to flop
+1      window, coefficients       position, window select, table lookup
+2      interpolator products      4 taps x 2 lanes x 2 readers, 6x8
+3      interpolator sums y        4-term sum, round, saturate
+4      equalizer products         2 x T per lane and reader, 8x8
+5      reader partial sums P_r    T-term sums
+6      joint z, partials p_r      sum, round, saturate, isolation of reader B
+7      outputs, detector terms    slicer, Mueller-Muller products, sd_* ports
+8      timing errors TE, SE       sums over the cycle's valid symbols
+9      Pterm, I, sk_A, sk_B, lock loop filter, skew loops, lock window
+10     phi, W, one                NCO update
+11     window, coefficients       the stage-1 registers of a later pair
+=====  =========================  ============================================
+
+The outputs of the pair that was in the ADC input register in cycle c are at
+the ``sd_*`` ports during cycle c + 7. The loop latency is the number of
+cycles from a sample's cycle in the ADC input register to the first cycle in
+which the interpolator product registers hold products made with a
+coefficient set that depends on it. It is 12 cycles plus the window's
+look-back (section 4.3), at most 3 cycles, so the worst case is 15 against
+the limit of 16.
+
+3.2 Read cycles
+---------------
+
+The read gate register rg captures ``fmt_read_gate`` at every clock edge,
+together with the ADC samples and ``fmt_single`` (register single_q). A cycle
+with rg = 1 is a read cycle, and its sample pair belongs to the read. The
+cycle c0 in which rg is 1 and was 0 in the cycle before is the read start
+cycle. At the edge that ends c0 the following are set, each taking priority
+over its normal update:
+
+* the NCO: W = 0, phi = 0, one = 0;
+* the held reader mode: held_single = single_q;
+* the fill count: fill = 1;
+* the detector history (section 5.2) and the lock state (section 7): cleared.
+
+The fill count is incremented at every edge that ends a read cycle other
+than c0, and saturates at T + 6. A sample pair in stage 0 during cycle c
+carries symbols only if c is a read cycle other than c0. It gives valid
+symbols only if, in addition, fill(c) >= T + 6. The first valid pair of a
+read is therefore the one in stage 0 in cycle c0 + T + 6. This fill time
+flushes the sample history and the equalizer delay line, so that no valid
+output depends on a sample from before the read.
+
+held_single is 0 (dual) after core reset and keeps its value after read gate
+falls, until the next read start.
+
+3.3 Lane validity
+-----------------
+
+In a pair that carries symbols, lane 1 always carries one. Lane 0 carries one
+unless the NCO's flag one was 1 in that cycle (section 4.2), in which case
+lane 0 is empty. A lane is valid when it carries a symbol and the pair gives
+valid symbols. The lane valid bits travel with the data to stage 7, where
+they drive ``sd_valid``.
+
+4 Interpolators and NCO
+=======================
+
+4.1 Interpolation
+-----------------
+
+The sample history of reader r holds its registered samples, newest first.
+h(0) is the later sample of the pair in the ADC input register (bits 11:6),
+h(1) the earlier one (bits 5:0), h(2) the later sample of the pair before,
+and so on up to h(10).
+
+During cycle c, with the NCO state (W, phi) and the skew sk_r of that cycle,
+the position of reader r in phase steps of 1/32 sample is::
+
+    pos_r = floor((W * 2^20 + phi + 32 * sk_r) / 2^15)      range -96..127
+    o_r   = floor(pos_r / 32)                               range -3..3
+    p_r   = pos_r mod 32
+
+Lane j (0 or 1) of reader r interpolates between delays n_j and n_j + 1,
+with n_j = 5 - j + o_r, from the four samples h(n_j - 1) to h(n_j + 2)::
+
+    v_j = C[p][0] * h(n_j - 1) + C[p][1] * h(n_j) + C[p][2] * h(n_j + 1) + C[p][3] * h(n_j + 2)
+    y_j = sat8((v_j + 8) >>> 4)
+
+A larger pos_r is a larger delay, that is an earlier sampling instant. The
+window and the coefficients so selected are the stage-1 registers of the
+cycle after c.
+
+4.2 Coefficient table
+---------------------
+
+C[p][i] is the cubic Lagrange interpolator through relative delays -1, 0, 1
+and 2, evaluated at mu = p / 32 and scaled by 64::
+
+    L0(mu) = -mu (mu - 1) (mu - 2) / 6
+    L1(mu) = (mu + 1) (mu - 1) (mu - 2) / 2
+    L2(mu) = -(mu + 1) mu (mu - 2) / 2
+    L3(mu) = (mu + 1) mu (mu - 1) / 6
+    C[p][i] = floor(64 * Li(p / 32) + 1/2)
+
+The values are computed in exact rational arithmetic. The table is fixed in
+the RTL and the model, both generated by the project's table script. Row 0 is
+(0, 64, 0, 0), so phase 0 passes h(n_j) unchanged at a gain of four.
+
+4.3 NCO update and window position
+----------------------------------
+
+The NCO state is phi, W and the flag one. During a read cycle the state is
+updated at the edge that ends the cycle (except at c0, section 3.2). Outside
+read cycles it holds. With pf = W * 2^20 + phi, f = I >>> 8 and Pterm from
+stage 9::
+
+    raw2 = pf - 2 f - Pterm
+    w2   = floor(raw2 / 2^20)                   range -2..2
+
+    w2 in -1..1 :  W = w2,  phi = raw2 mod 2^20,  one = 0
+    w2 = -2     :  raw1 = pf - f - Pterm + 2^20
+                   W = floor(raw1 / 2^20), phi = raw1 mod 2^20, one = 1
+                   (if that W is -2: W = -1, phi = 0)
+    w2 = 2      :  W = 1, phi = 2^20 - 1, one = 0, overrun
+
+The delay of the interpolation point falls by 2f per cycle when the symbol
+period exceeds the sample period (f > 0). When the shared position would
+pass its lower edge (w2 = -2), samples outnumber symbols, and the next cycle
+carries one symbol, in lane 1. Its position is one sample later in delay,
+less one symbol's frequency step, so no symbol is dropped or repeated. The
+AFE's sample clock must run at or above the symbol rate. If the symbol rate
+is higher, the position reaches its upper edge (w2 = 2). The position is then
+held at the edge, symbols are lost, the overrun status bit is set and lock
+drops.
+
+The look-back of reader r is the age in cycles of the newest sample its
+window uses, floor((n_1 - 1) / 2) with n_1 = 4 + o_r, from 0 (o_r <= -2) to
+3 (o_r = 3).
+
+5 Equalizer and detector
+========================
+
+5.1 Joint equalizer
+-------------------
+
+The symbols of reader r form one sequence y_r(n), in the order lane 0 then
+lane 1 within a cycle, leaving out empty lanes. The equalizer computes for
+each symbol n::
+
+    P_r(n) = sum over i = 0 .. T-1 of g_r[i] * y_r(n - i)
+    z(n)   = sat8((P_A(n) + b * P_B(n) + 32) >>> 6)
+    p_r(n) = sat8((P_r(n) + 32) >>> 6)
+
+b is 0 when held_single is 1 in the cycle in which P_A(n) and P_B(n) are in
+stage 5, and 1 otherwise. In single-reader mode reader B's partial sum is forced to
+zero at the joint adder. Taps g_r[i] with i >= T do not exist in the block.
+
+5.2 Slicer and timing errors
+----------------------------
+
+The slicer maps z to d::
+
+    d = -2 if z < -48,  -1 if z < -16,  0 if z < 16,  1 if z < 48,  else 2
+
+The detector history holds the last valid symbol's z, d, p_A and p_B (zp,
+dp, pAp, pBp), and is cleared to zero at each read start. For each valid
+symbol n, in order::
+
+    e_J(n) = z(n) * dp - zp * d(n)
+    e_A(n) = p_A(n) * dp - pAp * d(n)
+    e_B(n) = p_B(n) * dp - pBp * d(n)
+
+and the history then takes symbol n. A cycle's TE_J, TE_A and TE_B are the
+sums of its valid symbols' terms, and its SE is the sum of abs(z - 32 d)
+over them. All four are zero in a cycle without a valid symbol.
+
+The terms are formed from the stage-6 registers and registered in stage 7,
+and summed into stage 8. The history is a stage-7 register. It takes the last
+valid symbol of a pair at the edge at which that pair enters stage 7, and the
+next pair's terms read it in the following cycle. A read start clears it at
+the edge that ends c0, with priority over that update.
+
+5.3 Outputs
+-----------
+
+In stage 7, lane j drives ``sd_sample[8j+7:8j]`` with z, ``sd_decision[3j+2:3j]``
+with d and ``sd_valid[j]`` with 1 when the lane is valid, and all three with
+zero otherwise. ``sd_lock`` is the lock state of section 7.
+
+6 Loops
+=======
+
+6.1 Shared loop
+---------------
+
+The loop filter is updated at every clock edge. When the stage-8 cycle holds
+at least one valid symbol::
+
+    Pterm = (TE_J * 256) >>> kp
+    I     = sat24(I + ((TE_J * 256) >>> ki))
+
+and otherwise Pterm = 0 and I holds. kp and ki are the shifts of the loop
+control register. A negative TE_J means late sampling, which the loop
+answers with a larger delay. A set load writes I (section 8.2) and takes
+priority.
+
+6.2 Skew loops
+--------------
+
+In dual mode (held_single = 0), at every edge that ends a stage-8 cycle with
+at least one valid symbol, one scaled difference u moves the two skews in
+opposite directions::
+
+    u0 = ((TE_B - TE_A) * 16) >>> ks
+    lo = max(-65536 - sk_A, sk_B - 65535)
+    hi = min( 65535 - sk_A, sk_B + 65536)
+    u  = min(max(u0, lo), hi)
+    sk_A = sk_A + u
+    sk_B = sk_B - u
+
+The sum sk_A + sk_B therefore stays exactly at its value after the last set
+load or reset, and both skews saturate together. Since the sum is constant,
+the clamp can also be computed as a clamp of sk_A + u0 into a fixed range
+found from the sum. In single-reader mode both skews hold. A set load writes
+both skews and takes priority.
+
+7 Lock detector
+===============
+
+The lock state has a window count cnt (16 bits), an error sum acc (16 bits,
+saturating at 65535) and the lock bit. At every edge that ends a stage-8
+cycle with at least one valid symbol::
+
+    s   = min(acc + SE, 65535)
+    if cnt + 1 = 2^w :  lock = 1 if s < thr_on, 0 if s > thr_off, else unchanged
+                        acc = 0, cnt = 0
+    else             :  acc = s, cnt = cnt + 1
+
+w, thr_on and thr_off are fields of the lock registers. An overrun at the
+NCO clears the lock bit at the same edge, and a read start clears lock, acc
+and cnt. Both take priority over the window update. Lock is therefore never
+carried from one read into the next.
+
+8 Store
+=======
+
+8.1 Layout
+----------
+
+A set address s is {fmt_head, fmt_zone}, 9 bits. Each reader's data sits in
+four SRAMs, so that a set is read in one cycle. The SRAM map is given in the
+following table.
+
+=====  =====  ====================================  =========================
+Index  SRAM   Contents                              Word, bits
+=====  =====  ====================================  =========================
+0, 1   T0,T1  reader A taps 0..7                    word s[7:0] in T(s[8]); tap i in 8i+7:8i
+2      T2     reader A taps 8..11, two sets a word  word s[8:1]; half s[0] (0: 31:0); tap 8+i in 8i+7:8i of the half
+3, 4   T3,T4  reader B taps 0..7                    as T0, T1
+5      T5     reader B taps 8..11                   as T2
+6      P0     reader A priors, two sets a word      word s[8:1]; half s[0]
+7      P1     reader B priors                       as P0
+=====  =====  ====================================  =========================
+
+A 32-bit prior holds gain in bits 5:0, offset in 11:6, skew in 19:12 (signed,
+phase steps of 1/32 sample) and frequency in 31:20 (signed, 16 x 2^-20
+sample per symbol).
+
+8.2 Set load
+------------
+
+The registers sel_q and set_q capture ``fmt_select`` and
+{``fmt_head``, ``fmt_zone``} at every edge. In a cycle c with sel_q = 1 (and
+core not in reset), all eight SRAMs are read at the set's words. At the edge
+that ends c + 1 the following are loaded, each taking priority over its
+normal update:
+
+* taps g_A[i] and g_B[i], i < T;
+* ``afe_a_gain``, ``afe_a_offset``, ``afe_b_gain``, ``afe_b_offset`` from the priors;
+* sk_A = clamp(skew_A * 1024) and sk_B = clamp(skew_B * 1024), clamp to -65536..65535;
+* I = freq_A * 4096 when the load is single, else (freq_A + freq_B) * 2048.
+
+The load is single when rg(c) = 1 and held_single(c) = 1, or when rg(c) = 0
+and single_q(c) = 1. Thus ``fmt_single`` is sampled with ``fmt_select`` while
+read gate is low, and the held mode is used while it is high. The formatter
+must drive ``fmt_single`` with ``fmt_select`` to match the read that follows.
+A set holds the taps for the mode in which the formatter reads that head and
+zone, and firmware rewrites it before a read in the other mode.
+
+Every load updates both readers, whatever the reader mode and whether or not
+read gate is high. A load during a read changes the taps and loop state from
+cycle c + 2 on. Pulses on consecutive cycles give consecutive loads.
+
+9 Sizing
+========
+
+EQ_TAPS is chosen from the cell count of the first synthesis of the full
+design. The counts and the choice are recorded in the Recanati-TR run
+records. The value in force is the default of the parameter in the top
+module.
+
+10 Clocks, resets and gating
+============================
+
+10.1 Clocks and resets
+----------------------
+
+clk_core clocks the data path, the loops, the SRAMs and the core side of the
+register port. clk_cfg clocks only the register port's own side. The two are
+asynchronous. Each reset is asserted asynchronously into a two-flop reset
+synchronizer of its own domain, which releases it on its clock, and then
+passes through two further flops, so that every synchronous reset and every
+gate enable sees a reset that both starts and ends on a clock edge. The core
+logic uses synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset.
+
+10.2 Clock gating
+-----------------
+
+Gating is fine-grained and in two levels, in ASAP7 ICG cells behind a wrapper,
+with ``scan_en`` on the test enable. Enables are registered and replicated
+for each subtree, so that they reach their gates early in the cycle.
+
+The root gates and their enables are given in the following table.
+``active`` is rg or a drain count of 10 cycles after rg falls, which covers
+the stages up to the loop filter. ``pending`` is a set load in flight or a
+register access waiting at the core.
+
+===========  ============================================================
+Root         Enable
+===========  ============================================================
+reader A     active or core reset or pending
+reader B     (active and held_single = 0) or core reset or pending
+loop         active or core reset or pending
+store        a set load or a store access
+===========  ============================================================
+
+Leaf gates cover register groups with their own enables: tap and prior
+registers on a load, history and pipeline registers on read cycles, the
+register port on an access. In single-reader mode reader B's interpolator,
+equalizer half and skew loop are gated, and its partial sum is forced to zero
+at the joint adder. Gating never changes what the ports show.
+
+10.3 Scan
+---------
+
+Scan is full scan, one chain set per clock: chains 0 to 6 on clk_core and
+chain 7 on clk_cfg. Flops are swapped to scan flops after the floorplan and
+stitched by location after global placement. Reset synchronizers are not on
+the chains, and no chain ends on a synchronizer's first stage.
+
+11 Floorplan
+============
+
+The logic follows the data from west to east. Reader A occupies the upper
+half and reader B the lower half. The ADC input registers, sample windows and
+interpolators lie on the west side, with the NCO and loop filter between the
+two interpolators. The equalizer halves with their tap registers fill the
+middle. Each reader's four SRAMs form one block of two facing pairs (MY beside
+R0, so that each channel serves two pin edges), reader A's in the north-east
+corner and reader B's in the south-east corner, as mirror images about the
+horizontal middle line. The joint sum runs along the middle line into the
+channel between the two blocks, which holds the slicer, detector and output
+registers.
+
+Pins follow the interfaces: ``adc_a_*`` and ``afe_a_*`` on the upper half of
+the west edge, reader B's on the lower half, ``clk_core`` at the middle of the
+west edge, ``sd_*`` on the east edge between the SRAM blocks, the formatter
+pins on the west part of the south edge and the register port, ``clk_cfg``,
+resets and scan pins on its middle part. West and east pins are on M4, south
+pins on M5. Signals route on M1 to M7, and M8 and M9 carry the power mesh.
+The outline, sizes and margins are derived in the Recanati-TR floorplan
+notes.
