@@ -59,8 +59,9 @@ cfg_*                      2.25 ns, in and out      4 fF
 =========================  =======================  =========================
 
 Every output is driven straight from a register. Every input except the
-clocks, resets and scan pins is registered in the first flop it reaches, in
-its own clock domain.
+clocks, resets and scan pins reaches logic of its own clock domain only, and
+its first flop is in that domain. ``cfg_req`` is sampled by the clk_cfg state
+machine at the edge that accepts it.
 
 2 Formatter and data ports
 ==========================
@@ -77,7 +78,8 @@ given in the Recanati-TR specification, sections 3 to 7.
 ``fmt_select`` is a pulse that loads the set {``fmt_head``, ``fmt_zone``}
 (Recanati-TR specification, section 8.2). ``fmt_single`` must be valid with
 ``fmt_select`` and with the rising edge of ``fmt_read_gate``. The reader mode
-is sampled when read gate rises and held until the next read starts.
+is sampled when read gate rises and held until the next read starts. Read gate
+must stay low for at least 12 cycles between two reads.
 
 3 Register port
 ===============
@@ -116,7 +118,10 @@ second flop of its synchronizer.
   acknowledge at the edge that ends the second. Every other access takes one
   cycle, and the acknowledge rises at the edge that ends it.
 * The core acknowledge falls at the first clk_core edge at which the
-  synchronized request is low. It is not reset by a core reset.
+  synchronized request is low. It is not reset by a core reset. A store read
+  that has started still raises it at its end, even if the synchronized
+  request has fallen meanwhile, and it then falls at the next edge.
+* The synchronizers are not reset.
 * At the first clk_cfg edge at which the synchronized acknowledge is high, the
   clk_cfg side captures the result, raises ``cfg_ack``, updates the staging
   register where the access does so, and drops its request level.
@@ -135,7 +140,9 @@ copies bits 63:32 into the staging register. To change one set of a word that
 two sets share, firmware reads the word first.
 
 Address bit 11 set selects the registers of the following table. Any other
-address reads zero and ignores writes, and is acknowledged.
+address reads zero and ignores writes, and is acknowledged. Bits outside the
+listed fields read zero and ignore writes, and a write returns zero on
+``cfg_rdata``. STATUS bit 0 is read-only, and writing 1 to bit 1 clears it.
 
 =======  ==========  ====  ==========  =====================================================
 Address  Name        Type  Reset       Fields

@@ -125,7 +125,12 @@ flushes the sample history and the equalizer delay line, so that no valid
 output depends on a sample from before the read.
 
 held_single is 0 (dual) after core reset and keeps its value after read gate
-falls, until the next read start.
+falls, until the next read start. Read gate must stay low for at least 12
+cycles between two reads, so that the pairs of one read have left the loop
+filter before the next read starts and changes the mode. Outside read cycles
+and their drain (section 10.2), the ADC input register, the sample history
+and the pipeline data registers hold. The fill time keeps this from every
+valid output.
 
 3.3 Lane validity
 -----------------
@@ -194,8 +199,10 @@ stage 9::
     w2 in -1..1 :  W = w2,  phi = raw2 mod 2^20,  one = 0
     w2 = -2     :  raw1 = pf - f - Pterm + 2^20
                    W = floor(raw1 / 2^20), phi = raw1 mod 2^20, one = 1
-                   (if that W is -2: W = -1, phi = 0)
     w2 = 2      :  W = 1, phi = 2^20 - 1, one = 0, overrun
+
+Since abs(f) < 2^15 and abs(Pterm) < 2^19, raw1 lies between -2^20 and
+2^15, so W is then -1 or 0.
 
 The delay of the interpolation point falls by 2f per cycle when the symbol
 period exceeds the sample period (f > 0). When the shared position would
@@ -226,8 +233,9 @@ each symbol n::
     p_r(n) = sat8((P_r(n) + 32) >>> 6)
 
 b is 0 when held_single is 1 in the cycle in which P_A(n) and P_B(n) are in
-stage 5, and 1 otherwise. In single-reader mode reader B's partial sum is forced to
-zero at the joint adder. Taps g_r[i] with i >= T do not exist in the block.
+stage 5, and 1 otherwise. In single-reader mode reader B's partial sum is
+forced to zero at the joint adder, and p_B(n) is zero as well. Taps g_r[i]
+with i >= T do not exist in the block.
 
 5.2 Slicer and timing errors
 ----------------------------
