@@ -1,0 +1,319 @@
+// ==========================================================================
+// rtr_loop.sv : loop filter, NCO, skew loops and lock
+// ==========================================================================
+
+module rtr_loop (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+  input  logic signed [11:0] te_j,
+  input  logic signed [11:0] te_a,
+  input  logic signed [11:0] te_b,
+  input  logic        [7:0]  se,
+  input  logic               te_valid,
+  input  logic        [3:0]  kp,
+  input  logic        [3:0]  ki,
+  input  logic        [3:0]  ks,
+  input  logic        [3:0]  lock_w,
+  input  logic        [15:0] thr_on,
+  input  logic        [15:0] thr_off,
+  input  logic               held_single,
+  input  logic               rg,
+  input  logic               start,
+  input  logic               load,
+  input  logic               load_single,
+  input  logic signed [11:0] freq_a,
+  input  logic signed [11:0] freq_b,
+  input  logic signed [7:0]  skew_a_prior,
+  input  logic signed [7:0]  skew_b_prior,
+  input  logic               overrun_clear,
+  output logic signed [1:0]  nco_w,
+  output logic        [19:0] nco_phi,
+  output logic               nco_one,
+  output logic signed [17:0] skew_a,
+  output logic signed [17:0] skew_b,
+  output logic signed [23:0] integ,
+  output logic               lock,
+  output logic               overrun
+);
+
+  localparam logic signed [17:0] SKEW_MAX = 18'sd65535;
+  localparam logic signed [17:0] SKEW_MIN = -18'sd65536;
+
+  function automatic logic signed [17:0] prior_skew(input logic signed [7:0] prior);
+    if (prior > 8'sd63) begin
+      prior_skew = SKEW_MAX;
+    end else if (prior < -8'sd64) begin
+      prior_skew = SKEW_MIN;
+    end else begin
+      prior_skew = {prior, 10'b0000000000};
+    end
+  endfunction
+
+  function automatic logic signed [17:0] clamp_skew(
+    input logic signed [18:0] value,
+    input logic signed [17:0] low,
+    input logic signed [17:0] high
+  );
+    if (value < 19'(low)) begin
+      clamp_skew = low;
+    end else if (value > 19'(high)) begin
+      clamp_skew = high;
+    end else begin
+      clamp_skew = value[17:0];
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Leaf clock gates
+  // ------------------------------------------------------------------------
+
+  logic dual_update;
+  logic integ_enable;
+  logic skew_enable;
+  logic bound_enable;
+  logic lock_enable;
+  logic nco_enable;
+  logic clk_integ;
+  logic clk_skew;
+  logic clk_bound;
+  logic clk_lock;
+  logic clk_nco;
+
+  assign dual_update  = te_valid & ~held_single;
+  assign integ_enable = te_valid | load | rst;
+  assign skew_enable  = dual_update | load | rst;
+  assign bound_enable = load | rst;
+  assign lock_enable  = te_valid | start | rst;
+  assign nco_enable   = rg | rst;
+
+  rtr_clock_gate u_gate_integ (
+    .clk         (clk),
+    .enable      (integ_enable),
+    .test_enable (scan_en),
+    .gclk        (clk_integ)
+  );
+
+  rtr_clock_gate u_gate_skew (
+    .clk         (clk),
+    .enable      (skew_enable),
+    .test_enable (scan_en),
+    .gclk        (clk_skew)
+  );
+
+  rtr_clock_gate u_gate_bound (
+    .clk         (clk),
+    .enable      (bound_enable),
+    .test_enable (scan_en),
+    .gclk        (clk_bound)
+  );
+
+  rtr_clock_gate u_gate_lock (
+    .clk         (clk),
+    .enable      (lock_enable),
+    .test_enable (scan_en),
+    .gclk        (clk_lock)
+  );
+
+  rtr_clock_gate u_gate_nco (
+    .clk         (clk),
+    .enable      (nco_enable),
+    .test_enable (scan_en),
+    .gclk        (clk_nco)
+  );
+
+  // ------------------------------------------------------------------------
+  // Stage 9, proportional term and integrator
+  // ------------------------------------------------------------------------
+
+  logic signed [19:0] error_scaled;
+  logic signed [19:0] integ_step;
+  logic signed [24:0] integ_sum;
+  logic signed [23:0] integ_next;
+  logic signed [23:0] integ_prior;
+  logic signed [19:0] pterm_q;
+
+  assign error_scaled = {te_j, 8'h00};
+  assign integ_step   = error_scaled >>> ki;
+  assign integ_sum    = 25'(integ) + 25'(integ_step);
+
+  always_comb begin
+    if (integ_sum > 25'sd8388607) begin
+      integ_next = 24'sd8388607;
+    end else if (integ_sum < -25'sd8388608) begin
+      integ_next = -24'sd8388608;
+    end else begin
+      integ_next = integ_sum[23:0];
+    end
+  end
+
+  always_comb begin
+    if (load_single) begin
+      integ_prior = {freq_a, 12'h000};
+    end else begin
+      integ_prior = {13'(freq_a) + 13'(freq_b), 11'h000};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !te_valid) begin
+      pterm_q <= 20'sd0;
+    end else begin
+      pterm_q <= error_scaled >>> kp;
+    end
+  end
+
+  always_ff @(posedge clk_integ) begin
+    if (rst) begin
+      integ <= 24'sd0;
+    end else if (load) begin
+      integ <= integ_prior;
+    end else begin
+      integ <= integ_next;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 9, skew loops
+  // ------------------------------------------------------------------------
+
+  // The skew sum only changes at a set load, so the joint clamp reduces to
+  // one range [skew_low_q, skew_high_q] for both skews, fixed at the load.
+  logic signed [18:0] prior_a;
+  logic signed [18:0] prior_b;
+  logic signed [18:0] prior_sum;
+  logic signed [17:0] prior_low;
+  logic signed [17:0] prior_high;
+  logic signed [17:0] skew_low_q;
+  logic signed [17:0] skew_high_q;
+  logic signed [16:0] skew_step;
+
+  assign prior_a    = 19'(prior_skew(skew_a_prior));
+  assign prior_b    = 19'(prior_skew(skew_b_prior));
+  assign prior_sum  = prior_a + prior_b;
+  assign prior_low  = prior_sum < -19'sd1 ? SKEW_MIN : 18'(prior_sum - 19'sd65535);
+  assign prior_high = prior_sum > -19'sd1 ? SKEW_MAX : 18'(prior_sum + 19'sd65536);
+  assign skew_step  = 17'($signed({13'(te_b) - 13'(te_a), 4'h0}) >>> ks);
+
+  always_ff @(posedge clk_bound) begin
+    if (rst) begin
+      skew_low_q  <= -18'sd65535;
+      skew_high_q <= SKEW_MAX;
+    end else begin
+      skew_low_q  <= prior_low;
+      skew_high_q <= prior_high;
+    end
+  end
+
+  always_ff @(posedge clk_skew) begin
+    if (rst) begin
+      skew_a <= 18'sd0;
+      skew_b <= 18'sd0;
+    end else if (load) begin
+      skew_a <= prior_a[17:0];
+      skew_b <= prior_b[17:0];
+    end else begin
+      skew_a <= clamp_skew(19'(skew_a) + 19'(skew_step), skew_low_q, skew_high_q);
+      skew_b <= clamp_skew(19'(skew_b) - 19'(skew_step), skew_low_q, skew_high_q);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 10, NCO
+  // ------------------------------------------------------------------------
+
+  logic signed [22:0] nco_position;
+  logic signed [22:0] frequency;
+  logic signed [22:0] raw2;
+  logic signed [21:0] raw1;
+  logic signed [2:0]  step_window;
+  logic signed [1:0]  w_next;
+  logic        [19:0] phi_next;
+  logic               one_next;
+  logic               overrun_event;
+
+  assign nco_position = 23'($signed({nco_w, nco_phi}));
+  assign frequency    = 23'($signed(integ[23:8]));
+  assign raw2         = nco_position - 23'(frequency <<< 1) - 23'(pterm_q);
+  assign raw1         = 22'(nco_position - frequency - 23'(pterm_q) + 23'sd1048576);
+  assign step_window  = raw2[22:20];
+
+  // With W >= -1 the wrap result raw1 stays above -2^20, so W never
+  // reaches -2 after a wrap and needs no clamp.
+  always_comb begin
+    overrun_event = 1'b0;
+    if (step_window == -3'sd2) begin
+      w_next   = raw1[21:20];
+      phi_next = raw1[19:0];
+      one_next = 1'b1;
+    end else if (step_window == 3'sd2) begin
+      w_next        = 2'sd1;
+      phi_next      = 20'hfffff;
+      one_next      = 1'b0;
+      overrun_event = rg & ~start;
+    end else begin
+      w_next   = step_window[1:0];
+      phi_next = raw2[19:0];
+      one_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_nco) begin
+    if (rst || start) begin
+      nco_w   <= 2'sd0;
+      nco_phi <= 20'h00000;
+      nco_one <= 1'b0;
+    end else begin
+      nco_w   <= w_next;
+      nco_phi <= phi_next;
+      nco_one <= one_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overrun <= 1'b0;
+    end else if (overrun_event) begin
+      overrun <= 1'b1;
+    end else if (overrun_clear) begin
+      overrun <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 9, lock detector
+  // ------------------------------------------------------------------------
+
+  logic        [15:0] window_count_q;
+  logic        [15:0] error_sum_q;
+  logic        [16:0] error_total;
+  logic        [15:0] error_window;
+  logic        [16:0] window_length;
+  logic               window_end;
+
+  assign error_total   = 17'(error_sum_q) + 17'(se);
+  assign error_window  = error_total[16] ? 16'hffff : error_total[15:0];
+  assign window_length = 17'd1 << lock_w;
+  assign window_end    = te_valid && (17'(window_count_q) + 17'd1 == window_length);
+
+  always_ff @(posedge clk_lock) begin
+    if (rst || start || window_end) begin
+      window_count_q <= 16'h0000;
+      error_sum_q    <= 16'h0000;
+    end else begin
+      window_count_q <= window_count_q + 16'd1;
+      error_sum_q    <= error_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start || overrun_event) begin
+      lock <= 1'b0;
+    end else if (window_end && error_window < thr_on) begin
+      lock <= 1'b1;
+    end else if (window_end && error_window > thr_off) begin
+      lock <= 1'b0;
+    end
+  end
+
+endmodule
