@@ -1,0 +1,138 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run_bench.sh : build the testbench and run its runs
+# ==========================================================================
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+simulator=verilator
+seed=1
+runs=()
+# arguments: [--team] [--seed N] [RUN ...], default every run of design.json
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --team) simulator=team ;;
+    --seed) seed=$2; shift ;;
+    *)      runs+=("$1") ;;
+  esac
+  shift
+done
+
+work=build/bench/$simulator
+mkdir -p "$work"
+
+# ----------------------------------------------------------------------------
+# Sources from design.json
+# ----------------------------------------------------------------------------
+
+read_design() {
+  python3 - "$1" <<'EOF'
+import json
+import sys
+design = json.load(open("design.json"))
+bench = design["bench"]
+if sys.argv[1] == "files":
+    print("\n".join(design["files"] + bench["files"]))
+elif sys.argv[1] == "runs":
+    for entry in bench["plusargs"]:
+        print(entry)
+elif sys.argv[1] == "period":
+    print(design["clocks"][0]["period_ns"])
+EOF
+}
+
+period=$(read_design period)
+if [ ${#runs[@]} -eq 0 ]; then
+  mapfile -t plusargs < <(read_design runs)
+else
+  plusargs=()
+  for run in "${runs[@]}"; do
+    plusargs+=("+test=$run")
+  done
+fi
+
+# ----------------------------------------------------------------------------
+# Models of the kit cells and the SRAM macro
+# ----------------------------------------------------------------------------
+
+# The sign-off command builds the ICG from the kit's Liberty and takes the
+# platform's SRAM model with its ORed write corrected. These copies do the
+# same for runs outside it, and are written to the build folder only.
+models=$work/kit_models.sv
+sram_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/fakeram_256x64.v
+{
+  echo '`timescale 1ns/1ps'
+  sed -e 's/(wd_in) | (mem\[addr_in\]);/wd_in;/' -e '/\$display/d' "$sram_model" \
+    | awk '/specify/ {skip = 1} !skip {print} /endspecify/ {skip = 0}'
+  cat <<'EOF'
+
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+  reg    enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+} > "$models"
+
+if grep -q 'mem\[addr_in\] *<= *(wd_in) *|' "$models"; then
+  echo "run_bench: the SRAM model still ORs its writes" >&2
+  exit 1
+fi
+
+list=$work/files.f
+{
+  echo "$models"
+  read_design files
+} > "$list"
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+if [ "$simulator" = verilator ]; then
+  verilator --binary --timing --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    --top-module recanati_tr_tb -Mdir "$work/obj" -o bench --build-jobs 8 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O1" \
+    -f "$list" > "$work/build.log" 2>&1 || { grep -m 20 '%Error' "$work/build.log"; exit 1; }
+fi
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+failed=0
+total_start=$(date +%s.%N)
+for entry in "${plusargs[@]}"; do
+  name=$(echo "$entry" | tr -d '+' | tr ' ' ',')
+  log=$work/${name//=/_}.log
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  if [ "$simulator" = verilator ]; then
+    "$work/obj/bench" +verilator+rand+reset+2 +verilator+seed+"$seed" $entry +period_ns="$period" > "$log" 2>&1 || true
+  else
+    tools/bench_sim.sh "$list" "$seed" $entry +period_ns="$period" > "$log" 2>&1 || true
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
+  printf '%-24s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
+  grep '^FIGURE' "$log" | sed 's/^/    /' || true
+  if [ "$verdict" != "BENCH PASS" ]; then
+    failed=$((failed + 1))
+  fi
+done
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf 'all runs %.2f s, %d failed\n' "$total" "$failed"
+[ "$failed" -eq 0 ]
