@@ -19,28 +19,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "clk_cfg",  "period_ns": 5.0,   "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "recanati_tr_tb",
-    "files": ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_tb.sv"],
+    "files": [
+      "model/rtr_model.sv",
+      "tb/rtr_readback_pkg.sv",
+      "tb/recanati_tr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=single", "+test=idle", "+test=acquire", "+test=skew",
-                 "+test=freq", "+test=store", "+test=core_reset", "+test=cfg_reset", "+test=latency",
-                 "+test=saturation"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=idle",
+      "+test=acquire",
+      "+test=skew",
+      "+test=freq",
+      "+test=store",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=latency",
+      "+test=saturation"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rtr_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,116 @@
+# ==============================================================================
+# Makefile                      Recanati-TR build targets
+# ==============================================================================
+
+TOP           := recanati_tr
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+DESIGN_JSON   := design.json
+RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+FUNC_SDC      := constraints/func.sdc
+
+BUILD         ?= build/$(TOP)
+KEYS          := $(BUILD)/keys
+SYNTH_DIR     := $(BUILD)/synth
+ORFS_WORK     := $(abspath $(BUILD)/orfs)
+RESULTS       := $(ORFS_WORK)/results/asap7/$(TOP)/base
+PLACE_DIR     := $(BUILD)/place
+
+NETLIST       := $(SYNTH_DIR)/synth.v
+FLOORPLAN_CASE := tests/cases/floorplan_bad
+OPENROAD      := openroad -exit -no_init -no_splash -threads $(THREADS)
+TIMES         := $(BUILD)/stage_times.txt
+
+stage_start = @mkdir -p $(BUILD) && date +%s > $(BUILD)/$(1).start
+stage_end   = @echo "$(1) $$(( $$(date +%s) - $$(cat $(BUILD)/$(1).start) )) s" | tee -a $(TIMES)
+
+ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+       NETLIST=$(abspath $(NETLIST)) $(ORFS_TOOL_ARGS)
+
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+                    flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl $(FUNC_SDC)
+PLACE_INPUTS     := flow/config.mk
+REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FUNC_SDC)
+
+.PHONY: synth floorplan place check_floorplan check_floorplan_case clean_flow FORCE
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+# Each stage depends on a key file that changes only with the content of its
+# inputs, so an edit that leaves a stage's inputs equal reruns nothing.
+$(KEYS)/synth.key: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
+	@KEY_EXTRA="$(TOP) $(SYNTH_VT) $(RTL_FILES)" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+
+$(KEYS)/floorplan.key: $(NETLIST) FORCE
+	@scripts/keyfile.sh $@ $(NETLIST) $(FLOORPLAN_INPUTS)
+
+$(KEYS)/place.key: $(RESULTS)/2_floorplan.odb FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/floorplan.key $(PLACE_INPUTS)
+
+$(KEYS)/report.key: $(RESULTS)/3_3_place_gp.odb FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/place.key $(REPORT_INPUTS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(NETLIST): $(KEYS)/synth.key
+	$(call stage_start,synth)
+	$(call synth_run,$(SYNTH_DIR))
+	$(call stage_end,synth)
+
+# ------------------------------------------------------------------------------
+# Floorplan: outline, scan swap, pins, macros, taps, grid
+# ------------------------------------------------------------------------------
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
+	$(call stage_start,floorplan)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call stage_end,floorplan)
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+place: $(PLACE_DIR)/placed.def
+
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/place.key
+	$(call stage_start,place)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stage_end,place)
+
+$(PLACE_DIR)/placed.def: $(KEYS)/report.key
+	$(call stage_start,report)
+	mkdir -p $(PLACE_DIR)
+	PLACED_DB=$(RESULTS)/3_3_place_gp.odb PLACE_DIR=$(PLACE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_script,scripts/place_report.tcl,$(PLACE_DIR)/report.log)
+	QT_QPA_PLATFORM=offscreen PLACE_DIR=$(PLACE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/place_image.tcl > $(PLACE_DIR)/image.log 2>&1
+	$(call stage_end,report)
+	@cat $(PLACE_DIR)/summary.txt
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+check_floorplan: place
+	PLACED_DEF=$(PLACE_DIR)/placed.def FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The case breaks the floorplan rules, so the check must fail on it.
+check_floorplan_case:
+	! PLACED_DEF=$(FLOORPLAN_CASE)/placed.def FLOW_CONFIG=$(FLOORPLAN_CASE)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+clean_flow:
+	rm -rf $(BUILD)

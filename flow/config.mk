@@ -1,0 +1,58 @@
+# ==============================================================================
+# config.mk                     ORFS settings for recanati_tr on ASAP7
+# ==============================================================================
+
+FLOW_DIR                 := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR              := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME        = recanati_tr
+export DESIGN_NICKNAME    = recanati_tr
+export PLATFORM           = asap7
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+# The netlist comes from the project's own synthesis step (see the Makefile).
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export VERILOG_FILES       = $(NETLIST)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+export ASAP7_USE_VT       = LVT RVT SLVT
+export CORNER             = WC
+export CORNERS            = slow fast
+
+SRAM_VIEWS                = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS    = $(SRAM_VIEWS)
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SRAM_VIEWS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export START_UTILIZATION  = 0.54
+export OUTLINE_ASPECT     = 1.5
+export SRAM_CHANNEL       = 8.0
+export MACRO_HALO         = 1.08
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7

@@ -1,0 +1,270 @@
+# ==============================================================================
+# check_floorplan.tcl           Placed design against floorplan targets
+# ==============================================================================
+# Reads PLACED_DEF with the ASAP7 views and the settings in FLOW_CONFIG, and
+# exits with 1 on any miss.
+
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(PLACED_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set misses 0
+
+proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+proc verdict {ok text} {
+    global misses
+    if {$ok} {
+        puts "pass  $text"
+    } else {
+        puts "FAIL  $text"
+        incr misses
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Flow settings
+# ------------------------------------------------------------------------------
+set settings {}
+set channel [open $::env(FLOW_CONFIG)]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $channel
+
+proc setting {name} {
+    global settings
+    if {![dict exists $settings $name]} { return "" }
+    dict get $settings $name
+}
+
+verdict [expr {[setting MIN_ROUTING_LAYER] eq "M2"}] "lowest signal routing layer M2 ([setting MIN_ROUTING_LAYER])"
+verdict [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] "highest signal routing layer M7 ([setting MAX_ROUTING_LAYER])"
+
+set halo    [setting MACRO_HALO]
+set nominal [setting SRAM_CHANNEL]
+verdict [expr {$halo ne "" && $halo > 0}] "macro halo set ($halo um)"
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_left   [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right  [um [$core xMax]]
+set core_top    [um [$core yMax]]
+set core_area   [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set aspect      [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
+
+verdict [expr {abs($aspect - 1.5) <= 0.1}] [format "core aspect about 1.5 (%.3f)" $aspect]
+
+set macros {}
+set cell_area  0.0
+set macro_area 0.0
+set flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[string match DFFHQN* $name] || [string match SDFH* $name]} { incr flops }
+    if {[string match SDFH* $name]} { incr scan_flops }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# The outline is sized at 54% from the synthesized netlist, and scan flops,
+# ties and port buffers add a few points before global placement.
+verdict [expr {$utilization >= 50.0 && $utilization <= 60.0}] [format "utilization near 54%% (%.1f%%)" $utilization]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Only the reset synchronizer flops stay plain.
+verdict [expr {$flops > 0 && $scan_flops >= 0.95 * $flops}] "scan flops present ($scan_flops of $flops flops)"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+set expected {
+    p0 {north MY 0}  t0 {north R0 1}  t1 {north MY 2}  t2 {north R0 3}
+    p1 {south MY 0}  t3 {south R0 1}  t4 {south MY 2}  t5 {south R0 3}
+}
+set tolerance 0.001
+set site 0.054
+
+verdict [expr {[llength $macros] == 8}] "eight SRAM macros ([llength $macros])"
+
+set boxes {}
+dict for {name place} $expected {
+    lassign $place side orient column
+    set found {}
+    foreach inst $macros {
+        if {[string match "*u_store*u_sram_${name}*u_macro" [$inst getName]]} { set found $inst }
+    }
+    if {$found eq ""} {
+        verdict 0 "macro u_sram_$name present"
+        continue
+    }
+    set box [$found getBBox]
+    set left [um [$box xMin]]; set bottom [um [$box yMin]]
+    set right [um [$box xMax]]; set top [um [$box yMax]]
+    dict set boxes $name [list $left $bottom $right $top]
+
+    verdict [expr {[$found getOrient] eq $orient}] "u_sram_$name orientation $orient ([$found getOrient])"
+    verdict [expr {[$found getPlacementStatus] in {FIRM LOCKED COVER}}] "u_sram_$name fixed ([$found getPlacementStatus])"
+    if {$side eq "north"} {
+        verdict [expr {abs($top - $core_top) < $tolerance}] "u_sram_$name flush with the north core edge"
+    } else {
+        verdict [expr {abs($bottom - $core_bottom) < $tolerance}] "u_sram_$name flush with the south core edge"
+    }
+    if {$column == 3} {
+        verdict [expr {abs($right - $core_right) < $tolerance}] "u_sram_$name flush with the east core edge"
+    } else {
+        set sites [expr {($left - $core_left) / $site}]
+        verdict [expr {abs($sites - round($sites)) < 0.01}] "u_sram_$name on the site grid"
+    }
+}
+
+foreach {west east} {p0 t0 t1 t2 p1 t3 t4 t5} {
+    if {![dict exists $boxes $west] || ![dict exists $boxes $east]} continue
+    set width [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
+    verdict [expr {abs($width - $nominal) <= $site}] [format "channel u_sram_%s to u_sram_%s %.3f um" $west $east $width]
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+proc overlaps {x0 y0 x1 y1 edges margin} {
+    lassign $edges left bottom right top
+    expr {$x1 > $left - $margin + 0.001 && $x0 < $right + $margin - 0.001 &&
+          $y1 > $bottom - $margin + 0.001 && $y0 < $top + $margin - 0.001}
+}
+
+# Rows under a halo would let legalization put cells there.
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict for {name edges} $boxes {
+        if {[overlaps [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $edges $halo]} { incr cut }
+    }
+}
+verdict [expr {$cut == 0}] "no row within $halo um of an SRAM ($cut found)"
+
+# Global placement ignores rows, so each halo must also be a placement blockage.
+set covered 0
+dict for {name edges} $boxes {
+    lassign $edges left bottom right top
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[um [$box xMin]] <= $left - $halo + 0.001 && [um [$box yMin]] <= $bottom - $halo + 0.001 &&
+            [um [$box xMax]] >= $right + $halo - 0.001 && [um [$box yMax]] >= $top + $halo - 0.001} {
+            incr covered
+            break
+        }
+    }
+}
+verdict [expr {$covered == [dict size $boxes]}] "placement blockage over every SRAM halo ($covered of [dict size $boxes])"
+
+# Global placement stops at an overflow of about 10%, so a few cells still
+# overlap a blockage before legalization. More than 1% of cells means the
+# keep-outs are not seen.
+set cells 0
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    incr cells
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    dict for {name edges} $boxes {
+        if {[overlaps $x $y $x $y $edges $halo]} { incr intruders }
+    }
+}
+set share [expr {$cells ? 100.0 * $intruders / $cells : 0.0}]
+verdict [expr {$share <= 1.0}] [format "cells centred in an SRAM halo at most 1%% (%d, %.2f%%)" $intruders $share]
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set die_width  [um [$die xMax]]
+set die_height [um [$die yMax]]
+set middle     [expr {$die_height / 2}]
+set block_west [expr {[dict exists $boxes p1] ? [lindex [dict get $boxes p1] 0] : $core_right}]
+set south_top  [expr {[dict exists $boxes p1] ? [lindex [dict get $boxes p1] 3] : $middle}]
+set north_low  [expr {[dict exists $boxes p0] ? [lindex [dict get $boxes p0] 1] : $middle}]
+
+# pattern side layer low high: the pin centre must lie within low..high along its edge
+set rules [list \
+    {adc_a_*}  west  M4 $middle     $die_height \
+    {afe_a_*}  west  M4 $middle     $die_height \
+    {adc_b_*}  west  M4 0           $middle \
+    {afe_b_*}  west  M4 0           $middle \
+    {clk_core} west  M4 [expr {$middle - 2}] [expr {$middle + 2}] \
+    {sd_*}     east  M4 $south_top  $north_low \
+    {fmt_*}    south M5 0           $block_west \
+    {cfg_*}    south M5 0           $block_west \
+    {clk_cfg}  south M5 0           $block_west \
+    {*_rst_n}  south M5 0           $block_west \
+    {scan_*}   south M5 0           $block_west]
+
+set wrong 0
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set rule ""
+    foreach {pattern side layer low high} $rules {
+        if {[string match $pattern $name]} { set rule [list $side $layer $low $high]; break }
+    }
+    if {$rule eq ""} {
+        verdict 0 "pin $name belongs to a known interface"
+        continue
+    }
+    lassign $rule side layer low high
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} { incr unplaced; continue }
+    foreach bpin $pins {
+        foreach box [$bpin getBoxes] {
+            set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+            set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+            set at_side [expr {[um [$box xMin]] <= 0.001 ? "west" :
+                               [um [$box xMax]] >= $die_width - 0.001 ? "east" :
+                               [um [$box yMin]] <= 0.001 ? "south" : "north"}]
+            set along [expr {$at_side in {west east} ? $y : $x}]
+            set box_layer [[$box getTechLayer] getName]
+            if {$at_side ne $side || $box_layer ne $layer || $along < $low || $along > $high} {
+                if {$wrong < 10} { puts [format "      %s on %s %s at %.2f, wanted %s %s %.1f..%.1f" $name $at_side $box_layer $along $side $layer $low $high] }
+                incr wrong
+            }
+        }
+    }
+}
+verdict [expr {$unplaced == 0}] "every pin placed ($unplaced without a place)"
+verdict [expr {$wrong == 0}] "pins on their interface's side, layer and span ($wrong wrong)"
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+if {$misses} {
+    puts "check_floorplan: $misses misses"
+    exit 1
+}
+puts "check_floorplan: all targets met"
