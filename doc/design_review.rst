@@ -15,35 +15,35 @@ in the following table with its severity, the fix now in the specification
 and the bench run or flow check that covers it. Bench runs are named by their
 ``+test`` argument.
 
-====  ============================================  ========  ============================================  ==========================
-ID    Failing case                                  Severity  Fix                                           Covered by
-====  ============================================  ========  ============================================  ==========================
-R1    Root gates followed read gate alone, so a     high      Read roots also open for core reset, a        idle, store, workload
-      set load or store write at idle was lost,              pending set load or register access, and a
-      reset never reached gated flops and the                drain count after read gate falls. The store
-      last stages froze when read gate fell.                 root opens for loads and accesses.
-R2    An NCO wrap dropped or repeated a symbol.     high      Window position of one sample each way, an    freq
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+R1    Root gates followed read gate alone, so a     high      Read roots also open for core reset, a         idle, store, workload
+      set load or store write at idle was lost,               pending set load or register access, and a
+      reset never reached gated flops and the                 drain count after read gate falls. The store
+      last stages froze when read gate fell.                  root opens for loads and accesses.
+R2    An NCO wrap dropped or repeated a symbol.     high      Window position of one sample each way, an     freq
                                                               empty lane 0 when samples outnumber
                                                               symbols, overrun flag at the other edge.
-R3    Single mode used dual-trained taps, and a     high      A set holds the taps for its read mode. Every single, store
-      load in single mode left reader B stale.               load updates both readers. The mode is held
+R3    Single mode used dual-trained taps, and a     high      A set holds the taps for its read mode. Every  single, store
+      load in single mode left reader B stale.                load updates both readers. The mode is held
                                                               from read gate rise.
-R4    A core reset alone lost the staged high       medium    Staging, request and held data on the         core_reset
-      half or repeated a write.                              clk_cfg side. Accesses are idempotent and
+R4    A core reset alone lost the staged high       medium    Staging, request and held data on the          core_reset
+      half or repeated a write.                               clk_cfg side. Accesses are idempotent and
                                                               complete after the reset.
-R5    Rounded mean errors let both skews drift      medium    One difference u added to reader A's skew     skew (model assertion)
-      together.                                              and subtracted from reader B's, with a joint
+R5    Rounded mean errors let both skews drift      medium    One difference u added to reader A's skew      skew (model assertion)
+      together.                                               and subtracted from reader B's, with a joint
                                                               clamp, so the sum stays at its prior.
-R6    The loop latency count left out the window    high      Skew limited to two samples each way. 12     latency
-      look-back.                                             fixed cycles plus up to 3 of look-back.
-R7    Half of every store word could not be read    medium    A store read returns the low half and         store
-      back.                                                  copies the high half into the staging
+R6    The loop latency count left out the window    high      Skew limited to two samples each way. 12       latency
+      look-back.                                              fixed cycles plus up to 3 of look-back.
+R7    Half of every store word could not be read    medium    A store read returns the low half and          store
+      back.                                                   copies the high half into the staging
                                                               register, which is readable.
-R8    A single row of eight SRAMs did not fit.      high      Two blocks of four SRAMs in the east          floorplan check in CI
+R8    A single row of eight SRAMs did not fit.      high      Two blocks of four SRAMs in the east           floorplan check in CI
                                                               corners, facing pairs with channels.
-R9    The stage budget left out flop and clock      medium    Stages sized to about 720 ps with those       placed timing at SS in CI
-      terms.                                                 terms, checked at the first placement.
-====  ============================================  ========  ============================================  ==========================
+R9    The stage budget left out flop and clock      medium    Stages sized to about 720 ps with those        placed timing at SS in CI
+      terms.                                                  terms, checked at the first placement.
+====  ============================================  ========  =============================================  ==========================
 
 2 Second review
 ===============
@@ -52,25 +52,25 @@ A second reading of the plan and the requirements gave the cases in the
 following table. Each held for the plan as first written and is settled in
 the specification.
 
-====  ============================================  ========  ============================================  ==========================
-ID    Failing case                                  Severity  Fix                                           Covered by
-====  ============================================  ========  ============================================  ==========================
-S1    Reader B's root gate needed dual mode, so a   high      Reader B's root opens for every set load,     store
-      load after a single read, or a core reset             register access and core reset. The dual-
-      with single held, never reached reader B.             mode term gates only read and drain.
-S2    A new read inherited the window position,     high      Each read start centres the window, sets      acquire, freq
-      NCO phase and lock of the previous read.              the NCO phase to zero, and clears lock and
-                                                              the detector history.
-S3    An asynchronously asserted reset reached      high      Two more flops after each reset               core_reset, timing of
-      synchronous-reset logic between edges and             synchronizer, so that assertion is            reset paths
-      could corrupt a store word.                           synchronous too.
-S4    A core reset while the acknowledge crossed    high      The core acknowledge and read-data register   core_reset
-      completed a read with cleared data.                   are not reset. The clk_cfg side captures
-                                                              once and holds cfg_ack until cfg_req falls.
-S5    A configuration reset changed held address    high      Held address, direction, data and staging     cfg_reset
-      and data while the core used them.                    register are not reset. A new request waits
-                                                              for the synchronized acknowledge to be low.
-S6    The frequency prior depended on a mode not    medium    fmt_single is sampled with fmt_select while   single
-      yet sampled at the set load.                          read gate is low. The held mode is used
-                                                              while it is high.
-====  ============================================  ========  ============================================  ==========================
+====  ============================================  =============  ============================================  ==========================
+ID    Failing case                                  Severity       Fix                                           Covered by
+====  ============================================  =============  ============================================  ==========================
+S1    Reader B's root gate needed dual mode, so a   high           Reader B's root opens for every set load,     store
+      load after a single read, or a core reset     register       access and core reset. The dual-
+      with single held, never reached reader B.     mode           term gates only read and drain.
+S2    A new read inherited the window position,     high           Each read start centres the window, sets      acquire, freq
+      NCO phase and lock of the previous read.      the            NCO phase to zero, and clears lock and
+                                                                   the detector history.
+S3    An asynchronously asserted reset reached      high           Two more flops after each reset               core_reset, timing of
+      synchronous-reset logic between edges and     synchronizer,  so that assertion is reset                    paths
+      could corrupt a store word.                   synchronous    too.
+S4    A core reset while the acknowledge crossed    high           The core acknowledge and read-data register   core_reset
+      completed a read with cleared data.           are            not reset. The clk_cfg side captures
+                                                                   once and holds cfg_ack until cfg_req falls.
+S5    A configuration reset changed held address    high           Held address, direction, data and staging     cfg_reset
+      and data while the core used them.            register       are not reset. A new request waits
+                                                                   for the synchronized acknowledge to be low.
+S6    The frequency prior depended on a mode not    medium         fmt_single is sampled with fmt_select while   single
+      yet sampled at the set load.                  read           gate is low. The held mode is used
+                                                                   while it is high.
+====  ============================================  =============  ============================================  ==========================

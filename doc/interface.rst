@@ -13,9 +13,9 @@ Every signal port carries its interface prefix. Input and output delays count
 from the mean clock arrival at the block's registers. The ports are listed in
 the following table.
 
-=====================  =====  ===  =========  ==========================================
+=====================  =====  ===  =========  =============================================
 Port                   Width  Dir  Clock      Function
-=====================  =====  ===  =========  ==========================================
+=====================  =====  ===  =========  =============================================
 clk_core               1      in              core clock, 1.1 GHz
 clk_cfg                1      in              register port clock, 200 MHz
 core_rst_n             1      in   async      core reset, active low
@@ -44,7 +44,7 @@ cfg_rdata              32     out  clk_cfg    read data, zero while cfg_ack is l
 scan_en                1      in              scan shift enable, 0 in functional mode
 scan_in                8      in              scan chain inputs, chain 7 on clk_cfg
 scan_out               8      out             scan chain outputs
-=====================  =====  ===  =========  ==========================================
+=====================  =====  ===  =========  =============================================
 
 The port timing budgets are given in the following table.
 
@@ -144,19 +144,19 @@ address reads zero and ignores writes, and is acknowledged. Bits outside the
 listed fields read zero and ignore writes, and a write returns zero on
 ``cfg_rdata``. STATUS bit 0 is read-only, and writing 1 to bit 1 clears it.
 
-=======  ==========  ====  ==========  =====================================================
-Address  Name        Type  Reset       Fields
-=======  ==========  ====  ==========  =====================================================
-0x800    LOOP_CTRL   RW    0x0000_0331 3:0 kp, 7:4 ki, 11:8 ks
-0x801    LOCK_CTRL   RW    0x0000_0006 3:0 w, lock window 2^w cycles with a valid symbol
-0x802    LOCK_THR    RW    0x0300_0180 15:0 thr_on, 31:16 thr_off
-0x803    STATUS      RW1C  0x0000_0000 0 lock, 1 overrun (write 1 clears), 3:2 W, 4 held_single, 5 rg
-0x804    FREQ        RO    0           23:0 integrator I, sign-extended
-0x805    SKEW_A      RO    0           17:0 sk_A, sign-extended
-0x806    SKEW_B      RO    0           17:0 sk_B, sign-extended
-0x807    PHASE       RO    0           19:0 phi, 21:20 W, 22 one
-0x808    STAGE       RW    none        staging register, bits 63:32 of a store word
-=======  ==========  ====  ==========  =====================================================
+=======  ==========  ====  ===========  ==============================================================
+Address  Name        Type  Reset        Fields
+=======  ==========  ====  ===========  ==============================================================
+0x800    LOOP_CTRL   RW    0x0000_0331  3:0 kp, 7:4 ki, 11:8 ks
+0x801    LOCK_CTRL   RW    0x0000_0006  3:0 w, lock window 2^w cycles with a valid symbol
+0x802    LOCK_THR    RW    0x0300_0180  15:0 thr_on, 31:16 thr_off
+0x803    STATUS      RW1C  0x0000_0000  0 lock, 1 overrun (write 1 clears), 3:2 W, 4 held_single, 5 rg
+0x804    FREQ        RO    0            23:0 integrator I, sign-extended
+0x805    SKEW_A      RO    0            17:0 sk_A, sign-extended
+0x806    SKEW_B      RO    0            17:0 sk_B, sign-extended
+0x807    PHASE       RO    0            19:0 phi, 21:20 W, 22 one
+0x808    STAGE       RW    none         staging register, bits 63:32 of a store word
+=======  ==========  ====  ===========  ==============================================================
 
 The read-only registers and STATUS are sampled in the cycle in which the core
 carries out the read. A register write takes effect at the edge that ends
@@ -184,7 +184,9 @@ Each reset alone leaves the other domain running. No access is carried out
 while either side is in reset, and no request is accepted while the clk_cfg
 side is. An access that the core completed just before its reset is still
 acknowledged, with its data. A reset lasts at least two cycles of its own
-clock after its synchronizer.
+clock after its synchronizer. At power-up both resets must be held until each
+clock has run at least four cycles, so that the synchronizers and the core
+acknowledge settle.
 
 5 Ordering of requests that meet
 ================================
@@ -213,7 +215,8 @@ store write and staging register              The word is the staging register a
                                               accepted, with cfg_wdata.
 core reset before the core acknowledged       The access is carried out after the core reset ends, and
                                               cfg_ack rises after it. Accesses are idempotent, so an
-                                              access that was cut short is simply repeated.
+                                              access that was cut short is simply repeated. This
+                                              includes a reset in the second cycle of a store read.
 core reset after the core acknowledged        The access is complete. Its read data register is kept,
                                               cfg_ack rises with the correct data, and the core does not
                                               repeat the access once the request level has fallen.

@@ -42,9 +42,9 @@ never negative).
 
 The following table lists every named quantity.
 
-================  =======  =========================================================
+================  =======  ============================================================
 Quantity          Bits     Definition
-================  =======  =========================================================
+================  =======  ============================================================
 x                 6        ADC sample
 C[p][i]           8        interpolator coefficient, phase p 0..31, tap i 0..3
 v_j               16       sum of C[p][i] * h(n_j - 1 + i), products 14 bits
@@ -63,7 +63,7 @@ f                 16       I >>> 8, frequency in 2^-20 sample per symbol
 phi               20       NCO phase, unsigned fraction of a sample
 W                 2        shared window position, -1..1
 sk_A, sk_B        18       skew, units of 2^-15 sample, -65536..65535
-================  =======  =========================================================
+================  =======  ============================================================
 
 3 Pipeline
 ==========
@@ -76,22 +76,22 @@ lane 1 (later). A register stage k holds its values during cycle k, counted
 from the cycle in which the sample pair is in the ADC input register. The
 stages are given in the following table.
 
-=====  =========================  ============================================
-Stage  Registers                  Logic in the cycle before
-=====  =========================  ============================================
-0      ADC input, read gate       port to flop
-1      window, coefficients       position, window select, table lookup
-2      interpolator products      4 taps x 2 lanes x 2 readers, 6x8
-3      interpolator sums y        4-term sum, round, saturate
-4      equalizer products         2 x T per lane and reader, 8x8
-5      reader partial sums P_r    T-term sums
-6      joint z, partials p_r      sum, round, saturate, isolation of reader B
-7      outputs, detector terms    slicer, Mueller-Muller products, sd_* ports
-8      timing errors TE, SE       sums over the cycle's valid symbols
-9      Pterm, I, sk_A, sk_B, lock loop filter, skew loops, lock window
-10     phi, W, one                NCO update
-11     window, coefficients       the stage-1 registers of a later pair
-=====  =========================  ============================================
+=====  ==========================  ============================================
+Stage  Registers                   Logic in the cycle before
+=====  ==========================  ============================================
+0      ADC input, read gate        port to flop
+1      window, coefficients        position, window select, table lookup
+2      interpolator products       4 taps x 2 lanes x 2 readers, 6x8
+3      interpolator sums y         4-term sum, round, saturate
+4      equalizer products          2 x T per lane and reader, 8x8
+5      reader partial sums P_r     T-term sums
+6      joint z, partials p_r       sum, round, saturate, isolation of reader B
+7      outputs, detector terms     slicer, Mueller-Muller products, sd_* ports
+8      timing errors TE, SE        sums over the cycle's valid symbols
+9      Pterm, I, sk_A, sk_B, lock  loop filter, skew loops, lock window
+10     phi, W, one                 NCO update
+11     window, coefficients        the stage-1 registers of a later pair
+=====  ==========================  ============================================
 
 The outputs of the pair that was in the ADC input register in cycle c are at
 the ``sd_*`` ports during cycle c + 7. The loop latency is the number of
@@ -333,16 +333,16 @@ A set address s is {fmt_head, fmt_zone}, 9 bits. Each reader's data sits in
 four SRAMs, so that a set is read in one cycle. The SRAM map is given in the
 following table.
 
-=====  =====  ====================================  =========================
+=====  =====  ====================================  ================================================================
 Index  SRAM   Contents                              Word, bits
-=====  =====  ====================================  =========================
+=====  =====  ====================================  ================================================================
 0, 1   T0,T1  reader A taps 0..7                    word s[7:0] in T(s[8]); tap i in 8i+7:8i
 2      T2     reader A taps 8..11, two sets a word  word s[8:1]; half s[0] (0: 31:0); tap 8+i in 8i+7:8i of the half
 3, 4   T3,T4  reader B taps 0..7                    as T0, T1
 5      T5     reader B taps 8..11                   as T2
 6      P0     reader A priors, two sets a word      word s[8:1]; half s[0]
 7      P1     reader B priors                       as P0
-=====  =====  ====================================  =========================
+=====  =====  ====================================  ================================================================
 
 A 32-bit prior holds gain in bits 5:0, offset in 11:6, skew in 19:12 (signed,
 phase steps of 1/32 sample) and frequency in 31:20 (signed, 16 x 2^-20
@@ -405,8 +405,9 @@ for each subtree, so that they reach their gates early in the cycle.
 
 The root gates and their enables are given in the following table.
 ``active`` is rg or a drain count of 10 cycles after rg falls, which covers
-the stages up to the loop filter. ``pending`` is a set load in flight or a
-register access waiting at the core.
+the stages up to the loop filter. ``pending`` is the cycle after sel_q, or a
+register access waiting at the core (synchronized request high, core
+acknowledge low).
 
 ===========  ============================================================
 Root         Enable

@@ -13,7 +13,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $out/placed.def
 
 # The power grid covers the cells, so supply nets are left out of the picture.
-save_image -resolution 0.1 \
+save_image -resolution 0.2 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $out/placed.png
