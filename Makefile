@@ -37,7 +37,8 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pi
 PLACE_INPUTS     := flow/config.mk
 REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place check_floorplan check_floorplan_case clean_flow FORCE
+.PHONY: synth floorplan place check_floorplan check_floorplan_case check_constraints_case clean_flow FORCE
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -107,10 +108,89 @@ check_floorplan: place
 	PLACED_DEF=$(PLACE_DIR)/placed.def FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The case breaks the floorplan rules, so the check must fail on it.
+# The case breaks the floorplan rules, so the check must fail on it. A crash
+# also exits 1, so the summary line must be there as well.
 check_floorplan_case:
-	! PLACED_DEF=$(FLOORPLAN_CASE)/placed.def FLOW_CONFIG=$(FLOORPLAN_CASE)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	mkdir -p $(CI_DIR)
+	PLACED_DEF=$(FLOORPLAN_CASE)/placed.def FLOW_CONFIG=$(FLOORPLAN_CASE)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan_case.log 2>&1; test $$? -eq 1
+	grep -E '^check_floorplan: [0-9]+ misses' $(CI_DIR)/floorplan_case.log
 
 clean_flow:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+CI_DIR        := build/ci
+CI_STEPS      := ci-function ci-place ci-equiv ci-early ci-floorplan
+
+SIGNOFF_RUN   := signoff run signoff/recanati_tr.toml -j $(THREADS)
+SHIFT_SDC     := constraints/shift.sdc
+PLACED_DB     := $(RESULTS)/3_3_place_gp.odb
+
+# Every step runs even after one fails, so that a run reports them all.
+# .ci/run counts the lines of steps.txt.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt; \
+	done
+	@echo "==== summary"
+	@cat $(CI_DIR)/steps.txt
+	@test $$(grep -c ' pass ' $(CI_DIR)/steps.txt) -eq $(words $(CI_STEPS))
+
+# Lock, design, bench and mutants
+ci-function:
+	mkdir -p $(CI_DIR)
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/ci-function \
+	  > $(CI_DIR)/function.log 2>&1; status=$$?; cat $(CI_DIR)/function.log; test $$status -eq 0
+	scripts/signoff_verdict.sh $(CI_DIR)/function.log lock design bench mutants
+
+# Placed design in both modes, grid of the floorplan
+ci-place: place
+	mkdir -p $(CI_DIR)
+	PLACED_DB=$(PLACED_DB) PLACE_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_script,scripts/place_checks.tcl,$(CI_DIR)/place_func.log)
+	scripts/scan_log.sh $(CI_DIR)/place_func.log
+	grep '^place checks: 0 misses' $(CI_DIR)/place_func.log
+	PLACED_DB=$(PLACED_DB) PLACE_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_script,scripts/place_checks.tcl,$(CI_DIR)/place_shift.log)
+	scripts/scan_log.sh $(CI_DIR)/place_shift.log
+	grep '^place checks: 0 misses' $(CI_DIR)/place_shift.log
+	FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+	  $(call pnr_script,scripts/grid_check.tcl,$(CI_DIR)/grid.log)
+	scripts/scan_log.sh $(CI_DIR)/grid.log
+	test $$(grep -c '^pass  power grid' $(CI_DIR)/grid.log) -eq 2
+
+# Placed netlist against the RTL
+ci-equiv: place
+	PLACED_DB=$(PLACED_DB) NETLIST_DIR=$(PLACE_DIR) \
+	  $(call pnr_script,scripts/placed_netlist.tcl,$(PLACE_DIR)/netlist.log)
+	$(call equiv_run,$(BUILD)/equiv,$(PLACE_DIR)/placed_noscan.v)
+
+# Constraints and taps on the placed DEF
+ci-early: place
+	mkdir -p $(CI_DIR)
+	$(SIGNOFF_RUN) --early $(PLACE_DIR)/placed.def --out build/signoff/ci-early \
+	  > $(CI_DIR)/early.log 2>&1; status=$$?; cat $(CI_DIR)/early.log; test $$status -eq 0
+	scripts/signoff_verdict.sh $(CI_DIR)/early.log lock placement constrained exceptions sdc
+
+# Floorplan targets, and the own checks failing on bad inputs
+ci-floorplan: check_floorplan check_floorplan_case check_constraints_case
+
+# The case names a port that does not exist and leaves the sequence detector
+# outputs without an output delay, so both faults must be reported.
+CONSTRAINTS_CASE := tests/cases/place_sdc_bad
+
+check_constraints_case: place
+	mkdir -p $(CI_DIR)
+	PLACED_DB=$(PLACED_DB) PLACE_SDC=$(CONSTRAINTS_CASE)/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) scripts/place_checks.tcl > $(CI_DIR)/constraints_case.log 2>&1 || true
+	grep '^place checks: [1-9][0-9]* misses' $(CI_DIR)/constraints_case.log
+	grep '^FAIL  no unconstrained endpoint' $(CI_DIR)/constraints_case.log
+	scripts/scan_log.sh $(CI_DIR)/constraints_case.log > $(CI_DIR)/constraints_case.scan; test $$? -eq 1
+	grep 'a constraint matched nothing' $(CI_DIR)/constraints_case.scan

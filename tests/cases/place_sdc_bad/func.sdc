@@ -1,0 +1,113 @@
+# ==============================================================================
+# func.sdc                      Functional constraints with two faults
+# ==============================================================================
+# Times in ps, loads in fF.
+
+if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+set core_period 909
+set cfg_period  5000
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+set_load 4 [all_outputs]
+# The pattern names no port.
+set_load 8 [get_ports afe_level_*]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# clk_core: analog front end, west
+# ------------------------------------------------------------------------------
+set core_outside [at_mean_arrival clk_core]
+
+set_input_delay  {*}$core_outside -max 590 [get_ports adc_*]
+set_input_delay  {*}$core_outside -min 0   [get_ports adc_*]
+set_output_delay {*}$core_outside -max 590 [get_ports afe_*]
+set_output_delay {*}$core_outside -min 0   [get_ports afe_*]
+
+# ------------------------------------------------------------------------------
+# clk_core: formatter, south
+# ------------------------------------------------------------------------------
+set_input_delay  {*}$core_outside -max 410 [get_ports fmt_*]
+set_input_delay  {*}$core_outside -min 0   [get_ports fmt_*]
+
+# ------------------------------------------------------------------------------
+# clk_core: sequence detector, east
+# ------------------------------------------------------------------------------
+# The sequence detector outputs have no output delay.
+
+# ------------------------------------------------------------------------------
+# clk_cfg: register port, south
+# ------------------------------------------------------------------------------
+set cfg_outside [at_mean_arrival clk_cfg]
+
+set_input_delay  {*}$cfg_outside -max 2250 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay  {*}$cfg_outside -min 0    [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_output_delay {*}$cfg_outside -max 2250 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$cfg_outside -min 0    [get_ports {cfg_ack cfg_rdata*}]
+
+# ------------------------------------------------------------------------------
+# Crossings between clk_core and clk_cfg
+# ------------------------------------------------------------------------------
+# Every crossing passes a two-flop synchronizer, and the words beside the
+# request stay held until the far side acknowledges. Each crossing wire must
+# settle within one clk_core cycle, the shorter period, so that held data is
+# stable by the first edge that can see the synchronized request.
+set crossing_bound $core_period
+
+# Asynchronous clocks: bound the wire, not the phase.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# Asynchronous clocks: bound the wire, not the phase.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+# The resets are asserted asynchronously and released through a synchronizer
+# in their own domain, so the wire to the synchronizer is bounded to one cycle.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# Released through a synchronizer, so there is no hold relation at the port.
+set_false_path -hold -from [get_ports core_rst_n]
+# The register port reset is bounded to one clk_cfg cycle for the same reason.
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
+# Released through a synchronizer, so there is no hold relation at the port.
+set_false_path -hold -from [get_ports cfg_rst_n]
