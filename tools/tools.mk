@@ -27,7 +27,14 @@ endef
 # The ORFS stages run on the layout tool, so every stage call carries it.
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
+PNR_RUN        = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
 # pnr_script SCRIPT LOG: run one own OpenROAD Tcl script in the layout tool
 define pnr_script
-	$(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	$(PNR_RUN) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+include tools/equiv.mk
