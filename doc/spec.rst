@@ -377,9 +377,20 @@ cycle c + 2 on. Pulses on consecutive cycles give consecutive loads.
 ========
 
 EQ_TAPS is chosen from the cell count of the first synthesis of the full
-design. The counts and the choice are recorded in the Recanati-TR run
-records. The value in force is the default of the parameter in the top
-module.
+design, to come nearest 50,000 cells within 6 to 12. The counts are given in
+the following table (run r01 of the Recanati-TR run records).
+
+=======  ======  =========
+EQ_TAPS  Cells   Registers
+=======  ======  =========
+6        12,695  1,850
+8        14,021  2,042
+12       16,952  2,427
+=======  ======  =========
+
+EQ_TAPS is 12, the largest legal value, and the design then holds about a
+third of the planned 50,000 cells. No logic is added to reach that size. The
+value in force is the default of the parameter in the top module.
 
 10 Clocks, resets and gating
 ============================
