@@ -82,6 +82,26 @@ set_output_delay {*}$cfg_outside -max 2250 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$cfg_outside -min 0    [get_ports {cfg_ack cfg_rdata*}]
 
 # ------------------------------------------------------------------------------
+# Scan pins, south
+# ------------------------------------------------------------------------------
+# The chains end on functional registers, so scan_out toggles in this mode
+# too, and scan_in reaches the first register of each chain. The pins keep
+# the formatter budget, so that the flow also repairs hold from scan_in for
+# shift mode.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$core_outside -max 410 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 410 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
+
+set_input_delay  {*}$cfg_outside  -max 410 [get_ports {scan_in[7]}]
+set_input_delay  {*}$cfg_outside  -min 0   [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_outside  -max 410 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_outside  -min 0   [get_ports {scan_out[7]}]
+
+# ------------------------------------------------------------------------------
 # Crossings between clk_core and clk_cfg
 # ------------------------------------------------------------------------------
 # Every crossing passes a two-flop synchronizer, and the words beside the

@@ -51,8 +51,33 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_MAP         = $(PROJECT_DIR)/build/$(DESIGN_NAME)/scan/chains.txt
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                -root_buf BUFx16f_ASAP7_75t_L -max_slew 40 -max_skew 25
+
+# Timing is repaired in the hook, once the constraints see the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export CLOSURE_SDC            = $(SDC_FILE)
+
+# Every fakeram input needs about 50 ps of hold at each corner, on top of this.
+export HOLD_SLACK_MARGIN      = 15
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

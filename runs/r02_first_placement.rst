@@ -46,6 +46,6 @@ from the NCO phase in the cycle before, so the 6x8 products start late in
 their cycle. The equalizer products and partial sums, which synthesis had
 expected to be the worst, have 40 ps or more to spare after placement.
 
-Placed timing is within the milestone's bar (WNS no worse than about -45 ps),
+Placed timing is within about 5% of the period (WNS no worse than about -45 ps),
 so no RTL change was made. Not checked in this run: the clock tree and its
 skew, hold, routing and the fast corner.

@@ -3,3 +3,7 @@ r01,d7cf473,synthesis,6,12695,1649,na,na,na,na,na,first synthesis of the full de
 r01,d7cf473,synthesis,8,14021,1859,na,na,na,na,na,first synthesis at the planned EQ_TAPS
 r01,d7cf473,synthesis,12,16952,2301,na,na,na,na,na,first synthesis at the largest legal EQ_TAPS
 r02,91afebc,global placement,12,17883,2661,26.2,0.0,na,na,na,first placement on the designed floorplan at 909 ps
+r03,4d96549+,clock tree,12,na,na,-1161,na,2,na,na,SRAM clock pins hung on the store gate output alone; fixed by a subtree and a higher tap
+r04,4d96549+,routed GDS,12,18436,2739,22.3,0.0,9.3,6,0,first routed GDS with 25% global route reserve on every layer
+r04,4d96549+,routed GDS,12,18429,2739,31.2,0.0,5.6,1,0,global route reserve lowered to 15% on M4 to M7
+r05,4d96549+,routed GDS,12,18560,2750,28.2,0.0,13.2,0,0,scan pins on the formatter budget in func mode; store gate stops at the root buffer

@@ -1,0 +1,138 @@
+# ==============================================================================
+# backend.mk                    Clock tree, routing, GDS and hand-off views
+# ==============================================================================
+
+VIEWS_DIR     := $(BUILD)/views
+CLOCK_DIR     := $(BUILD)/clock
+SIGNOFF_OUT   := build/signoff/layout
+SIGNOFF_TOML  := signoff/recanati_tr.toml
+
+FINAL_DB      := $(RESULTS)/6_final.odb
+FINAL_DEF     := $(RESULTS)/6_final.def
+FINAL_GDS     := $(RESULTS)/6_final.gds
+
+# The stitch hook runs inside global placement.
+PLACE_INPUTS  += flow/scan_stitch.tcl
+
+CTS_INPUTS    := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
+GRT_INPUTS    := flow/config.mk flow/global_route.tcl
+ROUTE_INPUTS  := flow/config.mk
+FINAL_INPUTS  := flow/config.mk flow/final_report.tcl
+VIEWS_INPUTS  := scripts/views.tcl $(FUNC_SDC)
+
+.PHONY: detail_place cts grt route final gds views clock_report signoff-layout
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+$(KEYS)/detail_place.key: $(RESULTS)/3_3_place_gp.odb FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/place.key flow/config.mk
+
+$(KEYS)/cts.key: $(RESULTS)/3_place.odb FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/detail_place.key $(CTS_INPUTS)
+
+$(KEYS)/grt.key: $(RESULTS)/4_cts.odb FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/cts.key $(GRT_INPUTS)
+
+$(KEYS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/grt.key $(ROUTE_INPUTS)
+
+$(KEYS)/final.key: $(RESULTS)/5_route.odb FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/route.key $(FINAL_INPUTS)
+
+$(KEYS)/gds.key: $(FINAL_DEF) FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/final.key
+
+$(KEYS)/views.key: $(FINAL_GDS) FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/gds.key $(VIEWS_INPUTS)
+
+# ------------------------------------------------------------------------------
+# Placement repair and legalization
+# ------------------------------------------------------------------------------
+detail_place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(KEYS)/detail_place.key
+	$(call stage_start,detail_place)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call stage_end,detail_place)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key
+	$(call stage_start,cts)
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call stage_end,cts)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
+	$(call stage_start,grt)
+	$(ORFS) do-5_1_grt
+	$(call stage_end,grt)
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(KEYS)/route.key
+	$(call stage_start,route)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_end,route)
+
+# ------------------------------------------------------------------------------
+# Final database, DEF and GDS
+# ------------------------------------------------------------------------------
+final: $(FINAL_DEF)
+
+$(FINAL_DEF): $(KEYS)/final.key
+	$(call stage_start,final)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call stage_end,final)
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(KEYS)/gds.key
+	$(call stage_start,gds)
+	$(ORFS) do-gds
+	$(call stage_end,gds)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each corner is written in a session of its own, from constraints without the
+# input driving cells, which would otherwise be counted into every arc.
+views: $(VIEWS_DIR)/recanati_tr.gds
+
+$(VIEWS_DIR)/recanati_tr.gds: $(KEYS)/views.key
+	$(call stage_start,views)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/recanati_tr.sdc
+	for corner in SS TT FF; do \
+	  VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_script,scripts/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/recanati_tr.v
+	cp $(FINAL_DEF) $(VIEWS_DIR)/recanati_tr.def
+	cp $(FINAL_GDS) $@
+	$(call stage_end,views)
+
+# ------------------------------------------------------------------------------
+# Clock tree report
+# ------------------------------------------------------------------------------
+clock_report: $(FINAL_DEF)
+	mkdir -p $(CLOCK_DIR)
+	for corner in SS FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_DIR=$(CLOCK_DIR) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_script,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_$$corner.log) || exit 1; \
+	done
+	@cat $(CLOCK_DIR)/clock_SS.txt $(CLOCK_DIR)/clock_FF.txt
+
+# ------------------------------------------------------------------------------
+# Layout sign-off
+# ------------------------------------------------------------------------------
+signoff-layout: $(FINAL_GDS)
+	signoff run $(SIGNOFF_TOML) --only slack,electrical,clocks,placement,routing --out $(SIGNOFF_OUT)
