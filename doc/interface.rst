@@ -13,9 +13,9 @@ Every signal port carries its interface prefix. Input and output delays count
 from the mean clock arrival at the block's registers. The ports are listed in
 the following table.
 
-=====================  =====  ===  =========  =============================================
+=====================  =====  ===  =========  ==================================================
 Port                   Width  Dir  Clock      Function
-=====================  =====  ===  =========  =============================================
+=====================  =====  ===  =========  ==================================================
 clk_core               1      in              core clock, 1.1 GHz
 clk_cfg                1      in              register port clock, 200 MHz
 core_rst_n             1      in   async      core reset, active low
@@ -43,8 +43,8 @@ cfg_ack                1      out  clk_cfg    acknowledge
 cfg_rdata              32     out  clk_cfg    read data, zero while cfg_ack is low
 scan_en                1      in              scan shift enable, 0 in functional mode
 scan_in                8      in              scan chain inputs, chain 7 on clk_cfg
-scan_out               8      out             scan chain outputs
-=====================  =====  ===  =========  =============================================
+scan_out               8      out             scan chain outputs, no function in functional mode
+=====================  =====  ===  =========  ==================================================
 
 The port timing budgets are given in the following table.
 

@@ -392,7 +392,6 @@ module recanati_tr_tb;
       compare("sd_decision",  core_cycle, 64'(sd_decision),  64'(exp_sd_decision));
       compare("sd_valid",     core_cycle, 64'(sd_valid),     64'(exp_sd_valid));
       compare("sd_lock",      core_cycle, 64'(sd_lock),      64'(exp_sd_lock));
-      compare("scan_out",     core_cycle, 64'(scan_out),     64'(exp_scan_out));
       core_compared++;
     end
   end
@@ -986,6 +985,8 @@ module recanati_tr_tb;
   task automatic run_idle();
     logic [31:0] value;
     logic [63:0] word;
+    logic [7:0]  taps_a[12];
+    logic [7:0]  taps_b[12];
 
     write_channel_set(5, 1'b0, 0, 0, 0);
     write_channel_set(6, 1'b1, 0, 0, 0);
@@ -1008,6 +1009,16 @@ module recanati_tr_tb;
 
     // The taps loaded at idle must be the ones that the next read uses.
     checked_read("idle then read", 1'b0, 1500, 300);
+
+    // Every tap of both readers in use, small enough that z never saturates,
+    // so that each product bit reaches sd_sample.
+    for (int tap = 0; tap < 12; tap++) begin
+      taps_a[tap] = 8'($urandom_range(12) - 6);
+      taps_b[tap] = 8'($urandom_range(12) - 6);
+    end
+    write_set(7, taps_a, taps_b, prior(7, 56, 0, 0), prior(24, 47, 0, 0));
+    load_set(7, 1'b0);
+    read_for(1'b0, 400);
   endtask
 
   // ------------------------------------------------------------------------

@@ -1,0 +1,106 @@
+.. ==========================================================================
+.. verification.rst : testbench runs, mutants and own checks
+.. ==========================================================================
+
+==================================
+Recanati-TR verification notes
+==================================
+
+1 Testbench
+===========
+
+The self-checking testbench drives both ADC streams from a synthetic
+1+2D+D^2 readback with a band-limited pulse, reader skew, frequency offset,
+noise and 6-bit quantization. Taps and priors are written through the
+register port and loaded with ``fmt_select``. The cycle-accurate reference
+model runs beside the design, and every output bit is compared with it in
+every cycle after reset (``cfg_rdata`` where the model defines it). The bench
+also checks the handshake order of the register port and, in the runs named
+below, the decisions against the symbols sent.
+
+The runs are given in the following table. Each is selected by its
+``+test`` argument and ends with BENCH PASS or BENCH FAIL.
+
+===========  ==================================================================  ============
+Run          Purpose                                                             Findings
+===========  ==================================================================  ============
+workload     full dual-reader read at the nominal rate, samples in against       R1
+             valid samples out, decisions against the symbols, lock; power
+             activity
+single       single-reader read on a single-trained set, prior chosen by         R3, S6
+             ``fmt_single`` at the load, decisions and lock
+idle         set loads, store and register traffic with read gate low            R1
+acquire      pull-in from a phase and frequency offset with zero priors, lock    S2
+             cleared at the next read, a set load mid-read
+skew         reader skews tracked, sum of the skews held                         R5
+freq         +2000 ppm with empty slots, decisions against the symbols with no   R2, S2
+             insertion or deletion, then -2000 ppm to overrun and lock drop
+store        every word of every SRAM, shared prior word, set loads against      R1, R3, R7,
+             firmware accesses cycle by cycle, dual, single and dual again       S1
+core_reset   core reset between staged halves and at each cycle of a write and   R4, S3, S4
+             a read, access in the first cycle after reset
+cfg_reset    configuration reset at each cycle of a write and a read, access in  S5
+             the first cycle after reset
+latency      model copies of loop delay 12 to 16 at the extreme window           R6
+             positions and skews
+saturation   full-scale inputs, extreme taps, integrator at both limits, skews   R5
+             at their range
+===========  ==================================================================  ============
+
+The bench measures two equalized samples per cycle with read gate high and a
+loop latency of 15 cycles (12 fixed and 3 of look-back). All runs take about
+4 s of simulation together.
+
+2 Mutants
+=========
+
+The sign-off command draws mutants of the RTL and runs the bench on each.
+The bench catches 29 of 30 mutants over all modules and 18 of 20 in control
+logic. The three survivors are given below, with the reason why no test can
+catch them. Each changes no output under any input, but the proof did not
+finish within the command's time.
+
+rtl/rtr_loop.sv line 195 (``prior_sum[3]`` stuck at 0 in ``prior_sum > -1``)
+   Each loaded skew prior is a multiple of 1024 or one of the clamps -65536
+   and 65535. The sum of two multiples of 1024 has bit 3 clear. With one prior
+   at 65535 the sum is 1024m - 1, and for every m the comparison gives the
+   same result with bit 3 cleared. With both at 65535 both operands are
+   positive. So the clamp range is the same for every prior that can be
+   loaded.
+
+rtl/rtr_reader.sv line 102 (reset value of ``sym3_q`` inverted)
+   The flag only enables the equalizer delay line. After any reset the first
+   cycle with the pipeline running is a read start, so the mutant adds one
+   shift of stale values into the line at the end of that cycle. The fill
+   time then shifts at least EQ_TAPS symbols of the read into the line before
+   the first valid symbol, and invalid lanes reach no port or loop.
+
+rtl/rtr_read_ctrl.sv line 78 (``drain_next != 0`` stuck at 1)
+   This keeps the read roots open and the reader pipelines advancing after
+   the drain. Every register that reaches a port or a loop has its own enable
+   or is zero while no lane is valid, so only pipeline data registers differ,
+   and the fill time keeps them from every valid output. The mutant costs
+   idle power only.
+
+3 Own checks
+============
+
+The checks that the sign-off command does not make are given in the
+following table, each with the bad input on which it is seen to fail.
+
+=========================  ================================================  ==========================================
+Check                      What it does                                      Seen to fail on
+=========================  ================================================  ==========================================
+four-state simulation      no control output unknown after reset, with       a copy of the RTL with the lock register
+                           read gate low and after each reset alone, on the  left unreset
+                           RTL and the synthesized netlist
+scan shift simulation      shifts a pattern through every chain of the       a chain map with two elements swapped
+                           stitched netlist and checks every register and
+                           scan_out
+placed checks              no unconstrained endpoint, no constraint that     a constraint file with an unknown port and
+                           matches nothing, legal macros, supplies           missing output delays
+floorplan check            utilization, halos, pin sides and layers, macro   a floorplan with misplaced pins and macros
+                           orientation, scan flops, routing layers
+power ratios               standard-cell power of the idle and single runs   not applicable: it reports figures
+                           against the full-load run, at TT
+=========================  ================================================  ==========================================

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# power.sh : standard-cell power of the workload, single and idle runs
+# ==========================================================================
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+def=${POWER_DEF:-build/recanati_tr/place/placed.def}
+spef=${POWER_SPEF:-}
+out=${POWER_DIR:-build/verify/power}
+export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+openroad="openroad -exit -no_init -no_splash -threads 1"
+
+test -s "$def" || { echo "power: FAIL, no layout $def" >&2; exit 2; }
+mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# Netlist of the layout and its models
+# ----------------------------------------------------------------------------
+
+POWER_DIR=$out POWER_DEF=$def $openroad scripts/power_netlist.tcl > "$out/netlist.log" 2>&1 \
+  || { tail -20 "$out/netlist.log"; exit 1; }
+scripts/sim_models.sh "$out/models" "$out/netlist.v" > "$out/models.log"
+
+list=$out/files.f
+printf '%s\n' "$out/models/cells.v" "$out/models/sram.v" "$out/netlist.v" rtl/rtr_interp_pkg.sv \
+  model/rtr_model.sv tb/rtr_readback_pkg.sv tb/recanati_tr_tb.sv tb/recanati_tr_power_tb.sv > "$list"
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# ----------------------------------------------------------------------------
+# Activity and power of each run
+# ----------------------------------------------------------------------------
+
+for run in workload single idle; do
+  work=$out/$run
+  mkdir -p "$work"
+  tools/verify_sim.sh "$list" recanati_tr_power_tb --random-start 1 recanati_tr -DFUNCTIONAL \
+    +test=$run +period_ns="$period" +dump="$work/activity.vcd" > "$work/sim.log" 2>&1 || true
+  if [ "$(grep -E '^BENCH (PASS|FAIL)' "$work/sim.log" | tail -1)" != "BENCH PASS" ]; then
+    echo "power: FAIL, the $run run does not pass on the netlist ($work/sim.log)"
+    exit 1
+  fi
+
+  from=$(awk -v key="${run}_from_ns" '$1 == "FIGURE" && $2 == key {print $3}' "$work/sim.log")
+  to=$(awk -v key="${run}_to_ns" '$1 == "FIGURE" && $2 == key {print $3}' "$work/sim.log")
+  test -n "$from" -a -n "$to" || { echo "power: FAIL, no window in $work/sim.log"; exit 1; }
+  python3 scripts/vcd_window.py "$work/activity.vcd" --from-ns "$from" --to-ns "$to" -o "$work/window.vcd"
+  rm -f "$work/activity.vcd"
+
+  POWER_DEF=$def POWER_SPEF=$spef POWER_VCD=$work/window.vcd POWER_SCOPE=recanati_tr_power_tb/bench/dut \
+    POWER_REPORT=$work/power.rpt $openroad scripts/power.tcl > "$work/power.log" 2>&1 &
+done
+wait
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+python3 scripts/power_figures.py --dir "$out" -o build/verify/power.txt

@@ -1,0 +1,46 @@
+# ==============================================================================
+# power.tcl                     Power of one bench window at TT
+# ==============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set report   $::env(POWER_REPORT)
+
+# ------------------------------------------------------------------------------
+# Typical corner
+# ------------------------------------------------------------------------------
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_TT_nldm_*.lib*] {
+    read_liberty $lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(POWER_DEF)
+
+read_sdc constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+    set parasitics "extracted ($::env(POWER_SPEF))"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+# ------------------------------------------------------------------------------
+# Activity and power
+# ------------------------------------------------------------------------------
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+report_activity_annotation > $report.annotation
+
+set file [open $report w]
+puts $file "parasitics $parasitics"
+close $file
+report_power -digits 6 >> $report

@@ -18,7 +18,7 @@ the channel between.*
 
 ## Status
 
-The design is **not signed off**. It is at the first milestone: RTL, model
+The design is **not signed off**. RTL, model
 and testbench complete and passing, placed on the designed floorplan. The
 clock tree, routing, GDS and the full sign-off run are not done yet.
 
