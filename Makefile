@@ -37,7 +37,9 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pi
 PLACE_INPUTS     := flow/config.mk
 REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place check_floorplan check_floorplan_case check_constraints_case clean_flow FORCE
+.DEFAULT_GOAL := all
+
+.PHONY: all synth floorplan place check_floorplan check_floorplan_case check_constraints_case clean_flow FORCE
 .PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
 
 # ------------------------------------------------------------------------------
@@ -194,3 +196,42 @@ check_constraints_case: place
 	grep '^FAIL  no unconstrained endpoint' $(CI_DIR)/constraints_case.log
 	scripts/scan_log.sh $(CI_DIR)/constraints_case.log > $(CI_DIR)/constraints_case.scan; test $$? -eq 1
 	grep 'a constraint matched nothing' $(CI_DIR)/constraints_case.scan
+
+# ------------------------------------------------------------------------------
+# Back end, own checks, hand-off views and sign-off
+# ------------------------------------------------------------------------------
+include make/backend.mk
+include make/verify.mk
+
+# The hand-off views: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC.
+all: views
+
+SIGNOFF_DIR   := build/signoff/$(TOP)
+SIGNOFF_STEPS := signoff-full clock_report final_figures xcheck xcheck_netlist xcheck_case \
+                 scan_shift scan_case power
+
+# Every step runs even after one fails, so that one run lists every miss.
+signoff: views
+	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/steps.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DIR)/steps.txt; \
+	done
+	@echo "==== summary"
+	@cat $(SIGNOFF_DIR)/steps.txt
+	@test $$(grep -c ' pass ' $(SIGNOFF_DIR)/steps.txt) -eq $(words $(SIGNOFF_STEPS))
+
+# The whole sign-off run. OPEN passes here, because every miss it reports is
+# on the pending list.
+signoff-full: views
+	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; status=$$?; \
+	  tail -60 $(SIGNOFF_DIR)/run.log; test $$status -eq 0
+	scripts/signoff_verdict.sh $(SIGNOFF_DIR)/run.log
+
+final_figures: $(FINAL_DEF)
+	FINAL_DB=$(FINAL_DB) FIGURES_OUT=$(BUILD)/final_figures.txt \
+	  $(call pnr_script,scripts/final_figures.tcl,$(BUILD)/final_figures.log)
+	@cat $(BUILD)/final_figures.txt
+
