@@ -55,10 +55,13 @@ loop latency of 15 cycles (12 fixed and 3 of look-back). All runs take about
 =========
 
 The sign-off command draws mutants of the RTL and runs the bench on each.
-The bench catches 29 of 30 mutants over all modules and 18 of 20 in control
-logic. The three survivors are given below, with the reason why no test can
-catch them. Each changes no output under any input, but the proof did not
-finish within the command's time.
+In run r06 the bench catches 29 of 30 mutants over all modules and 19 of 20
+in control logic. An earlier draw left a product bit of a high equalizer tap
+alive, because the channel taps are zero beyond the fifth tap, so the idle
+run now loads a set that uses all twelve taps. The two survivors of run r06,
+and one that the command set aside by its own rule, are given below with the
+reason why no test can catch them. Each changes no output under any input,
+but the proof did not finish within the command's time.
 
 rtl/rtr_loop.sv line 195 (``prior_sum[3]`` stuck at 0 in ``prior_sum > -1``)
    Each loaded skew prior is a multiple of 1024 or one of the clamps -65536

@@ -20,7 +20,7 @@ ROUTE_INPUTS  := flow/config.mk
 FINAL_INPUTS  := flow/config.mk flow/final_report.tcl
 VIEWS_INPUTS  := scripts/views.tcl $(FUNC_SDC)
 
-.PHONY: detail_place cts grt route final gds views clock_report signoff-layout
+.PHONY: detail_place cts grt route final gds views clock_report signoff-layout layout_image
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -136,3 +136,10 @@ clock_report: $(FINAL_DEF)
 # ------------------------------------------------------------------------------
 signoff-layout: $(FINAL_GDS)
 	signoff run $(SIGNOFF_TOML) --only slack,electrical,clocks,placement,routing --out $(SIGNOFF_OUT)
+
+# ------------------------------------------------------------------------------
+# Picture of the routed layout
+# ------------------------------------------------------------------------------
+layout_image: views
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(VIEWS_DIR)/recanati_tr.def \
+	  IMAGE_OUT=$(VIEWS_DIR)/layout.png $(OPENROAD) scripts/layout_image.tcl > $(VIEWS_DIR)/layout_image.log 2>&1

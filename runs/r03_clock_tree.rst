@@ -2,9 +2,9 @@
 .. r03_clock_tree.rst : SRAM clocks on the first clock tree
 .. ==========================================================================
 
-===========================================
+============================================
 Run r03: SRAM clocks on the first clock tree
-===========================================
+============================================
 
 The placed design of run r02 was stitched into eight scan chains after global
 placement, legalized, and given a clock tree with the SRAM clock pins taken

@@ -7,3 +7,4 @@ r03,4d96549+,clock tree,12,na,na,-1161,na,2,na,na,SRAM clock pins hung on the st
 r04,4d96549+,routed GDS,12,18436,2739,22.3,0.0,9.3,6,0,first routed GDS with 25% global route reserve on every layer
 r04,4d96549+,routed GDS,12,18429,2739,31.2,0.0,5.6,1,0,global route reserve lowered to 15% on M4 to M7
 r05,4d96549+,routed GDS,12,18560,2750,28.2,0.0,13.2,0,0,scan pins on the formatter budget in func mode; store gate stops at the root buffer
+r06,dc71f20,sign-off,12,18560,2750,28.2,0.0,13.2,0,0,whole sign-off: SIGNOFF PASS; single-reader power 70.3% against 62%

@@ -10,56 +10,59 @@ two skew loops align the readers. Eight 256x64 SRAMs hold taps and priors for
 block is one flat ASAP7 macro, `recanati_tr`, closed at 909 ps at SS and held
 at FF, with fine-grained clock gating and full scan.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/layout.png)
 
-*Placed layout at EQ_TAPS 12 (run r02): reader A's SRAM block in the
-north-east corner, reader B's in the south-east, logic west of them and in
-the channel between.*
+*Routed layout (run r06): reader A's SRAM block in the north-east corner,
+reader B's in the south-east, logic west of them and in the channel between.
+Supplies and fill are hidden.*
 
 ## Status
 
-The design is **not signed off**. RTL, model
-and testbench complete and passing, placed on the designed floorplan. The
-clock tree, routing, GDS and the full sign-off run are not done yet.
+The design is **not signed off**. The sign-off command gives SIGNOFF PASS on
+the routed layout in both modes at SS, TT and FF (run r06), and every own
+check passes except one: single-reader power is 70.3% of full load against
+the limit of 62%. That miss stands in `signoff/pending`.
 
 The targets against the measured results are given in the following table.
-Figures come from commit 9e7e6d1 unless a row says otherwise.
+All figures come from run r06 on commit dc71f20.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Equalized samples per cycle, read gate high | 2.0 | 2.00 | bench workload | met |
 | Loop latency, ADC register to interpolator phase | 16 cycles | 15 | bench latency | met |
-| Cells | about 50,000 | 16,952 (synthesis), 17,883 (placed) | r01, r02 | short, see below |
-| Setup at SS, placed, ideal clocks | WNS >= about -45 ps | +26.2 ps | r02 | met at placement |
-| Starting utilization | 54% | 54.0% | r02 | met |
-| Outline aspect | about 1.5:1 | 1.51 | r02 | met |
-| SLVT share | at most 32% | 13.7% (placed) | r02 | met at placement |
-| Setup and hold at SS and FF, routed | no negative slack | not run | | open |
-| Static IR drop per rail | 3% | not run | | open |
-| Idle power / full load | at most 15% | not run | | open |
-| Single-reader power / full load | at most 62% | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| Setup at SS, func and shift | no negative slack | +28.2 ps | sign-off | met |
+| Hold at FF and SS, func and shift | no negative slack | +13.2 ps | sign-off | met |
+| Static IR drop per rail, SRAMs at 3 mW | 3% | 0.72% | sign-off | met (estimate) |
+| DRC, LVS, routing | clean | clean | sign-off | met |
+| SLVT share | at most 32% | 12.6% | own check | met |
+| Idle standard-cell power / full load | at most 15% | 5.1% | own check, TT | met |
+| Single-reader standard-cell power / full load | at most 62% | 70.3% | own check, TT | **missed** |
+| Starting utilization | 54% | 54.0% | floorplan | met |
+| Outline | about 1.5:1 | 154.062 x 103.680 um die, 1.51 | floorplan | met |
+| Cells | about 50,000 | 16,944 synthesized, 18,560 placed | r01, r06 | short, see below |
 
 EQ_TAPS is 12, the largest value the plan allows. The design then holds about
 17,000 cells, a third of the 50,000 planned, and no logic is added to reach
-that size (run r01).
+that size (run r01). The SRAM paths and SRAM power rest on the typical-only
+SRAM model, so those figures are estimates.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow through global placement with its checks, equivalence, early sign-off |
-| `make synth` | synthesis at SS |
-| `make place` | floorplan, power grid, scan swap and global placement; placed DEF, timing report and picture in `build/recanati_tr/place/` |
-| `make check_floorplan` | placed design against the floorplan and scan targets |
+| `make ci` | the test command: bench and mutants, flow through global placement with its checks, equivalence, early sign-off, floorplan checks |
+| `make` | RTL to the hand-off views in `build/recanati_tr/views/`: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, DEF, SDC |
+| `make signoff` | the hand-off views, then the whole sign-off run and every own check, listing each miss |
+| `make place` | synthesis, floorplan, power grid, scan swap, global placement and the placed timing report |
+| `make power` | standard-cell power of the bench's workload, single and idle windows on the routed netlist |
 | `scripts/run_bench.sh [RUN..]` | testbench runs in Verilator |
 
 `build/` is a working folder and is never committed. The flow needs the
 installed tools: the `signoff` command (the project's sign-off; only
-SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform,
-OpenROAD, Yosys, Verilator, Python 3, and the team's synthesis, layout,
-simulation and equivalence tools, whose versions and steps are in
-[tools/README.rst](tools/README.rst).
+SIGNOFF PASS with every own check passing is signed off),
+OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator,
+Python 3, and the team's synthesis, layout, simulation and equivalence tools,
+whose versions and steps are in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
@@ -68,5 +71,7 @@ simulation and equivalence tools, whose versions and steps are in
 | [doc/spec.rst](doc/spec.rst) | specification: number formats, pipeline, loops, store, clocks and gating |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, register-port handshake, resets, ordering of requests |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, SRAM blocks, pins and power grid |
+| [doc/integration.rst](doc/integration.rst) | what the SoC must provide and may assume |
+| [doc/verification.rst](doc/verification.rst) | bench runs, surviving mutants, own checks |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
-| [runs/](runs/) | run table and records |
+| [runs/](runs/) | run table, sign-off figures and run records |
