@@ -145,12 +145,12 @@ ci:
 	@cat $(CI_DIR)/steps.txt
 	@test $$(grep -c ' pass ' $(CI_DIR)/steps.txt) -eq $(words $(CI_STEPS))
 
-# Lock, design, bench and mutants
+# Lock, design, bench, coverage and mutants
 ci-function:
 	mkdir -p $(CI_DIR)
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/ci-function \
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
 	  > $(CI_DIR)/function.log 2>&1; status=$$?; cat $(CI_DIR)/function.log; test $$status -eq 0
-	scripts/signoff_verdict.sh $(CI_DIR)/function.log lock design bench mutants
+	scripts/signoff_verdict.sh $(CI_DIR)/function.log lock design bench coverage mutants
 
 # Placed design in both modes, grid of the floorplan
 ci-place: place
