@@ -204,6 +204,12 @@ stage 9::
 Since abs(f) < 2^15 and abs(Pterm) < 2^19, raw1 lies between -2^20 and
 2^15, so W is then -1 or 0.
 
+The NCO state is held in two copies, one for each reader's window position,
+loaded with the same value at the same edges. Reader B's copy is gated with
+reader B's dual-mode condition and is also set at every read start, so the
+copies are equal whenever held_single is 0. The PHASE and STATUS registers
+show reader A's copy.
+
 The delay of the interpolation point falls by 2f per cycle when the symbol
 period exceeds the sample period (f > 0). When the shared position would
 pass its lower edge (w2 = -2), samples outnumber symbols, and the next cycle
@@ -234,8 +240,9 @@ each symbol n::
 
 b is 0 when held_single is 1 in the cycle in which P_A(n) and P_B(n) are in
 stage 5, and 1 otherwise. In single-reader mode reader B's partial sum is
-forced to zero at the joint adder, and p_B(n) is zero as well. Taps g_r[i]
-with i >= T do not exist in the block.
+forced to zero at the joint adder. The p_A and p_B registers hold in
+single-reader mode, because only the skew loops read them. Taps g_r[i] with
+i >= T do not exist in the block.
 
 5.2 Slicer and timing errors
 ----------------------------
@@ -254,7 +261,9 @@ symbol n, in order::
 
 and the history then takes symbol n. A cycle's TE_J, TE_A and TE_B are the
 sums of its valid symbols' terms, and its SE is the sum of abs(z - 32 d)
-over them. All four are zero in a cycle without a valid symbol.
+over them. All four are zero in a cycle without a valid symbol. In
+single-reader mode e_A, e_B, pAp, pBp, TE_A and TE_B hold, since both skew
+loops hold (section 6.2). A read start still clears pAp and pBp.
 
 The terms are formed from the stage-6 registers and registered in stage 7,
 and summed into stage 8. The history is a stage-7 register. It takes the last
@@ -432,8 +441,10 @@ store        a set load or a store access
 Leaf gates cover register groups with their own enables: tap and prior
 registers on a load, history and pipeline registers on read cycles, the
 register port on an access. In single-reader mode reader B's interpolator,
-equalizer half and skew loop are gated, and its partial sum is forced to zero
-at the joint adder. Gating never changes what the ports show.
+equalizer half, NCO copy and skew loop are gated, as are p_A, p_B, the
+reader terms of the detector and TE_A and TE_B, and reader B's partial sum
+is forced to zero at the joint adder. Gating never changes what the ports
+show.
 
 10.3 Scan
 ---------

@@ -85,6 +85,12 @@ rtl/rtr_read_ctrl.sv line 78 (``drain_next != 0`` stuck at 1)
    and the fill time keeps them from every valid output. The mutant costs
    idle power only.
 
+rtl/rtr_loop.sv, the start term of reader B's NCO copy enable inverted
+   Reader B's copy of the NCO state then misses the read-start value after a
+   single read and differs from reader A's copy only in the cycle after c0.
+   Reader B's symbols of that cycle lie within the fill time, so no port
+   changes.
+
 3 Own checks
 ============
 

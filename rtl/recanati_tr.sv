@@ -111,9 +111,12 @@ module recanati_tr #(
   logic [11:0] te_b;
   logic [7:0]  se;
   logic        te_valid;
-  logic [1:0]  nco_w;
-  logic [19:0] nco_phi;
-  logic        nco_one;
+  logic [1:0]  nco_w_a;
+  logic [19:0] nco_phi_a;
+  logic        nco_one_a;
+  logic [1:0]  nco_w_b;
+  logic [19:0] nco_phi_b;
+  logic        nco_one_b;
   logic [17:0] skew_a;
   logic [17:0] skew_b;
   logic [23:0] integ;
@@ -156,7 +159,7 @@ module recanati_tr #(
     .scan_en          (scan_en),
     .fmt_read_gate    (fmt_read_gate),
     .fmt_single       (fmt_single),
-    .nco_one          (nco_one),
+    .nco_one          (nco_one_a),
     .rg               (rg),
     .single_q         (single_q),
     .start            (start),
@@ -181,9 +184,9 @@ module recanati_tr #(
     .advance  (active),
     .adc_data (adc_a_data),
     .sym0     (sym0),
-    .one0     (nco_one),
-    .nco_w    (nco_w),
-    .nco_phi  (nco_phi),
+    .one0     (nco_one_a),
+    .nco_w    (nco_w_a),
+    .nco_phi  (nco_phi_a),
     .skew     (skew_a),
     .tap_load (load),
     .tap_word (tap_word_a),
@@ -200,9 +203,9 @@ module recanati_tr #(
     .advance  (active),
     .adc_data (adc_b_data),
     .sym0     (sym0),
-    .one0     (nco_one),
-    .nco_w    (nco_w),
-    .nco_phi  (nco_phi),
+    .one0     (nco_one_b),
+    .nco_w    (nco_w_b),
+    .nco_phi  (nco_phi_b),
     .skew     (skew_b),
     .tap_load (load),
     .tap_word (tap_word_b),
@@ -216,6 +219,7 @@ module recanati_tr #(
 
   rtr_joint u_joint (
     .clk         (clk_loop),
+    .scan_en     (scan_en),
     .held_single (held_single),
     .psum_a0     (psum_a0),
     .psum_a1     (psum_a1),
@@ -233,6 +237,7 @@ module recanati_tr #(
     .clk         (clk_loop),
     .rst         (core_rst),
     .scan_en     (scan_en),
+    .held_single (held_single),
     .hist_clear  (start),
     .valid6      (valid6),
     .z0          (z0),
@@ -280,9 +285,12 @@ module recanati_tr #(
     .skew_a_prior  (skew_a_prior),
     .skew_b_prior  (skew_b_prior),
     .overrun_clear (overrun_clear),
-    .nco_w         (nco_w),
-    .nco_phi       (nco_phi),
-    .nco_one       (nco_one),
+    .nco_w_a       (nco_w_a),
+    .nco_phi_a     (nco_phi_a),
+    .nco_one_a     (nco_one_a),
+    .nco_w_b       (nco_w_b),
+    .nco_phi_b     (nco_phi_b),
+    .nco_one_b     (nco_one_b),
     .skew_a        (skew_a),
     .skew_b        (skew_b),
     .integ         (integ),
@@ -376,9 +384,9 @@ module recanati_tr #(
     .held_single   (held_single),
     .lock          (lock),
     .overrun       (overrun),
-    .nco_w         (nco_w),
-    .nco_phi       (nco_phi),
-    .nco_one       (nco_one),
+    .nco_w         (nco_w_a),
+    .nco_phi       (nco_phi_a),
+    .nco_one       (nco_one_a),
     .integ         (integ),
     .skew_a        (skew_a),
     .skew_b        (skew_b),

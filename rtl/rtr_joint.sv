@@ -4,6 +4,7 @@
 
 module rtr_joint (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               held_single,
   input  logic signed [19:0] psum_a0,
   input  logic signed [19:0] psum_a1,
@@ -35,7 +36,7 @@ module rtr_joint (
   // ------------------------------------------------------------------------
 
   // Reader B is gated in single mode and its stage-5 registers go stale, so
-  // its operand is forced to zero for the joint sum and for p_B alike.
+  // its operand is forced to zero for the joint sum.
   logic               dual;
   logic signed [19:0] operand_b0;
   logic signed [19:0] operand_b1;
@@ -45,14 +46,37 @@ module rtr_joint (
   assign operand_b1 = psum_b1 & {20{dual}};
 
   // ------------------------------------------------------------------------
+  // Skew operands
+  // ------------------------------------------------------------------------
+
+  // p_A and p_B only feed the skew loops, which hold in single mode. Their
+  // registers hold there as well, and reader A's operand is isolated.
+  logic               clk_partial;
+  logic signed [19:0] operand_a0;
+  logic signed [19:0] operand_a1;
+
+  assign operand_a0 = psum_a0 & {20{dual}};
+  assign operand_a1 = psum_a1 & {20{dual}};
+
+  rtr_clock_gate u_gate_partial (
+    .clk         (clk),
+    .enable      (dual),
+    .test_enable (scan_en),
+    .gclk        (clk_partial)
+  );
+
+  // ------------------------------------------------------------------------
   // Stage 6
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    z0  <= scale8(21'(psum_a0) + 21'(operand_b0));
-    z1  <= scale8(21'(psum_a1) + 21'(operand_b1));
-    pa0 <= scale8(21'(psum_a0));
-    pa1 <= scale8(21'(psum_a1));
+    z0 <= scale8(21'(psum_a0) + 21'(operand_b0));
+    z1 <= scale8(21'(psum_a1) + 21'(operand_b1));
+  end
+
+  always_ff @(posedge clk_partial) begin
+    pa0 <= scale8(21'(operand_a0));
+    pa1 <= scale8(21'(operand_a1));
     pb0 <= scale8(21'(operand_b0));
     pb1 <= scale8(21'(operand_b1));
   end

@@ -27,9 +27,12 @@ module rtr_loop (
   input  logic signed [7:0]  skew_a_prior,
   input  logic signed [7:0]  skew_b_prior,
   input  logic               overrun_clear,
-  output logic signed [1:0]  nco_w,
-  output logic        [19:0] nco_phi,
-  output logic               nco_one,
+  output logic signed [1:0]  nco_w_a,
+  output logic        [19:0] nco_phi_a,
+  output logic               nco_one_a,
+  output logic signed [1:0]  nco_w_b,
+  output logic        [19:0] nco_phi_b,
+  output logic               nco_one_b,
   output logic signed [17:0] skew_a,
   output logic signed [17:0] skew_b,
   output logic signed [23:0] integ,
@@ -74,11 +77,13 @@ module rtr_loop (
   logic bound_enable;
   logic lock_enable;
   logic nco_enable;
+  logic nco_b_enable;
   logic clk_integ;
   logic clk_skew;
   logic clk_bound;
   logic clk_lock;
   logic clk_nco;
+  logic clk_nco_b;
 
   assign dual_update  = te_valid & ~held_single;
   assign integ_enable = te_valid | load | rst;
@@ -86,6 +91,7 @@ module rtr_loop (
   assign bound_enable = load | rst;
   assign lock_enable  = te_valid | start | rst;
   assign nco_enable   = rg | rst;
+  assign nco_b_enable = (rg & ~held_single) | start | rst;
 
   rtr_clock_gate u_gate_integ (
     .clk         (clk),
@@ -120,6 +126,15 @@ module rtr_loop (
     .enable      (nco_enable),
     .test_enable (scan_en),
     .gclk        (clk_nco)
+  );
+
+  // The start term must stay in the enable, because a read that follows a
+  // single-reader read can be dual and needs reader B's copy cleared at c0.
+  rtr_clock_gate u_gate_nco_b (
+    .clk         (clk),
+    .enable      (nco_b_enable),
+    .test_enable (scan_en),
+    .gclk        (clk_nco_b)
   );
 
   // ------------------------------------------------------------------------
@@ -232,7 +247,7 @@ module rtr_loop (
   logic               one_next;
   logic               overrun_event;
 
-  assign nco_position = 23'($signed({nco_w, nco_phi}));
+  assign nco_position = 23'($signed({nco_w_a, nco_phi_a}));
   assign frequency    = 23'($signed(integ[23:8]));
   assign raw2         = nco_position - 23'(frequency <<< 1) - 23'(pterm_q);
   assign raw1         = 22'(nco_position - frequency - 23'(pterm_q) + 23'sd1048576);
@@ -258,15 +273,30 @@ module rtr_loop (
     end
   end
 
+  // Reader B has its own copy of the NCO state, loaded with the same next
+  // value, so that its lookup branch stays quiet in single-reader mode.
+  // The copies are equal whenever held_single is 0.
   always_ff @(posedge clk_nco) begin
     if (rst || start) begin
-      nco_w   <= 2'sd0;
-      nco_phi <= 20'h00000;
-      nco_one <= 1'b0;
+      nco_w_a   <= 2'sd0;
+      nco_phi_a <= 20'h00000;
+      nco_one_a <= 1'b0;
     end else begin
-      nco_w   <= w_next;
-      nco_phi <= phi_next;
-      nco_one <= one_next;
+      nco_w_a   <= w_next;
+      nco_phi_a <= phi_next;
+      nco_one_a <= one_next;
+    end
+  end
+
+  always_ff @(posedge clk_nco_b) begin
+    if (rst || start) begin
+      nco_w_b   <= 2'sd0;
+      nco_phi_b <= 20'h00000;
+      nco_one_b <= 1'b0;
+    end else begin
+      nco_w_b   <= w_next;
+      nco_phi_b <= phi_next;
+      nco_one_b <= one_next;
     end
   end
 

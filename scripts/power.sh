@@ -57,4 +57,5 @@ wait
 # Figures
 # ----------------------------------------------------------------------------
 
+python3 scripts/power_breakdown.py --dir "$out" -o build/verify/power_breakdown.txt > /dev/null
 python3 scripts/power_figures.py --dir "$out" -o build/verify/power.txt

@@ -44,3 +44,4 @@ set file [open $report w]
 puts $file "parasitics $parasitics"
 close $file
 report_power -digits 6 >> $report
+report_power -instances [get_cells *] -digits 8 > $report.instances
