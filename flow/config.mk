@@ -35,6 +35,9 @@ export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS)
 # ------------------------------------------------------------------------------
 export START_UTILIZATION  = 0.54
 export OUTLINE_ASPECT     = 1.5
+
+# Core width and height in um, fixed at RTL freeze from 54% of the area then
+export FROZEN_CORE        = 150.012 99.360
 export SRAM_CHANNEL       = 8.0
 export MACRO_HALO         = 1.08
 

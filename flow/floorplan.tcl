@@ -39,6 +39,13 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {round(sqrt($core_target / $aspect) / $grid) * $grid}]
 set core_width  [expr {round($core_target / $core_height / $site) * $site}]
 
+# Since RTL freeze the outline is the one derived then, and the derivation
+# above only shows how far the netlist has moved from it.
+if {[info exists ::env(FROZEN_CORE)]} {
+    puts [format "Floorplan: derived core     %.3f x %.3f um" $core_width $core_height]
+    lassign $::env(FROZEN_CORE) core_width core_height
+}
+
 set margin      $grid
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
