@@ -9,29 +9,31 @@ Recanati-TR floorplan notes
 1 Outline
 =========
 
-The outline is computed by the floorplan script from the synthesized netlist,
-at 54% starting utilization and an aspect ratio of 1.5. Core corners lie on a
-2.16 um grid, the least common multiple of the row height (0.27 um), the site
-width (0.054 um) and the M4 track pitch (0.048 um), so that macros placed flush
-with the top and bottom core edges land on the M4 tracks. The die adds a
-2.16 um margin on each side.
+The outline was computed by the floorplan script from the synthesized
+netlist, at 54% starting utilization and an aspect ratio of 1.5, and is fixed
+since RTL freeze (commit 7f2a87c). Core corners lie on a 2.16 um grid, the
+least common multiple of the row height (0.27 um), the site width (0.054 um)
+and the M4 track pitch (0.048 um), so that macros placed flush with the top
+and bottom core edges land on the M4 tracks. The die adds a 2.16 um margin on
+each side.
 
-The figures at EQ_TAPS 12 (run r02) are given in the following table.
+The figures at RTL freeze are given in the following table.
 
-=============================  ============================
+=============================  ================================
 Quantity                       Value
-=============================  ============================
-Standard cells (synthesis)     16,944, 2,416 um2
+=============================  ================================
+Standard cells (synthesis)     17,139, 2,432 um2
 SRAM macros                    8 x 16.72 x 42 um, 5,618 um2
-Core                           149.742 x 99.360 um
-Die                            154.062 x 103.680 um
+Core                           150.012 x 99.360 um
+Die                            154.332 x 103.680 um, 16,001 um2
 Aspect ratio                   1.51
 Starting utilization           54.0%
-=============================  ============================
+=============================  ================================
 
 The standard-cell area is less than the plan's estimate of 4,500 um2,
-because the design has about 17,000 cells where 50,000 were planned (run r01).
-The outline follows the measured area, and is fixed at RTL freeze.
+because the design has about 17,000 cells where 50,000 were planned (run
+r01). Later netlists are placed in this outline, and the floorplan script
+prints the outline that their area alone would give, beside it.
 
 2 SRAM blocks
 =============

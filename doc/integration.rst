@@ -24,13 +24,13 @@ the SoC balances clk_core to the block's sinks with the block's insertion
 delay, as for any clock that the SoC balances to its sinks.
 
 The block's clock insertion delays, from the clock port to the mean register
-arrival on the routed layout (run r06), are given in the following table.
+arrival on the routed layout (run r07), are given in the following table.
 
 =========  =======  =======  =======
 Clock      SS (ps)  TT (ps)  FF (ps)
 =========  =======  =======  =======
-clk_core   212      155      123
-clk_cfg    140      103      82
+clk_core   258      188      150
+clk_cfg    117      86       68
 =========  =======  =======  =======
 
 core_rst_n and cfg_rst_n are active low and may be asserted at any time. Each

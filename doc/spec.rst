@@ -401,6 +401,11 @@ EQ_TAPS is 12, the largest legal value, and the design then holds about a
 third of the planned 50,000 cells. No logic is added to reach that size. The
 value in force is the default of the parameter in the top module.
 
+The RTL is frozen at commit 7f2a87c, with 17,139 cells after synthesis. The
+outline that it gave is fixed in the floorplan (Recanati-TR floorplan notes,
+section 1), and a later RTL change needs a reason from a report, a review or
+a failing test.
+
 10 Clocks, resets and gating
 ============================
 

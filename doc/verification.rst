@@ -55,15 +55,15 @@ loop latency of 15 cycles (12 fixed and 3 of look-back). All runs take about
 =========
 
 The sign-off command draws mutants of the RTL and runs the bench on each.
-In run r06 the bench catches 29 of 30 mutants over all modules and 19 of 20
+In run r07 the bench catches 29 of 30 mutants over all modules and 17 of 20
 in control logic. An earlier draw left a product bit of a high equalizer tap
 alive, because the channel taps are zero beyond the fifth tap, so the idle
-run now loads a set that uses all twelve taps. The two survivors of run r06,
-and one that the command set aside by its own rule, are given below with the
-reason why no test can catch them. Each changes no output under any input,
-but the proof did not finish within the command's time.
+run now loads a set that uses all twelve taps. The four survivors of run r07
+are given below with the reason why no test can catch them. Each changes no
+output under any input, but the proof did not finish within the command's
+time.
 
-rtl/rtr_loop.sv line 195 (``prior_sum[3]`` stuck at 0 in ``prior_sum > -1``)
+rtl/rtr_loop.sv line 210 (``prior_sum[3]`` stuck at 0 in ``prior_sum > -1``)
    Each loaded skew prior is a multiple of 1024 or one of the clamps -65536
    and 65535. The sum of two multiples of 1024 has bit 3 clear. With one prior
    at 65535 the sum is 1024m - 1, and for every m the comparison gives the
@@ -85,7 +85,7 @@ rtl/rtr_read_ctrl.sv line 78 (``drain_next != 0`` stuck at 1)
    and the fill time keeps them from every valid output. The mutant costs
    idle power only.
 
-rtl/rtr_loop.sv, the start term of reader B's NCO copy enable inverted
+rtl/rtr_loop.sv line 94 (``start`` inverted in reader B's NCO copy enable)
    Reader B's copy of the NCO state then misses the read-start value after a
    single read and differs from reader A's copy only in the cycle after c0.
    Reader B's symbols of that cycle lie within the fill time, so no port

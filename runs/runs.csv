@@ -8,3 +8,4 @@ r04,4d96549+,routed GDS,12,18436,2739,22.3,0.0,9.3,6,0,first routed GDS with 25%
 r04,4d96549+,routed GDS,12,18429,2739,31.2,0.0,5.6,1,0,global route reserve lowered to 15% on M4 to M7
 r05,4d96549+,routed GDS,12,18560,2750,28.2,0.0,13.2,0,0,scan pins on the formatter budget in func mode; store gate stops at the root buffer
 r06,dc71f20,sign-off,12,18560,2750,28.2,0.0,13.2,0,0,whole sign-off: SIGNOFF PASS; single-reader power 70.3% against 62%
+r07,0cd676d,sign-off,12,18786,2777,23.8,0.0,12.5,0,0,skew-only datapath and reader B's NCO copy held in single mode; SIGNOFF PASS and every own check; single-reader power 61.7%

@@ -8,16 +8,16 @@ recanati_tr,bench_single_from_ns,520
 recanati_tr,bench_single_to_ns,3248
 recanati_tr,bench_workload_from_ns,545
 recanati_tr,bench_workload_to_ns,4182
-recanati_tr,cell_area_um2,2750.24
-recanati_tr,core_area_um2,14878.4
-recanati_tr,die_area_um2,15973.1
+recanati_tr,cell_area_um2,2777.24
+recanati_tr,core_area_um2,14905.2
+recanati_tr,die_area_um2,16001.1
 recanati_tr,excepted_endpoints,3124
 recanati_tr,exceptions,16
-recanati_tr,hold_slack_ns,0.013248
+recanati_tr,hold_slack_ns,0.012483
 recanati_tr,max_delays_ns,15.909
 recanati_tr,period_ns,0.909
-recanati_tr,power_mw,32.9167
-recanati_tr,setup_slack_ns,0.028175
-recanati_tr,synth_cells,16944
-recanati_tr,timed_endpoints,11106
-recanati_tr,wire_length_um,144782
+recanati_tr,power_mw,33.2331
+recanati_tr,setup_slack_ns,0.023764
+recanati_tr,synth_cells,17139
+recanati_tr,timed_endpoints,11188
+recanati_tr,wire_length_um,148344

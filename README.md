@@ -12,46 +12,50 @@ at FF, with fine-grained clock gating and full scan.
 
 ![Routed layout](doc/images/layout.png)
 
-*Routed layout (run r06): reader A's SRAM block in the north-east corner,
+*Routed layout (run r07): reader A's SRAM block in the north-east corner,
 reader B's in the south-east, logic west of them and in the channel between.
 Supplies and fill are hidden.*
 
 ## Status
 
-The design is **not signed off**. The sign-off command gives SIGNOFF PASS on
-the routed layout in both modes at SS, TT and FF (run r06), and every own
-check passes except one: single-reader power is 70.3% of full load against
-the limit of 62%. That miss stands in `signoff/pending`.
+The design is **signed off**: `make signoff` on commit 0cd676d gives SIGNOFF
+PASS for the block in both modes at SS, TT and FF, and every own check passes
+(run r07). The RTL is frozen at commit 7f2a87c, and the outline that it gave,
+a 154.332 x 103.680 um die with a 150.012 x 99.360 um core at 54.0% starting
+utilization, is fixed in the floorplan. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 The targets against the measured results are given in the following table.
-All figures come from run r06 on commit dc71f20.
+All figures come from run r07 on commit 0cd676d.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Equalized samples per cycle, read gate high | 2.0 | 2.00 | bench workload | met |
 | Loop latency, ADC register to interpolator phase | 16 cycles | 15 | bench latency | met |
-| Setup at SS, func and shift | no negative slack | +28.2 ps | sign-off | met |
-| Hold at FF and SS, func and shift | no negative slack | +13.2 ps | sign-off | met |
-| Static IR drop per rail, SRAMs at 3 mW | 3% | 0.72% | sign-off | met (estimate) |
+| Setup at SS, func and shift | no negative slack | +23.8 ps | sign-off | met |
+| Hold at FF and SS, func and shift | no negative slack | +12.5 ps | sign-off | met |
+| Static IR drop per rail, SRAMs at 3 mW | 3% | 0.83% | sign-off | met (estimate) |
 | DRC, LVS, routing | clean | clean | sign-off | met |
-| SLVT share | at most 32% | 12.6% | own check | met |
-| Idle standard-cell power / full load | at most 15% | 5.1% | own check, TT | met |
-| Single-reader standard-cell power / full load | at most 62% | 70.3% | own check, TT | **missed** |
+| SLVT share | at most 32% | 13.7% | own check | met |
+| Idle standard-cell power / full load | at most 15% | 5.6% | own check, TT | met |
+| Single-reader standard-cell power / full load | at most 62% | 61.7% | own check, TT | met, 0.3 points of margin |
 | Starting utilization | 54% | 54.0% | floorplan | met |
-| Outline | about 1.5:1 | 154.062 x 103.680 um die, 1.51 | floorplan | met |
-| Cells | about 50,000 | 16,944 synthesized, 18,560 placed | r01, r06 | short, see below |
+| Outline | about 1.5:1 | 1.51 | floorplan | met |
+| Cells | about 50,000 | 17,139 synthesized, 18,786 placed | r01, r07 | short, see below |
 
 EQ_TAPS is 12, the largest value the plan allows. The design then holds about
 17,000 cells, a third of the 50,000 planned, and no logic is added to reach
 that size (run r01). The SRAM paths and SRAM power rest on the typical-only
-SRAM model, so those figures are estimates.
+SRAM model, so those figures are estimates. The single-reader power margin is
+thin, and part of it comes from the clock tree of this layout (run r07).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, flow through global placement with its checks, equivalence, early sign-off, floorplan checks |
+| `make ci` | the test command: bench, coverage and mutants, flow through global placement with its checks, equivalence, early sign-off, floorplan checks |
 | `make` | RTL to the hand-off views in `build/recanati_tr/views/`: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, DEF, SDC |
+| `make layout_image` | the routed layout picture in `build/recanati_tr/views/layout.png` |
 | `make signoff` | the hand-off views, then the whole sign-off run and every own check, listing each miss |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and the placed timing report |
 | `make power` | standard-cell power of the bench's workload, single and idle windows on the routed netlist |
