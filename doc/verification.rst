@@ -110,6 +110,6 @@ placed checks              no unconstrained endpoint, no constraint that     a c
                            matches nothing, legal macros, supplies           missing output delays
 floorplan check            utilization, halos, pin sides and layers, macro   a floorplan with misplaced pins and macros
                            orientation, scan flops, routing layers
-power ratios               standard-cell power of the idle and single runs   not applicable: it reports figures
+power ratios               standard-cell power of the idle and single runs   the layout of run r06, at 70.3%
                            against the full-load run, at TT
 =========================  ================================================  ==========================================
