@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells
+cells = 36000                  # ceiling: twice the planned 18,000 cells at EQ_TAPS 12
 
 # Clocks by mode
 [[timing.clock]]
@@ -88,3 +88,8 @@ min = 2.0                      # two equalized samples per cycle with read gate 
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 16                       # registered ADC input to interpolator phase
+
+[[goal]]
+figure = "die_area_um2"
+min = 16000.0                  # outline fixed at RTL freeze: 154.332 x 103.680 um die
+max = 16002.0
