@@ -82,3 +82,44 @@ reason = "asynchronous resets into the reset synchronizers of their own domains"
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# --------------------------------------------------------------------------
+# Own checks on their bad inputs
+# --------------------------------------------------------------------------
+# Each command gets one core from the sign-off run. The layout checks keep the
+# built layout as it is (make -o), because a planted flow setting or constraint
+# file would otherwise start a new layout in the copy.
+[[fault]]
+name = "xcheck_unreset"
+patch = "tests/cases/xcheck_unreset/lock_unreset.patch"
+command = "make xcheck VERIFY_THREADS=1"
+says = "power-up: sd_lock is X"
+
+[[fault]]
+name = "scan_swapped"
+build = """awk -f tests/cases/scan_swapped/swap.awk build/recanati_tr/scan/chains.txt > chains_swapped.txt \
+  && mv chains_swapped.txt build/recanati_tr/scan/chains.txt"""
+command = """make scan_shift VERIFY_THREADS=1 \
+  -o $PWD/build/recanati_tr/orfs/results/asap7/recanati_tr/base/6_final.def"""
+says = "SCAN FAIL chain 3 position 10"
+release = true
+needs = ["build/recanati_tr/orfs/results/asap7/recanati_tr/base/6_final.v"]
+
+[[fault]]
+name = "floorplan_bad"
+build = """cp tests/cases/floorplan_bad/config.mk flow/config.mk \
+  && cp tests/cases/floorplan_bad/placed.def build/recanati_tr/place/placed.def"""
+command = "make check_floorplan THREADS=1 -o build/recanati_tr/place/placed.def"
+says = "FAIL  pins on their interface's side"
+release = true
+needs = ["build/recanati_tr/place/placed.def"]
+
+[[fault]]
+name = "place_sdc_bad"
+build = "cp tests/cases/place_sdc_bad/func.sdc constraints/func.sdc"
+command = "make ci-place THREADS=1 -o build/recanati_tr/place/placed.def"
+says = "place checks: 1 misses"
+release = true
+needs = ["build/recanati_tr/orfs/results/asap7/recanati_tr/base/2_floorplan.odb",
+         "build/recanati_tr/orfs/results/asap7/recanati_tr/base/3_3_place_gp.odb",
+         "build/recanati_tr/place/placed.def"]
