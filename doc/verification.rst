@@ -95,9 +95,9 @@ rtl/rtr_loop.sv line 94 (``start`` inverted in reader B's NCO copy enable)
 ============
 
 The checks that the sign-off command does not make are given in the
-following table, each with the bad input on which it is seen to fail. The
-last column gives the runs of the sign-off command in which that input is
-also planted as a fault.
+following table, each with the bad input on which it is seen to fail. Each
+bad input is also planted as a fault of the sign-off configuration, as the
+last column shows, so that every sign-off run sees the check fail on it.
 
 =========================  ================================================  ==========================================  ============
 Check                      What it does                                      Seen to fail on                             Fault
@@ -105,12 +105,12 @@ Check                      What it does                                      See
 four-state simulation      no control output unknown after reset, with       a copy of the RTL with the lock register    every run
                            read gate low and after each reset alone, on the  left unreset
                            RTL and the synthesized netlist
-scan shift simulation      shifts a pattern through every chain of the       a chain map with two elements swapped       release only
+scan shift simulation      shifts a pattern through every chain of the       a chain map with two elements swapped       every run   
                            stitched netlist and checks every register and
                            scan_out
-placed checks              no unconstrained endpoint, no constraint that     a constraint file with an unknown port and  release only
+placed checks              no unconstrained endpoint, no constraint that     a constraint file with an unknown port and  every run   
                            matches nothing, legal macros, supplies           missing output delays
-floorplan check            utilization, halos, pin sides and layers, macro   a floorplan with misplaced pins and macros  release only
+floorplan check            utilization, halos, pin sides and layers, macro   a floorplan with misplaced pins and macros  every run   
                            orientation, scan flops, routing layers
 power ratios               standard-cell power of the idle and single runs   the layout of run r06, at 70.3%             none
                            against the full-load run, at TT
@@ -119,6 +119,6 @@ power ratios               standard-cell power of the idle and single runs   the
 A fault is caught when its check passes on a clean copy of the project and
 fails on the copy that holds the bad input, with the expected line in its
 output. The four-state fault needs only the RTL. The other three read the
-placed or routed layout, so they are planted only in a release run, and the
-copy keeps its layout as built. The power case would need the whole layout
-of run r06, so it has no fault.
+placed or routed layout, and the copy keeps its layout as built, so each
+takes about 10 s. The power case would need the whole layout of run r06, so
+it has no fault.

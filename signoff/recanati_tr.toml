@@ -102,7 +102,6 @@ build = """awk -f tests/cases/scan_swapped/swap.awk build/recanati_tr/scan/chain
 command = """make scan_shift VERIFY_THREADS=1 \
   -o $PWD/build/recanati_tr/orfs/results/asap7/recanati_tr/base/6_final.def"""
 says = "SCAN FAIL chain 3 position 10"
-release = true
 needs = ["build/recanati_tr/orfs/results/asap7/recanati_tr/base/6_final.v"]
 
 [[fault]]
@@ -111,7 +110,6 @@ build = """cp tests/cases/floorplan_bad/config.mk flow/config.mk \
   && cp tests/cases/floorplan_bad/placed.def build/recanati_tr/place/placed.def"""
 command = "make check_floorplan THREADS=1 -o build/recanati_tr/place/placed.def"
 says = "FAIL  pins on their interface's side"
-release = true
 needs = ["build/recanati_tr/place/placed.def"]
 
 [[fault]]
@@ -119,7 +117,6 @@ name = "place_sdc_bad"
 build = "cp tests/cases/place_sdc_bad/func.sdc constraints/func.sdc"
 command = "make ci-place THREADS=1 -o build/recanati_tr/place/placed.def"
 says = "place checks: 1 misses"
-release = true
 needs = ["build/recanati_tr/orfs/results/asap7/recanati_tr/base/2_floorplan.odb",
          "build/recanati_tr/orfs/results/asap7/recanati_tr/base/3_3_place_gp.odb",
          "build/recanati_tr/place/placed.def"]
