@@ -105,12 +105,12 @@ Check                      What it does                                      See
 four-state simulation      no control output unknown after reset, with       a copy of the RTL with the lock register    every run
                            read gate low and after each reset alone, on the  left unreset
                            RTL and the synthesized netlist
-scan shift simulation      shifts a pattern through every chain of the       a chain map with two elements swapped       every run   
+scan shift simulation      shifts a pattern through every chain of the       a chain map with two elements swapped       every run
                            stitched netlist and checks every register and
                            scan_out
-placed checks              no unconstrained endpoint, no constraint that     a constraint file with an unknown port and  every run   
+placed checks              no unconstrained endpoint, no constraint that     a constraint file with an unknown port and  every run
                            matches nothing, legal macros, supplies           missing output delays
-floorplan check            utilization, halos, pin sides and layers, macro   a floorplan with misplaced pins and macros  every run   
+floorplan check            utilization, halos, pin sides and layers, macro   a floorplan with misplaced pins and macros  every run
                            orientation, scan flops, routing layers
 power ratios               standard-cell power of the idle and single runs   the layout of run r06, at 70.3%             none
                            against the full-load run, at TT
