@@ -201,14 +201,16 @@ check_constraints_case: place
 # Back end, own checks, hand-off views and sign-off
 # ------------------------------------------------------------------------------
 include make/backend.mk
+include make/views.mk
 include make/verify.mk
 
-# The hand-off views: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC.
+# The hand-off views: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists,
+# DEF, SDC of each mode and the three power reports with their activity.
 all: views
 
 SIGNOFF_DIR   := build/signoff/$(TOP)
 SIGNOFF_STEPS := signoff-full clock_report final_figures xcheck xcheck_netlist xcheck_case \
-                 scan_shift scan_case power
+                 scan_shift scan_case power abstract_case
 
 # Every step runs even after one fails, so that one run lists every miss.
 signoff: views

@@ -95,13 +95,13 @@ rtl/rtr_loop.sv line 94 (``start`` inverted in reader B's NCO copy enable)
 ============
 
 The checks that the sign-off command does not make are given in the
-following table, each with the bad input on which it is seen to fail. Each
-bad input is also planted as a fault of the sign-off configuration, as the
-last column shows, so that every sign-off run sees the check fail on it.
+following table, each with the bad input on which it is seen to fail. Where
+the last column says so, the bad input is also planted as a fault of the
+sign-off configuration, so that every sign-off run sees the check fail on it.
 
-=========================  ================================================  ==========================================  ============
+=========================  ================================================  ==========================================  =========
 Check                      What it does                                      Seen to fail on                             Fault
-=========================  ================================================  ==========================================  ============
+=========================  ================================================  ==========================================  =========
 four-state simulation      no control output unknown after reset, with       a copy of the RTL with the lock register    every run
                            read gate low and after each reset alone, on the  left unreset
                            RTL and the synthesized netlist
@@ -114,11 +114,23 @@ floorplan check            utilization, halos, pin sides and layers, macro   a f
                            orientation, scan flops, routing layers
 power ratios               standard-cell power of the idle and single runs   the layout of run r06, at 70.3%             none
                            against the full-load run, at TT
-=========================  ================================================  ==========================================  ============
+abstract check             signal pins on the block edge below M8, VDD and   a copy of the abstract with VDD on M8 and   none
+                           VSS on M9 only, obstructions over the whole       an M9 obstruction, and the first abstract
+                           block on M1 to M7, none on M9, and on M8 only     of run r07, closed on M8 and M9
+                           at the straps
+model constraints          no driving cell, on a clock port or any other     the functional constraints with their       none
+                           input, in the constraints of the timing models    driving cells
+views manifest             every file of the views folder is a known view,   a folder with a stray file, and one         none
+                           and every view is there                           without the shift constraints
+=========================  ================================================  ==========================================  =========
 
 A fault is caught when its check passes on a clean copy of the project and
 fails on the copy that holds the bad input, with the expected line in its
 output. The four-state fault needs only the RTL. The other three read the
 placed or routed layout, and the copy keeps its layout as built, so each
 takes about 10 s. The power case would need the whole layout of run r06, so
-it has no fault.
+it has no fault. The abstract check runs on its bad input in ``make
+signoff`` (target ``abstract_case``). The model constraints and manifest
+checks were seen to fail on their bad inputs once, outside the make
+targets, and have no target that repeats it.
+

@@ -1,8 +1,7 @@
 # ==============================================================================
-# backend.mk                    Clock tree, routing, GDS and hand-off views
+# backend.mk                    Clock tree, routing and GDS
 # ==============================================================================
 
-VIEWS_DIR     := $(BUILD)/views
 CLOCK_DIR     := $(BUILD)/clock
 SIGNOFF_OUT   := build/signoff/layout
 SIGNOFF_TOML  := signoff/recanati_tr.toml
@@ -18,9 +17,8 @@ CTS_INPUTS    := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
 GRT_INPUTS    := flow/config.mk flow/global_route.tcl
 ROUTE_INPUTS  := flow/config.mk
 FINAL_INPUTS  := flow/config.mk flow/final_report.tcl
-VIEWS_INPUTS  := scripts/views.tcl $(FUNC_SDC)
 
-.PHONY: detail_place cts grt route final gds views clock_report signoff-layout layout_image
+.PHONY: detail_place cts grt route final gds clock_report signoff-layout layout_image
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -42,9 +40,6 @@ $(KEYS)/final.key: $(RESULTS)/5_route.odb FORCE
 
 $(KEYS)/gds.key: $(FINAL_DEF) FORCE
 	@scripts/keyfile.sh $@ $(KEYS)/final.key
-
-$(KEYS)/views.key: $(FINAL_GDS) FORCE
-	@scripts/keyfile.sh $@ $(KEYS)/gds.key $(VIEWS_INPUTS)
 
 # ------------------------------------------------------------------------------
 # Placement repair and legalization
@@ -101,26 +96,6 @@ $(FINAL_GDS): $(KEYS)/gds.key
 	$(call stage_end,gds)
 
 # ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-# Each corner is written in a session of its own, from constraints without the
-# input driving cells, which would otherwise be counted into every arc.
-views: $(VIEWS_DIR)/recanati_tr.gds
-
-$(VIEWS_DIR)/recanati_tr.gds: $(KEYS)/views.key
-	$(call stage_start,views)
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/recanati_tr.sdc
-	for corner in SS TT FF; do \
-	  VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(call pnr_script,scripts/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
-	done
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/recanati_tr.v
-	cp $(FINAL_DEF) $(VIEWS_DIR)/recanati_tr.def
-	cp $(FINAL_GDS) $@
-	$(call stage_end,views)
-
-# ------------------------------------------------------------------------------
 # Clock tree report
 # ------------------------------------------------------------------------------
 clock_report: $(FINAL_DEF)
@@ -140,6 +115,9 @@ signoff-layout: $(FINAL_GDS)
 # ------------------------------------------------------------------------------
 # Picture of the routed layout
 # ------------------------------------------------------------------------------
-layout_image: views
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(VIEWS_DIR)/recanati_tr.def \
-	  IMAGE_OUT=$(VIEWS_DIR)/layout.png $(OPENROAD) scripts/layout_image.tcl > $(VIEWS_DIR)/layout_image.log 2>&1
+IMAGE_DIR     := $(BUILD)/image
+
+layout_image: $(FINAL_DEF)
+	mkdir -p $(IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL_DEF) \
+	  IMAGE_OUT=$(IMAGE_DIR)/layout.png $(OPENROAD) scripts/layout_image.tcl > $(IMAGE_DIR)/layout_image.log 2>&1

@@ -12,10 +12,19 @@ SCAN_CHAINS   ?= $(BUILD)/scan/chains.txt
 
 # Routed layout with the typical corner's parasitics
 POWER_DEF     ?= $(FINAL_DEF)
-POWER_SPEF    ?= $(BUILD)/views/recanati_tr_TT.spef
+POWER_SPEF    ?= $(EXTRACT_DIR)/recanati_tr_TT.spef
+POWER_DIR     := $(VERIFY)/power
+POWER_FIGURES := $(VERIFY)/power.txt
+POWER_RUNS    := workload single idle
+
+POWER_INPUTS  := scripts/power.sh scripts/power.tcl scripts/power_netlist.tcl scripts/sim_models.sh \
+                 scripts/cell_models.py scripts/vcd_window.py scripts/power_breakdown.py \
+                 scripts/power_figures.py tools/verify_sim.sh design.json $(FUNC_SDC) \
+                 rtl/rtr_interp_pkg.sv model/rtr_model.sv tb/rtr_readback_pkg.sv \
+                 tb/recanati_tr_tb.sv tb/recanati_tr_power_tb.sv
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case
-.PHONY: scan_shift scan_case power
+.PHONY: scan_shift scan_case power power_reports
 
 verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
 
@@ -52,5 +61,20 @@ scan_case: $(FINAL_DEF)
 # ------------------------------------------------------------------------------
 # Power of the bench windows
 # ------------------------------------------------------------------------------
-power: views
-	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(VERIFY)/power scripts/power.sh
+# The figures are written with a verdict line whether or not the ratios hold,
+# so the reports reach the views and power judges the ratios on its own.
+$(KEYS)/power.key: $(POWER_DEF) $(POWER_SPEF) FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/extract.key $(POWER_INPUTS)
+
+power_reports: $(POWER_FIGURES)
+
+$(POWER_FIGURES): $(KEYS)/power.key
+	$(call stage_start,power)
+	rm -rf $(POWER_DIR) $@
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) scripts/power.sh || true
+	grep -Eq '^POWER (PASS|FAIL)$$' $@
+	$(call stage_end,power)
+
+power: $(POWER_FIGURES)
+	@cat $(POWER_FIGURES)
+	@grep -q '^POWER PASS$$' $(POWER_FIGURES)

@@ -32,11 +32,14 @@ period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"]
 # Activity and power of each run
 # ----------------------------------------------------------------------------
 
+scope=recanati_tr_power_tb/bench/dut
+
 for run in workload single idle; do
   work=$out/$run
   mkdir -p "$work"
+  plusargs="+test=$run +period_ns=$period"
   tools/verify_sim.sh "$list" recanati_tr_power_tb --random-start 1 recanati_tr -DFUNCTIONAL \
-    +test=$run +period_ns="$period" +dump="$work/activity.vcd" > "$work/sim.log" 2>&1 || true
+    $plusargs +dump="$work/activity.vcd" > "$work/sim.log" 2>&1 || true
   if [ "$(grep -E '^BENCH (PASS|FAIL)' "$work/sim.log" | tail -1)" != "BENCH PASS" ]; then
     echo "power: FAIL, the $run run does not pass on the netlist ($work/sim.log)"
     exit 1
@@ -48,7 +51,18 @@ for run in workload single idle; do
   python3 scripts/vcd_window.py "$work/activity.vcd" --from-ns "$from" --to-ns "$to" -o "$work/window.vcd"
   rm -f "$work/activity.vcd"
 
-  POWER_DEF=$def POWER_SPEF=$spef POWER_VCD=$work/window.vcd POWER_SCOPE=recanati_tr_power_tb/bench/dut \
+  cat > "$work/bench_run.txt" <<EOF
+run         $run
+testbench   recanati_tr_power_tb around recanati_tr_tb, on the routed netlist
+plusargs    $plusargs +dump=FILE
+start       random two-state start of recanati_tr, seed 1
+window_ns   $from $to
+scope       $scope
+layout      $def
+parasitics  ${spef:-placement estimate}
+EOF
+
+  POWER_DEF=$def POWER_SPEF=$spef POWER_VCD=$work/window.vcd POWER_SCOPE=$scope \
     POWER_REPORT=$work/power.rpt $openroad scripts/power.tcl > "$work/power.log" 2>&1 &
 done
 wait

@@ -18,7 +18,24 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(FINAL_DB)
 
 set ::clock_tree_built 1
-read_sdc $out/recanati_tr.sdc
+read_sdc $out/recanati_tr_model.sdc
+
+# ------------------------------------------------------------------------------
+# No driving cells
+# ------------------------------------------------------------------------------
+# A driving cell, on a clock port too, is counted into every arc of the
+# model, which then shows the SoC hold margin that flat timing does not.
+set applied $out/applied_$corner.sdc
+write_sdc $applied
+set file [open $applied]
+set constraints [read $file]
+close $file
+file delete $applied
+foreach line [split $constraints "\n"] {
+    if {[string match "set_driving_cell*" $line]} {
+        utl::error FLW 20 "views: the model constraints drive a port: $line"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -38,8 +55,36 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name recanati_tr_$corner $out/recanati_tr_$corner.lib
 
 # ------------------------------------------------------------------------------
-# Abstract
+# Netlist and abstract, once
 # ------------------------------------------------------------------------------
+# The full netlist keeps taps, fill and decap with their supplies, for LVS at
+# the SoC.
+#
+# The M9 straps are the supply pins, and the abstract would list them again
+# as obstructions. Their wires and the V8 cuts under them are dropped in
+# this session only, and the database is not written. The routed layers M1
+# to M7 then close over the whole block, and the M8 straps keep their own
+# shapes, so the SoC sees the gaps between them.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/recanati_tr.lef
+    write_verilog -include_pwr_gnd $out/recanati_tr.v
+
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    set level [[$via getBottomLayer] getRoutingLevel]
+                } else {
+                    set level [[$box getTechLayer] getRoutingLevel]
+                }
+                if {$level == 9 || ([$box isVia] && $level == 8)} {
+                    odb::dbSBox_destroy $box
+                }
+            }
+        }
+    }
+
+    write_abstract_lef -bloat_factor 0 -edge_detail 0 $out/recanati_tr.lef
 }

@@ -1,0 +1,97 @@
+# ==============================================================================
+# views.mk                      Hand-off views of the routed block
+# ==============================================================================
+
+EXTRACT_DIR   := $(BUILD)/extract
+VIEWS_DIR     := $(BUILD)/views
+MODEL_SDC     := $(EXTRACT_DIR)/recanati_tr_model.sdc
+
+CORNERS       := SS TT FF
+EXTRACT_FILES := $(EXTRACT_DIR)/recanati_tr.lef $(EXTRACT_DIR)/recanati_tr.v \
+                 $(foreach corner,$(CORNERS),$(EXTRACT_DIR)/recanati_tr_$(corner).lib \
+                                             $(EXTRACT_DIR)/recanati_tr_$(corner).spef)
+
+EXTRACT_INPUTS := scripts/views.tcl scripts/pin_table.py $(FUNC_SDC)
+VIEWS_INPUTS   := make/views.mk $(FUNC_SDC) $(SHIFT_SDC)
+
+# Run named in the manifest and the pin table: the last row of the run table
+RUN           ?= $(shell awk -F, 'NF { run = $$1 } END { print run }' runs/runs.csv)
+
+ABSTRACT_CASE := tests/cases/abstract_bad
+
+.PHONY: extract views manifest pin_table abstract_case
+
+# ------------------------------------------------------------------------------
+# Stage keys
+# ------------------------------------------------------------------------------
+$(KEYS)/extract.key: $(FINAL_DEF) FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/final.key $(EXTRACT_INPUTS)
+
+# The power reports are made from the routed layout and this stage's TT
+# parasitics, and the views collect them.
+$(KEYS)/views.key: $(FINAL_GDS) $(EXTRACT_FILES) power_reports FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/gds.key $(KEYS)/extract.key $(KEYS)/power.key $(VIEWS_INPUTS)
+
+# ------------------------------------------------------------------------------
+# Parasitics, timing models, netlist and abstract
+# ------------------------------------------------------------------------------
+# Each corner is written in a session of its own, from the functional
+# constraints without driving cells, which would be counted into every arc.
+extract: $(EXTRACT_FILES)
+
+$(EXTRACT_FILES) &: $(KEYS)/extract.key
+	$(call stage_start,extract)
+	rm -rf $(EXTRACT_DIR)
+	mkdir -p $(EXTRACT_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(MODEL_SDC)
+	for corner in $(CORNERS); do \
+	  VIEWS_CORNER=$$corner VIEWS_DIR=$(EXTRACT_DIR) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_script,scripts/views.tcl,$(EXTRACT_DIR)/views_$$corner.log) || exit 1; \
+	done
+	python3 scripts/pin_table.py $(EXTRACT_DIR)/recanati_tr.lef
+	$(call stage_end,extract)
+
+# The case moves VDD to M8 and closes M9, so the abstract check must fail on
+# both.
+abstract_case: $(EXTRACT_DIR)/recanati_tr.lef
+	mkdir -p $(VERIFY)/abstract_case
+	sed -f $(ABSTRACT_CASE)/supply.sed $< > $(VERIFY)/abstract_case/recanati_tr.lef
+	! python3 scripts/pin_table.py $(VERIFY)/abstract_case/recanati_tr.lef 2> $(VERIFY)/abstract_case/check.log
+	grep -q 'supply pin VDD on M8' $(VERIFY)/abstract_case/check.log
+	grep -q 'obstruction on M9' $(VERIFY)/abstract_case/check.log
+
+# ------------------------------------------------------------------------------
+# Hand-off folder
+# ------------------------------------------------------------------------------
+# The folder is filled afresh, so that it holds the views of one layout only.
+views: manifest
+
+$(VIEWS_DIR)/recanati_tr.gds: $(KEYS)/views.key
+	$(call stage_start,views)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(EXTRACT_DIR)/recanati_tr.lef $(EXTRACT_DIR)/recanati_tr.v $(MODEL_SDC) $(VIEWS_DIR)/
+	cp $(EXTRACT_DIR)/recanati_tr_*.lib $(EXTRACT_DIR)/recanati_tr_*.spef $(VIEWS_DIR)/
+	cp $(FUNC_SDC) $(VIEWS_DIR)/recanati_tr_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/recanati_tr_shift.sdc
+	cp $(FINAL_DEF) $(VIEWS_DIR)/recanati_tr.def
+	cp $(SCAN_CHAINS) $(VIEWS_DIR)/recanati_tr_chains.txt
+	cp $(POWER_DIR)/netlist.v $(VIEWS_DIR)/recanati_tr_sim.v
+	mkdir -p $(VIEWS_DIR)/power
+	cp $(POWER_FIGURES) $(VIEWS_DIR)/power/power.txt
+	for run in $(POWER_RUNS); do \
+	  mkdir -p $(VIEWS_DIR)/power/$$run && \
+	  cp $(POWER_DIR)/$$run/power.rpt $(POWER_DIR)/$$run/bench_run.txt $(VIEWS_DIR)/power/$$run/ && \
+	  cp $(POWER_DIR)/$$run/window.vcd $(VIEWS_DIR)/power/$$run/activity.vcd || exit 1; \
+	done
+	cp $(FINAL_GDS) $@
+	$(call stage_end,views)
+
+manifest: $(VIEWS_DIR)/recanati_tr.gds
+	python3 scripts/views_manifest.py --dir $(VIEWS_DIR) --run $(RUN)
+
+# ------------------------------------------------------------------------------
+# Pin and supply tables of the integration notes
+# ------------------------------------------------------------------------------
+pin_table: $(EXTRACT_DIR)/recanati_tr.lef
+	python3 scripts/pin_table.py $< --run $(RUN) --pins doc/pin_table.rst --supply doc/supply_pins.rst

@@ -54,11 +54,13 @@ thin, and part of it comes from the clock tree of this layout (run r07).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, flow through global placement with its checks, equivalence, early sign-off, floorplan checks |
-| `make` | RTL to the hand-off views in `build/recanati_tr/views/`: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, DEF, SDC |
-| `make layout_image` | the routed layout picture in `build/recanati_tr/views/layout.png` |
+| `make` | RTL to the hand-off views in `build/recanati_tr/views/`: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists, DEF, SDC of each mode, the three power reports with their activity, and a manifest |
+| `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv`) |
+| `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
+| `make layout_image` | the routed layout picture in `build/recanati_tr/image/layout.png` |
 | `make signoff` | the hand-off views, then the whole sign-off run and every own check, listing each miss |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and the placed timing report |
-| `make power` | standard-cell power of the bench's workload, single and idle windows on the routed netlist |
+| `make power` | standard-cell power of the bench's workload, single and idle windows on the routed layout, and the check of its ratios |
 | `scripts/run_bench.sh [RUN..]` | testbench runs in Verilator |
 
 `build/` is a working folder and is never committed. The flow needs the
