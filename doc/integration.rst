@@ -9,22 +9,109 @@ Recanati-TR integration notes
 1 Block
 =======
 
-Recanati-TR is one hard macro, ``recanati_tr``, with its supplies VDD and
-VSS on the M9 straps of its mesh. Signals use M2 to M7 inside the block, and
-the pins are on M4 (west and east edges) and M5 (south edge), placed by
-interface as given in the Recanati-TR floorplan notes. The block has no pads
-and no level shifters, and runs from one supply at the ASAP7 core voltage.
+Recanati-TR is one hard macro, ``recanati_tr``, of 154.332 x 103.680 um. It
+runs from one supply at the ASAP7 core voltage (VDD and VSS, 0.7 V at TT and
+0.63 V at SS) and has no pads and no level shifters. Signals route inside the
+block on M2 to M7, and M8 and M9 carry its power grid, whose M9 straps are
+the supply pins.
 
-2 Clocks and resets
+``make`` builds the hand-off views into ``build/recanati_tr/views/`` from the
+routed layout. The views are listed in the following table. The folder's
+``manifest.txt`` is generated with them and gives each file with its corner,
+the run that made it, the make target that builds it, its size and its
+SHA-256 digest.
+
+==============================  =======  ================================================
+File                            Corner   Contents
+==============================  =======  ================================================
+recanati_tr.gds                 all      layout, merged with the standard cells
+recanati_tr.lef                 all      abstract: pins, obstructions, supply pins
+recanati_tr_SS.lib              SS       timing model, functional mode
+recanati_tr_TT.lib              TT       timing model, functional mode
+recanati_tr_FF.lib              FF       timing model, functional mode
+recanati_tr.v                   all      routed netlist with taps, fill, decap and
+                                         supply connections, for LVS
+recanati_tr_sim.v               all      routed netlist without taps, fill and decap,
+                                         for simulation
+recanati_tr_SS.spef             SS       extracted parasitics
+recanati_tr_TT.spef             TT       extracted parasitics
+recanati_tr_FF.spef             FF       extracted parasitics
+recanati_tr.def                 all      routed layout
+recanati_tr_func.sdc            all      functional mode constraints
+recanati_tr_shift.sdc           all      scan shift mode constraints
+recanati_tr_model.sdc           all      functional constraints without driving cells,
+                                         from which the timing models are written
+recanati_tr_chains.txt          all      scan chain map
+power/power.txt                 TT       power of the three runs and their ratios
+power/RUN/power.rpt             TT       power report of one run
+power/RUN/activity.vcd          all      activity of the run's window
+power/RUN/bench_run.txt         all      testbench run, plusargs and window times
+==============================  =======  ================================================
+
+RUN is ``workload`` (full load), ``single`` (single reader) or ``idle``. Each
+timing model was written in a session with only its own corner loaded, so
+that no corner takes another's clock-to-output. The two mode constraint files
+source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, which
+sets the port budgets against the mean clock arrival.
+
+The eight SRAM cells (``fakeram_256x64``) are empty in the GDS, because the
+ASAP7 platform holds no layout for them, so the SoC merges the memory layout
+in their place.
+
+2 Pins
+======
+
+Every signal pin lies on the die edge, on M4 on the west and east edges and
+on M5 on the south edge. No pin is on the north edge. The pins are placed by
+interface, reader A's AFE pins above ``clk_core`` and reader B's below it, so
+that the analog island can reach each reader from the west.
+
+.. include:: pin_table.rst
+
+The table is regenerated from the built LEF by ``make pin_table``.
+
+3 Supply and routing over the block
+===================================
+
+3.1 Supply straps
+-----------------
+
+The block's grid rises from the M1 and M2 rails through M5, M6 and M7 to a
+mesh of M8 and M9 straps at a 21.6 um pitch. Each M9 VSS strap lies 2.6 um
+west of a VDD strap, with a gap of 1.0 um between them.
+
+.. include:: supply_pins.rst
+
+The SoC's grid must land on every M9 strap, and on both rails. Its M9
+straps continue the block's at the same x positions, or it contacts them
+from above, with several connection points along each strap. The block's
+drop figure in section 8.2 assumes each rail fed over the whole length of its
+seven straps, so fewer feed points raise it.
+
+3.2 Routing over the block
+--------------------------
+
+The SoC may route nothing over the block on M1 to M7, which the LEF closes
+over the whole block. On M8 it may use the room between the block's ten
+straps, which the LEF gives as obstructions of their own shape, and on M9 the
+room between the fourteen supply pins. The LEF also marks the threshold
+voltage implant layers as occupied over the whole block, which no router
+uses.
+
+4 Clocks and resets
 ===================
+
+4.1 Clocks
+----------
 
 clk_core (1.1 GHz) and clk_cfg (200 MHz) are asynchronous to each other. The
 block's port budgets count from the mean clock arrival at its registers, so
 the SoC balances clk_core to the block's sinks with the block's insertion
-delay, as for any clock that the SoC balances to its sinks.
+delay, as for any clock that the SoC balances to its sinks. The timing models
+carry the same delay from the clock port, with no source latency.
 
 The block's clock insertion delays, from the clock port to the mean register
-arrival on the routed layout (run r07), are given in the following table.
+arrival on the routed layout of run r07, are given in the following table.
 
 =========  =======  =======  =======
 Clock      SS (ps)  TT (ps)  FF (ps)
@@ -33,6 +120,9 @@ clk_core   258      188      150
 clk_cfg    117      86       68
 =========  =======  =======  =======
 
+4.2 Resets
+----------
+
 core_rst_n and cfg_rst_n are active low and may be asserted at any time. Each
 is synchronized inside the block and released on its own clock. At power-up
 both must be held until each clock has run at least four cycles. Either
@@ -40,8 +130,65 @@ reset alone leaves the other domain running, and the register port then
 waits for the domain in reset, as the Recanati-TR interface specification,
 section 4, describes.
 
-3 Formatter and AFE
-===================
+5 Boundary timing
+=================
+
+5.1 Port budgets
+----------------
+
+Every budget counts from the clock edge as it arrives at the block's
+registers, that is, at the clock port plus the insertion delay of section
+4.1. An input must reach its pin no later than the input budget after that
+edge and no earlier than the edge. An output leaves the block early enough
+that the SoC has the output budget, its own setup included, from the pin to
+its capturing register, and the SoC's hold requirement at the pin must not
+exceed zero.
+
+The budgets that the SoC applies in each mode are given in the following
+table.
+
+==========================================  ========  =========  ==========  ===========
+Ports                                       Clock     Func (ps)  Shift (ps)  Load or
+                                                                             driver
+==========================================  ========  =========  ==========  ===========
+adc_a_data, adc_b_data                      clk_core  in 590     in 2000     BUFx4
+afe_*                                       clk_core  out 590    out 2000    8 fF
+fmt_*                                       clk_core  in 410     in 2000     BUFx4
+sd_*                                        clk_core  out 410    out 2000    4 fF
+scan_in[6:0]                                clk_core  in 410     in 2000     BUFx4
+scan_out[6:0]                               clk_core  out 410    out 2000    4 fF
+cfg_req, cfg_write, cfg_addr, cfg_wdata     clk_cfg   in 2250    in 2000     BUFx4
+cfg_ack, cfg_rdata                          clk_cfg   out 2250   out 2000    4 fF
+scan_in[7]                                  clk_cfg   in 410     in 2000     BUFx4
+scan_out[7]                                 clk_cfg   out 410    out 2000    4 fF
+==========================================  ========  =========  ==========  ===========
+
+The scan chains end on functional registers, so the scan pins toggle in
+functional mode too and keep the formatter budget there. The timing models
+are written without driving cells, so the SoC's own drivers and loads apply
+at the pins. The models cover functional mode only, and shift mode is timed
+from the netlist and SPEF with the shift constraints.
+
+5.2 Crossings and modes
+-----------------------
+
+No path between two pins crosses from one clock to the other, because every
+input reaches logic of its own clock domain only. Inside the block every
+crossing passes a two-flop synchronizer and is bounded to 909 ps, one
+clk_core cycle, without clock latency. The SoC declares the two clocks
+asynchronous at the block.
+
+The reset pins are asynchronous. The block bounds the wire from each reset
+pin to its synchronizer to one cycle of that reset's clock (909 ps for
+core_rst_n, 5 ns for cfg_rst_n), and has no hold check at the pins, so the
+SoC times no path into them.
+
+``scan_en`` selects the mode. It must be low in functional mode, which the
+functional constraints hold by case analysis, and high in shift mode, in
+which both clocks run at 100 MHz.
+
+6 Formatter, AFE and firmware
+=============================
 
 The following rules bind the SoC's formatter and analog front end.
 
@@ -54,9 +201,6 @@ The following rules bind the SoC's formatter and analog front end.
   first sample pair taken with read gate high, and each pair's outputs appear
   7 cycles after it is registered.
 
-4 Firmware
-==========
-
 Firmware writes every set that the formatter may select before its first
 load, because the SRAMs are not cleared. A store word is written as the
 staging register (STAGE, 0x808) for the high half and a store write for the
@@ -65,18 +209,69 @@ reading the word first, which copies its high half into the staging register.
 A core reset returns the control registers to their reset values, so firmware
 writes them again after one.
 
-5 Test
+7 Test
 ======
 
 Scan is full scan on the ports ``scan_en``, ``scan_in[7:0]`` and
-``scan_out[7:0]``. Chains 0 to 6 shift on clk_core and chain 7 on clk_cfg,
-both at 100 MHz in shift mode with ``scan_en`` high. The reset synchronizers
-are not on the chains. ``scan_en`` must be low in functional mode.
+``scan_out[7:0]``, with chain N from ``scan_in[N]`` to ``scan_out[N]``. The
+reset synchronizers are not on the chains.
 
-6 Power
+The chains of run r07 are given in the following table.
+
+=======  ========  =========
+Chain    Clock     Registers
+=======  ========  =========
+0 to 6   clk_core  332 each
+7        clk_cfg   113
+=======  ========  =========
+
+The scan flops have an inverting output, so about half the registers of a
+chain hold the complement of the bit shifted in. The chain map of the views
+lists every register in shift order, with its clock and whether it is
+inverted.
+
+8 Power
 =======
 
-Static IR drop is held to 3% of the supply on each rail inside the block,
-with each SRAM taken at 3 mW, which is an estimate. The SoC's grid must
-deliver the supply to the block's M9 straps with its own drop on top of the
-block's.
+8.1 Power by mode
+-----------------
+
+The power of each mode comes from a testbench run on the routed netlist,
+with the activity of a window after the fill time and the TT parasitics
+(0.7 V, 25 C). The SRAMs are taken at the specification's estimate of 3 mW
+each, in every mode.
+
+The power by mode of run r07 is given in the following table.
+
+===================  ==========  ================  ================  ==========
+Mode                 Window      Standard cells    SRAMs, estimate   Total
+                     (ns)        (mW)              (mW)              (mW)
+===================  ==========  ================  ================  ==========
+Full load            545, 4182   8.384             24.0              32.4
+Single reader        520, 3248   5.169             24.0              29.2
+Idle, read gate low  908, 2454   0.466             24.0              24.5
+===================  ==========  ================  ================  ==========
+
+Single-reader standard-cell power is 61.7% of full load and idle power 5.6%,
+against the specification's limits of 62% and 15%.
+
+8.2 Static IR drop
+------------------
+
+The block's own static drop in run r07 is 0.83% (5.8 mV) on the worst rail,
+with each SRAM at 3 mW and each rail fed over its M9 straps. That is 28% of
+the specification's 3% limit per rail. Because the drops of the two levels
+add, the SoC's grid may drop at most the remaining 2.17% (15.2 mV at 0.7 V)
+from its supply to the block's M9 straps.
+
+9 Estimates
+===========
+
+The following figures rest on estimates and must be read as such:
+
+* The SRAM has a typical view only. Its paths in the timing models and in
+  sign-off use that view at every corner, with twice the cell derate (0.90
+  early and 1.10 late).
+* SRAM power is the specification's 3 mW a macro, in the power table of
+  section 8.1 and in the drop of section 8.2. The SRAM Liberty's own figure
+  (about 1 mW for all eight) is not used.
