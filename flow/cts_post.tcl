@@ -58,6 +58,133 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Hand-built branches
+# ------------------------------------------------------------------------------
+# Each branch groups its registers by place, at most 16 to a leaf buffer, and
+# hangs the leaves on a chain of small buffers from its source net. The chain
+# is lengthened until the branch's registers are clocked with the rest.
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc mean_arrival {pins} {
+    return [mean [lmap pin $pins { get_property $pin arrival_max_rise }]]
+}
+
+proc place_groups {entries count} {
+    set sorted [lsort -integer -index 1 $entries]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend centres [lrange [lindex $sorted [expr {(2 * $index + 1) * [llength $sorted] / (2 * $count)}]] 1 2]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat $count {}]
+        foreach entry $entries {
+            lassign $entry pin x y
+            set distances [lmap centre $centres {
+                expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}
+            }]
+            set best [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+            lset members $best [concat [lindex $members $best] [list $entry]]
+        }
+        set centres [lmap group $members {
+            list [expr {round([mean [lmap entry $group { lindex $entry 1 }]])}] \
+                 [expr {round([mean [lmap entry $group { lindex $entry 2 }]])}]
+        }]
+    }
+    return [list $members $centres]
+}
+
+proc build_branch {name held source_net} {
+    set block        [ord::get_db_block]
+    set leaf_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set chain_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+    set entries {}
+    foreach entry $held {
+        lassign $entry inst_name pin_name
+        set inst [$block findInst $inst_name]
+        lassign [$inst getLocation] x y
+        lappend entries [list [$inst findITerm $pin_name] $x $y]
+    }
+    lassign [place_groups $entries [expr {([llength $entries] + 15) / 16}]] members centres
+
+    set branch_pins {}
+    set downstream {}
+    set index 0
+    foreach group $members centre $centres {
+        set leaf_net [odb::dbNet_create $block clk_${name}_leaf_$index]
+        set leaf [odb::dbInst_create $block $leaf_master clk_${name}_leaf_buffer_$index]
+        [$leaf findITerm A] connect $source_net
+        [$leaf findITerm Y] connect $leaf_net
+        lappend downstream [$leaf findITerm A]
+        $leaf setLocation {*}$centre
+        $leaf setPlacementStatus PLACED
+        foreach entry $group {
+            set pin [lindex $entry 0]
+            $pin connect $leaf_net
+            lappend branch_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        }
+        incr index
+    }
+    set chain_x [expr {round([mean [lmap centre $centres { lindex $centre 0 }]])}]
+    set chain_y [expr {round([mean [lmap centre $centres { lindex $centre 1 }]])}]
+
+    set other_pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk_core] -filter "is_clock"] {
+        if {[lsearch -exact $branch_pins $pin] < 0} { lappend other_pins $pin }
+    }
+
+    # stages are added at the source end while that brings the branch nearer
+    estimate_parasitics -placement
+    set stages 0
+    set current [mean_arrival $branch_pins]
+    set target  [mean_arrival $other_pins]
+    while {$current < $target} {
+        set buffer [odb::dbInst_create $block $chain_master clk_${name}_chain_$stages]
+        set link [odb::dbNet_create $block clk_${name}_link_$stages]
+        foreach pin $downstream {
+            $pin disconnect
+            $pin connect $link
+        }
+        [$buffer findITerm A] connect $source_net
+        [$buffer findITerm Y] connect $link
+        $buffer setLocation $chain_x $chain_y
+        $buffer setPlacementStatus PLACED
+        set downstream [list [$buffer findITerm A]]
+        incr stages
+        estimate_parasitics -placement
+        set previous $current
+        set current [mean_arrival $branch_pins]
+        set target  [mean_arrival $other_pins]
+        if {$current - $target > $target - $previous} {
+            # one stage too many: the last one is taken out again
+            foreach iterm [$link getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                $iterm disconnect
+                $iterm connect $source_net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $link
+            incr stages -1
+            estimate_parasitics -placement
+            set current [mean_arrival $branch_pins]
+            break
+        }
+    }
+    puts [format "Clock branch %s: %d registers on %d leaves, %d chain stages, %.1f ps against %.1f ps" \
+              $name [llength $branch_pins] [llength $centres] $stages $current $target]
+}
+
+set root_net ""
+foreach iterm [[$block findNet clk_core] getITerms] {
+    if {![$iterm isOutputSignal]} { set root_net [[[$iterm getInst] findITerm Y] getNet] }
+}
+set loop_net [[[$block findInst u_clocks.u_gate_loop.u_icg] findITerm GCLK] getNet]
+build_branch always_on [dict get $::branches always_on] $root_net
+build_branch loop      [dict get $::branches loop]      $loop_net
+
+# ------------------------------------------------------------------------------
 # Store gate tap
 # ------------------------------------------------------------------------------
 # Behind the gate and the block buffers the SRAMs would be clocked after the
