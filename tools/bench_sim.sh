@@ -7,7 +7,10 @@ set -euo pipefail
 list=$1
 seed=$2
 shift 2
+top=${BENCH_TOP:-recanati_tr_tb}
+threads=${THREADS:-8}
 
 # compile and run in one call, four states
-poppy sim -f "$list" --top recanati_tr_tb --seed "$seed" \
-  --timescale 1ns/1ps -DFUNCTIONAL --cache build/bench/team/cache "$@"
+poppy sim -f "$list" --top "$top" --seed "$seed" \
+  --timescale 1ns/1ps -DFUNCTIONAL --threads "$threads" --build-threads "$threads" \
+  --cache "build/bench/team/cache/$top" "$@"
