@@ -8,30 +8,37 @@ cd "$(dirname "$0")/.."
 
 simulator=verilator
 seed=1
+top=recanati_tr_tb
 runs=()
-# arguments: [--team] [--seed N] [RUN ...], default every run of design.json
+# arguments: [--team] [--seed N] [--top BENCH] [RUN ...], default every run of the bench
 while [ $# -gt 0 ]; do
   case "$1" in
     --team) simulator=team ;;
     --seed) seed=$2; shift ;;
+    --top)  top=$2; shift ;;
     *)      runs+=("$1") ;;
   esac
   shift
 done
 
-work=build/bench/$simulator
+work=build/bench/$simulator/$top
 mkdir -p "$work"
 
 # ----------------------------------------------------------------------------
-# Sources from design.json
+# Sources from design.json, or from an extra bench of the sign-off file
 # ----------------------------------------------------------------------------
 
 read_design() {
-  python3 - "$1" <<'EOF'
+  python3 - "$1" "$top" <<'EOF'
 import json
 import sys
+import tomllib
 design = json.load(open("design.json"))
-bench = design["bench"]
+benches = [design["bench"]] + tomllib.load(open("signoff/recanati_tr.toml", "rb")).get("extra_bench", [])
+found = [bench for bench in benches if bench["top"] == sys.argv[2]]
+if not found:
+    sys.exit(f"run_bench: no bench with the top {sys.argv[2]}")
+bench = found[0]
 if sys.argv[1] == "files":
     print("\n".join(design["files"] + bench["files"]))
 elif sys.argv[1] == "runs":
@@ -104,7 +111,7 @@ if [ "$simulator" = verilator ]; then
   verilator --binary --timing --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --top-module recanati_tr_tb -Mdir "$work/obj" -o bench --build-jobs 8 \
+    --top-module "$top" -Mdir "$work/obj" -o bench --build-jobs "${THREADS:-8}" \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O1" \
     -f "$list" > "$work/build.log" 2>&1 || { grep -m 20 '%Error' "$work/build.log"; exit 1; }
 fi
@@ -123,7 +130,7 @@ for entry in "${plusargs[@]}"; do
   if [ "$simulator" = verilator ]; then
     "$work/obj/bench" +verilator+rand+reset+2 +verilator+seed+"$seed" $entry +period_ns="$period" > "$log" 2>&1 || true
   else
-    tools/bench_sim.sh "$list" "$seed" $entry +period_ns="$period" > "$log" 2>&1 || true
+    BENCH_TOP=$top tools/bench_sim.sh "$list" "$seed" $entry +period_ns="$period" > "$log" 2>&1 || true
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)

@@ -75,6 +75,16 @@ modes = ["func"]
 reason = "asynchronous resets into the reset synchronizers of their own domains"
 
 # --------------------------------------------------------------------------
+# Gate checks
+# --------------------------------------------------------------------------
+# The main bench with checks on the root and NCO clock gates. Sign-off runs
+# it for coverage and mutants only, not on the netlists or at a release.
+[[extra_bench]]
+top = "recanati_tr_gating_tb"
+files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_tb.sv", "tb/recanati_tr_gating_tb.sv"]
+plusargs = ["+test=idle", "+test=single", "+test=saturation", "+test=core_reset", "+test=cfg_reset"]
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 # The full-load window of the workload run, after the fill time.

@@ -61,7 +61,7 @@ thin, and part of it comes from the clock tree of this layout (run r07).
 | `make signoff` | the hand-off views, then the whole sign-off run and every own check, listing each miss |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and the placed timing report |
 | `make power` | standard-cell power of the bench's workload, single and idle windows on the routed layout, and the check of its ratios |
-| `scripts/run_bench.sh [RUN..]` | testbench runs in Verilator |
+| `scripts/run_bench.sh [--team] [--top BENCH] [RUN..]` | testbench runs in Verilator, or in the team simulator with `--team`, of the main bench or of the extra bench that `--top` names |
 
 `build/` is a working folder and is never committed. The flow needs the
 installed tools: the `signoff` command (the project's sign-off; only
