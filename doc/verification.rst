@@ -48,20 +48,89 @@ saturation   full-scale inputs, extreme taps, integrator at both limits, skews  
 ===========  ==================================================================  ============
 
 The bench measures two equalized samples per cycle with read gate high and a
-loop latency of 15 cycles (12 fixed and 3 of look-back). All runs take about
-4 s of simulation together.
+loop latency of 15 cycles (12 fixed and 3 of look-back).
+
+The gate bench (``recanati_tr_gating_tb``) runs the same testbench with a
+probe bound into every clock gate cell. It counts the edges that leave the
+three root gates and the two NCO copy gates, and compares them at every
+clk_core edge with the enables of the Recanati-TR specification, sections
+4.3 and 10.2. The read gate register rg, the read start, held_single, the
+core reset and the pending set load or register access are taken from the
+reference model, and the drain of 10 cycles after rg falls is counted from
+rg. A gate must pass the edge that ends a cycle under the conditions given
+in the following table, and hold every other edge.
+
+=================  ==============================================================
+Gate               Passes the edge when
+=================  ==============================================================
+reader A root      active, core reset or pending
+reader B root      active with held_single = 0, core reset or pending
+loop root          active, core reset or pending
+reader A NCO copy  read cycle or core reset
+reader B NCO copy  read cycle with held_single = 0, read start or core reset
+=================  ==============================================================
+
+A gate failure is counted by the main bench, which then ends with BENCH
+FAIL. The mutants check simulates a flat copy of the design in which only
+kit cells keep their instance names, so the probe is bound to the gate cell
+and finds its gate by name. The gate bench is listed as an extra bench in
+the sign-off configuration. The sign-off command runs it for coverage and
+mutants only. It is not run on the synthesized or routed netlists, and a
+release counts the main bench alone. Its runs are given in the following
+table. Each uses the main bench's run of that name.
+
+==========  ================================================================
+Run         What the gate checks see
+==========  ================================================================
+idle        set loads and register accesses with read gate low, roots open
+            only while work is pending
+single      single-reader read, reader B root and NCO copy held
+saturation  single-reader read followed by a dual read, reader B's NCO copy
+            set at the dual read start
+core_reset  core reset during reads and accesses
+cfg_reset   configuration reset during accesses
+==========  ================================================================
+
+The eleven runs of the main bench take about 4 s of simulation together, and
+the five runs of the gate bench about 0.6 s.
 
 2 Mutants
 =========
 
-The sign-off command draws mutants of the RTL and runs the bench on each.
-In run r07 the bench catches 29 of 30 mutants over all modules and 17 of 20
-in control logic. An earlier draw left a product bit of a high equalizer tap
-alive, because the channel taps are zero beyond the fifth tap, so the idle
-run now loads a set that uses all twelve taps. The four survivors of run r07
-are given below with the reason why no test can catch them. Each changes no
-output under any input, but the proof did not finish within the command's
-time.
+The sign-off command draws mutants of the RTL and runs both benches on each.
+The draw is that of run r07, 30 mutants over all modules and 20 in control
+logic. The figures are given in the following table. At a release only the
+main bench counts, and the figures are then those of run r07.
+
+==================  ===========  ==========================
+Draw                Run r07      With the gate bench
+==================  ===========  ==========================
+all modules         29 of 30     29 of 30
+control logic       17 of 20     19 of 20
+==================  ===========  ==========================
+
+An earlier draw left a product bit of a high equalizer tap alive, because the
+channel taps are zero beyond the fifth tap, so the idle run now loads a set
+that uses all twelve taps.
+
+Two survivors of run r07 change only the clock gating, which the main bench
+cannot see at the ports. The gate bench catches both, in its first run
+(single):
+
+rtl/rtr_read_ctrl.sv line 78 (``drain_next != 0`` stuck at 1)
+   The read roots stay open with no read and no drain. Reader A's root
+   passes the edge at the end of the first cycle after the reset, where it
+   must hold.
+
+rtl/rtr_loop.sv line 94 (``start`` inverted in reader B's NCO copy enable)
+   Reader B's NCO copy gate passes edges outside read cycles, where the copy
+   must hold. At a dual read start after a single read the same gate would
+   hold the edge that sets the copy. That case alone was seen to fail, in the
+   saturation run, on a copy of the RTL without the start term.
+
+The two other survivors are given below with the reason why no test can
+catch them. Each changes no output under any input, but the proof did not
+finish within the command's time.
 
 rtl/rtr_loop.sv line 210 (``prior_sum[3]`` stuck at 0 in ``prior_sum > -1``)
    Each loaded skew prior is a multiple of 1024 or one of the clamps -65536
@@ -77,19 +146,6 @@ rtl/rtr_reader.sv line 102 (reset value of ``sym3_q`` inverted)
    shift of stale values into the line at the end of that cycle. The fill
    time then shifts at least EQ_TAPS symbols of the read into the line before
    the first valid symbol, and invalid lanes reach no port or loop.
-
-rtl/rtr_read_ctrl.sv line 78 (``drain_next != 0`` stuck at 1)
-   This keeps the read roots open and the reader pipelines advancing after
-   the drain. Every register that reaches a port or a loop has its own enable
-   or is zero while no lane is valid, so only pipeline data registers differ,
-   and the fill time keeps them from every valid output. The mutant costs
-   idle power only.
-
-rtl/rtr_loop.sv line 94 (``start`` inverted in reader B's NCO copy enable)
-   Reader B's copy of the NCO state then misses the read-start value after a
-   single read and differs from reader A's copy only in the cycle after c0.
-   Reader B's symbols of that cycle lie within the fill time, so no port
-   changes.
 
 3 Own checks
 ============
