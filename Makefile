@@ -209,7 +209,7 @@ include make/verify.mk
 all: views
 
 SIGNOFF_DIR   := build/signoff/$(TOP)
-SIGNOFF_STEPS := signoff-full clock_report final_figures xcheck xcheck_netlist xcheck_case \
+SIGNOFF_STEPS := signoff-full clock_report path_report final_figures xcheck xcheck_netlist xcheck_case \
                  scan_shift scan_case power abstract_case
 
 # Every step runs even after one fails, so that one run lists every miss.

@@ -18,7 +18,7 @@ GRT_INPUTS    := flow/config.mk flow/global_route.tcl
 ROUTE_INPUTS  := flow/config.mk
 FINAL_INPUTS  := flow/config.mk flow/final_report.tcl
 
-.PHONY: detail_place cts grt route final gds clock_report signoff-layout layout_image
+.PHONY: detail_place cts grt route final gds clock_report path_report signoff-layout layout_image
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -105,6 +105,16 @@ clock_report: $(FINAL_DEF)
 	    $(call pnr_script,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_$$corner.log) || exit 1; \
 	done
 	@cat $(CLOCK_DIR)/clock_SS.txt $(CLOCK_DIR)/clock_FF.txt
+
+# ------------------------------------------------------------------------------
+# Worst slack by path class
+# ------------------------------------------------------------------------------
+# Read from the timing facts of the last whole sign-off run.
+PATHS_DIR     := $(BUILD)/paths
+
+path_report:
+	mkdir -p $(PATHS_DIR)
+	python3 scripts/path_classes.py --timing build/signoff/$(TOP)/run/timing -o $(PATHS_DIR)/path_classes.txt
 
 # ------------------------------------------------------------------------------
 # Layout sign-off
