@@ -52,25 +52,55 @@ A second reading of the plan and the requirements gave the cases in the
 following table. Each held for the plan as first written and is settled in
 the specification.
 
-====  ============================================  =============  ============================================  ==========================
-ID    Failing case                                  Severity       Fix                                           Covered by
-====  ============================================  =============  ============================================  ==========================
-S1    Reader B's root gate needed dual mode, so a   high           Reader B's root opens for every set load,     store
-      load after a single read, or a core reset     register       access and core reset. The dual-
-      with single held, never reached reader B.     mode           term gates only read and drain.
-S2    A new read inherited the window position,     high           Each read start centres the window, sets      acquire, freq
-      NCO phase and lock of the previous read.      the            NCO phase to zero, and clears lock and
-                                                                   the detector history.
-S3    An asynchronously asserted reset reached      high           Two more flops after each reset               core_reset, timing of
-      synchronous-reset logic between edges and     synchronizer,  so that assertion is reset                    paths
-      could corrupt a store word.                   synchronous    too.
-S4    A core reset while the acknowledge crossed    high           The core acknowledge and read-data register   core_reset
-      completed a read with cleared data.           are            not reset. The clk_cfg side captures
-                                                                   once and holds cfg_ack until cfg_req falls.
-S5    A configuration reset changed held address    high           Held address, direction, data and staging     cfg_reset
-      and data while the core used them.            register       are not reset. A new request waits
-                                                                   for the synchronized acknowledge to be low.
-S6    The frequency prior depended on a mode not    medium         fmt_single is sampled with fmt_select while   single
-      yet sampled at the set load.                  read           gate is low. The held mode is used
-                                                                   while it is high.
-====  ============================================  =============  ============================================  ==========================
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+S1    Reader B's root gate needed dual mode, so a   high      Reader B's root opens for every set load,      store
+      load after a single read, or a core reset               register access and core reset. The
+      with single held, never reached reader B.               dual-mode term gates only read and drain.
+S2    A new read inherited the window position,     high      Each read start centres the window, sets the   acquire, freq
+      NCO phase and lock of the previous read.                NCO phase to zero, and clears lock and the
+                                                              detector history.
+S3    An asynchronously asserted reset reached      high      Two more flops after each reset                core_reset, timing of the
+      synchronous-reset logic between edges and               synchronizer, so that assertion is             reset paths
+      could corrupt a store word.                             synchronous too.
+S4    A core reset while the acknowledge crossed    high      The core acknowledge and read-data register    core_reset
+      completed a read with cleared data.                     are not reset. The clk_cfg side captures
+                                                              once and holds cfg_ack until cfg_req falls.
+S5    A configuration reset changed held address    high      Held address, direction, data and staging      cfg_reset
+      and data while the core used them.                      register are not reset. A new request waits
+                                                              for the synchronized acknowledge to be low.
+S6    The frequency prior depended on a mode not    medium    fmt_single is sampled with fmt_select while    single
+      yet sampled at the set load.                            read gate is low. The held mode is used
+                                                              while it is high.
+====  ============================================  ========  =============================================  ==========================
+
+3 Review of the signed-off layout
+=================================
+
+A reading of the layout signed off in run r07 gave the cases in the
+following table. They concern the layout, the bench and the records, not
+the architecture, so the RTL stays frozen.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+L1    Single-reader power was 61.7% of full load,   medium    The always-on registers and those under the    power check, run r08
+      0.3 points inside the 62% limit, and part               loop root gate are clocked from hand-built
+      of it came from clock buffers that run in               branches, so the tree builder pads none of
+      every mode.                                             them: 60.6%. The 2-point aim is missed and
+                                                              stays open, because reader A's data power in
+                                                              the single run sets the rest (run r08).
+L2    Two mutants changed behaviour that the        medium    An extra bench checks the root enables after   mutants check
+      specification defines but the bench did not             the drain and reader B's NCO copy at each
+      watch: the drain kept the read roots open,              read start.
+      and reader B's NCO copy missed a read start.
+L3    The second table of this record had text of   low       The table is rebuilt.                          this record
+      the fix column in the severity column.
+L4    No run record showed the worst paths of the   low       The record of the final run gives the worst    run r08
+      signed-off layout.                                      setup and hold paths and the slack of each
+                                                              path class.
+L5    The bad inputs of the own checks were run     low       Each bad input is a fault of the sign-off      faults check of the
+      only by make targets, so a sign-off run did             configuration.                                 sign-off run
+      not show the checks failing.
+====  ============================================  ========  =============================================  ==========================
