@@ -62,7 +62,9 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Each branch groups its registers by place, at most 16 to a leaf buffer, and
 # hangs the leaves on a chain of small buffers from its source net. The chain
-# is lengthened until the branch's registers are clocked with the rest.
+# is lengthened until the branch's registers are clocked with the rest. It has
+# one stage at least, so that the source sees a single input: six leaves and
+# their wires on the loop gate's output slowed its whole domain by 70 ps.
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -140,8 +142,9 @@ proc build_branch {name held source_net} {
     set stages 0
     set current [mean_arrival $branch_pins]
     set target  [mean_arrival $other_pins]
-    while {$current < $target} {
-        set buffer [odb::dbInst_create $block $chain_master clk_${name}_chain_$stages]
+    while {$stages == 0 || $current < $target} {
+        set master [expr {$stages == 0 ? $leaf_master : $chain_master}]
+        set buffer [odb::dbInst_create $block $master clk_${name}_chain_$stages]
         set link [odb::dbNet_create $block clk_${name}_link_$stages]
         foreach pin $downstream {
             $pin disconnect
@@ -157,7 +160,7 @@ proc build_branch {name held source_net} {
         set previous $current
         set current [mean_arrival $branch_pins]
         set target  [mean_arrival $other_pins]
-        if {$current - $target > $target - $previous} {
+        if {$stages > 1 && $current - $target > $target - $previous} {
             # one stage too many: the last one is taken out again
             foreach iterm [$link getITerms] {
                 if {[$iterm isOutputSignal]} continue
@@ -183,6 +186,15 @@ foreach iterm [[$block findNet clk_core] getITerms] {
 set loop_net [[[$block findInst u_clocks.u_gate_loop.u_icg] findITerm GCLK] getNet]
 build_branch always_on [dict get $::branches always_on] $root_net
 build_branch loop      [dict get $::branches loop]      $loop_net
+
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk_core] -filter "is_clock"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x64"} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+puts [format "Register clock arrivals on clk_core: %.1f to %.1f ps" \
+          [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # ------------------------------------------------------------------------------
 # Store gate tap
