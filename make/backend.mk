@@ -100,11 +100,11 @@ $(FINAL_GDS): $(KEYS)/gds.key
 # ------------------------------------------------------------------------------
 clock_report: $(FINAL_DEF)
 	mkdir -p $(CLOCK_DIR)
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  CLOCK_CORNER=$$corner CLOCK_DIR=$(CLOCK_DIR) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_script,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_$$corner.log) || exit 1; \
 	done
-	@cat $(CLOCK_DIR)/clock_SS.txt $(CLOCK_DIR)/clock_FF.txt
+	@cat $(CLOCK_DIR)/clock_SS.txt $(CLOCK_DIR)/clock_TT.txt $(CLOCK_DIR)/clock_FF.txt
 
 # ------------------------------------------------------------------------------
 # Worst slack by path class
