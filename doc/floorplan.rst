@@ -30,9 +30,10 @@ Aspect ratio                   1.51
 Starting utilization           54.0%
 =============================  ================================
 
-The standard-cell area is less than the plan's estimate of 4,500 um2,
-because the design has about 17,000 cells where 50,000 were planned (run
-r01). Later netlists are placed in this outline, and the floorplan script
+The standard-cell area is less than the plan's first estimate of 4,500 um2,
+because the design has about 17,000 cells where 50,000 were first estimated
+(run r01). The planned size is corrected to about 18,000 cells. The die area
+is held between 16,000 and 16,002 um2 by a goal of the limits. Later netlists are placed in this outline, and the floorplan script
 prints the outline that their area alone would give, beside it.
 
 2 SRAM blocks

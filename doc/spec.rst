@@ -398,8 +398,10 @@ EQ_TAPS  Cells   Registers
 =======  ======  =========
 
 EQ_TAPS is 12, the largest legal value, and the design then holds about a
-third of the planned 50,000 cells. No logic is added to reach that size. The
-value in force is the default of the parameter in the top module.
+third of the 50,000 cells first estimated. The planned size is therefore
+corrected to about 18,000 cells, with 36,000 as the ceiling of the limits,
+and no logic is added to reach the first estimate. The value in force is the
+default of the parameter in the top module.
 
 The RTL is frozen at commit 7f2a87c, with 17,139 cells after synthesis. The
 outline that it gave is fixed in the floorplan (Recanati-TR floorplan notes,
@@ -458,6 +460,41 @@ Scan is full scan, one chain set per clock: chains 0 to 6 on clk_core and
 chain 7 on clk_cfg. Flops are swapped to scan flops after the floorplan and
 stitched by location after global placement. Reset synchronizers are not on
 the chains, and no chain ends on a synchronizer's first stage.
+
+10.4 Clock tree
+---------------
+
+clk_core enters at the middle of the west edge. The tree builder places a
+root buffer near the middle of the core and builds the tree from it to the
+root gates, from each root gate to its leaf gates and registers, and from
+each leaf gate to its registers, with gated branches balanced against the
+rest. Its skew limit is 25 ps and its slew aim 40 ps at the registers.
+
+Three groups of sinks are clocked from branches that the flow builds itself
+after the tree, because the tree builder would pad each of them with buffer
+chains of its own. These branches are given in the following table. Each
+groups its registers by place, at most 16 to a leaf buffer, and hangs the
+leaves on a chain of small buffers whose length brings the group to the mean
+register arrival.
+
+===============================  =====================================  ================================
+Branch                           Sinks                                  Source
+===============================  =====================================  ================================
+always-on                        the registers on clk_core without a    root buffer output
+                                 gate (read control, gate enables,
+                                 set select, reset synchronizers,
+                                 register port core side)
+loop                             the registers straight under the loop  loop root gate output
+                                 root gate (detector, joint sum, loop
+                                 filter terms)
+SRAM                             the eight SRAM clock pins, one buffer  store root gate, moved up the
+                                 for each block of four                 tree until the SRAMs are clocked
+                                                                        ahead of the registers
+===============================  =====================================  ================================
+
+The SRAMs are clocked ahead of the registers on purpose, so that their
+inputs need less hold delay. The insertion delays of the routed layout are
+given in the Recanati-TR integration notes.
 
 11 Floorplan
 ============
