@@ -88,7 +88,7 @@ ID    Failing case                                  Severity  Fix               
 L1    Single-reader power was 61.7% of full load,   medium    The always-on registers and those under the    power check, run r08
       0.3 points inside the 62% limit, and part               loop root gate are clocked from hand-built
       of it came from clock buffers that run in               branches, so the tree builder pads none of
-      every mode.                                             them: 60.6%. The 2-point aim is missed and
+      every mode.                                             them: 60.7%. The 2-point aim is missed and
                                                               stays open, because reader A's data power in
                                                               the single run sets the rest (run r08).
 L2    Two mutants changed behaviour that the        medium    An extra bench checks the root enables after   mutants check
