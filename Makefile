@@ -226,8 +226,9 @@ signoff: views
 	@test $$(grep -c ' pass ' $(SIGNOFF_DIR)/steps.txt) -eq $(words $(SIGNOFF_STEPS))
 
 # The whole sign-off run. OPEN passes here, because every miss it reports is
-# on the pending list.
-signoff-full: views
+# on the pending list. The placed DEF is built too, because the floorplan
+# fault of the sign-off configuration reads it.
+signoff-full: views place
 	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; status=$$?; \
 	  tail -60 $(SIGNOFF_DIR)/run.log; test $$status -eq 0
 	scripts/signoff_verdict.sh $(SIGNOFF_DIR)/run.log
