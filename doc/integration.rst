@@ -111,12 +111,12 @@ delay, as for any clock that the SoC balances to its sinks. The timing models
 carry the same delay from the clock port, with no source latency.
 
 The block's clock insertion delays, from the clock port to the mean register
-arrival on the routed layout of run r07, are given in the following table.
+arrival on the routed layout of run r08, are given in the following table.
 
 =========  =======  =======  =======
 Clock      SS (ps)  TT (ps)  FF (ps)
 =========  =======  =======  =======
-clk_core   258      188      150
+clk_core   252      184      147
 clk_cfg    117      86       68
 =========  =======  =======  =======
 
@@ -216,7 +216,7 @@ Scan is full scan on the ports ``scan_en``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with chain N from ``scan_in[N]`` to ``scan_out[N]``. The
 reset synchronizers are not on the chains.
 
-The chains of run r07 are given in the following table.
+The chains of run r08 are given in the following table.
 
 =======  ========  =========
 Chain    Clock     Registers
@@ -241,27 +241,27 @@ with the activity of a window after the fill time and the TT parasitics
 (0.7 V, 25 C). The SRAMs are taken at the specification's estimate of 3 mW
 each, in every mode.
 
-The power by mode of run r07 is given in the following table.
+The power by mode of run r08 is given in the following table.
 
 ===================  ==========  ================  ================  ==========
 Mode                 Window      Standard cells    SRAMs, estimate   Total
                      (ns)        (mW)              (mW)              (mW)
 ===================  ==========  ================  ================  ==========
-Full load            545, 4182   8.384             24.0              32.4
-Single reader        520, 3248   5.169             24.0              29.2
-Idle, read gate low  908, 2454   0.466             24.0              24.5
+Full load            545, 4182   8.171             24.0              32.2
+Single reader        520, 3248   4.957             24.0              29.0
+Idle, read gate low  908, 2454   0.318             24.0              24.3
 ===================  ==========  ================  ================  ==========
 
-Single-reader standard-cell power is 61.7% of full load and idle power 5.6%,
+Single-reader standard-cell power is 60.7% of full load and idle power 3.9%,
 against the specification's limits of 62% and 15%.
 
 8.2 Static IR drop
 ------------------
 
-The block's own static drop in run r07 is 0.83% (5.8 mV) on the worst rail,
-with each SRAM at 3 mW and each rail fed over its M9 straps. That is 28% of
+The block's own static drop in run r08 is 0.80% (5.6 mV) on the worst rail,
+with each SRAM at 3 mW and each rail fed over its M9 straps. That is 27% of
 the specification's 3% limit per rail. Because the drops of the two levels
-add, the SoC's grid may drop at most the remaining 2.17% (15.2 mV at 0.7 V)
+add, the SoC's grid may drop at most the remaining 2.20% (15.4 mV at 0.7 V)
 from its supply to the block's M9 straps.
 
 9 Estimates

@@ -98,12 +98,13 @@ the five runs of the gate bench about 0.6 s.
 =========
 
 The sign-off command draws mutants of the RTL and runs both benches on each.
-The draw is that of run r07, 30 mutants over all modules and 20 in control
-logic. The figures are given in the following table. At a release only the
-main bench counts, and the figures are then those of run r07.
+The draw is the same in runs r07 and r08, 30 mutants over all modules and 20
+in control logic. The figures are given in the following table. At a
+release only the main bench counts, and the figures are then those of run
+r07.
 
 ==================  ===========  ==========================
-Draw                Run r07      With the gate bench
+Draw                Run r07      Run r08, with the gate bench
 ==================  ===========  ==========================
 all modules         29 of 30     29 of 30
 control logic       17 of 20     19 of 20

@@ -9,3 +9,7 @@ r04,4d96549+,routed GDS,12,18429,2739,31.2,0.0,5.6,1,0,global route reserve lowe
 r05,4d96549+,routed GDS,12,18560,2750,28.2,0.0,13.2,0,0,scan pins on the formatter budget in func mode; store gate stops at the root buffer
 r06,dc71f20,sign-off,12,18560,2750,28.2,0.0,13.2,0,0,whole sign-off: SIGNOFF PASS; single-reader power 70.3% against 62%
 r07,0cd676d,sign-off,12,18786,2777,23.8,0.0,12.5,0,0,skew-only datapath and reader B's NCO copy held in single mode; SIGNOFF PASS and every own check; single-reader power 61.7%
+r08,bf350a4+,routed GDS,12,na,na,na,na,na,0,0,attempt 1: ungated clock sinks behind one buffer; single-reader power 61.2%
+r08,bf350a4+,routed GDS,12,na,na,na,na,na,0,0,attempt 2: ungated registers on a hand-built clock branch; single-reader power 61.0%
+r08,740c3c0,routed GDS,12,na,na,na,na,na,0,0,attempt 3: loop-root registers on a second branch; single-reader power 60.6%; arrival spread 84 ps
+r08,db89c41,sign-off,12,18570,2758,21.7,0.0,7.6,0,0,one stage at least on each branch; SIGNOFF PASS and every own check; single-reader power 60.7%
