@@ -108,6 +108,10 @@ signoff now builds it. The verdict lines of the final run are given below.
    power pass 0 s
    abstract_case pass 1 s
 
+A run of the sign-off command with ``--release`` on the same build also gave
+SIGNOFF PASS (30 passed), with the record check comparing every figure to
+the ones just written.
+
 The main figures are given in the following table, beside those of run r07.
 
 =================================  ==================  ==================
