@@ -71,7 +71,7 @@ power_reports: $(POWER_FIGURES)
 $(POWER_FIGURES): $(KEYS)/power.key
 	$(call stage_start,power)
 	rm -rf $(POWER_DIR) $@
-	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) scripts/power.sh || true
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_FIGURES=$@ scripts/power.sh || true
 	grep -Eq '^POWER (PASS|FAIL)$$' $@
 	$(call stage_end,power)
 

@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 def=${POWER_DEF:-build/recanati_tr/place/placed.def}
 spef=${POWER_SPEF:-}
 out=${POWER_DIR:-build/verify/power}
+figures=${POWER_FIGURES:-$(dirname "$out")/power.txt}
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 openroad="openroad -exit -no_init -no_splash -threads 1"
 
@@ -33,6 +34,7 @@ period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"]
 # ----------------------------------------------------------------------------
 
 scope=recanati_tr_power_tb/bench/dut
+jobs=()
 
 for run in workload single idle; do
   work=$out/$run
@@ -64,12 +66,22 @@ EOF
 
   POWER_DEF=$def POWER_SPEF=$spef POWER_VCD=$work/window.vcd POWER_SCOPE=$scope \
     POWER_REPORT=$work/power.rpt $openroad scripts/power.tcl > "$work/power.log" 2>&1 &
+  jobs+=("$run:$!")
 done
-wait
+
+# A report job that fails is named here, ahead of the figures.
+failed=0
+for job in "${jobs[@]}"; do
+  if ! wait "${job#*:}"; then
+    echo "power: FAIL, the power report of the ${job%%:*} run failed ($out/${job%%:*}/power.log)"
+    failed=1
+  fi
+done
+test $failed -eq 0 || exit 1
 
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 
-python3 scripts/power_breakdown.py --dir "$out" -o build/verify/power_breakdown.txt > /dev/null
-python3 scripts/power_figures.py --dir "$out" -o build/verify/power.txt
+python3 scripts/power_breakdown.py --dir "$out" -o "$(dirname "$figures")/power_breakdown.txt" > /dev/null
+python3 scripts/power_figures.py --dir "$out" -o "$figures"

@@ -355,7 +355,7 @@ module recanati_tr_tb;
       first_failure = reason;
     end
     if (failures <= REPORT_LIMIT) begin
-      $display("ERROR %0t ns core cycle %0d: %s", $time, core_cycle, reason);
+      $display("ERROR %0.3f ns core cycle %0d: %s", $realtime, core_cycle, reason);
     end
   endfunction
 
