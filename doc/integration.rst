@@ -37,10 +37,12 @@ recanati_tr_SS.spef             SS       extracted parasitics
 recanati_tr_TT.spef             TT       extracted parasitics
 recanati_tr_FF.spef             FF       extracted parasitics
 recanati_tr.def                 all      routed layout
-recanati_tr_func.sdc            all      functional mode constraints
-recanati_tr_shift.sdc           all      scan shift mode constraints
-recanati_tr_model.sdc           all      functional constraints without driving cells,
-                                         from which the timing models are written
+recanati_tr_func_SS.sdc         SS       functional mode constraints, resolved
+recanati_tr_func_TT.sdc         TT       functional mode constraints, resolved
+recanati_tr_func_FF.sdc         FF       functional mode constraints, resolved
+recanati_tr_shift_SS.sdc        SS       scan shift mode constraints, resolved
+recanati_tr_shift_TT.sdc        TT       scan shift mode constraints, resolved
+recanati_tr_shift_FF.sdc        FF       scan shift mode constraints, resolved
 recanati_tr_chains.txt          all      scan chain map
 power/power.txt                 TT       power of the three runs and their ratios
 power/RUN/power.rpt             TT       power report of one run
@@ -50,9 +52,18 @@ power/RUN/bench_run.txt         all      testbench run, plusargs and window time
 
 RUN is ``workload`` (full load), ``single`` (single reader) or ``idle``. Each
 timing model was written in a session with only its own corner loaded, so
-that no corner takes another's clock-to-output. The two mode constraint files
-source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, which
-sets the port budgets against the mean clock arrival.
+that no corner takes another's clock-to-output, and from the functional
+constraints without driving cells.
+
+The block's source constraints compute each port budget against the mean
+register clock arrival when they are read on the routed layout. The mode
+constraints of the views are written out by the timer after that step, one
+file for each mode and corner, in ps and fF. Each gives its port delays with
+``-reference_pin`` on the register clock pin that lies nearest the mean
+arrival at that corner, so they need no procedure of the block's flow. The
+build reads each file back in a session of its own and stops unless it gives
+the same worst setup and hold slack as the source constraints, for the block
+and for the paths through every port.
 
 The eight SRAM cells (``fakeram_256x64``) are empty in the GDS, because the
 ASAP7 platform holds no layout for them, so the SoC merges the memory layout

@@ -7,12 +7,14 @@ VIEWS_DIR     := $(BUILD)/views
 MODEL_SDC     := $(EXTRACT_DIR)/recanati_tr_model.sdc
 
 CORNERS       := SS TT FF
+MODES         := func shift
 EXTRACT_FILES := $(EXTRACT_DIR)/recanati_tr.lef $(EXTRACT_DIR)/recanati_tr.v \
                  $(foreach corner,$(CORNERS),$(EXTRACT_DIR)/recanati_tr_$(corner).lib \
-                                             $(EXTRACT_DIR)/recanati_tr_$(corner).spef)
+                                             $(EXTRACT_DIR)/recanati_tr_$(corner).spef \
+                                             $(foreach mode,$(MODES),$(EXTRACT_DIR)/recanati_tr_$(mode)_$(corner).sdc))
 
-EXTRACT_INPUTS := scripts/views.tcl scripts/pin_table.py $(FUNC_SDC)
-VIEWS_INPUTS   := make/views.mk $(FUNC_SDC) $(SHIFT_SDC)
+EXTRACT_INPUTS := scripts/views.tcl scripts/views_sdc.tcl scripts/pin_table.py $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS_INPUTS   := make/views.mk
 
 # Run named in the manifest and the pin table: the last row of the run table
 RUN           ?= $(shell awk -F, 'NF { run = $$1 } END { print run }' runs/runs.csv)
@@ -37,6 +39,8 @@ $(KEYS)/views.key: $(FINAL_GDS) $(EXTRACT_FILES) power_reports FORCE
 # ------------------------------------------------------------------------------
 # Each corner is written in a session of its own, from the functional
 # constraints without driving cells, which would be counted into every arc.
+# The mode constraints are then written out resolved, a corner and a mode a
+# session, and read back in another to compare the worst slacks.
 extract: $(EXTRACT_FILES)
 
 $(EXTRACT_FILES) &: $(KEYS)/extract.key
@@ -47,6 +51,15 @@ $(EXTRACT_FILES) &: $(KEYS)/extract.key
 	for corner in $(CORNERS); do \
 	  VIEWS_CORNER=$$corner VIEWS_DIR=$(EXTRACT_DIR) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_script,scripts/views.tcl,$(EXTRACT_DIR)/views_$$corner.log) || exit 1; \
+	done
+	for corner in $(CORNERS); do \
+	  for mode in $(MODES); do \
+	    for step in write compare; do \
+	      VIEWS_STEP=$$step VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SDC=constraints/$$mode.sdc \
+	        VIEWS_DIR=$(EXTRACT_DIR) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(call pnr_script,scripts/views_sdc.tcl,$(EXTRACT_DIR)/sdc_$${mode}_$${corner}_$$step.log) || exit 1; \
+	    done; \
+	  done; \
 	done
 	python3 scripts/pin_table.py $(EXTRACT_DIR)/recanati_tr.lef
 	$(call stage_end,extract)
@@ -70,10 +83,9 @@ $(VIEWS_DIR)/recanati_tr.gds: $(KEYS)/views.key
 	$(call stage_start,views)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	cp $(EXTRACT_DIR)/recanati_tr.lef $(EXTRACT_DIR)/recanati_tr.v $(MODEL_SDC) $(VIEWS_DIR)/
+	cp $(EXTRACT_DIR)/recanati_tr.lef $(EXTRACT_DIR)/recanati_tr.v $(VIEWS_DIR)/
 	cp $(EXTRACT_DIR)/recanati_tr_*.lib $(EXTRACT_DIR)/recanati_tr_*.spef $(VIEWS_DIR)/
-	cp $(FUNC_SDC) $(VIEWS_DIR)/recanati_tr_func.sdc
-	cp $(SHIFT_SDC) $(VIEWS_DIR)/recanati_tr_shift.sdc
+	cp $(foreach mode,$(MODES),$(EXTRACT_DIR)/recanati_tr_$(mode)_*.sdc) $(VIEWS_DIR)/
 	cp $(FINAL_DEF) $(VIEWS_DIR)/recanati_tr.def
 	cp $(SCAN_CHAINS) $(VIEWS_DIR)/recanati_tr_chains.txt
 	cp $(POWER_DIR)/netlist.v $(VIEWS_DIR)/recanati_tr_sim.v
