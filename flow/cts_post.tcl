@@ -62,15 +62,85 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Each branch groups its registers by place, at most 16 to a leaf buffer, and
 # hangs the leaves on a chain of small buffers from its source net. The chain
-# is lengthened until the branch's registers are clocked with the rest. It has
+# is lengthened until the branch's latest leaf is clocked with the rest. It has
 # one stage at least, so that the source sees a single input: six leaves and
 # their wires on the loop gate's output slowed its whole domain by 70 ps.
+# Each leaf is then trimmed to the target on its own, because the leaves of
+# one branch lay up to 12 ps apart when only the branch was matched.
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 proc mean_arrival {pins} {
     return [mean [lmap pin $pins { get_property $pin arrival_max_rise }]]
+}
+
+proc latest_leaf {leaves} {
+    return [tcl::mathfunc::max {*}[lmap leaf $leaves { mean_arrival [lindex $leaf 1] }]]
+}
+
+# insert MASTER ahead of the input pin INPUT, at the pin's instance
+proc insert_ahead {input master inst_name net_name} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $inst_name]
+    set link   [odb::dbNet_create $block $net_name]
+    set source [$input getNet]
+    $input disconnect
+    $input connect $link
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $link
+    $buffer setLocation {*}[[$input getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# take out BUFFER, which drives INPUT alone
+proc remove_ahead {buffer input} {
+    set source [[$buffer findITerm A] getNet]
+    set link   [$input getNet]
+    $input disconnect
+    $input connect $source
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $link
+}
+
+# Leaf sizes and buffers ahead are tried in every combination, and the one
+# nearest the target stays. A buffer ahead moves a leaf further than most
+# gaps, so the leaf size sets the rest.
+proc trim_leaf {input pins target name} {
+    set leaf  [$input getInst]
+    set best  {}
+    foreach trim_master {"" BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+        foreach count [expr {$trim_master eq "" ? {0} : {1 2}}] {
+            set buffers {}
+            for {set step 0} {$step < $count} {incr step} {
+                lappend buffers [insert_ahead $input [[ord::get_db] findMaster $trim_master] \
+                                     ${name}_$step ${name}_link_$step]
+            }
+            foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+                $leaf swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+                set gap [expr {abs([mean_arrival $pins] - $target)}]
+                if {$best eq "" || $gap < [lindex $best 0]} {
+                    set best [list $gap $trim_master $count $size]
+                }
+            }
+            foreach buffer [lreverse $buffers] {
+                remove_ahead $buffer $input
+            }
+        }
+    }
+
+    lassign $best gap trim_master count size
+    for {set step 0} {$step < $count} {incr step} {
+        insert_ahead $input [[ord::get_db] findMaster $trim_master] ${name}_$step ${name}_link_$step
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    puts [format "Clock leaf %s: %s with %d %s ahead, %.1f ps against %.1f ps" \
+              [$leaf getName] $size $count [expr {$count ? $trim_master : "buffers"}] \
+              [mean_arrival $pins] $target]
+    return $count
 }
 
 proc place_groups {entries count} {
@@ -113,6 +183,7 @@ proc build_branch {name held source_net} {
 
     set branch_pins {}
     set downstream {}
+    set leaves {}
     set index 0
     foreach group $members centre $centres {
         set leaf_net [odb::dbNet_create $block clk_${name}_leaf_$index]
@@ -122,11 +193,14 @@ proc build_branch {name held source_net} {
         lappend downstream [$leaf findITerm A]
         $leaf setLocation {*}$centre
         $leaf setPlacementStatus PLACED
+        set leaf_pins {}
         foreach entry $group {
             set pin [lindex $entry 0]
             $pin connect $leaf_net
-            lappend branch_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+            lappend leaf_pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
         }
+        lappend leaves [list [$leaf findITerm A] $leaf_pins]
+        lappend branch_pins {*}$leaf_pins
         incr index
     }
     set chain_x [expr {round([mean [lmap centre $centres { lindex $centre 0 }]])}]
@@ -137,10 +211,10 @@ proc build_branch {name held source_net} {
         if {[lsearch -exact $branch_pins $pin] < 0} { lappend other_pins $pin }
     }
 
-    # stages are added at the source end while that brings the branch nearer
+    # stages are added at the source end while that brings the latest leaf nearer
     estimate_parasitics -placement
     set stages 0
-    set current [mean_arrival $branch_pins]
+    set current [latest_leaf $leaves]
     set target  [mean_arrival $other_pins]
     while {$stages == 0 || $current < $target} {
         set master [expr {$stages == 0 ? $leaf_master : $chain_master}]
@@ -158,7 +232,7 @@ proc build_branch {name held source_net} {
         incr stages
         estimate_parasitics -placement
         set previous $current
-        set current [mean_arrival $branch_pins]
+        set current [latest_leaf $leaves]
         set target  [mean_arrival $other_pins]
         if {$stages > 1 && $current - $target > $target - $previous} {
             # one stage too many: the last one is taken out again
@@ -171,12 +245,24 @@ proc build_branch {name held source_net} {
             odb::dbNet_destroy $link
             incr stages -1
             estimate_parasitics -placement
-            set current [mean_arrival $branch_pins]
             break
         }
     }
-    puts [format "Clock branch %s: %d registers on %d leaves, %d chain stages, %.1f ps against %.1f ps" \
-              $name [llength $branch_pins] [llength $centres] $stages $current $target]
+
+    # each leaf then takes the leaf size and the buffers ahead of it that bring
+    # it nearest the target
+    set trims 0
+    set index 0
+    foreach leaf $leaves {
+        lassign $leaf input leaf_pins
+        incr trims [trim_leaf $input $leaf_pins $target clk_${name}_trim_$index]
+        incr index
+    }
+
+    set leaf_means [lmap leaf $leaves { mean_arrival [lindex $leaf 1] }]
+    puts [format "Clock branch %s: %d registers on %d leaves, %d chain stages, %d trim buffers, leaves %.1f to %.1f ps against %.1f ps" \
+              $name [llength $branch_pins] [llength $centres] $stages $trims \
+              [tcl::mathfunc::min {*}$leaf_means] [tcl::mathfunc::max {*}$leaf_means] $target]
 }
 
 set root_net ""
