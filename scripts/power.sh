@@ -34,6 +34,7 @@ period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"]
 # ----------------------------------------------------------------------------
 
 scope=recanati_tr_power_tb/bench/dut
+spef_name=${spef#"$PWD"/}
 jobs=()
 
 for run in workload single idle; do
@@ -60,8 +61,8 @@ plusargs    $plusargs +dump=FILE
 start       random two-state start of recanati_tr, seed 1
 window_ns   $from $to
 scope       $scope
-layout      $def
-parasitics  ${spef:-placement estimate}
+layout      ${def#"$PWD"/}
+parasitics  ${spef_name:-placement estimate}
 EOF
 
   POWER_DEF=$def POWER_SPEF=$spef POWER_VCD=$work/window.vcd POWER_SCOPE=$scope \
