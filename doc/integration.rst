@@ -122,12 +122,12 @@ delay, as for any clock that the SoC balances to its sinks. The timing models
 carry the same delay from the clock port, with no source latency.
 
 The block's clock insertion delays, from the clock port to the mean register
-arrival on the routed layout of run r08, are given in the following table.
+arrival on the routed layout of run r10, are given in the following table.
 
 =========  =======  =======  =======
 Clock      SS (ps)  TT (ps)  FF (ps)
 =========  =======  =======  =======
-clk_core   252      184      147
+clk_core   252      184      146
 clk_cfg    117      86       68
 =========  =======  =======  =======
 
@@ -180,6 +180,11 @@ are written without driving cells, so the SoC's own drivers and loads apply
 at the pins. The models cover functional mode only, and shift mode is timed
 from the netlist and SPEF with the shift constraints.
 
+The block's worst hold slack is 9.1 ps at FF, in both modes, on the path
+from ``fmt_head[3]`` into the store's set register, with the input arriving
+at the earliest edge that the budget allows. It is measured on the block
+alone, so the SoC's own timing of the formatter inputs must confirm it.
+
 5.2 Crossings and modes
 -----------------------
 
@@ -227,7 +232,7 @@ Scan is full scan on the ports ``scan_en``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with chain N from ``scan_in[N]`` to ``scan_out[N]``. The
 reset synchronizers are not on the chains.
 
-The chains of run r08 are given in the following table.
+The chains of run r10 are given in the following table.
 
 =======  ========  =========
 Chain    Clock     Registers
@@ -252,15 +257,15 @@ with the activity of a window after the fill time and the TT parasitics
 (0.7 V, 25 C). The SRAMs are taken at the specification's estimate of 3 mW
 each, in every mode.
 
-The power by mode of run r08 is given in the following table.
+The power by mode of run r10 is given in the following table.
 
 ===================  ==========  ================  ================  ==========
 Mode                 Window      Standard cells    SRAMs, estimate   Total
                      (ns)        (mW)              (mW)              (mW)
 ===================  ==========  ================  ================  ==========
-Full load            545, 4182   8.171             24.0              32.2
-Single reader        520, 3248   4.957             24.0              29.0
-Idle, read gate low  908, 2454   0.318             24.0              24.3
+Full load            545, 4182   8.177             24.0              32.2
+Single reader        520, 3248   4.965             24.0              29.0
+Idle, read gate low  908, 2454   0.322             24.0              24.3
 ===================  ==========  ================  ================  ==========
 
 Single-reader standard-cell power is 60.7% of full load and idle power 3.9%,
@@ -269,7 +274,7 @@ against the specification's limits of 62% and 15%.
 8.2 Static IR drop
 ------------------
 
-The block's own static drop in run r08 is 0.80% (5.6 mV) on the worst rail,
+The block's own static drop in run r10 is 0.80% (5.6 mV) on the worst rail,
 with each SRAM at 3 mW and each rail fed over its M9 straps. That is 27% of
 the specification's 3% limit per rail. Because the drops of the two levels
 add, the SoC's grid may drop at most the remaining 2.20% (15.4 mV at 0.7 V)

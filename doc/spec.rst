@@ -474,8 +474,9 @@ Three groups of sinks are clocked from branches that the flow builds itself
 after the tree, because the tree builder would pad each of them with buffer
 chains of its own. These branches are given in the following table. Each
 groups its registers by place, at most 16 to a leaf buffer, and hangs the
-leaves on a chain of small buffers whose length brings the group to the mean
-register arrival.
+leaves on a chain of small buffers whose length brings the latest leaf to the
+mean register arrival. Each leaf is then trimmed to that mean by its own
+buffer size and by up to two buffers ahead of it.
 
 ===============================  =====================================  ================================
 Branch                           Sinks                                  Source

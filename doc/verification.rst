@@ -177,6 +177,9 @@ abstract check             signal pins on the block edge below M8, VDD and   a c
                            at the straps
 model constraints          no driving cell, on a clock port or any other     the functional constraints with their       none
                            input, in the constraints of the timing models    driving cells
+resolved constraints       each resolved mode file of each corner gives the  a resolved file with one output delay       none
+                           worst setup and hold slack of the block and of    raised by 100 ps
+                           every port that the source constraints give
 views manifest             every file of the views folder is a known view,   a folder with a stray file, and one         none
                            and every view is there                           without the shift constraints
 =========================  ================================================  ==========================================  =========
@@ -187,7 +190,7 @@ output. The four-state fault needs only the RTL. The other three read the
 placed or routed layout, and the copy keeps its layout as built, so each
 takes about 10 s. The power case would need the whole layout of run r06, so
 it has no fault. The abstract check runs on its bad input in ``make
-signoff`` (target ``abstract_case``). The model constraints and manifest
-checks were seen to fail on their bad inputs once, outside the make
-targets, and have no target that repeats it.
+signoff`` (target ``abstract_case``). The model constraints, resolved
+constraints and manifest checks were seen to fail on their bad inputs once,
+outside the make targets, and have no target that repeats it.
 

@@ -1,0 +1,125 @@
+.. ==========================================================================
+.. release.rst : release 1.0 of the block
+.. ==========================================================================
+
+==================================
+Recanati-TR release 1.0
+==================================
+
+1 Release
+=========
+
+Release 1.0 is the signed-off hard macro ``recanati_tr``: the joint timing
+recovery of a two-reader read channel, closed at 1.1 GHz at SS and held at
+FF on ASAP7, with eight 256x64 SRAMs, fine-grained clock gating and full
+scan. The release commit and the run that signed it off are named in the
+README and in the run record of run r10. Every figure in this note comes
+from run r10, a ``make signoff`` on a clean checkout of the release commit.
+
+The release contains the following, all built by ``make`` from the
+repository and the installed tools:
+
+* the RTL (EQ_TAPS = 12), the cycle-accurate reference model, the main
+  testbench and the gate bench;
+* the constraints of functional and scan shift mode;
+* synthesis, scan, floorplan, power grid, placement, clock tree, routing and
+  report scripts, and the sign-off configuration with its limits;
+* the hand-off views in ``build/recanati_tr/views/``: GDS, LEF abstract,
+  Liberty at SS, TT and FF, the routed netlist with and without physical
+  cells, SPEF at SS, TT and FF, DEF, the resolved constraints of each mode
+  and corner, the scan chain map, and the power reports of the full-load,
+  single-reader and idle runs with their activity files, window times and
+  bench runs, listed in the folder's manifest.
+
+The routed layout meets every check as built, so the release has no ECO
+stage. The Recanati-TR integration notes give the pins, supply straps,
+clocks, boundary constraints, scan chains, resets and power that the SoC
+works from.
+
+2 Figures
+=========
+
+The results of run r10 against the specification's targets are given in
+the following table.
+
+==============================================  =====================  ==========================
+Figure                                          Limit                  Run r10
+==============================================  =====================  ==========================
+Sign-off, both modes, SS, TT and FF             SIGNOFF PASS           SIGNOFF PASS
+Setup slack, SS                                 0 ps or more           +20.5 ps
+Hold slack, FF and SS                           0 ps or more           +9.1 ps
+Static IR drop, worst rail                      3%                     0.80% (estimate)
+DRC, LVS, routing                               clean                  clean
+Equalized samples per cycle, read gate high     2.0                    2.00
+Loop latency                                    16 cycles              15 cycles
+SLVT share                                      32%                    12.6%
+Idle power / full load, standard cells, TT      15%                    3.9%
+Single reader / full load, standard cells, TT   62%                    60.7%
+Die                                             16,000 to 16,002 um2   16,001 um2
+Cells, synthesized and placed                   36,000                 17,139 and 18,577
+Line and branch coverage                        90%                    99.3% and 99.4%
+Mutants caught, all and control, main bench     26 of 30, 14 of 20     29 of 30, 17 of 20
+==============================================  =====================  ==========================
+
+Full-load power at TT is 8.177 mW in the standard cells, 4.965 mW for a
+single reader and 0.322 mW idle. The clock insertion delay of clk_core from
+its port to the mean register arrival is 252 ps at SS, 184 ps at TT and
+146 ps at FF, and its registers are clocked within 17.8 ps of each other at
+SS.
+
+3 Estimates
+===========
+
+The following figures rest on estimates:
+
+* The SRAM macro has a typical view only. Its paths are timed with that view
+  at every corner, with twice the cell derate (0.90 early, 1.10 late).
+* SRAM power is the specification's 3 mW a macro in the power by mode and in
+  the static IR drop.
+* The eight SRAM cells are empty in the GDS, because the kit has no layout
+  for them. DRC and LVS cover the block around them, not their inside.
+
+4 Not checked
+=============
+
+The following were not run, or were run only in part, for this release:
+
+* The DRC deck runs on a sample of the die: 36 of its 176 windows in this
+  run. Markers of the 14 rules that stock ASAP7 blocks also break are not
+  judged. The kit has no antenna rules.
+* The kit has no LVS deck. LVS traces the GDS's metal and vias to the cells'
+  pins, without device extraction.
+* The sign-off equivalence of the routed netlist to the RTL is not a full
+  proof: 903 of 8,018 compare points rest on 20,000 random cycles. The
+  placed netlist, before the clock tree and repair, is proven equal to the
+  RTL by the equivalence checker in CI, with ``scan_en`` held at 0 and the
+  SRAMs compared at their pins.
+* Timing simulation. The netlists are simulated without delays, and timing
+  rests on static timing with extracted parasitics.
+* Test pattern generation and fault coverage. Scan is checked by shifting a
+  pattern through every chain of the routed netlist, not by capture
+  patterns.
+* Power at SS and FF, and dynamic IR drop. Power is taken at TT from the
+  bench windows, and the drop is static.
+* Electromigration, because the kit's technology data has no current limits.
+* Timing of the block inside the SoC. Its hold slack of 9.1 ps at FF is
+  measured on the block alone.
+
+5 Open items
+============
+
+The open item of this release is given in the following table.
+
+=======================  ================================================================
+Item                     State
+=======================  ================================================================
+Single-reader margin     60.7% of full load meets the 62% limit, with 1.3 points of
+                         margin where 2 were aimed at. Three clock-tree attempts are
+                         recorded in run r08, and reader A's own activity in the single
+                         run sets the rest. It stands in signoff/pending.
+=======================  ================================================================
+
+The worst hold margin, 9.1 ps at FF on the formatter input ``fmt_head[3]``,
+is set by the 5% clock derate between the register that the port budget
+counts from and the capturing register, as run r09 shows. A longer hold
+delay on the formatter inputs would raise it.

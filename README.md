@@ -12,18 +12,22 @@ at FF, with fine-grained clock gating and full scan.
 
 ![Routed layout](doc/images/layout.png)
 
-*Routed layout (run r08): reader A's SRAM block in the north-east corner,
-reader B's in the south-east, logic west of them and in the channel between.
-Supplies and fill are hidden.*
+*Routed layout of run r10, drawn by `make layout_image`: reader A's SRAM
+block in the north-east corner, reader B's in the south-east, logic west of
+them and in the channel between. Supplies and fill are hidden.*
 
 ## Status
 
-The design is **signed off**: `make signoff` on a clean checkout of commit
-db89c41 gives SIGNOFF PASS for the block in both modes at SS, TT and FF, and
-every own check passes (run r08). The RTL is frozen at commit 7f2a87c, and
-the outline that it gave, a 154.332 x 103.680 um die with a 150.012 x 99.360
-um core at 54.0% starting utilization, is fixed in the floorplan. Later RTL
-changes need a reason from a report, a review or a failing test.
+**Release 1.0, signed off.** `make signoff` on a clean checkout of the
+release commit gives SIGNOFF PASS for the block in both modes at SS, TT and
+FF, and every own check passes (run r10,
+[runs/r10_release.rst](runs/r10_release.rst)). `signoff run
+signoff/recanati_tr.toml --release` passes on the same build. The release
+note, [doc/release.rst](doc/release.rst), lists what the release contains,
+what rests on estimates, what was not checked and what is open. The RTL is
+frozen at commit 7f2a87c, and the outline that it gave, a 154.332 x 103.680
+um die with a 150.012 x 99.360 um core at 54.0% starting utilization, is
+fixed in the floorplan.
 
 One item stays open (signoff/pending): single-reader power is 60.7% of full
 load, inside the 62% limit but short of the 2-point margin aimed at. Run r08
@@ -31,25 +35,25 @@ records three attempts on the clock tree and shows that the rest of the
 ratio is set by reader A's activity in the bench's single-reader run.
 
 The targets against the measured results are given in the following table.
-All figures come from run r08 on commit db89c41.
+All figures come from run r10 on the release commit.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Equalized samples per cycle, read gate high | 2.0 | 2.00 | bench workload | met |
 | Loop latency, ADC register to interpolator phase | 16 cycles | 15 | bench latency | met |
-| Setup at SS, func and shift | no negative slack | +21.7 ps | sign-off | met |
-| Hold at FF and SS, func and shift | no negative slack | +7.6 ps | sign-off | met |
+| Setup at SS, func and shift | no negative slack | +20.5 ps | sign-off | met |
+| Hold at FF and SS, func and shift | no negative slack | +9.1 ps | sign-off | met |
 | Static IR drop per rail, SRAMs at 3 mW | 3% | 0.80% | sign-off | met (estimate) |
 | DRC, LVS, routing | clean | clean | sign-off | met |
 | Die area, outline fixed at RTL freeze | 16,000 to 16,002 um2 | 16,001 um2 | sign-off goal | met |
-| SLVT share | at most 32% | 12.8% | own check | met |
+| SLVT share | at most 32% | 12.6% | own check | met |
 | Idle standard-cell power / full load | at most 15% | 3.9% | own check, TT | met |
 | Single-reader standard-cell power / full load | at most 62% | 60.7% | own check, TT | met, 1.3 points of margin (2 aimed at, open) |
 | Starting utilization | 54% | 54.0% | floorplan | met |
 | Outline | about 1.5:1 | 1.51 | floorplan | met |
-| Cells | about 18,000, at most 36,000 | 17,139 synthesized, 18,570 placed | sign-off | met |
+| Cells | about 18,000, at most 36,000 | 17,139 synthesized, 18,577 placed | sign-off | met |
 | Coverage, lines and branches | 90% | 99.3% and 99.4% | sign-off | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off | met |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (17 of 20 by the main bench alone, which binds at a release) | sign-off | met |
 
 EQ_TAPS is 12, the largest value the plan allows. The first estimate of
 50,000 cells is corrected to about 18,000 by the first synthesis (run r01),
@@ -61,7 +65,7 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, flow through global placement with its checks, equivalence, early sign-off, floorplan checks |
-| `make` | RTL to the hand-off views in `build/recanati_tr/views/`: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists, DEF, SDC of each mode, the three power reports with their activity, and a manifest |
+| `make` | RTL to the hand-off views in `build/recanati_tr/views/`: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists, DEF, the resolved SDC of each mode and corner, the scan chain map, the three power reports with their activity, and a manifest |
 | `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv`) |
 | `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
 | `make layout_image` | the routed layout picture in `build/recanati_tr/image/layout.png` |
@@ -85,6 +89,7 @@ whose versions and steps are in [tools/README.rst](tools/README.rst).
 | [doc/interface.rst](doc/interface.rst) | ports, registers, register-port handshake, resets, ordering of requests |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, SRAM blocks, pins and power grid |
 | [doc/integration.rst](doc/integration.rst) | what the SoC must provide and may assume |
+| [doc/release.rst](doc/release.rst) | release 1.0: contents, figures, estimates, what was not checked, open items |
 | [doc/verification.rst](doc/verification.rst) | bench runs, surviving mutants, own checks |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [runs/](runs/) | run table, sign-off figures and run records |
