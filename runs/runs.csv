@@ -14,3 +14,4 @@ r08,bf350a4+,routed GDS,12,na,na,na,na,na,0,0,attempt 2: ungated registers on a 
 r08,740c3c0,routed GDS,12,na,na,na,na,na,0,0,attempt 3: loop-root registers on a second branch; single-reader power 60.6%; arrival spread 84 ps
 r08,db89c41,sign-off,12,18570,2758,21.7,0.0,7.6,0,0,one stage at least on each branch; SIGNOFF PASS and every own check; single-reader power 60.7%
 r09,4c34349,sign-off,12,18577,2758,20.5,0.0,9.1,0,0,clock leaves trimmed to the mean arrival; register spread 17.8 ps at SS; SIGNOFF PASS and every own check
+r10,b339958,sign-off,12,18577,2758,20.5,0.0,9.1,0,0,release 1.0; SIGNOFF PASS and every own check; --release run passes

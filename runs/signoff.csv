@@ -8,16 +8,16 @@ recanati_tr,bench_single_from_ns,520
 recanati_tr,bench_single_to_ns,3248
 recanati_tr,bench_workload_from_ns,545
 recanati_tr,bench_workload_to_ns,4182
-recanati_tr,cell_area_um2,2758.27
+recanati_tr,cell_area_um2,2757.81
 recanati_tr,core_area_um2,14905.2
 recanati_tr,die_area_um2,16001.1
 recanati_tr,excepted_endpoints,3124
 recanati_tr,exceptions,16
-recanati_tr,hold_slack_ns,0.007557
+recanati_tr,hold_slack_ns,0.009121
 recanati_tr,max_delays_ns,15.909
 recanati_tr,period_ns,0.909
-recanati_tr,power_mw,33.0189
-recanati_tr,setup_slack_ns,0.021669
+recanati_tr,power_mw,33.0261
+recanati_tr,setup_slack_ns,0.020456
 recanati_tr,synth_cells,17139
 recanati_tr,timed_endpoints,11188
-recanati_tr,wire_length_um,146867
+recanati_tr,wire_length_um,146752

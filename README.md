@@ -18,8 +18,8 @@ them and in the channel between. Supplies and fill are hidden.*
 
 ## Status
 
-**Release 1.0, signed off.** `make signoff` on a clean checkout of the
-release commit gives SIGNOFF PASS for the block in both modes at SS, TT and
+**Release 1.0, signed off, at commit b339958.** `make signoff` on a clean
+checkout of the release commit gives SIGNOFF PASS for the block in both modes at SS, TT and
 FF, and every own check passes (run r10,
 [runs/r10_release.rst](runs/r10_release.rst)). `signoff run
 signoff/recanati_tr.toml --release` passes on the same build. The release
@@ -35,7 +35,8 @@ records three attempts on the clock tree and shows that the rest of the
 ratio is set by reader A's activity in the bench's single-reader run.
 
 The targets against the measured results are given in the following table.
-All figures come from run r10 on the release commit.
+All figures come from run r10 on the release commit b339958. Later commits
+change only run records and documents.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
