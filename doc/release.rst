@@ -84,9 +84,10 @@ The following figures rest on estimates:
 
 The following were not run, or were run only in part, for this release:
 
-* The DRC deck runs on a sample of the die: 36 of its 176 windows in this
-  run. Markers of the 14 rules that stock ASAP7 blocks also break are not
-  judged. The kit has no antenna rules.
+* The DRC deck runs on a sample of the die: 36 of its 176 windows in the
+  release run. Four more draws passed too, and the five together cover
+  about 80 windows (run r10). Markers of the rules that stock ASAP7 blocks
+  also break are not judged. The kit has no antenna rules.
 * The kit has no LVS deck. LVS traces the GDS's metal and vias to the cells'
   pins, without device extraction.
 * The sign-off equivalence of the routed netlist to the RTL is not a full

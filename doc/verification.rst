@@ -98,17 +98,17 @@ the five runs of the gate bench about 0.6 s.
 =========
 
 The sign-off command draws mutants of the RTL and runs both benches on each.
-The draw is the same in runs r07 and r08, 30 mutants over all modules and 20
+The draw is the same in runs r07 to r10, 30 mutants over all modules and 20
 in control logic. The figures are given in the following table. At a
-release only the main bench counts, and the figures are then those of run
-r07.
+release only the main bench counts, as in the release run of run r10.
 
-==================  ===========  ==========================
-Draw                Run r07      Run r08, with the gate bench
-==================  ===========  ==========================
-all modules         29 of 30     29 of 30
-control logic       17 of 20     19 of 20
-==================  ===========  ==========================
+==================  ===========  ============================  ====================
+Draw                Run r07      Runs r08 to r10, with the     Run r10, release,
+                                 gate bench                    main bench alone
+==================  ===========  ============================  ====================
+all modules         29 of 30     29 of 30                      29 of 30
+control logic       17 of 20     19 of 20                      17 of 20
+==================  ===========  ============================  ====================
 
 An earlier draw left a product bit of a high equalizer tap alive, because the
 channel taps are zero beyond the fifth tap, so the idle run now loads a set

@@ -86,20 +86,34 @@ Idle / full load                      3.9%
 Line and branch coverage              99.3% and 99.4%
 ====================================  ===================================
 
-3 Reproduction
+3 DRC draws
+===========
+
+The DRC check runs its deck on a draw of 36 of the die's 176 windows. Four
+more draws (``signoff run signoff/recanati_tr.toml --only drc --seed N`` for
+N from 1 to 4, each into its own output folder) ran on the release layout
+and passed, with 20,014 to 20,786 markers in 15 or 16 of the rules that
+stock blocks break too, which are not judged. The draws overlap: by the
+position of each window's shapes, the five draws together cover about 80
+of the 176 windows.
+
+4 Reproduction
 ==============
 
 The build machine was replaced before this run. ``make signoff`` on a clean
 checkout of commit 0c1571a, which holds run r08's layout, first rebuilt it
 on the new machine and gave SIGNOFF PASS with the same slacks to the
 fs (+21.669 ps setup, +7.557 ps hold) and the record check passing on all
-24 figures.
+24 figures. After this record and the figures that the run wrote were
+committed, ``make signoff`` on a clean checkout of that commit, c55a4a9,
+gave SIGNOFF PASS again (30 passed, the record check comparing all 24
+figures) with every own check passing.
 
-4 Not checked
+5 Not checked
 =============
 
 What this run leaves out is listed in the Recanati-TR release note,
-section 4: the sampled DRC windows (36 of 176), LVS without device
+section 4: the DRC windows that no draw reached, LVS without device
 extraction, the partial equivalence proof of the routed netlist, timing
 simulation, test patterns, power outside TT and electromigration. The
 single-reader power margin stays open.
