@@ -104,3 +104,45 @@ L5    The bad inputs of the own checks were run     low       Each bad input is 
       only by make targets, so a sign-off run did             configuration.                                 sign-off run
       not show the checks failing.
 ====  ============================================  ========  =============================================  ==========================
+
+4 Review of the release 1.1 change
+==================================
+
+The lock-loss change of release 1.1 (STATUS bit 6 and LOCK_LOSS) was read
+against the interface specification, the reset rules and the gating before
+its RTL patch was written, by a reviewer who had no part in it. The findings
+are listed in the following table. Bench runs are named by their ``+test``
+argument.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+E1    A window that ends in the drain after read    medium    None in the logic, because the change's text   lock_loss (window end in
+      gate falls still holds the read's last                  excludes a fall with rg low. The interface     the drain, not counted)
+      symbols, so a fall there is not recorded,               specification now states the gap and that
+      and at a short window nearly every read can             firmware reads lock (STATUS bit 0) after the
+      end so.                                                 read.
+E2    "Falls while rg is 1" did not say in which    low       The text names rg in the cycle that the edge   lock_loss (window end in
+      cycle rg is read at the edge where rg falls.            ends.                                          the last cycle with rg)
+E3    The release bench compares every read with    high      The reference model carries the change, and    lock_loss, freq, and the
+      the model, so the first loss made the freq              a new bench run covers each case of the        whole bench on the change
+      run fail, and nothing checked the new bits.             interface specification.
+E4    A clear cut short by a configuration reset    low       The interface specification tells firmware     lock_loss (configuration
+      and then repeated could erase a loss counted            to read STATUS and LOCK_LOSS again before it   reset in mid-traffic)
+      in between.                                             repeats such a clear.
+E5    The gating paragraph said that a core reset   low       The paragraph is corrected against the root    reading of the clock
+      opens every root and that the loop root is              enables.                                       control RTL
+      closed in idle without an access.
+E6    LOCK_LOSS was typed RO although a write       low       The register has type WC, a write of any       lock_loss (write at 255)
+      clears it.                                              value clears it.
+E7    The plan did not say how the new flops are    low       The change's layout script hangs them on the   clock report, scan shift
+      clocked and stitched, and a splice between              nearest loop-branch leaves, joins them to the  and shift-mode hold of the
+      branches would take its skew off the shift              chain link that they lengthen least and        change's sign-off
+      hold margin.                                            writes the chain map again.
+====  ============================================  ========  =============================================  ==========================
+
+The loss term first read the lock register's input, which follows the lock
+compare, and missed setup by about 60 ps on the routed layout. The registers
+therefore take a loss one edge late, from a registered copy of the qualifiers
+and the lock register, and the values on the register port add the loss of
+the last edge. The port shows the same values at the same edges.

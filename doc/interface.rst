@@ -142,7 +142,9 @@ two sets share, firmware reads the word first.
 Address bit 11 set selects the registers of the following table. Any other
 address reads zero and ignores writes, and is acknowledged. Bits outside the
 listed fields read zero and ignore writes, and a write returns zero on
-``cfg_rdata``. STATUS bit 0 is read-only, and writing 1 to bit 1 clears it.
+``cfg_rdata``. STATUS bit 0 is read-only, and writing 1 to bit 1 or bit 6
+clears that bit. LOCK_LOSS (type WC) is read-only, and a write of any value
+clears it.
 
 =======  ==========  ====  ===========  ==============================================================
 Address  Name        Type  Reset        Fields
@@ -150,18 +152,48 @@ Address  Name        Type  Reset        Fields
 0x800    LOOP_CTRL   RW    0x0000_0331  3:0 kp, 7:4 ki, 11:8 ks
 0x801    LOCK_CTRL   RW    0x0000_0006  3:0 w, lock window 2^w cycles with a valid symbol
 0x802    LOCK_THR    RW    0x0300_0180  15:0 thr_on, 31:16 thr_off
-0x803    STATUS      RW1C  0x0000_0000  0 lock, 1 overrun (write 1 clears), 3:2 W, 4 held_single, 5 rg
+0x803    STATUS      RW1C  0x0000_0000  0 lock, 1 overrun (write 1 clears), 3:2 W, 4 held_single, 5 rg,
+                                        6 lock_lost (write 1 clears)
 0x804    FREQ        RO    0            23:0 integrator I, sign-extended
 0x805    SKEW_A      RO    0            17:0 sk_A, sign-extended
 0x806    SKEW_B      RO    0            17:0 sk_B, sign-extended
 0x807    PHASE       RO    0            19:0 phi, 21:20 W, 22 one
 0x808    STAGE       RW    none         staging register, bits 63:32 of a store word
+0x809    LOCK_LOSS   WC    0x0000_0000  7:0 count of lock losses, saturating at 255 (any write clears)
 =======  ==========  ====  ===========  ==============================================================
 
 The read-only registers and STATUS are sampled in the cycle in which the core
 carries out the read. A register write takes effect at the edge that ends
 that cycle. An overrun in the same cycle as a write that clears it leaves the
 bit set.
+
+3.3 Lock loss
+-------------
+
+A lock loss is a clock edge at which the lock bit falls from 1 to 0 while the
+read gate register rg is 1 in the cycle that the edge ends, either by the end
+of a lock window whose error sum exceeds thr_off or by an overrun
+(Recanati-TR specification, section 7). At that edge lock_lost (STATUS bit 6)
+is set, and the LOCK_LOSS count is incremented unless it is 255. The
+following do not count as a loss:
+
+* the read start's clearing of lock in cycle c0;
+* a core reset;
+* lock falling while rg is 0, at a window end during the drain after read
+  gate falls.
+
+lock_lost and LOCK_LOSS keep their values between reads and in idle, and
+behave the same in single-reader mode. They let firmware learn of a loss of
+lock during a read without polling STATUS while the read is on.
+
+The lock detector runs 8 cycles behind rg, so the windows that end in the
+drain still hold symbols of the read. A fall at such a window end is not
+recorded. Firmware that must know the lock state at the end of a read reads
+lock (STATUS bit 0) after the read.
+
+A clear that a configuration reset cuts short may already have been carried
+out by the core, and a loss may have been counted since. Before it repeats
+such a clear, firmware reads STATUS and LOCK_LOSS again.
 
 4 Resets
 ========
@@ -171,14 +203,16 @@ the loop and NCO state, the skews, the integrator, the taps (zero), the
 ``afe_*`` outputs (zero), the control registers, the lock state, the valid
 bits and the ``sd_*`` outputs, the read gate and set load registers and the
 core side of the register port, except its acknowledge and read-data
-registers. The SRAM contents are kept. The sample history and the pipeline
+registers. lock_lost and LOCK_LOSS return to zero. The SRAM contents are
+kept. The sample history and the pipeline
 data registers are not reset, because the fill time (Recanati-TR
 specification, section 3.2) keeps them from every valid output.
 
 A configuration reset returns ``cfg_ack`` and ``cfg_rdata`` to zero, drops the
 request level to the core and returns the clk_cfg side to idle. It keeps the
 held address, direction and data and the staging register, which are
-undefined after power-up until firmware writes them.
+undefined after power-up until firmware writes them. It changes no clk_core
+register, so lock_lost and LOCK_LOSS are kept.
 
 Each reset alone leaves the other domain running. No access is carried out
 while either side is in reset, and no request is accepted while the clk_cfg
@@ -209,6 +243,14 @@ set load and loop update of I or a skew,      The load wins.
 same edge
 read start and a lock window end, same edge   The read start wins; lock is cleared.
 overrun and a STATUS write that clears it     The overrun bit stays set.
+lock loss and a STATUS write of 1 to bit 6,   lock_lost stays set.
+same edge
+lock loss and a LOCK_LOSS write, same edge    The count is cleared and then counts the loss, so it
+                                              reads 1.
+lock loss with LOCK_LOSS at 255               The count stays at 255, and lock_lost is set.
+read of STATUS or LOCK_LOSS in the cycle of   The read returns the value before the loss.
+a lock loss
+lock loss at the read start edge              None is counted, because the read start clears lock.
 store read and staging register               The store read's high half replaces the staging register
                                               when cfg_ack rises.
 store write and staging register              The word is the staging register at the time cfg_req was
@@ -226,3 +268,16 @@ configuration reset during an access          The held address and data do not c
 first access after either reset ends          Accepted normally.
 fmt_select while core reset is asserted       Ignored.
 ============================================  ============================================================
+
+6 Revisions
+===========
+
+The releases of this interface are listed in the following table.
+
+=======  ==================================================================
+Release  Change
+=======  ==================================================================
+1.0      First release.
+1.1      STATUS bit 6 (lock_lost) and the LOCK_LOSS register at 0x809
+         (section 3.3). No port, clock or other register changes.
+=======  ==================================================================

@@ -332,6 +332,28 @@ NCO clears the lock bit at the same edge, and a read start clears lock, acc
 and cnt. Both take priority over the window update. Lock is therefore never
 carried from one read into the next.
 
+From release 1.1 the block also records losses of lock (Recanati-TR interface
+specification, section 3.3). A loss is an edge at which lock is 1, rg is 1 in
+the cycle that the edge ends, neither a read start nor a core reset is in
+progress, and the lock bit falls, either by an overrun or by a window end with
+s > thr_off and not s < thr_on::
+
+    loss = lock and rg and not start and not reset and (overrun or (window end and s > thr_off and not s < thr_on))
+
+At a loss the flag lock_lost is set and the 8-bit loss count is incremented,
+saturating at 255. A STATUS write with bit 6 set clears the flag, and any
+write to LOCK_LOSS clears the count, at the edge that ends the write's cycle.
+A loss at the same edge takes priority over the flag's clear and follows the
+count's clear, which then reads 1. Both registers are reset by a core reset
+only.
+
+The loss term follows the lock compare, which sets the slowest path of the
+loop, so no register takes it. A register takes the qualifiers (lock, rg, no
+read start, no core reset) at every edge, and a loss is seen in the next
+cycle as that register set and lock clear. The flag and count registers take
+it at that next edge, and the values on the register port add it at once, so
+they change at the edge of the loss as stated above.
+
 8 Store
 =======
 
@@ -408,6 +430,10 @@ outline that it gave is fixed in the floorplan (Recanati-TR floorplan notes,
 section 1), and a later RTL change needs a reason from a report, a review or
 a failing test.
 
+Release 1.0 is the layout of that RTL. Release 1.1 adds the lock-loss status
+(section 7) as an engineering change on the release 1.0 layout (section 12),
+and the release 1.0 RTL and scripts stay as they were.
+
 10 Clocks, resets and gating
 ============================
 
@@ -452,6 +478,14 @@ equalizer half, NCO copy and skew loop are gated, as are p_A, p_B, the
 reader terms of the detector and TE_A and TE_B, and reader B's partial sum
 is forced to zero at the joint adder. Gating never changes what the ports
 show.
+
+The lock-loss flag and count of release 1.1 (section 7) sit beside the lock
+bit under the loop root gate, with no leaf gate of their own. The loop root is
+open in every cycle in which they can change: a loss needs rg = 1 and so an
+active cycle, a clear is a register write and so a pending cycle, and a core
+reset opens the loop root. In idle the root is closed unless an access waits
+or a set is loaded, and both registers hold. A leaf gate is not used, because
+its enable would be the late loss term.
 
 10.3 Scan
 ---------
@@ -519,3 +553,33 @@ resets and scan pins on its middle part. West and east pins are on M4, south
 pins on M5. Signals route on M1 to M7, and M8 and M9 carry the power mesh.
 The outline, sizes and margins are derived in the Recanati-TR floorplan
 notes.
+
+12 Engineering change of release 1.1
+====================================
+
+The lock-loss change is kept as patches of the RTL, the reference model, the
+bench and the design list. The build applies them to a copy of the released
+files, and the released files stay as they are, so the release 1.0 layout is
+rebuilt from the same checkout. The copy is synthesized with the released
+synthesis script.
+
+The change stage starts from the routed release 1.0 database. It finds the
+changed logic by comparing the layout's netlist with the netlist of the
+patched copy. Nets are matched by function, from simulation of both netlists
+on the same random words at their registers and ports, because synthesis
+numbers and maps the unchanged logic afresh. The new registers, the registers
+whose inputs changed and the gates up to the matched nets form the change.
+Matching by simulation is not a proof, and the changed layout is proved equal
+to the patched RTL by the sign-off equivalence checks.
+
+The stage then adds and connects the change and places the new cells in free
+sites near their fan-in, with every cell of the start database locked. The
+new registers are scan flops, hung on the nearest leaves of the loop root
+gate's hand-built branch (section 10.4) with at most four new ones on a leaf,
+and joined to the clk_core chain link that they lengthen least, with the
+chain map written again. Only the nets that the change touches are routed
+again. Fill is placed anew, and the database is saved as a stage of its own.
+The sign-off configuration of the change holds the ports, pins, pin order,
+outline, placement and clock tree of the start database unchanged, but for
+the new registers.
+
