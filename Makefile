@@ -125,7 +125,7 @@ clean_flow:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI_DIR        := build/ci
-CI_STEPS      := ci-function ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS      := ci-function ci-place ci-equiv ci-early ci-floorplan ci-eco
 
 SIGNOFF_RUN   := signoff run signoff/recanati_tr.toml -j $(THREADS)
 SHIFT_SDC     := constraints/shift.sdc
@@ -203,14 +203,16 @@ check_constraints_case: place
 include make/backend.mk
 include make/views.mk
 include make/verify.mk
+include make/eco.mk
 
 # The hand-off views: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists,
 # DEF, SDC of each mode and the three power reports with their activity.
-all: views
+all: views eco
 
-SIGNOFF_DIR   := build/signoff/$(TOP)
-SIGNOFF_STEPS := signoff-full clock_report path_report final_figures xcheck xcheck_netlist xcheck_case \
-                 scan_shift scan_case power abstract_case
+SIGNOFF_DIR   ?= build/signoff/$(TOP)
+SIGNOFF_NEEDS ?= place
+SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures xcheck xcheck_netlist xcheck_case \
+                 scan_shift scan_case power abstract_case eco-signoff
 
 # Every step runs even after one fails, so that one run lists every miss.
 signoff: views
@@ -228,7 +230,7 @@ signoff: views
 # The whole sign-off run. OPEN passes here, because every miss it reports is
 # on the pending list. The placed DEF is built too, because the floorplan
 # fault of the sign-off configuration reads it.
-signoff-full: views place
+signoff-full: views $(SIGNOFF_NEEDS)
 	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; status=$$?; \
 	  tail -60 $(SIGNOFF_DIR)/run.log; test $$status -eq 0
 	scripts/signoff_verdict.sh $(SIGNOFF_DIR)/run.log

@@ -35,8 +35,12 @@ $(KEYS)/grt.key: $(RESULTS)/4_cts.odb FORCE
 $(KEYS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
 	@scripts/keyfile.sh $@ $(KEYS)/grt.key $(ROUTE_INPUTS)
 
+# The engineering change makes the final database from the released one
+# (make/eco.mk), so this stage is its own there.
+ifneq ($(LAYOUT),eco)
 $(KEYS)/final.key: $(RESULTS)/5_route.odb FORCE
 	@scripts/keyfile.sh $@ $(KEYS)/route.key $(FINAL_INPUTS)
+endif
 
 $(KEYS)/gds.key: $(FINAL_DEF) FORCE
 	@scripts/keyfile.sh $@ $(KEYS)/final.key
@@ -83,12 +87,14 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key
 # ------------------------------------------------------------------------------
 final: $(FINAL_DEF)
 
+gds: $(FINAL_GDS)
+
+ifneq ($(LAYOUT),eco)
 $(FINAL_DEF): $(KEYS)/final.key
 	$(call stage_start,final)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call stage_end,final)
-
-gds: $(FINAL_GDS)
+endif
 
 $(FINAL_GDS): $(KEYS)/gds.key
 	$(call stage_start,gds)
@@ -114,7 +120,7 @@ PATHS_DIR     := $(BUILD)/paths
 
 path_report:
 	mkdir -p $(PATHS_DIR)
-	python3 scripts/path_classes.py --timing build/signoff/$(TOP)/run/timing -o $(PATHS_DIR)/path_classes.txt
+	python3 scripts/path_classes.py --timing $(SIGNOFF_DIR)/run/timing -o $(PATHS_DIR)/path_classes.txt
 
 # ------------------------------------------------------------------------------
 # Layout sign-off

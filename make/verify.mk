@@ -17,11 +17,13 @@ POWER_DIR     := $(VERIFY)/power
 POWER_FIGURES := $(VERIFY)/power.txt
 POWER_RUNS    := workload single idle
 
+# Folder that holds the bench's rtl/, model/ and tb/
+POWER_SOURCES ?= .
 POWER_INPUTS  := scripts/power.sh scripts/power.tcl scripts/power_netlist.tcl scripts/sim_models.sh \
                  scripts/cell_models.py scripts/vcd_window.py scripts/power_breakdown.py \
                  scripts/power_figures.py tools/verify_sim.sh design.json $(FUNC_SDC) \
-                 rtl/rtr_interp_pkg.sv model/rtr_model.sv tb/rtr_readback_pkg.sv \
-                 tb/recanati_tr_tb.sv tb/recanati_tr_power_tb.sv
+                 $(addprefix $(POWER_SOURCES)/,rtl/rtr_interp_pkg.sv model/rtr_model.sv tb/rtr_readback_pkg.sv \
+                   tb/recanati_tr_tb.sv tb/recanati_tr_power_tb.sv)
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case
 .PHONY: scan_shift scan_case power power_reports
@@ -32,7 +34,7 @@ verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
 # Four-state reset check
 # ------------------------------------------------------------------------------
 xcheck:
-	scripts/xcheck.sh --out $(VERIFY)/xcheck
+	scripts/xcheck.sh $(XCHECK_ARGS) --out $(VERIFY)/xcheck
 
 xcheck_netlist: $(NETLIST)
 	scripts/xcheck.sh --netlist $(NETLIST) --out $(VERIFY)/xcheck_netlist
@@ -71,7 +73,8 @@ power_reports: $(POWER_FIGURES)
 $(POWER_FIGURES): $(KEYS)/power.key
 	$(call stage_start,power)
 	rm -rf $(POWER_DIR) $@
-	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_FIGURES=$@ scripts/power.sh || true
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_FIGURES=$@ \
+	  POWER_SOURCES=$(POWER_SOURCES) scripts/power.sh || true
 	grep -Eq '^POWER (PASS|FAIL)$$' $@
 	$(call stage_end,power)
 

@@ -24,9 +24,12 @@ POWER_DIR=$out POWER_DEF=$def $openroad scripts/power_netlist.tcl > "$out/netlis
   || { tail -20 "$out/netlist.log"; exit 1; }
 scripts/sim_models.sh "$out/models" "$out/netlist.v" > "$out/models.log"
 
+# The bench comes from the checkout, or from a patched copy of it
+sources=${POWER_SOURCES:-.}
 list=$out/files.f
-printf '%s\n' "$out/models/cells.v" "$out/models/sram.v" "$out/netlist.v" rtl/rtr_interp_pkg.sv \
-  model/rtr_model.sv tb/rtr_readback_pkg.sv tb/recanati_tr_tb.sv tb/recanati_tr_power_tb.sv > "$list"
+printf '%s\n' "$out/models/cells.v" "$out/models/sram.v" "$out/netlist.v" "$sources/rtl/rtr_interp_pkg.sv" \
+  "$sources/model/rtr_model.sv" "$sources/tb/rtr_readback_pkg.sv" "$sources/tb/recanati_tr_tb.sv" \
+  "$sources/tb/recanati_tr_power_tb.sv" > "$list"
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,131 @@
+# ==============================================================================
+# eco.mk                        Lock-loss change of release 1.1
+# ==============================================================================
+
+ECO           := lock_loss
+ECO_BUILD     := build/$(TOP)_$(ECO)
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_PATCHES   := $(wildcard eco/$(ECO)/*.patch)
+ECO_TOML      := signoff/$(TOP)_$(ECO).toml
+ECO_RUN       := r11
+
+# The released layout that the change starts from, built by this Makefile
+RELEASE_BUILD := build/$(TOP)
+RELEASE_RESULTS := $(abspath $(RELEASE_BUILD))/orfs/results/asap7/$(TOP)/base
+
+# A second make on the change's build folder, with the patched copy as its
+# design and its own sign-off configuration
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=eco BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json \
+           VERIFY=$(ECO_BUILD)/verify RUN=$(ECO_RUN) SIGNOFF_DIR=build/signoff/$(TOP)_$(ECO) \
+           SIGNOFF_RUN="signoff run $(ECO_TOML) -j $(THREADS)" SIGNOFF_NEEDS= \
+           SIGNOFF_STEPS="$(ECO_SIGNOFF_STEPS)" XCHECK_ARGS="--rtl $(ECO_SRC)/rtl" POWER_SOURCES=$(ECO_SRC)
+
+ECO_SIGNOFF_STEPS := signoff-full clock_report path_report final_figures xcheck xcheck_netlist scan_shift power
+
+.PHONY: eco eco_src eco-signoff ci-eco
+
+ifneq ($(LAYOUT),eco)
+
+# ------------------------------------------------------------------------------
+# From the released checkout
+# ------------------------------------------------------------------------------
+# The copy is made first, in a make of its own, because the second make
+# reads the copy's design list when it starts.
+eco: gds
+	$(ECO_MAKE) eco_src
+	$(ECO_MAKE) views
+
+eco_src:
+	$(ECO_MAKE) eco_src
+
+eco-signoff: eco
+	$(ECO_MAKE) signoff
+
+# Lock, design and bench of the change's configuration
+ci-eco:
+	$(ECO_MAKE) eco_src
+	mkdir -p $(CI_DIR)
+	signoff run $(ECO_TOML) -j $(THREADS) --only lock,design,bench --out build/signoff/ci-eco \
+	  > $(CI_DIR)/eco.log 2>&1; status=$$?; cat $(CI_DIR)/eco.log; test $$status -eq 0
+	scripts/signoff_verdict.sh $(CI_DIR)/eco.log lock design bench
+
+# Targets of the second make, for the sign-off faults
+eco-%:
+	$(ECO_MAKE) $*
+
+else
+
+# ------------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------------
+# rtl/, model/, tb/ and the design list stay as released. The change is
+# applied to a copy of them, which the sign-off configuration of the change
+# names.
+$(KEYS)/src.key: FORCE
+	@scripts/keyfile.sh $@ $(ECO_PATCHES) design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+
+eco_src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(KEYS)/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+
+# ------------------------------------------------------------------------------
+# Netlist comparison
+# ------------------------------------------------------------------------------
+ECO_DIR       := $(BUILD)/eco
+ECO_CHANGES   := $(ECO_DIR)/changes.tcl
+ECO_LIBS      := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+$(KEYS)/diff.key: $(NETLIST) FORCE
+	@scripts/keyfile.sh $@ $(NETLIST) $(RELEASE_RESULTS)/6_final.v scripts/eco_diff.py
+
+$(ECO_CHANGES): $(KEYS)/diff.key
+	$(call stage_start,diff)
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_diff.py --old $(RELEASE_RESULTS)/6_final.v --new $(NETLIST) \
+	  --lib $(foreach lib,$(ECO_LIBS),"$(lib)") -o $@ > $(ECO_DIR)/diff.log
+	cat $(ECO_DIR)/diff.log
+	$(call stage_end,diff)
+
+# ------------------------------------------------------------------------------
+# Change on the routed database
+# ------------------------------------------------------------------------------
+# The stage adds and connects the changed logic, places it in free sites,
+# clocks and stitches the new flops, repairs the paths through it, routes the
+# touched nets and fills. The hold margin is the flow's.
+ECO_DB        := $(RESULTS)/6_1_fill.odb
+ECO_FILL      := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+$(KEYS)/eco.key: $(ECO_CHANGES) FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb eco/eco_layout.tcl \
+	  flow/global_route.tcl $(FUNC_SDC)
+
+$(ECO_DB): $(KEYS)/eco.key
+	$(call stage_start,eco)
+	mkdir -p $(RESULTS) $(BUILD)/scan
+	cp $(RELEASE_RESULTS)/5_route.sdc $(RELEASE_RESULTS)/6_1_fill.sdc $(RESULTS)/
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) \
+	ECO_PREFIX=eco_$(ECO) ECO_CLOCK_ROOT=u_clocks.u_gate_loop.u_icg ECO_CLOCK_LEAVES='clk_loop_leaf_*' \
+	ECO_CORE_CHAINS=7 ECO_CHAIN_MAP=$(SCAN_CHAINS) ECO_SDC=$(FUNC_SDC) ECO_ROUTE_SETTINGS=flow/global_route.tcl \
+	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=15 ECO_FILL_CELLS="$(ECO_FILL)" ECO_OUT=$(ECO_DIR) ECO_OUT_DB=$@ \
+	  $(call pnr_script,eco/eco_layout.tcl,$(ECO_DIR)/eco.log)
+	grep '^ECO:' $(ECO_DIR)/eco.log
+	$(call stage_end,eco)
+
+# ------------------------------------------------------------------------------
+# Final database, DEF and GDS of the change
+# ------------------------------------------------------------------------------
+# The GDS stage is the released flow's (make/backend.mk).
+$(KEYS)/final.key: $(ECO_DB) FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/eco.key $(FINAL_INPUTS)
+
+$(FINAL_DEF): $(KEYS)/final.key
+	$(call stage_start,final)
+	$(ORFS) do-6_final.sdc do-6_report
+	$(call stage_end,final)
+
+endif

@@ -1,0 +1,446 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# eco_diff.py : changed logic between two synthesized netlists
+# ==========================================================================
+"""Compare the netlist of the released RTL with that of the changed RTL.
+
+Synthesis numbers its gates afresh and maps unchanged logic to other gates,
+so nets are matched by function, not by name or form. Both netlists are
+simulated on the same random words at their leaves (ports, register outputs
+by register name, clock gate outputs by instance, macro outputs). The words
+come in families with ones at 1/2, 1/8, 7/8, 1/16 and 15/16, so that
+decodes of a wide address are hit too. A word that is almost constant is
+never matched, and its gate is taken from the new netlist. A net of the new netlist whose word equals that of a
+released net is taken from the layout. The change is made of the new
+registers, the registers whose input word changed, and the gates behind
+them up to the matched nets.
+
+A match by simulation is not a proof. The ECO's netlist is proved equal to
+the changed RTL afterwards.
+
+The change is written as a Tcl file of two commands, read by the ECO
+script: eco_cell (a new cell and its pins) and eco_pin (a changed input pin
+of a released register). A pin refers to a new net, to a port, or to a
+released net by the old netlist's driver instance and pin.
+"""
+
+import argparse
+import glob
+import gzip
+import hashlib
+import random
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+sys.setrecursionlimit(100000)
+
+WORD_BITS = 1 << 15
+FAMILIES = (0.5, 0.125, 0.875, 0.0625, 0.9375, 0.5)
+MASK = (1 << (WORD_BITS * len(FAMILIES))) - 1
+
+# A word with fewer ones or zeros than this says too little to be matched:
+# its net is built anew from the new netlist.
+LEAST_SEEN = 64
+
+
+# ------------------------------------------------------------------------------
+# Cell functions from Liberty
+# ------------------------------------------------------------------------------
+def liberty_cells(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        text = opener(path, "rt").read()
+        for block in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = block.split(")")[0].strip().strip('"')
+            pins = {}
+            for part in re.split(r"\b(?:pin|bus)\s*\(", block)[1:]:
+                pin, body = part.split(")", 1)
+                pin = pin.strip().strip('"')
+                direction = re.search(r"direction\s*:\s*(\w+)", body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", body)
+                pins[pin] = (direction.group(1) if direction else "",
+                             function.group(1) if function else None)
+            cells.setdefault(name, pins)
+    return cells
+
+
+def compile_function(text):
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
+    return compile(f"({expression}) & MASK", "<liberty>", "eval")
+
+
+# ------------------------------------------------------------------------------
+# Netlist reader
+# ------------------------------------------------------------------------------
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$.\[\]]+)\s*\((.*?)\)\s*;", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+DECLARATION = re.compile(r"^\s*input\s*(\[(\d+):(\d+)\])?\s*([^;]*);", re.M)
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+def split_bus(text):
+    text = text.strip()
+    if text.startswith("{"):
+        return [net_name(part) for part in text[1:-1].split(",")]
+    return [net_name(text)]
+
+
+def is_register(master):
+    return "DFF" in master or master.startswith("SDF")
+
+
+def is_clock_gate(master):
+    return master.startswith("ICG")
+
+
+def register_name(inst):
+    return inst.split("$")[0]
+
+
+class Netlist:
+    def __init__(self, path, library):
+        self.library = library
+        self.cells = {}
+        self.driver = {}
+        self.inputs = set()
+        text = open(path).read()
+        for match in DECLARATION.finditer(text):
+            names = [net_name(name) for name in match.group(4).split(",")]
+            if match.group(1):
+                high, low = int(match.group(2)), int(match.group(3))
+                names = [f"{name}[{bit}]" for name in names for bit in range(low, high + 1)]
+            self.inputs.update(names)
+        for match in STATEMENT.finditer(text):
+            master, name = match.group(1), net_name(match.group(2))
+            if master in ("module", "input", "output", "wire", "assign"):
+                continue
+            pins = {}
+            for pin, nets in PIN.findall(match.group(3)):
+                if not nets.strip():
+                    continue
+                nets = split_bus(nets)
+                if len(nets) == 1:
+                    pins[pin] = nets[0]
+                else:
+                    for bit, net in enumerate(reversed(nets)):
+                        pins[f"{pin}[{bit}]"] = net
+            self.cells[name] = (master, pins)
+            for pin, net in pins.items():
+                if self.is_output(master, pin):
+                    self.driver[net] = (name, pin)
+        self.words = {}
+
+    def is_output(self, master, pin):
+        info = self.library.get(master, {})
+        entry = info.get(pin) or info.get(pin.split("[")[0])
+        return entry is not None and entry[0] == "output"
+
+    def leaf(self, net):
+        """The name of the leaf that drives net, or None for a gate output."""
+        if net in self.driver:
+            inst, pin = self.driver[net]
+            master = self.cells[inst][0]
+            if is_register(master):
+                return f"register {register_name(inst)} {pin}"
+            if is_clock_gate(master) or master.startswith("fakeram"):
+                return f"cell {inst} {pin}"
+            return None
+        if net in self.inputs:
+            return f"port {net}"
+        return f"undriven {net}"
+
+    def word(self, net):
+        if net in self.words:
+            return self.words[net]
+        leaf = self.leaf(net)
+        if leaf is not None:
+            value = 0 if leaf.startswith("undriven") else leaf_word(leaf)
+        else:
+            inst, pin = self.driver[net]
+            master, pins = self.cells[inst]
+            function = self.library[master][pin][1]
+            if function is None:
+                sys.exit(f"eco_diff: {master} has no function for {pin}")
+            inputs = {name: self.word(other) for name, other in pins.items()
+                      if not self.is_output(master, name)}
+            value = eval(function_code(function), {"MASK": MASK}, {"v": inputs})
+        self.words[net] = value
+        return value
+
+
+CODES = {}
+
+
+def function_code(text):
+    if text not in CODES:
+        CODES[text] = compile_function(text)
+    return CODES[text]
+
+
+# ------------------------------------------------------------------------------
+# Proof of a match
+# ------------------------------------------------------------------------------
+TOKEN = re.compile(r"\s*([A-Za-z_]\w*|[01]|[!*&+|^()])")
+
+
+def smt_function(text, inputs):
+    """The Liberty function text as an SMT-LIB term over the input terms."""
+    tokens = TOKEN.findall(text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            term = disjunction()
+            take()
+            return term
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        return inputs[token]
+
+    def series(operand, operators, operation):
+        terms = [operand()]
+        while peek() in operators:
+            take()
+            terms.append(operand())
+        return terms[0] if len(terms) == 1 else f"({operation} {' '.join(terms)})"
+
+    def conjunction():
+        return series(primary, ("*", "&"), "and")
+
+    def exclusive():
+        return series(conjunction, ("^",), "xor")
+
+    def disjunction():
+        return series(exclusive, ("+", "|"), "or")
+
+    return disjunction()
+
+
+def smt_name(text):
+    return "|" + text.replace("|", "/").replace("\\", "") + "|"
+
+
+def smt_cone(netlist, net, tag, lines, done, leaves):
+    """Defines the net's function in lines, inputs first, down to the leaves."""
+    stack = [(net, False)]
+    while stack:
+        current, expanded = stack.pop()
+        name = smt_name(f"{tag} {current}")
+        if name in done:
+            continue
+        leaf = netlist.leaf(current)
+        if leaf is not None:
+            done.add(name)
+            if leaf.startswith("undriven"):
+                lines.append(f"(define-fun {name} () Bool false)")
+            else:
+                leaves.add(smt_name(leaf))
+                lines.append(f"(define-fun {name} () Bool {smt_name(leaf)})")
+            continue
+        inst, pin = netlist.driver[current]
+        master, pins = netlist.cells[inst]
+        inputs = {other_pin: other for other_pin, other in pins.items() if not netlist.is_output(master, other_pin)}
+        if not expanded:
+            stack.append((current, True))
+            for other in inputs.values():
+                if smt_name(f"{tag} {other}") not in done:
+                    stack.append((other, False))
+            continue
+        done.add(name)
+        terms = {other_pin: smt_name(f"{tag} {other}") for other_pin, other in inputs.items()}
+        lines.append(f"(define-fun {name} () Bool {smt_function(netlist.library[master][pin][1], terms)})")
+    return smt_name(f"{tag} {net}")
+
+
+def prove(old, new, pairs, seconds):
+    """Returns the pairs (new net, old net) that the solver proves equal."""
+    lines = []
+    done = set()
+    leaves = set()
+    checks = []
+    for new_net, old_net in pairs:
+        left = smt_cone(new, new_net, "new", lines, done, leaves)
+        right = smt_cone(old, old_net, "old", lines, done, leaves)
+        checks.append((left, right))
+    # definitions come after their inputs within each cone, and the leaves first
+    script = ["(set-option :timeout %d)" % (seconds * 1000)]
+    script += [f"(declare-const {leaf} Bool)" for leaf in sorted(leaves)]
+    script += lines
+    for left, right in checks:
+        script += ["(push)", f"(assert (not (= {left} {right})))", "(check-sat)", "(pop)"]
+    result = subprocess.run(["z3", "-in"], input="\n".join(script), capture_output=True, text=True)
+    answers = [line.strip() for line in result.stdout.split("\n") if line.strip()]
+    if len(answers) != len(pairs):
+        sys.exit(f"eco_diff: the solver gave {len(answers)} answers for {len(pairs)} matches: {result.stderr[:500]}")
+    return {pair for pair, answer in zip(pairs, answers) if answer == "unsat"}
+
+
+def leaf_word(name):
+    seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
+    generator = random.Random(seed)
+    word = 0
+    for family, density in enumerate(FAMILIES):
+        part = generator.getrandbits(WORD_BITS)
+        sparse = min(density, 1 - density)
+        while sparse < 0.5:
+            part &= generator.getrandbits(WORD_BITS)
+            sparse *= 2
+        if density > 0.5:
+            part = ~part & ((1 << WORD_BITS) - 1)
+        word |= part << (family * WORD_BITS)
+    return word
+
+
+# ------------------------------------------------------------------------------
+# Comparison
+# ------------------------------------------------------------------------------
+def compare(old, new):
+    # A gate's own output is preferred to a buffered copy of it, and both to
+    # a port, which has a buffer of its own.
+    def rank(net):
+        if net not in old.driver:
+            return 2
+        return 1 if old.cells[old.driver[net][0]][0].startswith("BUF") else 0
+
+    released = {}
+    for net in sorted(list(old.driver) + sorted(old.inputs), key=lambda net: (rank(net), net)):
+        released.setdefault(old.word(net), net)
+
+    old_registers = {register_name(name): name for name, (master, _) in old.cells.items() if is_register(master)}
+    new_registers = {register_name(name): name for name, (master, _) in new.cells.items() if is_register(master)}
+    proved_pairs = set()
+
+    refuted = set()
+    while True:
+        needed, changed_pins, matches = build(old, new, released, old_registers, new_registers, refuted)
+        candidates = sorted(matches - proved_pairs)
+        proved = prove(old, new, candidates, 60) if candidates else set()
+        proved_pairs.update(proved)
+        wrong = {pair[0] for pair in candidates if pair not in proved}
+        print(f"eco_diff: {len(proved)} of {len(candidates)} matches proved"
+              + (f", {len(wrong)} taken from the new netlist" if wrong else ""))
+        if not wrong:
+            break
+        refuted |= wrong
+
+    removed = sorted(base for base in old_registers if base not in new_registers)
+    return needed, changed_pins, removed
+
+
+def build(old, new, released, old_registers, new_registers, refuted):
+    """The change, with the matches that it rests on."""
+    needed = {}
+    changed_pins = []
+    matches = set()
+
+    def reference(net):
+        word = new.word(net)
+        ones = bin(word).count("1")
+        if net not in refuted and word in released and LEAST_SEEN <= ones <= MASK.bit_length() - LEAST_SEEN:
+            old_net = released[word]
+            matches.add((net, old_net))
+            if old_net in old.inputs:
+                return ("port", old_net)
+            inst, pin = old.driver[old_net]
+            return ("old", inst, pin)
+        if net not in new.driver:
+            sys.exit(f"eco_diff: net {net} of the new netlist has no driver and no match")
+        inst, pin = new.driver[net]
+        master, pins = new.cells[inst]
+        if master.startswith("BUF"):
+            return reference(pins["A"])
+        add(inst)
+        return ("new", net)
+
+    def add(inst):
+        if inst in needed:
+            return
+        needed[inst] = None
+        master, pins = new.cells[inst]
+        connections = []
+        for pin in sorted(pins):
+            if new.is_output(master, pin):
+                connections.append((pin, ("new", pins[pin])))
+            else:
+                connections.append((pin, reference(pins[pin])))
+        needed[inst] = (master, connections)
+
+    for base, inst in sorted(new_registers.items()):
+        master, pins = new.cells[inst]
+        if base not in old_registers:
+            add(inst)
+            continue
+        old_pins = old.cells[old_registers[base]][1]
+        for pin in sorted(pins):
+            if new.is_output(master, pin):
+                continue
+            if pin in old_pins and new.word(pins[pin]) == old.word(old_pins[pin]):
+                continue
+            changed_pins.append((old_registers[base], pin, reference(pins[pin])))
+    return needed, changed_pins, matches
+
+
+def tcl_reference(ref):
+    if ref[0] == "old":
+        return "{old {%s} %s}" % (ref[1], ref[2])
+    if ref[0] == "port":
+        return "{port {%s}}" % ref[1]
+    return "{new {%s}}" % ref[1]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("-o", "--out", required=True)
+    args = parser.parse_args()
+
+    library = liberty_cells([path for pattern in args.lib for path in sorted(glob.glob(pattern))])
+    old = Netlist(args.old, library)
+    new = Netlist(args.new, library)
+    needed, changed_pins, removed = compare(old, new)
+    if removed:
+        sys.exit(f"eco_diff: registers removed by the change: {' '.join(removed)}")
+
+    registers = [inst for inst, (master, _) in needed.items() if is_register(master)]
+    with open(args.out, "w") as out:
+        out.write("# Generated by scripts/eco_diff.py from\n")
+        out.write(f"#   old {args.old}\n#   new {args.new}\n")
+        out.write(f"# {len(needed)} new cells, of which {len(registers)} registers; "
+                  f"{len(changed_pins)} changed register pins\n\n")
+        for inst, (master, connections) in needed.items():
+            pins = " ".join(f"{pin} {tcl_reference(ref)}" for pin, ref in connections)
+            out.write(f"eco_cell {{{inst}}} {master} {{{pins}}}\n")
+        out.write("\n")
+        for inst, pin, ref in changed_pins:
+            out.write(f"eco_pin {{{inst}}} {pin} {tcl_reference(ref)}\n")
+    counts = defaultdict(int)
+    for master, _ in needed.values():
+        counts[re.sub(r"x\d.*|xp.*", "", master.split("_ASAP7")[0])] += 1
+    print(f"eco_diff: {len(needed)} new cells ({len(registers)} registers), "
+          f"{len(changed_pins)} changed register pins")
+    print("eco_diff: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
+
+
+if __name__ == "__main__":
+    main()
