@@ -127,7 +127,8 @@ clean_flow:
 CI_DIR        := build/ci
 CI_STEPS      := ci-function ci-place ci-equiv ci-early ci-floorplan ci-eco
 
-SIGNOFF_RUN   := signoff run signoff/recanati_tr.toml -j $(THREADS)
+# SIGNOFF_FLAGS takes --record or --release for a release run.
+SIGNOFF_RUN   := signoff run signoff/recanati_tr.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 SHIFT_SDC     := constraints/shift.sdc
 PLACED_DB     := $(RESULTS)/3_3_place_gp.odb
 
@@ -229,9 +230,10 @@ signoff: views
 
 # The whole sign-off run. OPEN passes here, because every miss it reports is
 # on the pending list. The placed DEF is built too, because the floorplan
-# fault of the sign-off configuration reads it.
+# fault of the sign-off configuration reads it. The faults run make in a
+# copy of the project, which must not inherit this make's variables.
 signoff-full: views $(SIGNOFF_NEEDS)
-	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; status=$$?; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; status=$$?; \
 	  tail -60 $(SIGNOFF_DIR)/run.log; test $$status -eq 0
 	scripts/signoff_verdict.sh $(SIGNOFF_DIR)/run.log
 

@@ -281,36 +281,19 @@ foreach pin $clock_pins {
 # ------------------------------------------------------------------------------
 # Scan: the new flops join the nearest link of a clk_core chain
 # ------------------------------------------------------------------------------
-# A chain is traced from its port buffer through SI and QN, and through the
-# hold buffers that repair put on the shift paths. The new flops go between
-# the two flops of the link that they lengthen least, and take its scan
-# enable net.
-proc next_scan_input {net depth} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
-    }
-    if {$depth == 0} { return "" }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        set found [next_scan_input [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
-        if {$found ne ""} { return $found }
-    }
-    return ""
+# The chains are read from the start database's chain map, because repair has
+# moved some scan inputs to nets of the same value, which a trace through the
+# netlist would not follow. The new flops go between the two flops of the
+# branch's link that they lengthen least, take its scan enable net, and the
+# map is written again with them in place.
+set chains {}
+set map [open $::env(ECO_START_CHAIN_MAP)]
+while {[gets $map line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line chain position name clock
+    dict lappend chains $chain [list $name $clock]
 }
-
-proc trace_chain {chain} {
-    global block
-    set members {}
-    set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
-    while 1 {
-        set scan_input [next_scan_input $net 8]
-        if {$scan_input eq ""} break
-        lappend members [$scan_input getInst]
-        set net [[[$scan_input getInst] findITerm QN] getNet]
-    }
-    return $members
-}
+close $map
 
 proc distance {a b} {
     lassign [centre $a] ax ay
@@ -328,18 +311,32 @@ while {[llength $rest] > 0} {
     set rest [lrange $rest 1 end]
 }
 
+# Both flops of the link must hang on the same branch as the new flops, so
+# that the shift paths into and out of them see little skew.
+set branch_leaves {}
+foreach net $leaves { dict set branch_leaves [$net getName] 1 }
+proc on_branch {inst} {
+    global branch_leaves
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net ne "NULL" && [dict exists $branch_leaves [$net getName]]}
+}
+
 set best ""
-for {set chain 0} {$chain < $::env(ECO_CORE_CHAINS)} {incr chain} {
-    set members [trace_chain $chain]
+dict for {chain members} $chains {
+    if {[lindex $members 0 1] ne "clk_core"} continue
     for {set position 0} {$position + 1 < [llength $members]} {incr position} {
-        set from [lindex $members $position]
-        set to   [lindex $members [expr {$position + 1}]]
+        set from [$block findInst [lindex $members $position 0]]
+        set to   [$block findInst [lindex $members [expr {$position + 1}] 0]]
+        if {![on_branch $from] || ![on_branch $to]} continue
         set added [expr {[distance $from [lindex $order 0]] + [distance [lindex $order end] $to] - [distance $from $to]}]
         if {$best eq "" || $added < $best_added} {
             set best [list $chain $position $from $to]
             set best_added $added
         }
     }
+}
+if {$best eq ""} {
+    utl::error FLW 68 "ECO: no chain link has both flops on the branch below $root_gate"
 }
 lassign $best chain position from to
 set scan_enable [[$from findITerm SE] getNet]
@@ -355,16 +352,21 @@ foreach flop $order {
 puts [format "ECO: %d flops joined chain %d after position %d (%s), %.1f um more scan wire" \
           [llength $order] $chain $position [$from getName] [expr {double($best_added) / $dbu}]]
 
-# Chain map, in the format of the flow's stitch step
+set members [dict get $chains $chain]
+set joined [lrange $members 0 $position]
+foreach flop $order {
+    lappend joined [list [string map {\\ ""} [$flop getName]] clk_core]
+}
+dict set chains $chain [concat $joined [lrange $members [expr {$position + 1}] end]]
+
 set map [open $::env(ECO_CHAIN_MAP) w]
 puts $map "# chain position instance clock inverted"
 puts $map "# inverted: the register holds the complement of the bit shifted in at scan_in."
-for {set chain 0} {$chain <= $::env(ECO_CORE_CHAINS)} {incr chain} {
-    set clock [expr {$chain < $::env(ECO_CORE_CHAINS) ? "clk_core" : "clk_cfg"}]
-    set members [trace_chain $chain]
+dict for {chain members} $chains {
     set position 0
-    foreach inst $members {
-        puts $map [format "%d %d %s %s %d" $chain $position [$inst getName] $clock [expr {$position % 2}]]
+    foreach member $members {
+        lassign $member name clock
+        puts $map [format "%d %d %s %s %d" $chain $position $name $clock [expr {$position % 2}]]
         incr position
     }
     puts $map "# chain $chain: $position registers, scan_out\[$chain\] shows the complement of the last"

@@ -17,7 +17,7 @@ RELEASE_RESULTS := $(abspath $(RELEASE_BUILD))/orfs/results/asap7/$(TOP)/base
 # design and its own sign-off configuration
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=eco BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json \
            VERIFY=$(ECO_BUILD)/verify RUN=$(ECO_RUN) SIGNOFF_DIR=build/signoff/$(TOP)_$(ECO) \
-           SIGNOFF_RUN="signoff run $(ECO_TOML) -j $(THREADS)" SIGNOFF_NEEDS= \
+           SIGNOFF_RUN="signoff run $(ECO_TOML) -j $(THREADS) $(SIGNOFF_FLAGS)" SIGNOFF_NEEDS= \
            SIGNOFF_STEPS="$(ECO_SIGNOFF_STEPS)" XCHECK_ARGS="--rtl $(ECO_SRC)/rtl" POWER_SOURCES=$(ECO_SRC)
 
 ECO_SIGNOFF_STEPS := signoff-full clock_report path_report final_figures xcheck xcheck_netlist scan_shift power
@@ -101,8 +101,8 @@ ECO_FILL      := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_
                    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 $(KEYS)/eco.key: $(ECO_CHANGES) FORCE
-	@scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb eco/eco_layout.tcl \
-	  flow/global_route.tcl $(FUNC_SDC)
+	@scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb $(RELEASE_BUILD)/scan/chains.txt \
+	  eco/eco_layout.tcl flow/global_route.tcl $(FUNC_SDC)
 
 $(ECO_DB): $(KEYS)/eco.key
 	$(call stage_start,eco)
@@ -110,7 +110,8 @@ $(ECO_DB): $(KEYS)/eco.key
 	cp $(RELEASE_RESULTS)/5_route.sdc $(RELEASE_RESULTS)/6_1_fill.sdc $(RESULTS)/
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) \
 	ECO_PREFIX=eco_$(ECO) ECO_CLOCK_ROOT=u_clocks.u_gate_loop.u_icg ECO_CLOCK_LEAVES='clk_loop_leaf_*' \
-	ECO_CORE_CHAINS=7 ECO_CHAIN_MAP=$(SCAN_CHAINS) ECO_SDC=$(FUNC_SDC) ECO_ROUTE_SETTINGS=flow/global_route.tcl \
+	ECO_START_CHAIN_MAP=$(RELEASE_BUILD)/scan/chains.txt ECO_CHAIN_MAP=$(SCAN_CHAINS) \
+	ECO_SDC=$(FUNC_SDC) ECO_ROUTE_SETTINGS=flow/global_route.tcl \
 	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=15 ECO_FILL_CELLS="$(ECO_FILL)" ECO_OUT=$(ECO_DIR) ECO_OUT_DB=$@ \
 	  $(call pnr_script,eco/eco_layout.tcl,$(ECO_DIR)/eco.log)
 	grep '^ECO:' $(ECO_DIR)/eco.log

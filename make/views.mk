@@ -17,7 +17,8 @@ EXTRACT_INPUTS := scripts/views.tcl scripts/views_sdc.tcl scripts/pin_table.py $
 VIEWS_INPUTS   := make/views.mk
 
 # Run named in the manifest and the pin table: the last row of the run table
-RUN           ?= $(shell awk -F, 'NF { run = $$1 } END { print run }' runs/runs.csv)
+# that is not an engineering change, whose make names its own run
+RUN           ?= $(shell awk -F, 'NF && $$3 !~ /^change/ { run = $$1 } END { print run }' runs/runs.csv)
 
 ABSTRACT_CASE := tests/cases/abstract_bad
 

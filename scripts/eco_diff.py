@@ -9,14 +9,15 @@ so nets are matched by function, not by name or form. Both netlists are
 simulated on the same random words at their leaves (ports, register outputs
 by register name, clock gate outputs by instance, macro outputs). The words
 come in families with ones at 1/2, 1/8, 7/8, 1/16 and 15/16, so that
-decodes of a wide address are hit too. A word that is almost constant is
-never matched, and its gate is taken from the new netlist. A net of the new netlist whose word equals that of a
+decodes of a wide address are hit too. A constant word is never matched,
+and its gate is taken from the new netlist. A net of the new netlist whose word equals that of a
 released net is taken from the layout. The change is made of the new
 registers, the registers whose input word changed, and the gates behind
 them up to the matched nets.
 
-A match by simulation is not a proof. The ECO's netlist is proved equal to
-the changed RTL afterwards.
+A match by simulation is not a proof: every match that the change rests on
+is then proved by an SMT solver (z3), and a match that is not proved is
+taken from the new netlist too.
 
 The change is written as a Tcl file of two commands, read by the ECO
 script: eco_cell (a new cell and its pins) and eco_pin (a changed input pin
@@ -40,9 +41,9 @@ WORD_BITS = 1 << 15
 FAMILIES = (0.5, 0.125, 0.875, 0.0625, 0.9375, 0.5)
 MASK = (1 << (WORD_BITS * len(FAMILIES))) - 1
 
-# A word with fewer ones or zeros than this says too little to be matched:
-# its net is built anew from the new netlist.
-LEAST_SEEN = 64
+# A constant word says nothing of the function: its net is built anew from
+# the new netlist.
+LEAST_SEEN = 1
 
 
 # ------------------------------------------------------------------------------
