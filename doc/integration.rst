@@ -9,6 +9,36 @@ Recanati-TR integration notes
 1 Block
 =======
 
+Release 1.1 changes the block only by the lock-loss status of the register
+port: STATUS bit 6 and the LOCK_LOSS register at 0x809 (Recanati-TR
+interface specification, sections 3.2 and 3.3). Ports, pins, outline,
+supplies, clocks, constraints and the placement of release 1.0 are unchanged,
+so the SoC's floorplan and routing stand. The Liberty views, the netlists,
+the SPEF and the power figures are those of the changed layout and replace
+release 1.0's. The views of release 1.1 are built into
+``build/recanati_tr_lock_loss/views/``, in the same files as below. Firmware
+that polls STATUS during a read can read LOCK_LOSS after the read instead.
+
+The figures of release 1.1 that differ from those given below for release
+1.0 are listed in the following table (run r11).
+
+==========================================  ==================  ==================
+Figure                                      Release 1.0, r10    Release 1.1, r11
+==========================================  ==================  ==================
+Standard-cell power, full load, TT          8.177 mW            8.204 mW
+Standard-cell power, single reader, TT      4.965 mW            4.996 mW
+Standard-cell power, idle, TT               0.322 mW            0.323 mW
+Scan chain 4, registers                     332                 342
+clk_core registers (tree sinks)             2,328               2,338
+Hold slack at FF, block alone               +9.1 ps             +6.7 ps
+==========================================  ==================  ==================
+
+The worst hold path of release 1.1 is ``fmt_zone[0]`` into
+``u_store.set_q[0]``, and like release 1.0's it must be confirmed in the SoC's
+timing. The mean clock insertion delays and the IR drop are those of release
+1.0 within 0.3 ps and 0.01 points, and the constraints and port budgets are
+unchanged.
+
 Recanati-TR is one hard macro, ``recanati_tr``, of 154.332 x 103.680 um. It
 runs from one supply at the ASAP7 core voltage (VDD and VSS, 0.7 V at TT and
 0.63 V at SS) and has no pads and no level shifters. Signals route inside the

@@ -194,3 +194,56 @@ signoff`` (target ``abstract_case``). The model constraints, resolved
 constraints and manifest checks were seen to fail on their bad inputs once,
 outside the make targets, and have no target that repeats it.
 
+4 Release 1.1
+=============
+
+The change's bench is the main bench with the lock-loss patch, in the
+patched copy. It adds one run, the twelfth that the sign-off command allows:
+
+===========  ==================================================================  ============
+Run          Purpose                                                             Findings
+===========  ==================================================================  ============
+lock_loss    losses by window update and by overrun, and both at one edge;       E1 to E4,
+             falls that do not count (read start, a window end on the start      E6
+             edge, the drain after read gate falls) and one in the last cycle
+             with rg; a read and a clear in the loss cycle, for the flag and
+             the count; single-reader mode; saturation at 255, a clear and a
+             loss at 255 and a write at 255; a core reset and a
+             configuration reset in mid-traffic, each with a STATUS and a
+             LOCK_LOSS access in the first cycle after it
+===========  ==================================================================  ============
+
+Every read of the run is compared with the reference model at the port, and
+each step also checks the values that the interface specification fixes.
+Exact cycles come from the model: its window count gives the cycle of the
+next window end, and a held ``fmt_select`` keeps an access waiting until the
+cycle chosen. The window end on a read start edge needs read gate low for 5
+cycles, fewer than the 12 that the interface asks, because the drain of one
+read must end a window in the next read's start cycle; the ordering table
+gives the outcome of that case. The gate bench runs ``lock_loss`` too.
+
+The run was seen to fail on 38 of 40 planted faults in copies of the model,
+the RTL and the bench's own timing, among them a clear that wins over the
+loss, a count that does not saturate, a loss counted at a read start and a
+flag cleared by a configuration reset. The two that pass change nothing at
+the ports: the core reset term of the armed loss and the reset of its
+register each cover the other.
+
+The sign-off command's draw of mutants on the changed RTL put three in the
+new logic (the flag's clear stuck at 0, the armed register stuck at 0 and the
+lock term of the seen loss inverted), and the bench caught all three. Its
+survivors are the two of release 1.0 in section 2.
+
+The change's sign-off configuration runs the faults of section 3 on the
+change's own files: the four-state check on the patched RTL with the lock
+register left unreset, and the scan shift on the changed netlist with a
+chain map in which two elements are swapped. The floorplan and placed
+constraint faults read the release 1.0 layout, which the change keeps. Every
+own check of ``make signoff`` runs on the change's build folder too.
+
+A weakness of the reference model of both releases was found while the run
+was written: the model's lock window count is not wrapped at 16 bits, as cnt
+is in the specification and the RTL. The two differ only if LOCK_CTRL is
+lowered in mid-window and the count then runs 65,536 valid cycles to its
+wrap, which no run does; the bench sets LOCK_CTRL before each read. The model
+is left as released.
