@@ -231,9 +231,13 @@ signoff: views
 # The whole sign-off run. OPEN passes here, because every miss it reports is
 # on the pending list. The placed DEF is built too, because the floorplan
 # fault of the sign-off configuration reads it. The faults run make in a
-# copy of the project, which must not inherit this make's variables.
+# copy of the project, which must not inherit this make's variables, and
+# make passes those given on its command line in the environment too.
+MAKE_VARIABLES := MAKEFLAGS MFLAGS MAKELEVEL LAYOUT BUILD DESIGN_JSON VERIFY RUN SIGNOFF_DIR SIGNOFF_RUN \
+                  SIGNOFF_NEEDS SIGNOFF_STEPS SIGNOFF_FLAGS XCHECK_ARGS POWER_SOURCES THREADS
+
 signoff-full: views $(SIGNOFF_NEEDS)
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; status=$$?; \
+	env $(addprefix -u ,$(MAKE_VARIABLES)) $(SIGNOFF_RUN) --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/run.log 2>&1; status=$$?; \
 	  tail -60 $(SIGNOFF_DIR)/run.log; test $$status -eq 0
 	scripts/signoff_verdict.sh $(SIGNOFF_DIR)/run.log
 
