@@ -1,13 +1,104 @@
 .. ==========================================================================
-.. release.rst : release 1.0 of the block
+.. release.rst : releases of the block
 .. ==========================================================================
 
 ==================================
-Recanati-TR release 1.0
+Recanati-TR releases
 ==================================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Change
+----------
+
+Release 1.1 adds the lock-loss status of the register port: STATUS bit 6
+(lock_lost) and the LOCK_LOSS count at 0x809 (Recanati-TR interface
+specification, sections 3.2, 3.3 and 5). Firmware learns of a loss of lock
+during a read without polling STATUS while the read is on. No port, clock,
+pin or other register changes, and the data path, the loops and their
+latency are as in release 1.0.
+
+The change is an engineering change on the routed database of release 1.0
+(Recanati-TR specification, section 12). Its RTL, model, bench and design
+list are patches in ``eco/lock_loss/``, which the build applies to a copy, so
+release 1.0 still rebuilds from the same checkout. The change stage adds 128
+cells, among them ten registers, places them in free sites without moving a
+cell of release 1.0, hangs the registers on leaves of the loop root gate's
+branch, joins them to scan chain 4, and routes the 272 nets that it touches.
+The release commit and its run, r11, are named in the README and in the run
+record of run r11. ``make`` builds the views of release 1.1 into
+``build/recanati_tr_lock_loss/views/``, in the files of release 1.0.
+
+1.2 Figures
+-----------
+
+The results of run r11 against the specification's targets and the change's
+own goals are given in the following table.
+
+==============================================  =====================  ==========================
+Figure                                          Limit                  Run r11
+==============================================  =====================  ==========================
+Sign-off, both modes, SS, TT and FF             SIGNOFF PASS           SIGNOFF PASS
+Frozen against release 1.0                      unchanged              ports, pins, pin order,
+                                                                       outline, placement and
+                                                                       clock tree but for the
+                                                                       new registers
+Cells added, goal                               130                    128
+Nets rerouted, goal                             360 (first 300)        319
+Setup slack, SS                                 0 ps or more           +20.5 ps
+Hold slack, FF and SS                           0 ps or more           +6.7 ps
+Static IR drop, worst rail                      3%                     0.80% (estimate)
+DRC, LVS, routing                               clean                  clean
+SLVT share                                      32%                    12.5%
+Idle power / full load, standard cells, TT      15%                    3.9%
+Single reader / full load, standard cells, TT   62%                    60.9%
+Cells, synthesized and placed                   36,000                 17,183 and 18,705
+Line and branch coverage                        90%                    100.0% and 100.0%
+Mutants caught, all and control, main bench     26 of 30, 14 of 20     29 of 30, 17 of 20
+==============================================  =====================  ==========================
+
+Full-load power at TT is 8.204 mW in the standard cells, 4.996 mW for a
+single reader and 0.323 mW idle. The 128 cells add 16.1 um2 of cell area.
+The first estimate of the rerouted nets was missed, because the router also
+moves wires next to the touched nets; run r11 keeps the miss and the goal set
+again. The worst hold path is ``fmt_zone[0]`` into ``u_store.set_q[0]``,
+whose margin fell from 9.6 to 6.7 ps when the router moved a wire on it.
+
+1.3 Estimates
+-------------
+
+The estimates of release 1.0 (section 2.3) hold for release 1.1. The change
+adds no SRAM path.
+
+1.4 Not checked
+---------------
+
+Everything in section 2.4 holds for release 1.1, with the following
+additions and changes:
+
+* The equivalence of the changed routed netlist to the changed RTL is not a
+  full proof: 903 of 8,048 compare points rest on 20,000 random cycles. Its
+  equivalence to the changed synthesized netlist is proved.
+* The change stage matches its nets by simulation and proves each match that
+  it uses, but does not prove that a register with an unchanged input word is
+  unchanged. The sign-off equivalence checks cover that.
+* Six gates of release 1.0's read mux no longer drive anything and stay in
+  place, because the frozen placement keeps every start cell.
+* The hold slack of 6.7 ps at FF is measured on the block alone.
+
+1.5 Open items
+--------------
+
+The open item of release 1.0 stays open, with the single-reader ratio at
+60.9% (1.1 points of margin where 2 were aimed at). It stands in
+signoff/pending.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 is the signed-off hard macro ``recanati_tr``: the joint timing
 recovery of a two-reader read channel, closed at 1.1 GHz at SS and held at
@@ -36,8 +127,8 @@ stage. The Recanati-TR integration notes give the pins, supply straps,
 clocks, boundary constraints, scan chains, resets and power that the SoC
 works from.
 
-2 Figures
-=========
+2.2 Figures
+-----------
 
 The results of run r10 against the specification's targets are given in
 the following table.
@@ -67,8 +158,8 @@ its port to the mean register arrival is 252 ps at SS, 184 ps at TT and
 146 ps at FF, and its registers are clocked within 17.8 ps of each other at
 SS.
 
-3 Estimates
-===========
+2.3 Estimates
+-------------
 
 The following figures rest on estimates:
 
@@ -79,8 +170,8 @@ The following figures rest on estimates:
 * The eight SRAM cells are empty in the GDS, because the kit has no layout
   for them. DRC and LVS cover the block around them, not their inside.
 
-4 Not checked
-=============
+2.4 Not checked
+---------------
 
 The following were not run, or were run only in part, for this release:
 
@@ -106,8 +197,8 @@ The following were not run, or were run only in part, for this release:
 * Timing of the block inside the SoC. Its hold slack of 9.1 ps at FF is
   measured on the block alone.
 
-5 Open items
-============
+2.5 Open items
+--------------
 
 The open item of this release is given in the following table.
 

@@ -67,6 +67,11 @@ the build. Four trials decided its form.
   map is now the start map with the new flops in place, and the new flops
   join a link whose two flops hang on the loop branch. A link into a register
   of the register port had left 4.5 ps of shift hold.
+* The first release run failed the change's faults on the floorplan and
+  placed-constraint checks: make passes the variables of its command line
+  to recipes in the environment, so the faults' make in the copy used the
+  change's build folder. The sign-off run now starts without them, and the
+  release run was made again on commit 44d0d5c.
 
 3 Result
 ========
@@ -126,7 +131,52 @@ request into the read data register, timed by the crossing's bound:
     909.0  909.0   max_delay
            61.2   slack (MET)
 
-4 What the stage does not do
+4 Release run
+=============
+
+Run r11 signs off release 1.1 at commit 44d0d5c: ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout into an empty build folder. It
+rebuilds and signs off release 1.0 first, with every figure equal to run
+r10's record, and then the change. The last lines of the change's sign-off
+run and the summary of its own checks are given below.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 618 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 20 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS recanati_tr_lock_loss: 30 passed; not applicable: antenna, rebuilt, levels, record
+   ==== summary
+   signoff-full pass 646 s
+   clock_report pass 6 s
+   path_report pass 0 s
+   final_figures pass 1 s
+   xcheck pass 3 s
+   xcheck_netlist pass 5 s
+   scan_shift pass 6 s
+   power pass 1 s
+
+The release 1.0 configuration gave SIGNOFF PASS (29 passed) with its eleven
+own checks passing, and the whole run took 24.6 minutes on 8 threads.
+``signoff run signoff/recanati_tr_lock_loss.toml --release`` then ran on the
+same build, with its own output folder, and compared every figure with the
+ones just written:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 15 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS recanati_tr_lock_loss: 31 passed; not applicable: antenna, rebuilt, levels
+
+At the release only the main bench counts for mutants: 29 of 30 over all
+modules and 17 of 20 in control logic, with the survivors of release 1.0's
+release run. Line and branch coverage are 100.0% and 100.0%. The change's
+views folder holds the 28 files of its manifest, which names run r11.
+
+5 What the stage does not do
 ============================
 
 * It does not prove that a register whose input word is unchanged is

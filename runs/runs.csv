@@ -15,3 +15,6 @@ r08,740c3c0,routed GDS,12,na,na,na,na,na,0,0,attempt 3: loop-root registers on a
 r08,db89c41,sign-off,12,18570,2758,21.7,0.0,7.6,0,0,one stage at least on each branch; SIGNOFF PASS and every own check; single-reader power 60.7%
 r09,4c34349,sign-off,12,18577,2758,20.5,0.0,9.1,0,0,clock leaves trimmed to the mean arrival; register spread 17.8 ps at SS; SIGNOFF PASS and every own check
 r10,b339958,sign-off,12,18577,2758,20.5,0.0,9.1,0,0,release 1.0; SIGNOFF PASS and every own check; --release run passes
+r11,scratch,change trial,12,na,na,-59.4,na,na,na,na,loss term from the lock register's input: count registers 59 ps short at SS in the change stage's own timing; registers now take a loss one edge late
+r11,54e62b6+,change sign-off,12,18720,2774,20.7,0.0,6.4,0,0,matches by simulation only: equivalence failed on 8 registers; chain map traced through the netlist lost chains 2 5 6; faults ran make with the change's build folder
+r11,44d0d5c,change sign-off,12,18705,2774,20.5,0.0,6.7,0,0,release 1.1; proved matches; 128 cells added and 319 nets rerouted; SIGNOFF PASS and every own check for both configurations

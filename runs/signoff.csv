@@ -21,3 +21,25 @@ recanati_tr,setup_slack_ns,0.020456
 recanati_tr,synth_cells,17139
 recanati_tr,timed_endpoints,11188
 recanati_tr,wire_length_um,146752
+recanati_tr_lock_loss,bench_cycles,4641
+recanati_tr_lock_loss,bench_eq_samples_per_cycle,2
+recanati_tr_lock_loss,bench_idle_from_ns,908
+recanati_tr_lock_loss,bench_idle_to_ns,2454
+recanati_tr_lock_loss,bench_loop_latency_cycles,15
+recanati_tr_lock_loss,bench_single_from_ns,520
+recanati_tr_lock_loss,bench_single_to_ns,3248
+recanati_tr_lock_loss,bench_workload_from_ns,545
+recanati_tr_lock_loss,bench_workload_to_ns,4182
+recanati_tr_lock_loss,cell_area_um2,2773.95
+recanati_tr_lock_loss,core_area_um2,14905.2
+recanati_tr_lock_loss,die_area_um2,16001.1
+recanati_tr_lock_loss,excepted_endpoints,3160
+recanati_tr_lock_loss,exceptions,16
+recanati_tr_lock_loss,hold_slack_ns,0.006687
+recanati_tr_lock_loss,max_delays_ns,15.909
+recanati_tr_lock_loss,period_ns,0.909
+recanati_tr_lock_loss,power_mw,33.0529
+recanati_tr_lock_loss,setup_slack_ns,0.020473
+recanati_tr_lock_loss,synth_cells,17183
+recanati_tr_lock_loss,timed_endpoints,11228
+recanati_tr_lock_loss,wire_length_um,149282
