@@ -569,17 +569,21 @@ patched copy. Nets are matched by function, from simulation of both netlists
 on the same random words at their registers and ports, because synthesis
 numbers and maps the unchanged logic afresh. The new registers, the registers
 whose inputs changed and the gates up to the matched nets form the change.
-Matching by simulation is not a proof, and the changed layout is proved equal
-to the patched RTL by the sign-off equivalence checks.
+Every match that the change uses is proved by an SMT solver, and a net whose
+match is not proved is built from the new netlist. That a register whose
+simulated input is unchanged is unchanged is left to the sign-off
+equivalence checks, which prove the changed layout against the patched
+synthesis.
 
 The stage then adds and connects the change and places the new cells in free
-sites near their fan-in, with every cell of the start database locked. The
-new registers are scan flops, hung on the nearest leaves of the loop root
-gate's hand-built branch (section 10.4) with at most four new ones on a leaf,
-and joined to the clk_core chain link that they lengthen least, with the
-chain map written again. Only the nets that the change touches are routed
-again. Fill is placed anew, and the database is saved as a stage of its own.
-The sign-off configuration of the change holds the ports, pins, pin order,
-outline, placement and clock tree of the start database unchanged, but for
-the new registers.
+sites near their fan-in, with every cell of the start database locked. The new
+registers are scan flops, hung on the nearest leaves of the loop root gate's
+hand-built branch (section 10.4) with at most four new ones on a leaf, and
+joined to the chain link of that branch that they lengthen least, with the
+chain map written again from the start map. Only paths through the change are
+repaired, at the flow's margins. Only the nets that the change touches are
+routed again. Fill is placed anew, and the database is saved as a stage of its
+own. The sign-off configuration of the change holds the ports, pins, pin
+order, outline, placement and clock tree of the start database unchanged, but
+for the new registers.
 
