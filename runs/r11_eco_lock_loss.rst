@@ -176,6 +176,15 @@ modules and 17 of 20 in control logic, with the survivors of release 1.0's
 release run. Line and branch coverage are 100.0% and 100.0%. The change's
 views folder holds the 28 files of its manifest, which names run r11.
 
+Commit 993051f, which adds these records, was checked out clean and signed
+off again with a plain ``make signoff``: SIGNOFF PASS for release 1.0 (30
+passed) and for the change (31 passed), each with the record compared, and
+every own check of both, in 26.1 minutes. The DRC deck of the change's
+configuration was also run with seeds 1, 2 and 3 on that build, each on 36
+other windows drawn, and passed each time. Which windows hold the new cells
+was not worked out, so what the Recanati-TR release note, section 2.4, says
+of the sampled DRC holds for the change too.
+
 5 What the stage does not do
 ============================
 
