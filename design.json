@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=latency",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=lock_loss"
     ]
   },
   "spec": "doc/spec.rst",

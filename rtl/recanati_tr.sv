@@ -94,6 +94,8 @@ module recanati_tr #(
   logic [15:0] thr_on;
   logic [15:0] thr_off;
   logic        overrun_clear;
+  logic        lock_lost_clear;
+  logic        lock_loss_clear;
 
   // Data path and loops
   logic [19:0] psum_a0;
@@ -122,6 +124,8 @@ module recanati_tr #(
   logic [23:0] integ;
   logic        lock;
   logic        overrun;
+  logic        lock_lost;
+  logic [7:0]  lock_loss_count;
 
   // --------------------------------------------------------------------------
   // Clocks, resets and root gates
@@ -284,7 +288,9 @@ module recanati_tr #(
     .freq_b        (freq_b),
     .skew_a_prior  (skew_a_prior),
     .skew_b_prior  (skew_b_prior),
-    .overrun_clear (overrun_clear),
+    .overrun_clear   (overrun_clear),
+    .lock_lost_clear (lock_lost_clear),
+    .lock_loss_clear (lock_loss_clear),
     .nco_w_a       (nco_w_a),
     .nco_phi_a     (nco_phi_a),
     .nco_one_a     (nco_one_a),
@@ -294,8 +300,10 @@ module recanati_tr #(
     .skew_a        (skew_a),
     .skew_b        (skew_b),
     .integ         (integ),
-    .lock          (lock),
-    .overrun       (overrun)
+    .lock            (lock),
+    .overrun         (overrun),
+    .lock_lost       (lock_lost),
+    .lock_loss_count (lock_loss_count)
   );
 
   assign sd_lock = lock;
@@ -383,7 +391,9 @@ module recanati_tr #(
     .rg            (rg),
     .held_single   (held_single),
     .lock          (lock),
-    .overrun       (overrun),
+    .overrun         (overrun),
+    .lock_lost       (lock_lost),
+    .lock_loss_count (lock_loss_count),
     .nco_w         (nco_w_a),
     .nco_phi       (nco_phi_a),
     .nco_one       (nco_one_a),
@@ -396,7 +406,9 @@ module recanati_tr #(
     .lock_w        (lock_w),
     .thr_on        (thr_on),
     .thr_off       (thr_off),
-    .overrun_clear (overrun_clear)
+    .overrun_clear   (overrun_clear),
+    .lock_lost_clear (lock_lost_clear),
+    .lock_loss_clear (lock_loss_clear)
   );
 
   // --------------------------------------------------------------------------

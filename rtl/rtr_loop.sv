@@ -27,6 +27,8 @@ module rtr_loop (
   input  logic signed [7:0]  skew_a_prior,
   input  logic signed [7:0]  skew_b_prior,
   input  logic               overrun_clear,
+  input  logic               lock_lost_clear,
+  input  logic               lock_loss_clear,
   output logic signed [1:0]  nco_w_a,
   output logic        [19:0] nco_phi_a,
   output logic               nco_one_a,
@@ -37,7 +39,9 @@ module rtr_loop (
   output logic signed [17:0] skew_b,
   output logic signed [23:0] integ,
   output logic               lock,
-  output logic               overrun
+  output logic               overrun,
+  output logic               lock_lost,
+  output logic        [7:0]  lock_loss_count
 );
 
   localparam logic signed [17:0] SKEW_MAX = 18'sd65535;
@@ -343,6 +347,52 @@ module rtr_loop (
       lock <= 1'b1;
     end else if (window_end && error_window > thr_off) begin
       lock <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Lock loss flag and count
+  // ------------------------------------------------------------------------
+
+  logic       loss_armed;
+  logic       loss_armed_q;
+  logic       loss_seen;
+  logic       lost_held;
+  logic [7:0] count_held;
+
+  // A read start and a core reset clear lock without a loss, and a fall
+  // after read gate has fallen is not counted.
+  assign loss_armed = lock & rg & ~start & ~rst;
+
+  // The registers take a loss one edge late, from the armed term and the
+  // lock register, so that no register input follows the lock compare. The
+  // flag and count add the loss of the last edge, so the register port sees
+  // them change at the edge of the loss.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loss_armed_q <= 1'b0;
+    end else begin
+      loss_armed_q <= loss_armed;
+    end
+  end
+
+  assign loss_seen       = loss_armed_q & ~lock;
+  assign lock_lost       = lost_held | loss_seen;
+  assign lock_loss_count = (loss_seen && count_held != 8'hff) ? count_held + 8'd1 : count_held;
+
+  always_ff @(posedge clk) begin
+    if (rst || lock_lost_clear) begin
+      lost_held <= 1'b0;
+    end else begin
+      lost_held <= lock_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || lock_loss_clear) begin
+      count_held <= 8'd0;
+    end else begin
+      count_held <= lock_loss_count;
     end
   end
 

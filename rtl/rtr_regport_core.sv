@@ -26,6 +26,8 @@ module rtr_regport_core (
   input  logic        held_single,
   input  logic        lock,
   input  logic        overrun,
+  input  logic        lock_lost,
+  input  logic [7:0]  lock_loss_count,
   input  logic [1:0]  nco_w,
   input  logic [19:0] nco_phi,
   input  logic        nco_one,
@@ -38,7 +40,9 @@ module rtr_regport_core (
   output logic [3:0]  lock_w,
   output logic [15:0] thr_on,
   output logic [15:0] thr_off,
-  output logic        overrun_clear
+  output logic        overrun_clear,
+  output logic        lock_lost_clear,
+  output logic        lock_loss_clear
 );
 
   localparam logic [11:0] ADDR_LOOP_CTRL = 12'h800;
@@ -49,6 +53,7 @@ module rtr_regport_core (
   localparam logic [11:0] ADDR_SKEW_A    = 12'h805;
   localparam logic [11:0] ADDR_SKEW_B    = 12'h806;
   localparam logic [11:0] ADDR_PHASE     = 12'h807;
+  localparam logic [11:0] ADDR_LOCK_LOSS = 12'h809;
 
   logic        req_sync;
   logic        busy_q;
@@ -126,11 +131,12 @@ module rtr_regport_core (
       ADDR_LOOP_CTRL : reg_rdata = {20'd0, ks, ki, kp};
       ADDR_LOCK_CTRL : reg_rdata = {28'd0, lock_w};
       ADDR_LOCK_THR  : reg_rdata = {thr_off, thr_on};
-      ADDR_STATUS    : reg_rdata = {26'd0, rg, held_single, nco_w, overrun, lock};
+      ADDR_STATUS    : reg_rdata = {25'd0, lock_lost, rg, held_single, nco_w, overrun, lock};
       ADDR_FREQ      : reg_rdata = {{8{integ[23]}}, integ};
       ADDR_SKEW_A    : reg_rdata = {{14{skew_a[17]}}, skew_a};
       ADDR_SKEW_B    : reg_rdata = {{14{skew_b[17]}}, skew_b};
       ADDR_PHASE     : reg_rdata = {9'd0, nco_one, nco_w, nco_phi};
+      ADDR_LOCK_LOSS : reg_rdata = {24'd0, lock_loss_count};
       default        : reg_rdata = '0;
     endcase
   end
@@ -205,6 +211,8 @@ module rtr_regport_core (
   // Status clear
   // --------------------------------------------------------------------------
 
-  assign overrun_clear = reg_write & (held_addr == ADDR_STATUS) & held_wdata[1];
+  assign overrun_clear   = reg_write & (held_addr == ADDR_STATUS) & held_wdata[1];
+  assign lock_lost_clear = reg_write & (held_addr == ADDR_STATUS) & held_wdata[6];
+  assign lock_loss_clear = reg_write & (held_addr == ADDR_LOCK_LOSS);
 
 endmodule
