@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1200.sdc"
     ]
   },
   "goal": null,

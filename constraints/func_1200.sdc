@@ -1,0 +1,29 @@
+# ==============================================================================
+# func_1200.sdc                Recanati-TR functional mode, 1.2 GHz grade
+# ==============================================================================
+# Times in ps.
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+# The formatter, sequence detector and scan pins keep their 45% share of
+# the cycle. The analog island's 590 ps is fixed and stays in the common file.
+set core_period    833
+set digital_budget 376
+
+# ------------------------------------------------------------------------------
+# Crossing bounds
+# ------------------------------------------------------------------------------
+# The held address, direction and data leave clk_cfg on the edge that raises
+# the request, and the core reads them two clk_core edges after its first
+# synchronizer stage samples that request, so they have two periods at least.
+# The bound of one period leaves the second to the clock tree skew between
+# the domains, which the bound ignores, and to the synchronizer's settling.
+set cfg_to_core_bound $core_period
+
+# The core loads core_rdata on the edge that raises the acknowledge, and
+# clk_cfg reads it two clk_cfg edges (10 ns) after sampling the acknowledge.
+# One clk_core period keeps it settled before the acknowledge can be seen.
+set core_to_cfg_bound $core_period
+
+source [file join [file dirname [info script]] func_common.sdc]
