@@ -15,7 +15,7 @@ export PLATFORM           = asap7
 # The netlist comes from the project's own synthesis step (see the Makefile).
 export SYNTH_NETLIST_FILES = $(NETLIST)
 export VERILOG_FILES       = $(NETLIST)
-export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func_1200.sdc
 
 # ------------------------------------------------------------------------------
 # Libraries and corners
@@ -79,6 +79,7 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 
 # ------------------------------------------------------------------------------
 # Finishing

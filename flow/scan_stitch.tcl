@@ -160,7 +160,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set last_xy  [port_location $in_bterm]
     foreach member $members {
         lassign $member inst x y
-        if {[source_port [$inst findITerm SE]] ni {{scan_en 0} {scan_en 2} {scan_en 4}}} {
+        lassign [source_port [$inst findITerm SE]] enable_port enable_inversions
+        if {$enable_port ne "scan_en" || $enable_inversions % 2 != 0} {
             utl::error FLW 23 "scan: SE of [$inst getName] is not driven by scan_en"
         }
         set si [$inst findITerm SI]

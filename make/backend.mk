@@ -2,9 +2,8 @@
 # backend.mk                    Clock tree, routing and GDS
 # ==============================================================================
 
-CLOCK_DIR     := $(BUILD)/clock
-SIGNOFF_OUT   := build/signoff/layout
-SIGNOFF_TOML  := signoff/recanati_tr.toml
+CLOCK_DIR     := $(BUILD)/clock/$(GRADE_NAME)
+SIGNOFF_OUT   := build/signoff/layout_$(GRADE)
 
 FINAL_DB      := $(RESULTS)/6_final.odb
 FINAL_DEF     := $(RESULTS)/6_final.def
@@ -13,8 +12,8 @@ FINAL_GDS     := $(RESULTS)/6_final.gds
 # The stitch hook runs inside global placement.
 PLACE_INPUTS  += flow/scan_stitch.tcl
 
-CTS_INPUTS    := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
-GRT_INPUTS    := flow/config.mk flow/global_route.tcl
+CTS_INPUTS    := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC_FILES)
+GRT_INPUTS    := flow/config.mk flow/global_route.tcl flow/global_route_post.tcl
 ROUTE_INPUTS  := flow/config.mk
 FINAL_INPUTS  := flow/config.mk flow/final_report.tcl
 
@@ -107,7 +106,7 @@ $(FINAL_GDS): $(KEYS)/gds.key
 clock_report: $(FINAL_DEF)
 	mkdir -p $(CLOCK_DIR)
 	for corner in SS TT FF; do \
-	  CLOCK_CORNER=$$corner CLOCK_DIR=$(CLOCK_DIR) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLOCK_CORNER=$$corner CLOCK_SDC=$(GRADE_SDC) CLOCK_DIR=$(CLOCK_DIR) FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_script,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_$$corner.log) || exit 1; \
 	done
 	@cat $(CLOCK_DIR)/clock_SS.txt $(CLOCK_DIR)/clock_TT.txt $(CLOCK_DIR)/clock_FF.txt
@@ -116,7 +115,7 @@ clock_report: $(FINAL_DEF)
 # Worst slack by path class
 # ------------------------------------------------------------------------------
 # Read from the timing facts of the last whole sign-off run.
-PATHS_DIR     := $(BUILD)/paths
+PATHS_DIR     := $(BUILD)/paths/$(GRADE_NAME)
 
 path_report:
 	mkdir -p $(PATHS_DIR)
@@ -126,7 +125,7 @@ path_report:
 # Layout sign-off
 # ------------------------------------------------------------------------------
 signoff-layout: $(FINAL_GDS)
-	signoff run $(SIGNOFF_TOML) --only slack,electrical,clocks,placement,routing --out $(SIGNOFF_OUT)
+	signoff run $(GRADE_TOML) --only slack,electrical,clocks,placement,routing --out $(SIGNOFF_OUT)
 
 # ------------------------------------------------------------------------------
 # Picture of the routed layout

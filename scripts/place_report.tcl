@@ -16,7 +16,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(PLACED_DB)
 write_def $out/placed.def
 
-read_sdc constraints/func.sdc
+read_sdc constraints/func_1200.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
