@@ -11,7 +11,31 @@ include tools/tools.mk
 DESIGN_JSON   := design.json
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-FUNC_SDC      := constraints/func.sdc
+# The layout closes against the 1.2 GHz grade's constraints, and both grades
+# read that one layout.
+FLOW_SDC      := constraints/func_1200.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/func_common.sdc
+
+# ------------------------------------------------------------------------------
+# Grades
+# ------------------------------------------------------------------------------
+# Each grade has its own sign-off configuration, design list (the bench's
+# clock period) and functional constraints. Steps that judge one grade take
+# GRADE; the layout, its netlist and parasitics are one for both.
+GRADES        := 1100 1200
+GRADE         ?= 1200
+
+grade_name    = $(TOP)$(if $(filter-out 1100,$(1)),_$(1))
+grade_design  = $(if $(filter 1100,$(1)),design.json,design_$(1).json)
+
+GRADE_NAME    := $(call grade_name,$(GRADE))
+GRADE_TOML    := signoff/$(GRADE_NAME).toml
+GRADE_SDC     := constraints/func_$(GRADE).sdc
+GRADE_DESIGN  := $(call grade_design,$(GRADE))
+
+# flat_sdc GRADE_SDC: the grade's file with the common body in place of its
+# source line, for tools that copy the file away from its folder
+flat_sdc = awk '/^source \[file join/ { while ((getline line < "constraints/func_common.sdc") > 0) print line; next } { print }' $(1)
 
 BUILD         ?= build/$(TOP)
 KEYS          := $(BUILD)/keys
@@ -33,14 +57,14 @@ ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
        NETLIST=$(abspath $(NETLIST)) $(ORFS_TOOL_ARGS)
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
-                    flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl $(FUNC_SDC)
+                    flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOW_SDC_FILES)
 PLACE_INPUTS     := flow/config.mk
-REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FUNC_SDC)
+REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FLOW_SDC_FILES)
 
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place check_floorplan check_floorplan_case check_constraints_case clean_flow FORCE
-.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-function ci-bench ci-bench-1100 ci-place ci-equiv ci-early ci-early-1100 ci-floorplan signoff signoff-grade
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -49,7 +73,7 @@ REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FUNC_SDC)
 # inputs, so an edit that leaves a stage's inputs equal reruns nothing.
 $(KEYS)/synth.key: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
-	@KEY_EXTRA="$(TOP) $(SYNTH_VT) $(RTL_FILES)" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+	@KEY_EXTRA="$(TOP) $(SYNTH_VT) $(RTL_FILES)" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES)
 
 $(KEYS)/floorplan.key: $(NETLIST) FORCE
 	@scripts/keyfile.sh $@ $(NETLIST) $(FLOORPLAN_INPUTS)
@@ -79,7 +103,7 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 	$(call stage_start,floorplan)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(call flat_sdc,$(FLOW_SDC)) > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	$(call stage_end,floorplan)
 
@@ -125,10 +149,10 @@ clean_flow:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI_DIR        := build/ci
-CI_STEPS      := ci-function ci-place ci-equiv ci-early ci-floorplan ci-eco
+CI_STEPS      := ci-function ci-bench-1100 ci-place ci-equiv ci-early ci-early-1100 ci-floorplan
 
 # SIGNOFF_FLAGS takes --record or --release for a release run.
-SIGNOFF_RUN   := signoff run signoff/recanati_tr.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+SIGNOFF_RUN   ?= signoff run $(GRADE_TOML) -j $(THREADS) $(SIGNOFF_FLAGS)
 SHIFT_SDC     := constraints/shift.sdc
 PLACED_DB     := $(RESULTS)/3_3_place_gp.odb
 
@@ -146,17 +170,27 @@ ci:
 	@cat $(CI_DIR)/steps.txt
 	@test $$(grep -c ' pass ' $(CI_DIR)/steps.txt) -eq $(words $(CI_STEPS))
 
-# Lock, design, bench, coverage and mutants
+# Lock, design, bench, coverage and mutants at 1.2 GHz, and the bench of the
+# 1.1 GHz grade at its own period
 ci-function:
 	mkdir -p $(CI_DIR)
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
 	  > $(CI_DIR)/function.log 2>&1; status=$$?; cat $(CI_DIR)/function.log; test $$status -eq 0
 	scripts/signoff_verdict.sh $(CI_DIR)/function.log lock design bench coverage mutants
 
+ci-bench-1100:
+	$(MAKE) --no-print-directory GRADE=1100 ci-bench
+
+ci-bench:
+	mkdir -p $(CI_DIR)
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/ci-bench-$(GRADE) \
+	  > $(CI_DIR)/bench_$(GRADE).log 2>&1; status=$$?; cat $(CI_DIR)/bench_$(GRADE).log; test $$status -eq 0
+	scripts/signoff_verdict.sh $(CI_DIR)/bench_$(GRADE).log lock design bench
+
 # Placed design in both modes, grid of the floorplan
 ci-place: place
 	mkdir -p $(CI_DIR)
-	PLACED_DB=$(PLACED_DB) PLACE_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	PLACED_DB=$(PLACED_DB) PLACE_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call pnr_script,scripts/place_checks.tcl,$(CI_DIR)/place_func.log)
 	scripts/scan_log.sh $(CI_DIR)/place_func.log
 	grep '^place checks: 0 misses' $(CI_DIR)/place_func.log
@@ -175,12 +209,15 @@ ci-equiv: place
 	  $(call pnr_script,scripts/placed_netlist.tcl,$(PLACE_DIR)/netlist.log)
 	$(call equiv_run,$(BUILD)/equiv,$(PLACE_DIR)/placed_noscan.v)
 
-# Constraints and taps on the placed DEF
+# Constraints and taps on the placed DEF, for each grade
 ci-early: place
 	mkdir -p $(CI_DIR)
-	$(SIGNOFF_RUN) --early $(PLACE_DIR)/placed.def --out build/signoff/ci-early \
-	  > $(CI_DIR)/early.log 2>&1; status=$$?; cat $(CI_DIR)/early.log; test $$status -eq 0
-	scripts/signoff_verdict.sh $(CI_DIR)/early.log lock placement constrained exceptions sdc
+	$(SIGNOFF_RUN) --early $(PLACE_DIR)/placed.def --out build/signoff/ci-early-$(GRADE) \
+	  > $(CI_DIR)/early_$(GRADE).log 2>&1; status=$$?; cat $(CI_DIR)/early_$(GRADE).log; test $$status -eq 0
+	scripts/signoff_verdict.sh $(CI_DIR)/early_$(GRADE).log lock placement constrained exceptions sdc
+
+ci-early-1100: place
+	$(MAKE) --no-print-directory GRADE=1100 ci-early
 
 # Floorplan targets, and the own checks failing on bad inputs
 ci-floorplan: check_floorplan check_floorplan_case check_constraints_case
@@ -190,8 +227,9 @@ ci-floorplan: check_floorplan check_floorplan_case check_constraints_case
 CONSTRAINTS_CASE := tests/cases/place_sdc_bad
 
 check_constraints_case: place
-	mkdir -p $(CI_DIR)
-	PLACED_DB=$(PLACED_DB) PLACE_SDC=$(CONSTRAINTS_CASE)/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	mkdir -p $(CI_DIR)/sdc_case
+	cp $(FLOW_SDC) $(CONSTRAINTS_CASE)/func_common.sdc $(CI_DIR)/sdc_case/
+	PLACED_DB=$(PLACED_DB) PLACE_SDC=$(CI_DIR)/sdc_case/$(notdir $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) scripts/place_checks.tcl > $(CI_DIR)/constraints_case.log 2>&1 || true
 	grep '^place checks: [1-9][0-9]* misses' $(CI_DIR)/constraints_case.log
 	grep '^FAIL  no unconstrained endpoint' $(CI_DIR)/constraints_case.log
@@ -206,23 +244,33 @@ include make/views.mk
 include make/verify.mk
 include make/eco.mk
 
-# The hand-off views: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists,
-# DEF, SDC of each mode and the three power reports with their activity.
-all: views eco
+# The hand-off views: GDS, DEF, LEF, netlists and SPEF for SS, TT and FF, and
+# for each grade its Liberty at SS, TT and FF, SDC of each mode and corner and
+# the three power reports with their activity.
+all: views
 
-SIGNOFF_DIR   ?= build/signoff/$(TOP)
+SIGNOFF_DIR   ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_NEEDS ?= place
 SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures xcheck xcheck_netlist xcheck_case \
-                 scan_shift scan_case power abstract_case eco-signoff
+                 scan_shift scan_case power abstract_case
 
-# Every step runs even after one fails, so that one run lists every miss.
+# Both grades, each with every own check. Every step runs even after one
+# fails, so that one run lists every miss.
 signoff: views
+	@status=0; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	echo "==== summary of both grades"; \
+	for grade in $(GRADES); do cat build/signoff/$$(test $$grade = 1100 && echo $(TOP) || echo $(TOP)_$$grade)/steps.txt; done; \
+	exit $$status
+
+signoff-grade:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/steps.txt
 	@for step in $(SIGNOFF_STEPS); do \
-	  echo "==== $$step"; \
+	  echo "==== $(GRADE_NAME) $$step"; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
-	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DIR)/steps.txt; \
+	  echo "$(GRADE_NAME) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DIR)/steps.txt; \
 	done
 	@echo "==== summary"
 	@cat $(SIGNOFF_DIR)/steps.txt
@@ -233,7 +281,7 @@ signoff: views
 # fault of the sign-off configuration reads it. The faults run make in a
 # copy of the project, which must not inherit this make's variables, and
 # make passes those given on its command line in the environment too.
-MAKE_VARIABLES := MAKEFLAGS MFLAGS MAKELEVEL LAYOUT BUILD DESIGN_JSON VERIFY RUN SIGNOFF_DIR SIGNOFF_RUN \
+MAKE_VARIABLES := MAKEFLAGS MFLAGS MAKELEVEL LAYOUT BUILD DESIGN_JSON GRADE VERIFY RUN SIGNOFF_DIR SIGNOFF_RUN \
                   SIGNOFF_NEEDS SIGNOFF_STEPS SIGNOFF_FLAGS XCHECK_ARGS POWER_SOURCES THREADS
 
 signoff-full: views $(SIGNOFF_NEEDS)

@@ -1,13 +1,22 @@
 # ==============================================================================
-# eco.mk                        Lock-loss change of release 1.1
+# eco.mk                        Functional change on the routed layout
 # ==============================================================================
 
-ECO           := lock_loss
+# A change set is a folder eco/NAME with its patches (rtl, model, tb and the
+# design list, for patch -p1) and settings.mk, beside its sign-off
+# configuration signoff/recanati_tr_NAME.toml. make eco ECO=NAME builds it.
+ECO           ?=
 ECO_BUILD     := build/$(TOP)_$(ECO)
 ECO_SRC       := $(ECO_BUILD)/src
 ECO_PATCHES   := $(wildcard eco/$(ECO)/*.patch)
 ECO_TOML      := signoff/$(TOP)_$(ECO).toml
-ECO_RUN       := r11
+
+# settings.mk gives ECO_RUN, the run of the change, and ECO_CLOCK_ROOT and
+# ECO_CLOCK_LEAVES, the clock gate and the leaf nets that the new registers
+# hang on.
+ifneq ($(ECO),)
+include eco/$(ECO)/settings.mk
+endif
 
 # The released layout that the change starts from, built by this Makefile
 RELEASE_BUILD := build/$(TOP)
@@ -22,7 +31,7 @@ ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=eco BUILD=$(ECO_BUILD) DESIGN_JSO
 
 ECO_SIGNOFF_STEPS := signoff-full clock_report path_report final_figures xcheck xcheck_netlist scan_shift power
 
-.PHONY: eco eco_src eco-signoff ci-eco
+.PHONY: eco eco_named eco_src eco-signoff ci-eco
 
 ifneq ($(LAYOUT),eco)
 
@@ -31,18 +40,22 @@ ifneq ($(LAYOUT),eco)
 # ------------------------------------------------------------------------------
 # The copy is made first, in a make of its own, because the second make
 # reads the copy's design list when it starts.
-eco: gds
+eco: eco_named gds
 	$(ECO_MAKE) eco_src
 	$(ECO_MAKE) views
 
-eco_src:
+eco_named:
+	@test -n "$(ECO)" -a -f eco/$(ECO)/settings.mk -a -f $(ECO_TOML) \
+	  || { echo "eco: ECO=NAME must name a change set in eco/ with its configuration $(ECO_TOML)"; exit 1; }
+
+eco_src: eco_named
 	$(ECO_MAKE) eco_src
 
 eco-signoff: eco
-	$(ECO_MAKE) signoff
+	$(ECO_MAKE) signoff-grade
 
 # Lock, design and bench of the change's configuration
-ci-eco:
+ci-eco: eco_named
 	$(ECO_MAKE) eco_src
 	mkdir -p $(CI_DIR)
 	signoff run $(ECO_TOML) -j $(THREADS) --only lock,design,bench --out build/signoff/ci-eco \
@@ -50,7 +63,7 @@ ci-eco:
 	scripts/signoff_verdict.sh $(CI_DIR)/eco.log lock design bench
 
 # Targets of the second make, for the sign-off faults
-eco-%:
+eco-%: eco_named
 	$(ECO_MAKE) $*
 
 else
@@ -62,7 +75,7 @@ else
 # applied to a copy of them, which the sign-off configuration of the change
 # names.
 $(KEYS)/src.key: FORCE
-	@scripts/keyfile.sh $@ $(ECO_PATCHES) design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	@scripts/keyfile.sh $@ $(ECO_PATCHES) eco/$(ECO)/settings.mk design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 
 eco_src: $(ECO_SRC)/design.json
 
@@ -102,16 +115,16 @@ ECO_FILL      := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_
 
 $(KEYS)/eco.key: $(ECO_CHANGES) FORCE
 	@scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb $(RELEASE_BUILD)/scan/chains.txt \
-	  eco/eco_layout.tcl flow/global_route.tcl $(FUNC_SDC)
+	  eco/eco_layout.tcl flow/global_route.tcl $(FLOW_SDC_FILES)
 
 $(ECO_DB): $(KEYS)/eco.key
 	$(call stage_start,eco)
 	mkdir -p $(RESULTS) $(BUILD)/scan
 	cp $(RELEASE_RESULTS)/5_route.sdc $(RELEASE_RESULTS)/6_1_fill.sdc $(RESULTS)/
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) \
-	ECO_PREFIX=eco_$(ECO) ECO_CLOCK_ROOT=u_clocks.u_gate_loop.u_icg ECO_CLOCK_LEAVES='clk_loop_leaf_*' \
+	ECO_PREFIX=eco_$(ECO) ECO_CLOCK_ROOT=$(ECO_CLOCK_ROOT) ECO_CLOCK_LEAVES='$(ECO_CLOCK_LEAVES)' \
 	ECO_START_CHAIN_MAP=$(RELEASE_BUILD)/scan/chains.txt ECO_CHAIN_MAP=$(SCAN_CHAINS) \
-	ECO_SDC=$(FUNC_SDC) ECO_ROUTE_SETTINGS=flow/global_route.tcl \
+	ECO_SDC=$(FLOW_SDC) ECO_ROUTE_SETTINGS=flow/global_route.tcl \
 	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=15 ECO_FILL_CELLS="$(ECO_FILL)" ECO_OUT=$(ECO_DIR) ECO_OUT_DB=$@ \
 	  $(call pnr_script,eco/eco_layout.tcl,$(ECO_DIR)/eco.log)
 	grep '^ECO:' $(ECO_DIR)/eco.log

@@ -2,7 +2,7 @@
 # verify.mk                     Own verification scripts for sign-off
 # ==============================================================================
 
-VERIFY        := build/verify
+VERIFY        ?= build/verify/$(GRADE_NAME)
 XCHECK_CASE   := tests/cases/xcheck_unreset
 SCAN_CASE     := tests/cases/scan_swapped
 
@@ -21,7 +21,7 @@ POWER_RUNS    := workload single idle
 POWER_SOURCES ?= .
 POWER_INPUTS  := scripts/power.sh scripts/power.tcl scripts/power_netlist.tcl scripts/sim_models.sh \
                  scripts/cell_models.py scripts/vcd_window.py scripts/power_breakdown.py \
-                 scripts/power_figures.py tools/verify_sim.sh design.json $(FUNC_SDC) \
+                 scripts/power_figures.py tools/verify_sim.sh $(GRADE_DESIGN) $(GRADE_SDC) constraints/func_common.sdc \
                  $(addprefix $(POWER_SOURCES)/,rtl/rtr_interp_pkg.sv model/rtr_model.sv tb/rtr_readback_pkg.sv \
                    tb/recanati_tr_tb.sv tb/recanati_tr_power_tb.sv)
 
@@ -65,16 +65,16 @@ scan_case: $(FINAL_DEF)
 # ------------------------------------------------------------------------------
 # The figures are written with a verdict line whether or not the ratios hold,
 # so the reports reach the views and power judges the ratios on its own.
-$(KEYS)/power.key: $(POWER_DEF) $(POWER_SPEF) FORCE
+$(KEYS)/power_$(GRADE).key: $(POWER_DEF) $(POWER_SPEF) FORCE
 	@scripts/keyfile.sh $@ $(KEYS)/extract.key $(POWER_INPUTS)
 
 power_reports: $(POWER_FIGURES)
 
-$(POWER_FIGURES): $(KEYS)/power.key
+$(POWER_FIGURES): $(KEYS)/power_$(GRADE).key
 	$(call stage_start,power)
 	rm -rf $(POWER_DIR) $@
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_FIGURES=$@ \
-	  POWER_SOURCES=$(POWER_SOURCES) scripts/power.sh || true
+	  POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_SOURCES=$(POWER_SOURCES) scripts/power.sh || true
 	grep -Eq '^POWER (PASS|FAIL)$$' $@
 	$(call stage_end,power)
 

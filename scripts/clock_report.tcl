@@ -18,7 +18,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(FINAL_DB)
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(CLOCK_SDC)
 read_spef $results/6_final.spef
 
 # ------------------------------------------------------------------------------

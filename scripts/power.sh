@@ -30,7 +30,9 @@ list=$out/files.f
 printf '%s\n' "$out/models/cells.v" "$out/models/sram.v" "$out/netlist.v" "$sources/rtl/rtr_interp_pkg.sv" \
   "$sources/model/rtr_model.sv" "$sources/tb/rtr_readback_pkg.sv" "$sources/tb/recanati_tr_tb.sv" \
   "$sources/tb/recanati_tr_power_tb.sv" > "$list"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+design=${POWER_DESIGN:-design_1200.json}
+export POWER_SDC=${POWER_SDC:-constraints/func_1200.sdc}
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 # ----------------------------------------------------------------------------
 # Activity and power of each run
@@ -61,6 +63,7 @@ for run in workload single idle; do
 run         $run
 testbench   recanati_tr_power_tb around recanati_tr_tb, on the routed netlist
 plusargs    $plusargs +dump=FILE
+constraints $POWER_SDC
 start       random two-state start of recanati_tr, seed 1
 window_ns   $from $to
 scope       $scope

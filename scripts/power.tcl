@@ -20,7 +20,7 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(POWER_DEF)
 
-read_sdc constraints/func.sdc
+read_sdc $::env(POWER_SDC)
 
 # ------------------------------------------------------------------------------
 # Parasitics

@@ -34,7 +34,7 @@ import json
 import sys
 import tomllib
 design = json.load(open("design.json"))
-benches = [design["bench"]] + tomllib.load(open("signoff/recanati_tr.toml", "rb")).get("extra_bench", [])
+benches = [design["bench"]] + tomllib.load(open("signoff/recanati_tr_common.toml", "rb")).get("extra_bench", [])
 found = [bench for bench in benches if bench["top"] == sys.argv[2]]
 if not found:
     sys.exit(f"run_bench: no bench with the top {sys.argv[2]}")

@@ -5,6 +5,7 @@
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(VIEWS_CORNER)
 set out      $::env(VIEWS_DIR)
+set step     $::env(VIEWS_STEP)
 
 # ------------------------------------------------------------------------------
 # One corner a session
@@ -17,42 +18,46 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 read_db $::env(FINAL_DB)
 
-set ::clock_tree_built 1
-read_sdc $out/recanati_tr_model.sdc
-
-# ------------------------------------------------------------------------------
-# No driving cells
-# ------------------------------------------------------------------------------
-# A driving cell, on a clock port too, is counted into every arc of the
-# model, which then shows the SoC hold margin that flat timing does not.
-set applied $out/applied_$corner.sdc
-write_sdc $applied
-set file [open $applied]
-set constraints [read $file]
-close $file
-file delete $applied
-foreach line [split $constraints "\n"] {
-    if {[string match "set_driving_cell*" $line]} {
-        utl::error FLW 20 "views: the model constraints drive a port: $line"
-    }
-}
-
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 # ASAP7 has one set of extraction rules, so the SPEF differs between corners
-# only by name.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/recanati_tr_$corner.spef
-read_spef $out/recanati_tr_$corner.spef
+# only by name. The extract step writes it, and each grade's model reads it.
+if {$step eq "extract"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/recanati_tr_$corner.spef
+}
 
 # ------------------------------------------------------------------------------
-# Timing view
+# Timing view of one grade
 # ------------------------------------------------------------------------------
+# A driving cell, on a clock port too, is counted into every arc of the
+# model, which then shows the SoC hold margin that flat timing does not.
 # The model carries the tree's own latency, not a source latency.
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name recanati_tr_$corner $out/recanati_tr_$corner.lib
+if {$step eq "model"} {
+    set grade     $::env(VIEWS_GRADE)
+    set grade_out $out/grade_$grade
+    read_spef $out/recanati_tr_$corner.spef
+
+    set ::clock_tree_built 1
+    read_sdc $grade_out/recanati_tr_model.sdc
+
+    set applied $grade_out/applied_$corner.sdc
+    write_sdc $applied
+    set file [open $applied]
+    set constraints [read $file]
+    close $file
+    file delete $applied
+    foreach line [split $constraints "\n"] {
+        if {[string match "set_driving_cell*" $line]} {
+            utl::error FLW 20 "views: the model constraints drive a port: $line"
+        }
+    }
+
+    set_propagated_clock [all_clocks]
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name recanati_tr_${grade}_$corner $grade_out/recanati_tr_$corner.lib
+}
 
 # ------------------------------------------------------------------------------
 # Netlist and abstract, once
@@ -65,7 +70,7 @@ write_timing_model -library_name recanati_tr_$corner $out/recanati_tr_$corner.li
 # this session only, and the database is not written. The routed layers M1
 # to M7 then close over the whole block, and the M8 straps keep their own
 # shapes, so the SoC sees the gaps between them.
-if {$corner eq "SS"} {
+if {$step eq "extract" && $corner eq "SS"} {
     write_verilog -include_pwr_gnd $out/recanati_tr.v
 
     foreach net [[ord::get_db_block] getNets] {

@@ -20,7 +20,7 @@ foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 read_db $::env(FINAL_DB)
-read_spef $out/recanati_tr_$corner.spef
+read_spef $::env(VIEWS_SPEF)
 
 # worst setup and hold slack of the block and of the paths through each port
 proc slacks {} {
