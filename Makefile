@@ -281,7 +281,7 @@ signoff-grade:
 # fault of the sign-off configuration reads it. The faults run make in a
 # copy of the project, which must not inherit this make's variables, and
 # make passes those given on its command line in the environment too.
-MAKE_VARIABLES := MAKEFLAGS MFLAGS MAKELEVEL LAYOUT BUILD DESIGN_JSON GRADE VERIFY RUN SIGNOFF_DIR SIGNOFF_RUN \
+MAKE_VARIABLES := MAKEFLAGS MFLAGS MAKELEVEL LAYOUT BUILD DESIGN_JSON GRADE VERIFY VERIFY_ROOT RUN SIGNOFF_DIR SIGNOFF_RUN \
                   SIGNOFF_NEEDS SIGNOFF_STEPS SIGNOFF_FLAGS XCHECK_ARGS POWER_SOURCES THREADS
 
 signoff-full: views $(SIGNOFF_NEEDS)

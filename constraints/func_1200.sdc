@@ -21,9 +21,10 @@ set digital_budget 376
 # the domains, which the bound ignores, and to the synchronizer's settling.
 set cfg_to_core_bound $core_period
 
-# The core loads core_rdata on the edge that raises the acknowledge, and
-# clk_cfg reads it two clk_cfg edges (10 ns) after sampling the acknowledge.
-# One clk_core period keeps it settled before the acknowledge can be seen.
+# The core loads core_rdata on the edge that raises the acknowledge, and it
+# changes only during an access. clk_cfg takes it into cfg_rdata or the
+# staging register two clk_cfg edges (10 ns) after its first synchronizer
+# stage samples the acknowledge. One clk_core period lies far inside that.
 set core_to_cfg_bound $core_period
 
 source [file join [file dirname [info script]] func_common.sdc]

@@ -3,19 +3,20 @@
 # ==============================================================================
 
 # A change set is a folder eco/NAME with its patches (rtl, model, tb and the
-# design list, for patch -p1) and settings.mk, beside its sign-off
-# configuration signoff/recanati_tr_NAME.toml. make eco ECO=NAME builds it.
+# design list, for patch -p1) and settings.mk, beside a sign-off
+# configuration for each grade, signoff/recanati_tr_NAME.toml and
+# signoff/recanati_tr_1200_NAME.toml. make eco ECO=NAME builds it.
 ECO           ?=
 ECO_BUILD     := build/$(TOP)_$(ECO)
 ECO_SRC       := $(ECO_BUILD)/src
 ECO_PATCHES   := $(wildcard eco/$(ECO)/*.patch)
-ECO_TOML      := signoff/$(TOP)_$(ECO).toml
+ECO_TOMLS     := $(foreach grade,$(GRADES),signoff/$(call grade_name,$(grade))_$(ECO).toml)
 
 # settings.mk gives ECO_RUN, the run of the change, and ECO_CLOCK_ROOT and
 # ECO_CLOCK_LEAVES, the clock gate and the leaf nets that the new registers
 # hang on.
 ifneq ($(ECO),)
-include eco/$(ECO)/settings.mk
+-include eco/$(ECO)/settings.mk
 endif
 
 # The released layout that the change starts from, built by this Makefile
@@ -25,8 +26,7 @@ RELEASE_RESULTS := $(abspath $(RELEASE_BUILD))/orfs/results/asap7/$(TOP)/base
 # A second make on the change's build folder, with the patched copy as its
 # design and its own sign-off configuration
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=eco BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json \
-           VERIFY=$(ECO_BUILD)/verify RUN=$(ECO_RUN) SIGNOFF_DIR=build/signoff/$(TOP)_$(ECO) \
-           SIGNOFF_RUN="signoff run $(ECO_TOML) -j $(THREADS) $(SIGNOFF_FLAGS)" SIGNOFF_NEEDS= \
+           VERIFY_ROOT=$(ECO_BUILD)/verify RUN=$(ECO_RUN) SIGNOFF_NEEDS= \
            SIGNOFF_STEPS="$(ECO_SIGNOFF_STEPS)" XCHECK_ARGS="--rtl $(ECO_SRC)/rtl" POWER_SOURCES=$(ECO_SRC)
 
 ECO_SIGNOFF_STEPS := signoff-full clock_report path_report final_figures xcheck xcheck_netlist scan_shift power
@@ -45,28 +45,38 @@ eco: eco_named gds
 	$(ECO_MAKE) views
 
 eco_named:
-	@test -n "$(ECO)" -a -f eco/$(ECO)/settings.mk -a -f $(ECO_TOML) \
-	  || { echo "eco: ECO=NAME must name a change set in eco/ with its configuration $(ECO_TOML)"; exit 1; }
+	@test -n "$(ECO)" -a -f eco/$(ECO)/settings.mk \
+	  || { echo "eco: ECO=NAME must name a change set in eco/"; exit 1; }
+	@for toml in $(ECO_TOMLS); do \
+	  test -f $$toml || { echo "eco: the change set has no configuration $$toml"; exit 1; }; \
+	done
 
 eco_src: eco_named
 	$(ECO_MAKE) eco_src
 
 eco-signoff: eco
-	$(ECO_MAKE) signoff-grade
+	status=0; for grade in $(GRADES); do $(ECO_MAKE) GRADE=$$grade signoff-grade || status=1; done; exit $$status
 
 # Lock, design and bench of the change's configuration
 ci-eco: eco_named
 	$(ECO_MAKE) eco_src
 	mkdir -p $(CI_DIR)
-	signoff run $(ECO_TOML) -j $(THREADS) --only lock,design,bench --out build/signoff/ci-eco \
-	  > $(CI_DIR)/eco.log 2>&1; status=$$?; cat $(CI_DIR)/eco.log; test $$status -eq 0
-	scripts/signoff_verdict.sh $(CI_DIR)/eco.log lock design bench
+	for toml in $(ECO_TOMLS); do \
+	  name=$$(basename $$toml .toml); \
+	  signoff run $$toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci-$$name \
+	    > $(CI_DIR)/$$name.log 2>&1; status=$$?; cat $(CI_DIR)/$$name.log; test $$status -eq 0 || exit 1; \
+	  scripts/signoff_verdict.sh $(CI_DIR)/$$name.log lock design bench || exit 1; \
+	done
 
 # Targets of the second make, for the sign-off faults
 eco-%: eco_named
 	$(ECO_MAKE) $*
 
 else
+
+# Each grade signs the change off against its own configuration.
+GRADE_TOML    := signoff/$(GRADE_NAME)_$(ECO).toml
+SIGNOFF_DIR   := build/signoff/$(GRADE_NAME)_$(ECO)
 
 # ------------------------------------------------------------------------------
 # Patched copy

@@ -2,7 +2,8 @@
 # verify.mk                     Own verification scripts for sign-off
 # ==============================================================================
 
-VERIFY        ?= build/verify/$(GRADE_NAME)
+VERIFY_ROOT   ?= build/verify
+VERIFY        ?= $(VERIFY_ROOT)/$(GRADE_NAME)
 XCHECK_CASE   := tests/cases/xcheck_unreset
 SCAN_CASE     := tests/cases/scan_swapped
 
@@ -21,7 +22,7 @@ POWER_RUNS    := workload single idle
 POWER_SOURCES ?= .
 POWER_INPUTS  := scripts/power.sh scripts/power.tcl scripts/power_netlist.tcl scripts/sim_models.sh \
                  scripts/cell_models.py scripts/vcd_window.py scripts/power_breakdown.py \
-                 scripts/power_figures.py tools/verify_sim.sh $(GRADE_DESIGN) $(GRADE_SDC) constraints/func_common.sdc \
+                 scripts/power_figures.py tools/verify_sim.sh $(GRADE_DESIGN) $(GRADE_SDC) constraints/func_common.sdc signoff/$(GRADE_NAME).limits.toml \
                  $(addprefix $(POWER_SOURCES)/,rtl/rtr_interp_pkg.sv model/rtr_model.sv tb/rtr_readback_pkg.sv \
                    tb/recanati_tr_tb.sv tb/recanati_tr_power_tb.sv)
 
@@ -74,7 +75,7 @@ $(POWER_FIGURES): $(KEYS)/power_$(GRADE).key
 	$(call stage_start,power)
 	rm -rf $(POWER_DIR) $@
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_FIGURES=$@ \
-	  POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_SOURCES=$(POWER_SOURCES) scripts/power.sh || true
+	  POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=signoff/$(GRADE_NAME).limits.toml POWER_SOURCES=$(POWER_SOURCES) scripts/power.sh || true
 	grep -Eq '^POWER (PASS|FAIL)$$' $@
 	$(call stage_end,power)
 

@@ -114,7 +114,7 @@ $(VIEWS_DIR)/recanati_tr.gds: $(KEYS)/views.key
 	cp $(FINAL_DEF) $(VIEWS_DIR)/recanati_tr.def
 	cp $(SCAN_CHAINS) $(VIEWS_DIR)/recanati_tr_chains.txt
 	cp $(POWER_DIR)/netlist.v $(VIEWS_DIR)/recanati_tr_sim.v
-	$(foreach grade,$(GRADES),$(call grade_copy,$(grade),build/verify/$(call grade_name,$(grade))))
+	$(foreach grade,$(GRADES),$(call grade_copy,$(grade),$(VERIFY_ROOT)/$(call grade_name,$(grade))))
 	cp $(FINAL_GDS) $@
 	$(call stage_end,views)
 

@@ -31,6 +31,7 @@ printf '%s\n' "$out/models/cells.v" "$out/models/sram.v" "$out/netlist.v" "$sour
   "$sources/model/rtr_model.sv" "$sources/tb/rtr_readback_pkg.sv" "$sources/tb/recanati_tr_tb.sv" \
   "$sources/tb/recanati_tr_power_tb.sv" > "$list"
 design=${POWER_DESIGN:-design_1200.json}
+limits=${POWER_LIMITS:-signoff/recanati_tr_1200.limits.toml}
 export POWER_SDC=${POWER_SDC:-constraints/func_1200.sdc}
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
@@ -91,4 +92,5 @@ test $failed -eq 0 || exit 1
 # ----------------------------------------------------------------------------
 
 python3 scripts/power_breakdown.py --dir "$out" -o "$(dirname "$figures")/power_breakdown.txt" > /dev/null
-python3 scripts/power_figures.py --dir "$out" -o "$figures"
+sram_mw=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]["fakeram_256x64"])' "$limits")
+python3 scripts/power_figures.py --dir "$out" --sram-mw "$sram_mw" -o "$figures"

@@ -39,6 +39,7 @@ def annotated(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--sram-mw", type=float, required=True)
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -62,7 +63,7 @@ def main():
     idle_pass = idle <= IDLE_LIMIT
     single_pass = single <= SINGLE_LIMIT
     lines.append("")
-    lines.append("SRAM power is Liberty's and stays out of the ratios; the drop analysis takes 3 mW a macro.")
+    lines.append(f"SRAM power is Liberty's and stays out of the ratios; the drop analysis takes {arguments.sram_mw:g} mW a macro.")
     lines.append("")
     lines.append(f"{'ratio':<14}{'value':>8}{'limit':>8}  verdict")
     lines.append(f"{'idle/full':<14}{100 * idle:>7.1f}%{100 * IDLE_LIMIT:>7.0f}%  {'PASS' if idle_pass else 'FAIL'}")

@@ -57,7 +57,7 @@ reason = "asynchronous resets into the reset synchronizers of their own domains"
 [[extra_bench]]
 top = "recanati_tr_gating_tb"
 files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_tb.sv", "tb/recanati_tr_gating_tb.sv"]
-plusargs = ["+test=idle", "+test=single", "+test=saturation", "+test=core_reset", "+test=cfg_reset"]
+plusargs = ["+test=idle", "+test=single", "+test=saturation", "+test=core_reset", "+test=cfg_reset", "+test=lock_loss"]
 
 # --------------------------------------------------------------------------
 # Power
