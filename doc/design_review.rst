@@ -146,3 +146,84 @@ compare, and missed setup by about 60 ps on the routed layout. The registers
 therefore take a loss one edge late, from a registered copy of the qualifiers
 and the lock register, and the values on the register port add the loss of
 the last edge. The port shows the same values at the same edges.
+
+5 Review of release 2.0
+=======================
+
+Release 2.0 closes the layout at 833 ps and signs it off in two grades. The
+plan of the grade was reviewed against the requirements and the limits of
+both grades, and its findings are listed in the following table. The run
+that covers each is named in the last column.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+R10   The first draft scaled the ADC and AFE        high      ``adc_*`` and ``afe_*`` keep 590 ps in the     sign-off of the 1.2 GHz
+      budgets with the period to 541 ps, while the            1.2 GHz limits; only ``sd_*`` and ``fmt_*``    configuration, slack and
+      analog island's timing is fixed: against                keep their 45% share (376 ps).                 port items at SS and FF,
+      the real front end the ADC input path                                                                  and the path class table
+      (251.5 ps in run r08) has 243 ps, so                                                                   at 833 ps (runs r12 and
+      -8.5 ps.                                                                                               r13): the ADC input class
+                                                                                                             is the worst, +5.6 ps
+R11   Folding the design-list patch exactly would   high      Only the ``lock_loss`` run is folded into the  CI on a clean clone with
+      point every path at the change's build                  design list, which keeps its own paths; the    an empty HOME: lock,
+      copy, so a clean checkout names missing                 change's configuration and patches leave the   design and bench of both
+      files and the RTL patch no longer applies.              head.                                          configurations
+R12   The worst register paths are loop control     medium    The loop-control paths were to be worked       placed and routed timing
+      (``te_b`` into ``skew_b``, +20.5 ps at                  first. The release flow closed them at 833 ps  at 833 ps by path class
+      909 ps, about -56 ps at 833 ps; the lock                with +35.6 ps and +35.7 ps, so the RTL is not  and loop-control endpoint
+      window compare about -52 ps), which the                 changed.                                       group, and the locked
+      planned levers did not reach.                                                                          bench passing (runs r12
+                                                                                                             and r13)
+R13   One design list could not run the bench at    medium    Each configuration names its own design list,  power check and the three
+      both periods, so the 1.2 GHz power figures              identical but for the clk_core period and      power figures of the
+      would rest on 909 ps activity.                          target; the power script takes the period      1.2 GHz configuration at
+                                                              from the grade's list.                         833 ps (run r13)
+====  ============================================  ========  =============================================  ==========================
+
+The changes as made (the fold, the grade constraints and configurations, the
+two flow fixes, make and CI) were then read by two reviewers who had no part
+in them, against the specification, the locked model, the loop budget, the
+gating and the limits of both grades, before the release run. Their findings
+are listed in the following table.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+F1    runs/signoff.csv held the release 1.1         medium    Both configurations are run once with          record check of both
+      figures for ``recanati_tr``, so the 1.1 GHz             ``--record`` on the release layout, and the    configurations in the
+      grade failed its record check on the new                rows are committed.                            release run (run r13)
+      layout (cell area 2,881 against 2,758 um2),
+      and the 1.2 GHz grade had no row.
+F2    The gate bench lost its ``lock_loss`` run     medium    The run is back in the gate bench's list.      gate bench, coverage and
+      in the fold, so no run that counts the gate                                                            mutants of both
+      edges covered the lock-loss clears.                                                                    configurations (run r13)
+F3    The pending row on single-reader power kept   low       The row is removed.                            power check of both
+      60.9% and a missed 2-point margin, while the                                                           grades (run r13)
+      new layout gives 59.1% and 59.2%.
+F4    The reason of the core-to-cfg bound said      low       The reason names the clk_cfg edges that take   sign-off exceptions check
+      that ``core_rdata`` settles before the                  ``core_rdata``, two after the first            (reads the reason only)
+      acknowledge can be seen, while the                      synchronizer stage, and that it changes only
+      acknowledge reaches the first stage in                  during an access.
+      about 135 ps and the bound allows 833 ps.
+F5    "Every budget inside the block is larger at   low       The text is limited to clk_core budgets, and   sdc and slack checks of
+      1.1 GHz" is false for scan chain 7, on                  the specification states the chain 7 case.     both configurations
+      clk_cfg, whose formatter budget is 34 ps                                                               (run r13)
+      tighter in the 1.1 GHz grade.
+F6    The 1.2 GHz power view said that the drop     low       The power figures take the SRAM figure from    power views of both grades
+      analysis takes 3 mW a macro, where its                  the grade's limits.                            (run r13)
+      limits give 3.3 mW.
+F7    The 1.2 GHz setup margin (+5.6 ps on          medium    None in this release: the layout rebuilds bit  slack of both
+      ``adc_b_data[3]``) rests on three hold                  for bit at 8 threads, and sign-off passes.     configurations (run r13);
+      buffers (108 ps at SS, 44 ps at FF) that                The ADC registers' own clock branch, earlier   the weakness is listed in
+      the flow's 15 ps hold margin calls for. One             than the mean within the port skew limit, is   the release note
+      more buffer in a rebuild would cost about               the lever for a layout that moves it.
+      28 ps of setup.
+F8    The change flow wrote both grades' power      medium    Each grade of a change gets its own verify     not run: the head holds no
+      reports into one folder and signed a change             folder, views and sign-off configuration       change set (listed in the
+      off against one configuration twice.                    (``signoff/recanati_tr[_1200]_NAME.toml``).    release note)
+F9    The integration notes gave release 1.0's      medium    The notes are rewritten with run r13's         integration notes against
+      clock insertion delay (252 ps at SS) for                figures; at SS it is 245 ps.                   run r13's clock report
+      the new layout, and an SoC balanced to it
+      would take 7 ps from the +5.6 ps ADC path.
+====  ============================================  ========  =============================================  ==========================

@@ -9,35 +9,16 @@ Recanati-TR integration notes
 1 Block
 =======
 
-Release 1.1 changes the block only by the lock-loss status of the register
-port: STATUS bit 6 and the LOCK_LOSS register at 0x809 (Recanati-TR
-interface specification, sections 3.2 and 3.3). Ports, pins, outline,
-supplies, clocks, constraints and the placement of release 1.0 are unchanged,
-so the SoC's floorplan and routing stand. The Liberty views, the netlists,
-the SPEF and the power figures are those of the changed layout and replace
-release 1.0's. The views of release 1.1 are built into
-``build/recanati_tr_lock_loss/views/``, in the same files as below. Firmware
-that polls STATUS during a read can read LOCK_LOSS after the read instead.
-
-The figures of release 1.1 that differ from those given below for release
-1.0 are listed in the following table (run r11).
-
-==========================================  ==================  ==================
-Figure                                      Release 1.0, r10    Release 1.1, r11
-==========================================  ==================  ==================
-Standard-cell power, full load, TT          8.177 mW            8.204 mW
-Standard-cell power, single reader, TT      4.965 mW            4.996 mW
-Standard-cell power, idle, TT               0.322 mW            0.323 mW
-Scan chain 4, registers                     332                 342
-clk_core registers (tree sinks)             2,328               2,338
-Hold slack at FF, block alone               +9.1 ps             +6.7 ps
-==========================================  ==================  ==================
-
-The worst hold path of release 1.1 is ``fmt_zone[0]`` into
-``u_store.set_q[0]``, and like release 1.0's it must be confirmed in the SoC's
-timing. The mean clock insertion delays and the IR drop are those of release
-1.0 within 0.3 ps and 0.01 points, and the constraints and port budgets are
-unchanged.
+Release 2.0 is one layout, closed at 833 ps, and sold in two grades: the
+1.1 GHz grade (clk_core at 909 ps) and the 1.2 GHz grade (clk_core at
+833 ps). Both are signed off on that layout. The function, registers,
+ports, pins, outline and supplies are those of release 1.1, and the
+lock-loss status (Recanati-TR interface specification, section 3.3) is now
+part of the RTL. The layout is new, so the netlists, SPEF, Liberty views,
+chain map and power figures of release 2.0 replace those of release 1.1.
+The figures of this document come from run r13, the sign-off of both
+grades: its recording run on commit 443bd38 made them, and its release run
+compared them again on the release commit, which the README names.
 
 Recanati-TR is one hard macro, ``recanati_tr``, of 154.332 x 103.680 um. It
 runs from one supply at the ASAP7 core voltage (VDD and VSS, 0.7 V at TT and
@@ -46,19 +27,21 @@ block on M2 to M7, and M8 and M9 carry its power grid, whose M9 straps are
 the supply pins.
 
 ``make`` builds the hand-off views into ``build/recanati_tr/views/`` from the
-routed layout. The views are listed in the following table. The folder's
-``manifest.txt`` is generated with them and gives each file with its corner,
-the run that made it, the make target that builds it, its size and its
-SHA-256 digest.
+routed layout. The files of the layout are shared by both grades, and the
+folders ``grade_1100/`` and ``grade_1200/`` hold each grade's timing models,
+constraints and power reports. The views are listed in the following table.
+The folder's ``manifest.txt`` is generated with them and gives each file
+with its corner, the run and commit that made it, the make target that
+builds it, its size and its SHA-256 digest.
 
 ==============================  =======  ================================================
 File                            Corner   Contents
 ==============================  =======  ================================================
 recanati_tr.gds                 all      layout, merged with the standard cells
 recanati_tr.lef                 all      abstract: pins, obstructions, supply pins
-recanati_tr_SS.lib              SS       timing model, functional mode
-recanati_tr_TT.lib              TT       timing model, functional mode
-recanati_tr_FF.lib              FF       timing model, functional mode
+GRADE/recanati_tr_SS.lib        SS       timing model of the grade, functional mode
+GRADE/recanati_tr_TT.lib        TT       timing model of the grade, functional mode
+GRADE/recanati_tr_FF.lib        FF       timing model of the grade, functional mode
 recanati_tr.v                   all      routed netlist with taps, fill, decap and
                                          supply connections, for LVS
 recanati_tr_sim.v               all      routed netlist without taps, fill and decap,
@@ -67,20 +50,24 @@ recanati_tr_SS.spef             SS       extracted parasitics
 recanati_tr_TT.spef             TT       extracted parasitics
 recanati_tr_FF.spef             FF       extracted parasitics
 recanati_tr.def                 all      routed layout
-recanati_tr_func_SS.sdc         SS       functional mode constraints, resolved
-recanati_tr_func_TT.sdc         TT       functional mode constraints, resolved
-recanati_tr_func_FF.sdc         FF       functional mode constraints, resolved
-recanati_tr_shift_SS.sdc        SS       scan shift mode constraints, resolved
-recanati_tr_shift_TT.sdc        TT       scan shift mode constraints, resolved
-recanati_tr_shift_FF.sdc        FF       scan shift mode constraints, resolved
+GRADE/recanati_tr_func_SS.sdc   SS       functional mode constraints, resolved
+GRADE/recanati_tr_func_TT.sdc   TT       functional mode constraints, resolved
+GRADE/recanati_tr_func_FF.sdc   FF       functional mode constraints, resolved
+GRADE/recanati_tr_shift_SS.sdc  SS       scan shift mode constraints, resolved
+GRADE/recanati_tr_shift_TT.sdc  TT       scan shift mode constraints, resolved
+GRADE/recanati_tr_shift_FF.sdc  FF       scan shift mode constraints, resolved
 recanati_tr_chains.txt          all      scan chain map
-power/power.txt                 TT       power of the three runs and their ratios
-power/RUN/power.rpt             TT       power report of one run
-power/RUN/activity.vcd          all      activity of the run's window
-power/RUN/bench_run.txt         all      testbench run, plusargs and window times
+GRADE/power/power.txt           TT       power of the three runs and their ratios
+GRADE/power/RUN/power.rpt       TT       power report of one run
+GRADE/power/RUN/activity.vcd    all      activity of the run's window
+GRADE/power/RUN/bench_run.txt   all      testbench run, plusargs, constraints and window
 ==============================  =======  ================================================
 
-RUN is ``workload`` (full load), ``single`` (single reader) or ``idle``. Each
+GRADE is ``grade_1100`` or ``grade_1200``, and RUN is ``workload`` (full
+load), ``single`` (single reader) or ``idle``. The Liberty library of a
+grade is named ``recanati_tr_GRADE_CORNER`` (``recanati_tr_1200_SS``), and
+its cell is ``recanati_tr`` in both grades, so the SoC reads the models of
+one grade only. Each
 timing model was written in a session with only its own corner loaded, so
 that no corner takes another's clock-to-output, and from the functional
 constraints without driving cells.
@@ -145,20 +132,22 @@ uses.
 4.1 Clocks
 ----------
 
-clk_core (1.1 GHz) and clk_cfg (200 MHz) are asynchronous to each other. The
+clk_core (909 ps in the 1.1 GHz grade, 833 ps in the 1.2 GHz grade) and
+clk_cfg (200 MHz) are asynchronous to each other. The
 block's port budgets count from the mean clock arrival at its registers, so
 the SoC balances clk_core to the block's sinks with the block's insertion
 delay, as for any clock that the SoC balances to its sinks. The timing models
 carry the same delay from the clock port, with no source latency.
 
 The block's clock insertion delays, from the clock port to the mean register
-arrival on the routed layout of run r10, are given in the following table.
+arrival on the routed layout of run r13, are given in the following table.
+They are the same in both grades.
 
 =========  =======  =======  =======
 Clock      SS (ps)  TT (ps)  FF (ps)
 =========  =======  =======  =======
-clk_core   252      184      146
-clk_cfg    117      86       68
+clk_core   245      179      142
+clk_cfg    114      84       67
 =========  =======  =======  =======
 
 4.2 Resets
@@ -185,24 +174,25 @@ that the SoC has the output budget, its own setup included, from the pin to
 its capturing register, and the SoC's hold requirement at the pin must not
 exceed zero.
 
-The budgets that the SoC applies in each mode are given in the following
-table.
+The budgets that the SoC applies in each mode and grade are given in the
+following table.
 
-==========================================  ========  =========  ==========  ===========
-Ports                                       Clock     Func (ps)  Shift (ps)  Load or
-                                                                             driver
-==========================================  ========  =========  ==========  ===========
-adc_a_data, adc_b_data                      clk_core  in 590     in 2000     BUFx4
-afe_*                                       clk_core  out 590    out 2000    8 fF
-fmt_*                                       clk_core  in 410     in 2000     BUFx4
-sd_*                                        clk_core  out 410    out 2000    4 fF
-scan_in[6:0]                                clk_core  in 410     in 2000     BUFx4
-scan_out[6:0]                               clk_core  out 410    out 2000    4 fF
-cfg_req, cfg_write, cfg_addr, cfg_wdata     clk_cfg   in 2250    in 2000     BUFx4
-cfg_ack, cfg_rdata                          clk_cfg   out 2250   out 2000    4 fF
-scan_in[7]                                  clk_cfg   in 410     in 2000     BUFx4
-scan_out[7]                                 clk_cfg   out 410    out 2000    4 fF
-==========================================  ========  =========  ==========  ===========
+==========================================  ========  ===========  ===========  ==========  ===========
+Ports                                       Clock     Func at      Func at      Shift (ps)  Load or
+                                                      1.1 GHz      1.2 GHz                  driver
+                                                      (ps)         (ps)
+==========================================  ========  ===========  ===========  ==========  ===========
+adc_a_data, adc_b_data                      clk_core  in 590       in 590       in 2000     BUFx4
+afe_*                                       clk_core  out 590      out 590      out 2000    8 fF
+fmt_*                                       clk_core  in 410       in 376       in 2000     BUFx4
+sd_*                                        clk_core  out 410      out 376      out 2000    4 fF
+scan_in[6:0]                                clk_core  in 410       in 376       in 2000     BUFx4
+scan_out[6:0]                               clk_core  out 410      out 376      out 2000    4 fF
+cfg_req, cfg_write, cfg_addr, cfg_wdata     clk_cfg   in 2250      in 2250      in 2000     BUFx4
+cfg_ack, cfg_rdata                          clk_cfg   out 2250     out 2250     out 2000    4 fF
+scan_in[7]                                  clk_cfg   in 410       in 376       in 2000     BUFx4
+scan_out[7]                                 clk_cfg   out 410      out 376      out 2000    4 fF
+==========================================  ========  ===========  ===========  ==========  ===========
 
 The scan chains end on functional registers, so the scan pins toggle in
 functional mode too and keep the formatter budget there. The timing models
@@ -210,23 +200,26 @@ are written without driving cells, so the SoC's own drivers and loads apply
 at the pins. The models cover functional mode only, and shift mode is timed
 from the netlist and SPEF with the shift constraints.
 
-The block's worst hold slack is 9.1 ps at FF, in both modes, on the path
-from ``fmt_head[3]`` into the store's set register, with the input arriving
-at the earliest edge that the budget allows. It is measured on the block
-alone, so the SoC's own timing of the formatter inputs must confirm it.
+The block's worst hold slack in run r13 is 11.2 ps at FF, in both modes and
+both grades, on the path from ``adc_b_data[3]`` into reader B's input
+register, with the input arriving at the earliest edge that the budget
+allows. It is measured on the block alone, so the SoC's own timing of the
+ADC inputs must confirm it. The worst setup slack at SS is +5.6 ps in the
+1.2 GHz grade and +81.7 ps in the 1.1 GHz grade, on the same ADC input
+path.
 
 5.2 Crossings and modes
 -----------------------
 
 No path between two pins crosses from one clock to the other, because every
 input reaches logic of its own clock domain only. Inside the block every
-crossing passes a two-flop synchronizer and is bounded to 909 ps, one
-clk_core cycle, without clock latency. The SoC declares the two clocks
+crossing passes a two-flop synchronizer and is bounded to one clk_core
+cycle of the grade (909 or 833 ps), without clock latency. The SoC declares the two clocks
 asynchronous at the block.
 
 The reset pins are asynchronous. The block bounds the wire from each reset
-pin to its synchronizer to one cycle of that reset's clock (909 ps for
-core_rst_n, 5 ns for cfg_rst_n), and has no hold check at the pins, so the
+pin to its synchronizer to one cycle of that reset's clock (909 or 833 ps
+for core_rst_n, 5 ns for cfg_rst_n), and has no hold check at the pins, so the
 SoC times no path into them.
 
 ``scan_en`` selects the mode. It must be low in functional mode, which the
@@ -262,14 +255,14 @@ Scan is full scan on the ports ``scan_en``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with chain N from ``scan_in[N]`` to ``scan_out[N]``. The
 reset synchronizers are not on the chains.
 
-The chains of run r10 are given in the following table.
+The chains of run r13 are given in the following table.
 
-=======  ========  =========
+=======  ========  =====================================
 Chain    Clock     Registers
-=======  ========  =========
-0 to 6   clk_core  332 each
+=======  ========  =====================================
+0 to 6   clk_core  333 or 334 (334 on chains 2, 4 and 6)
 7        clk_cfg   113
-=======  ========  =========
+=======  ========  =====================================
 
 The scan flops have an inverting output, so about half the registers of a
 chain hold the complement of the bit shifted in. The chain map of the views
@@ -282,33 +275,39 @@ inverted.
 8.1 Power by mode
 -----------------
 
-The power of each mode comes from a testbench run on the routed netlist,
-with the activity of a window after the fill time and the TT parasitics
-(0.7 V, 25 C). The SRAMs are taken at the specification's estimate of 3 mW
-each, in every mode.
+The power of each mode comes from a testbench run on the routed netlist at
+the grade's clock period, with the activity of a window after the fill time
+and the TT parasitics (0.7 V, 25 C). The SRAMs are taken at the estimate of
+the grade's limits, 3 mW each at 1.1 GHz and 3.3 mW at 1.2 GHz, in every
+mode.
 
-The power by mode of run r10 is given in the following table.
+The power by mode and grade of run r13 is given in the following table.
 
-===================  ==========  ================  ================  ==========
-Mode                 Window      Standard cells    SRAMs, estimate   Total
-                     (ns)        (mW)              (mW)              (mW)
-===================  ==========  ================  ================  ==========
-Full load            545, 4182   8.177             24.0              32.2
-Single reader        520, 3248   4.965             24.0              29.0
-Idle, read gate low  908, 2454   0.322             24.0              24.3
-===================  ==========  ================  ================  ==========
+=====  ===================  ==========  ================  ================  ==========
+Grade  Mode                 Window      Standard cells    SRAMs, estimate   Total
+                            (ns)        (mW)              (mW)              (mW)
+=====  ===================  ==========  ================  ================  ==========
+1.1    Full load            545, 4182   8.432             24.0              32.4
+1.1    Single reader        520, 3248   4.988             24.0              29.0
+1.1    Idle, read gate low  908, 2454   0.372             24.0              24.4
+1.2    Full load            545, 3877   9.198             26.4              35.6
+1.2    Single reader        515, 3014   5.439             26.4              31.8
+1.2    Idle, read gate low  908, 2379   0.398             26.4              26.8
+=====  ===================  ==========  ================  ================  ==========
 
-Single-reader standard-cell power is 60.7% of full load and idle power 3.9%,
-against the specification's limits of 62% and 15%.
+Single-reader standard-cell power is 59.2% of full load at 1.1 GHz and
+59.1% at 1.2 GHz, and idle power 4.4% and 4.3%, against the specification's
+limits of 62% and 15%.
 
 8.2 Static IR drop
 ------------------
 
-The block's own static drop in run r10 is 0.80% (5.6 mV) on the worst rail,
-with each SRAM at 3 mW and each rail fed over its M9 straps. That is 27% of
-the specification's 3% limit per rail. Because the drops of the two levels
-add, the SoC's grid may drop at most the remaining 2.20% (15.4 mV at 0.7 V)
-from its supply to the block's M9 straps.
+The block's own static drop in run r13 is 0.89% (6.2 mV) on the worst rail
+in the 1.2 GHz grade, with each SRAM at 3.3 mW, and 0.82% (5.7 mV) in the 1.1 GHz
+grade, with each SRAM at 3 mW, each rail fed over its M9 straps. Because the
+drops of the two levels add, the SoC's grid may drop at most the remaining
+2.11% (14.8 mV at 0.7 V) from its supply to the block's M9 straps in the
+1.2 GHz grade.
 
 9 Estimates
 ===========
@@ -318,6 +317,6 @@ The following figures rest on estimates and must be read as such:
 * The SRAM has a typical view only. Its paths in the timing models and in
   sign-off use that view at every corner, with twice the cell derate (0.90
   early and 1.10 late).
-* SRAM power is the specification's 3 mW a macro, in the power table of
-  section 8.1 and in the drop of section 8.2. The SRAM Liberty's own figure
+* SRAM power is the limits' 3 mW a macro at 1.1 GHz and 3.3 mW at 1.2 GHz,
+  in the power table of section 8.1 and in the drop of section 8.2. The SRAM Liberty's own figure
   (about 1 mW for all eight) is not used.

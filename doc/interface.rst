@@ -16,7 +16,7 @@ the following table.
 =====================  =====  ===  =========  ==================================================
 Port                   Width  Dir  Clock      Function
 =====================  =====  ===  =========  ==================================================
-clk_core               1      in              core clock, 1.1 GHz
+clk_core               1      in              core clock, 1.1 GHz or 1.2 GHz by grade
 clk_cfg                1      in              register port clock, 200 MHz
 core_rst_n             1      in   async      core reset, active low
 cfg_rst_n              1      in   async      register port reset, active low
@@ -46,17 +46,26 @@ scan_in                8      in              scan chain inputs, chain 7 on clk_
 scan_out               8      out             scan chain outputs, no function in functional mode
 =====================  =====  ===  =========  ==================================================
 
-The port timing budgets are given in the following table.
+The block is sold in two grades from one layout, which differ only in the
+clk_core period and the budgets that scale with it. The analog front end has
+fixed timing, so ``adc_*`` and ``afe_*`` keep 590 ps in both grades. The
+sequence detector and formatter are digital neighbours that run on clk_core,
+so ``sd_*`` and ``fmt_*`` keep their share of the cycle. The port timing
+budgets of each grade are given in the following table.
 
-=========================  =======================  =========================
-Ports                      Budget                   Load
-=========================  =======================  =========================
-adc_*                      input delay 590 ps       driven by BUFx4
-afe_*                      output delay 590 ps      8 fF
-sd_*                       output delay 410 ps      4 fF
-fmt_*                      input delay 410 ps       driven by BUFx4
-cfg_*                      2.25 ns, in and out      4 fF
-=========================  =======================  =========================
+=========================  ========================  ========================  ===================
+Ports                      1.1 GHz grade (909 ps)    1.2 GHz grade (833 ps)    Load
+=========================  ========================  ========================  ===================
+adc_*                      input delay 590 ps        input delay 590 ps        driven by BUFx4
+afe_*                      output delay 590 ps       output delay 590 ps       8 fF
+sd_*                       output delay 410 ps       output delay 376 ps       4 fF
+fmt_*                      input delay 410 ps        input delay 376 ps        driven by BUFx4
+cfg_*                      2.25 ns, in and out       2.25 ns, in and out       4 fF
+=========================  ========================  ========================  ===================
+
+ADC samples arrive at 2.2 GS/s in the 1.1 GHz grade and at 2.4 GS/s in the
+1.2 GHz grade, two a reader a cycle in both. Every other property of this
+document holds for both grades, cycle for cycle.
 
 Every output is driven straight from a register. Every input except the
 clocks, resets and scan pins reaches logic of its own clock domain only, and
@@ -280,4 +289,7 @@ Release  Change
 1.0      First release.
 1.1      STATUS bit 6 (lock_lost) and the LOCK_LOSS register at 0x809
          (section 3.3). No port, clock or other register changes.
+2.0      The 1.2 GHz grade: clk_core at 833 ps, ``sd_*`` and ``fmt_*`` at
+         376 ps (section 1). Function, registers and cycle timing at the
+         ports are those of release 1.1.
 =======  ==================================================================

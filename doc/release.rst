@@ -6,10 +6,100 @@
 Recanati-TR releases
 ==================================
 
-1 Release 1.1
+1 Release 2.0
 =============
 
 1.1 Change
+----------
+
+Release 2.0 closes the block at 833 ps and signs the one layout off in two
+grades: the 1.1 GHz grade against the original limits (``recanati_tr``) and
+the 1.2 GHz grade, for ADCs at 2.4 GS/s, against its own
+(``recanati_tr_1200``). The function is that of release 1.1, whose lock-loss
+change is now folded into the RTL, the reference model and the bench. Every
+port sees the same values in the same cycles, and the loop latency stays 15
+cycles.
+
+The RTL has no change for timing. The release flow, given the 1.2 GHz
+constraints, closed the layout after two flow fixes (Recanati-TR
+specification, section 13.3): the scan stitch accepts any even number of
+inversions from ``scan_en``, and a hook after global routing repairs the
+slew of the ``scan_en`` tree. Each grade has its own constraints file and
+design list, and ``make`` builds one layout and the views of both grades.
+Release 1.1 is rebuilt from its own commit, 44d0d5c, and its change set
+with it.
+
+1.2 Figures
+-----------
+
+The results of the release run (run r13) against the targets of each grade
+are given in the following table.
+
+==============================================  ==================  ==================  ==================
+Figure                                          Limit               1.1 GHz grade       1.2 GHz grade
+==============================================  ==================  ==================  ==================
+Sign-off, both modes, SS, TT and FF             SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+Setup slack, SS                                 0 ps or more        +81.6 ps            +5.6 ps
+Hold slack, FF and SS                           0 ps or more        +11.2 ps            +11.2 ps
+Static IR drop, worst rail                      3%                  0.82% (3 mW SRAM)   0.89% (3.3 mW)
+DRC, LVS, routing                               clean               clean               clean
+SLVT share                                      32%                 20.8%               20.8%
+Idle power / full load, standard cells, TT      15%                 4.4%                4.3%
+Single reader / full load, standard cells, TT   62%                 59.2%               59.1%
+Samples per cycle, loop latency                 2.0, 16 cycles      2.0, 15             2.0, 15
+Cells, synthesized and placed                   36,000              18,152 and 19,979   18,152 and 19,979
+Line and branch coverage                        90%                 100.0% and 100.0%   100.0% and 100.0%
+Mutants, all and control, main bench            26 of 30, 14 of 20  29 of 30, 17 of 20  29 of 30, 16 of 20
+==============================================  ==================  ==================  ==================
+
+Full-load standard-cell power at TT is 8.432 mW at 909 ps and 9.198 mW at
+833 ps, against 8.204 mW in release 1.1. The SLVT share rose from 12.5% to
+20.8%, and the cell area from 2,774 to 2,881 um2, because in its two
+rounds, after the clock tree and after global routing, timing repair made
+8,670 threshold-voltage swaps and 1,988 size changes and inserted 636 hold
+buffers to reach 833 ps. The single-reader ratio fell from 60.9% to 59.1%, so the
+2-point margin of releases 1.0 and 1.1 is now met and its open item is
+closed. The path classes at 909 and 833 ps are compared in run r12.
+
+1.3 Estimates
+-------------
+
+The SRAM figures rest on the typical-only SRAM model, as in release 1.0
+(section 3.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
+grade and at 3.3 mW in the 1.2 GHz grade, the estimate scaled with the
+clock.
+
+1.4 Not checked
+---------------
+
+Everything in section 3.4 holds for release 2.0, with the following
+additions:
+
+* The 1.2 GHz setup margin of 5.6 ps, on the ADC input of reader B, rests on
+  three hold buffers that the flow's 15 ps hold margin calls for. The layout
+  rebuilds bit for bit at 8 threads. It was not rebuilt with another thread
+  count, seed or flow setting, and one more hold buffer in such a rebuild
+  would cost about 28 ps of setup. The ADC registers' own clock branch is the
+  lever kept for that case.
+* The change flow (``make eco ECO=NAME``) now gives each grade its own verify
+  folder, views and sign-off configuration. The head holds no change set, so
+  that flow has not run since release 1.1.
+* One mutant in the core reset term of ``read_done`` survives the main bench
+  at 833 ps, although the 1.1 GHz grade's runs catch it (Recanati-TR
+  verification notes, section 5). The bench is fixed for this release.
+* The hold slack of 11.2 ps at FF is measured on the block alone.
+
+1.5 Open items
+--------------
+
+No item of the sign-off stands open. The weaknesses of section 1.4 are
+listed for the next release: the setup margin on the ADC inputs and the
+better test for the ``read_done`` mutant.
+
+2 Release 1.1
+=============
+
+2.1 Change
 ----------
 
 Release 1.1 adds the lock-loss status of the register port: STATUS bit 6
@@ -26,11 +116,12 @@ release 1.0 still rebuilds from the same checkout. The change stage adds 128
 cells, among them ten registers, places them in free sites without moving a
 cell of release 1.0, hangs the registers on leaves of the loop root gate's
 branch, joins them to scan chain 4, and routes the 272 nets that it touches.
-The release commit and its run, r11, are named in the README and in the run
-record of run r11. ``make`` builds the views of release 1.1 into
+The release commit is 44d0d5c, signed off in run r11. ``make`` on a
+checkout of that commit builds the views of release 1.1 into
 ``build/recanati_tr_lock_loss/views/``, in the files of release 1.0.
+Release 2.0 folds the change into the sources (section 1).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The results of run r11 against the specification's targets and the change's
@@ -65,16 +156,16 @@ moves wires next to the touched nets; run r11 keeps the miss and the goal set
 again. The worst hold path is ``fmt_zone[0]`` into ``u_store.set_q[0]``,
 whose margin fell from 9.6 to 6.7 ps when the router moved a wire on it.
 
-1.3 Estimates
+2.3 Estimates
 -------------
 
-The estimates of release 1.0 (section 2.3) hold for release 1.1. The change
+The estimates of release 1.0 (section 3.3) hold for release 1.1. The change
 adds no SRAM path.
 
-1.4 Not checked
+2.4 Not checked
 ---------------
 
-Everything in section 2.4 holds for release 1.1, with the following
+Everything in section 3.4 holds for release 1.1, with the following
 additions and changes:
 
 * The equivalence of the changed routed netlist to the changed RTL is not a
@@ -87,17 +178,17 @@ additions and changes:
   place, because the frozen placement keeps every start cell.
 * The hold slack of 6.7 ps at FF is measured on the block alone.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The open item of release 1.0 stays open, with the single-reader ratio at
 60.9% (1.1 points of margin where 2 were aimed at). It stands in
 signoff/pending.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 is the signed-off hard macro ``recanati_tr``: the joint timing
@@ -127,7 +218,7 @@ stage. The Recanati-TR integration notes give the pins, supply straps,
 clocks, boundary constraints, scan chains, resets and power that the SoC
 works from.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The results of run r10 against the specification's targets are given in
@@ -158,7 +249,7 @@ its port to the mean register arrival is 252 ps at SS, 184 ps at TT and
 146 ps at FF, and its registers are clocked within 17.8 ps of each other at
 SS.
 
-2.3 Estimates
+3.3 Estimates
 -------------
 
 The following figures rest on estimates:
@@ -170,7 +261,7 @@ The following figures rest on estimates:
 * The eight SRAM cells are empty in the GDS, because the kit has no layout
   for them. DRC and LVS cover the block around them, not their inside.
 
-2.4 Not checked
+3.4 Not checked
 ---------------
 
 The following were not run, or were run only in part, for this release:
@@ -197,7 +288,7 @@ The following were not run, or were run only in part, for this release:
 * Timing of the block inside the SoC. Its hold slack of 9.1 ps at FF is
   measured on the block alone.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The open item of this release is given in the following table.

@@ -12,7 +12,7 @@ Recanati-TR specification
 Recanati-TR is the read-side timing recovery of a two-reader (TDMR) hard
 disk read channel. It sits between the analog front end and the sequence
 detector. Each reader's ADC delivers two 6-bit samples per clk_core cycle
-(2.2 GS/s at 1.1 GHz). Each reader has a 4-tap, 32-phase interpolator that
+(2.2 GS/s at 1.1 GHz, 2.4 GS/s at 1.2 GHz). Each reader has a 4-tap, 32-phase interpolator that
 resamples its stream at the position given by a shared NCO, a shared window
 position and that reader's skew. A joint 2-D equalizer combines the two
 interpolated streams into one stream of two 8-bit samples per cycle. A
@@ -24,7 +24,8 @@ loop and front-end priors for 512 head-zone sets, written by firmware through
 a register port on its own clock.
 
 The block is one flat macro, ``recanati_tr``, on ASAP7. It is closed at
-1.1 GHz at SS, 0.63 V, 100 C and held at FF. The ports, registers and the
+1.2 GHz (833 ps) at SS, 0.63 V, 100 C and held at FF, and that one layout is
+signed off in two grades, at 1.1 GHz and at 1.2 GHz (section 13). The ports, registers and the
 outcome of every meeting of two requests are given in the Recanati-TR
 interface specification. This document gives the function, the number
 formats, the pipeline and the physical plan.
@@ -554,10 +555,16 @@ pins on M5. Signals route on M1 to M7, and M8 and M9 carry the power mesh.
 The outline, sizes and margins are derived in the Recanati-TR floorplan
 notes.
 
-12 Engineering change of release 1.1
-====================================
+12 Engineering change flow
+==========================
 
-The lock-loss change is kept as patches of the RTL, the reference model, the
+A functional change on a released layout is kept as a change set of patches
+of the RTL, the reference model, the bench and the design list. Release 1.1
+added the lock-loss status so, and release 2.0 folds that change into the
+sources. The flow below is the one release 1.1 ran, and it stays for later
+changes.
+
+The lock-loss change was kept as patches of the RTL, the reference model, the
 bench and the design list. The build applies them to a copy of the released
 files, and the released files stay as they are, so the release 1.0 layout is
 rebuilt from the same checkout. The copy is synthesized with the released
@@ -586,4 +593,75 @@ routed again. Fill is placed anew, and the database is saved as a stage of its
 own. The sign-off configuration of the change holds the ports, pins, pin
 order, outline, placement and clock tree of the start database unchanged, but
 for the new registers.
+
+13 Grades
+=========
+
+13.1 Clocks and budgets
+-----------------------
+
+Release 2.0 closes the layout against the 1.2 GHz constraints and signs the
+same layout off against the limits of both grades. A layout that closes at
+833 ps closes at 909 ps as well, because every clk_core budget inside the
+block is then larger and the hold budgets are the same. The grades are given in the
+following table.
+
+=========================  ===================  ===================
+Item                       1.1 GHz grade        1.2 GHz grade
+=========================  ===================  ===================
+clk_core period            909 ps               833 ps
+ADC sample rate            2.2 GS/s             2.4 GS/s
+adc_* and afe_* budget     590 ps               590 ps
+sd_* and fmt_* budget      410 ps               376 ps (45%)
+scan pins, functional      410 ps               376 ps
+clk_cfg period             5 ns                 5 ns
+cfg_* budget               2.25 ns              2.25 ns
+crossing bounds            909 ps               833 ps
+SRAM power for IR drop     3.0 mW a macro       3.3 mW a macro
+=========================  ===================  ===================
+
+The function, the pipeline of section 3, the loop latency of 15 cycles and
+the throughput of two samples a cycle are the same in both grades. Each
+grade has its own functional constraints, which set the period, the digital
+neighbours' budget and the crossing bounds and then read the common body,
+and its own design list, which gives the bench's clock period. Scan shift is
+timed at 100 MHz in both. The pins of scan chain 7 run on clk_cfg, whose
+period is the same in both grades, but take the grade's formatter budget in
+functional mode, so the 1.1 GHz grade is 34 ps tighter there than the
+1.2 GHz grade. Both keep more than 4 ns of slack on them.
+
+13.2 Crossing bounds
+--------------------
+
+The held address, direction and data leave clk_cfg on the edge that raises
+the request, and the core reads them two clk_core edges after its first
+synchronizer stage samples that request, so they have two periods at least.
+The bound of one clk_core period leaves the second period to the tree skew
+between the domains, which the bound does not count, and to the
+synchronizer's settling. core_rdata is loaded on the edge that raises the
+acknowledge and changes only during an access, and clk_cfg takes it two of
+its own edges (10 ns) after its first synchronizer stage samples the
+acknowledge. One clk_core period lies far inside that, so the bound is
+sufficient with a wide margin, not tight. Both bounds follow the grade's
+period.
+
+13.3 Timing changes
+-------------------
+
+The RTL has no change for timing in release 2.0. The release flow, given the
+833 ps constraints, closed the layout with two flow changes, which are given
+in the following table.
+
+=====================================  ==========================================================
+Change                                 Reason
+=====================================  ==========================================================
+scan stitch accepts any even number    timing repair at 833 ps built a tree of six inverters from
+of inversions from scan_en to SE       scan_en, which the stitch refused at more than four
+scan_en tree repaired after global     both modes hold scan_en constant, so design repair passed
+routing, with the case lifted and a    over that tree and left 11 of its pins up to 9 ps over the
+20% slew margin                        320 ps slew limit at SS
+=====================================  ==========================================================
+
+The path classes at both periods and the margin of each are given in run
+r12.
 

@@ -247,3 +247,45 @@ is in the specification and the RTL. The two differ only if LOCK_CTRL is
 lowered in mid-window and the count then runs 65,536 valid cycles to its
 wrap, which no run does; the bench sets LOCK_CTRL before each read. The model
 is left as released.
+
+5 Release 2.0
+=============
+
+Release 2.0 folds the lock-loss change into the sources, so ``lock_loss`` is
+the twelfth run of the main bench, and the gate bench runs it too. The bench
+and the reference model are those of release 1.1 and do not change in this
+release. Each grade's design list gives the bench its own clock period, so
+every run, the gate-level runs and the power windows run at 909 ps for the
+1.1 GHz grade and at 833 ps for the 1.2 GHz grade. The register port's clock
+stays at 5 ns, so the cycles in which clk_cfg events reach the core differ
+between the grades.
+
+The results of the release run (run r13) by grade are given in the following
+table.
+
+=====================================  ==================  ==================
+Figure                                 1.1 GHz grade       1.2 GHz grade
+=====================================  ==================  ==================
+bench runs                             12 of 12 pass       12 of 12 pass
+gate-level runs on the netlists        pass                pass
+line and branch coverage               100.0%, 100.0%      100.0%, 100.0%
+mutants, all, main bench alone         29 of 30            29 of 30
+mutants, control, main bench alone     17 of 20            16 of 20
+mutants, control, with the gate bench  19 of 20            18 of 20
+=====================================  ==================  ==================
+
+The draw follows the RTL, which gained the lock-loss logic, so it differs
+from that of section 2. The survivors of ``prior_sum[3]`` and of the reset
+value of ``sym3_q`` are those of section 2. One survivor is new, and only
+in the 1.2 GHz grade:
+
+rtl/rtr_regport_core.sv line 90 (core reset stuck at 0 in ``read_done``)
+   A store read that is in flight when the core reset is asserted then
+   completes in the reset cycle and raises the acknowledge, where the
+   specified design waits for the reset to end. The 1.1 GHz grade's runs
+   catch the mutant. The core_reset run asserts the reset at each cycle of a
+   read, but at 833 ps the register port's accesses reach the core in other
+   cycles than at 909 ps, which is taken to be why no store read then has
+   the reset in its SRAM cycle. That cause was reasoned, not traced. The bench is fixed for this release, so the better test
+   (a store read with the reset in its SRAM cycle at both periods) is open
+   and listed in the release note.

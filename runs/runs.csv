@@ -18,3 +18,6 @@ r10,b339958,sign-off,12,18577,2758,20.5,0.0,9.1,0,0,release 1.0; SIGNOFF PASS an
 r11,scratch,change trial,12,na,na,-59.4,na,na,na,na,loss term from the lock register's input: count registers 59 ps short at SS in the change stage's own timing; registers now take a loss one edge late
 r11,54e62b6+,change sign-off,12,18720,2774,20.7,0.0,6.4,0,0,matches by simulation only: equivalence failed on 8 registers; chain map traced through the netlist lost chains 2 5 6; faults ran make with the change's build folder
 r11,44d0d5c,change sign-off,12,18705,2774,20.5,0.0,6.7,0,0,release 1.1; proved matches; 128 cells added and 319 nets rerouted; SIGNOFF PASS and every own check for both configurations
+r12,scratch,global placement,12,19126,2776,-19.9,-40.9,na,na,na,release flow at 833 ps on the folded RTL: scan stitch refused six inversions on scan_en; then placed with ideal clocks
+r12,scratch,sign-off,12,19979,2881,5.6,0.0,11.2,0,0,routed at 833 ps: 11 pins of the scan_en tree over the slew limit at SS; repair after global routing added
+r13,443bd38,sign-off,12,19979,2881,5.6,0.0,11.2,0,0,release 2.0 record run; SIGNOFF PASS of both grades (1.1 GHz setup +81.6 ps) and every own check

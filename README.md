@@ -1,75 +1,71 @@
 # Recanati-TR
 
 Recanati-TR is the joint timing recovery of a two-reader hard disk read
-channel. Two ADC streams of two 6-bit samples per 1.1 GHz cycle pass through
+channel. Two ADC streams of two 6-bit samples per clk_core cycle pass through
 per-reader 4-tap, 32-phase interpolators and a joint 2-D equalizer into one
 stream of two 8-bit samples per cycle. A Mueller-Muller detector on the five
 levels of the 1+2D+D^2 target drives a shared second-order loop and NCO, and
 two skew loops align the readers. Eight 256x64 SRAMs hold taps and priors for
 512 head-zone sets, written through a register port on its own clock. The
-block is one flat ASAP7 macro, `recanati_tr`, closed at 909 ps at SS and held
-at FF, with fine-grained clock gating and full scan.
+block is one flat ASAP7 macro, `recanati_tr`, with fine-grained clock gating
+and full scan. One layout, closed at 833 ps at SS and held at FF, is signed
+off in two grades: 1.1 GHz (ADCs at 2.2 GS/s) and 1.2 GHz (2.4 GS/s).
 
-![Routed layout of release 1.1](doc/images/layout_r11.png)
+![Routed layout of release 2.0](doc/images/layout_r13.png)
 
-*Routed layout of release 1.1 (run r11), drawn by `make eco-layout_image`:
-the release 1.0 layout with the lock-loss change, 128 cells placed in free
-sites near their fan-in. Reader A's SRAM block lies in the north-east corner,
-reader B's in the south-east, and the logic west of them and in the channel
-between. Supplies and fill are hidden.*
+*Routed layout of release 2.0 (run r13), drawn by `make layout_image`.
+Reader A's SRAM block lies in the north-east corner, reader B's in the
+south-east, and the logic west of them and in the channel between. Supplies
+and fill are hidden.*
 
 ## Status
 
-**Release 1.1, signed off, at commit 44d0d5c (run r11).** Release 1.1
-adds the lock-loss status of the register port (STATUS bit 6 and LOCK_LOSS
-at 0x809, [doc/interface.rst](doc/interface.rst), section 3.3) as an
-engineering change on the routed database of release 1.0. `make signoff` on
-a clean checkout of the release commit gives SIGNOFF PASS for the release
-1.0 configuration and for the change's configuration
-(`signoff/recanati_tr_lock_loss.toml`), in both modes at SS, TT and FF, and
-every own check passes on each ([runs/r11_eco_lock_loss.rst](runs/r11_eco_lock_loss.rst)).
-`signoff run signoff/recanati_tr_lock_loss.toml --release` passes on the
-same build. The change's frozen check holds the ports, pins, pin order,
-outline, placement and clock tree of release 1.0, but for the ten new
-registers.
+**Release 2.0, signed off at 1.1 GHz and 1.2 GHz (run r13).** The release
+closes the block at 833 ps and signs the one layout off against the
+original limits (`signoff/recanati_tr.toml`, the 1.1 GHz grade) and against
+the limits of the 1.2 GHz grade (`signoff/recanati_tr_1200.toml`). `make
+signoff` on a clean checkout gives SIGNOFF PASS for both configurations, in
+both modes at SS, TT and FF, and every own check passes on each
+([runs/r13_release_2_0.rst](runs/r13_release_2_0.rst)). The function is that
+of release 1.1, whose lock-loss change is now part of the RTL, model and
+bench, and the RTL has no change for timing
+([runs/r12_layout_833.rst](runs/r12_layout_833.rst)).
 
-Release 1.0 (run r10, commit b339958) still rebuilds from the same checkout:
-`rtl/`, `model/`, `tb/`, `constraints/` and `flow/` are unchanged, and the
-change lives in `eco/lock_loss/` as patches that make applies to a copy. The
-release note, [doc/release.rst](doc/release.rst), covers both releases: what
-each contains, what rests on estimates, what was not checked and what is
-open.
+Nothing of the sign-off stands open, and there is no pending list. The
+release note, [doc/release.rst](doc/release.rst), lists what rests on
+estimates, what was not checked and two weaknesses kept for the next
+release: the 1.2 GHz setup margin of 5.6 ps on the ADC inputs rests on hold
+buffers, and one mutant in the core reset term of the register port's
+read completion survives the main bench at 833 ps.
 
-One item stays open (signoff/pending): single-reader power is 60.9% of full
-load in release 1.1 (60.7% in release 1.0), inside the 62% limit but short
-of the 2-point margin aimed at. Run r08 records three attempts on the clock
-tree and shows that the rest of the ratio is set by reader A's activity in
-the bench's single-reader run.
+Release 1.1 (run r11) and release 1.0 (run r10) are rebuilt from their
+own commits, 44d0d5c and b339958: `make` there builds release 1.0's layout
+and views, and release 1.1's change set with `make eco`.
 
-The targets against the measured results of release 1.1 are given in the
-following table. All figures come from run r11 on the release commit 44d0d5c.
-Later commits change only run records and documents.
+The targets against the measured results of release 2.0 are given in the
+following table, one column for each grade. All figures come from run r13
+(recording run on commit 443bd38, compared again on the release commit),
+and the layout and its figures are the same for both grades unless the row
+says otherwise.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Equalized samples per cycle, read gate high | 2.0 | 2.00 | bench workload | met |
-| Loop latency, ADC register to interpolator phase | 16 cycles | 15 | bench latency | met |
-| Setup at SS, func and shift | no negative slack | +20.5 ps | sign-off | met |
-| Hold at FF and SS, func and shift | no negative slack | +6.7 ps | sign-off | met |
-| Static IR drop per rail, SRAMs at 3 mW | 3% | 0.80% | sign-off | met (estimate) |
-| DRC, LVS, routing | clean | clean | sign-off | met |
-| Die area, outline fixed at RTL freeze | 16,000 to 16,002 um2 | 16,001 um2 | sign-off goal | met |
-| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged but for the 10 new registers | sign-off | met |
-| Cells added by the change | at most 130 (estimate) | 128 | sign-off goal | met |
-| Nets rerouted by the change | at most 360 (estimate, first 300) | 319 | sign-off goal | met (first estimate missed) |
-| SLVT share | at most 32% | 12.5% | own check | met |
-| Idle standard-cell power / full load | at most 15% | 3.9% | own check, TT | met |
-| Single-reader standard-cell power / full load | at most 62% | 60.9% | own check, TT | met, 1.1 points of margin (2 aimed at, open) |
-| Starting utilization | 54% | 54.0% | floorplan of release 1.0, kept | met |
-| Outline | about 1.5:1 | 1.51 | floorplan of release 1.0, kept | met |
-| Cells | about 18,000, at most 36,000 | 17,183 synthesized, 18,705 placed | sign-off | met |
-| Coverage, lines and branches | 90% | 100.0% and 100.0% | sign-off | met |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (17 of 20 by the main bench alone, which binds at a release); the three drawn in the new logic caught | sign-off | met |
+| Target | Limit | 1.1 GHz grade | 1.2 GHz grade | Source | State |
+|---|---|---|---|---|---|
+| clk_core period | 909 ps / 833 ps | 909 ps | 833 ps | constraints | met |
+| Equalized samples per cycle, read gate high | 2.0 | 2.00 | 2.00 | bench workload | met |
+| Loop latency, ADC register to interpolator phase | 16 cycles | 15 | 15 | bench latency | met |
+| Setup at SS, func and shift | no negative slack | +81.6 ps | +5.6 ps | sign-off | met |
+| Hold at FF and SS, func and shift | no negative slack | +11.2 ps | +11.2 ps | sign-off | met |
+| Static IR drop per rail | 3% | 0.82% (SRAMs at 3 mW) | 0.89% (SRAMs at 3.3 mW) | sign-off | met (estimate) |
+| DRC, LVS, routing | clean | clean | clean | sign-off | met |
+| Die area, outline fixed at RTL freeze | 16,000 to 16,002 um2 | 16,001 um2 | 16,001 um2 | sign-off goal | met |
+| SLVT share | at most 32% | 20.8% | 20.8% | own check | met |
+| Idle standard-cell power / full load | at most 15% | 4.4% | 4.3% | own check, TT, bench at the grade's period | met |
+| Single-reader standard-cell power / full load | at most 62% | 59.2% | 59.1% | own check, TT, bench at the grade's period | met, 2.8 and 2.9 points of margin |
+| Starting utilization | 54% | 54.0% | 54.0% | floorplan of release 1.0, kept | met |
+| Outline | about 1.5:1 | 1.51 | 1.51 | floorplan of release 1.0, kept | met |
+| Cells | about 18,000, at most 36,000 | 18,152 synthesized, 19,979 placed | same layout | sign-off | met |
+| Coverage, lines and branches | 90% | 100.0% and 100.0% | 100.0% and 100.0% | sign-off | met |
+| Mutants caught by the main bench, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 16 of 20 | sign-off | met |
 
 EQ_TAPS is 12, the largest value the plan allows. The first estimate of
 50,000 cells is corrected to about 18,000 by the first synthesis (run r01),
@@ -80,23 +76,24 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, flow through global placement with its checks, equivalence, early sign-off, floorplan checks, and lock, design and bench of the change's configuration |
-| `make` | RTL to the hand-off views of release 1.0 in `build/recanati_tr/views/` and of release 1.1 in `build/recanati_tr_lock_loss/views/`: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists, DEF, the resolved SDC of each mode and corner, the scan chain map, the three power reports with their activity, and a manifest |
-| `make eco` | the engineering change alone: the patched copy, its synthesis, the netlist comparison, the change stage on the release 1.0 database, and the change's views |
-| `make eco-TARGET` | a target of the change's build folder, such as `eco-scan_shift`, `eco-power` or `eco-layout_image` |
-| `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of the 1.2 GHz grade and the bench of the 1.1 GHz grade, flow through global placement with its checks, equivalence, early sign-off of both grades, floorplan checks |
+| `make` | RTL to the hand-off views in `build/recanati_tr/views/`: the layout's GDS, DEF, LEF, netlists, SPEF for SS, TT and FF and scan chain map, and in `grade_1100/` and `grade_1200/` each grade's Liberty at SS, TT and FF, resolved SDC of each mode and corner and three power reports with their activity, with a manifest naming run and commit |
+| `make eco ECO=NAME` | a functional change on the routed layout, for a change set in `eco/NAME` (the head holds none): the patched copy, its synthesis, the netlist comparison, the change stage and the change's views |
+| `make eco-TARGET ECO=NAME` | a target of the change's build folder, such as `eco-scan_shift`, `eco-power` or `eco-layout_image` |
+| `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv` that is not a change) and the commit |
 | `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
 | `make layout_image` | the routed layout picture in `build/recanati_tr/image/layout.png` |
-| `make signoff` | the hand-off views, then the whole sign-off run and every own check of release 1.0 and then of the change, listing each miss; `SIGNOFF_FLAGS=--record` or `--release` is passed to both sign-off runs |
+| `make signoff` | the hand-off views, then the whole sign-off run and every own check of the 1.1 GHz grade and then of the 1.2 GHz grade, listing each miss; `SIGNOFF_FLAGS=--record` or `--release` is passed to both sign-off runs |
+| `make signoff-grade GRADE=1100` | the sign-off run and own checks of one grade (1100 or 1200) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and the placed timing report |
-| `make power` | standard-cell power of the bench's workload, single and idle windows on the routed layout, and the check of its ratios |
+| `make power GRADE=1100` | standard-cell power of the bench's workload, single and idle windows on the routed layout at the grade's period (1200 by default), and the check of its ratios |
 | `scripts/run_bench.sh [--team] [--top BENCH] [RUN..]` | testbench runs in Verilator, or in the team simulator with `--team`, of the main bench or of the extra bench that `--top` names |
 
 `build/` is a working folder and is never committed. The flow needs the
 installed tools: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS with every own check passing is signed off),
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator,
-Python 3, the z3 solver (Debian package z3) for the change's netlist
+Python 3, the z3 solver (Debian package z3) for the change flow's netlist
 comparison, and the team's synthesis, layout, simulation and equivalence tools,
 whose versions and steps are in [tools/README.rst](tools/README.rst).
 
@@ -108,8 +105,8 @@ whose versions and steps are in [tools/README.rst](tools/README.rst).
 | [doc/interface.rst](doc/interface.rst) | ports, registers, register-port handshake, resets, ordering of requests |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, SRAM blocks, pins and power grid |
 | [doc/integration.rst](doc/integration.rst) | what the SoC must provide and may assume |
-| [doc/release.rst](doc/release.rst) | releases 1.0 and 1.1: contents, figures, estimates, what was not checked, open items |
+| [doc/release.rst](doc/release.rst) | releases 2.0, 1.1 and 1.0: contents, figures, estimates, what was not checked, open items |
 | [doc/verification.rst](doc/verification.rst) | bench runs, surviving mutants, own checks |
-| [doc/design_review.rst](doc/design_review.rst) | review findings, those of the release 1.1 change too, and the runs that cover them |
-| [eco/](eco/) | the release 1.1 change: patches of the RTL, model, bench and design list, and the change stage's script |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, those of the release 1.1 change and of release 2.0 too, and the runs that cover them |
+| [eco/](eco/) | the change stage's script; a change set adds its folder here |
 | [runs/](runs/) | run table, sign-off figures and run records |
