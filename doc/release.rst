@@ -27,7 +27,7 @@ inversions from ``scan_en``, and a hook after global routing repairs the
 slew of the ``scan_en`` tree. Each grade has its own constraints file and
 design list, and ``make`` builds one layout and the views of both grades.
 Release 1.1 is rebuilt from its own commit, 44d0d5c, and its change set
-with it.
+with it. The release commit of 2.0 is a4d0586, signed off in run r13.
 
 1.2 Figures
 -----------

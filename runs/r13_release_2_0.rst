@@ -65,8 +65,25 @@ layout. The mutant of
 3 Release run
 =============
 
-The release run is recorded here once it has been made on the release
-commit.
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release
+commit a4d0586 took 25.2 minutes and gave:
+
+::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS recanati_tr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS recanati_tr_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check of both grades passed again, 22 steps in all. Both
+sign-off runs had the release bars, so the record of each was compared and
+the mutants counted by the main bench alone. The final DEF is the same file
+as in the recording run and in the working build of run r12 (SHA-256
+417dcaac...), and the views' manifest names run r13 and commit a4d0586.
+The main bench's survivors at the release are those of the table above:
+``prior_sum[3]`` and the reset value of ``sym3_q`` in both grades, the two
+clock-gate mutants that only the gate bench sees, and at 833 ps the core
+reset term of ``read_done``.
 
 4 Not checked
 =============

@@ -21,3 +21,4 @@ r11,44d0d5c,change sign-off,12,18705,2774,20.5,0.0,6.7,0,0,release 1.1; proved m
 r12,scratch,global placement,12,19126,2776,-19.9,-40.9,na,na,na,release flow at 833 ps on the folded RTL: scan stitch refused six inversions on scan_en; then placed with ideal clocks
 r12,scratch,sign-off,12,19979,2881,5.6,0.0,11.2,0,0,routed at 833 ps: 11 pins of the scan_en tree over the slew limit at SS; repair after global routing added
 r13,443bd38,sign-off,12,19979,2881,5.6,0.0,11.2,0,0,release 2.0 record run; SIGNOFF PASS of both grades (1.1 GHz setup +81.6 ps) and every own check
+r13,a4d0586,sign-off,12,19979,2881,5.6,0.0,11.2,0,0,release 2.0; make signoff with the release bars from a clean checkout; SIGNOFF PASS of both grades (1.1 GHz setup +81.6 ps) and every own check; same DEF as the recording run

@@ -20,12 +20,13 @@ and fill are hidden.*
 
 ## Status
 
-**Release 2.0, signed off at 1.1 GHz and 1.2 GHz (run r13).** The release
+**Release 2.0, signed off at 1.1 GHz and 1.2 GHz, at commit a4d0586 (run r13).** The release
 closes the block at 833 ps and signs the one layout off against the
 original limits (`signoff/recanati_tr.toml`, the 1.1 GHz grade) and against
 the limits of the 1.2 GHz grade (`signoff/recanati_tr_1200.toml`). `make
-signoff` on a clean checkout gives SIGNOFF PASS for both configurations, in
-both modes at SS, TT and FF, and every own check passes on each
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release commit
+gives SIGNOFF PASS for both configurations with the release bars, in both
+modes at SS, TT and FF, and every own check passes on each
 ([runs/r13_release_2_0.rst](runs/r13_release_2_0.rst)). The function is that
 of release 1.1, whose lock-loss change is now part of the RTL, model and
 bench, and the RTL has no change for timing
@@ -44,9 +45,10 @@ and views, and release 1.1's change set with `make eco`.
 
 The targets against the measured results of release 2.0 are given in the
 following table, one column for each grade. All figures come from run r13
-(recording run on commit 443bd38, compared again on the release commit),
-and the layout and its figures are the same for both grades unless the row
-says otherwise.
+(recording run on commit 443bd38, compared again on the release commit
+a4d0586, which built the same layout). Later commits change only run
+records and documents. The layout is one for both grades, so a figure that
+does not depend on the clock is the same in both columns.
 
 | Target | Limit | 1.1 GHz grade | 1.2 GHz grade | Source | State |
 |---|---|---|---|---|---|
