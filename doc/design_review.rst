@@ -214,10 +214,10 @@ F6    The 1.2 GHz power view said that the drop     low       The power figures 
       analysis takes 3 mW a macro, where its                  the grade's limits.                            (run r13)
       limits give 3.3 mW.
 F7    The 1.2 GHz setup margin (+5.6 ps on          medium    None in this release: the layout rebuilds bit  slack of both
-      ``adc_b_data[3]``) rests on three hold                  for bit at 8 threads, and sign-off passes.     configurations (run r13);
-      buffers (108 ps at SS, 44 ps at FF) that                The ADC registers' own clock branch, earlier   the weakness is listed in
-      the flow's 15 ps hold margin calls for. One             than the mean within the port skew limit, is   the release note
-      more buffer in a rebuild would cost about               the lever for a layout that moves it.
+      ``adc_b_data[3]``) rests on three hold                  for bit at 8 threads, and sign-off passes.     configurations, and the
+      buffers (108 ps at SS, 44 ps at FF) that                The ADC registers' own clock branch, earlier   margin probes of run r13
+      the flow's 15 ps hold margin calls for. One             than the mean within the port skew limit, is   (section 4); listed in the
+      more buffer in a rebuild would cost about               the lever for a layout that moves it.          release note
       28 ps of setup.
 F8    The change flow wrote both grades' power      medium    Each grade of a change gets its own verify     not run: the head holds no
       reports into one folder and signed a change             folder, views and sign-off configuration       change set (listed in the

@@ -77,10 +77,11 @@ additions:
 
 * The 1.2 GHz setup margin of 5.6 ps, on the ADC input of reader B, rests on
   three hold buffers that the flow's 15 ps hold margin calls for. The layout
-  rebuilds bit for bit at 8 threads. It was not rebuilt with another thread
-  count, seed or flow setting, and one more hold buffer in such a rebuild
-  would cost about 28 ps of setup. The ADC registers' own clock branch is the
-  lever kept for that case.
+  rebuilds bit for bit at 8 and at 4 threads, and two probe rebuilds with a
+  hold margin of 20 and 25 ps kept +5.8 and +10.2 ps of setup (run r13,
+  section 4). No other seed or flow setting was tried, and the ADC
+  registers' own clock branch is the lever kept for a layout that loses the
+  margin.
 * The change flow (``make eco ECO=NAME``) now gives each grade its own verify
   folder, views and sign-off configuration. The head holds no change set, so
   that flow has not run since release 1.1.

@@ -85,10 +85,35 @@ The main bench's survivors at the release are those of the table above:
 clock-gate mutants that only the gate bench sees, and at 833 ps the core
 reset term of ``read_done``.
 
-4 Not checked
+4 Margin probes
+===============
+
+The 1.2 GHz setup margin of 5.6 ps lies on the ADC inputs, whose paths
+carry hold buffers for the flow's 15 ps hold margin at FF (review finding
+F7). After the release run the layout was rebuilt from the head in scratch
+checkouts, once at 4 threads and twice with the flow's hold margin changed,
+and the 1.2 GHz configuration's slack was read for each. The results are
+given in the following table.
+
+=====================================  ==============  ==============  ==========================
+Rebuild                                Setup at SS     Hold at FF      Final DEF
+=====================================  ==============  ==============  ==========================
+release, 8 threads, hold margin 15     +5.6 ps         +11.2 ps        417dcaac...
+4 threads, hold margin 15              not read        not read        417dcaac..., the same
+8 threads, hold margin 20              +5.8 ps         +13.5 ps        other
+8 threads, hold margin 25              +10.2 ps        +14.5 ps        other
+=====================================  ==============  ==============  ==========================
+
+The thread count does not change the layout. A larger hold margin did not
+cost setup, because timing repair balanced the ADC paths again, so the
+feared loss of about 28 ps for one more hold buffer did not occur in these
+two rebuilds. The release keeps the margin of 15 ps. The probes are no
+sign-off: only slack was run on them.
+
+5 Not checked
 =============
 
 DRC ran on 36 of the die's 176 windows, LVS traced metal and vias to the
 cells' pins without device extraction, and the SRAMs are black boxes with
-typical-only timing, as in release 1.0. The layout was built at 8 threads
-only.
+typical-only timing, as in release 1.0. Other seeds and other flow settings
+than those of section 4 were not tried.
