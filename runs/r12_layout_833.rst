@@ -43,7 +43,27 @@ TNS at SS              -40.9 ps
 =====================  ==========
 
 The placed WNS is 2.4% of the period, inside the 5% allowed before detailed
-routing.
+routing. The worst setup slack of each endpoint group of the placed design
+is given in the following table, from the report's endpoint groups
+(``groups.txt`` of ``make place``, added after this run and read on the
+same placed database).
+
+=============================  ==========  ==============================================
+Endpoint group                 Placed      Worst endpoint
+=============================  ==========  ==============================================
+skew integrator B              +27.9 ps    ``u_loop.skew_b[17]``
+skew integrator A              +42.6 ps    ``u_loop.skew_a[13]``
+lock window compare            +73.3 ps    ``u_loop.lock``
+loop integrator and NCO        +72.5 ps    ``u_loop.nco_w_b[1]``
+interpolator products          +4.7 ps     ``u_read_b.interp_product_q[0][3][12]``
+equalizer products             +14.2 ps    ``u_read_b.eq_product_q[1][5][8]``
+equalizer sums                 -19.9 ps    ``u_read_b.psum1[18]``
+ADC input registers            +139.8 ps   ``u_read_b.adc_q[2]``
+core read data (crossing)      +126.6 ps   ``u_regcore.core_rdata[17]``
+=============================  ==========  ==============================================
+
+The ADC inputs have no hold buffers yet at this stage. The buffers that hold
+repair adds after the clock tree take most of their margin (section 3).
 
 2 Slew on the scan_en tree
 ==========================
