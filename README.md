@@ -46,8 +46,9 @@ and views, and release 1.1's change set with `make eco`.
 The targets against the measured results of release 2.0 are given in the
 following table, one column for each grade. All figures come from run r13
 (recording run on commit 443bd38, compared again on the release commit
-a4d0586, which built the same layout). Later commits change only run
-records and documents. The layout is one for both grades, so a figure that
+a4d0586, which built the same layout). Later commits change run records
+and documents and add the endpoint groups to the placed timing report, which
+only reads the placed database, so none of them changes the layout. The layout is one for both grades, so a figure that
 does not depend on the clock is the same in both columns.
 
 | Target | Limit | 1.1 GHz grade | 1.2 GHz grade | Source | State |
