@@ -88,6 +88,9 @@ additions:
 * One mutant in the core reset term of ``read_done`` survives the main bench
   at 833 ps, although the 1.1 GHz grade's runs catch it (Recanati-TR
   verification notes, section 5). The bench is fixed for this release.
+* The equivalence of the routed netlist to the RTL is not a full proof in
+  the rtl check: 925 of 8,048 compare points rest on 20,000 random cycles.
+  Its equivalence to the synthesized netlist is proved.
 * The hold slack of 11.2 ps at FF is measured on the block alone.
 
 1.5 Open items

@@ -92,6 +92,22 @@ once every repair of the flow is done, with the case lifted and a 20% slew
 margin, because the routed slew came out 4% above the estimate. It found
 one net and buffered it, and the electrical check passed.
 
+Each routed layout of these trials was read at both grades with the slack
+and electrical checks. Their figures are given in the following table.
+
+==========================================  ===========  ===========  ===========  ==============
+Routed layout                               Setup SS,    Setup SS,    Hold FF      Slew pins over
+                                            833 ps       909 ps                    at SS
+==========================================  ===========  ===========  ===========  ==============
+first route, no slew repair                 +5.6 ps      +81.6 ps     +11.2 ps     11
+repair in the tree hook, no margin          +16.0 ps     +92.0 ps     +6.4 ps      9
+repair in the tree hook, 20% margin         +5.7 ps      +81.7 ps     +9.0 ps      11
+repair after global routing (released)      +5.6 ps      not read     +11.2 ps     0
+==========================================  ===========  ===========  ===========  ==============
+
+The released layout has the same slacks as the first route, and its 1.1 GHz
+figures come from run r13.
+
 3 Figures
 =========
 
