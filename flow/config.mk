@@ -54,7 +54,7 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 export SCAN_CHAIN_MAP         = $(PROJECT_DIR)/build/$(DESIGN_NAME)/scan/chains.txt
 
 # ------------------------------------------------------------------------------

@@ -43,6 +43,15 @@ proc source_port {iterm} {
     return [list "" 0]
 }
 
+# Unused spare flops have their clock and scan pins tied low until a
+# metal-only change uses them, so they are passed over by name. A used one
+# joins a chain in that change.
+proc unused_spare {inst} {
+    if {![regexp {^spare_([a-z][0-9]+)_dff[0-9]+$} [$inst getName] -> island]} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net ne "NULL" && [$net getName] eq "spare_${island}_lo"}
+}
+
 proc location {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -50,7 +59,7 @@ proc location {inst} {
 
 set flops {core {} cfg {}}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [unused_spare $inst]} continue
     set name [$inst getName]
     if {[string match *u_core_reset* $name] || [string match *u_cfg_reset* $name]} {
         utl::error FLW 20 "scan: reset synchronizer flop $name is a scan flop"
@@ -194,7 +203,7 @@ global_connect
 # Coverage
 # ------------------------------------------------------------------------------
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [unused_spare $inst]} continue
     if {![dict exists $stitched [$inst getName]]} {
         utl::error FLW 24 "scan: [$inst getName] is on no chain"
     }
