@@ -135,12 +135,17 @@ check_floorplan: place
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The case breaks the floorplan rules, so the check must fail on it. A crash
-# also exits 1, so the summary line must be there as well.
+# also exits 1, so the summary line must be there as well, and the spare
+# cell targets must each be among the misses.
 check_floorplan_case:
 	mkdir -p $(CI_DIR)
 	PLACED_DEF=$(FLOORPLAN_CASE)/placed.def FLOW_CONFIG=$(FLOORPLAN_CASE)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan_case.log 2>&1; test $$? -eq 1
 	grep -E '^check_floorplan: [0-9]+ misses' $(CI_DIR)/floorplan_case.log
+	for target in 'spare islands each hold' 'spare inputs all tied' 'spare cells clear' 'spare islands within' \
+	              'spare islands, two in each'; do \
+	  grep "^FAIL  $$target" $(CI_DIR)/floorplan_case.log || exit 1; \
+	done
 
 clean_flow:
 	rm -rf $(BUILD)

@@ -54,12 +54,19 @@ xcheck_case:
 scan_shift: $(FINAL_DEF)
 	scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(VERIFY)/scan_shift
 
-# Two elements of chain 3 swapped in the map, so the shift must fail.
+# Two elements of chain 3 swapped in the map, so the shift must fail. Then
+# the last register of chain 0 is left out of the map, so that the coverage
+# of the netlist's scan flops must fail.
 scan_case: $(FINAL_DEF)
 	mkdir -p $(VERIFY)/scan_case
 	awk -f $(SCAN_CASE)/swap.awk $(SCAN_CHAINS) > $(VERIFY)/scan_case/chains_swapped.txt
 	! scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(VERIFY)/scan_case/chains_swapped.txt \
 	  --out $(VERIFY)/scan_case/run
+	awk '$$1 == "0" { last = NR } { lines[NR] = $$0 } END { for (n = 1; n <= NR; n++) if (n != last) print lines[n] }' \
+	  $(SCAN_CHAINS) > $(VERIFY)/scan_case/chains_short.txt
+	! scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(VERIFY)/scan_case/chains_short.txt \
+	  --out $(VERIFY)/scan_case/short > $(VERIFY)/scan_case/short.log 2>&1
+	grep 'SCAN FAIL map: .* is on no chain' $(VERIFY)/scan_case/short.log
 
 # ------------------------------------------------------------------------------
 # Power of the bench windows

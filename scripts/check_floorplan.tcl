@@ -202,6 +202,184 @@ set share [expr {$cells ? 100.0 * $intruders / $cells : 0.0}]
 verdict [expr {$share <= 1.0}] [format "cells centred in an SRAM halo at most 1%% (%d, %.2f%%)" $intruders $share]
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Islands are named spare_<island>_<cell>: c for the control islands over the
+# loop, detector and register port, o for the others and p for those in the
+# SRAM pin channels.
+set control_mix {
+    inv0 INVx2 inv1 INVx2 inv2 INVx2 buf0 BUFx4
+    nand0 NAND2xp5 nand1 NAND2xp5 nand2 NAND2xp5 nand3 NAND2xp5
+    nor0 NOR2xp33 nor1 NOR2xp33 nor2 NOR2xp33 nor3 NOR2xp33
+    aoi0 AOI22xp5 aoi1 AOI22xp5 oai0 OAI22xp5 oai1 OAI22xp5 xor0 XOR2xp5 xor1 XOR2xp5
+    dff0 SDFHx1 dff1 SDFHx1 dff2 SDFHx1 dff3 SDFHx1 tielo TIELOx1 tiehi TIEHIx1
+}
+set other_mix {
+    inv0 INVx2 inv1 INVx2 buf0 BUFx4 nand0 NAND2xp5 nand1 NAND2xp5 nor0 NOR2xp33 nor1 NOR2xp33
+    aoi0 AOI22xp5 oai0 OAI22xp5 xor0 XOR2xp5 dff0 SDFHx1 dff1 SDFHx1 tielo TIELOx1 tiehi TIEHIx1
+}
+set reach_limit 20.0
+set control_reach 20.0
+
+set islands {}
+set spare_insts {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([cop][0-9]+)_([a-z]+[0-9]*)$} [$inst getName] -> island cell]} continue
+    dict set islands $island $cell [[$inst getMaster] getName]
+    lappend spare_insts $inst
+}
+set counts {c 0 o 0 p 0}
+foreach island [dict keys $islands] { dict incr counts [string index $island 0] }
+verdict [expr {[dict get $counts c] >= 8 && [dict get $counts o] + [dict get $counts p] >= 16}] \
+    [format "spare islands present (%d control, %d other, %d channel, %d cells)" \
+         [dict get $counts c] [dict get $counts o] [dict get $counts p] [llength $spare_insts]]
+
+# Mix and flavour of each island
+set wrong 0
+dict for {island cells} $islands {
+    set mix [expr {[string index $island 0] eq "c" ? $control_mix : $other_mix}]
+    set expected {}
+    dict for {cell stem} $mix { dict set expected $cell ${stem}_ASAP7_75t_L }
+    if {[lsort -stride 2 -index 0 $cells] ne [lsort -stride 2 -index 0 $expected]} {
+        if {$wrong < 10} { puts "      island $island holds [lsort [dict values $cells]]" }
+        incr wrong
+    }
+}
+verdict [expr {$wrong == 0}] "spare islands each hold their LVT mix ($wrong of [dict size $islands] wrong)"
+
+# Tied inputs: every input of a spare cell is on a net with a driver.
+set floating 0
+foreach inst $spare_insts {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+        set net [$iterm getNet]
+        set driven 0
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driven 1 }
+            }
+            if {[llength [$net getBTerms]] > 0} { set driven 1 }
+        }
+        if {!$driven} {
+            if {$floating < 10} { puts "      floating spare input [$inst getName]/[$mterm getName]" }
+            incr floating
+        }
+    }
+}
+verdict [expr {$floating == 0}] "spare inputs all tied ($floating floating)"
+
+# Keep-outs and island boxes
+set over 0
+set island_boxes {}
+foreach inst $spare_insts {
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]; set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]; set y1 [um [$box yMax]]
+    dict for {name edges} $boxes {
+        if {[overlaps $x0 $y0 $x1 $y1 $edges $halo]} {
+            if {$over < 10} { puts "      [$inst getName] over u_sram_$name or its halo" }
+            incr over
+        }
+    }
+    regexp {^spare_([cop][0-9]+)_} [$inst getName] -> island
+    if {[dict exists $island_boxes $island]} {
+        lassign [dict get $island_boxes $island] bx0 by0 bx1 by1
+        dict set island_boxes $island [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] \
+                                            [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+    } else {
+        dict set island_boxes $island [list $x0 $y0 $x1 $y1]
+    }
+}
+verdict [expr {$over == 0}] "spare cells clear of every SRAM and halo ($over over)"
+
+proc box_distance {x y box} {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
+    expr {$dx + $dy}
+}
+
+proc nearest_island {x y island_boxes {prefix ""}} {
+    set nearest ""
+    dict for {island box} $island_boxes {
+        if {$prefix ne "" && ![string match $prefix* $island]} continue
+        set distance [box_distance $x $y $box]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    return $nearest
+}
+
+# Each pin channel holds two islands of its own.
+set channel_misses 0
+foreach {west east} {p0 t0 t1 t2 p1 t3 t4 t5} {
+    if {![dict exists $boxes $west] || ![dict exists $boxes $east]} continue
+    set left  [expr {[lindex [dict get $boxes $west] 2] + $halo}]
+    set right [expr {[lindex [dict get $boxes $east] 0] - $halo}]
+    set bottom [lindex [dict get $boxes $west] 1]
+    set top    [lindex [dict get $boxes $west] 3]
+    set inside 0
+    dict for {island box} $island_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 >= $left - 0.001 && $x1 <= $right + 0.001 && $y0 >= $bottom && $y1 <= $top} { incr inside }
+    }
+    if {$inside != 2} {
+        puts "      channel u_sram_$west to u_sram_$east holds $inside islands"
+        incr channel_misses
+    }
+}
+verdict [expr {$channel_misses == 0}] "spare islands, two in each SRAM pin channel ($channel_misses channels wrong)"
+
+# Reach: every standard cell within the limit of an island, Manhattan from
+# the cell's centre to the island's box. A cell that global placement left
+# over an SRAM or its halo is passed over, since legalization moves it out
+# (the count of those is held above). Control islands lie over the registers
+# of the loop, detector and register port.
+set worst 0.0
+set worst_cell ""
+set control_registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set name [$inst getName]
+    if {[string match spare_* $name]} continue
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    if {[$master isSequential] && [regexp {^u_(loop|detector|regcore|regport)\.} $name]} {
+        lappend control_registers [list $x $y]
+    }
+    set in_keep_out 0
+    dict for {macro edges} $boxes {
+        if {[overlaps $x $y $x $y $edges $halo]} { set in_keep_out 1 }
+    }
+    if {$in_keep_out} continue
+    set distance [nearest_island $x $y $island_boxes]
+    if {$distance eq ""} { set distance 1e9 }
+    if {$distance > $worst} {
+        set worst $distance
+        set worst_cell $name
+    }
+}
+verdict [expr {$worst <= $reach_limit}] [format "spare islands within %.0f um of every standard cell (farthest %.1f um, %s)" \
+                                          $reach_limit $worst $worst_cell]
+
+set far_control 0
+dict for {island box} $island_boxes {
+    if {![string match c* $island]} continue
+    set nearest ""
+    foreach point $control_registers {
+        set distance [box_distance {*}$point $box]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq "" || $nearest > $control_reach} {
+        puts "      control island $island is not within $control_reach um of a control register"
+        incr far_control
+    }
+}
+verdict [expr {$far_control == 0}] "spare control islands over the loop, detector and register port ($far_control far)"
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 set die_width  [um [$die xMax]]

@@ -33,7 +33,39 @@ proc verdict {ok text} {
 # Constraints
 # ------------------------------------------------------------------------------
 verdict [check_setup -unconstrained_endpoints] "no unconstrained endpoint"
-verdict [check_setup -no_clock -multiple_clock -loops -generated_clocks] "every register clocked, no loop"
+verdict [check_setup -multiple_clock -loops -generated_clocks] "no register with two clocks, no loop"
+
+# Unused spare flops have their clock tied low until a metal-only change
+# uses them, so they are passed over by name. Every other register must be
+# clocked.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked_report [sta::redirect_string_end]
+set unclocked 0
+set spares 0
+set listed 0
+set unread 0
+foreach line [split $unclocked_report \n] {
+    set pin [string trim $line]
+    if {$pin eq ""} continue
+    if {[regexp {There are ([0-9]+) unclocked register/latch pins} $pin -> listed]} continue
+    if {![regexp {^(\S+)/(\S+)$} $pin -> name pin_name]} {
+        incr unread
+        puts "unread line of the unclocked report: $pin"
+        continue
+    }
+    if {[regexp {^spare_([a-z][0-9]+)_dff[0-9]+$} $name -> island]} {
+        set net [[[$block findInst $name] findITerm $pin_name] getNet]
+        if {$net ne "NULL" && [$net getName] eq "spare_${island}_lo"} {
+            incr spares
+            continue
+        }
+    }
+    incr unclocked
+    if {$unclocked <= 10} { puts "unclocked register pin $pin" }
+}
+verdict [expr {$unread == 0 && $listed == $unclocked + $spares}] "unclocked report read ($listed pins listed, $unread lines unread)"
+verdict [expr {$unclocked == 0}] "every register clocked ($unclocked unclocked, $spares unused spare flop pins passed over)"
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -47,6 +47,32 @@ def map_faults(chains):
     return faults
 
 
+# Every scan flop of the netlist must be on a chain. Unused spare flops
+# have their clock tied low until a metal-only change uses them, and are
+# passed over by name; a used spare flop is on a chain like any other.
+SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|[\w$.\[\]]+)\s*\((.*?)\);", re.M | re.S)
+
+
+def coverage_faults(netlist, chains):
+    on_chain = {member[1] for members in chains.values() for member in members}
+    faults = []
+    flops = 0
+    spares = 0
+    for master, name, pins in SCAN_FLOP.findall(open(netlist).read()):
+        name = name.lstrip("\\")
+        flops += 1
+        spare = re.fullmatch(r"spare_([a-z][0-9]+)_dff[0-9]+", name)
+        clock = re.search(r"\.CLK\(\s*(\\\S+|[^\s)]+)\s*\)", pins)
+        if spare and clock and clock.group(1) == f"spare_{spare.group(1)}_lo":
+            spares += 1
+            continue
+        if name not in on_chain:
+            faults.append(f"{name} is on no chain")
+    if flops == 0:
+        faults.append(f"no scan flop found in {netlist}")
+    return faults, flops, spares
+
+
 # ASAP7 scan flops have QN only, so a register's value is the complement
 # of that pin, and scan_out shows the complement of the last register.
 def register(instance):
@@ -168,6 +194,7 @@ def testbench(chains, cycles, seed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", type=int, default=64)
@@ -175,10 +202,13 @@ def main():
 
     chains = read_map(arguments.chains)
     faults = map_faults(chains)
-    for fault in faults:
+    uncovered, flops, spares = coverage_faults(arguments.netlist, chains)
+    faults += uncovered
+    for fault in faults[:20]:
         print(f"SCAN FAIL map: {fault}")
     if faults:
         return 1
+    print(f"scan_shift: {flops - spares} scan flops, all on chains; {spares} unused spare flops passed over")
 
     longest = max(len(members) for members in chains.values())
     with open(arguments.out, "w") as out:

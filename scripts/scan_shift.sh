@@ -24,7 +24,7 @@ done
 mkdir -p "$out"
 
 scripts/sim_models.sh "$out/models" "$netlist" > "$out/models.log"
-python3 scripts/scan_shift.py --chains "$chains" --out "$out/scan_tb.sv"
+python3 scripts/scan_shift.py --chains "$chains" --netlist "$netlist" --out "$out/scan_tb.sv"
 
 list=$out/files.f
 printf '%s\n' "$out/models/cells.v" "$out/models/sram.v" "$netlist" "$out/scan_tb.sv" > "$list"
