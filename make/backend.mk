@@ -132,7 +132,10 @@ signoff-layout: $(FINAL_GDS)
 # ------------------------------------------------------------------------------
 IMAGE_DIR     := $(BUILD)/image
 
+# The spare islands are marked white on the picture.
 layout_image: $(FINAL_DEF)
 	mkdir -p $(IMAGE_DIR)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL_DEF) \
-	  IMAGE_OUT=$(IMAGE_DIR)/layout.png $(OPENROAD) scripts/layout_image.tcl > $(IMAGE_DIR)/layout_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL_DEF) IMAGE_BOXES=$(IMAGE_DIR)/islands.txt \
+	  IMAGE_OUT=$(IMAGE_DIR)/layout_plain.png $(OPENROAD) scripts/layout_image.tcl > $(IMAGE_DIR)/layout_image.log 2>&1
+	python3 scripts/image_marks.py --png $(IMAGE_DIR)/layout_plain.png --boxes $(IMAGE_DIR)/islands.txt \
+	  --out $(IMAGE_DIR)/layout.png
