@@ -1262,6 +1262,107 @@ module recanati_tr_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Run: core_reset, reset in the SRAM cycle of a store read
+  // ------------------------------------------------------------------------
+
+  // The cycle in which a request reaches the core follows the phase of
+  // clk_cfg, which hardly moves at 833 ps, so a sweep of reset delays can
+  // miss the SRAM cycle. The reset is asserted instead in the cycle before
+  // the access, found from the reference's request synchronizer, and is
+  // then synchronized in the SRAM cycle (late 0) or in the cycle after it
+  // (late 1), when the read has completed.
+  task automatic store_read_reset(input int late, input int cycles);
+    logic [63:0] value;
+    logic [63:0] word;
+    logic [11:0] address;
+    longint      cut_cycle;
+    bit          found;
+    bit          in_sram_cycle;
+    bit          ack_in_reset;
+    bit          reset_seen;
+    bit          done_before_reset;
+    int          repeat_since_reset;
+    int          waited;
+
+    address = store_address(SRAM_P0, 30);
+    value   = {junk(), junk()};
+    store_write(SRAM_P0, 30, value);
+    found              = 1'b0;
+    in_sram_cycle      = 1'b0;
+    ack_in_reset       = 1'b0;
+    reset_seen         = 1'b0;
+    done_before_reset  = 1'b0;
+    cut_cycle          = -1;
+    repeat_since_reset = -1;
+    fork
+      store_read(SRAM_P0, 30, word);
+      begin
+        waited = 0;
+        while (!found && waited < ACK_TIMEOUT) begin
+          @(posedge clk_core);
+          #(core_drive_ns / 2.0);
+          waited++;
+          found = u_reference.req_meta === 1'b1 && u_reference.req_sync === 1'b0 &&
+                  u_reference.held_addr === address && u_reference.held_write === 1'b0;
+        end
+        if (found) begin
+          repeat (late) begin
+            @(posedge clk_core);
+            #(core_drive_ns / 2.0);
+          end
+          core_rst_n = 1'b0;
+          repeat (cycles) begin
+            @(posedge clk_core);
+            #(core_drive_ns / 2.0);
+            if (u_reference.core_rst === 1'b1 && u_reference.core_busy === 1'b1) begin
+              in_sram_cycle = 1'b1;
+              cut_cycle     = u_reference.access_cycle;
+            end
+            if (u_reference.core_rst === 1'b1 && !reset_seen) begin
+              reset_seen        = 1'b1;
+              done_before_reset = u_reference.core_ack === 1'b1;
+            end
+            if (cfg_ack === 1'b1) begin
+              ack_in_reset = 1'b1;
+            end
+          end
+          core_rst_n = 1'b1;
+
+          // the access that follows the reset
+          waited = 0;
+          while (in_sram_cycle && u_reference.access_cycle == cut_cycle && waited < ACK_TIMEOUT) begin
+            core_wait(1);
+            waited++;
+          end
+          repeat_since_reset = u_reference.access_since_reset;
+        end
+      end
+    join
+
+    // checks
+    if (!found) begin
+      fail("core_reset: the store read did not reach the core");
+    end
+    if (word !== value) begin
+      fail($sformatf("core_reset: store read with the reset %0d cycles after its SRAM cycle gives %h, expected %h",
+                     late, word, value));
+    end
+    if (late == 0) begin
+      if (!in_sram_cycle) begin
+        fail("core_reset: the reset missed the SRAM cycle of the store read");
+      end
+      if (ack_in_reset) begin
+        fail("core_reset: store read cut in its SRAM cycle acknowledged during the reset");
+      end
+      if (repeat_since_reset != 0) begin
+        fail($sformatf("core_reset: cut store read repeated %0d cycles after the reset ended", repeat_since_reset));
+      end
+    end else if (!done_before_reset) begin
+      fail("core_reset: the store read had not completed when the reset took effect");
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run: core_reset
   // ------------------------------------------------------------------------
 
@@ -1317,6 +1418,12 @@ module recanati_tr_tb;
         fail($sformatf("core_reset: read cut at cycle %0d gives %h, expected %h", delay, word, value));
       end
     end
+
+    // reset in and just after the SRAM cycle of a store read, long and short
+    store_read_reset(0, 32);
+    store_read_reset(0, 2);
+    store_read_reset(1, 32);
+    store_read_reset(1, 2);
     write_channel_set(60, 1'b0, 0, 0, 0);
 
     // a set load during reset is ignored, one after it takes effect
