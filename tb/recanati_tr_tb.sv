@@ -387,7 +387,7 @@ module recanati_tr_tb;
     if (got !== expected) begin
       mismatches++;
       if (mismatches <= REPORT_LIMIT) begin
-        $display("MISMATCH %0t ns cycle %0d port %s got %h expected %h", $time, cycle, port, got, expected);
+        $display("MISMATCH %0.3f ns cycle %0d port %s got %h expected %h", $realtime, cycle, port, got, expected);
       end
       if (mismatches == 1) begin
         first_failure = $sformatf("%s at cycle %0d", port, cycle);
