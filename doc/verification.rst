@@ -38,7 +38,8 @@ freq         +2000 ppm with empty slots, decisions against the symbols with no  
 store        every word of every SRAM, shared prior word, set loads against      R1, R3, R7,
              firmware accesses cycle by cycle, dual, single and dual again       S1
 core_reset   core reset between staged halves and at each cycle of a write and   R4, S3, S4
-             a read, access in the first cycle after reset
+             a read, a store read with the reset in its SRAM cycle and in the
+             cycle after it, access in the first cycle after reset
 cfg_reset    configuration reset at each cycle of a write and a read, access in  S5
              the first cycle after reset
 latency      model copies of loop delay 12 to 16 at the extreme window           R6
@@ -276,16 +277,63 @@ mutants, control, with the gate bench  19 of 20            18 of 20
 
 The draw follows the RTL, which gained the lock-loss logic, so it differs
 from that of section 2. The survivors of ``prior_sum[3]`` and of the reset
-value of ``sym3_q`` are those of section 2. One survivor is new, and only
-in the 1.2 GHz grade:
+value of ``sym3_q`` are those of section 2. The third survivor of the 1.2 GHz
+grade, the core reset term of ``read_done`` stuck at 0 (rtl/rtr_regport_core.sv
+line 90), is caught by the bench of release 2.1 (section 6).
 
-rtl/rtr_regport_core.sv line 90 (core reset stuck at 0 in ``read_done``)
-   A store read that is in flight when the core reset is asserted then
-   completes in the reset cycle and raises the acknowledge, where the
-   specified design waits for the reset to end. The 1.1 GHz grade's runs
-   catch the mutant. The core_reset run asserts the reset at each cycle of a
-   read, but at 833 ps the register port's accesses reach the core in other
-   cycles than at 909 ps, which is taken to be why no store read then has
-   the reset in its SRAM cycle. That cause was reasoned, not traced. The bench is fixed for this release, so the better test
-   (a store read with the reset in its SRAM cycle at both periods) is open
-   and listed in the release note.
+6 Release 2.1
+=============
+
+Release 2.1 changes the testbench only. The RTL and the reference model are
+those of release 2.0. The core_reset run gains a store read whose SRAM cycle
+falls in a core reset, because run r13 left the core reset term of
+``read_done`` unchecked in the 1.2 GHz grade. The run's sweep of store reads
+counts its reset delays from a clk_cfg edge, and a trace of the reference
+model shows that its earliest reset is synchronized in the SRAM cycle at
+909 ps, but one cycle after it at 833 ps, where the read has completed. The
+bench already has the twelve runs that the sign-off command allows, so the
+test is part of the core_reset run, and the gate bench runs it too.
+
+The new step finds the store read one cycle before it reaches the core, from
+the request synchronizer of the reference model, and asserts ``core_rst_n``
+in that cycle. The synchronized reset then covers the SRAM cycle at either
+clock period, and the step fails if the reference shows that it did not. The
+specification requires that such a read is carried out again after the reset,
+so the step checks that ``cfg_ack`` stays low while the reset is asserted,
+that the read is repeated in the first cycle after the reset and that it
+returns the word written. With the reset one cycle later the read has
+completed, and it must be acknowledged with its data. Each case runs with a
+reset of 32 cycles and one of 2 cycles. A design that completes the read in
+the reset cycle raises ``cfg_ack`` during a reset of 32 cycles, and its
+acknowledge differs from the reference in both cases.
+
+The results of the bench run of release 2.1 (signoff --only
+bench,coverage,mutants) on commit 92cb7d8 are given in the following table.
+
+=====================================  ==================  ==================
+Figure                                 1.1 GHz grade       1.2 GHz grade
+=====================================  ==================  ==================
+bench runs                             12 of 12 pass       12 of 12 pass
+line coverage                          476 of 476, 100.0%  476 of 476, 100.0%
+branch coverage                        175 of 175, 100.0%  175 of 175, 100.0%
+mutants, all, main bench alone         29 of 30            29 of 30
+mutants, all, with the gate bench      29 of 30            29 of 30
+mutants, control, main bench alone     17 of 20            17 of 20
+mutants, control, with the gate bench  19 of 20            19 of 20
+=====================================  ==================  ==================
+
+The ``read_done`` mutant (number 101, in the control draw) is caught at both
+grades by the core_reset run, which reports the acknowledge during the reset.
+One mutant of the draw over all modules, the core reset term of the lock
+detector's gate enable ``lock_enable`` (rtl/rtr_loop.sv line 96), was proved
+to change no output and was replaced. The two mutants that only the gate
+bench catches are the clock gating mutants of section 2. Two mutants survive
+at both grades, for the reasons given in section 2:
+
+* ``prior_sum[3]`` stuck at 0 (rtl/rtr_loop.sv line 214), in the draw over
+  all modules;
+* the reset value of ``sym3_q`` inverted (rtl/rtr_reader.sv line 102), in the
+  control draw.
+
+The run leaves out the gate-level runs on the netlists and every other check
+of the sign-off command.
