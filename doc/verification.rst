@@ -92,7 +92,7 @@ core_reset  core reset during reads and accesses
 cfg_reset   configuration reset during accesses
 ==========  ================================================================
 
-The eleven runs of the main bench take about 4 s of simulation together, and
+The twelve runs of the main bench take about 3 s of simulation together, and
 the five runs of the gate bench about 0.6 s.
 
 2 Mutants
@@ -308,7 +308,7 @@ the reset cycle raises ``cfg_ack`` during a reset of 32 cycles, and its
 acknowledge differs from the reference in both cases.
 
 The results of the bench run of release 2.1 (signoff --only
-bench,coverage,mutants) on commit 92cb7d8 are given in the following table.
+bench,coverage,mutants) on commit 14e7317 are given in the following table.
 
 =====================================  ==================  ==================
 Figure                                 1.1 GHz grade       1.2 GHz grade
