@@ -135,10 +135,10 @@ proc in_macro_zone {x y} {
 # Control logic region
 # ------------------------------------------------------------------------------
 # The registers of the loop, detector and register port mark where a late
-# change is most likely. Their spread after global placement, without the
-# outer 5% at each side, is the region of the denser grid.
-set xs {}
-set ys {}
+# change is most likely. Their spread after global placement is the region
+# of the denser grid, and a point of that grid takes an island only where
+# one of them lies within 10 um.
+set ::control_points {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} continue
     set name [$inst getName]
@@ -148,26 +148,31 @@ foreach inst [$block getInsts] {
     }
     if {!$match} continue
     set box [$inst getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend ::control_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-if {[llength $xs] < 100} {
-    utl::error FLW 80 "spares: only [llength $xs] registers of the loop, detector and register port found"
+if {[llength $::control_points] < 100} {
+    utl::error FLW 80 "spares: only [llength $::control_points] registers of the loop, detector and register port found"
 }
 
-proc quantile {values fraction} {
-    set sorted [lsort -integer $values]
-    lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
-}
-set region [list [quantile $xs 0.05] [quantile $ys 0.05] [quantile $xs 0.95] [quantile $ys 0.95]]
+set xs [lsort -integer [lmap point $::control_points {lindex $point 0}]]
+set ys [lsort -integer [lmap point $::control_points {lindex $point 1}]]
+set ::control_region [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
 puts [format "Spares: control region %.1f %.1f %.1f %.1f um from %d registers" \
-          {*}[lmap value $region {um $value}] [llength $xs]]
+          {*}[lmap value $::control_region {um $value}] [llength $::control_points]]
 
 proc in_region {x y} {
     lassign $::control_region x0 y0 x1 y1
     expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
-set ::control_region $region
+
+proc near_control {x y} {
+    set reach [dbu 10.0]
+    foreach point $::control_points {
+        lassign $point px py
+        if {abs($px - $x) + abs($py - $y) <= $reach} { return 1 }
+    }
+    return 0
+}
 
 # ------------------------------------------------------------------------------
 # Island places
@@ -189,8 +194,8 @@ proc lattice {x0 y0 x1 y1 pitch} {
 
 set core [$block getCoreArea]
 set targets {}
-foreach point [lattice {*}$region $control_pitch] {
-    if {![in_macro_zone {*}$point]} { lappend targets [list control {*}$point] }
+foreach point [lattice {*}$::control_region $control_pitch] {
+    if {![in_macro_zone {*}$point] && [near_control {*}$point]} { lappend targets [list control {*}$point] }
 }
 foreach point [lattice [$core xMin] [$core yMin] [$core xMax] [$core yMax] $other_pitch] {
     if {![in_macro_zone {*}$point] && ![in_region {*}$point]} { lappend targets [list other {*}$point] }

@@ -54,14 +54,16 @@ xcheck_case:
 scan_shift: $(FINAL_DEF)
 	scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(VERIFY)/scan_shift
 
-# Two elements of chain 3 swapped in the map, so the shift must fail. Then
-# the last register of chain 0 is left out of the map, so that the coverage
-# of the netlist's scan flops must fail.
+# Two elements of chain 3 swapped in the map, so the shift must fail there,
+# and a simulator that does not run fails the case too. Then the last
+# register of chain 0 is left out of the map, so that the coverage of the
+# netlist's scan flops must fail.
 scan_case: $(FINAL_DEF)
 	mkdir -p $(VERIFY)/scan_case
 	awk -f $(SCAN_CASE)/swap.awk $(SCAN_CHAINS) > $(VERIFY)/scan_case/chains_swapped.txt
 	! scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(VERIFY)/scan_case/chains_swapped.txt \
 	  --out $(VERIFY)/scan_case/run
+	grep '^SCAN FAIL chain 3 position' $(VERIFY)/scan_case/run/scan_shift.log
 	awk '$$1 == "0" { last = NR } { lines[NR] = $$0 } END { for (n = 1; n <= NR; n++) if (n != last) print lines[n] }' \
 	  $(SCAN_CHAINS) > $(VERIFY)/scan_case/chains_short.txt
 	! scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(VERIFY)/scan_case/chains_short.txt \

@@ -219,7 +219,7 @@ set other_mix {
     aoi0 AOI22xp5 oai0 OAI22xp5 xor0 XOR2xp5 dff0 SDFHx1 dff1 SDFHx1 tielo TIELOx1 tiehi TIEHIx1
 }
 set reach_limit 20.0
-set control_reach 20.0
+set control_reach 14.0
 
 set islands {}
 set spare_insts {}
@@ -230,7 +230,7 @@ foreach inst [$block getInsts] {
 }
 set counts {c 0 o 0 p 0}
 foreach island [dict keys $islands] { dict incr counts [string index $island 0] }
-verdict [expr {[dict get $counts c] >= 8 && [dict get $counts o] + [dict get $counts p] >= 16}] \
+verdict [expr {[dict get $counts c] >= 10 && [dict get $counts o] >= 14 && [dict get $counts p] == 8}] \
     [format "spare islands present (%d control, %d other, %d channel, %d cells)" \
          [dict get $counts c] [dict get $counts o] [dict get $counts p] [llength $spare_insts]]
 
@@ -247,27 +247,30 @@ dict for {island cells} $islands {
 }
 verdict [expr {$wrong == 0}] "spare islands each hold their LVT mix ($wrong of [dict size $islands] wrong)"
 
-# Tied inputs: every input of a spare cell is on a net with a driver.
+# Tied inputs: before any metal-only change every input of a spare cell is
+# on a net that its own island's tie cell drives.
 set floating 0
 foreach inst $spare_insts {
+    regexp {^spare_([cop][0-9]+)_} [$inst getName] -> island
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
         set net [$iterm getNet]
-        set driven 0
+        set tied 0
         if {$net ne "NULL"} {
             foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} { set driven 1 }
+                if {![$other isOutputSignal]} continue
+                set driver [[$other getInst] getName]
+                if {$driver eq "spare_${island}_tielo" || $driver eq "spare_${island}_tiehi"} { set tied 1 }
             }
-            if {[llength [$net getBTerms]] > 0} { set driven 1 }
         }
-        if {!$driven} {
-            if {$floating < 10} { puts "      floating spare input [$inst getName]/[$mterm getName]" }
+        if {!$tied} {
+            if {$floating < 10} { puts "      spare input [$inst getName]/[$mterm getName] not on its island's tie" }
             incr floating
         }
     }
 }
-verdict [expr {$floating == 0}] "spare inputs all tied ($floating floating)"
+verdict [expr {$floating == 0}] "spare inputs all tied to their island's tie cells ($floating not)"
 
 # Keep-outs and island boxes
 set over 0
@@ -292,6 +295,18 @@ foreach inst $spare_insts {
     }
 }
 verdict [expr {$over == 0}] "spare cells clear of every SRAM and halo ($over over)"
+
+# An island is two rows of at most 6 um, so that its box stands for its
+# cells in the reach below.
+set loose 0
+dict for {island box} $island_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 > 6.0 || $y1 - $y0 > 0.541} {
+        if {$loose < 10} { puts [format "      island %s spans %.2f x %.2f um" $island [expr {$x1 - $x0}] [expr {$y1 - $y0}]] }
+        incr loose
+    }
+}
+verdict [expr {$loose == 0}] "spare islands each within two rows and 6 um ($loose spread)"
 
 proc box_distance {x y box} {
     lassign $box x0 y0 x1 y1
@@ -333,8 +348,9 @@ verdict [expr {$channel_misses == 0}] "spare islands, two in each SRAM pin chann
 # Reach: every standard cell within the limit of an island, Manhattan from
 # the cell's centre to the island's box. A cell that global placement left
 # over an SRAM or its halo is passed over, since legalization moves it out
-# (the count of those is held above). Control islands lie over the registers
-# of the loop, detector and register port.
+# (the count of those is held above). The registers of the loop, detector
+# and register port must lie within the control grid's pitch of a control
+# island.
 set worst 0.0
 set worst_cell ""
 set control_registers {}
@@ -365,19 +381,16 @@ verdict [expr {$worst <= $reach_limit}] [format "spare islands within %.0f um of
                                           $reach_limit $worst $worst_cell]
 
 set far_control 0
-dict for {island box} $island_boxes {
-    if {![string match c* $island]} continue
-    set nearest ""
-    foreach point $control_registers {
-        set distance [box_distance {*}$point $box]
-        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-    }
-    if {$nearest eq "" || $nearest > $control_reach} {
-        puts "      control island $island is not within $control_reach um of a control register"
-        incr far_control
-    }
+set worst_control 0.0
+foreach point $control_registers {
+    set distance [nearest_island {*}$point $island_boxes c]
+    if {$distance eq ""} { set distance 1e9 }
+    if {$distance > $control_reach} { incr far_control }
+    set worst_control [expr {max($worst_control, $distance)}]
 }
-verdict [expr {$far_control == 0}] "spare control islands over the loop, detector and register port ($far_control far)"
+verdict [expr {[llength $control_registers] > 0 && $far_control == 0}] \
+    [format "loop, detector and register port registers within %.0f um of a control island (%d of %d farther, farthest %.1f um)" \
+         $control_reach $far_control [llength $control_registers] $worst_control]
 
 # ------------------------------------------------------------------------------
 # Pins

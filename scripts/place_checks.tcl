@@ -35,9 +35,24 @@ proc verdict {ok text} {
 verdict [check_setup -unconstrained_endpoints] "no unconstrained endpoint"
 verdict [check_setup -multiple_clock -loops -generated_clocks] "no register with two clocks, no loop"
 
-# Unused spare flops have their clock tied low until a metal-only change
-# uses them, so they are passed over by name. Every other register must be
-# clocked.
+# Unused spare flops have their clock, data and scan pins tied low and their
+# output open until a metal-only change uses them, so they are passed over by
+# name. Every other register must be clocked, and every unused spare flop must
+# be in the report.
+proc unused_spare {inst} {
+    if {![regexp {^spare_([a-z][0-9]+)_dff[0-9]+$} [$inst getName] -> island]} { return 0 }
+    foreach pin {CLK D SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne "spare_${island}_lo"} { return 0 }
+    }
+    expr {[[$inst findITerm QN] getNet] eq "NULL"}
+}
+
+set unused_spares 0
+foreach inst [$block getInsts] {
+    if {[unused_spare $inst]} { incr unused_spares }
+}
+
 sta::redirect_string_begin
 check_setup -verbose -no_clock
 set unclocked_report [sta::redirect_string_end]
@@ -54,17 +69,16 @@ foreach line [split $unclocked_report \n] {
         puts "unread line of the unclocked report: $pin"
         continue
     }
-    if {[regexp {^spare_([a-z][0-9]+)_dff[0-9]+$} $name -> island]} {
-        set net [[[$block findInst $name] findITerm $pin_name] getNet]
-        if {$net ne "NULL" && [$net getName] eq "spare_${island}_lo"} {
-            incr spares
-            continue
-        }
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $pin_name eq "CLK" && [unused_spare $inst]} {
+        incr spares
+        continue
     }
     incr unclocked
     if {$unclocked <= 10} { puts "unclocked register pin $pin" }
 }
-verdict [expr {$unread == 0 && $listed == $unclocked + $spares}] "unclocked report read ($listed pins listed, $unread lines unread)"
+verdict [expr {$unread == 0 && $listed == $unclocked + $spares && $spares == $unused_spares}] \
+    "unclocked report read ($listed pins listed, $unread lines unread, $spares of $unused_spares unused spare flops)"
 verdict [expr {$unclocked == 0}] "every register clocked ($unclocked unclocked, $spares unused spare flop pins passed over)"
 
 # ------------------------------------------------------------------------------

@@ -47,10 +47,21 @@ def map_faults(chains):
     return faults
 
 
-# Every scan flop of the netlist must be on a chain. Unused spare flops
-# have their clock tied low until a metal-only change uses them, and are
-# passed over by name; a used spare flop is on a chain like any other.
+# Every scan flop of the netlist must be on a chain. Unused spare flops have
+# their clock, data and scan pins tied low and their output open until a
+# metal-only change uses them, and are passed over by name; a used spare flop
+# is on a chain like any other.
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|[\w$.\[\]]+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s)]*)\s*\)")
+
+
+def unused_spare(name, pins):
+    spare = re.fullmatch(r"spare_([a-z][0-9]+)_dff[0-9]+", name)
+    if not spare:
+        return False
+    connections = dict(PIN.findall(pins))
+    tie = f"spare_{spare.group(1)}_lo"
+    return all(connections.get(pin) == tie for pin in ("CLK", "D", "SE", "SI")) and not connections.get("QN")
 
 
 def coverage_faults(netlist, chains):
@@ -61,9 +72,7 @@ def coverage_faults(netlist, chains):
     for master, name, pins in SCAN_FLOP.findall(open(netlist).read()):
         name = name.lstrip("\\")
         flops += 1
-        spare = re.fullmatch(r"spare_([a-z][0-9]+)_dff[0-9]+", name)
-        clock = re.search(r"\.CLK\(\s*(\\\S+|[^\s)]+)\s*\)", pins)
-        if spare and clock and clock.group(1) == f"spare_{spare.group(1)}_lo":
+        if unused_spare(name, pins):
             spares += 1
             continue
         if name not in on_chain:

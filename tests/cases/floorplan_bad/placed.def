@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 160164 110160 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 2886 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 107730 N DO 2886 BY 1 STEP 54 0 ;
-COMPONENTS 12 ;
+COMPONENTS 13 ;
     - u_store.u_sram_p0.u_macro fakeram_256x64 + FIXED ( 72900 66000 ) FN ;
     - u_store.u_sram_t0.u_macro fakeram_256x64 + FIXED ( 97632 66000 ) N ;
     - u_store.u_sram_t1.u_macro fakeram_256x64 + FIXED ( 116532 66000 ) FN ;
@@ -19,6 +19,7 @@ COMPONENTS 12 ;
     - near_sram INVx1_ASAP7_75t_L + PLACED ( 97000 20000 ) N ;
     - spare_c01_inv0 INVx2_ASAP7_75t_L + FIXED ( 98000 30000 ) N ;
     - spare_o01_nand0 NAND2xp5_ASAP7_75t_R + FIXED ( 20000 50000 ) N ;
+    - spare_c01_tielo TIELOx1_ASAP7_75t_L + FIXED ( 20000 60000 ) N ;
 END COMPONENTS
 PINS 3 ;
     - adc_a_data[0] + NET adc_a_data[0] + DIRECTION INPUT + USE SIGNAL
