@@ -43,17 +43,9 @@ proc source_port {iterm} {
     return [list "" 0]
 }
 
-# Unused spare flops have their clock, data and scan pins tied low and their
-# output open until a metal-only change uses them, so they are passed over by
-# name. A used one joins a chain in that change.
-proc unused_spare {inst} {
-    if {![regexp {^spare_([a-z][0-9]+)_dff[0-9]+$} [$inst getName] -> island]} { return 0 }
-    foreach pin {CLK D SE SI} {
-        set net [[$inst findITerm $pin] getNet]
-        if {$net eq "NULL" || [$net getName] ne "spare_${island}_lo"} { return 0 }
-    }
-    expr {[[$inst findITerm QN] getNet] eq "NULL"}
-}
+# Unused spare flops are passed over by name; a used one joins a chain in the
+# metal-only change that uses it.
+source [file join [file dirname [info script]] spare_unused.tcl]
 
 proc location {inst} {
     set box [$inst getBBox]

@@ -10,7 +10,7 @@ FINAL_DEF     := $(RESULTS)/6_final.def
 FINAL_GDS     := $(RESULTS)/6_final.gds
 
 # The stitch and spare cell hooks run inside global placement.
-PLACE_INPUTS  += flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
+PLACE_INPUTS  += flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_unused.tcl flow/spare_cells.tcl
 
 CTS_INPUTS    := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC_FILES)
 GRT_INPUTS    := flow/config.mk flow/global_route.tcl flow/global_route_post.tcl

@@ -35,18 +35,9 @@ proc verdict {ok text} {
 verdict [check_setup -unconstrained_endpoints] "no unconstrained endpoint"
 verdict [check_setup -multiple_clock -loops -generated_clocks] "no register with two clocks, no loop"
 
-# Unused spare flops have their clock, data and scan pins tied low and their
-# output open until a metal-only change uses them, so they are passed over by
-# name. Every other register must be clocked, and every unused spare flop must
-# be in the report.
-proc unused_spare {inst} {
-    if {![regexp {^spare_([a-z][0-9]+)_dff[0-9]+$} [$inst getName] -> island]} { return 0 }
-    foreach pin {CLK D SE SI} {
-        set net [[$inst findITerm $pin] getNet]
-        if {$net eq "NULL" || [$net getName] ne "spare_${island}_lo"} { return 0 }
-    }
-    expr {[[$inst findITerm QN] getNet] eq "NULL"}
-}
+# Unused spare flops are passed over by name. Every other register must be
+# clocked, and every unused spare flop must be in the report.
+source [file join [file dirname [info script]] .. flow spare_unused.tcl]
 
 set unused_spares 0
 foreach inst [$block getInsts] {
