@@ -300,9 +300,12 @@ in that cycle. The synchronized reset then covers the SRAM cycle at either
 clock period, and the step fails if the reference shows that it did not. The
 specification requires that such a read is carried out again after the reset,
 so the step checks that ``cfg_ack`` stays low while the reset is asserted,
-that the read is repeated in the first cycle after the reset and that it
-returns the word written. With the reset one cycle later the read has
-completed, and it must be acknowledged with its data. Each case runs with a
+that the reference repeats the read in the first cycle after the reset and
+that the read returns the word written. The design's acknowledge and read
+data are held to the reference cycle by cycle by the bench's port
+comparison, which is what catches a design that repeats the read a cycle
+late. With the reset one cycle later the read has completed, and it must be
+acknowledged with its data. Each case runs with a
 reset of 32 cycles and one of 2 cycles. A design that completes the read in
 the reset cycle raises ``cfg_ack`` during a reset of 32 cycles, and its
 acknowledge differs from the reference in both cases.
