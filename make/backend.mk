@@ -17,7 +17,7 @@ GRT_INPUTS    := flow/config.mk flow/global_route.tcl flow/global_route_post.tcl
 ROUTE_INPUTS  := flow/config.mk
 FINAL_INPUTS  := flow/config.mk flow/final_report.tcl
 
-.PHONY: detail_place cts grt route final gds clock_report path_report signoff-layout layout_image
+.PHONY: detail_place cts grt route final gds clock_report spare_report path_report signoff-layout layout_image
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -110,6 +110,20 @@ clock_report: $(FINAL_DEF)
 	    $(call pnr_script,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_$$corner.log) || exit 1; \
 	done
 	@cat $(CLOCK_DIR)/clock_SS.txt $(CLOCK_DIR)/clock_TT.txt $(CLOCK_DIR)/clock_FF.txt
+
+# ------------------------------------------------------------------------------
+# Spare cells and their leakage
+# ------------------------------------------------------------------------------
+# One session a corner, as for the timing views.
+SPARE_DIR     := $(BUILD)/spares
+
+spare_report: $(FINAL_DEF)
+	mkdir -p $(SPARE_DIR)
+	for corner in SS TT FF; do \
+	  SPARE_CORNER=$$corner SPARE_OUT=$(SPARE_DIR)/spares_$$corner.txt FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_script,scripts/spare_report.tcl,$(SPARE_DIR)/spares_$$corner.log) || exit 1; \
+	done
+	@head -qn 1 $(SPARE_DIR)/spares_SS.txt $(SPARE_DIR)/spares_TT.txt $(SPARE_DIR)/spares_FF.txt
 
 # ------------------------------------------------------------------------------
 # Worst slack by path class
