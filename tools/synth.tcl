@@ -25,7 +25,20 @@ foreach vt $::env(SYNTH_VT) {
 read_lef -library $platform/lef/fakeram_256x64.lef
 
 # DFFHQx4 has no scan twin, and the scan flops go in by swap after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*}
+# A metal-only change may use only the masters of the spare cells, so
+# SYNTH_ONLY_CELLS then bars every other cell, macros and the instantiated
+# clock gates aside.
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
+    set barred {}
+    foreach cell [get_lib_cells *] {
+        if {[lsearch -exact $::env(SYNTH_ONLY_CELLS) [get_name $cell]] < 0} {
+            lappend barred $cell
+        }
+    }
+    set_dont_use $barred
+} else {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*}
+}
 
 # ------------------------------------------------------------------------------
 # Design
