@@ -26,6 +26,7 @@ released net by the old netlist's driver instance and pin.
 """
 
 import argparse
+import fnmatch
 import glob
 import gzip
 import hashlib
@@ -314,7 +315,7 @@ def leaf_word(name):
 # ------------------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------------------
-def compare(old, new):
+def compare(old, new, patch=False):
     # A gate's own output is preferred to a buffered copy of it, and both to
     # a port, which has a buffer of its own.
     def rank(net):
@@ -332,7 +333,7 @@ def compare(old, new):
 
     refuted = set()
     while True:
-        needed, changed_pins, matches = build(old, new, released, old_registers, new_registers, refuted)
+        needed, changed_pins, matches = build(old, new, released, old_registers, new_registers, refuted, patch)
         candidates = sorted(matches - proved_pairs)
         proved = prove(old, new, candidates, 60) if candidates else set()
         proved_pairs.update(proved)
@@ -347,16 +348,20 @@ def compare(old, new):
     return needed, changed_pins, removed
 
 
-def build(old, new, released, old_registers, new_registers, refuted):
+def build(old, new, released, old_registers, new_registers, refuted, patch=False):
     """The change, with the matches that it rests on."""
     needed = {}
     changed_pins = []
     matches = set()
 
-    def reference(net):
+    def matched(net):
         word = new.word(net)
         ones = bin(word).count("1")
-        if net not in refuted and word in released and LEAST_SEEN <= ones <= MASK.bit_length() - LEAST_SEEN:
+        return net not in refuted and word in released and LEAST_SEEN <= ones <= MASK.bit_length() - LEAST_SEEN
+
+    def reference(net):
+        word = new.word(net)
+        if matched(net):
             old_net = released[word]
             matches.add((net, old_net))
             if old_net in old.inputs:
@@ -396,8 +401,115 @@ def build(old, new, released, old_registers, new_registers, refuted):
                 continue
             if pin in old_pins and new.word(pins[pin]) == old.word(old_pins[pin]):
                 continue
+            found = find_patch(old, new, pins[pin], old_pins.get(pin), matched) if patch else None
+            if found:
+                changed_pins.append((old_registers[base], pin, add_patch(old, needed, old_pins[pin], found, reference)))
+                continue
             changed_pins.append((old_registers[base], pin, reference(pins[pin])))
     return needed, changed_pins, matches
+
+
+# ------------------------------------------------------------------------------
+# Patch of a changed register input
+# ------------------------------------------------------------------------------
+# A changed input often differs from the released one by one new term, such
+# as a register field added to a read multiplexer. Rebuilding its whole cone
+# from the new netlist would then cost far more cells than a gate that joins
+# the released net with that term. The term is a net of the new cone whose
+# word completes the released word in one of the forms below; the cheapest
+# is taken if the solver proves the form, and only if it costs less than the
+# cone. Each form is built from the spare types.
+PATCH_FORMS = {
+    # form: (word of the result, cells)
+    "or":     (lambda o, t: o | t, [("NOR2xp33_ASAP7_75t_L", ("O", "T")), ("INVx2_ASAP7_75t_L", (0,))]),
+    "and":    (lambda o, t: o & t, [("NAND2xp5_ASAP7_75t_L", ("O", "T")), ("INVx2_ASAP7_75t_L", (0,))]),
+    "xor":    (lambda o, t: o ^ t, [("XOR2xp5_ASAP7_75t_L", ("O", "T"))]),
+    "or_not": (lambda o, t: o | (~t & MASK), [("INVx2_ASAP7_75t_L", ("O",)), ("NAND2xp5_ASAP7_75t_L", (0, "T"))]),
+    "and_not": (lambda o, t: o & (~t & MASK), [("INVx2_ASAP7_75t_L", ("O",)), ("NOR2xp33_ASAP7_75t_L", (0, "T"))]),
+}
+PATCH_SMT = {"or": "(or {o} {t})", "and": "(and {o} {t})", "xor": "(xor {o} {t})",
+             "or_not": "(or {o} (not {t}))", "and_not": "(and {o} (not {t}))"}
+PATCH_INPUTS = {1: ("A",), 2: ("A", "B")}
+
+
+def cone_cells(new, net, matched, limit=400):
+    """The cells of the new netlist that a reference to net would add."""
+    cells = set()
+    stack = [net]
+    while stack and len(cells) <= limit:
+        current = stack.pop()
+        if matched(current) or current not in new.driver:
+            continue
+        inst, _pin = new.driver[current]
+        master, pins = new.cells[inst]
+        if is_register(master) or is_clock_gate(master) or master.startswith("fakeram"):
+            continue
+        if not master.startswith("BUF"):
+            if inst in cells:
+                continue
+            cells.add(inst)
+        stack.extend(other for name, other in pins.items() if not new.is_output(master, name))
+    return cells
+
+
+def find_patch(old, new, new_net, old_net, matched):
+    """(form, term net) for a proved patch cheaper than the cone, or None."""
+    if old_net is None or (old_net not in old.driver and old_net not in old.inputs):
+        return None
+    whole = len(cone_cells(new, new_net, matched))
+    word_new = new.word(new_net)
+    word_old = old.word(old_net)
+    candidates = []
+    for net in sorted(set(new.driver) & {other for inst in cone_cells(new, new_net, matched)
+                                         for name, other in new.cells[inst][1].items()}):
+        word = new.word(net)
+        for form, (result, cells) in PATCH_FORMS.items():
+            if result(word_old, word) == word_new:
+                cost = len(cone_cells(new, net, matched)) + len(cells)
+                if cost < whole:
+                    candidates.append((cost, form, net))
+    for cost, form, net in sorted(candidates):
+        if prove_patch(old, new, new_net, old_net, form, net):
+            print(f"eco_diff: {new_net} patched as {form} of the released input and {net}, "
+                  f"{cost} cells against {whole}")
+            return form, net
+    return None
+
+
+def prove_patch(old, new, new_net, old_net, form, term):
+    lines = []
+    done = set()
+    leaves = set()
+    left = smt_cone(new, new_net, "new", lines, done, leaves)
+    released = smt_cone(old, old_net, "old", lines, done, leaves)
+    right = smt_cone(new, term, "new", lines, done, leaves)
+    script = ["(set-option :timeout 60000)"]
+    script += [f"(declare-const {leaf} Bool)" for leaf in sorted(leaves)]
+    script += lines
+    script += [f"(assert (not (= {left} {PATCH_SMT[form].format(o=released, t=right)})))", "(check-sat)"]
+    result = subprocess.run(["z3", "-in"], input="\n".join(script), capture_output=True, text=True)
+    return result.stdout.strip() == "unsat"
+
+
+def add_patch(old, needed, old_net, found, reference):
+    form, term = found
+    index = sum(1 for name in needed if name.startswith("patch_"))
+    if old_net in old.inputs:
+        released = ("port", old_net)
+    else:
+        released = ("old", *old.driver[old_net])
+    refs = {"O": released, "T": reference(term)}
+    outputs = []
+    for master, inputs in PATCH_FORMS[form][1]:
+        name = f"patch_{index}"
+        index += 1
+        output = ("new", f"{name}_Y")
+        connections = [(pin, outputs[source] if isinstance(source, int) else refs[source])
+                       for pin, source in zip(PATCH_INPUTS[len(inputs)], inputs)]
+        connections.append(("Y", output))
+        needed[name] = (master, connections)
+        outputs.append(output)
+    return outputs[-1]
 
 
 def tcl_reference(ref):
@@ -414,12 +526,19 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("-o", "--out", required=True)
+    parser.add_argument("--unused", nargs="*", default=[],
+                        help="registers of the old netlist that the new one may lack (unused spare flops)")
+    parser.add_argument("--patch", action="store_true",
+                        help="join a changed register input to its released net where that is cheaper")
+    parser.add_argument("--only", nargs="*", default=[],
+                        help="the only masters that the change may hold")
     args = parser.parse_args()
 
     library = liberty_cells([path for pattern in args.lib for path in sorted(glob.glob(pattern))])
     old = Netlist(args.old, library)
     new = Netlist(args.new, library)
-    needed, changed_pins, removed = compare(old, new)
+    needed, changed_pins, removed = compare(old, new, args.patch)
+    removed = [name for name in removed if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unused)]
     if removed:
         sys.exit(f"eco_diff: registers removed by the change: {' '.join(removed)}")
 
@@ -441,6 +560,16 @@ def main():
     print(f"eco_diff: {len(needed)} new cells ({len(registers)} registers), "
           f"{len(changed_pins)} changed register pins")
     print("eco_diff: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
+
+    # A metal-only change can use only the masters of the spare cells.
+    if args.only:
+        others = defaultdict(int)
+        for master, _ in needed.values():
+            if master not in args.only:
+                others[master] += 1
+        if others:
+            sys.exit("eco_diff: the change holds cells that no spare provides: "
+                     + ", ".join(f"{master} ({count})" for master, count in sorted(others.items())))
 
 
 if __name__ == "__main__":
