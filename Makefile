@@ -73,7 +73,7 @@ REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FLOW_SDC_
 # inputs, so an edit that leaves a stage's inputs equal reruns nothing.
 $(KEYS)/synth.key: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
-	@KEY_EXTRA="$(TOP) $(SYNTH_VT) $(RTL_FILES)" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES)
+	@KEY_EXTRA="$(TOP) $(SYNTH_VT) $(SYNTH_ONLY_CELLS) $(RTL_FILES)" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES)
 
 $(KEYS)/floorplan.key: $(NETLIST) FORCE
 	@scripts/keyfile.sh $@ $(NETLIST) $(FLOORPLAN_INPUTS)
@@ -243,6 +243,7 @@ include make/backend.mk
 include make/views.mk
 include make/verify.mk
 include make/eco.mk
+include make/metal.mk
 
 # The hand-off views: GDS, DEF, LEF, netlists and SPEF for SS, TT and FF, and
 # for each grade its Liberty at SS, TT and FF, SDC of each mode and corner and

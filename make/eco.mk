@@ -3,20 +3,23 @@
 # ==============================================================================
 
 # A change set is a folder eco/NAME with its patches (rtl, model, tb and the
-# design list, for patch -p1) and settings.mk, beside a sign-off
+# design lists, for patch -p1) and settings.mk, beside a sign-off
 # configuration for each grade, signoff/recanati_tr_NAME.toml and
-# signoff/recanati_tr_1200_NAME.toml. make eco ECO=NAME builds it.
+# signoff/recanati_tr_1200_NAME.toml. make eco ECO=NAME builds it. A trial
+# change set, which is never released, is kept in tests/cases/NAME instead.
 ECO           ?=
 ECO_BUILD     := build/$(TOP)_$(ECO)
 ECO_SRC       := $(ECO_BUILD)/src
-ECO_PATCHES   := $(wildcard eco/$(ECO)/*.patch)
-ECO_TOMLS     := $(foreach grade,$(GRADES),signoff/$(call grade_name,$(grade))_$(ECO).toml)
+ECO_SET       := $(if $(ECO),$(firstword $(wildcard eco/$(ECO) tests/cases/$(ECO))))
+ECO_PATCHES   := $(if $(ECO_SET),$(wildcard $(ECO_SET)/*.patch))
+ECO_TOML_DIR  ?= signoff
+ECO_TOMLS      = $(foreach grade,$(GRADES),$(ECO_TOML_DIR)/$(call grade_name,$(grade))_$(ECO).toml)
 
 # settings.mk gives ECO_RUN, the run of the change, and ECO_CLOCK_ROOT and
 # ECO_CLOCK_LEAVES, the clock gate and the leaf nets that the new registers
 # hang on.
-ifneq ($(ECO),)
--include eco/$(ECO)/settings.mk
+ifneq ($(ECO_SET),)
+-include $(ECO_SET)/settings.mk
 endif
 
 # The released layout that the change starts from, built by this Makefile
@@ -45,8 +48,8 @@ eco: eco_named gds
 	$(ECO_MAKE) views
 
 eco_named:
-	@test -n "$(ECO)" -a -f eco/$(ECO)/settings.mk \
-	  || { echo "eco: ECO=NAME must name a change set in eco/"; exit 1; }
+	@test -n "$(ECO_SET)" -a -f "$(ECO_SET)/settings.mk" \
+	  || { echo "eco: ECO=NAME must name a change set in eco/ or tests/cases/"; exit 1; }
 	@for toml in $(ECO_TOMLS); do \
 	  test -f $$toml || { echo "eco: the change set has no configuration $$toml"; exit 1; }; \
 	done
@@ -75,7 +78,7 @@ eco-%: eco_named
 else
 
 # Each grade signs the change off against its own configuration.
-GRADE_TOML    := signoff/$(GRADE_NAME)_$(ECO).toml
+GRADE_TOML    := $(ECO_TOML_DIR)/$(GRADE_NAME)_$(ECO).toml
 SIGNOFF_DIR   := build/signoff/$(GRADE_NAME)_$(ECO)
 
 # ------------------------------------------------------------------------------
@@ -85,14 +88,14 @@ SIGNOFF_DIR   := build/signoff/$(GRADE_NAME)_$(ECO)
 # applied to a copy of them, which the sign-off configuration of the change
 # names.
 $(KEYS)/src.key: FORCE
-	@scripts/keyfile.sh $@ $(ECO_PATCHES) eco/$(ECO)/settings.mk design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	@scripts/keyfile.sh $@ $(ECO_PATCHES) $(ECO_SET)/settings.mk design*.json $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 
 eco_src: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(KEYS)/src.key
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb design.json $(ECO_SRC)/
+	cp -r rtl model tb design*.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 
 # ------------------------------------------------------------------------------
@@ -102,14 +105,19 @@ ECO_DIR       := $(BUILD)/eco
 ECO_CHANGES   := $(ECO_DIR)/changes.tcl
 ECO_LIBS      := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# The unused spare flops of the released layout are on neither side of the
+# change. ECO_DIFF_ARGS narrows the cells that the change may hold.
+ECO_DIFF_ARGS ?=
+
 $(KEYS)/diff.key: $(NETLIST) FORCE
-	@scripts/keyfile.sh $@ $(NETLIST) $(RELEASE_RESULTS)/6_final.v scripts/eco_diff.py
+	@KEY_EXTRA="$(ECO_DIFF_ARGS)" scripts/keyfile.sh $@ $(NETLIST) $(RELEASE_RESULTS)/6_final.v scripts/eco_diff.py
 
 $(ECO_CHANGES): $(KEYS)/diff.key
 	$(call stage_start,diff)
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_diff.py --old $(RELEASE_RESULTS)/6_final.v --new $(NETLIST) \
-	  --lib $(foreach lib,$(ECO_LIBS),"$(lib)") -o $@ > $(ECO_DIR)/diff.log
+	  --lib $(foreach lib,$(ECO_LIBS),"$(lib)") --unused 'spare_*' $(ECO_DIFF_ARGS) -o $@ > $(ECO_DIR)/diff.log \
+	  || { cat $(ECO_DIR)/diff.log; rm -f $@; exit 1; }
 	cat $(ECO_DIR)/diff.log
 	$(call stage_end,diff)
 
@@ -123,6 +131,8 @@ ECO_DB        := $(RESULTS)/6_1_fill.odb
 ECO_FILL      := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
+# A metal-only change has its own stage (make/metal.mk).
+ifneq ($(ECO_STAGE),metal)
 $(KEYS)/eco.key: $(ECO_CHANGES) FORCE
 	@scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb $(RELEASE_BUILD)/scan/chains.txt \
 	  eco/eco_layout.tcl flow/global_route.tcl $(FLOW_SDC_FILES)
@@ -139,6 +149,7 @@ $(ECO_DB): $(KEYS)/eco.key
 	  $(call pnr_script,eco/eco_layout.tcl,$(ECO_DIR)/eco.log)
 	grep '^ECO:' $(ECO_DIR)/eco.log
 	$(call stage_end,eco)
+endif
 
 # ------------------------------------------------------------------------------
 # Final database, DEF and GDS of the change

@@ -1,0 +1,125 @@
+# ==============================================================================
+# metal.mk                      Metal-only change on the spare cells
+# ==============================================================================
+
+# A metal-only change set has the form of a functional one (make/eco.mk), and
+# keeps its two sign-off configurations in its own folder. Its synthesis may
+# use only the masters of the spare cells, and the change stage maps each new
+# cell onto a free spare, so that no cell is added, moved or resized.
+SPARE_MASTERS := INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L \
+                 AOI22xp5_ASAP7_75t_L OAI22xp5_ASAP7_75t_L XOR2xp5_ASAP7_75t_L \
+                 TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+
+# Synthesis gives new registers as DFFHQNx1, which the spare scan flops
+# (SDFHx1) stand for. The unchanged design keeps its reset synchronizer
+# flops, clock gates and SRAMs.
+SPARE_FLOP    := DFFHQNx1_ASAP7_75t_L
+METAL_KEEP    := DFFASRHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L fakeram_256x64
+
+METAL_MAKE = $(ECO_MAKE) ECO_STAGE=metal ECO_TOML_DIR=$(ECO_SET) SYNTH_VT=LVT \
+             SYNTH_ONLY_CELLS="$(SPARE_MASTERS) $(SPARE_FLOP) $(METAL_KEEP)" \
+             ECO_DIFF_ARGS="--patch --only $(SPARE_MASTERS) $(SPARE_FLOP)"
+
+# Checks that judge a metal-only change, run for each grade with its own
+# out folder
+comma         := ,
+METAL_CHECKS  := frozen,equiv,routing,drc,slack,electrical,goals
+METAL_TOMLS    = $(foreach grade,$(GRADES),$(ECO_SET)/$(call grade_name,$(grade))_$(ECO).toml)
+
+.PHONY: metal metal_named metal-check metal_timing spare_inventory
+
+ifneq ($(LAYOUT),eco)
+
+# ------------------------------------------------------------------------------
+# From the released checkout
+# ------------------------------------------------------------------------------
+metal: metal_named gds
+	$(METAL_MAKE) eco_src
+	$(METAL_MAKE) gds
+	$(METAL_MAKE) metal_timing
+
+metal_named:
+	@test -n "$(ECO_SET)" -a -f "$(ECO_SET)/settings.mk" \
+	  || { echo "metal: ECO=NAME must name a change set in eco/ or tests/cases/"; exit 1; }
+	@for toml in $(METAL_TOMLS); do \
+	  test -f $$toml || { echo "metal: the change set has no configuration $$toml"; exit 1; }; \
+	done
+
+# The judging checks of both grades and the scan shift through every chain.
+# Every step runs even after one fails, so that one run lists every miss.
+METAL_STEPS_FILE = build/signoff/$(ECO)_steps.txt
+
+metal-check: metal_named
+	@mkdir -p build/signoff && rm -f $(METAL_STEPS_FILE)
+	@for grade in $(GRADES); do \
+	  name=$$(test $$grade = 1100 && echo $(TOP) || echo $(TOP)_$$grade)_$(ECO); \
+	  out=build/signoff/$(ECO)_$$grade; \
+	  echo "==== $$name"; \
+	  env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(ECO_SET)/$$name.toml --only $(METAL_CHECKS) \
+	    -j $(THREADS) --out $$out > $$out.log 2>&1; \
+	  tail -30 $$out.log; \
+	  if scripts/signoff_verdict.sh $$out.log $(subst $(comma), ,$(METAL_CHECKS)); then result=pass; else result=FAIL; fi; \
+	  echo "$$name checks $$result" | tee -a $(METAL_STEPS_FILE); \
+	done
+	@if $(METAL_MAKE) scan_shift; then result=pass; else result=FAIL; fi; \
+	  echo "$(TOP)_$(ECO) scan_shift $$result" | tee -a $(METAL_STEPS_FILE)
+	@echo "==== summary"
+	@cat $(METAL_STEPS_FILE)
+	@! grep -q ' FAIL$$' $(METAL_STEPS_FILE)
+
+# Targets of the second make, such as metal-scan_shift
+metal-%: metal_named
+	$(METAL_MAKE) $*
+
+# Spares of the released layout by island, for the size of change they carry
+spare_inventory: $(FINAL_DEF)
+	mkdir -p $(BUILD)/spares
+	FINAL_DB=$(FINAL_DB) INVENTORY_OUT=$(BUILD)/spares/inventory.txt INVENTORY_CHANGES="$(CHANGES)" \
+	  $(call pnr_script,eco/spare_inventory.tcl,$(BUILD)/spares/inventory.log)
+	@cat $(BUILD)/spares/inventory.txt
+
+else ifeq ($(ECO_STAGE),metal)
+
+# ------------------------------------------------------------------------------
+# Change on the spare cells of the routed database
+# ------------------------------------------------------------------------------
+# The stage maps the change onto free spares, moves their inputs off the tie
+# nets, clocks and stitches the used spare flops, routes the touched nets and
+# leaves fill and taps as they are. The final stage of make/eco.mk then
+# writes the DEF, netlist, parasitics and GDS.
+$(KEYS)/eco.key: $(ECO_CHANGES) FORCE
+	@scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb $(RELEASE_BUILD)/scan/chains.txt \
+	  eco/spare_change.tcl flow/global_route.tcl $(FLOW_SDC_FILES) $(ECO_SET)/settings.mk
+
+$(ECO_DB): $(KEYS)/eco.key
+	$(call stage_start,eco)
+	mkdir -p $(RESULTS) $(BUILD)/scan
+	cp $(RELEASE_RESULTS)/5_route.sdc $(RELEASE_RESULTS)/6_1_fill.sdc $(RESULTS)/
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) \
+	ECO_PREFIX=metal_$(ECO) ECO_CLOCK_ROOT=$(ECO_CLOCK_ROOT) ECO_CLOCK_LEAVES='$(ECO_CLOCK_LEAVES)' \
+	ECO_START_CHAIN_MAP=$(RELEASE_BUILD)/scan/chains.txt ECO_CHAIN_MAP=$(SCAN_CHAINS) \
+	ECO_SDC=$(FLOW_SDC) ECO_ROUTE_SETTINGS=flow/global_route.tcl ECO_OUT=$(ECO_DIR) ECO_OUT_DB=$@ \
+	  $(call pnr_script,eco/spare_change.tcl,$(ECO_DIR)/spare_change.log)
+	grep '^ECO:' $(ECO_DIR)/spare_change.log
+	$(call stage_end,eco)
+
+# ------------------------------------------------------------------------------
+# Timing of the changed paths
+# ------------------------------------------------------------------------------
+# Each grade's functional constraints and the shift constraints, at SS and FF,
+# a session each, on the final database and its parasitics
+METAL_TIMING  := $(foreach grade,$(GRADES),$(foreach corner,SS FF,func_$(grade)_$(corner))) shift_SS shift_FF
+
+metal_timing: $(FINAL_DEF)
+	rm -f $(ECO_DIR)/timing.txt
+	for run in $(METAL_TIMING); do \
+	  mode=$${run%%_*}; corner=$${run##*_}; grade=$$(echo $$run | cut -d_ -f2); \
+	  sdc=$$(test $$mode = shift && echo $(SHIFT_SDC) || echo constraints/func_$$grade.sdc); \
+	  TIMING_CORNER=$$corner TIMING_SDC=$$sdc TIMING_NAME=$$run TIMING_SPARES=$(ECO_DIR)/spares_used.txt \
+	  TIMING_OUT=$(ECO_DIR)/timing_$$run.txt FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_script,eco/spare_timing.tcl,$(ECO_DIR)/timing_$$run.log) || exit 1; \
+	  cat $(ECO_DIR)/timing_$$run.txt >> $(ECO_DIR)/timing.txt; \
+	done
+	@cat $(ECO_DIR)/timing.txt
+
+endif
