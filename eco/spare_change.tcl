@@ -634,7 +634,11 @@ dict for {cone entry} $cones {
     if {[llength $ends] == 0} {
         set slack [get_property $pin slack_max]
     } else {
-        set slack [get_property [find_timing_paths -through $pin -to $ends -path_delay max] slack]
+        set slack ""
+        foreach path [find_timing_paths -through $pin -to $ends -path_delay max] {
+            set path_slack [get_property $path slack]
+            if {$slack eq "" || $path_slack < $slack} { set slack $path_slack }
+        }
     }
     set line [format "loop-control cone %-52s setup %8.1f ps" $cone $slack]
     if {$slack < 0} {

@@ -106,16 +106,18 @@ ECO_CHANGES   := $(ECO_DIR)/changes.tcl
 ECO_LIBS      := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # The unused spare flops of the released layout are on neither side of the
-# change. ECO_DIFF_ARGS narrows the cells that the change may hold.
+# change. A metal-only change compares a netlist of its own
+# (ECO_NEW_NETLIST), and ECO_DIFF_ARGS narrows the cells it may hold.
+ECO_NEW_NETLIST ?= $(NETLIST)
 ECO_DIFF_ARGS ?=
 
-$(KEYS)/diff.key: $(NETLIST) FORCE
-	@KEY_EXTRA="$(ECO_DIFF_ARGS)" scripts/keyfile.sh $@ $(NETLIST) $(RELEASE_RESULTS)/6_final.v scripts/eco_diff.py
+$(KEYS)/diff.key: $(ECO_NEW_NETLIST) FORCE
+	@KEY_EXTRA="$(ECO_DIFF_ARGS)" scripts/keyfile.sh $@ $(ECO_NEW_NETLIST) $(RELEASE_RESULTS)/6_final.v scripts/eco_diff.py
 
 $(ECO_CHANGES): $(KEYS)/diff.key
 	$(call stage_start,diff)
 	mkdir -p $(ECO_DIR)
-	python3 scripts/eco_diff.py --old $(RELEASE_RESULTS)/6_final.v --new $(NETLIST) \
+	python3 scripts/eco_diff.py --old $(RELEASE_RESULTS)/6_final.v --new $(ECO_NEW_NETLIST) \
 	  --lib $(foreach lib,$(ECO_LIBS),"$(lib)") --unused 'spare_*' $(ECO_DIFF_ARGS) -o $@ > $(ECO_DIR)/diff.log \
 	  || { cat $(ECO_DIR)/diff.log; rm -f $@; exit 1; }
 	cat $(ECO_DIR)/diff.log
