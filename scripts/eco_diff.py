@@ -401,7 +401,7 @@ def build(old, new, released, old_registers, new_registers, refuted, patch=False
                 continue
             if pin in old_pins and new.word(pins[pin]) == old.word(old_pins[pin]):
                 continue
-            found = find_patch(old, new, pins[pin], old_pins.get(pin), matched) if patch else None
+            found = find_patch(old, new, pins[pin], old_pins.get(pin), matched, needed) if patch else None
             if found:
                 changed_pins.append((old_registers[base], pin, add_patch(old, needed, old_pins[pin], found, reference)))
                 continue
@@ -432,8 +432,9 @@ PATCH_SMT = {"or": "(or {o} {t})", "and": "(and {o} {t})", "xor": "(xor {o} {t})
 PATCH_INPUTS = {1: ("A",), 2: ("A", "B")}
 
 
-def cone_cells(new, net, matched, limit=400):
-    """The cells of the new netlist that a reference to net would add."""
+def cone_cells(new, net, matched, needed=(), limit=400):
+    """The cells of the new netlist that a reference to net would add, beside
+    those the change already holds."""
     cells = set()
     stack = [net]
     while stack and len(cells) <= limit:
@@ -441,6 +442,8 @@ def cone_cells(new, net, matched, limit=400):
         if matched(current) or current not in new.driver:
             continue
         inst, _pin = new.driver[current]
+        if inst in needed:
+            continue
         master, pins = new.cells[inst]
         if is_register(master) or is_clock_gate(master) or master.startswith("fakeram"):
             continue
@@ -452,11 +455,11 @@ def cone_cells(new, net, matched, limit=400):
     return cells
 
 
-def find_patch(old, new, new_net, old_net, matched):
+def find_patch(old, new, new_net, old_net, matched, needed):
     """(form, term net) for a proved patch cheaper than the cone, or None."""
     if old_net is None or (old_net not in old.driver and old_net not in old.inputs):
         return None
-    whole = len(cone_cells(new, new_net, matched))
+    whole = len(cone_cells(new, new_net, matched, needed))
     word_new = new.word(new_net)
     word_old = old.word(old_net)
     candidates = []
@@ -465,7 +468,7 @@ def find_patch(old, new, new_net, old_net, matched):
         word = new.word(net)
         for form, (result, cells) in PATCH_FORMS.items():
             if result(word_old, word) == word_new:
-                cost = len(cone_cells(new, net, matched)) + len(cells)
+                cost = len(cone_cells(new, net, matched, needed)) + len(cells)
                 if cost < whole:
                     candidates.append((cost, form, net))
     for cost, form, net in sorted(candidates):
