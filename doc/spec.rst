@@ -665,3 +665,49 @@ routing, with the case lifted and a    over that tree and left 11 of its pins up
 The path classes at both periods and the margin of each are given in run
 r12.
 
+
+14 Metal-only change flow
+=========================
+
+A change asked for after the base layers are fixed is made on the spare
+cells of the release 2.1 layout, so that only metal and via masks change. It
+is kept as a change set of the same form as in section 12 (patches and
+settings), in ``eco/NAME``, or in ``tests/cases/NAME`` for a trial that is
+never released, beside a sign-off configuration for each grade.
+
+The patched copy is synthesized with the spare masters alone: INVx2, BUFx4,
+NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5 and the tie cells, with
+plain flops for new registers. The unchanged design keeps its clock gates,
+SRAMs and reset synchronizer flops. The netlist comparison of section 12
+then gives the changed cones in spare types only, and stops on any other
+master. A changed input of a released register (a read multiplexer bit that
+gains a field, for example) is joined to its released net by one gate and a
+term of the new cone, when the solver proves that form and it needs fewer
+cells than the rebuilt cone.
+
+Each new cell takes a free spare of its own master in the island whose
+centre lies nearest the mean place of the released cells it joins. A cell
+that joins only new cells follows the spares of its neighbours. The spare's
+inputs leave the island's tie nets for the change's nets, and a constant
+comes from the tie net of the spare's own island. A new register takes a
+spare scan flop, whose clock pin joins the nearest leaf of the named branch
+(section 10.4) that holds fewer than 16 registers, with at most four new
+ones a leaf, because no buffer can be added. The used spare flops join the
+chain link of that branch that they lengthen least, with scan enable from
+the link's own scan_en net, and the chain map is written again. Unused spare
+flops stay off the chains.
+
+No cell is added, removed, moved or resized, fill and taps included, and
+the stage proves this against the start database. Only the touched nets are
+routed again, tie nets that lost pins among them. The stage reports each
+spare used, with its distance to the mean place of the released cells it
+joins and its slacks, and whether a loop-control cone needs a register
+stage. A cone counts where the change feeds a register of the loop or the
+detector, or loads a released pin whose paths reach one. A register stage
+cannot be added in metal, so a cone that fails needs a change of the RTL
+that takes its input one cycle later.
+
+The sign-off configuration of a metal-only change keeps the base layers,
+ports, pins, pin order and outline frozen against the release layout. The
+checks that judge it are frozen, equivalence, routing, DRC, timing and
+electrical rules at both grades, and the scan shift through every chain.

@@ -83,6 +83,9 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 | `make` | RTL to the hand-off views in `build/recanati_tr/views/`: the layout's GDS, DEF, LEF, netlists, SPEF for SS, TT and FF and scan chain map, and in `grade_1100/` and `grade_1200/` each grade's Liberty at SS, TT and FF, resolved SDC of each mode and corner and three power reports with their activity, with a manifest naming run and commit |
 | `make eco ECO=NAME` | a functional change on the routed layout, for a change set in `eco/NAME` (the head holds none): the patched copy, its synthesis, the netlist comparison, the change stage and the change's views |
 | `make eco-TARGET ECO=NAME` | a target of the change's build folder, such as `eco-scan_shift`, `eco-power` or `eco-layout_image` |
+| `make metal ECO=NAME` | a metal-only change on the spare cells of the routed layout, for a change set in `eco/NAME` or `tests/cases/NAME`: the patched copy, its synthesis with the spare masters only, the netlist comparison, the mapping onto free spares, the routing of the touched nets and the timing through the used spares |
+| `make metal-check ECO=NAME` | the checks that judge a metal-only change at both grades (frozen, equivalence, routing, DRC, slack, electrical rules, goals) and the scan shift through every chain |
+| `make spare_inventory` | the free spare cells of the routed layout by island, with their distance to the loop, detector and register port |
 | `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv` that is not a change) and the commit |
 | `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
 | `make layout_image` | the routed layout picture in `build/recanati_tr/image/layout.png` |
