@@ -230,7 +230,8 @@ Figure                                 1.1 GHz,      1.1 GHz,      1.2 GHz,     
 =====================================  ============  ============  ============  ============
 setup slack at SS                      +88.8 ps      +86.9 ps      +12.8 ps      +10.9 ps
 hold slack at FF, func and shift       +12.75 ps     +12.72 ps     +12.75 ps     +12.72 ps
-cells, fill and taps aside             20,713        20,713        20,713        20,713
+placed cells, cell area (um2)          20,705,       20,705,       20,705,       20,705,
+                                       2,961.7       2,961.7       2,961.7       2,961.7
 nets rerouted, router violations, DRC  none          60, 0, 0      none          60, 0, 0
 =====================================  ============  ============  ============  ============
 
@@ -238,8 +239,8 @@ The worst setup path is ``adc_b_data[0]`` into ``u_read_b.adc_q[0]`` before
 and after, and the change touches neither. It lost 1.9 ps in both grades
 because its input delay counts from the register that sign-off takes for
 the mean clock arrival, which the three new clock sinks moved from
-``u_joint.z0[6]`` (257.1 ps at SS) to ``u_read_b.line_q[3][1]``
-(259.0 ps). The project's own clock report gives the same mean before and after
+``u_joint.z0[6]`` (257.1 ps late arrival at SS) to
+``u_read_b.line_q[3][1]`` (259.0 ps). The project's own clock report gives the same mean before and after
 (237.5 ps at SS), with a skew of 19.9 and 19.8 ps. The worst hold path,
 ``cfg_addr[1]`` into ``u_regport.held_addr[1]``, moved by 0.04 ps.
 
@@ -312,8 +313,13 @@ after any metal-only change.
   and the faults were not run, nor the own checks of power ratios, SLVT
   share and the four-state reset. The change adds no cell and no supply
   pin, and its leakage is that of the released spares.
-* DRC ran on 36 of the die's 176 windows drawn by the sign-off command.
-  Whether each window with a rerouted net was among them was not worked out.
+* DRC samples windows. Each grade's run checked the same 36 of the die's
+  176 windows, and three more draws of the 1.2 GHz configuration
+  (``--seed 2``, ``3`` and ``4``, each with its own out folder) passed too.
+  Together they cover about half of the box that holds the change's nets
+  (47.7 to 99.0 um by 2.4 to 55.9 um): all of island c03, three quarters of
+  c04, 60% of c02 and 40% of c01. The rest of the change was not checked by
+  the deck, only by the router's own rules and the routing check.
 * The capacity figures rest on one synthesis of each RTL with the spare
   masters. A change with many constants was not tried, so the tie cells'
   fanout was not loaded.
