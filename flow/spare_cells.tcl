@@ -10,15 +10,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # Island contents
 # ------------------------------------------------------------------------------
 # stem, master, count in a control island, count in another island, tie net
+# The control mix follows the trial change and the release 1.1 change mapped
+# onto the spare types, in which NAND2 and NOR2 make two thirds of the gates.
 set ::spare_kinds {
     inv  INVx2_ASAP7_75t_L     3 2 hi
     buf  BUFx4_ASAP7_75t_L     1 1 hi
-    nand NAND2xp5_ASAP7_75t_L  4 2 hi
-    nor  NOR2xp33_ASAP7_75t_L  4 2 lo
-    aoi  AOI22xp5_ASAP7_75t_L  2 1 hi
+    nand NAND2xp5_ASAP7_75t_L  6 2 hi
+    nor  NOR2xp33_ASAP7_75t_L  7 2 lo
+    aoi  AOI22xp5_ASAP7_75t_L  1 1 hi
     oai  OAI22xp5_ASAP7_75t_L  2 1 lo
-    xor  XOR2xp5_ASAP7_75t_L   2 1 hi
-    dff  SDFHx1_ASAP7_75t_L    4 2 lo
+    xor  XOR2xp5_ASAP7_75t_L   1 1 hi
+    dff  SDFHx1_ASAP7_75t_L    3 2 lo
 }
 set control_pitch 14.0
 set other_pitch   20.0

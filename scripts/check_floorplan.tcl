@@ -209,10 +209,10 @@ verdict [expr {$share <= 1.0}] [format "cells centred in an SRAM halo at most 1%
 # SRAM pin channels.
 set control_mix {
     inv0 INVx2 inv1 INVx2 inv2 INVx2 buf0 BUFx4
-    nand0 NAND2xp5 nand1 NAND2xp5 nand2 NAND2xp5 nand3 NAND2xp5
-    nor0 NOR2xp33 nor1 NOR2xp33 nor2 NOR2xp33 nor3 NOR2xp33
-    aoi0 AOI22xp5 aoi1 AOI22xp5 oai0 OAI22xp5 oai1 OAI22xp5 xor0 XOR2xp5 xor1 XOR2xp5
-    dff0 SDFHx1 dff1 SDFHx1 dff2 SDFHx1 dff3 SDFHx1 tielo TIELOx1 tiehi TIEHIx1
+    nand0 NAND2xp5 nand1 NAND2xp5 nand2 NAND2xp5 nand3 NAND2xp5 nand4 NAND2xp5 nand5 NAND2xp5
+    nor0 NOR2xp33 nor1 NOR2xp33 nor2 NOR2xp33 nor3 NOR2xp33 nor4 NOR2xp33 nor5 NOR2xp33 nor6 NOR2xp33
+    aoi0 AOI22xp5 oai0 OAI22xp5 oai1 OAI22xp5 xor0 XOR2xp5
+    dff0 SDFHx1 dff1 SDFHx1 dff2 SDFHx1 tielo TIELOx1 tiehi TIEHIx1
 }
 set other_mix {
     inv0 INVx2 inv1 INVx2 buf0 BUFx4 nand0 NAND2xp5 nand1 NAND2xp5 nor0 NOR2xp33 nor1 NOR2xp33
