@@ -2,19 +2,25 @@
 .. r15_metal_trial.rst : trial metal-only change on the spare cells
 .. ==========================================================================
 
-==========================================================
-Run r15: trial metal-only change on the release 2.1 layout
-==========================================================
+======================================================
+Run r15: trial metal-only change on the spare cells
+======================================================
 
 Run r15 makes one small control change on the spare cells of the routed
-release 2.1 layout, with the metal-only change flow of the Recanati-TR
-specification, section 14, before the base layers are fixed. The change set
-is ``tests/cases/metal_trial``. It is a trial and is not released, and
-``make signoff`` does not run it. The release layout was built at 4 threads
-from commit 06d1a7e, which holds the spare islands, and its final DEF is
-d889909b... (SHA-256). The trial was built with ``make metal
-ECO=metal_trial THREADS=4`` and judged with ``make metal-check
-ECO=metal_trial THREADS=4``.
+layout, with the metal-only change flow of the Recanati-TR specification,
+section 14, before the base layers are fixed. The change set is
+``tests/cases/metal_trial``. It is a trial and is not released, and ``make
+signoff`` does not run it. The trial was built with ``make metal
+ECO=metal_trial`` and judged with ``make metal-check ECO=metal_trial`` on
+three layouts in turn:
+
+* the first spare layout (10 control islands, the plan's mix), built at 4
+  threads from commit 06d1a7e (final DEF d889909b...); sections 1 to 7
+  describe this first trial and the faults it found in the stage;
+* the layout with 13 control islands and the plan's mix (commit f468614,
+  final DEF 206c17b2...), with the stage of commit 740a9da;
+* the release layout of commit d991902, with the control mix that the first
+  trial called for (section 8).
 
 1 Trial change
 ==============
@@ -296,14 +302,100 @@ NAND2 and three NOR2: three INVx2, one BUFx4, six NAND2, seven NOR2, one
 AOI22, two OAI22, one XOR2 and three flops. That takes 179 sites against
 199 today and, with the other islands as they are, puts 70 NAND2, 80 NOR2,
 15 AOI22, 25 OAI22 and 40 flops within 20 um, enough for the lock-loss
-change by type. The other islands can keep their mix.
+change by type. The other islands can keep their mix. This mix was taken
+before release (commit d991902), on the grid of 13 control islands, and on
+the release layout the islands within 20 um hold 84 NAND2 and 97 NOR2
+against the 53 and 64 that the lock-loss change needs (Recanati-TR
+floorplan notes, section 5.3).
 
 A used spare flop moves the port budgets' reference, as section 5 shows,
 and the ADC input class has 10.9 ps at 833 ps after the trial. A change
 with more flops can move it further, so the ADC inputs are read first
 after any metal-only change.
 
-8 Not checked
+8 Trials on the later layouts
+=============================
+
+After the first trial the control grid was spread over every register of the
+loop, detector and register port (run r14), and then the control mix was
+changed as section 7 proposed (6 NAND2, 7 NOR2, 1 AOI22, 2 OAI22, 1 XOR2, 3
+INVx2, 1 BUFx4 and 3 flops an island). The same change set ran on both
+later layouts without a change to the stage. The results are given in the
+following table, with the first trial's.
+
+=========================================  ==============  ==============  ==============
+Figure                                     First layout    13 control      Release layout
+                                                           islands, plan   (new mix)
+                                                           mix
+=========================================  ==============  ==============  ==============
+spares used (flops), nets rerouted         32 (3), 60      32 (3), 61      32 (3), 59
+islands used                               c01 to c04      c02, c04, c05,  c02, c04, c05,
+                                                           c06             c06
+largest distance of a spare                20.2 um         15.3 um         14.1 um
+used flops' distance from the leaf buffer  12.7 to 21.0    4.0 to 8.6 um   29.9 to 44.8
+                                           um                              um
+register stage on a loop-control cone      not needed      not needed      not needed
+slack through the spares, SS setup,        +121.1 ps       +50.0 ps        +113.0 ps
+833 ps
+slack through the spares, FF hold          +16.6 ps        +11.2 ps        +18.0 ps
+whole design after the change, setup SS,   +10.9 ps        +15.2 ps        +14.4 ps
+833 ps
+whole design after the change, hold FF     +12.72 ps       +8.45 ps        +11.77 ps
+frozen, equiv, routing, DRC, slack and     pass, both      pass, both      pass, both
+electrical                                 grades          grades          grades
+scan shift through every chain             pass            pass            pass
+=========================================  ==============  ==============  ==============
+
+On the release layout the change sits in four control islands. Island c04
+gave up all six NAND2 and its XOR2, and c06 its three inverters and its
+XOR2, so the next cells of those types came from c02 and c05, within
+14.1 um. The three used flops hang on leaf
+0 of the loop branch, 29.9 to 44.8 um from its buffer, because the nearer
+leaves already hold 16 registers; the change's hold at FF still has
++18.0 ps, but a change with more flops on that branch should be read for
+clock skew first. The spares used on the release layout are given in the
+following table, with the netlist name of the cell that each stands for,
+its distance from the mean place of the released cells it joins, and the
+stage's own slack estimate at 833 ps.
+
+=================  =========  ========================  ========  =========  ========
+Spare              Type       New cell                  Distance  Setup SS   Hold FF
+=================  =========  ========================  ========  =========  ========
+spare_c04_dff2     SDFHx1     ``u_loop.gain_held[0]``   9.3 um    491.8      27.7
+spare_c04_nor6     NOR2xp33   ``_43600_``               5.9 um    266.3      45.9
+spare_c04_nand3    NAND2xp5   ``_41612_``               5.9 um    220.2      45.9
+spare_c02_nand1    NAND2xp5   ``_41611_``               10.0 um   220.2      112.7
+spare_c04_inv1     INVx2      ``_37205_``               5.3 um    220.2      112.7
+spare_c04_nand1    NAND2xp5   ``_37204_``               11.6 um   220.2      112.7
+spare_c04_inv2     INVx2      ``_36836_``               0.4 um    220.2      112.7
+spare_c04_nand2    NAND2xp5   ``_36835_``               4.4 um    220.2      112.7
+spare_c04_nor0     NOR2xp33   ``_36833_``               2.7 um    401.2      -
+spare_c04_nand0    NAND2xp5   ``_36830_``               8.1 um    401.2      -
+spare_c02_nor1     NOR2xp33   ``_36834_``               10.0 um   220.2      112.7
+spare_c04_nand4    NAND2xp5   ``_35971_``               4.6 um    220.2      112.7
+spare_c04_nor3     NOR2xp33   ``_35970_``               5.9 um    220.2      123.5
+spare_c04_nand5    NAND2xp5   ``_35027_``               4.0 um    244.7      123.5
+spare_c04_nor5     NOR2xp33   ``_35026_``               4.5 um    244.7      133.9
+spare_c06_oai1     OAI22xp5   ``_43580_``               7.1 um    537.4      62.8
+spare_c06_nand4    NAND2xp5   ``_43576_``               2.3 um    458.5      62.8
+spare_c06_dff2     SDFHx1     ``u_loop.lock_q``         2.2 um    515.6      17.7
+spare_c06_nor6     NOR2xp33   ``_66927_``               3.8 um    511.8      26.4
+spare_c06_nand2    NAND2xp5   ``_43578_``               4.7 um    491.8      68.0
+spare_c06_dff0     SDFHx1     ``u_loop.gain_held[1]``   8.6 um    490.6      32.0
+spare_c04_nor4     NOR2xp33   ``_43609_``               4.1 um    220.2      61.3
+spare_c06_nor1     NOR2xp33   ``_43608_``               4.9 um    458.5      87.0
+spare_c06_inv0     INVx2      ``_43601_``               2.2 um    540.7      87.0
+spare_c06_nor0     NOR2xp33   ``_43607_``               2.1 um    458.5      96.4
+spare_c06_inv1     INVx2      ``_43577_``               6.9 um    491.8      68.8
+spare_c06_inv2     INVx2      ``_43579_``               0.6 um    537.4      65.0
+spare_c06_nor2     NOR2xp33   ``_41992_``               5.6 um    244.4      58.4
+spare_c05_inv1     INVx2      ``_41991_``               14.1 um   203.7      150.1
+spare_c06_xor0     XOR2xp5    ``patch_0``               7.7 um    172.5      58.4
+spare_c06_nor4     NOR2xp33   ``_66459_``               4.9 um    203.7      71.7
+spare_c04_xor0     XOR2xp5    ``patch_1``               10.4 um   96.7       71.7
+=================  =========  ========================  ========  =========  ========
+
+9 Not checked
 =============
 
 * The bench, gate-level simulation, coverage, mutants and the rtl check were
@@ -323,3 +415,10 @@ after any metal-only change.
 * The capacity figures rest on one synthesis of each RTL with the spare
   masters. A change with many constants was not tried, so the tie cells'
   fanout was not loaded.
+* On the two later layouts only the six checks of ``make metal-check`` and
+  the scan shift ran: placement, structure, crossings, LVS and clocks were
+  not run there, and DRC ran on its default 36 windows alone, without the
+  extra draws of the first trial.
+* The capacity figures on the release layout (Recanati-TR floorplan notes,
+  section 5.3) take the release 1.1 change as mapped on the first layout's
+  run; its cells do not depend on the layout.

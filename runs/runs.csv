@@ -22,3 +22,11 @@ r12,scratch,global placement,12,19126,2776,-19.9,-40.9,na,na,na,release flow at 
 r12,scratch,sign-off,12,19979,2881,5.6,0.0,11.2,0,0,routed at 833 ps: 11 pins of the scan_en tree over the slew limit at SS; repair after global routing added
 r13,443bd38,sign-off,12,19979,2881,5.6,0.0,11.2,0,0,release 2.0 record run; SIGNOFF PASS of both grades (1.1 GHz setup +81.6 ps) and every own check
 r13,a4d0586,sign-off,12,19979,2881,5.6,0.0,11.2,0,0,release 2.0; make signoff with the release bars from a clean checkout; SIGNOFF PASS of both grades (1.1 GHz setup +81.6 ps) and every own check; same DEF as the recording run
+r14,19761d4,sign-off,12,20705,2962,12.8,0.0,12.8,0,0,spare islands (10 control from the trimmed register spread); whole sign-off of both grades passes but the record of release 2.0
+r14,f468614,route,12,20619,2959,15.2,0.0,8.5,0,0,spare islands over the whole control register spread (13 control; 37 islands; 648 cells); timing of both grades (1.1 GHz setup +91.2 ps)
+r15,06d1a7e,change (metal-only trial),12,20705,2962,10.9,0.0,12.7,0,0,trial on the first spare layout; 32 spares (3 flops); 60 nets rerouted; frozen equiv routing DRC slack and electrical pass at both grades; scan shift passes; not released
+r15,740a9da,change (metal-only trial),12,20619,2959,15.2,0.0,8.4,0,0,trial on the layout of f468614 (13 control islands; plan mix); 32 spares; 61 nets rerouted; six checks and scan shift pass; not released
+r16,f468614,sign-off,12,20619,2959,15.2,0.0,8.5,0,0,first release 2.1 record run (plan mix); SIGNOFF PASS of both grades and every own check; superseded by the control mix of the trial
+r14,d991902,route,12,20571,2942,14.2,0.0,11.8,0,0,control mix after the trial (6 NAND2; 7 NOR2; 3 flops an island); 674 spare cells; timing of both grades (1.1 GHz setup +90.2 ps)
+r15,d991902,change (metal-only trial),12,20571,2942,14.4,0.0,11.8,0,0,trial on the release layout; 32 spares (3 flops); largest distance 14.1 um; 59 nets rerouted; six checks and scan shift pass; not released
+r16,d991902,sign-off,12,20571,2942,14.2,0.0,11.8,0,0,release 2.1 record run; SIGNOFF PASS of both grades (1.1 GHz setup +90.2 ps) and every own check
