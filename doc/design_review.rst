@@ -227,3 +227,93 @@ F9    The integration notes gave release 1.0's      medium    The notes are rewr
       the new layout, and an SoC balanced to it
       would take 7 ps from the +5.6 ps ADC path.
 ====  ============================================  ========  =============================================  ==========================
+
+6 Review of release 2.1
+=======================
+
+Release 2.1 adds spare cells to the layout of release 2.0 and proves with a
+trial change that a metal-only change can be made with them. The plan of the
+spare cells was reviewed against the requirements and the layout, and its
+findings are listed in the following table. The run or check that covers
+each is named in the last column.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+R14   Islands of 10 gates and 2 flops each could    high      Control islands of 18 gates and 4 flops on a   trial metal-only change on
+      not carry a change the size of release                  14 um grid over the loop, detector and         the routed release 2.1
+      1.1's (128 cells, 10 registers): its flops              register port; the change stage synthesizes    layout, with the spares
+      take every flop of five islands, and the                the changed cones with the spare types only;   used and their distances
+      nearest-island rule spills far beyond                   the largest change the spares carry is         (run r15)
+      20 um.                                                  stated.
+R15   Spare flops placed before the scan stitch     high      The islands are placed after global placement  CI's flow through global
+      stop it (no clock from a clock port) and                and the stitch, before legalization; spare     placement with its placed
+      its coverage step, and the placed checks                flops are free and passed over by name where   checks, and the scan shift
+      list every spare flop as unclocked.                     a step looks at every flop.                    simulation through every
+                                                                                                             chain (run r16)
+R16   Allow entries for spare outputs would fail    medium    No entry is made for the spare cells.          sign-off of both
+      the logic check, whose constant-output and                                                             configurations on the
+      unread-input kinds are about top-level                                                                 release 2.1 layout
+      ports.                                                                                                 (run r16)
+R17   A used spare flop would leave the block       medium    A used spare flop joins the nearest chain in   scan shift simulation
+      without full scan.                                      metal, and the chain map is written again.     through every chain of the
+                                                                                                             trial layout (run r15)
+R18   The SRAM pin channels were 43 to 65 um from   low       Two islands of two rows in each pin channel,   floorplan check in CI: the
+      the nearest island, and a one-row island                at a quarter and three quarters of its depth.  farthest standard cell from
+      does not fit a channel.                                                                                an island, channels
+                                                                                                             included (17.3 um)
+====  ============================================  ========  =============================================  ==========================
+
+The spare cells and the changes to the own checks, as first made, were then
+read by a reviewer who had no part in them, against the requirements, the
+plan and the built layout. The findings are listed in the following table.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+G1    The control region was the registers'         medium    The region is their whole spread, and a grid   floorplan check: every
+      spread without its outer 5% on each side,               point takes a control island where one of      such register within 14 um
+      so the register port's south registers                  them lies within 10 um (13 control islands     of a control island
+      lay up to 21.9 um from a control island,                in place of 10).                               (10.2 um, run r14)
+      and the check only asked that each control
+      island be near some register.
+G2    Moving one tie cell of an island stretched    medium    Each island must lie within two rows and       the floorplan check's bad
+      its box over a gap left by three removed                6 um, and the counts of control, other and     input fails these targets
+      islands, and the reach and count targets                channel islands are held.
+      still passed.
+G3    A spare input on a net with any driver,       low       Every spare input must be on a net that its    the floorplan check's bad
+      even an output port, counted as tied.                   own island's tie cell drives.                  input
+G4    The scan case passed when the simulator did   low       The case needs the expected mismatch line of   scan case of both grades
+      not run, since the step only expects a                  chain 3.                                       (run r16)
+      failure.
+G5    An empty unclocked report passed the placed   low       The report must list every unused spare flop   CI's placed checks (100 of
+      checks.                                                 of the block.                                  100 listed)
+G6    A spare flop counted as unused by its clock   low       A spare flop is unused only with clock, data   CI's placed checks, scan
+      alone, so one wired into logic with its                 and scan pins on its tie-low net and its       shift of the trial layout
+      clock still tied would be passed over.                  output open, in one test shared by the steps.  (run r15)
+G7    The floorplan notes had no spare section at   low       The section is committed without that limit.   the floorplan notes,
+      the commit read, and the draft gave the                                                                section 5
+      tie cells a 46 fF load limit that belongs
+      to another cell.
+G8    The tool notes did not list the spare hook.   low       A row names it.                                the tool notes
+G9    The verification notes said that the core     low       The text says that the step checks the         the verification notes,
+      reset step checks the design's repeat of a              reference's repeat, and that the port          section 6
+      read, which it reads from the reference.                comparison holds the design to it.
+====  ============================================  ========  =============================================  ==========================
+
+The trial metal-only change of run r15 then showed one fault of the plan's
+mix, which is listed in the following table.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+T1    With the plan's control mix, the islands      medium    Before the base layers are fixed, each         spare inventory of the
+      within 20 um of the loop, detector and                  control island trades one AOI22, one XOR2      release layout against the
+      register port held 58 NOR2, and the                     and one flop for two NAND2 and three NOR2:     release 1.1 change, and
+      release 1.1 change in spare types needs 64;             6 NAND2, 7 NOR2, 1 AOI22, 2 OAI22, 1 XOR2      the trial on the release
+      NAND2 and NOR2 are two thirds of its gates              and 3 flops beside 3 INVx2 and 1 BUFx4.        layout (run r15)
+      and of the trial's, and the trial emptied
+      one island's NAND2 and another's NOR2,
+      while AOI22, XOR2 and buffers stayed
+      mostly unused.
+====  ============================================  ========  =============================================  ==========================

@@ -78,3 +78,122 @@ block's supply pins are. M5 straps at a 2.16 um pitch cross every SRAM, to
 reach its M4 supply bars. Vias between M6 and M7 and between M8 and M9 are
 spread to the cut pitches that the ASAP7 rules need. Signals route on M2 to
 M7.
+
+5 Spare cells
+=============
+
+The layout carries islands of spare cells, so that a change asked for after
+the base layers are fixed costs metal masks only. The islands are placed by
+a hook of global placement (flow/spare_cells.tcl), after the scan stitch and
+before legalization, on free sites of two adjacent rows. The cells are LVT,
+named ``spare_<island>_<cell>``, and placed FIRM. Every input is tied and
+every output is open, so no spare cell can toggle. Spare gates and ties are
+dont_touch. Spare flops are left free, because the tree builder stops on a
+dont_touch flop.
+
+5.1 Mix
+-------
+
+The two kinds of island are given in the following table. The flops are the
+scan flop of the chains (SDFHx1).
+
+==============================  =========  =========  ==========
+Cell                            Control    Other      Input tie
+==============================  =========  =========  ==========
+INVx2                           3          2          tie-high
+BUFx4                           1          1          tie-high
+NAND2xp5                        6          2          tie-high
+NOR2xp33                        7          2          tie-low
+AOI22xp5                        1          1          tie-high
+OAI22xp5                        2          1          tie-low
+XOR2xp5                         1          1          tie-high
+SDFHx1 (CLK, D, SE, SI)         3          2          tie-low
+TIELOx1, TIEHIx1                1, 1       1, 1
+Cells                           26         14
+Width of each of the two rows   4.9 um     3.0 um
+==============================  =========  =========  ==========
+
+A control island's tie-low drives 34 inputs and its tie-high 22. The
+spare flops' clock is tied low like their data and scan pins, so the
+project's steps that look at every flop (the stitch, the placed checks and
+the scan coverage) pass over a spare flop whose four inputs are on its
+island's tie-low and whose output is open.
+
+5.2 Grid
+--------
+
+The hook finds by query the rows, the fixed cells and blockages, the SRAM
+blocks with their halos and the pin channels between facing SRAMs. The
+control region is the spread of the registers of the loop, detector and
+register port after global placement. Islands are placed on three sets of
+points:
+
+* control islands on a grid of at most 14 um over the control region, at
+  the points that have one of those registers within 10 um;
+* other islands on a grid of at most 20 um over the core, outside the
+  control region and the SRAM blocks;
+* two other islands in each of the four SRAM pin channels (5.84 um of rows,
+  42 um deep), at a quarter and three quarters of the depth.
+
+Each island takes the nearest place within 10 um where both rows are free.
+Where a row site is still farther than 19 um from every island, one more
+island is placed there.
+
+The islands of run r14 are given in the following table, with their centres
+in um. The layout picture of the README marks them white.
+
+=======  ======  ======  =======  ======  ======  =======  ======  ======
+Island   x       y       Island   x       y       Island   x       y
+=======  ======  ======  =======  ======  ======  =======  ======  ======
+c01      47.4    9.2     c02      58.1    9.2     c03      47.4    22.9
+c04      58.1    22.9    c05      47.4    36.5    c06      58.1    36.5
+c07      47.4    50.2    c08      58.1    50.2    c09      68.8    50.2
+c10      47.4    64.0    c11      58.1    64.0    c12      47.4    77.5
+c13      58.1    77.5    o01      11.5    12.2    o02      30.3    12.2
+o03      11.5    31.9    o04      30.3    31.9    o05      11.5    51.8
+o06      30.3    51.8    o07      86.5    51.8    o08      105.3   51.8
+o09      124.0   51.8    o10      142.7   51.8    o11      11.5    71.8
+o12      30.3    71.8    o13      11.5    91.5    o14      30.3    91.5
+o15      49.0    91.5    o16      64.4    101.2   p01      87.8    12.7
+p02      131.4   12.7    p03      87.8    33.8    p04      131.4   33.8
+p05      87.8    69.9    p06      131.4   69.9    p07      87.8    91.0
+p08      131.4   91.0
+=======  ======  ======  =======  ======  ======  =======  ======  ======
+
+The control region of run r14 spans 42.1 to 74.2 um in x and 2.4 to 84.4 um
+in y. Island o16 was added at the north core edge beside the SRAM blocks.
+After global placement the farthest standard cell lies 17.3 um (Manhattan,
+from its centre to the island's box) from an island, and the farthest
+register of the loop, detector and register port 10.5 um from a control
+island. The 37 islands hold 674 cells and 71.7 um2, 0.48% of the core area,
+and the utilization after routing rises from 57.0% in release 2.0 to 57.4%
+inside the outline fixed at RTL freeze.
+
+5.3 Sizing
+----------
+
+The spare budget follows the one functional change that the block has had:
+the lock-loss change of release 1.1 added 128 cells, ten of them registers,
+all in the loop and register port. Mapped onto the spare types by the
+metal-only change flow's own synthesis and netlist comparison (run r15), it
+needs 172 gates and 10 flops. The plan's control mix (4 NAND2, 4 NOR2, 2
+AOI22, 2 XOR2 and 4 flops) left the islands within 20 um of the loop,
+detector and register port 58 NOR2 against the 64 it needs, so the control
+mix was changed after the trial, before the base layers are fixed. The
+spares of the release layout against that change are given in the
+following table (``make spare_inventory``, distances from the island's
+centre to the nearest register of the loop, detector or register port).
+
+===============================  =======  ===  ===  ====  ===  ===  ===  ===  =====
+Set                              Islands  INV  BUF  NAND  NOR  AOI  OAI  XOR  Flops
+===============================  =======  ===  ===  ====  ===  ===  ===  ===  =====
+control islands                  13       39   13   78    91   13   26   13   39
+within 20 um of that logic       16       45   16   84    97   16   29   16   45
+all islands                      37       87   37   126   139  37   50   37   87
+release 1.1 change, spare types  -        22   0    53    64   11   17   5    10
+===============================  =======  ===  ===  ====  ===  ===  ===  ===  =====
+
+The control islands alone carry the release 1.1 change type by type. The
+islands within 20 um carry about 1.45 times a change of its kind, bound by
+the AOI22, and the control islands alone about 1.2 times; these two figures
+scale its type counts and are estimates.

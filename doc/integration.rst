@@ -9,16 +9,17 @@ Recanati-TR integration notes
 1 Block
 =======
 
-Release 2.0 is one layout, closed at 833 ps, and sold in two grades: the
+Release 2.1 is one layout, closed at 833 ps, and sold in two grades: the
 1.1 GHz grade (clk_core at 909 ps) and the 1.2 GHz grade (clk_core at
 833 ps). Both are signed off on that layout. The function, registers,
-ports, pins, outline and supplies are those of release 1.1, and the
-lock-loss status (Recanati-TR interface specification, section 3.3) is now
-part of the RTL. The layout is new, so the netlists, SPEF, Liberty views,
-chain map and power figures of release 2.0 replace those of release 1.1.
-The figures of this document come from run r13, the sign-off of both
-grades: its recording run on commit 443bd38 made them, and its release run
-compared them again on the release commit, which the README names.
+ports, pins, pin order, outline and supplies are those of release 2.0, so
+nothing changes at the ports. The layout adds islands of spare cells for
+metal-only changes (section 10) and is placed and routed again, so the
+netlists, SPEF, Liberty views, chain map and power figures of release 2.1
+replace those of release 2.0. The figures of this document come from run
+r16, the sign-off of both grades: its recording run on commit d991902 made
+them, and its release run compared them again on the release commit, which
+the README names.
 
 Recanati-TR is one hard macro, ``recanati_tr``, of 154.332 x 103.680 um. It
 runs from one supply at the ASAP7 core voltage (VDD and VSS, 0.7 V at TT and
@@ -140,14 +141,14 @@ delay, as for any clock that the SoC balances to its sinks. The timing models
 carry the same delay from the clock port, with no source latency.
 
 The block's clock insertion delays, from the clock port to the mean register
-arrival on the routed layout of run r13, are given in the following table.
+arrival on the routed layout of run r16, are given in the following table.
 They are the same in both grades.
 
 =========  =======  =======  =======
 Clock      SS (ps)  TT (ps)  FF (ps)
 =========  =======  =======  =======
-clk_core   245      179      142
-clk_cfg    114      84       67
+clk_core   244      178      141
+clk_cfg    112      82       65
 =========  =======  =======  =======
 
 4.2 Resets
@@ -200,13 +201,14 @@ are written without driving cells, so the SoC's own drivers and loads apply
 at the pins. The models cover functional mode only, and shift mode is timed
 from the netlist and SPEF with the shift constraints.
 
-The block's worst hold slack in run r13 is 11.2 ps at FF, in both modes and
-both grades, on the path from ``adc_b_data[3]`` into reader B's input
+The block's worst hold slack in run r16 is 11.8 ps at FF, in both modes
+and both grades, on a scan link inside reader A. The worst hold slack at a
+port is 16.8 ps at FF, from ``adc_b_data[4]`` into reader B's input
 register, with the input arriving at the earliest edge that the budget
 allows. It is measured on the block alone, so the SoC's own timing of the
-ADC inputs must confirm it. The worst setup slack at SS is +5.6 ps in the
-1.2 GHz grade and +81.7 ps in the 1.1 GHz grade, on the same ADC input
-path.
+ADC inputs must confirm it. The worst setup slack at SS is +14.2 ps in the
+1.2 GHz grade and +90.2 ps in the 1.1 GHz grade, on the ADC input path from
+``adc_b_data[2]``.
 
 5.2 Crossings and modes
 -----------------------
@@ -255,7 +257,8 @@ Scan is full scan on the ports ``scan_en``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with chain N from ``scan_in[N]`` to ``scan_out[N]``. The
 reset synchronizers are not on the chains.
 
-The chains of run r13 are given in the following table.
+The chains of run r16 are given in the following table. Unused spare flops
+are on no chain (section 10).
 
 =======  ========  =====================================
 Chain    Clock     Registers
@@ -281,33 +284,33 @@ and the TT parasitics (0.7 V, 25 C). The SRAMs are taken at the estimate of
 the grade's limits, 3 mW each at 1.1 GHz and 3.3 mW at 1.2 GHz, in every
 mode.
 
-The power by mode and grade of run r13 is given in the following table.
+The power by mode and grade of run r16 is given in the following table.
 
 =====  ===================  ==========  ================  ================  ==========
 Grade  Mode                 Window      Standard cells    SRAMs, estimate   Total
                             (ns)        (mW)              (mW)              (mW)
 =====  ===================  ==========  ================  ================  ==========
-1.1    Full load            545, 4182   8.432             24.0              32.4
-1.1    Single reader        520, 3248   4.988             24.0              29.0
-1.1    Idle, read gate low  908, 2454   0.372             24.0              24.4
-1.2    Full load            545, 3877   9.198             26.4              35.6
-1.2    Single reader        515, 3014   5.439             26.4              31.8
-1.2    Idle, read gate low  908, 2379   0.398             26.4              26.8
+1.1    Full load            545, 4182   8.411             24.0              32.4
+1.1    Single reader        520, 3248   4.993             24.0              29.0
+1.1    Idle, read gate low  908, 2454   0.344             24.0              24.3
+1.2    Full load            545, 3877   9.175             26.4              35.6
+1.2    Single reader        515, 3014   5.445             26.4              31.8
+1.2    Idle, read gate low  908, 2379   0.367             26.4              26.8
 =====  ===================  ==========  ================  ================  ==========
 
-Single-reader standard-cell power is 59.2% of full load at 1.1 GHz and
-59.1% at 1.2 GHz, and idle power 4.4% and 4.3%, against the specification's
+Single-reader standard-cell power is 59.4% of full load at 1.1 GHz and
+59.3% at 1.2 GHz, and idle power 4.1% and 4.0%, against the specification's
 limits of 62% and 15%.
 
 8.2 Static IR drop
 ------------------
 
-The block's own static drop in run r13 is 0.89% (6.2 mV) on the worst rail
-in the 1.2 GHz grade, with each SRAM at 3.3 mW, and 0.82% (5.7 mV) in the 1.1 GHz
-grade, with each SRAM at 3 mW, each rail fed over its M9 straps. Because the
-drops of the two levels add, the SoC's grid may drop at most the remaining
-2.11% (14.8 mV at 0.7 V) from its supply to the block's M9 straps in the
-1.2 GHz grade.
+The block's own static drop in run r16 is 0.93% (6.5 mV) on the worst rail
+in the 1.2 GHz grade, with each SRAM at 3.3 mW, and 0.85% (5.9 mV) in the
+1.1 GHz grade, with each SRAM at 3 mW, each rail fed over its M9 straps.
+Because the drops of the two levels add, the SoC's grid may drop at most the
+remaining 2.07% (14.5 mV at 0.7 V) from its supply to the block's M9 straps
+in the 1.2 GHz grade.
 
 9 Estimates
 ===========
@@ -320,3 +323,27 @@ The following figures rest on estimates and must be read as such:
 * SRAM power is the limits' 3 mW a macro at 1.1 GHz and 3.3 mW at 1.2 GHz,
   in the power table of section 8.1 and in the drop of section 8.2. The SRAM Liberty's own figure
   (about 1 mW for all eight) is not used.
+
+10 Spare cells
+==============
+
+The layout holds 674 LVT spare cells in 37 islands, for changes after the
+base layers are fixed (Recanati-TR floorplan notes, section 5). Their inputs
+are tied inside the block and their outputs are open, so they are invisible
+at the ports: no pin, budget, chain or mode changes, and the timing models
+contain no spare path. They draw leakage only, which the power figures of
+section 8 include. Their leakage in run r16 is given in the following
+table, from Liberty's leakage of each corner (``make spare_report``).
+
+=======  ==================  ============
+Corner   Conditions          Leakage (uW)
+=======  ==================  ============
+SS       0.63 V, 100 C       6.1
+TT       0.7 V, 25 C         0.61
+FF       0.77 V, 0 C         0.33
+=======  ==================  ============
+
+A metal-only change on these cells keeps the base layers, ports, pins, pin
+order and outline of release 2.1, and its sign-off holds them frozen against
+this layout. The SoC then takes the change's GDS, netlists, SPEF, timing
+models and chain map in place of these, since routing and timing change.

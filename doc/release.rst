@@ -6,10 +6,145 @@
 Recanati-TR releases
 ==================================
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Change
+----------
+
+Release 2.1 adds spare cells to the layout of release 2.0, so that a change
+asked for after the base layers are fixed costs metal masks only, and closes
+the layout again at both grades. The function is that of release 2.0: the
+RTL and the reference model are unchanged, every port sees the same values
+in the same cycles, and the ports, pins, pin order, outline and supplies are
+those of release 2.0.
+
+A hook of global placement places 37 islands of LVT spare cells (674 cells)
+after the scan stitch and before legalization: 13 control islands of 21
+gates and 3 scan flops on a 14 um grid over the loop, detector and register
+port, 16 smaller islands on a 20 um grid elsewhere, and two in each SRAM pin
+channel (Recanati-TR floorplan notes, section 5). Every spare input is tied
+and every output open. The own checks that look at every flop pass over the
+unused spare flops by name, and the floorplan check in CI holds the islands'
+mix, ties, keep-outs and reach. A metal-only change stage (``make metal
+ECO=NAME``, Recanati-TR specification, section 14) maps a change onto the
+spares; it was tried once on the routed layout (section 1.4). The bench
+gains a core reset in the SRAM cycle of a store read, which kills the
+``read_done`` mutant that survived at 833 ps, and its mismatch message now
+prints ns. Release 2.1 is signed off in run r16.
+
+1.2 Figures
+-----------
+
+The results of the release run (run r16) against the targets of each grade
+are given in the following table.
+
+==============================================  ==================  ==================  ==================
+Figure                                          Limit               1.1 GHz grade       1.2 GHz grade
+==============================================  ==================  ==================  ==================
+Sign-off, both modes, SS, TT and FF             SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+Setup slack, SS                                 0 ps or more        +90.2 ps            +14.2 ps
+Hold slack, FF and SS                           0 ps or more        +11.8 ps            +11.8 ps
+Static IR drop, worst rail                      3%                  0.85% (3 mW SRAM)   0.93% (3.3 mW)
+DRC, LVS, routing                               clean               clean               clean
+SLVT share                                      32%                 20.9%               20.9%
+Idle power / full load, standard cells, TT      15%                 4.1%                4.0%
+Single reader / full load, standard cells, TT   62%                 59.4%               59.3%
+Samples per cycle, loop latency                 2.0, 16 cycles      2.0, 15             2.0, 15
+Cells, synthesized and placed                   36,000              18,152 and 20,571   18,152 and 20,571
+Line and branch coverage                        90%                 100.0% and 100.0%   100.0% and 100.0%
+Mutants, all and control, main bench            26 of 30, 14 of 20  29 of 30, 17 of 20  29 of 30, 17 of 20
+==============================================  ==================  ==================  ==================
+
+The setup margin rose by 8.6 ps at both grades (+5.6 to +14.2 ps at
+833 ps), still on the ADC input class, whose lever (the ADC input
+registers' own clock branch) was therefore not used. Hold at FF rose from
++11.2 to +11.8 ps. The spare cells take 71.7 um2, and the utilization after
+routing rises from 57.0% to 57.4% inside the outline fixed at RTL freeze.
+Full-load standard-cell power is 8.411 and 9.175 mW against 8.432 and
+9.198 mW, and the spare cells draw 0.61 uW of leakage at TT and 6.1 uW at
+SS. The path classes, the loop-control groups and the spare grid's three
+layouts are compared in run r14.
+
+1.3 Estimates
+-------------
+
+The estimates of release 2.0 (section 2.3) hold for release 2.1: SRAM
+timing and power rest on the typical-only SRAM model, and the drop analysis
+takes each SRAM at 3 mW and 3.3 mW. The spare cells' leakage is Liberty's,
+with the state probabilities of the power tool.
+
+1.4 Trial metal-only change
+---------------------------
+
+The trial change set ``tests/cases/metal_trial`` adds a two-bit count of
+lock acquisitions in the loop, read at two unused bits of STATUS and
+cleared by a write (three new registers). It ran through the metal-only
+change stage on three layouts, last on the release layout (run r15). There
+it took 32 spares in four control islands (3 flops, 9 NAND2, 11 NOR2, 6
+INVx2, 2 XOR2 and 1 OAI22), none farther than 14.1 um from the logic it
+joins, and rerouted 59 nets. No cell was added, removed, moved or resized.
+The frozen check (base layers, ports, pins, pin order, outline), the
+equivalence, routing, DRC, slack and electrical checks passed at both
+grades, and the scan shift passed through every chain, with the three used
+flops on chain 4. The paths through the spares keep +113.0 ps of setup at
+833 ps and SS and +18.0 ps of hold at FF, so no loop-control cone needed a
+register stage. A scratch variant on the lock compare's own cone missed
+833 ps by 160.7 ps on the first layout, so a change there needs a register
+stage.
+
+The first trial showed that the plan's control mix ran short of NAND2 and
+NOR2, which are two thirds of the gates of the trial and of the release 1.1
+change mapped onto the spare types, and the mix was changed before release
+(review finding T1). On the release layout the islands within 20 um of the
+loop, detector and register port hold 84 NAND2, 97 NOR2 and 45 flops
+against the 53, 64 and 10 of the release 1.1 change, and the largest change
+of its kind that they carry is about 1.45 times its size, bound by the
+AOI22 (an estimate, Recanati-TR floorplan notes, section 5.3). The grid and
+the tie scheme served as planned; no constant was needed, so the tie nets
+were not loaded by the trial.
+
+1.5 Not checked
+---------------
+
+Everything in sections 2.4 and 4.4 holds for release 2.1, with the
+following changes and additions:
+
+* The 1.2 GHz setup margin no longer rests on the ADC inputs' hold buffers,
+  and the ``read_done`` mutant is caught; those two items of release 2.0 are
+  closed.
+* The release layout was built at 8 threads, in the working tree and in
+  the recording and release runs, with the same DEF each time, and at 4
+  threads for the trial (run r15) with the same release DEF; the first
+  spare layout gave the same DEF at 4, 6 and 8 threads. No other seed was
+  tried.
+* The spare cells' placement is checked at global placement (the floorplan
+  check) and in the final layout only by the sign-off checks and the spare
+  report; the reach figure (17.3 um) is measured at global placement.
+* The trial change is judged by the checks of section 1.4 alone. The bench,
+  gate-level runs, coverage, mutants, power, drop and the rtl check were
+  not run on it, because the model and bench do not know the count; DRC
+  sampled its default windows. The trial's patches are a test input and
+  are not released.
+* The release 1.1 change mapped onto the spare types rests on one
+  synthesis of each RTL with the spare masters, and the capacity factors
+  scale its type counts.
+* The hold slack of 8.5 ps at FF is measured on the block alone.
+
+1.6 Open items
+--------------
+
+No item of the sign-off stands open. Two weaknesses are listed for the next
+release: a used spare flop takes the nearest clock leaf with room, and on
+the release layout the trial's flops hang 30 to 45 um from their leaf
+buffer, because the leaves near the loop's islands hold 16 registers; and
+a change on the loop's compare cones needs a register stage, which only an
+RTL change that takes the input a cycle later can give.
+
+2 Release 2.0
+=============
+
+2.1 Change
 ----------
 
 Release 2.0 closes the block at 833 ps and signs the one layout off in two
@@ -29,7 +164,7 @@ design list, and ``make`` builds one layout and the views of both grades.
 Release 1.1 is rebuilt from its own commit, 44d0d5c, and its change set
 with it. The release commit of 2.0 is a4d0586, signed off in run r13.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The results of the release run (run r13) against the targets of each grade
@@ -61,18 +196,18 @@ buffers to reach 833 ps. The single-reader ratio fell from 60.9% to 59.1%, so th
 2-point margin of releases 1.0 and 1.1 is now met and its open item is
 closed. The path classes at 909 and 833 ps are compared in run r12.
 
-1.3 Estimates
+2.3 Estimates
 -------------
 
 The SRAM figures rest on the typical-only SRAM model, as in release 1.0
-(section 3.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
+(section 4.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
 grade and at 3.3 mW in the 1.2 GHz grade, the estimate scaled with the
 clock.
 
-1.4 Not checked
+2.4 Not checked
 ---------------
 
-Everything in section 3.4 holds for release 2.0, with the following
+Everything in section 4.4 holds for release 2.0, with the following
 additions:
 
 * The 1.2 GHz setup margin of 5.6 ps, on the ADC input of reader B, rests on
@@ -93,17 +228,17 @@ additions:
   Its equivalence to the synthesized netlist is proved.
 * The hold slack of 11.2 ps at FF is measured on the block alone.
 
-1.5 Open items
+2.5 Open items
 --------------
 
-No item of the sign-off stands open. The weaknesses of section 1.4 are
+No item of the sign-off stands open. The weaknesses of section 2.4 are
 listed for the next release: the setup margin on the ADC inputs and the
 better test for the ``read_done`` mutant.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 adds the lock-loss status of the register port: STATUS bit 6
@@ -123,9 +258,9 @@ branch, joins them to scan chain 4, and routes the 272 nets that it touches.
 The release commit is 44d0d5c, signed off in run r11. ``make`` on a
 checkout of that commit builds the views of release 1.1 into
 ``build/recanati_tr_lock_loss/views/``, in the files of release 1.0.
-Release 2.0 folds the change into the sources (section 1).
+Release 2.0 folds the change into the sources (section 2).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The results of run r11 against the specification's targets and the change's
@@ -160,16 +295,16 @@ moves wires next to the touched nets; run r11 keeps the miss and the goal set
 again. The worst hold path is ``fmt_zone[0]`` into ``u_store.set_q[0]``,
 whose margin fell from 9.6 to 6.7 ps when the router moved a wire on it.
 
-2.3 Estimates
+3.3 Estimates
 -------------
 
-The estimates of release 1.0 (section 3.3) hold for release 1.1. The change
+The estimates of release 1.0 (section 4.3) hold for release 1.1. The change
 adds no SRAM path.
 
-2.4 Not checked
+3.4 Not checked
 ---------------
 
-Everything in section 3.4 holds for release 1.1, with the following
+Everything in section 4.4 holds for release 1.1, with the following
 additions and changes:
 
 * The equivalence of the changed routed netlist to the changed RTL is not a
@@ -182,17 +317,17 @@ additions and changes:
   place, because the frozen placement keeps every start cell.
 * The hold slack of 6.7 ps at FF is measured on the block alone.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The open item of release 1.0 stays open, with the single-reader ratio at
 60.9% (1.1 points of margin where 2 were aimed at). It stands in
 signoff/pending.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 is the signed-off hard macro ``recanati_tr``: the joint timing
@@ -222,7 +357,7 @@ stage. The Recanati-TR integration notes give the pins, supply straps,
 clocks, boundary constraints, scan chains, resets and power that the SoC
 works from.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The results of run r10 against the specification's targets are given in
@@ -253,7 +388,7 @@ its port to the mean register arrival is 252 ps at SS, 184 ps at TT and
 146 ps at FF, and its registers are clocked within 17.8 ps of each other at
 SS.
 
-3.3 Estimates
+4.3 Estimates
 -------------
 
 The following figures rest on estimates:
@@ -265,7 +400,7 @@ The following figures rest on estimates:
 * The eight SRAM cells are empty in the GDS, because the kit has no layout
   for them. DRC and LVS cover the block around them, not their inside.
 
-3.4 Not checked
+4.4 Not checked
 ---------------
 
 The following were not run, or were run only in part, for this release:
@@ -292,7 +427,7 @@ The following were not run, or were run only in part, for this release:
 * Timing of the block inside the SoC. Its hold slack of 9.1 ps at FF is
   measured on the block alone.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The open item of this release is given in the following table.

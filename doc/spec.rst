@@ -555,6 +555,16 @@ pins on M5. Signals route on M1 to M7, and M8 and M9 carry the power mesh.
 The outline, sizes and margins are derived in the Recanati-TR floorplan
 notes.
 
+Since release 2.1 the layout carries 37 islands of spare cells (674 LVT
+cells), so that a change after the base layers are fixed costs metal masks
+only. Control islands of 21 gates and 3 scan flops lie on a 14 um grid over
+the loop, detector and register port, smaller islands of 10 gates and 2
+flops on a 20 um grid elsewhere, and two in each SRAM pin channel. Every
+spare input is tied and every output open, so the spare cells add only
+leakage, and no spare output reaches a port or a register of the function.
+Their mix, grid and places are given in the Recanati-TR floorplan notes,
+section 5, and the metal-only change flow that uses them in section 14.
+
 12 Engineering change flow
 ==========================
 
