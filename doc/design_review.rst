@@ -274,7 +274,7 @@ ID    Failing case                                  Severity  Fix               
 G1    The control region was the registers'         medium    The region is their whole spread, and a grid   floorplan check: every
       spread without its outer 5% on each side,               point takes a control island where one of      such register within 14 um
       so the register port's south registers                  them lies within 10 um (13 control islands     of a control island
-      lay up to 21.9 um from a control island,                in place of 10).                               (10.2 um, run r14)
+      lay up to 21.9 um from a control island,                in place of 10).                               (10.5 um, run r14)
       and the check only asked that each control
       island be near some register.
 G2    Moving one tie cell of an island stretched    medium    Each island must lie within two rows and       the floorplan check's bad
@@ -286,8 +286,8 @@ G3    A spare input on a net with any driver,       low       Every spare input 
 G4    The scan case passed when the simulator did   low       The case needs the expected mismatch line of   scan case of both grades
       not run, since the step only expects a                  chain 3.                                       (run r16)
       failure.
-G5    An empty unclocked report passed the placed   low       The report must list every unused spare flop   CI's placed checks (100 of
-      checks.                                                 of the block.                                  100 listed)
+G5    An empty unclocked report passed the placed   low       The report must list every unused spare flop   CI's placed checks (87 of
+      checks.                                                 of the block.                                  87 listed, run r16)
 G6    A spare flop counted as unused by its clock   low       A spare flop is unused only with clock, data   CI's placed checks, scan
       alone, so one wired into logic with its                 and scan pins on its tie-low net and its       shift of the trial layout
       clock still tied would be passed over.                  output open, in one test shared by the steps.  (run r15)
@@ -302,7 +302,8 @@ G9    The verification notes said that the core     low       The text says that
 ====  ============================================  ========  =============================================  ==========================
 
 The trial metal-only change of run r15 then showed one fault of the plan's
-mix, which is listed in the following table.
+mix, which is listed in the following table. Its fix replaces the control
+mix that the fix of R14 gives.
 
 ====  ============================================  ========  =============================================  ==========================
 ID    Failing case                                  Severity  Fix                                            Covered by

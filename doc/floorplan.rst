@@ -176,7 +176,9 @@ The spare budget follows the one functional change that the block has had:
 the lock-loss change of release 1.1 added 128 cells, ten of them registers,
 all in the loop and register port. Mapped onto the spare types by the
 metal-only change flow's own synthesis and netlist comparison (run r15), it
-needs 172 gates and 10 flops. The plan's control mix (4 NAND2, 4 NOR2, 2
+needs 172 gates and 10 flops when changed register inputs are patched, as
+the change stage does, and 183 gates when every changed cone is rebuilt
+whole. The plan's control mix (4 NAND2, 4 NOR2, 2
 AOI22, 2 XOR2 and 4 flops) left the islands within 20 um of the loop,
 detector and register port 58 NOR2 against the 64 it needs, so the control
 mix was changed after the trial, before the base layers are fixed. The
@@ -190,10 +192,12 @@ Set                              Islands  INV  BUF  NAND  NOR  AOI  OAI  XOR  Fl
 control islands                  13       39   13   78    91   13   26   13   39
 within 20 um of that logic       16       45   16   84    97   16   29   16   45
 all islands                      37       87   37   126   139  37   50   37   87
-release 1.1 change, spare types  -        22   0    53    64   11   17   5    10
+release 1.1 change, patched      -        22   0    53    64   11   17   5    10
+release 1.1 change, rebuilt      -        24   0    55    67   13   19   5    10
 ===============================  =======  ===  ===  ====  ===  ===  ===  ===  =====
 
-The control islands alone carry the release 1.1 change type by type. The
-islands within 20 um carry about 1.45 times a change of its kind, bound by
-the AOI22, and the control islands alone about 1.2 times; these two figures
-scale its type counts and are estimates.
+The control islands alone carry the release 1.1 change type by type in both
+forms. Scaled by its type counts, the islands within 20 um carry about 1.45
+times a change of its kind in the patched form and 1.23 times in the
+rebuilt form, bound by the AOI22 in both, and the control islands alone
+about 1.2 and 1.0 times. These factors are estimates.

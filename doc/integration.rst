@@ -203,10 +203,11 @@ from the netlist and SPEF with the shift constraints.
 
 The block's worst hold slack in run r16 is 11.8 ps at FF, in both modes
 and both grades, on a scan link inside reader A. The worst hold slack at a
-port is 16.8 ps at FF, from ``adc_b_data[4]`` into reader B's input
-register, with the input arriving at the earliest edge that the budget
-allows. It is measured on the block alone, so the SoC's own timing of the
-ADC inputs must confirm it. The worst setup slack at SS is +14.2 ps in the
+port is 12.2 ps at FF, from ``cfg_addr[2]`` into the register port's held
+address, and the ADC inputs keep 16.8 ps (``adc_b_data[4]``), each with the
+input arriving at the earliest edge that the budget allows. They are
+measured on the block alone, so the SoC's own timing of those inputs must
+confirm them. The worst setup slack at SS is +14.2 ps in the
 1.2 GHz grade and +90.2 ps in the 1.1 GHz grade, on the ADC input path from
 ``adc_b_data[2]``.
 

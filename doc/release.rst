@@ -28,10 +28,13 @@ and every output open. The own checks that look at every flop pass over the
 unused spare flops by name, and the floorplan check in CI holds the islands'
 mix, ties, keep-outs and reach. A metal-only change stage (``make metal
 ECO=NAME``, Recanati-TR specification, section 14) maps a change onto the
-spares; it was tried once on the routed layout (section 1.4). The bench
+spares. Its trial change ran on three layouts before release (section 1.4). The bench
 gains a core reset in the SRAM cycle of a store read, which kills the
 ``read_done`` mutant that survived at 833 ps, and its mismatch message now
-prints ns. Release 2.1 is signed off in run r16.
+prints ns. The release commit of 2.1 is 5136c42, signed off in run r16.
+Release 2.0 is rebuilt
+from its own commit, a4d0586: ``make`` on a checkout of that commit builds
+its layout and the views of both grades.
 
 1.2 Figures
 -----------
@@ -98,11 +101,12 @@ NOR2, which are two thirds of the gates of the trial and of the release 1.1
 change mapped onto the spare types, and the mix was changed before release
 (review finding T1). On the release layout the islands within 20 um of the
 loop, detector and register port hold 84 NAND2, 97 NOR2 and 45 flops
-against the 53, 64 and 10 of the release 1.1 change, and the largest change
-of its kind that they carry is about 1.45 times its size, bound by the
-AOI22 (an estimate, Recanati-TR floorplan notes, section 5.3). The grid and
-the tie scheme served as planned; no constant was needed, so the tie nets
-were not loaded by the trial.
+against the 53, 64 and 10 of the release 1.1 change. The largest change of
+its kind that they carry is about 1.45 times its size as the stage maps it,
+and 1.23 times with every cone rebuilt, bound by the AOI22 in both (an
+estimate, Recanati-TR floorplan notes, section 5.3). The grid and
+the tie scheme served as planned. The trial needed no constant, so it did
+not load the tie nets.
 
 1.5 Not checked
 ---------------
@@ -110,26 +114,28 @@ were not loaded by the trial.
 Everything in sections 2.4 and 4.4 holds for release 2.1, with the
 following changes and additions:
 
-* The 1.2 GHz setup margin no longer rests on the ADC inputs' hold buffers,
-  and the ``read_done`` mutant is caught; those two items of release 2.0 are
-  closed.
+* The 1.2 GHz setup margin is now 14.2 ps, still on the ADC inputs, whose
+  paths keep their hold buffers. The margin is 8.6 ps larger than release
+  2.0's, and the ADC registers' own clock branch stays the lever. The
+  ``read_done`` mutant is caught at both grades, which closes that item of
+  release 2.0.
 * The release layout was built at 8 threads, in the working tree and in
   the recording and release runs, with the same DEF each time, and at 4
-  threads for the trial (run r15) with the same release DEF; the first
+  threads for the trial (run r15) with the same release DEF. The first
   spare layout gave the same DEF at 4, 6 and 8 threads. No other seed was
   tried.
 * The spare cells' placement is checked at global placement (the floorplan
   check) and in the final layout only by the sign-off checks and the spare
-  report; the reach figure (17.3 um) is measured at global placement.
+  report. The reach figure (17.3 um) is measured at global placement.
 * The trial change is judged by the checks of section 1.4 alone. The bench,
   gate-level runs, coverage, mutants, power, drop and the rtl check were
-  not run on it, because the model and bench do not know the count; DRC
+  not run on it, because the model and bench do not know the count. DRC
   sampled its default windows. The trial's patches are a test input and
   are not released.
 * The release 1.1 change mapped onto the spare types rests on one
   synthesis of each RTL with the spare masters, and the capacity factors
   scale its type counts.
-* The hold slack of 8.5 ps at FF is measured on the block alone.
+* The hold slack of 11.8 ps at FF is measured on the block alone.
 
 1.6 Open items
 --------------

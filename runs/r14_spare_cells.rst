@@ -69,8 +69,8 @@ Figure                         r13, release    r14, 10         r14, 13
 setup at SS, 1.2 GHz           +5.6 ps         +12.8 ps        +15.2 ps
 setup at SS, 1.1 GHz           +81.6 ps        +88.8 ps        +91.2 ps
 hold at FF                     +11.2 ps        +12.8 ps        +8.5 ps
-placed cells                   19,979          20,623          20,535
-cell area                      2,881 um2       2,958 um2       2,956 um2
+placed cells (sign-off)        19,979          20,705          20,619
+cell area (sign-off)           2,881 um2       2,962 um2       2,959 um2
 SLVT share, final layout       20.8%           21.4%           19.4%
 utilization after placement    56.3%           not read        56.8%
 utilization after routing      57.0%           57.5%           57.5%

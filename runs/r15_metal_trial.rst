@@ -227,12 +227,13 @@ for the release, without device extraction.
 The frozen check found the base layers, ports, pins, pin order and outline
 unchanged, with 0 cells added, removed, moved or resized and 60 nets
 rerouted, the 60 that the stage touched, so the router moved no other wire.
-The slack of the release layout was read with ``--only slack`` in both
+The slack of the first spare layout was read with ``--only slack`` in both
 grades for the comparison in the following table.
 
 =====================================  ============  ============  ============  ============
 Figure                                 1.1 GHz,      1.1 GHz,      1.2 GHz,      1.2 GHz,
-                                       release 2.1   trial         release 2.1   trial
+                                       first spare   trial         first spare   trial
+                                       layout                      layout
 =====================================  ============  ============  ============  ============
 setup slack at SS                      +88.8 ps      +86.9 ps      +12.8 ps      +10.9 ps
 hold slack at FF, func and shift       +12.75 ps     +12.72 ps     +12.75 ps     +12.72 ps

@@ -30,3 +30,4 @@ r16,f468614,sign-off,12,20619,2959,15.2,0.0,8.5,0,0,first release 2.1 record run
 r14,d991902,route,12,20571,2942,14.2,0.0,11.8,0,0,control mix after the trial (6 NAND2; 7 NOR2; 3 flops an island); 674 spare cells; timing of both grades (1.1 GHz setup +90.2 ps)
 r15,d991902,change (metal-only trial),12,20571,2942,14.4,0.0,11.8,0,0,trial on the release layout; 32 spares (3 flops); largest distance 14.1 um; 59 nets rerouted; six checks and scan shift pass; not released
 r16,d991902,sign-off,12,20571,2942,14.2,0.0,11.8,0,0,release 2.1 record run; SIGNOFF PASS of both grades (1.1 GHz setup +90.2 ps) and every own check
+r16,5136c42,sign-off,12,20571,2942,14.2,0.0,11.8,0,0,release 2.1; make signoff with the release bars from a clean checkout; SIGNOFF PASS of both grades (1.1 GHz setup +90.2 ps) and every own check; same DEF as the recording run

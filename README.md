@@ -20,7 +20,7 @@ spare cell islands are marked white. Supplies and fill are hidden.*
 
 ## Status
 
-**Release 2.1, signed off at 1.1 GHz and 1.2 GHz (run r16).**
+**Release 2.1, signed off at 1.1 GHz and 1.2 GHz, at commit 5136c42 (run r16).**
 The release adds 37 islands of spare cells (674 LVT cells) to the layout,
 so that a change after the base layers are fixed costs metal masks only,
 and closes the layout again at 833 ps. `make signoff SIGNOFF_FLAGS=--release`
@@ -31,8 +31,8 @@ SS, TT and FF, and every own check passes on each
 ([runs/r16_release_2_1.rst](runs/r16_release_2_1.rst)). The function is that
 of release 2.0: the RTL and the model are unchanged, and nothing at the
 ports changes. The bench gains a core reset in the SRAM cycle of a store
-read, which catches the register port's last surviving control mutant at
-both grades. The spare grid and its closure are in
+read, which catches the mutant in the register port's read completion that
+survived the main bench at 833 ps, so it is now caught at both grades. The spare grid and its closure are in
 [runs/r14_spare_cells.rst](runs/r14_spare_cells.rst).
 
 A trial metal-only change (a two-bit lock count in the loop, read in the
@@ -44,7 +44,7 @@ slack and electrical checks at both grades and the scan shift through every
 chain ([runs/r15_metal_trial.rst](runs/r15_metal_trial.rst)). The first
 trial showed that the plan's control mix ran short of NAND2 and NOR2, so the
 mix was changed before the base layers are fixed. The trial is a test
-input in `tests/cases/metal_trial/`; it is not released and `make signoff`
+input in `tests/cases/metal_trial/`. It is not released, and `make signoff`
 does not run it.
 
 Nothing of the sign-off stands open, and there is no pending list. The
@@ -58,8 +58,9 @@ builds that release's layout and views (release 1.1's change set with
 
 The targets against the measured results of release 2.1 are given in the
 following table, one column for each grade. All figures come from run r16
-(recording run on commit d991902; the release run compares them again on
-the release commit). The layout is one for both grades, so a
+(recording run on commit d991902, compared again by the release run on the
+release commit 5136c42, which built the same layout). Later commits change
+documents and run records only, so none of them changes the layout. The layout is one for both grades, so a
 figure that does not depend on the clock is the same in both columns.
 
 | Target | Limit | 1.1 GHz grade | 1.2 GHz grade | Source | State |
@@ -96,7 +97,7 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 | `make eco ECO=NAME` | a functional change on the routed layout, for a change set in `eco/NAME` (the head holds none): the patched copy, its synthesis, the netlist comparison, the change stage and the change's views |
 | `make eco-TARGET ECO=NAME` | a target of the change's build folder, such as `eco-scan_shift`, `eco-power` or `eco-layout_image` |
 | `make metal ECO=NAME` | a metal-only change on the spare cells of the routed layout, for a change set in `eco/NAME` or `tests/cases/NAME`: the patched copy, its synthesis with the spare masters only, the netlist comparison, the mapping onto free spares, the routing of the touched nets and the timing through the used spares |
-| `make metal-check ECO=NAME` | the checks that judge a metal-only change at both grades (frozen, equivalence, routing, DRC, slack, electrical rules, goals) and the scan shift through every chain |
+| `make metal-check ECO=NAME` | the checks that judge a metal-only change at both grades (frozen, equivalence, routing, DRC, slack and electrical rules) and the scan shift through every chain |
 | `make spare_inventory` | the free spare cells of the routed layout by island, with their distance to the loop, detector and register port |
 | `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv` that is not a change) and the commit |
 | `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
