@@ -21,7 +21,11 @@ METAL_KEEP    := DFFASRHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L fakeram_256x64
 # the unchanged logic as the released layout does. The synthesis with the
 # spare masters alone gives the netlist that the comparison takes the
 # changed cones from.
-METAL_MAKE = $(ECO_MAKE) ECO_STAGE=metal ECO_TOML_DIR=$(ECO_SET) ECO_NEW_NETLIST=$(ECO_BUILD)/spare/synth.v \
+# A released change set keeps its configurations in signoff/, a trial in its
+# own folder.
+METAL_TOML_DIR := $(if $(filter eco/%,$(ECO_SET)),signoff,$(ECO_SET))
+
+METAL_MAKE = $(ECO_MAKE) ECO_STAGE=metal ECO_TOML_DIR=$(METAL_TOML_DIR) ECO_NEW_NETLIST=$(ECO_BUILD)/spare/synth.v \
              ECO_DIFF_ARGS="--patch --only $(SPARE_MASTERS) $(SPARE_FLOP)"
 
 # Checks that judge a metal-only change, run for each grade with its own
@@ -29,7 +33,7 @@ METAL_MAKE = $(ECO_MAKE) ECO_STAGE=metal ECO_TOML_DIR=$(ECO_SET) ECO_NEW_NETLIST
 # frozen's figures stand for the change's own.
 comma         := ,
 METAL_CHECKS  := frozen,equiv,routing,drc,slack,electrical
-METAL_TOMLS    = $(foreach grade,$(GRADES),$(ECO_SET)/$(call grade_name,$(grade))_$(ECO).toml)
+METAL_TOMLS    = $(foreach grade,$(GRADES),$(METAL_TOML_DIR)/$(call grade_name,$(grade))_$(ECO).toml)
 
 .PHONY: metal metal_named metal-check metal_timing spare_inventory
 
@@ -60,7 +64,7 @@ metal-check: metal_named
 	  name=$$(test $$grade = 1100 && echo $(TOP) || echo $(TOP)_$$grade)_$(ECO); \
 	  out=build/signoff/$(ECO)_$$grade; \
 	  echo "==== $$name"; \
-	  env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(ECO_SET)/$$name.toml --only $(METAL_CHECKS) \
+	  env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(METAL_TOML_DIR)/$$name.toml --only $(METAL_CHECKS) \
 	    -j $(THREADS) --out $$out > $$out.log 2>&1; \
 	  tail -30 $$out.log; \
 	  if scripts/signoff_verdict.sh $$out.log $(subst $(comma), ,$(METAL_CHECKS)); then result=pass; else result=FAIL; fi; \
