@@ -35,14 +35,14 @@ comma         := ,
 METAL_CHECKS  := frozen,equiv,routing,drc,slack,electrical
 METAL_TOMLS    = $(foreach grade,$(GRADES),$(METAL_TOML_DIR)/$(call grade_name,$(grade))_$(ECO).toml)
 
-.PHONY: metal metal_named metal-check metal_timing spare_inventory
+.PHONY: metal metal_named metal-check metal_timing spare_inventory base_digest base_digest_case
 
 ifneq ($(LAYOUT),eco)
 
 # ------------------------------------------------------------------------------
 # From the released checkout
 # ------------------------------------------------------------------------------
-metal: metal_named gds
+metal: metal_named base_digest
 	$(METAL_MAKE) eco_src
 	$(METAL_MAKE) synth gds
 	$(METAL_MAKE) metal_timing
@@ -53,6 +53,25 @@ metal_named:
 	@for toml in $(METAL_TOMLS); do \
 	  test -f $$toml || { echo "metal: the change set has no configuration $$toml"; exit 1; }; \
 	done
+
+# The change is made on the released base layers. No routed database is
+# committed, so make rebuilds the base and stops here when its DEF or GDS
+# differs from the digests of the release record.
+BASE_DIGESTS  ?= runs/r16_release_2_1.digest
+
+base_digest: gds
+	python3 scripts/base_digest.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --check $(BASE_DIGESTS)
+
+# A wrong digest must stop make before the change stage.
+BASE_DIGEST_CASE := tests/cases/base_digest_bad
+
+base_digest_case: gds
+	mkdir -p $(BUILD)/cases
+	! $(MAKE) --no-print-directory metal ECO=$(ECO) BASE_DIGESTS=$(BASE_DIGEST_CASE)/release.digest \
+	  > $(BUILD)/cases/base_digest.log 2>&1
+	grep '^base_digest: def DIFFERS' $(BUILD)/cases/base_digest.log
+	grep '^base_digest: the rebuilt base is not the released layout' $(BUILD)/cases/base_digest.log
+	! grep -q 'eco_src' $(BUILD)/cases/base_digest.log
 
 # The judging checks of both grades and the scan shift through every chain.
 # Every step runs even after one fails, so that one run lists every miss.
