@@ -36,6 +36,7 @@ METAL_CHECKS  := frozen,equiv,routing,drc,slack,electrical
 METAL_TOMLS    = $(foreach grade,$(GRADES),$(METAL_TOML_DIR)/$(call grade_name,$(grade))_$(ECO).toml)
 
 .PHONY: metal metal_named metal-check metal_timing spare_inventory base_digest base_digest_case
+.PHONY: metal-signoff drc_windows drc_windows_case
 
 ifneq ($(LAYOUT),eco)
 
@@ -94,6 +95,65 @@ metal-check: metal_named
 	@echo "==== summary"
 	@cat $(METAL_STEPS_FILE)
 	@! grep -q ' FAIL$$' $(METAL_STEPS_FILE)
+
+# ------------------------------------------------------------------------------
+# Sign-off of a released change
+# ------------------------------------------------------------------------------
+# Both grades of the change, each with the whole sign-off run and every own
+# check on the changed layout, then the DRC windows of the touched nets and
+# the base check's case. Every step runs even after one fails.
+METAL_SIGNOFF_STEPS := signoff-full clock_report path_report final_figures xcheck xcheck_netlist \
+                       scan_shift power metal_timing
+METAL_SIGNOFF_FILE   = build/signoff/$(TOP)_$(ECO)_change_steps.txt
+
+metal-signoff: metal
+	$(METAL_MAKE) views
+	@status=0; for grade in $(GRADES); do \
+	  $(METAL_MAKE) GRADE=$$grade SIGNOFF_STEPS="$(METAL_SIGNOFF_STEPS)" signoff-grade || status=1; \
+	done; \
+	mkdir -p build/signoff && rm -f $(METAL_SIGNOFF_FILE); \
+	for step in drc_windows drc_windows_case base_digest_case; do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ECO=$(ECO) $$step; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "$(TOP)_$(ECO) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(METAL_SIGNOFF_FILE); \
+	done; \
+	exit $$status
+
+# The deck samples the die's windows, so further seeded draws run until
+# every window that holds a touched net has been checked. The first draw is
+# that of the 1.1 GHz configuration's whole run, and the layout is one for
+# both grades.
+METAL_DEF       = $(ECO_BUILD)/orfs/results/asap7/$(TOP)/base/6_final.def
+TOUCHED_NETS    = $(ECO_BUILD)/eco/touched_nets.txt
+DRC_DRAWS_MAX  := 16
+DRC_WINDOWS     = build/signoff/$(TOP)_$(ECO)_drc_windows.txt
+
+drc_windows: metal_named
+	@draws="0=build/signoff/$(TOP)_$(ECO)/run"; seed=0; \
+	while ! python3 scripts/drc_windows.py --def $(METAL_DEF) --nets $(TOUCHED_NETS) --draws $$draws \
+	          -o $(DRC_WINDOWS); do \
+	  seed=$$((seed + 1)); \
+	  if [ $$seed -gt $(DRC_DRAWS_MAX) ]; then echo "drc_windows: $(DRC_DRAWS_MAX) draws left windows unchecked"; exit 1; fi; \
+	  out=build/signoff/$(TOP)_$(ECO)_drc_seed$$seed; \
+	  echo "==== DRC draw of seed $$seed"; \
+	  env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(METAL_TOML_DIR)/$(TOP)_$(ECO).toml --only drc --seed $$seed \
+	    -j $(THREADS) --out $$out > $$out.log 2>&1; \
+	  tail -3 $$out.log; \
+	  draws="$$draws $$seed=$$out"; \
+	done; \
+	cat $(DRC_WINDOWS)
+
+# The windows check must fail where the draws leave a window with a touched
+# net unchecked: every routed net of the change's layout, against the first
+# draw alone.
+drc_windows_case: metal_named
+	mkdir -p $(ECO_BUILD)/cases
+	awk '/^NETS /{ nets = 1 } /^END NETS/{ nets = 0 } nets && $$1 == "-" { name = $$2 } \
+	     nets && /ROUTED/ && name != "" { print name; name = "" }' $(METAL_DEF) \
+	  | sed 's/\\//g' > $(ECO_BUILD)/cases/all_nets.txt
+	! python3 scripts/drc_windows.py --def $(METAL_DEF) --nets $(ECO_BUILD)/cases/all_nets.txt \
+	  --draws 0=build/signoff/$(TOP)_$(ECO)/run -o $(ECO_BUILD)/cases/drc_windows.txt > $(ECO_BUILD)/cases/drc_windows.log 2>&1
+	grep 'windows with touched nets unchecked' $(ECO_BUILD)/cases/drc_windows.log
 
 # Targets of the second make, such as metal-scan_shift
 metal-%: metal_named
