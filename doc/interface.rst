@@ -151,18 +151,20 @@ two sets share, firmware reads the word first.
 Address bit 11 set selects the registers of the following table. Any other
 address reads zero and ignores writes, and is acknowledged. Bits outside the
 listed fields read zero and ignore writes, and a write returns zero on
-``cfg_rdata``. STATUS bit 0 is read-only, and writing 1 to bit 1 or bit 6
-clears that bit. LOCK_LOSS (type WC) is read-only, and a write of any value
-clears it.
+``cfg_rdata``. From release 2.2 firmware must write every bit outside the
+listed fields as 0. LOOP_CTRL bit 12 was reserved up to release 2.1, where a
+write of 1 was ignored, and is now skew_hold. STATUS bit 0 is read-only, and
+writing 1 to bit 1, bit 6 or bit 7 clears that bit. LOCK_LOSS (type WC) is
+read-only, and a write of any value clears it.
 
 =======  ==========  ====  ===========  ==============================================================
 Address  Name        Type  Reset        Fields
 =======  ==========  ====  ===========  ==============================================================
-0x800    LOOP_CTRL   RW    0x0000_0331  3:0 kp, 7:4 ki, 11:8 ks
+0x800    LOOP_CTRL   RW    0x0000_0331  3:0 kp, 7:4 ki, 11:8 ks, 12 skew_hold
 0x801    LOCK_CTRL   RW    0x0000_0006  3:0 w, lock window 2^w cycles with a valid symbol
 0x802    LOCK_THR    RW    0x0300_0180  15:0 thr_on, 31:16 thr_off
 0x803    STATUS      RW1C  0x0000_0000  0 lock, 1 overrun (write 1 clears), 3:2 W, 4 held_single, 5 rg,
-                                        6 lock_lost (write 1 clears)
+                                        6 lock_lost (write 1 clears), 7 unlocked_read (write 1 clears)
 0x804    FREQ        RO    0            23:0 integrator I, sign-extended
 0x805    SKEW_A      RO    0            17:0 sk_A, sign-extended
 0x806    SKEW_B      RO    0            17:0 sk_B, sign-extended
@@ -204,6 +206,62 @@ A clear that a configuration reset cuts short may already have been carried
 out by the core, and a loss may have been counted since. Before it repeats
 such a clear, firmware reads STATUS and LOCK_LOSS again.
 
+3.4 Unlocked read and skew hold
+-------------------------------
+
+From release 2.2 the block flags a read that ends without lock, and can hold
+the skew loops until lock. Both bits are registers of the clk_core side.
+
+A read's cycles are c0 to cN, the cycles with rg = 1 (STATUS bit 5), where
+c0 is the read start cycle, the only one with start = 1. The read ends in
+cycle cN+1, its first cycle with rg = 0. The lock bit (STATUS bit 0) is
+cleared at the edge that ends c0, so in c0 it still shows the previous read.
+
+unlocked_read (STATUS bit 7) is set when a read ends with lock 0 in its last
+cycle. It lets firmware that reads back-to-back sectors learn of a read that
+never reached lock, without polling lock between them. The flag is taken from
+registers only, through an internal end term U, because the formatter inputs
+arrive late in the cycle. At every clk_core edge the following are updated
+from the values of the cycle that the edge ends::
+
+    U             = rg and (not lock or start) and not reset
+    unlocked_read = 1 if U and not rg and not reset
+                    0 if reset, or if a STATUS write with bit 7 = 1 is carried out
+                    else unchanged
+
+Here reset is 1 in a cycle in which the core reset is asserted. U is
+therefore 1 in cN+1 exactly when lock was 0 in cN, or when cN is c0 (a read
+of one cycle). unlocked_read is set at the edge that ends cN+1, one edge
+after the read ends, and reads 1 from cycle cN+2 on. A window end in cN can
+raise lock at the edge that ends cN, and the read is still flagged, because
+the rule reads lock in cN. A set and a clear at the same edge leave the bit
+set. A STATUS read carried out in cN+1 returns the value before the set.
+
+A read that a core reset ends sets nothing. The reset forces rg to 0 and
+clears U at every edge at which it is asserted, so this holds also for a
+reset first asserted in cN. A reset asserted in cN+1 clears the bit at the
+edge that would have set it. unlocked_read keeps its value between reads and
+in idle, and behaves the same in single-reader mode.
+
+skew_hold (LOOP_CTRL bit 12) is written from bit 12 of a LOOP_CTRL write at
+the edge that ends the cycle in which the core carries out the write, as kp,
+ki and ks are, and reads back at bit 12. While skew_hold is 1, sk_A and sk_B
+keep their values at every clk_core edge that ends a cycle with lock = 0.
+lock is the register value of that cycle, which in c0 still shows the
+previous read. At the edge at which lock rises the skews still hold, and they
+update from the next edge on. At an edge that ends a cycle with lock = 1 or
+skew_hold = 0 the skew loops update as in release 2.1 (Recanati-TR
+specification, section 6.2). A set load still loads sk_A and sk_B from its
+priors, and a core reset still clears them, whatever skew_hold and lock are.
+
+Before lock, the decisions that the skew loops compare against are
+unreliable. Holding the skews keeps them from walking toward their clamps
+while the shared loop acquires. The reset value 0 keeps the behaviour of
+release 2.1. The hold acts on the skew integrators only. The shared loop,
+the NCO, the lock detector and the calculation of the interpolator positions
+are unchanged, and the interpolators follow the held skews. In single-reader
+mode the skew loops hold already, so skew_hold has no effect there.
+
 4 Resets
 ========
 
@@ -212,16 +270,16 @@ the loop and NCO state, the skews, the integrator, the taps (zero), the
 ``afe_*`` outputs (zero), the control registers, the lock state, the valid
 bits and the ``sd_*`` outputs, the read gate and set load registers and the
 core side of the register port, except its acknowledge and read-data
-registers. lock_lost and LOCK_LOSS return to zero. The SRAM contents are
-kept. The sample history and the pipeline
-data registers are not reset, because the fill time (Recanati-TR
+registers. lock_lost, LOCK_LOSS, unlocked_read with its end term U and
+skew_hold return to zero. The SRAM contents are kept. The sample history and
+the pipeline data registers are not reset, because the fill time (Recanati-TR
 specification, section 3.2) keeps them from every valid output.
 
 A configuration reset returns ``cfg_ack`` and ``cfg_rdata`` to zero, drops the
 request level to the core and returns the clk_cfg side to idle. It keeps the
 held address, direction and data and the staging register, which are
 undefined after power-up until firmware writes them. It changes no clk_core
-register, so lock_lost and LOCK_LOSS are kept.
+register, so lock_lost, LOCK_LOSS, unlocked_read and skew_hold are kept.
 
 Each reset alone leaves the other domain running. No access is carried out
 while either side is in reset, and no request is accepted while the clk_cfg
@@ -276,6 +334,35 @@ configuration reset during an access          The held address and data do not c
                                               low, and firmware repeats the request after the reset.
 first access after either reset ends          Accepted normally.
 fmt_select while core reset is asserted       Ignored.
+unlocked_read set and a STATUS write of 1 to  unlocked_read stays set.
+bit 7, same edge
+read of STATUS in cycle cN+1 of a read that   The read returns the value before the set (0 if the bit was
+sets unlocked_read                            clear).
+read of one cycle after a locked read         lock is 1 in c0, but start is 1, so U is 1 in c1.
+                                              unlocked_read is set at the edge that ends c1.
+read of two cycles after a locked read        The read start clears lock at the edge that ends c0 and wins
+                                              over a window end there, so lock is 0 in c1. unlocked_read
+                                              is set at the edge that ends c2.
+two reads with one cycle of rg = 0 between    The first read's flag is set at the edge that ends that
+them                                          cycle, which starts the second read's c0. The second read is
+                                              judged on its own end. The flag follows its rule for any
+                                              gap, although section 2 asks for 12 cycles between reads.
+core reset during a read                      That read sets nothing, and unlocked_read and U are cleared.
+core reset first asserted in a read's last    U is cleared at the edge that ends cN and rg is 0 in cN+1,
+cycle cN                                      so nothing is set, and unlocked_read is cleared.
+core reset first asserted in cN+1             The reset wins over the set, and unlocked_read is cleared.
+read of STATUS or write of LOOP_CTRL in the   Carried out normally. STATUS bit 7 reads 0, and the write
+first cycle after a core reset ends           sets skew_hold from its bit 12 at the edge that ends that
+                                              cycle.
+read of STATUS or write of LOOP_CTRL in the   Accepted and carried out normally. The reset does not
+first cycle after a configuration reset ends  change unlocked_read or skew_hold. The read returns them,
+                                              and the write takes effect at the edge that ends the cycle
+                                              in which the core carries it out.
+LOOP_CTRL write that changes skew_hold        The edge that ends the write's cycle still follows the old
+during a read                                 value. The new value acts from the edge that ends the next
+                                              cycle on.
+set load with skew_hold = 1 and lock = 0,     The load wins, and sk_A and sk_B take their priors.
+same edge
 ============================================  ============================================================
 
 6 Revisions
@@ -292,4 +379,7 @@ Release  Change
 2.0      The 1.2 GHz grade: clk_core at 833 ps, ``sd_*`` and ``fmt_*`` at
          376 ps (section 1). Function, registers and cycle timing at the
          ports are those of release 1.1.
+2.2      STATUS bit 7 (unlocked_read) and LOOP_CTRL bit 12 (skew_hold),
+         section 3.4. Firmware writes every bit outside the listed fields
+         as 0 (section 3.2). No port, clock or other register changes.
 =======  ==================================================================
