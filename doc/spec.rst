@@ -316,6 +316,18 @@ the clamp can also be computed as a clamp of sk_A + u0 into a fixed range
 found from the sum. In single-reader mode both skews hold. A set load writes
 both skews and takes priority.
 
+From release 2.2 both skews also hold at every edge that ends a cycle in
+which skew_hold (LOOP_CTRL bit 12) is 1 and the lock register is 0, so that
+the skew loops do not act on the unreliable decisions of acquisition::
+
+    hold = skew_hold and not lock
+
+A set load and a core reset take priority over the hold. The hold acts
+through the enable of the skew registers' clock gate and not in their data
+path, because the update of sk_B is the tightest loop-control path of
+release 2.1. The register view and the edges are given in the Recanati-TR
+interface specification, section 3.4.
+
 7 Lock detector
 ===============
 
@@ -354,6 +366,22 @@ read start, no core reset) at every edge, and a loss is seen in the next
 cycle as that register set and lock clear. The flag and count registers take
 it at that next edge, and the values on the register port add it at once, so
 they change at the edge of the loss as stated above.
+
+From release 2.2 the block also flags a read that ends without lock, in
+unlocked_read (STATUS bit 7). A register U takes the end term at every edge,
+and the flag is set at the edge that ends the read's first cycle with
+rg = 0, one edge after the read ends::
+
+    U   = rg and (not lock or start) and not reset
+    set = U and not rg and not reset
+
+start is 1 in c0 only, where lock still shows the previous read, so a read of
+one cycle after a locked read is flagged. Both terms are taken from
+registers, because ``fmt_read_gate`` and the lock compare arrive late in the
+cycle and the change is built from LVT spare cells. A set takes priority over
+a clear by a STATUS write at the same edge. The flag is reset by a core reset
+only. Its edges are given in the Recanati-TR interface specification,
+section 3.4.
 
 8 Store
 =======
