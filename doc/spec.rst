@@ -505,8 +505,8 @@ registers on a load, history and pipeline registers on read cycles, the
 register port on an access. In single-reader mode reader B's interpolator,
 equalizer half, NCO copy and skew loop are gated, as are p_A, p_B, the
 reader terms of the detector and TE_A and TE_B, and reader B's partial sum
-is forced to zero at the joint adder. Gating never changes what the ports
-show.
+is forced to zero at the joint adder. Apart from the skew hold of release
+2.2, gating never changes what the ports show.
 
 The lock-loss flag and count of release 1.1 (section 7) sit beside the lock
 bit under the loop root gate, with no leaf gate of their own. The loop root is
@@ -515,6 +515,17 @@ active cycle, a clear is a register write and so a pending cycle, and a core
 reset opens the loop root. In idle the root is closed unless an access waits
 or a set is loaded, and both registers hold. A leaf gate is not used, because
 its enable would be the late loss term.
+
+The unlocked-read flag of release 2.2 and its end term sit under the loop
+root gate in the same way. The set edge ends cycle cN+1, in which the drain
+keeps the root open, and a clear is a register write. skew_hold is written
+under the leaf gate of LOOP_CTRL, as kp, ki and ks are. It acts through the
+enable of the skew integrators' leaf gate, which becomes (a valid timing
+error in dual-reader mode and not (skew_hold and lock = 0)) or a set load or
+a core reset. This is the one gate whose enable changes what the ports show,
+because holding the skews is its purpose. The hold is made in the enable and
+not in the skews' data cone, because that cone is the tightest loop-control
+path of the block and the change is built from spare cells.
 
 10.3 Scan
 ---------
