@@ -122,24 +122,29 @@ metal-signoff: metal
 # The deck samples the die's windows, so further seeded draws run until
 # every window that holds a touched net has been checked. The first draw is
 # that of the 1.1 GHz configuration's whole run, and the layout is one for
-# both grades.
+# both grades. Draws run three at a time, five threads each.
 METAL_DEF       = $(ECO_BUILD)/orfs/results/asap7/$(TOP)/base/6_final.def
 TOUCHED_NETS    = $(ECO_BUILD)/eco/touched_nets.txt
-DRC_DRAWS_MAX  := 16
+DRC_DRAWS_MAX  := 24
+DRC_BATCH      := 3
+DRC_JOBS       := 5
 DRC_WINDOWS     = build/signoff/$(TOP)_$(ECO)_drc_windows.txt
+DRC_DRAW        = build/signoff/$(TOP)_$(ECO)_drc_seed
 
 drc_windows: metal_named
 	@draws="0=build/signoff/$(TOP)_$(ECO)/run"; seed=0; \
 	while ! python3 scripts/drc_windows.py --def $(METAL_DEF) --nets $(TOUCHED_NETS) --draws $$draws \
 	          -o $(DRC_WINDOWS); do \
-	  seed=$$((seed + 1)); \
-	  if [ $$seed -gt $(DRC_DRAWS_MAX) ]; then echo "drc_windows: $(DRC_DRAWS_MAX) draws left windows unchecked"; exit 1; fi; \
-	  out=build/signoff/$(TOP)_$(ECO)_drc_seed$$seed; \
-	  echo "==== DRC draw of seed $$seed"; \
-	  env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(METAL_TOML_DIR)/$(TOP)_$(ECO).toml --only drc --seed $$seed \
-	    -j $(THREADS) --out $$out > $$out.log 2>&1; \
-	  tail -3 $$out.log; \
-	  draws="$$draws $$seed=$$out"; \
+	  if [ $$seed -ge $(DRC_DRAWS_MAX) ]; then echo "drc_windows: $(DRC_DRAWS_MAX) draws left windows unchecked"; exit 1; fi; \
+	  batch=""; \
+	  for count in $$(seq $(DRC_BATCH)); do \
+	    seed=$$((seed + 1)); batch="$$batch $$seed"; \
+	    env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(METAL_TOML_DIR)/$(TOP)_$(ECO).toml --only drc \
+	      --seed $$seed -j $(DRC_JOBS) --out $(DRC_DRAW)$$seed > $(DRC_DRAW)$$seed.log 2>&1 & \
+	  done; \
+	  echo "==== DRC draws of seeds$$batch"; \
+	  wait; \
+	  for each in $$batch; do tail -1 $(DRC_DRAW)$$each.log; draws="$$draws $$each=$(DRC_DRAW)$$each"; done; \
 	done; \
 	cat $(DRC_WINDOWS)
 
