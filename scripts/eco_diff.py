@@ -13,16 +13,24 @@ decodes of a wide address are hit too. A constant word is never matched,
 and its gate is taken from the new netlist. A net of the new netlist whose word equals that of a
 released net is taken from the layout. The change is made of the new
 registers, the registers whose input word changed, and the gates behind
-them up to the matched nets.
+them up to the matched nets. Clock gates are compared as registers are:
+a changed enable is part of the change, while the clock and test enable
+must stay as released.
 
 A match by simulation is not a proof: every match that the change rests on
 is then proved by an SMT solver (z3), and a match that is not proved is
 taken from the new netlist too.
 
-The change is written as a Tcl file of two commands, read by the ECO
-script: eco_cell (a new cell and its pins) and eco_pin (a changed input pin
-of a released register). A pin refers to a new net, to a port, or to a
-released net by the old netlist's driver instance and pin.
+The change is written as a Tcl file of three commands, read by the ECO
+script: eco_cell (a new cell and its pins), eco_pin (a changed input pin
+of a released register) and eco_enable (a changed enable of a released
+clock gate). A pin refers to a new net, to a port, or to a released net by
+the old netlist's driver instance and pin.
+
+With --check, the old netlist is a changed layout, whose used spares are
+renamed to the cells they stand for (--rename), and the comparison must
+find no change left. Every register input and clock gate enable that the
+change list names is then proved equal by the solver.
 """
 
 import argparse
@@ -103,6 +111,9 @@ def is_clock_gate(master):
     return master.startswith("ICG")
 
 
+GATE_ENABLE = "ENA"
+
+
 def register_name(inst):
     return inst.split("$")[0]
 
@@ -139,6 +150,11 @@ class Netlist:
                 if self.is_output(master, pin):
                     self.driver[net] = (name, pin)
         self.words = {}
+
+    def rename(self, names):
+        """Gives the cells of names (old name: new name) their new names."""
+        self.cells = {names.get(name, name): cell for name, cell in self.cells.items()}
+        self.driver = {net: (names.get(inst, inst), pin) for net, (inst, pin) in self.driver.items()}
 
     def is_output(self, master, pin):
         info = self.library.get(master, {})
@@ -329,11 +345,14 @@ def compare(old, new, patch=False):
 
     old_registers = {register_name(name): name for name, (master, _) in old.cells.items() if is_register(master)}
     new_registers = {register_name(name): name for name, (master, _) in new.cells.items() if is_register(master)}
+    old_gates = {name for name, (master, _) in old.cells.items() if is_clock_gate(master)}
+    new_gates = {name for name, (master, _) in new.cells.items() if is_clock_gate(master)}
     proved_pairs = set()
 
     refuted = set()
     while True:
-        needed, changed_pins, matches = build(old, new, released, old_registers, new_registers, refuted, patch)
+        needed, changed_pins, matches = build(old, new, released, old_registers, new_registers, old_gates, new_gates,
+                                              refuted, patch)
         candidates = sorted(matches - proved_pairs)
         proved = prove(old, new, candidates, 60) if candidates else set()
         proved_pairs.update(proved)
@@ -348,7 +367,7 @@ def compare(old, new, patch=False):
     return needed, changed_pins, removed
 
 
-def build(old, new, released, old_registers, new_registers, refuted, patch=False):
+def build(old, new, released, old_registers, new_registers, old_gates, new_gates, refuted, patch=False):
     """The change, with the matches that it rests on."""
     needed = {}
     changed_pins = []
@@ -390,22 +409,33 @@ def build(old, new, released, old_registers, new_registers, refuted, patch=False
                 connections.append((pin, reference(pins[pin])))
         needed[inst] = (master, connections)
 
-    for base, inst in sorted(new_registers.items()):
+    def changed(old_inst, inst):
         master, pins = new.cells[inst]
-        if base not in old_registers:
-            add(inst)
-            continue
-        old_pins = old.cells[old_registers[base]][1]
+        old_pins = old.cells[old_inst][1]
         for pin in sorted(pins):
             if new.is_output(master, pin):
                 continue
             if pin in old_pins and new.word(pins[pin]) == old.word(old_pins[pin]):
                 continue
+            if is_clock_gate(master) and pin != GATE_ENABLE:
+                sys.exit(f"eco_diff: clock gate {inst} changes its {pin}, which stays as released")
             found = find_patch(old, new, pins[pin], old_pins.get(pin), matched, needed) if patch else None
             if found:
-                changed_pins.append((old_registers[base], pin, add_patch(old, needed, old_pins[pin], found, reference)))
+                changed_pins.append((old_inst, pin, add_patch(old, needed, old_pins[pin], found, reference)))
                 continue
-            changed_pins.append((old_registers[base], pin, reference(pins[pin])))
+            changed_pins.append((old_inst, pin, reference(pins[pin])))
+
+    for base, inst in sorted(new_registers.items()):
+        if base not in old_registers:
+            add(inst)
+            continue
+        changed(old_registers[base], inst)
+
+    # A clock gate is kept by its instance name. One that the released
+    # netlist lacks is a new cell, which no spare provides.
+    for inst in sorted(new_gates):
+        if inst in old_gates:
+            changed(inst, inst)
     return needed, changed_pins, matches
 
 
@@ -523,6 +553,69 @@ def tcl_reference(ref):
     return "{new {%s}}" % ref[1]
 
 
+def change_items(path):
+    """The new registers, changed register pins and changed enables of a change list."""
+    items = []
+    for line in open(path):
+        match = re.match(r"(eco_cell|eco_pin|eco_enable) \{([^}]*)\} (\S+)", line)
+        if not match:
+            continue
+        command, inst, field = match.groups()
+        if command == "eco_cell":
+            if is_register(field):
+                items.append(("register", inst, None))
+        else:
+            items.append(("pin", inst, field))
+    return items
+
+
+def prove_items(old, new, items):
+    """Proves each named input of the layout equal to the target's. Returns the misses."""
+    new_by_register = {register_name(name): name for name, (master, _) in new.cells.items() if is_register(master)}
+    pairs = []
+    labels = {}
+    missing = []
+    for kind, inst, pin in items:
+        target = new_by_register.get(register_name(inst)) if kind == "register" or inst not in new.cells else inst
+        layout = inst if inst in old.cells else None
+        if target is None or layout is None:
+            missing.append(f"{inst}: not in {'the target' if target is None else 'the layout'}")
+            continue
+        master, pins = new.cells[target]
+        names = [name for name in sorted(pins) if not new.is_output(master, name)] if pin is None else [pin]
+        for name in names:
+            old_net = old.cells[layout][1].get(name)
+            if old_net is None:
+                missing.append(f"{inst} {name}: unconnected in the layout")
+                continue
+            pair = (pins[name], old_net)
+            pairs.append(pair)
+            labels[pair] = f"{inst} {name}"
+    proved = prove(old, new, pairs, 120) if pairs else set()
+    missing += [labels[pair] + ": not proved equal" for pair in pairs if pair not in proved]
+    held = sum(1 for pair in pairs if pair in proved)
+    print(f"eco_diff: {held} of {len(pairs)} inputs named by the change list proved equal to the target")
+    return missing
+
+
+def write_changes(path, args, needed, changed_pins, old):
+    registers = [inst for inst, (master, _) in needed.items() if is_register(master)]
+    enables = [entry for entry in changed_pins if is_clock_gate(old.cells[entry[0]][0])]
+    with open(path, "w") as out:
+        out.write("# Generated by scripts/eco_diff.py from\n")
+        out.write(f"#   old {args.old}\n#   new {args.new}\n")
+        out.write(f"# {len(needed)} new cells, of which {len(registers)} registers; "
+                  f"{len(changed_pins) - len(enables)} changed register pins; {len(enables)} changed clock gate enables\n\n")
+        for inst, (master, connections) in needed.items():
+            pins = " ".join(f"{pin} {tcl_reference(ref)}" for pin, ref in connections)
+            out.write(f"eco_cell {{{inst}}} {master} {{{pins}}}\n")
+        out.write("\n")
+        for inst, pin, ref in changed_pins:
+            command = "eco_enable" if (inst, pin, ref) in enables else "eco_pin"
+            out.write(f"{command} {{{inst}}} {pin} {tcl_reference(ref)}\n")
+    return registers, enables
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True)
@@ -535,34 +628,47 @@ def main():
                         help="join a changed register input to its released net where that is cheaper")
     parser.add_argument("--only", nargs="*", default=[],
                         help="the only masters that the change may hold")
+    parser.add_argument("--rename", help="file of used spares and the cells they stand for, a pair a line")
+    parser.add_argument("--check", metavar="CHANGES",
+                        help="the change list that the old netlist, a changed layout, must hold in full")
     args = parser.parse_args()
 
     library = liberty_cells([path for pattern in args.lib for path in sorted(glob.glob(pattern))])
     old = Netlist(args.old, library)
     new = Netlist(args.new, library)
+    if args.rename:
+        pairs = [line.split() for line in open(args.rename) if line.strip() and not line.startswith("#")]
+        old.rename({spare: cell for spare, cell in pairs})
     needed, changed_pins, removed = compare(old, new, args.patch)
     removed = [name for name in removed if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unused)]
     if removed:
         sys.exit(f"eco_diff: registers removed by the change: {' '.join(removed)}")
 
-    registers = [inst for inst, (master, _) in needed.items() if is_register(master)]
-    with open(args.out, "w") as out:
-        out.write("# Generated by scripts/eco_diff.py from\n")
-        out.write(f"#   old {args.old}\n#   new {args.new}\n")
-        out.write(f"# {len(needed)} new cells, of which {len(registers)} registers; "
-                  f"{len(changed_pins)} changed register pins\n\n")
-        for inst, (master, connections) in needed.items():
-            pins = " ".join(f"{pin} {tcl_reference(ref)}" for pin, ref in connections)
-            out.write(f"eco_cell {{{inst}}} {master} {{{pins}}}\n")
-        out.write("\n")
-        for inst, pin, ref in changed_pins:
-            out.write(f"eco_pin {{{inst}}} {pin} {tcl_reference(ref)}\n")
+    registers, enables = write_changes(args.out, args, needed, changed_pins, old)
     counts = defaultdict(int)
     for master, _ in needed.values():
         counts[re.sub(r"x\d.*|xp.*", "", master.split("_ASAP7")[0])] += 1
     print(f"eco_diff: {len(needed)} new cells ({len(registers)} registers), "
-          f"{len(changed_pins)} changed register pins")
-    print("eco_diff: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
+          f"{len(changed_pins) - len(enables)} changed register pins, {len(enables)} changed clock gate enables")
+    if counts:
+        print("eco_diff: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
+    for inst, pin, _ref in enables:
+        print(f"eco_diff: clock gate {inst} {pin} changed")
+
+    # The changed layout must leave nothing to change, and hold every input
+    # that the change list names.
+    if args.check:
+        misses = [f"new cell {inst}" for inst in needed]
+        misses += [f"{'enable' if (inst, pin, ref) in enables else 'register input'} {inst} {pin}"
+                   for inst, pin, ref in changed_pins]
+        misses += prove_items(old, new, change_items(args.check))
+        if misses:
+            print(f"eco_diff: CHECK FAIL the changed layout misses {len(misses)} of the target's changes")
+            for miss in misses:
+                print(f"eco_diff:   {miss}")
+            sys.exit(1)
+        print("eco_diff: CHECK PASS the changed layout holds every change of the target")
+        return
 
     # A metal-only change can use only the masters of the spare cells.
     if args.only:
