@@ -4,7 +4,6 @@
 
 set platform  $::env(PLATFORM_DIR)
 set prefix    $::env(ECO_PREFIX)
-set root_gate $::env(ECO_CLOCK_ROOT)
 set out       $::env(ECO_OUT)
 
 # ------------------------------------------------------------------------------
@@ -28,6 +27,10 @@ read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 source $::env(ECO_ROUTE_SETTINGS)
 
+# The released parasitics give the clock arrivals that the new flops are
+# matched against. Estimates replace them once the change is routed.
+read_spef $::env(ECO_START_SPEF)
+
 # Start state of every instance, fill and taps included, to prove at the end
 # that the base layers are unchanged
 set start_cells {}
@@ -40,12 +43,15 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 # The change from the netlist comparison
 # ------------------------------------------------------------------------------
-set ::eco_cells {}
-set ::eco_pins  {}
+set ::eco_cells   {}
+set ::eco_pins    {}
+set ::eco_enables {}
 proc eco_cell {name master pins} { lappend ::eco_cells [list $name $master $pins] }
 proc eco_pin {inst pin ref} { lappend ::eco_pins [list $inst $pin $ref] }
+proc eco_enable {inst pin ref} { lappend ::eco_enables [list $inst $pin $ref] }
 source $::env(ECO_CHANGES)
-puts "ECO: [llength $::eco_cells] new cells, [llength $::eco_pins] changed register pins"
+puts "ECO: [llength $::eco_cells] new cells, [llength $::eco_pins] changed register pins,\
+      [llength $::eco_enables] changed clock gate enables"
 
 # Synthesis gives plain flops, which the spare scan flops stand for. Tie
 # cells of the change become the tie nets of the island that reads them.
@@ -111,7 +117,8 @@ dict for {master spares} $free {
 # Places that each new cell joins
 # ------------------------------------------------------------------------------
 # A new cell is drawn to the released cells and ports on its nets. Released
-# registers whose inputs the change moves count as loads of the new net.
+# registers and clock gates whose inputs the change moves count as loads of
+# the new net.
 proc ref_place {ref} {
     global block
     lassign $ref kind name pin
@@ -146,7 +153,7 @@ foreach entry $gates {
         }
     }
 }
-foreach entry $::eco_pins {
+foreach entry [concat $::eco_pins $::eco_enables] {
     lassign $entry register pin ref
     if {[lindex $ref 0] eq "new"} {
         dict lappend net_loads [lindex $ref 1] [centre [$block findInst [db_name $register]]]
@@ -176,12 +183,146 @@ foreach entry $gates {
     dict set neighbours $name [lsort -unique $others]
 }
 
+# A new cell that loads a released pin with little setup slack at SS is
+# drawn to that pin's cell alone and placed first, so that its wire is laid
+# on the new net and not on the released one. A spare input and 20 um of
+# wire on a weak output cost about 20 ps.
+set critical_slack 50.0
+set critical {}
+foreach entry $gates {
+    lassign $entry name master pins
+    foreach {pin ref} $pins {
+        if {[lindex $ref 0] ne "old" || ($pin eq "CLK" && $master eq $flop_master)} continue
+        set driver [$block findInst [db_name [lindex $ref 1]]]
+        if {[[$driver getMaster] isBlock]} continue
+        set slack [get_property [get_pins [$driver getName]/[lindex $ref 2]] slack_max]
+        if {$slack eq "" || $slack >= $critical_slack} continue
+        dict lappend critical $name [centre $driver]
+        puts [format "ECO: %s loads %s/%s, %.1f ps of setup slack, and is placed beside it" \
+                  $name [$driver getName] [lindex $ref 2] $slack]
+    }
+}
+dict for {name places} $critical {
+    dict set anchors $name $places
+    dict set neighbours $name {}
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# ------------------------------------------------------------------------------
+# Clock domains of the new flops
+# ------------------------------------------------------------------------------
+# The change list clocks a new flop from the released gate or root that
+# clocks its partners in the target netlist. The domain's leaves are the nets
+# below that source, through buffers only, that clock flops. Arrivals and
+# slews are those of the released parasitics at SS.
+set leaf_slew_limit 60.0
+
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+proc clock_source {ref} {
+    global block
+    lassign $ref kind name pin
+    switch $kind {
+        old  { return [[[$block findInst [db_name $name]] findITerm $pin] getNet] }
+        port { return [[$block findBTerm $name] getNet] }
+    }
+    utl::error FLW 76 "ECO: clock $ref is not a released net"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc flop_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+set domains {}
+set leaf_info {}
+foreach entry $gates {
+    lassign $entry name master pins
+    if {$master ne $flop_master} continue
+    set source [clock_source [dict get $pins CLK]]
+    dict set domain_of $name [$source getName]
+    if {[dict exists $domains [$source getName]]} continue
+
+    set leaves {}
+    set queue [list $source]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+        set sinks [flop_clock_pins $net]
+        if {[llength $sinks] == 0} continue
+        lappend leaves [$net getName]
+        dict set domain_clock [$source getName] [get_full_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
+        set slew [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin slew_max }]]
+        dict set leaf_info [$net getName] [dict create net $net driver [net_driver $net] sinks [llength $sinks] \
+            arrival [mean [lmap pin $sinks { get_property $pin arrival_max_rise }]] slew $slew \
+            open [expr {$slew <= $leaf_slew_limit}]]
+    }
+    if {[llength $leaves] == 0} {
+        utl::error FLW 77 "ECO: no flop is clocked below [$source getName]"
+    }
+    dict set domains [$source getName] $leaves
+    puts "ECO: clock domain [$source getName], [llength $leaves] leaves"
+    foreach leaf $leaves {
+        set info [dict get $leaf_info $leaf]
+        puts [format "ECO:   %-28s %3d flops  %6.1f ps  slew %5.1f ps%s" $leaf [dict get $info sinks] \
+                  [dict get $info arrival] [dict get $info slew] [expr {[dict get $info open] ? "" : "  full"}]]
+    }
+}
+
+# Leaves whose sinks already see more than the slew limit at SS take no new
+# flop, because sign-off holds clock pin slew to 60 ps at TT.
+proc open_leaves {domain} {
+    global domains leaf_info
+    set open {}
+    foreach leaf [dict get $domains $domain] {
+        if {[dict get $leaf_info $leaf open]} { lappend open $leaf }
+    }
+    if {[llength $open] == 0} {
+        utl::error FLW 78 "ECO: every leaf of $domain is at its slew limit"
+    }
+    return $open
+}
+
+proc leaf_distance {leaf place} {
+    global leaf_info
+    distance [centre [dict get $leaf_info $leaf driver]] $place
+}
+
+proc nearest_leaf_distance {domain place} {
+    tcl::mathfunc::min {*}[lmap leaf [open_leaves $domain] { leaf_distance $leaf $place }]
+}
+
 # ------------------------------------------------------------------------------
 # A free spare of the nearest island for each new cell
 # ------------------------------------------------------------------------------
 # Cells with most released places are taken first. A cell that joins only new
 # cells is drawn to its neighbours' spares, or to their own targets until
-# those are taken.
+# those are taken. A flop also counts its wire to the nearest open clock
+# leaf of its domain.
 set assigned {}
 set targets {}
 proc target_of {name} {
@@ -205,10 +346,6 @@ for {set round 0} {$round < 6} {incr round} {
     }
 }
 
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 set masters {}
 foreach entry $gates {
     lassign $entry name master pins
@@ -220,7 +357,7 @@ set pending [lmap entry $gates { lindex $entry 0 }]
 while {[llength $pending] > 0} {
     set best ""
     foreach name $pending {
-        set weight [llength [dict get $anchors $name]]
+        set weight [expr {[dict exists $critical $name] ? 1000 : [llength [dict get $anchors $name]]}]
         foreach other [dict get $neighbours $name] {
             if {[dict exists $assigned $other]} { incr weight }
         }
@@ -245,6 +382,10 @@ while {[llength $pending] > 0} {
     foreach candidate [dict get $free $master] {
         lassign $candidate island inst
         set key [list [distance [dict get $island_centre $island] $place] [distance [centre $inst] $place]]
+        if {$master eq $spare_flop} {
+            set clock [nearest_leaf_distance [dict get $domain_of $name] [centre $inst]]
+            set key [list [expr {[lindex $key 0] + $clock}] [expr {[lindex $key 1] + $clock}]]
+        }
         if {$choice eq "" || [lindex $key 0] < [lindex $choice_key 0]
                 || ([lindex $key 0] == [lindex $choice_key 0] && [lindex $key 1] < [lindex $choice_key 1])} {
             set choice $candidate
@@ -314,7 +455,6 @@ proc resolve {ref island} {
 # Spare gates are dont_touch, which also bars new connections, so the flag is
 # lifted for the change and set again afterwards.
 set registers {}
-set clock_pins {}
 foreach entry $gates {
     lassign $entry name master pins
     set inst   [dict get $assigned $name]
@@ -328,13 +468,7 @@ foreach entry $gates {
         $iterm disconnect
     }
     foreach {pin ref} $pins {
-        if {$pin eq "CLK" && $master eq $flop_master} {
-            if {[lindex $ref 0] ne "old" || [lindex $ref 1] ne $root_gate || [lindex $ref 2] ne "GCLK"} {
-                utl::error FLW 76 "ECO: $name is clocked by $ref, not by $root_gate"
-            }
-            lappend clock_pins [$inst findITerm CLK]
-            continue
-        }
+        if {$pin eq "CLK" && $master eq $flop_master} continue
         [$inst findITerm $pin] connect [resolve $ref $island]
     }
     if {$master eq $flop_master} {
@@ -344,8 +478,9 @@ foreach entry $gates {
     $inst setDoNotTouch $held
 }
 
-# Changed inputs of released registers. A constant comes from the nearest
-# island's tie net.
+# Changed inputs of released registers and clock gate enables. A constant
+# comes from the nearest island's tie net. A gate's test enable stays on
+# scan_en.
 proc nearest_island {place} {
     global island_centre
     set best ""
@@ -358,7 +493,7 @@ proc nearest_island {place} {
     return $best
 }
 
-foreach entry $::eco_pins {
+foreach entry [concat $::eco_pins $::eco_enables] {
     lassign $entry name pin ref
     set inst [$block findInst [db_name $name]]
     set iterm [$inst findITerm $pin]
@@ -368,76 +503,84 @@ foreach entry $::eco_pins {
 }
 
 # ------------------------------------------------------------------------------
-# Clock: leaves of the root gate's hand-built branch
+# Clock: a leaf of its own domain for each new flop
 # ------------------------------------------------------------------------------
-# No buffer can be added, so a new register takes the nearest leaf that holds
-# fewer than 16 registers, and a leaf takes at most four new ones.
-proc leaf_source {net} {
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
+# No buffer can be added, so a new flop joins a released leaf. Its partners
+# are the clk_core registers that feed its input and those that its output
+# reaches, clock gates included. Each open leaf is priced by the distance of
+# its arrival from the partners' mean plus its wire to the spare, at 1 ps for
+# each um: the leaves of a domain are trimmed to within a few ps, while a
+# long clock wire loads every sink of the leaf. A leaf takes at most four
+# new flops.
+proc clock_pin_of {pin} {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} { return "" }
+    if {[get_property $cell is_macro]} { return "" }
+    lindex [get_pins -of_objects $cell -filter "is_clock"] 0
 }
 
-proc leaf_load {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { incr count }
+proc partner_pins {inst clock} {
+    set pins {}
+    foreach pin [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -flat] {
+        if {[catch {get_property $pin is_clock} is_clock] || !$is_clock} continue
+        lappend pins $pin
     }
-    return $count
-}
-
-set leaves {}
-foreach net [$block getNets] {
-    if {![string match $::env(ECO_CLOCK_LEAVES) [$net getName]]} continue
-    if {[leaf_source $net] ne $root_gate} {
-        utl::error FLW 77 "ECO: leaf [$net getName] is not below $root_gate"
+    foreach pin [get_fanout -from [get_pins [$inst getName]/QN] -endpoints_only -flat] {
+        set clock_pin [clock_pin_of $pin]
+        if {$clock_pin ne ""} { lappend pins $clock_pin }
     }
-    lappend leaves $net
-}
-if {[llength $clock_pins] > 0 && [llength $leaves] == 0} {
-    utl::error FLW 78 "ECO: no clock leaf matches $::env(ECO_CLOCK_LEAVES)"
+    set partners {}
+    foreach pin [lsort -unique $pins] {
+        set clocks [lmap item [get_property $pin clocks] { get_full_name $item }]
+        if {$clock in $clocks} { lappend partners $pin }
+    }
+    return $partners
 }
 
 set added {}
-set clock_wire {}
-foreach pin $clock_pins {
-    set place [centre [$pin getInst]]
+set clock_file [open $out/clock_leaves.txt w]
+puts $clock_file "# Generated by eco/spare_change.tcl: clock leaf of each used spare flop, arrivals at SS"
+puts $clock_file "# spare register island leaf driver distance_um arrival_ps partners_mean_ps partners"
+foreach inst $registers {
+    set name   [dict get $register_name [$inst getName]]
+    set domain [dict get $domain_of $name]
+    set place  [centre $inst]
+    set partners [partner_pins $inst [dict get $domain_clock $domain]]
+    set target [expr {[llength $partners] ? [mean [lmap pin $partners { get_property $pin arrival_max_rise }]] : ""}]
+
     set best ""
-    foreach net $leaves {
-        if {[leaf_load $net] >= 16} continue
-        if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 4} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set source [centre [$iterm getInst]] }
-        }
-        if {$best eq "" || [distance $place $source] < $best_distance} {
-            set best $net
-            set best_distance [distance $place $source]
-        }
+    foreach leaf [open_leaves $domain] {
+        if {[dict exists $added $leaf] && [dict get $added $leaf] >= 4} continue
+        set reach [leaf_distance $leaf $place]
+        set offset [expr {$target eq "" ? 0 : abs([dict get $leaf_info $leaf arrival] - $target)}]
+        set cost [expr {$offset + double($reach) / $dbu}]
+        if {$best eq "" || $cost < [lindex $best 2]} { set best [list $leaf $reach $cost] }
     }
     if {$best eq ""} {
-        utl::error FLW 79 "ECO: every leaf below $root_gate holds 16 registers"
+        utl::error FLW 79 "ECO: every open leaf of $domain already takes four new flops"
     }
-    $pin connect [touch $best]
-    dict incr added [$best getName]
-    dict set clock_wire [[$pin getInst] getName] [list [$best getName] $best_distance]
-    puts [format "ECO: %s clocked from %s, %.1f um from its buffer" \
-              [[$pin getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    lassign $best leaf reach
+
+    [$inst findITerm CLK] connect [touch [dict get $leaf_info $leaf net]]
+    dict incr added $leaf
+    set island [lindex [split [$inst getName] _] 1]
+    set driver [[dict get $leaf_info $leaf driver] getName]
+    set um [expr {double($reach) / $dbu}]
+    set arrival [dict get $leaf_info $leaf arrival]
+    set mean_text [expr {$target eq "" ? "-" : [format %.1f $target]}]
+    puts [format "ECO: %s (%s) in %s on %s, %.1f um from %s, arrival %.1f ps, partners' mean %s ps (%d partners)" \
+              [$inst getName] $name $island $leaf $um $driver $arrival $mean_text [llength $partners]]
+    puts $clock_file [format "%s %s %s %s %s %.1f %.1f %s %s" [$inst getName] $name $island $leaf $driver $um $arrival \
+                          $mean_text [lmap pin $partners { get_full_name $pin }]]
 }
+close $clock_file
 
 # ------------------------------------------------------------------------------
-# Scan: the used spare flops join the nearest link of a clk_core chain
+# Scan: each used spare flop joins the nearest link of a clk_core chain
 # ------------------------------------------------------------------------------
-# The chains come from the start map. The new flops go between the two flops
-# of the branch's link that they lengthen least, take its scan enable net,
-# and the map is written again with them in place.
+# A flop goes between the two flops of the link that it lengthens least,
+# among the links whose flops both hang in its own clock domain, then those
+# with one such flop, then any. It takes the link's scan enable net, and the
+# map is written again with the flops in place.
 set chains {}
 set map [open $::env(ECO_START_CHAIN_MAP)]
 while {[gets $map line] >= 0} {
@@ -451,62 +594,47 @@ proc inst_distance {a b} {
     distance [centre $a] [centre $b]
 }
 
-set branch_leaves {}
-foreach net $leaves { dict set branch_leaves [$net getName] 1 }
-proc on_branch {inst} {
-    global branch_leaves
+proc in_domain {inst domain} {
+    global domains
     set net [[$inst findITerm CLK] getNet]
-    expr {$net ne "NULL" && [dict exists $branch_leaves [$net getName]]}
+    expr {$net ne "NULL" && [$net getName] in [dict get $domains $domain]}
 }
 
-if {[llength $registers] > 0} {
-    set order [list [lindex $registers 0]]
-    set rest [lrange $registers 1 end]
-    while {[llength $rest] > 0} {
-        set last [lindex $order end]
-        set rest [lsort -command [list apply {{last a b} {expr {[inst_distance $last $a] - [inst_distance $last $b]}}} $last] $rest]
-        lappend order [lindex $rest 0]
-        set rest [lrange $rest 1 end]
-    }
-
+foreach flop $registers {
+    set domain [dict get $domain_of [dict get $register_name [$flop getName]]]
     set best ""
     dict for {chain members} $chains {
         if {[lindex $members 0 1] ne "clk_core"} continue
         for {set position 0} {$position + 1 < [llength $members]} {incr position} {
             set from [$block findInst [lindex $members $position 0]]
             set to   [$block findInst [lindex $members [expr {$position + 1}] 0]]
-            if {![on_branch $from] || ![on_branch $to]} continue
-            set longer [expr {[inst_distance $from [lindex $order 0]] + [inst_distance [lindex $order end] $to]
-                              - [inst_distance $from $to]}]
-            if {$best eq "" || $longer < $best_longer} {
+            set class [expr {2 - [in_domain $from $domain] - [in_domain $to $domain]}]
+            set longer [expr {[inst_distance $from $flop] + [inst_distance $flop $to] - [inst_distance $from $to]}]
+            if {$best eq "" || $class < $best_class || ($class == $best_class && $longer < $best_longer)} {
                 set best [list $chain $position $from $to]
+                set best_class $class
                 set best_longer $longer
             }
         }
     }
-    if {$best eq ""} {
-        utl::error FLW 80 "ECO: no chain link has both flops on the branch below $root_gate"
-    }
     lassign $best chain position from to
-    set scan_enable [[$from findITerm SE] getNet]
-    set previous [[$to findITerm SI] getNet]
-    touch $previous
+
+    set previous [touch [[$to findITerm SI] getNet]]
     [$to findITerm SI] disconnect
-    foreach flop $order {
-        [$flop findITerm SE] connect [touch $scan_enable]
-        [$flop findITerm SI] connect [touch $previous]
-        set previous [[$flop findITerm QN] getNet]
+    [$flop findITerm SE] connect [touch [[$from findITerm SE] getNet]]
+    [$flop findITerm SI] connect $previous
+    set output [[$flop findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block ${prefix}_net_[incr ::net_index]]
+        [$flop findITerm QN] connect $output
     }
-    [$to findITerm SI] connect [touch $previous]
-    puts [format "ECO: %d flops joined chain %d after position %d (%s), %.1f um more scan wire" \
-              [llength $order] $chain $position [$from getName] [expr {double($best_longer) / $dbu}]]
+    [$to findITerm SI] connect [touch $output]
+    puts [format "ECO: %s joined chain %d after position %d (%s), %.1f um more scan wire, %s" \
+              [$flop getName] $chain $position [$from getName] [expr {double($best_longer) / $dbu}] \
+              [lindex {"both neighbours in its domain" "one neighbour in its domain" "neighbours in other domains"} $best_class]]
 
     set members [dict get $chains $chain]
-    set joined [lrange $members 0 $position]
-    foreach flop $order {
-        lappend joined [list [$flop getName] clk_core]
-    }
-    dict set chains $chain [concat $joined [lrange $members [expr {$position + 1}] end]]
+    dict set chains $chain [linsert $members [expr {$position + 1}] [list [$flop getName] clk_core]]
 }
 
 set map [open $::env(ECO_CHAIN_MAP) w]
@@ -551,6 +679,46 @@ global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $out/eco_route_drc.rpt
 
 # ------------------------------------------------------------------------------
+# Touched nets and the changed netlist
+# ------------------------------------------------------------------------------
+# The box of each touched net's wires bounds the windows that the DRC of the
+# change must cover.
+set nets_file [open $out/touched_nets.txt w]
+puts $nets_file "# Generated by eco/spare_change.tcl: nets routed again by the change, box of their wires in um"
+puts $nets_file [format "# %-40s %8s %8s %8s %8s" net x0 y0 x1 y1]
+set union {}
+foreach name [lsort [dict keys $::touched]] {
+    set net [dict get $::touched $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        puts $nets_file [format "%-42s %s" $name "no wire"]
+        continue
+    }
+    set box [$wire getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$union eq ""} {
+        set union $corners
+    } else {
+        set union [list [expr {min([lindex $union 0], [lindex $corners 0])}] [expr {min([lindex $union 1], [lindex $corners 1])}] \
+                        [expr {max([lindex $union 2], [lindex $corners 2])}] [expr {max([lindex $union 3], [lindex $corners 3])}]]
+    }
+    puts $nets_file [format "%-42s %8.3f %8.3f %8.3f %8.3f" $name {*}[lmap value $corners { expr {double($value) / $dbu} }]]
+}
+puts $nets_file [format "# %d nets, all within %.3f %.3f %.3f %.3f" [dict size $::touched] \
+                     {*}[lmap value $union { expr {double($value) / $dbu} }]]
+close $nets_file
+
+# The comparison of the changed layout with the target reads this netlist,
+# with each used spare flop named as the register that it stands for.
+write_verilog $out/changed.v
+set map_file [open $out/spare_map.txt w]
+puts $map_file "# Generated by eco/spare_change.tcl: used spare flop and the register of the change list"
+foreach inst $registers {
+    puts $map_file "[$inst getName] [dict get $register_name [$inst getName]]"
+}
+close $map_file
+
+# ------------------------------------------------------------------------------
 # Spares used
 # ------------------------------------------------------------------------------
 # The distance is taken from the spare to the mean place of the released
@@ -565,25 +733,36 @@ proc pin_slack {inst pin kind} {
 }
 
 set report [open $out/spares_used.txt w]
-set header [format "%-22s %-24s %-42s %9s %9s %9s" spare master "new cell" "um" "setup ps" "hold ps"]
+set header [format "%-22s %-6s %-24s %-42s %9s %9s %9s" spare island master "new cell" "um" "setup ps" "hold ps"]
 puts $report $header
 puts "ECO: $header"
 set largest 0
+set by_island {}
 foreach entry $gates {
     lassign $entry name master pins
-    set inst  [dict get $assigned $name]
-    set place [dict get $targets $name]
+    set inst   [dict get $assigned $name]
+    set island [dict get $island_of $name]
+    set place  [dict get $targets $name]
     if {[llength [dict get $anchors $name]] > 0} { set place [mean_place [dict get $anchors $name]] }
     set um [expr {double([distance [centre $inst] $place]) / $dbu}]
     set largest [expr {max($largest, $um)}]
+    set type [regsub {x[p0-9].*$} [[$inst getMaster] getName] ""]
+    dict update by_island $island counts { dict incr counts $type }
     set output [expr {[string match SDFH* [[$inst getMaster] getName]] ? "QN" : "Y"}]
-    set line [format "%-22s %-24s %-42s %9.1f %9s %9s" [$inst getName] [[$inst getMaster] getName] $name $um \
+    set line [format "%-22s %-6s %-24s %-42s %9.1f %9s %9s" [$inst getName] $island [[$inst getMaster] getName] $name $um \
                   [pin_slack $inst $output slack_max] [pin_slack $inst $output slack_min]]
     puts $report $line
     puts "ECO: $line"
 }
 puts $report [format "%d spares used, largest distance %.1f um" [llength $gates] $largest]
 puts "ECO: [llength $gates] spares used, largest distance [format %.1f $largest] um"
+foreach island [lsort [dict keys $by_island]] {
+    set counts [dict get $by_island $island]
+    set line [format "island %-5s %3d used: %s" $island [tcl::mathop::+ {*}[dict values $counts]] \
+                  [join [lmap type [lsort [dict keys $counts]] { format "%s %d" $type [dict get $counts $type] }] ", "]]
+    puts $report $line
+    puts "ECO: $line"
+}
 
 # ------------------------------------------------------------------------------
 # Loop-control cones
@@ -611,7 +790,7 @@ foreach inst $registers {
     set name [dict get $register_name [$inst getName]]
     if {[loop_register $name]} { dict set cones "$name (on [$inst getName])" [list [get_pins [$inst getName]/D] {}] }
 }
-foreach entry $::eco_pins {
+foreach entry [concat $::eco_pins $::eco_enables] {
     lassign $entry name pin ref
     if {[loop_register $name]} { dict set cones "$name $pin" [list [get_pins [db_name $name]/$pin] {}] }
 }
@@ -651,11 +830,26 @@ dict for {cone entry} $cones {
 set verdict [expr {$stage_needed ? "needed" : "not needed"}]
 puts $report "register stage on a loop-control cone: $verdict ([dict size $cones] cones)"
 puts "ECO: register stage on a loop-control cone: $verdict ([dict size $cones] cones)"
+
+# A clock gate near its root is clocked early, so its enable has less time
+# than a register input.
+foreach entry $::eco_enables {
+    lassign $entry name pin ref
+    set line [format "clock gate enable %-51s setup %8s ps  hold %8s ps" "$name $pin" \
+                  [pin_slack [$block findInst [db_name $name]] $pin slack_max] \
+                  [pin_slack [$block findInst [db_name $name]] $pin slack_min]]
+    puts $report $line
+    puts "ECO: $line"
+}
 close $report
 
 foreach inst $registers {
     report_checks -to [$inst getName]/D -path_delay max -format full_clock_expanded -digits 1
     report_checks -to [$inst getName]/D -path_delay min -format full_clock_expanded -digits 1
+}
+foreach entry $::eco_enables {
+    report_checks -to [db_name [lindex $entry 0]]/[lindex $entry 1] -path_delay max -format full_clock_expanded -digits 1
+    report_checks -to [db_name [lindex $entry 0]]/[lindex $entry 1] -path_delay min -format full_clock_expanded -digits 1
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -109,24 +109,66 @@ $(ECO_NEW_NETLIST): $(KEYS)/spare_synth.key
 # Change on the spare cells of the routed database
 # ------------------------------------------------------------------------------
 # The stage maps the change onto free spares, moves their inputs off the tie
-# nets, clocks and stitches the used spare flops, routes the touched nets and
-# leaves fill and taps as they are. The final stage of make/eco.mk then
-# writes the DEF, netlist, parasitics and GDS.
+# nets, rewires changed register inputs and clock gate enables, clocks and
+# stitches the used spare flops, routes the touched nets and leaves fill and
+# taps as they are. The comparison then proves that the changed layout holds
+# the change, and the inventory counts the spares left. The final stage of
+# make/eco.mk writes the DEF, netlist, parasitics and GDS.
 $(KEYS)/eco.key: $(ECO_CHANGES) FORCE
-	@scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb $(RELEASE_BUILD)/scan/chains.txt \
-	  eco/spare_change.tcl flow/global_route.tcl $(FLOW_SDC_FILES) $(ECO_SET)/settings.mk
+	@scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef \
+	  $(RELEASE_BUILD)/scan/chains.txt eco/spare_change.tcl eco/spare_inventory.tcl flow/global_route.tcl \
+	  $(FLOW_SDC_FILES) $(ECO_SET)/settings.mk
+
+# spare_change CHANGES OUT_DB OUT_DIR CHAIN_MAP: the stage on one change list
+define spare_change
+	mkdir -p $(3) $(dir $(4))
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_START_SPEF=$(RELEASE_RESULTS)/6_final.spef \
+	ECO_CHANGES=$(1) ECO_PREFIX=metal_$(ECO) ECO_START_CHAIN_MAP=$(RELEASE_BUILD)/scan/chains.txt ECO_CHAIN_MAP=$(4) \
+	ECO_SDC=$(FLOW_SDC) ECO_ROUTE_SETTINGS=flow/global_route.tcl ECO_OUT=$(3) ECO_OUT_DB=$(2) \
+	  $(call pnr_script,eco/spare_change.tcl,$(3)/spare_change.log)
+endef
+
+# change_check CHANGES OUT_DIR: the changed layout's netlist against the
+# target, which must leave no change and prove every input that the list names
+change_check = python3 scripts/eco_diff.py --old $(2)/changed.v --new $(ECO_NEW_NETLIST) \
+	  --lib $(foreach lib,$(ECO_LIBS),"$(lib)") --unused 'spare_*' --rename $(2)/spare_map.txt \
+	  --check $(1) -o $(2)/changes_left.tcl > $(2)/check.log 2>&1
 
 $(ECO_DB): $(KEYS)/eco.key
 	$(call stage_start,eco)
-	mkdir -p $(RESULTS) $(BUILD)/scan
+	mkdir -p $(RESULTS)
 	cp $(RELEASE_RESULTS)/5_route.sdc $(RELEASE_RESULTS)/6_1_fill.sdc $(RESULTS)/
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) \
-	ECO_PREFIX=metal_$(ECO) ECO_CLOCK_ROOT=$(ECO_CLOCK_ROOT) ECO_CLOCK_LEAVES='$(ECO_CLOCK_LEAVES)' \
-	ECO_START_CHAIN_MAP=$(RELEASE_BUILD)/scan/chains.txt ECO_CHAIN_MAP=$(SCAN_CHAINS) \
-	ECO_SDC=$(FLOW_SDC) ECO_ROUTE_SETTINGS=flow/global_route.tcl ECO_OUT=$(ECO_DIR) ECO_OUT_DB=$@ \
-	  $(call pnr_script,eco/spare_change.tcl,$(ECO_DIR)/spare_change.log)
+	$(call spare_change,$(ECO_CHANGES),$@,$(ECO_DIR),$(SCAN_CHAINS))
 	grep '^ECO:' $(ECO_DIR)/spare_change.log
+	$(call change_check,$(ECO_CHANGES),$(ECO_DIR)) || { cat $(ECO_DIR)/check.log; rm -f $@; exit 1; }
+	cat $(ECO_DIR)/check.log
+	FINAL_DB=$@ INVENTORY_OUT=$(ECO_DIR)/spares_free.txt INVENTORY_CHANGES= \
+	  $(call pnr_script,eco/spare_inventory.tcl,$(ECO_DIR)/spares_free.log)
+	cat $(ECO_DIR)/spares_free.txt
 	$(call stage_end,eco)
+
+# ------------------------------------------------------------------------------
+# Own check on a bad input
+# ------------------------------------------------------------------------------
+# The change list less its clock gate enable is built in a scratch folder, so
+# the comparison with the target must fail on that enable. A list without an
+# enable line, or a stage that stops, fails the case as well.
+ENABLE_CASE     := tests/cases/metal_enable_dropped
+ENABLE_CASE_DIR := $(BUILD)/enable_case
+
+.PHONY: enable_case
+
+enable_case: $(ECO_DB)
+	rm -rf $(ENABLE_CASE_DIR)
+	mkdir -p $(ENABLE_CASE_DIR)
+	grep -q '^eco_enable ' $(ECO_CHANGES)
+	awk -f $(ENABLE_CASE)/drop_enable.awk $(ECO_CHANGES) > $(ENABLE_CASE_DIR)/changes.tcl
+	! grep -q '^eco_enable ' $(ENABLE_CASE_DIR)/changes.tcl
+	$(call spare_change,$(ENABLE_CASE_DIR)/changes.tcl,$(ENABLE_CASE_DIR)/changed.odb,$(ENABLE_CASE_DIR),$(ENABLE_CASE_DIR)/chains.txt)
+	! $(call change_check,$(ENABLE_CASE_DIR)/changes.tcl,$(ENABLE_CASE_DIR))
+	cat $(ENABLE_CASE_DIR)/check.log
+	grep '^eco_diff: CHECK FAIL the changed layout misses' $(ENABLE_CASE_DIR)/check.log
+	grep '^eco_diff:   enable .* ENA$$' $(ENABLE_CASE_DIR)/check.log
 
 # ------------------------------------------------------------------------------
 # Timing of the changed paths
@@ -141,6 +183,7 @@ metal_timing: $(FINAL_DEF)
 	  mode=$${run%%_*}; corner=$${run##*_}; grade=$$(echo $$run | cut -d_ -f2); \
 	  sdc=$$(test $$mode = shift && echo $(SHIFT_SDC) || echo constraints/func_$$grade.sdc); \
 	  TIMING_CORNER=$$corner TIMING_SDC=$$sdc TIMING_NAME=$$run TIMING_SPARES=$(ECO_DIR)/spares_used.txt \
+	  TIMING_CHANGES=$(ECO_CHANGES) TIMING_CLOCKS=$(ECO_DIR)/clock_leaves.txt \
 	  TIMING_OUT=$(ECO_DIR)/timing_$$run.txt FINAL_DB=$(FINAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_script,eco/spare_timing.tcl,$(ECO_DIR)/timing_$$run.log) || exit 1; \
 	  cat $(ECO_DIR)/timing_$$run.txt >> $(ECO_DIR)/timing.txt; \
