@@ -15,9 +15,10 @@ ECO_PATCHES   := $(if $(ECO_SET),$(wildcard $(ECO_SET)/*.patch))
 ECO_TOML_DIR  ?= signoff
 ECO_TOMLS      = $(foreach grade,$(GRADES),$(ECO_TOML_DIR)/$(call grade_name,$(grade))_$(ECO).toml)
 
-# settings.mk gives ECO_RUN, the run of the change, and ECO_CLOCK_ROOT and
-# ECO_CLOCK_LEAVES, the clock gate and the leaf nets that the new registers
-# hang on.
+# settings.mk gives ECO_RUN, the run of the change. A functional change
+# also gives ECO_CLOCK_ROOT and ECO_CLOCK_LEAVES, the clock gate and the leaf
+# nets that the new registers hang on; a metal-only change finds each used
+# flop's clock in the target netlist.
 ifneq ($(ECO_SET),)
 -include $(ECO_SET)/settings.mk
 endif

@@ -112,7 +112,7 @@ metal-signoff: metal
 	  $(METAL_MAKE) GRADE=$$grade SIGNOFF_STEPS="$(METAL_SIGNOFF_STEPS)" signoff-grade || status=1; \
 	done; \
 	mkdir -p build/signoff && rm -f $(METAL_SIGNOFF_FILE); \
-	for step in drc_windows drc_windows_case base_digest_case; do \
+	for step in drc_windows drc_windows_case base_digest_case metal-enable_case; do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ECO=$(ECO) $$step; then result=pass; else result=FAIL; status=1; fi; \
 	  echo "$(TOP)_$(ECO) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(METAL_SIGNOFF_FILE); \

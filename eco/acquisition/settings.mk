@@ -2,4 +2,4 @@
 # settings.mk                   Acquisition change: unlocked_read, skew_hold
 # ==============================================================================
 
-ECO_RUN          := r17
+ECO_RUN          := r18
