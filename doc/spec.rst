@@ -734,29 +734,56 @@ gains a field, for example) is joined to its released net by one gate and a
 term of the new cone, when the solver proves that form and it needs fewer
 cells than the rebuilt cone.
 
+The comparison holds the inputs of clock gates to their released nets as it
+holds register inputs, so a changed enable is listed and rebuilt from spare
+cells as well. A gate's clock and test enable may not change. After the
+stage the comparison runs once more, between the changed layout's netlist
+and the target netlist, and must find no change left. Every input that it
+names as equal is proved by the solver.
+
 Each new cell takes a free spare of its own master in the island whose
 centre lies nearest the mean place of the released cells it joins. A cell
-that joins only new cells follows the spares of its neighbours. The spare's
-inputs leave the island's tie nets for the change's nets, and a constant
-comes from the tie net of the spare's own island. A new register takes a
-spare scan flop, whose clock pin joins the nearest leaf of the named branch
-(section 10.4) that holds fewer than 16 registers, with at most four new
-ones a leaf, because no buffer can be added. The used spare flops join the
-chain link of that branch that they lengthen least, with scan enable from
-the link's own scan_en net, and the chain map is written again. Unused spare
-flops stay off the chains.
+that joins only new cells follows the spares of its neighbours. A cell that
+loads a released pin with less than 50 ps of setup slack at SS is drawn to
+that pin's cell alone, because 20 um of wire and a spare input on a weak
+output cost about 20 ps. The spare's inputs leave the island's tie nets for
+the change's nets, and a constant comes from the tie net of the spare's own
+island.
+
+A new register takes a spare scan flop. Its clock domain is the released
+gate or root that clocks it in the target netlist, and the domain's leaves
+are the nets below that source, through buffers only, that clock flops. No
+buffer can be added, so the flop joins a released leaf. Each leaf is priced
+by the distance of its SS arrival from the mean arrival of the flop's
+partners (the registers and clock gates that feed it or that it reaches)
+plus its wire to the spare, at 1 ps for each um. A leaf whose sinks see more
+than 60 ps of clock slew at SS takes no new flop, and a leaf takes at most
+four. The used spare flops join the chain link that they lengthen least,
+among links whose two flops hang in the same domain first, with scan enable
+from the link's own scan_en net, and the chain map is written again. Unused
+spare flops stay off the chains.
 
 No cell is added, removed, moved or resized, fill and taps included, and
-the stage proves this against the start database. Only the touched nets are
-routed again, tie nets that lost pins among them. The stage reports each
-spare used, with its distance to the mean place of the released cells it
-joins and its slacks, and whether a loop-control cone needs a register
-stage. A cone counts where the change feeds a register of the loop or the
-detector, or loads a released pin whose paths reach one. A register stage
-cannot be added in metal, so a cone that fails needs a change of the RTL
-that takes its input one cycle later.
+the stage proves this against the start database. The touched nets are
+routed again in full, tie nets that lost pins among them, and are listed
+with the box of their wires. The stage reports each spare used, with its
+distance to the mean place of the released cells it joins and its slacks,
+each used flop's leaf with its arrival against its partners, and the
+clock-gating check of each changed enable at SS and FF. A register stage
+cannot be added in metal, so a cone on a loop-control path that fails needs
+a change of the RTL that takes its input one cycle later. A hold repair
+would use free spare buffers or inverter pairs, or a longer route.
+
+The start layout must be the released one. No routed database is
+committed, so make rebuilds the base and compares the SHA-256 of its final
+DEF, and of its GDS with the merge's dates set to zero, with the digests of
+the release record, and stops before the stage when they differ.
 
 The sign-off configuration of a metal-only change keeps the base layers,
-ports, pins, pin order and outline frozen against the release layout. The
-checks that judge it are frozen, equivalence, routing, DRC, timing and
-electrical rules at both grades, and the scan shift through every chain.
+ports, pins, pin order and outline frozen against the release layout, with
+goals of no cell added, removed, moved or resized. A released change is
+signed off in full at both grades, with every own check on the changed
+layout. The DRC of sign-off samples the die's windows, so further seeded
+draws run until every window that holds a touched net has been checked. A
+trial is judged by frozen, equivalence, routing, DRC, timing and electrical
+rules at both grades, and the scan shift through every chain.
