@@ -318,3 +318,45 @@ T1    With the plan's control mix, the islands      medium    Before the base la
       while AOI22, XOR2 and buffers stayed
       mostly unused.
 ====  ============================================  ========  =============================================  ==========================
+
+7 Review of release 2.2
+=======================
+
+Release 2.2 makes the first metal-only change on the spare cells of release
+2.1: the unlocked_read status bit and the skew_hold control bit
+(Recanati-TR interface specification, section 3.4). The plan of the change
+was reviewed against the requirements, the landed change stage, the trial's
+run record and the loop RTL, and its findings are listed in the following
+table. The run or check that covers each is named in the last column.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+R19   The netlist comparison compared register      high      Clock gate inputs are compared as register     the change list of run
+      inputs only and took a clock gate's output              inputs, a changed enable is rebuilt from       r17 names the enable of
+      as a fixed leaf, so the changed enable of               spares and rewired, and the stage's timing     ``u_loop.u_gate_skew``;
+      the skew gate was never listed or rewired,              reads its clock-gating check at SS and FF.     equivalence and the gate
+      and skew_hold would not be built.                       The comparison then runs on the changed        bench pass at both grades
+                                                              layout and must find no change left.           (run r18); the enable case
+                                                                                                             fails on a change list
+                                                                                                             without the enable
+R20   The frozen check compared the change with a   medium    The digests of the release 2.1 final DEF and   the base check in make on
+      rebuild of the base, so a tool change that              GDS are committed with its release record,     the clean-checkout release
+      moved one cell would pass against itself                and make stops before the change stage when    run (run r18); the base
+      while the masks no longer fit the released              the rebuilt base differs.                      digest case stops make on
+      base layers.                                                                                           a wrong digest
+R21   A one-cycle read after a locked read had      medium    The end term takes lock as 0 in the start      bench cases of a one-cycle
+      lock 1 in its last cycle, because lock is               cycle: rg and (not lock or start).             and a two-cycle read after
+      cleared only at the end of c0, and would                                                               a locked read at both
+      not set unlocked_read.                                                                                 grades (lock_loss run)
+R22   The DRC samples 36 of the die's 176           medium    Further seeded draws of the DRC run until      DRC windows of the touched
+      windows, and in the trial its draws covered             every window that holds a touched net has      nets with the draw that
+      about half of the box of the change's nets,             been checked.                                  checked each (run r18);
+      which are all of a metal-only release's new                                                            the windows case fails
+      mask content.                                                                                          on a draw that leaves
+                                                                                                             windows unchecked
+R23   Firmware of release 2.1 may write a           low       The interface revision and the integration     bench case writing
+      constant with LOOP_CTRL bit 12 set, which               notes state that bit 12 is skew_hold and       LOOP_CTRL with bit 12 and
+      was ignored and would now hold the skew                 that reserved bits are written as 0 from       bit 20 set (skew run)
+      loops until lock.                                       release 2.2.
+====  ============================================  ========  =============================================  ==========================
