@@ -170,7 +170,16 @@
    endtask
  
    // ------------------------------------------------------------------------
-@@ -2328,10 +2484,421 @@
+@@ -1170,6 +1326,8 @@
+     expect_register(STATUS, 32'h2, 32'h2, "freq: overrun status kept against a clearing write");
+     stop_read();
+     core_wait(30);
++    cfg_access(1'b0, STATUS, 32'hffff_ffff, value);
++    expect_register(STATUS, 32'h2, 32'h2, "freq: overrun kept by a read with write data of ones");
+     reg_write(STATUS, 32'h2);
+     expect_register(STATUS, 32'h2, 32'h0, "freq: overrun cleared");
+     if (!lock_seen) begin
+@@ -2328,10 +2486,422 @@
    endtask
  
    // ------------------------------------------------------------------------
@@ -367,7 +376,8 @@
 +    reg_write(LOCK_LOSS, 32'hffff_ffff);
 +    reg_write(12'h883, 32'hffff_ffff);
 +    store_write(SRAM_T0, 9, {junk(), junk()});
-+    expect_unlocked(1'b1, "unlocked ends: writes without STATUS bit 7");
++    cfg_access(1'b0, STATUS, 32'hffff_ffff, value);
++    expect_unlocked(1'b1, "unlocked ends: writes without STATUS bit 7, a read with write data of ones");
 +    reg_write(STATUS, UNLOCKED_READ);
 +    expect_unlocked(1'b0, "unlocked ends: cleared");
 +
@@ -592,7 +602,7 @@
      $display("lock_loss: window update");
      loss_window();
      $display("lock_loss: falls that do not count");
-@@ -2348,6 +2915,14 @@
+@@ -2348,6 +2918,14 @@
      loss_core_reset();
      $display("lock_loss: configuration reset");
      loss_cfg_reset();
