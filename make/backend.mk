@@ -146,7 +146,7 @@ signoff-layout: $(FINAL_GDS)
 # ------------------------------------------------------------------------------
 IMAGE_DIR     := $(BUILD)/image
 
-# The spare islands are marked white on the picture.
+# The spare islands are marked white on the picture, and used spares red.
 layout_image: $(FINAL_DEF)
 	mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL_DEF) IMAGE_BOXES=$(IMAGE_DIR)/islands.txt \

@@ -4,8 +4,9 @@
 # ==========================================================================
 """Draw each box of a list onto a PNG picture of the die, filled white with
 a black frame, so that cells too small for the picture's resolution can be
-seen. The list has one box a line, in um: name x0 y0 x1 y1. The first line
-gives the die: die x0 y0 x1 y1."""
+seen. The list has one box a line, in um: name x0 y0 x1 y1, and the word
+used after a box fills it red. The first line gives the die: die x0 y0 x1
+y1."""
 
 import argparse
 import struct
@@ -112,13 +113,15 @@ def main():
         right = int((x1 - die_x0) * scale_x) + arguments.grow
         top = int((die_y1 - y1) * scale_y) - arguments.grow
         bottom = int((die_y1 - y0) * scale_y) + arguments.grow
+        fill = (220, 0, 0) if fields[5:6] == ["used"] else (255, 255, 255)
         for y in range(top, bottom + 1):
             for x in range(left, right + 1):
                 edge = y in (top, bottom) or x in (left, right)
-                paint(x, y, (0, 0, 0) if edge else (255, 255, 255))
+                paint(x, y, (0, 0, 0) if edge else fill)
 
     write_png(arguments.out, width, height, channels, rows)
-    print(f"image_marks: {len(lines) - 1} boxes marked on {width} x {height} pixels")
+    marked_used = sum(1 for fields in lines[1:] if fields[5:6] == ["used"])
+    print(f"image_marks: {len(lines) - 1} boxes marked on {width} x {height} pixels, {marked_used} of them used")
     return 0
 
 

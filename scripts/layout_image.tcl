@@ -32,11 +32,37 @@ foreach inst [$block getInsts] {
     }
     dict set islands $island $edges
 }
+# A spare is used once an input has left its island's tie nets. Used spares
+# follow the islands in the list, so that they are drawn over them.
+proc tied {net island} {
+    if {$net eq "NULL"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp "^spare_${island}_tie(lo|hi)\$" [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+
+set used {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([a-z][0-9]+)_(.*)$} [$inst getName] -> island cell]} continue
+    if {$cell in {tielo tiehi}} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [tied [$iterm getNet] $island]} continue
+        set box [$inst getBBox]
+        lappend used [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        break
+    }
+}
+
 set boxes [open $::env(IMAGE_BOXES) w]
 puts $boxes [format "die %.3f %.3f %.3f %.3f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
                                                    {expr {double($value) / $dbu}}]]
 dict for {island edges} $islands {
     puts $boxes [format "%s %.3f %.3f %.3f %.3f" $island {*}[lmap value $edges {expr {double($value) / $dbu}}]]
+}
+foreach entry $used {
+    puts $boxes [format "%s %.3f %.3f %.3f %.3f used" [lindex $entry 0] \
+                     {*}[lmap value [lrange $entry 1 end] {expr {double($value) / $dbu}}]]
 }
 close $boxes
 
