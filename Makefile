@@ -292,10 +292,10 @@ signoff: views
 signoff-grade:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/steps.txt
 	@for step in $(SIGNOFF_STEPS); do \
-	  echo "==== $(GRADE_NAME) $$step"; \
+	  echo "==== $(notdir $(SIGNOFF_DIR)) $$step"; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
-	  echo "$(GRADE_NAME) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DIR)/steps.txt; \
+	  echo "$(notdir $(SIGNOFF_DIR)) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DIR)/steps.txt; \
 	done
 	@echo "==== summary"
 	@cat $(SIGNOFF_DIR)/steps.txt
