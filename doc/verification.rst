@@ -340,3 +340,83 @@ at both grades, for the reasons given in section 2:
 
 The run leaves out the gate-level runs on the netlists and every other check
 of the sign-off command.
+
+7 Release 2.2
+=============
+
+Release 2.2 adds STATUS bit 7 (unlocked_read) and LOOP_CTRL bit 12
+(skew_hold) as a metal-only change (Recanati-TR interface specification,
+section 3.4). The RTL, the reference model and the bench of release 2.1 stay
+as they are, and the change's patches of all three (``eco/acquisition``) are
+applied to a copy, which the change's sign-off configurations name. The bench
+patch was written from the specification by another engineer than the RTL
+patch. The bench keeps its twelve runs, so the cases sit in the lock_loss
+run (unlocked_read) and the skew run (skew_hold), as listed in the
+following table. Every case runs at both grades, and the gate bench runs
+them on the change's netlists.
+
+=======================================================  =========  ===========================================
+Case                                                     Run        Check
+=======================================================  =========  ===========================================
+set edge of unlocked_read                                lock_loss  STATUS read in cN+1 returns 0, in cN+2 1
+read that ends locked, window end in cN                  lock_loss  not flagged when lock holds in cN; flagged
+                                                                    when lock rises at the end of cN
+one-cycle and two-cycle read after a locked read         lock_loss  flagged; also with a window end in c0
+set and clear at one edge                                lock_loss  stays set
+reads one cycle apart                                    lock_loss  each read judged on its own end
+W1C clear                                                lock_loss  only a STATUS write with bit 7 clears it
+single-reader mode                                       lock_loss  same as dual
+core reset mid-read, first asserted in cN or in cN+1     lock_loss  no flag after the reset ends
+access in the first cycle after each reset ends          lock_loss  STATUS and LOOP_CTRL read, LOOP_CTRL write
+configuration reset                                      lock_loss  keeps unlocked_read and skew_hold
+LOOP_CTRL write of 0x0010_1331                           skew       reads back 0x1331 (bit 20 reserved)
+read that never locks, hold on and off                   skew       held skews stay at their priors, free ones
+                                                                    move by more than one phase step
+acquisition, hold on and off                             skew       held skews wait for lock, end values differ
+hold set and cleared mid-read                            skew       model comparison of the phases
+set load with skew_hold 1 and lock 0                     skew       the load wins, in a read and in idle
+core reset                                               skew       clears the skews and skew_hold
+STATUS read carrying write data of ones                  freq       overrun and unlocked_read stay set
+=======================================================  =========  ===========================================
+
+The skews are compared with the model exactly at every SKEW_A, SKEW_B and
+PHASE read, and cycle by cycle only through ``sd_sample``, because the bench
+does not reach inside the design and one interpolator phase step is 1024
+skew units. The edge at which the hold ends when lock rises and the edge at
+which a LOOP_CTRL write takes effect rest on that comparison; a planted
+fault that releases the hold one edge late was caught by it. The reset
+priority rows (a core reset first asserted in cN or in cN+1) can be judged
+at the ports only after the reset ends, since a core reset lasts at least
+two cycles after its synchronizer. No case shows that skew_hold has no
+effect in single-reader mode.
+
+The STATUS reads of the bench of release 2.1 always carried write data of
+0, so a mutant that clears overrun without the write qualifier survived a
+seeded draw, and the new clear of unlocked_read had the same gap. The freq
+run now reads STATUS with write data of ones.
+
+Eleven faults planted in scratch copies of the patched RTL were caught, each
+named in the following table with the run that caught it.
+
+===============================================  ==========================  ========
+Planted fault                                    Caught by                   Grades
+===============================================  ==========================  ========
+flag set from lock in cN+1                       lock_loss                   both
+clear wins over set                              lock_loss                   both
+hold ignores lock                                skew                        both
+start term missing from the end term             lock_loss                   1.1 GHz
+flag set one edge late                           lock_loss                   1.1 GHz
+hold blocks a set load                           skew                        1.1 GHz
+skew_hold also taken from bit 20                 skew                        1.1 GHz
+flag without reset                               single, idle, freq, store,  1.1 GHz
+                                                 lock_loss
+flag clear without the write qualifier           freq, lock_loss             1.1 GHz
+overrun clear without the write qualifier        freq                        1.1 GHz
+hold released one edge late                      skew                        both
+===============================================  ==========================  ========
+
+Mutants in the new logic were drawn by the sign-off command's default draw
+and by seeds 2, 3 and 4 of its mutant draw: the reset value of skew_hold,
+the reset, ``~lock`` and dual-update terms of the skew gate's enable, the
+``~rg`` of the set term, the STATUS decode of the clear, and the hold term
+stuck at 1. Every one was caught at both grades.
