@@ -6,10 +6,136 @@
 Recanati-TR releases
 ==================================
 
-1 Release 2.1
+1 Release 2.2
 =============
 
 1.1 Change
+----------
+
+Release 2.2 is the first metal-only change on the spare cells of release
+2.1. It adds two bits for the acquisition of lock (Recanati-TR interface
+specification, section 3.4). STATUS bit 7 (unlocked_read, write 1 to clear)
+is set when a read ends with lock 0 in its last cycle, so that firmware that
+reads back-to-back sectors learns of a read that never locked. LOOP_CTRL bit
+12 (skew_hold, reset 0) holds both skew integrators at every edge at which
+lock is 0, through the enable of their clock gate, so that the skews do not
+walk toward their clamps while the shared loop acquires. From this release
+firmware writes every reserved register bit as 0. Nothing at the ports
+changes: the ports, pins, pin order, outline, supplies and base layers are
+those of release 2.1, and only metal and via masks differ.
+
+The change set ``eco/acquisition`` holds patches of the RTL, the reference
+model and the bench, which make applies to a copy. ``rtl/``, ``model/``, the
+flow and the layout of release 2.1 are unchanged, so ``make`` still builds
+release 2.1 first (``build/recanati_tr``), checks its DEF and GDS against the
+digests of the release 2.1 record (``runs/r16_release_2_1.digest``) and then
+makes the change on it (``build/recanati_tr_acquisition``). The change takes
+42 spare cells (3 flops, 13 NAND2, 16 NOR2, 6 INVx2, 2 OAI22, 1 AOI22 and 1
+XOR2) in six control islands, none farther than 17.9 um from the logic that
+it joins, and routes 94 nets again. No cell is added, removed, moved or
+resized. The stage was extended for the change: it compares, rewires and
+times a clock gate's enable, clocks each used flop from a leaf of its own
+domain chosen by arrival, and proves the changed layout against the target
+netlist (Recanati-TR specification, section 14; run r17). The release
+commit of 2.2 and its release run are named in the README.
+
+1.2 Figures
+-----------
+
+The results of the change's sign-off (run r18) against the targets of each
+grade are given in the following table. The base configurations of both
+grades are signed off in the same run with the figures of release 2.1.
+
+==============================================  ==================  ==================  ==================
+Figure                                          Limit               1.1 GHz grade       1.2 GHz grade
+==============================================  ==================  ==================  ==================
+Sign-off, both modes, SS, TT and FF             SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+Setup slack, SS                                 0 ps or more        +92.9 ps            +16.9 ps
+Hold slack, FF and SS                           0 ps or more        +11.8 ps            +11.8 ps
+Static IR drop, worst rail                      3%                  0.85% (3 mW SRAM)   0.93% (3.3 mW)
+DRC, LVS, routing                               clean               clean               clean
+Cells added, removed, moved, resized            0                   0, 0, 0, 0          0, 0, 0, 0
+SLVT share                                      32%                 20.9%               20.9%
+Idle power / full load, standard cells, TT      15%                 4.1%                4.0%
+Single reader / full load, standard cells, TT   62%                 59.4%               59.4%
+Samples per cycle, loop latency                 2.0, 16 cycles      2.0, 15             2.0, 15
+Cells, synthesized and placed                   36,000              18,300 and 20,571   18,300 and 20,571
+Line and branch coverage                        90%                 100.0% and 100.0%   100.0% and 100.0%
+Mutants, all and control, main bench            26 of 30, 14 of 20  29 of 30, 17 of 20  29 of 30, 17 of 20
+==============================================  ==================  ==================  ==================
+
+Setup at SS rose by 2.7 ps at both grades (+14.2 to +16.9 ps at 833 ps),
+still on the ADC input class. The logic is not faster: the new clock sinks
+moved the register that the port budgets are read against. Hold at FF is
+that of release 2.1. The change's own paths keep +69.2 ps of setup at
+833 ps and +20.3 ps of hold at FF, and the skew gate's enable keeps +311.2
+ps of setup at 833 ps in sign-off. Full-load standard-cell power is 8.417
+and 9.180 mW against 8.411 and 9.175 mW. The synthesized netlist that the
+layout is proved against is that of the patched RTL (18,300 cells against
+18,152), while the placed cells are those of release 2.1, since every new
+cell is a spare. A before-and-after table by path class and loop-control
+group is in run r18.
+
+1.3 Spare capacity left
+-----------------------
+
+The free spares after the change are given in the following table, from the
+spare inventory of the changed layout (run r17). Islands c04 and c06 are
+nearly empty, c02, c03, c08 and c10 gave up 1 to 7 cells each, and the other
+islands keep their whole mix.
+
+==============================  ====  ====  =====  ====  ====  ====  ====  =====
+Islands                         INV   BUF   NAND2  NOR2  AOI   OAI   XOR   Flops
+==============================  ====  ====  =====  ====  ====  ====  ====  =====
+all 37                          81    37    113    123   36    48    36    84
+within 20 um of control (16)    39    16    71     81    15    27    15    42
+==============================  ====  ====  =====  ====  ====  ====  ====  =====
+
+Scaled by the type counts of the release 1.1 change mapped onto the spare
+types (Recanati-TR floorplan notes, section 5.3), the islands within 20 um
+still carry about 1.27 times a change of that kind in the patched form,
+bound by the NOR2, and 1.15 times in the rebuilt form, bound by the AOI22,
+against 1.45 and 1.23 before this change. These factors are estimates.
+
+1.4 Estimates
+-------------
+
+The estimates of release 2.1 (section 2.3) hold for release 2.2. The stage's
+own timing of the change is an estimate that sign-off replaces: on the
+first layout it read +47.6 ps on a path that sign-off timed at +12.7 ps
+(run r17).
+
+1.5 Not checked
+---------------
+
+Everything in sections 2.5, 3.4 and 5.4 holds for release 2.2, with the
+following changes and additions:
+
+* The DRC of sign-off samples windows. Further seeded draws ran until every
+  window that holds a touched net had been checked, and run r18 lists the
+  windows and draws. Windows that hold no touched net were checked only as
+  far as the draws reached, and their metal is that of release 2.1.
+* The bench sees the skews cycle by cycle only through ``sd_sample``; the
+  exact skews are compared at every register read. The reset priority rows
+  of section 3.4 of the interface specification are judged only after the
+  reset ends. No case shows that skew_hold has no effect in single-reader
+  mode (Recanati-TR verification notes, section 7).
+* The clock leaf of each used flop rests on two choices of the stage, a
+  60 ps slew limit at SS and a price of 1 ps for each um of clock wire,
+  which were not derived.
+* The hold slack of 11.8 ps at FF is measured on the block alone.
+
+1.6 Open items
+--------------
+
+No item of the sign-off stands open. Islands c04 and c06, over the loop and
+register port, are nearly used up, so the next change near them takes
+spares from the neighbouring islands.
+
+2 Release 2.1
+=============
+
+2.1 Change
 ----------
 
 Release 2.1 adds spare cells to the layout of release 2.0, so that a change
@@ -28,7 +154,7 @@ and every output open. The own checks that look at every flop pass over the
 unused spare flops by name, and the floorplan check in CI holds the islands'
 mix, ties, keep-outs and reach. A metal-only change stage (``make metal
 ECO=NAME``, Recanati-TR specification, section 14) maps a change onto the
-spares. Its trial change ran on three layouts before release (section 1.4). The bench
+spares. Its trial change ran on three layouts before release (section 2.4). The bench
 gains a core reset in the SRAM cycle of a store read, which kills the
 ``read_done`` mutant that survived at 833 ps, and its mismatch message now
 prints ns. The release commit of 2.1 is 5136c42, signed off in run r16.
@@ -36,7 +162,7 @@ Release 2.0 is rebuilt
 from its own commit, a4d0586: ``make`` on a checkout of that commit builds
 its layout and the views of both grades.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The results of the release run (run r16) against the targets of each grade
@@ -69,15 +195,15 @@ Full-load standard-cell power is 8.411 and 9.175 mW against 8.432 and
 SS. The path classes, the loop-control groups and the spare grid's three
 layouts are compared in run r14.
 
-1.3 Estimates
+2.3 Estimates
 -------------
 
-The estimates of release 2.0 (section 2.3) hold for release 2.1: SRAM
+The estimates of release 2.0 (section 3.3) hold for release 2.1: SRAM
 timing and power rest on the typical-only SRAM model, and the drop analysis
 takes each SRAM at 3 mW and 3.3 mW. The spare cells' leakage is Liberty's,
 with the state probabilities of the power tool.
 
-1.4 Trial metal-only change
+2.4 Trial metal-only change
 ---------------------------
 
 The trial change set ``tests/cases/metal_trial`` adds a two-bit count of
@@ -108,10 +234,10 @@ estimate, Recanati-TR floorplan notes, section 5.3). The grid and
 the tie scheme served as planned. The trial needed no constant, so it did
 not load the tie nets.
 
-1.5 Not checked
+2.5 Not checked
 ---------------
 
-Everything in sections 2.4 and 4.4 holds for release 2.1, with the
+Everything in sections 3.4 and 5.4 holds for release 2.1, with the
 following changes and additions:
 
 * The 1.2 GHz setup margin is now 14.2 ps, still on the ADC inputs, whose
@@ -127,7 +253,7 @@ following changes and additions:
 * The spare cells' placement is checked at global placement (the floorplan
   check) and in the final layout only by the sign-off checks and the spare
   report. The reach figure (17.3 um) is measured at global placement.
-* The trial change is judged by the checks of section 1.4 alone. The bench,
+* The trial change is judged by the checks of section 2.4 alone. The bench,
   gate-level runs, coverage, mutants, power, drop and the rtl check were
   not run on it, because the model and bench do not know the count. DRC
   sampled its default windows. The trial's patches are a test input and
@@ -137,7 +263,7 @@ following changes and additions:
   scale its type counts.
 * The hold slack of 11.8 ps at FF is measured on the block alone.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 No item of the sign-off stands open. Two weaknesses are listed for the next
@@ -147,10 +273,10 @@ buffer, because the leaves near the loop's islands hold 16 registers; and
 a change on the loop's compare cones needs a register stage, which only an
 RTL change that takes the input a cycle later can give.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.0 closes the block at 833 ps and signs the one layout off in two
@@ -170,7 +296,7 @@ design list, and ``make`` builds one layout and the views of both grades.
 Release 1.1 is rebuilt from its own commit, 44d0d5c, and its change set
 with it. The release commit of 2.0 is a4d0586, signed off in run r13.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The results of the release run (run r13) against the targets of each grade
@@ -202,18 +328,18 @@ buffers to reach 833 ps. The single-reader ratio fell from 60.9% to 59.1%, so th
 2-point margin of releases 1.0 and 1.1 is now met and its open item is
 closed. The path classes at 909 and 833 ps are compared in run r12.
 
-2.3 Estimates
+3.3 Estimates
 -------------
 
 The SRAM figures rest on the typical-only SRAM model, as in release 1.0
-(section 4.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
+(section 5.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
 grade and at 3.3 mW in the 1.2 GHz grade, the estimate scaled with the
 clock.
 
-2.4 Not checked
+3.4 Not checked
 ---------------
 
-Everything in section 4.4 holds for release 2.0, with the following
+Everything in section 5.4 holds for release 2.0, with the following
 additions:
 
 * The 1.2 GHz setup margin of 5.6 ps, on the ADC input of reader B, rests on
@@ -234,17 +360,17 @@ additions:
   Its equivalence to the synthesized netlist is proved.
 * The hold slack of 11.2 ps at FF is measured on the block alone.
 
-2.5 Open items
+3.5 Open items
 --------------
 
-No item of the sign-off stands open. The weaknesses of section 2.4 are
+No item of the sign-off stands open. The weaknesses of section 3.4 are
 listed for the next release: the setup margin on the ADC inputs and the
 better test for the ``read_done`` mutant.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 adds the lock-loss status of the register port: STATUS bit 6
@@ -264,9 +390,9 @@ branch, joins them to scan chain 4, and routes the 272 nets that it touches.
 The release commit is 44d0d5c, signed off in run r11. ``make`` on a
 checkout of that commit builds the views of release 1.1 into
 ``build/recanati_tr_lock_loss/views/``, in the files of release 1.0.
-Release 2.0 folds the change into the sources (section 2).
+Release 2.0 folds the change into the sources (section 3).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The results of run r11 against the specification's targets and the change's
@@ -301,16 +427,16 @@ moves wires next to the touched nets; run r11 keeps the miss and the goal set
 again. The worst hold path is ``fmt_zone[0]`` into ``u_store.set_q[0]``,
 whose margin fell from 9.6 to 6.7 ps when the router moved a wire on it.
 
-3.3 Estimates
+4.3 Estimates
 -------------
 
-The estimates of release 1.0 (section 4.3) hold for release 1.1. The change
+The estimates of release 1.0 (section 5.3) hold for release 1.1. The change
 adds no SRAM path.
 
-3.4 Not checked
+4.4 Not checked
 ---------------
 
-Everything in section 4.4 holds for release 1.1, with the following
+Everything in section 5.4 holds for release 1.1, with the following
 additions and changes:
 
 * The equivalence of the changed routed netlist to the changed RTL is not a
@@ -323,17 +449,17 @@ additions and changes:
   place, because the frozen placement keeps every start cell.
 * The hold slack of 6.7 ps at FF is measured on the block alone.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The open item of release 1.0 stays open, with the single-reader ratio at
 60.9% (1.1 points of margin where 2 were aimed at). It stands in
 signoff/pending.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is the signed-off hard macro ``recanati_tr``: the joint timing
@@ -363,7 +489,7 @@ stage. The Recanati-TR integration notes give the pins, supply straps,
 clocks, boundary constraints, scan chains, resets and power that the SoC
 works from.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The results of run r10 against the specification's targets are given in
@@ -394,7 +520,7 @@ its port to the mean register arrival is 252 ps at SS, 184 ps at TT and
 146 ps at FF, and its registers are clocked within 17.8 ps of each other at
 SS.
 
-4.3 Estimates
+5.3 Estimates
 -------------
 
 The following figures rest on estimates:
@@ -406,7 +532,7 @@ The following figures rest on estimates:
 * The eight SRAM cells are empty in the GDS, because the kit has no layout
   for them. DRC and LVS cover the block around them, not their inside.
 
-4.4 Not checked
+5.4 Not checked
 ---------------
 
 The following were not run, or were run only in part, for this release:
@@ -433,7 +559,7 @@ The following were not run, or were run only in part, for this release:
 * Timing of the block inside the SoC. Its hold slack of 9.1 ps at FF is
   measured on the block alone.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The open item of this release is given in the following table.
