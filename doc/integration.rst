@@ -9,17 +9,18 @@ Recanati-TR integration notes
 1 Block
 =======
 
-Release 2.1 is one layout, closed at 833 ps, and sold in two grades: the
+Release 2.2 is one layout, closed at 833 ps, and sold in two grades: the
 1.1 GHz grade (clk_core at 909 ps) and the 1.2 GHz grade (clk_core at
-833 ps). Both are signed off on that layout. The function, registers,
-ports, pins, pin order, outline and supplies are those of release 2.0, so
-nothing changes at the ports. The layout adds islands of spare cells for
-metal-only changes (section 10) and is placed and routed again, so the
-netlists, SPEF, Liberty views, chain map and power figures of release 2.1
-replace those of release 2.0. The figures of this document come from run
-r16, the sign-off of both grades: its recording run on commit d991902 made
-them, and its release run compared them again on the release commit, which
-the README names.
+833 ps). Both are signed off on that layout. It is the layout of release
+2.1 with a metal-only change on its spare cells, which adds STATUS bit 7
+(unlocked_read) and LOOP_CTRL bit 12 (skew_hold) (section 6). The ports,
+pins, pin order, outline, supplies and base layers are those of release
+2.1, so nothing changes at the ports, and only metal and via masks differ.
+The netlists, SPEF, Liberty views, chain map and power figures of release
+2.2 replace those of release 2.1, since routing and timing change. The
+figures of this document come from run r18, the sign-off of both grades of
+the change: its recording run made them, and its release run compared them
+again on the release commit, which the README names.
 
 Recanati-TR is one hard macro, ``recanati_tr``, of 154.332 x 103.680 um. It
 runs from one supply at the ASAP7 core voltage (VDD and VSS, 0.7 V at TT and
@@ -27,8 +28,9 @@ runs from one supply at the ASAP7 core voltage (VDD and VSS, 0.7 V at TT and
 block on M2 to M7, and M8 and M9 carry its power grid, whose M9 straps are
 the supply pins.
 
-``make`` builds the hand-off views into ``build/recanati_tr/views/`` from the
-routed layout. The files of the layout are shared by both grades, and the
+``make`` builds the hand-off views of release 2.2 into
+``build/recanati_tr_acquisition/views/``, beside those of release 2.1, the
+base that the change is made on, in ``build/recanati_tr/views/``. The files of the layout are shared by both grades, and the
 folders ``grade_1100/`` and ``grade_1200/`` hold each grade's timing models,
 constraints and power reports. The views are listed in the following table.
 The folder's ``manifest.txt`` is generated with them and gives each file
@@ -141,7 +143,7 @@ delay, as for any clock that the SoC balances to its sinks. The timing models
 carry the same delay from the clock port, with no source latency.
 
 The block's clock insertion delays, from the clock port to the mean register
-arrival on the routed layout of run r16, are given in the following table.
+arrival on the routed layout of run r18, are given in the following table.
 They are the same in both grades.
 
 =========  =======  =======  =======
@@ -201,14 +203,14 @@ are written without driving cells, so the SoC's own drivers and loads apply
 at the pins. The models cover functional mode only, and shift mode is timed
 from the netlist and SPEF with the shift constraints.
 
-The block's worst hold slack in run r16 is 11.8 ps at FF, in both modes
+The block's worst hold slack in run r18 is 11.8 ps at FF, in both modes
 and both grades, on a scan link inside reader A. The worst hold slack at a
 port is 12.2 ps at FF, from ``cfg_addr[2]`` into the register port's held
 address, and the ADC inputs keep 16.8 ps (``adc_b_data[4]``), each with the
 input arriving at the earliest edge that the budget allows. They are
 measured on the block alone, so the SoC's own timing of those inputs must
-confirm them. The worst setup slack at SS is +14.2 ps in the
-1.2 GHz grade and +90.2 ps in the 1.1 GHz grade, on the ADC input path from
+confirm them. The worst setup slack at SS is +16.9 ps in the
+1.2 GHz grade and +92.9 ps in the 1.1 GHz grade, on the ADC input path from
 ``adc_b_data[2]``.
 
 5.2 Crossings and modes
@@ -251,6 +253,17 @@ reading the word first, which copies its high half into the staging register.
 A core reset returns the control registers to their reset values, so firmware
 writes them again after one.
 
+Release 2.2 adds two bits that firmware sees (Recanati-TR interface
+specification, section 3.4). STATUS bit 7 (unlocked_read) is set when a
+read ends with lock 0 in its last cycle, and a write of 1 clears it, so
+firmware that reads back-to-back sectors can check after them that each
+read reached lock. LOOP_CTRL bit 12 (skew_hold, reset 0) holds both skew
+loops until lock. Its reset value keeps the behaviour of release 2.1. Bit
+12 was reserved up to release 2.1, where a write of 1 was ignored, so from
+release 2.2 firmware must write every reserved bit of every register as 0.
+Firmware that writes a constant with bit 12 set would otherwise hold the
+skew loops until lock.
+
 7 Test
 ======
 
@@ -258,15 +271,16 @@ Scan is full scan on the ports ``scan_en``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with chain N from ``scan_in[N]`` to ``scan_out[N]``. The
 reset synchronizers are not on the chains.
 
-The chains of run r16 are given in the following table. Unused spare flops
-are on no chain (section 10).
+The chains of run r18 are given in the following table. The three spare
+flops that the change of release 2.2 uses are on chain 4, and unused spare
+flops are on no chain (section 10).
 
-=======  ========  =====================================
+=======  ========  ==============================================
 Chain    Clock     Registers
-=======  ========  =====================================
-0 to 6   clk_core  333 or 334 (334 on chains 2, 4 and 6)
+=======  ========  ==============================================
+0 to 6   clk_core  333, 334 on chains 2 and 6, 337 on chain 4
 7        clk_cfg   113
-=======  ========  =====================================
+=======  ========  ==============================================
 
 The scan flops have an inverting output, so about half the registers of a
 chain hold the complement of the bit shifted in. The chain map of the views
@@ -285,28 +299,28 @@ and the TT parasitics (0.7 V, 25 C). The SRAMs are taken at the estimate of
 the grade's limits, 3 mW each at 1.1 GHz and 3.3 mW at 1.2 GHz, in every
 mode.
 
-The power by mode and grade of run r16 is given in the following table.
+The power by mode and grade of run r18 is given in the following table.
 
 =====  ===================  ==========  ================  ================  ==========
 Grade  Mode                 Window      Standard cells    SRAMs, estimate   Total
                             (ns)        (mW)              (mW)              (mW)
 =====  ===================  ==========  ================  ================  ==========
-1.1    Full load            545, 4182   8.411             24.0              32.4
-1.1    Single reader        520, 3248   4.993             24.0              29.0
-1.1    Idle, read gate low  908, 2454   0.344             24.0              24.3
-1.2    Full load            545, 3877   9.175             26.4              35.6
-1.2    Single reader        515, 3014   5.445             26.4              31.8
-1.2    Idle, read gate low  908, 2379   0.367             26.4              26.8
+1.1    Full load            545, 4182   8.417             24.0              32.4
+1.1    Single reader        520, 3248   4.999             24.0              29.0
+1.1    Idle, read gate low  908, 2454   0.345             24.0              24.3
+1.2    Full load            545, 3877   9.180             26.4              35.6
+1.2    Single reader        515, 3014   5.451             26.4              31.9
+1.2    Idle, read gate low  908, 2379   0.368             26.4              26.8
 =====  ===================  ==========  ================  ================  ==========
 
 Single-reader standard-cell power is 59.4% of full load at 1.1 GHz and
-59.3% at 1.2 GHz, and idle power 4.1% and 4.0%, against the specification's
+59.4% at 1.2 GHz, and idle power 4.1% and 4.0%, against the specification's
 limits of 62% and 15%.
 
 8.2 Static IR drop
 ------------------
 
-The block's own static drop in run r16 is 0.93% (6.5 mV) on the worst rail
+The block's own static drop in run r18 is 0.93% (6.5 mV) on the worst rail
 in the 1.2 GHz grade, with each SRAM at 3.3 mW, and 0.85% (5.9 mV) in the
 1.1 GHz grade, with each SRAM at 3 mW, each rail fed over its M9 straps.
 Because the drops of the two levels add, the SoC's grid may drop at most the
@@ -329,12 +343,15 @@ The following figures rest on estimates and must be read as such:
 ==============
 
 The layout holds 674 LVT spare cells in 37 islands, for changes after the
-base layers are fixed (Recanati-TR floorplan notes, section 5). Their inputs
-are tied inside the block and their outputs are open, so they are invisible
-at the ports: no pin, budget, chain or mode changes, and the timing models
-contain no spare path. They draw leakage only, which the power figures of
-section 8 include. Their leakage in run r16 is given in the following
-table, from Liberty's leakage of each corner (``make spare_report``).
+base layers are fixed (Recanati-TR floorplan notes, section 5). The change
+of release 2.2 uses 42 of them (3 flops and 39 gates), which are now logic
+like any other. The inputs of the unused spares are tied inside the block
+and their outputs are open, so they are invisible at the ports: no pin,
+budget, chain or mode changes, and the timing models contain no spare path.
+They draw leakage only, which the power figures of section 8 include. The
+leakage of all 674 on the release 2.1 layout (run r16) is given in the
+following table, from Liberty's leakage of each corner (``make
+spare_report``).
 
 =======  ==================  ============
 Corner   Conditions          Leakage (uW)
@@ -346,5 +363,7 @@ FF       0.77 V, 0 C         0.33
 
 A metal-only change on these cells keeps the base layers, ports, pins, pin
 order and outline of release 2.1, and its sign-off holds them frozen against
-this layout. The SoC then takes the change's GDS, netlists, SPEF, timing
-models and chain map in place of these, since routing and timing change.
+that layout. The SoC takes the change's GDS, netlists, SPEF, timing models
+and chain map in place of release 2.1's, since routing and timing change,
+as it does for release 2.2. The spares left free for the next change are
+given in the Recanati-TR release note, section 1.3.
