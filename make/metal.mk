@@ -122,12 +122,13 @@ metal-signoff: metal
 # The deck samples the die's windows, so further seeded draws run until
 # every window that holds a touched net has been checked. The first draw is
 # that of the 1.1 GHz configuration's whole run, and the layout is one for
-# both grades. Draws run three at a time, five threads each.
+# both grades. Draws run five at a time, three threads each, because each
+# starts with a long single-threaded comparison of the GDS with the database.
 METAL_DEF       = $(ECO_BUILD)/orfs/results/asap7/$(TOP)/base/6_final.def
 TOUCHED_NETS    = $(ECO_BUILD)/eco/touched_nets.txt
-DRC_DRAWS_MAX  := 24
-DRC_BATCH      := 3
-DRC_JOBS       := 5
+DRC_DRAWS_MAX  := 40
+DRC_BATCH      := 5
+DRC_JOBS       := 3
 DRC_WINDOWS     = build/signoff/$(TOP)_$(ECO)_drc_windows.txt
 DRC_DRAW        = build/signoff/$(TOP)_$(ECO)_drc_seed
 

@@ -8,8 +8,7 @@ The deck of sign-off runs on a sample of the die's windows of about 10 um,
 laid as an equal grid over the die (ceil(size / 10) squares a side), and each
 seed draws another sample. Each draw leaves one GDS cut a window in its drc
 folder. A cut keeps every shape near its window whole, so the window is
-found from the boxes of its dense layers, and must fit one square of the
-grid.
+the square of the grid that most of its shapes cross.
 
 The touched nets' routed wires and vias are read from the changed DEF, and
 every square that one of them crosses must have been checked by a draw whose
@@ -83,28 +82,51 @@ def checked_squares(folder, die):
     cuts = glob.glob(os.path.join(folder, "drc", "window*.gds"))
     if not cuts:
         sys.exit(f"drc_windows: {folder}: no window cuts in its drc folder")
-    checked = set()
-    for cut in cuts:
-        layout = db.Layout()
-        layout.read(cut)
-        boxes = []
-        for layer in layout.layer_indexes():
-            region = db.Region(layout.top_cell().begin_shapes_rec(layer))
-            box = region.bbox().to_dtype(layout.dbu)
-            if region.count() >= 200 and box.width() < 2 * width and box.height() < 2 * height:
-                boxes.append(box)
-        if len(boxes) < 3:
-            sys.exit(f"drc_windows: {cut}: cannot find its window")
-        centre_x = sorted(box.center().x for box in boxes)[len(boxes) // 2]
-        centre_y = sorted(box.center().y for box in boxes)[len(boxes) // 2]
-        column = int((centre_x - die[0]) // width)
-        line = int((centre_y - die[1]) // height)
-        square = db.DBox(die[0] + column * width, die[1] + line * height,
-                         die[0] + (column + 1) * width, die[1] + (line + 1) * height)
-        if 2 * sum(1 for box in boxes if box.overlaps(square)) < len(boxes):
-            sys.exit(f"drc_windows: {cut}: its shapes fit no single window of the grid")
-        checked.add((column, line))
+    # A draw's windows are kept beside its cuts, since a new run of the draw
+    # empties the folder.
+    kept = os.path.join(folder, "drc", "windows_checked.txt")
+    if os.path.exists(kept) and os.path.getmtime(kept) >= max(os.path.getmtime(cut) for cut in cuts):
+        with open(kept) as stream:
+            checked = {tuple(int(value) for value in line.split(",")) for line in stream if line.strip()}
+        if len(checked) == len(cuts):
+            return checked
+    checked = {window_of(cut, die) for cut in cuts}
+    if len(checked) != len(cuts):
+        sys.exit(f"drc_windows: {folder}: {len(cuts)} cuts give only {len(checked)} windows")
+    with open(kept, "w") as stream:
+        stream.write("".join(f"{column},{line}\n" for column, line in sorted(checked)))
     return checked
+
+
+def window_of(cut, die):
+    """The square that most shapes of a cut cross. Every shape of the cut
+    lies near its window, so the window is crossed by all of them but those
+    in its margin, and a neighbouring square only by the long wires that run
+    on through it."""
+    columns, lines, width, height = grid(die)
+    layout = db.Layout()
+    layout.read(cut)
+    outline = db.DBox(*die)
+    crossings = [[0] * lines for _ in range(columns)]
+    for layer in layout.layer_indexes():
+        shapes = layout.top_cell().begin_shapes_rec(layer)
+        while not shapes.at_end():
+            box = shapes.shape().dbbox().transformed(shapes.dtrans())
+            shapes.next()
+            if outline.inside(box):
+                continue
+            first_column = max(0, int((box.left - die[0]) // width))
+            last_column = min(columns - 1, int((box.right - die[0]) // width))
+            first_line = max(0, int((box.bottom - die[1]) // height))
+            last_line = min(lines - 1, int((box.top - die[1]) // height))
+            for column in range(first_column, last_column + 1):
+                for line in range(first_line, last_line + 1):
+                    crossings[column][line] += 1
+    ranked = sorted(((crossings[column][line], (column, line))
+                     for column in range(columns) for line in range(lines)), reverse=True)
+    if ranked[0][0] == 0 or ranked[0][0] == ranked[1][0]:
+        sys.exit(f"drc_windows: {cut}: no single window is crossed by most of its shapes")
+    return ranked[0][1]
 
 
 def draw_verdict(folder):
