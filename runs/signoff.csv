@@ -43,6 +43,50 @@ recanati_tr_1200,setup_slack_ns,0.014189
 recanati_tr_1200,synth_cells,18152
 recanati_tr_1200,timed_endpoints,11228
 recanati_tr_1200,wire_length_um,154863
+recanati_tr_1200_acquisition,bench_cycles,4695
+recanati_tr_1200_acquisition,bench_eq_samples_per_cycle,2
+recanati_tr_1200_acquisition,bench_idle_from_ns,908
+recanati_tr_1200_acquisition,bench_idle_to_ns,2379
+recanati_tr_1200_acquisition,bench_loop_latency_cycles,15
+recanati_tr_1200_acquisition,bench_single_from_ns,515
+recanati_tr_1200_acquisition,bench_single_to_ns,3014
+recanati_tr_1200_acquisition,bench_workload_from_ns,545
+recanati_tr_1200_acquisition,bench_workload_to_ns,3877
+recanati_tr_1200_acquisition,cell_area_um2,2942.35
+recanati_tr_1200_acquisition,core_area_um2,14905.2
+recanati_tr_1200_acquisition,die_area_um2,16001.1
+recanati_tr_1200_acquisition,excepted_endpoints,3168
+recanati_tr_1200_acquisition,exceptions,16
+recanati_tr_1200_acquisition,hold_slack_ns,0.011776
+recanati_tr_1200_acquisition,max_delays_ns,15.833
+recanati_tr_1200_acquisition,period_ns,0.833
+recanati_tr_1200_acquisition,power_mw,36.4042
+recanati_tr_1200_acquisition,setup_slack_ns,0.016943
+recanati_tr_1200_acquisition,synth_cells,18300
+recanati_tr_1200_acquisition,timed_endpoints,11240
+recanati_tr_1200_acquisition,wire_length_um,155374
+recanati_tr_acquisition,bench_cycles,4641
+recanati_tr_acquisition,bench_eq_samples_per_cycle,2
+recanati_tr_acquisition,bench_idle_from_ns,908
+recanati_tr_acquisition,bench_idle_to_ns,2454
+recanati_tr_acquisition,bench_loop_latency_cycles,15
+recanati_tr_acquisition,bench_single_from_ns,520
+recanati_tr_acquisition,bench_single_to_ns,3248
+recanati_tr_acquisition,bench_workload_from_ns,545
+recanati_tr_acquisition,bench_workload_to_ns,4182
+recanati_tr_acquisition,cell_area_um2,2942.35
+recanati_tr_acquisition,core_area_um2,14905.2
+recanati_tr_acquisition,die_area_um2,16001.1
+recanati_tr_acquisition,excepted_endpoints,3168
+recanati_tr_acquisition,exceptions,16
+recanati_tr_acquisition,hold_slack_ns,0.011776
+recanati_tr_acquisition,max_delays_ns,15.909
+recanati_tr_acquisition,period_ns,0.909
+recanati_tr_acquisition,power_mw,33.2578
+recanati_tr_acquisition,setup_slack_ns,0.092943
+recanati_tr_acquisition,synth_cells,18300
+recanati_tr_acquisition,timed_endpoints,11240
+recanati_tr_acquisition,wire_length_um,155374
 recanati_tr_lock_loss,bench_cycles,4641
 recanati_tr_lock_loss,bench_eq_samples_per_cycle,2
 recanati_tr_lock_loss,bench_idle_from_ns,908
