@@ -1,0 +1,163 @@
+.. ==========================================================================
+.. r18_release_2_2.rst : sign-off of release 2.2 in both grades
+.. ==========================================================================
+
+==================================================
+Run r18: sign-off of release 2.2 in both grades
+==================================================
+
+Run r18 signs the acquisition change of run r17 off in both grades, with
+the base of release 2.1 beside it. It has three parts: recording runs of the
+two change configurations on the working build, which wrote their figures
+into ``runs/signoff.csv``; seeded DRC draws until every window that holds a
+touched net had been checked; and the release run, ``make signoff`` with the
+release bars on a clean checkout of the release commit, which the README
+names.
+
+1 Recording runs
+================
+
+``make metal-signoff ECO=acquisition`` on the working build (commit 9ba37d7,
+8 threads, final DEF f5118837...) ran the whole sign-off of both change
+configurations and every own check on the changed layout. Both passed every
+check but the record, which had no row yet:
+
+::
+
+    SIGNOFF FAIL recanati_tr_acquisition (not signed off): 30 passed; failed: record
+    SIGNOFF FAIL recanati_tr_1200_acquisition (not signed off): 30 passed; failed: record
+
+``signoff run`` of each with ``--record``, on the same build at commit
+08be453 (which changes documents only), then wrote the record:
+
+::
+
+    SIGNOFF PASS recanati_tr_acquisition: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS recanati_tr_1200_acquisition: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check kept the base layers, ports, pins, pin order and outline
+of the release 2.1 DEF, and the goals held at 0 cells added, removed,
+moved and resized (94 nets rerouted). Equivalence proved the changed
+layout's netlist equal to the synthesis of the patched RTL, the gate bench
+passed on both netlists from three random starts and from all ones, and
+the rtl check matched the netlist to the patched RTL. Every own check of
+the change passed at both grades: the clock report, the path report, the
+final figures, the four-state checks on the patched RTL and on the netlist,
+the scan shift through all eight chains, power with its three figures and
+the change's timing (section 3).
+
+2 Figures
+=========
+
+The figures of the change are given in the following table, with those of
+release 2.1 (run r16).
+
+=======================================  ==================  ==================  ==================  ==================
+Figure                                   r16, 1.1 GHz        r16, 1.2 GHz        r18, 1.1 GHz        r18, 1.2 GHz
+=======================================  ==================  ==================  ==================  ==================
+setup slack at SS                        +90.2 ps            +14.2 ps            +92.9 ps            +16.9 ps
+hold slack at FF                         +11.8 ps            +11.8 ps            +11.8 ps            +11.8 ps
+static IR drop, worst rail               0.85%, 5.9 mV       0.93%, 6.5 mV       0.85%, 5.9 mV       0.93%, 6.5 mV
+clock skew at SS                         20.5 ps             20.5 ps             20.5 ps             20.5 ps
+clk_core insertion at SS, TT, FF         244, 178, 141 ps    same                244, 178, 141 ps    same
+synthesized and placed cells             18,152 and 20,571   same                18,300 and 20,571   same
+cell area                                2,942 um2           same                2,942 um2           same
+utilization after routing (own check)    57.4%               same                57.4%               same
+SLVT share (own check)                   20.9%               same                20.9%               same
+standard-cell power, full load, TT       8.411 mW            9.175 mW            8.417 mW            9.180 mW
+single / full, idle / full               59.4%, 4.1%         59.3%, 4.0%         59.4%, 4.1%         59.4%, 4.0%
+coverage, lines and branches             100.0%, 100.0%      same                100.0%, 100.0%      same
+mutants, main bench alone                29 of 30, 17 of 20  29 of 30, 17 of 20  29 of 30, 17 of 20  29 of 30, 17 of 20
+DRC, LVS, routing violations             0                   0                   0                   0
+=======================================  ==================  ==================  ==================  ==================
+
+The synthesized cells are those of the patched RTL's synthesis, which the
+layout is proved against. The placed cells and cell area are release
+2.1's, because every new cell is a spare. The worst setup path of both
+grades is still the ADC input of reader B (``adc_b_data[2]`` to
+``u_read_b.adc_q[2]``), 2.7 ps better than in release 2.1: the port
+budgets are read against the register clock pin nearest the mean arrival,
+and the three new sinks moved it. The worst hold path is the same scan link
+inside reader A, and the worst port hold (``cfg_addr[2]``, +12.2 ps) and the
+ADC inputs' hold (+16.8 ps) are unchanged at FF.
+
+The worst setup slack at SS of each path class at 833 ps is given in the
+following table (``scripts/path_classes.py``).
+
+===========================  ==============  ==============  ================================================
+Class                        r16             r18             Worst endpoint in r18
+===========================  ==============  ==============  ================================================
+register to register         +22.5           +22.5           ``u_joint.z1[0]``
+input to register            +14.2           +16.9           ``u_read_b.adc_q[2]`` from ``adc_b_data[2]``
+register to output           +89.9           +87.1           ``afe_a_offset[3]``
+into SRAM                    +104.0          +87.2           ``u_store.u_sram_t5.u_macro/ce_in``
+out of SRAM                  +142.7          +142.6          ``u_loop.skew_low_q[13]``
+clock crossing               +158.7          +143.7          ``u_regcore.core_rdata[12]``
+clock gate enable            +184.5          +175.1          ``u_detector.u_gate_skew_history.u_icg/ENA``
+===========================  ==============  ==============  ================================================
+
+The path into SRAM lost 16.8 ps. It runs from ``u_regcore.core_ack``
+through the register port's access term to the store's chip enable, and the
+clear decode of unlocked_read loads that term with one more spare input:
+the net ``_20982_`` went from 1.3 to 2.8 fF, which cost 10.4 ps in its
+inverter and 6.7 ps in the AND4 behind it (a path report of both layouts in
+OpenROAD gave +102.7 and +85.0 ps). The stage draws a new cell to a
+released pin only below 50 ps of slack, and this pin had 104 ps. The clock
+crossing class now ends on the patched read data bit 12, 143.7 ps within
+its one-cycle bound. The clock gate enable class lost 9.4 ps on a gate of
+the detector that the change does not touch, because the end term of
+unlocked_read loads the read-start net ``_21204_`` on its path (fanout 7 to
+8; OpenROAD gave +176.1 and +164.9 ps on the two layouts). The output class
+lost 2.8 ps as the input class gained 2.7 ps, which is the move of the
+budgets' reference register.
+
+The loop-control endpoint groups at 833 ps are given in the following
+table, read by endpoint name from the same timing facts.
+
+=======================================  ==============  ==============
+Endpoint group                           r16             r18
+=======================================  ==============  ==============
+skew integrator B (``u_loop.skew_b``)    +26.9           +27.0
+skew integrator A (``u_loop.skew_a``)    +38.7           +38.7
+lock window compare (``u_loop.lock``)    +43.2           +46.9
+loop integrator and NCO                  +35.9           +35.5
+ADC input registers                      +14.2           +16.9
+skew gate enable (new cone)              -               +311.2
+unlocked_read flops (new)                -               +201.6
+skew_hold flop (new)                     -               +554.9
+=======================================  ==============  ==============
+
+The change put no gate into a loop-control data cone, so the groups moved
+by 0.4 ps at most, except the lock compare, which gained 3.7 ps. The skew
+gate's enable, rebuilt from four spare gates behind ``lock`` and
+``skew_hold``, keeps +311.2 ps at 833 ps and SS.
+
+3 Change timing and scan
+========================
+
+The change's own timing step (``make metal-metal_timing``) gave the slacks
+of run r17, section 5, again: the change's paths keep +69.2 ps of setup at
+833 ps and +20.3 ps of hold at FF, and the skew gate's enable +287.8 ps of
+setup and +88.4 ps of hold as a clock-gating check. The scan shift passed
+through all eight chains, 337 flops on chain 4 with the three used spare
+flops. The four-state checks found no control output unknown after reset
+on the patched RTL or on the change's netlist.
+
+4 DRC windows of the touched nets
+=================================
+
+DRAWS_PENDING
+
+5 Release run
+=============
+
+RELEASE_PENDING
+
+6 Not checked
+=============
+
+LVS traced metal and vias to the cells' pins without device extraction,
+and the SRAMs are black boxes with typical-only timing and estimated power,
+as in release 2.1. The windows without a touched net were checked only as
+far as the draws reached, and hold metal of release 2.1. The layout was
+built with one seed, and hold is measured on the block alone.
