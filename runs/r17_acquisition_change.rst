@@ -155,10 +155,35 @@ The following checks were run on the changed layout.
 7 Spare capacity left
 =====================
 
-The free spares after the change are given in the following table, from
-``eco/spare_inventory.tcl`` on the changed database. The 16 islands within
-20 um of the loop, detector and register port are the capacity for the
-next change near the control logic.
+The free spares of each control island after the change are given in the
+following table, from ``eco/spare_inventory.tcl`` on the changed database,
+with the distance from the island's centre to the nearest register of the
+loop and of the register port. A control island holds 3 INVx2, 1 BUFx4, 6
+NAND2, 7 NOR2, 1 AOI22, 2 OAI22, 1 XOR2 and 3 flops when whole. The 16 other
+islands and the 8 channel islands were not used and keep their whole mix
+(2, 1, 2, 2, 1, 1, 1 and 2 flops each).
+
+======  ====  ====  =====  ====  ====  ====  ====  =====  ==================
+Island  INV   BUF   NAND2  NOR2  AOI   OAI   XOR   Flops  To loop, regport
+======  ====  ====  =====  ====  ====  ====  ====  =====  ==================
+c01     3     1     6      7     1     2     1     3      15.3, 6.1 um
+c02     2     1     6      6     1     2     1     3      9.6, 4.4 um
+c03     3     1     2      4     1     2     1     3      1.6, 2.7 um
+c04     0     1     0      0     0     1     1     2      3.3, 1.7 um
+c05     3     1     6      7     1     2     1     3      4.1, 3.3 um
+c06     1     1     4      4     1     1     0     2      0.7, 4.3 um
+c07     3     1     6      7     1     2     1     3      7.5, 4.9 um
+c08     3     1     6      5     1     2     1     2      0.8, 0.8 um
+c09     3     1     6      7     1     2     1     3      8.5, 0.7 um
+c10     3     1     5      7     1     2     1     3      16.0, 18.7 um
+c11     3     1     6      7     1     2     1     3      8.3, 12.1 um
+c12     3     1     6      7     1     2     1     3      29.5, 32.2 um
+c13     3     1     6      7     1     2     1     3      21.8, 25.6 um
+======  ====  ====  =====  ====  ====  ====  ====  =====  ==================
+
+The sets of islands are summed in the following table. The 16 islands
+within 20 um of the loop, detector and register port are the capacity for
+the next change near the control logic.
 
 ===========================  ====  ====  =====  ====  ====  ====  ====  =====
 Islands                      INV   BUF   NAND2  NOR2  AOI   OAI   XOR   Flops
@@ -166,8 +191,6 @@ Islands                      INV   BUF   NAND2  NOR2  AOI   OAI   XOR   Flops
 all 37                       81    37    113    123   36    48    36    84
 control (13)                 33    13    65     75    12    24    12    36
 within 20 um (16)            39    16    71     81    15    27    15    42
-c04 (after the change)       0     1     0      0     0     1     1     2
-c06 (after the change)       1     1     4      4     1     1     0     2
 ===========================  ====  ====  =====  ====  ====  ====  ====  =====
 
 8 Not checked here
