@@ -764,9 +764,11 @@ from the link's own scan_en net, and the chain map is written again. Unused
 spare flops stay off the chains.
 
 No cell is added, removed, moved or resized, fill and taps included, and
-the stage proves this against the start database. The touched nets are
-routed again in full, tie nets that lost pins among them, and are listed
-with the box of their wires. The stage reports each spare used, with its
+the stage proves this against the start database. A touched net that lost a
+pin (a tie net, a scan link, the old net of a changed input) is routed again
+whole. A net that only gains pins keeps its wire, and the router adds the
+new branches, so that the released metal stays on the masks. The touched
+nets are listed with the box of their wires. The stage reports each spare used, with its
 distance to the mean place of the released cells it joins and its slacks,
 each used flop's leaf with its arrival against its partners, and the
 clock-gating check of each changed enable at SS and FF. A register stage
@@ -784,6 +786,8 @@ ports, pins, pin order and outline frozen against the release layout, with
 goals of no cell added, removed, moved or resized. A released change is
 signed off in full at both grades, with every own check on the changed
 layout. The DRC of sign-off samples the die's windows, so further seeded
-draws run until every window that holds a touched net has been checked. A
+draws run until every window that holds changed metal of a touched net (a
+wire or via that the release layout does not hold on that net, or one that
+it lost) has been checked. A
 trial is judged by frozen, equivalence, routing, DRC, timing and electrical
 rules at both grades, and the scan shift through every chain.

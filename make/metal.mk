@@ -134,7 +134,7 @@ DRC_DRAW        = build/signoff/$(TOP)_$(ECO)_drc_seed
 
 drc_windows: metal_named
 	@draws="0=build/signoff/$(TOP)_$(ECO)/run"; seed=0; \
-	while ! python3 scripts/drc_windows.py --def $(METAL_DEF) --nets $(TOUCHED_NETS) --draws $$draws \
+	while ! python3 scripts/drc_windows.py --def $(METAL_DEF) --base $(FINAL_DEF) --nets $(TOUCHED_NETS) --draws $$draws \
 	          -o $(DRC_WINDOWS); do \
 	  if [ $$seed -ge $(DRC_DRAWS_MAX) ]; then echo "drc_windows: $(DRC_DRAWS_MAX) draws left windows unchecked"; exit 1; fi; \
 	  batch=""; \
@@ -157,7 +157,7 @@ drc_windows_case: metal_named
 	awk '/^NETS /{ nets = 1 } /^END NETS/{ nets = 0 } nets && $$1 == "-" { name = $$2 } \
 	     nets && /ROUTED/ && name != "" { print name; name = "" }' $(METAL_DEF) \
 	  | sed 's/\\//g' > $(ECO_BUILD)/cases/all_nets.txt
-	! python3 scripts/drc_windows.py --def $(METAL_DEF) --nets $(ECO_BUILD)/cases/all_nets.txt \
+	! python3 scripts/drc_windows.py --def $(METAL_DEF) --base $(FINAL_DEF) --nets $(ECO_BUILD)/cases/all_nets.txt \
 	  --draws 0=build/signoff/$(TOP)_$(ECO)/run -o $(ECO_BUILD)/cases/drc_windows.txt > $(ECO_BUILD)/cases/drc_windows.log 2>&1
 	grep 'windows with touched nets unchecked' $(ECO_BUILD)/cases/drc_windows.log
 
