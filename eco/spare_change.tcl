@@ -686,7 +686,7 @@ if {$changed > 0 || [llength [$block getInsts]] != [dict size $start_cells]} {
 # branches, so that its released metal stays on the masks. A net that lost a
 # pin is routed again whole, because its old wire still reaches that pin.
 set kept 0
-set ::kept {}
+set ::kept_wires {}
 dict for {name net} $::touched {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
@@ -696,7 +696,7 @@ dict for {name net} $::touched {
         if {$pin ni $now} { set lost 1; break }
     }
     if {!$lost} {
-        dict set ::kept $name 1
+        dict set ::kept_wires $name 1
         incr kept
         continue
     }
@@ -732,7 +732,7 @@ foreach name [lsort [dict keys $::touched]] {
         set union [list [expr {min([lindex $union 0], [lindex $corners 0])}] [expr {min([lindex $union 1], [lindex $corners 1])}] \
                         [expr {max([lindex $union 2], [lindex $corners 2])}] [expr {max([lindex $union 3], [lindex $corners 3])}]]
     }
-    set how [expr {[dict exists $::kept $name] ? "kept" : "routed"}]
+    set how [expr {[dict exists $::kept_wires $name] ? "kept" : "routed"}]
     puts $nets_file [format "%-42s %8.3f %8.3f %8.3f %8.3f  %s" $name {*}[lmap value $corners { expr {double($value) / $dbu} }] $how]
 }
 puts $nets_file [format "# %d nets, all within %.3f %.3f %.3f %.3f" [dict size $::touched] \
