@@ -100,8 +100,11 @@ metal-check: metal_named
 # Sign-off of a released change
 # ------------------------------------------------------------------------------
 # Both grades of the change, each with the whole sign-off run and every own
-# check on the changed layout, then the DRC windows of the touched nets and
-# the base check's case. Every step runs even after one fails.
+# check on the changed layout, then the cases of the base check, the enable
+# check and the windows check. Every step runs even after one fails. The
+# further DRC draws (drc_windows) take about two minutes of the whole machine
+# a draw, and a sparse window can need dozens, so they are a target of their
+# own, run on the released layout and listed in its run record.
 METAL_SIGNOFF_STEPS := signoff-full clock_report path_report final_figures xcheck xcheck_netlist \
                        scan_shift power metal_timing
 METAL_SIGNOFF_FILE   = build/signoff/$(TOP)_$(ECO)_change_steps.txt
@@ -112,7 +115,7 @@ metal-signoff: metal
 	  $(METAL_MAKE) GRADE=$$grade SIGNOFF_STEPS="$(METAL_SIGNOFF_STEPS)" signoff-grade || status=1; \
 	done; \
 	mkdir -p build/signoff && rm -f $(METAL_SIGNOFF_FILE); \
-	for step in drc_windows drc_windows_case base_digest_case metal-enable_case; do \
+	for step in drc_windows_case base_digest_case metal-enable_case; do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ECO=$(ECO) $$step; then result=pass; else result=FAIL; status=1; fi; \
 	  echo "$(TOP)_$(ECO) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(METAL_SIGNOFF_FILE); \
@@ -122,12 +125,13 @@ metal-signoff: metal
 # The deck samples the die's windows, so further seeded draws run until
 # every window that holds a touched net has been checked. The first draw is
 # that of the 1.1 GHz configuration's whole run, and the layout is one for
-# both grades. Draws run five at a time, three threads each, because each
-# starts with a long single-threaded comparison of the GDS with the database.
+# both grades. Draws run two at a time, three threads each, beside other
+# work, because each starts with a long single-threaded comparison of the
+# GDS with the database.
 METAL_DEF       = $(ECO_BUILD)/orfs/results/asap7/$(TOP)/base/6_final.def
 TOUCHED_NETS    = $(ECO_BUILD)/eco/touched_nets.txt
-DRC_DRAWS_MAX  := 40
-DRC_BATCH      := 5
+DRC_DRAWS_MAX  := 200
+DRC_BATCH      := 2
 DRC_JOBS       := 3
 DRC_WINDOWS     = build/signoff/$(TOP)_$(ECO)_drc_windows.txt
 DRC_DRAW        = build/signoff/$(TOP)_$(ECO)_drc_seed

@@ -60,11 +60,11 @@ recanati_tr_1200_acquisition,exceptions,16
 recanati_tr_1200_acquisition,hold_slack_ns,0.011776
 recanati_tr_1200_acquisition,max_delays_ns,15.833
 recanati_tr_1200_acquisition,period_ns,0.833
-recanati_tr_1200_acquisition,power_mw,36.4042
-recanati_tr_1200_acquisition,setup_slack_ns,0.016943
+recanati_tr_1200_acquisition,power_mw,36.4039
+recanati_tr_1200_acquisition,setup_slack_ns,0.014375
 recanati_tr_1200_acquisition,synth_cells,18300
 recanati_tr_1200_acquisition,timed_endpoints,11240
-recanati_tr_1200_acquisition,wire_length_um,155374
+recanati_tr_1200_acquisition,wire_length_um,155371
 recanati_tr_acquisition,bench_cycles,4641
 recanati_tr_acquisition,bench_eq_samples_per_cycle,2
 recanati_tr_acquisition,bench_idle_from_ns,908
@@ -82,11 +82,11 @@ recanati_tr_acquisition,exceptions,16
 recanati_tr_acquisition,hold_slack_ns,0.011776
 recanati_tr_acquisition,max_delays_ns,15.909
 recanati_tr_acquisition,period_ns,0.909
-recanati_tr_acquisition,power_mw,33.2578
-recanati_tr_acquisition,setup_slack_ns,0.092943
+recanati_tr_acquisition,power_mw,33.2576
+recanati_tr_acquisition,setup_slack_ns,0.090375
 recanati_tr_acquisition,synth_cells,18300
 recanati_tr_acquisition,timed_endpoints,11240
-recanati_tr_acquisition,wire_length_um,155374
+recanati_tr_acquisition,wire_length_um,155371
 recanati_tr_lock_loss,bench_cycles,4641
 recanati_tr_lock_loss,bench_eq_samples_per_cycle,2
 recanati_tr_lock_loss,bench_idle_from_ns,908
