@@ -12,10 +12,13 @@ Recanati-TR specification, section 14. It adds STATUS bit 7
 (``unlocked_read``) and LOOP_CTRL bit 12 (``skew_hold``) of the interface
 specification, section 3.4. The run was made with ``make metal
 ECO=acquisition THREADS=8`` and judged with ``make metal-check
-ECO=acquisition``, first on a checkout of the stage's own commits and then
-on commit 9ba37d7 of main, which gave the same final DEF (SHA-256
-f5118837...). The rebuilt base matched the release 2.1 digests (DEF
-77295d16..., GDS with dates zeroed 65d2d429...).
+ECO=acquisition`` and the sign-off of run r18. The first layout was built
+on a checkout of the stage's own commits and again on commit 9ba37d7 of
+main, with the same final DEF (SHA-256 f5118837...). The stage was then
+changed to keep the wires of nets that only gain pins (section 2), and the
+released layout was built on commit 3e5fdbf (final DEF b456e04f...). The
+rebuilt base matched the release 2.1 digests each time (DEF 77295d16...,
+GDS with dates zeroed 65d2d429...).
 
 1 Change
 ========
@@ -34,7 +37,9 @@ changed register inputs    ``u_regcore.core_rdata[7]`` (STATUS bit 7),
 changed clock gate enable  ``u_loop.u_gate_skew.u_icg`` ENA
 new cells                  42: 3 flops, 13 NAND2, 16 NOR2, 6 INV, 2 OAI22,
                            1 AOI22, 1 XOR2
-nets routed again          94 (one more, the enable's old net, lost its wire)
+touched nets               94: 57 routed again whole, 36 keep their wires
+                           and gain branches, and the enable's old net lost
+                           its wire
 =========================  ======================================================
 
 The change list names the enable as ``eco_enable {u_loop.u_gate_skew.u_icg}
@@ -68,6 +73,22 @@ from its buffer. Each used flop now takes a leaf of its own clock domain,
 priced by its arrival against its partners and its wire to the spare
 (section 4).
 
+The first layout routed every touched net again whole, as the trial had.
+A released net that gains one spare input was then laid anew along its
+whole length: ``_03107_``, which gains the input of an inverter in c04,
+runs 77 um north to y = 100 um, and 50 of its 59 wire and via segments
+differed from release 2.1. The changed metal of the 94 nets was 3,475
+segments in 29 of the die's 176 DRC windows, far into the SRAM block, and
+13 seeded DRC draws of sign-off left three of those windows unchecked. The
+stage now keeps the wire of a net that only gains pins (36 nets) and lets
+the router add the new branches. Nets that lose a pin (tie nets, scan
+links, the old nets of changed inputs) are still routed again whole,
+because their old wire reaches that pin. The changed metal fell to 1,755
+segments in 16 windows, all over the control logic, the router reported no
+violation, and the routing, LVS, frozen and equivalence checks of sign-off
+passed on the new layout. Setup at SS fell by 2.5 ps against the first
+layout at both grades (to +90.4 and +14.4 ps), still above release 2.1.
+
 3 Spares used
 =============
 
@@ -97,8 +118,8 @@ limit of 60 ps.
 ==================  ======  ================  ===========  ==========  ================
 Flop                Island  Leaf net          To driver    Arrival     Partners' mean
 ==================  ======  ================  ===========  ==========  ================
-unlocked_end_q      c04     clk_loop_leaf_2   14.5 um      267.5 ps    271.1 ps (4)
-unlocked_read       c06     clk_loop_leaf_2   3.7 um       265.1 ps    271.5 ps (8)
+unlocked_end_q      c04     clk_loop_leaf_2   14.5 um      265.5 ps    270.7 ps (4)
+unlocked_read       c06     clk_loop_leaf_2   3.7 um       263.8 ps    271.3 ps (8)
 skew_hold           c08     clknet_0__02978_  10.1 um      259.1 ps    251.3 ps (3)
 ==================  ======  ================  ===========  ==========  ================
 
@@ -116,13 +137,14 @@ paths and of the skew gate's enable, read as a clock-gating check.
 =============  ==============  ==============  ==============  ==============
 Run            Change setup    Change hold     Enable setup    Enable hold
 =============  ==============  ==============  ==============  ==============
-1.1 GHz, SS    +145.2 ps       +48.0 ps        +363.8 ps       +176.1 ps
-1.1 GHz, FF    +509.1 ps       +20.3 ps        +636.8 ps       +88.4 ps
-1.2 GHz, SS    +69.2 ps        +48.0 ps        +287.8 ps       +176.1 ps
-1.2 GHz, FF    +433.1 ps       +20.3 ps        +560.8 ps       +88.4 ps
-shift, SS      +9236.2 ps      +48.0 ps        +9454.8 ps      +176.1 ps
-shift, FF      +9600.1 ps      +20.3 ps        +9727.8 ps      +88.4 ps
+1.1 GHz, SS    +142.2 ps       +45.9 ps        +362.6 ps       +176.9 ps
+1.1 GHz, FF    +508.0 ps       +19.0 ps        +636.3 ps       +88.7 ps
+1.2 GHz, SS    +66.2 ps        +45.9 ps        +286.6 ps       +176.9 ps
+1.2 GHz, FF    +432.0 ps       +19.0 ps        +560.3 ps       +88.7 ps
 =============  ==============  ==============  ==============  ==============
+
+The shift mode keeps more than 9 ns of setup on the same paths, with the
+hold of the functional mode.
 
 The worst change path is the patch of ``core_rdata[12]``. No hold repair was
 needed. The loop-control cones of the change (the two loop flops, the
@@ -136,12 +158,12 @@ layout gave +12.7 ps.
 
 The following checks were run on the changed layout.
 
-* ``make metal-check``: frozen (base layers, ports, pins, pin order,
-  outline), equivalence, routing, DRC, slack and electrical rules pass at
-  both grades. Worst setup at SS +92.9 ps (1.1 GHz) and +16.9 ps (1.2 GHz),
-  hold at FF +11.8 ps, against +90.2, +14.2 and +11.8 ps in release 2.1.
-  The setup gain is the port budgets' reference register moving with the
-  new clock sinks, not faster logic.
+* ``make metal-check`` on the first layout: frozen (base layers, ports,
+  pins, pin order, outline), equivalence, routing, DRC, slack and electrical
+  rules pass at both grades, with setup at SS of +92.9 ps (1.1 GHz) and
+  +16.9 ps (1.2 GHz) and hold at FF of +11.8 ps. On the released layout the
+  whole sign-off of run r18 gives +90.4, +14.4 and +11.8 ps, against +90.2,
+  +14.2 and +11.8 ps in release 2.1.
 * Scan shift: 400 shifts through all 8 chains pass. Chain 4 grows from 334
   to 337 flops.
 * The comparison on the changed layout: no change left, and the 9 inputs
