@@ -205,12 +205,12 @@ from the netlist and SPEF with the shift constraints.
 
 The block's worst hold slack in run r18 is 11.8 ps at FF, in both modes
 and both grades, on a scan link inside reader A. The worst hold slack at a
-port is 12.2 ps at FF, from ``cfg_addr[2]`` into the register port's held
-address, and the ADC inputs keep 16.8 ps (``adc_b_data[4]``), each with the
+port is 12.1 ps at FF, from ``cfg_addr[2]`` into the register port's held
+address, and the ADC inputs keep 17.0 ps (``adc_b_data[4]``), each with the
 input arriving at the earliest edge that the budget allows. They are
 measured on the block alone, so the SoC's own timing of those inputs must
-confirm them. The worst setup slack at SS is +16.9 ps in the
-1.2 GHz grade and +92.9 ps in the 1.1 GHz grade, on the ADC input path from
+confirm them. The worst setup slack at SS is +14.4 ps in the
+1.2 GHz grade and +90.4 ps in the 1.1 GHz grade, on the ADC input path from
 ``adc_b_data[2]``.
 
 5.2 Crossings and modes
@@ -305,11 +305,11 @@ The power by mode and grade of run r18 is given in the following table.
 Grade  Mode                 Window      Standard cells    SRAMs, estimate   Total
                             (ns)        (mW)              (mW)              (mW)
 =====  ===================  ==========  ================  ================  ==========
-1.1    Full load            545, 4182   8.417             24.0              32.4
-1.1    Single reader        520, 3248   4.999             24.0              29.0
+1.1    Full load            545, 4182   8.416             24.0              32.4
+1.1    Single reader        520, 3248   4.998             24.0              29.0
 1.1    Idle, read gate low  908, 2454   0.345             24.0              24.3
 1.2    Full load            545, 3877   9.180             26.4              35.6
-1.2    Single reader        515, 3014   5.451             26.4              31.9
+1.2    Single reader        515, 3014   5.450             26.4              31.9
 1.2    Idle, read gate low  908, 2379   0.368             26.4              26.8
 =====  ===================  ==========  ================  ================  ==========
 

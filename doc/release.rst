@@ -32,11 +32,14 @@ digests of the release 2.1 record (``runs/r16_release_2_1.digest``) and then
 makes the change on it (``build/recanati_tr_acquisition``). The change takes
 42 spare cells (3 flops, 13 NAND2, 16 NOR2, 6 INVx2, 2 OAI22, 1 AOI22 and 1
 XOR2) in six control islands, none farther than 17.9 um from the logic that
-it joins, and routes 94 nets again. No cell is added, removed, moved or
-resized. The stage was extended for the change: it compares, rewires and
+it joins. It touches 94 nets: 57 are routed again whole, 36 keep their
+released wires and gain a branch, and one lost its wire. No cell is added,
+removed, moved or resized. The changed metal (1,755 wire and via segments)
+lies in 16 of the die's 176 DRC windows, all over the control logic. The stage was extended for the change: it compares, rewires and
 times a clock gate's enable, clocks each used flop from a leaf of its own
-domain chosen by arrival, and proves the changed layout against the target
-netlist (Recanati-TR specification, section 14; run r17). The release
+domain chosen by arrival, keeps the wires of nets that only gain pins, and
+proves the changed layout against the target netlist (Recanati-TR
+specification, section 14; run r17). The release
 commit of 2.2 and its release run are named in the README.
 
 1.2 Figures
@@ -50,7 +53,7 @@ grades are signed off in the same run with the figures of release 2.1.
 Figure                                          Limit               1.1 GHz grade       1.2 GHz grade
 ==============================================  ==================  ==================  ==================
 Sign-off, both modes, SS, TT and FF             SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
-Setup slack, SS                                 0 ps or more        +92.9 ps            +16.9 ps
+Setup slack, SS                                 0 ps or more        +90.4 ps            +14.4 ps
 Hold slack, FF and SS                           0 ps or more        +11.8 ps            +11.8 ps
 Static IR drop, worst rail                      3%                  0.85% (3 mW SRAM)   0.93% (3.3 mW)
 DRC, LVS, routing                               clean               clean               clean
@@ -64,13 +67,14 @@ Line and branch coverage                        90%                 100.0% and 1
 Mutants, all and control, main bench            26 of 30, 14 of 20  29 of 30, 17 of 20  29 of 30, 17 of 20
 ==============================================  ==================  ==================  ==================
 
-Setup at SS rose by 2.7 ps at both grades (+14.2 to +16.9 ps at 833 ps),
-still on the ADC input class. The logic is not faster: the new clock sinks
-moved the register that the port budgets are read against. Hold at FF is
-that of release 2.1. The change's own paths keep +69.2 ps of setup at
-833 ps and +20.3 ps of hold at FF, and the skew gate's enable keeps +311.2
-ps of setup at 833 ps in sign-off. Full-load standard-cell power is 8.417
-and 9.180 mW against 8.411 and 9.175 mW. The synthesized netlist that the
+Setup at SS rose by 0.2 ps at both grades (+14.2 to +14.4 ps at 833 ps),
+still on the ADC input class, and hold at FF is that of release 2.1. The
+change's own paths keep +66.2 ps of setup at 833 ps and +19.0 ps of hold at
+FF, and the skew gate's enable keeps +310.0 ps of setup at 833 ps in
+sign-off. The path class into the SRAMs lost 16.6 ps (+104.0 to +87.4 ps),
+because the clear of unlocked_read loads the register port's access term
+(run r18). Full-load standard-cell power is 8.416 and 9.180 mW against
+8.411 and 9.175 mW. The synthesized netlist that the
 layout is proved against is that of the patched RTL (18,300 cells against
 18,152), while the placed cells are those of release 2.1, since every new
 cell is a spare. A before-and-after table by path class and loop-control
@@ -111,10 +115,14 @@ first layout it read +47.6 ps on a path that sign-off timed at +12.7 ps
 Everything in sections 2.5, 3.4 and 5.4 holds for release 2.2, with the
 following changes and additions:
 
-* The DRC of sign-off samples windows. Further seeded draws ran until every
-  window that holds a touched net had been checked, and run r18 lists the
-  windows and draws. Windows that hold no touched net were checked only as
-  far as the draws reached, and their metal is that of release 2.1.
+* The DRC of sign-off samples windows. Further seeded draws (``make
+  drc_windows ECO=acquisition``) ran on the released layout, and run r18
+  lists the windows of changed metal and the draw that checked each.
+  DRAWS_NOTE Windows without changed metal were checked only as far as
+  the draws reached, and their metal is that of release 2.1.
+* ``make signoff`` does not run those further draws, because a sparse
+  window can need dozens of them at about two minutes of the whole machine
+  each. It runs the windows check's bad case on its first draw.
 * The bench sees the skews cycle by cycle only through ``sd_sample``; the
   exact skews are compared at every register read. The reset priority rows
   of section 3.4 of the interface specification are judged only after the

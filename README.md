@@ -29,8 +29,9 @@ the skew loops until lock through the enable of their clock gate
 ([doc/interface.rst](doc/interface.rst), section 3.4). From this release
 firmware writes every reserved register bit as 0. Nothing at the ports
 changes, and only metal and via masks differ from release 2.1: the change
-takes 42 spares in six control islands (3 flops and 39 gates), routes 94
-nets again, and adds, removes, moves or resizes no cell
+takes 42 spares in six control islands (3 flops and 39 gates), touches 94
+nets (36 of them keep their released wires and gain a branch), and adds,
+removes, moves or resizes no cell
 ([runs/r17_acquisition_change.rst](runs/r17_acquisition_change.rst)).
 
 The change set `eco/acquisition` holds patches of the RTL, the model and
@@ -38,8 +39,11 @@ the bench, which make applies to a copy. `rtl/`, `model/`, the flow and the
 layout of release 2.1 are unchanged, so `make` rebuilds release 2.1 first,
 stops unless its final DEF and GDS equal the digests of the release 2.1
 record, and then makes the change on it. `make signoff` signs off the base
-and the change at both grades with every own check, and draws further DRC
-windows until every window that holds a touched net has been checked. The
+and the change at both grades with every own check. The DRC of sign-off
+samples windows, so `make drc_windows ECO=acquisition` draws further seeds
+until every window that holds changed metal has been checked; it runs for
+as long as the sparsest window needs, so it is a target of its own, and
+run r18 lists its draws. The
 sign-off configurations of the change are
 `signoff/recanati_tr_acquisition.toml` and
 `signoff/recanati_tr_1200_acquisition.toml`, with a frozen table that keeps
@@ -67,10 +71,10 @@ clock is the same in both columns.
 | clk_core period | 909 ps / 833 ps | 909 ps | 833 ps | constraints | met |
 | Equalized samples per cycle, read gate high | 2.0 | 2.00 | 2.00 | bench workload | met |
 | Loop latency, ADC register to interpolator phase | 16 cycles | 15 | 15 | bench latency | met |
-| Setup at SS, func and shift | no negative slack | +92.9 ps | +16.9 ps | sign-off | met |
+| Setup at SS, func and shift | no negative slack | +90.4 ps | +14.4 ps | sign-off | met |
 | Hold at FF and SS, func and shift | no negative slack | +11.8 ps | +11.8 ps | sign-off | met |
 | Static IR drop per rail | 3% | 0.85% (SRAMs at 3 mW) | 0.93% (SRAMs at 3.3 mW) | sign-off | met (estimate) |
-| DRC, LVS, routing | clean | clean | clean | sign-off, DRC of every window with a touched net | met |
+| DRC, LVS, routing | clean | clean | clean | sign-off; DRC draws of the changed metal in run r18 | DRAWS_STATE |
 | Cells added, removed, moved, resized against release 2.1 | 0 | 0 | 0 | sign-off goals | met |
 | Base layers, ports, pins, pin order, outline | as release 2.1 | kept | kept | sign-off frozen | met |
 | Die area, outline fixed at RTL freeze | 16,000 to 16,002 um2 | 16,001 um2 | 16,001 um2 | sign-off goal | met |
@@ -99,7 +103,8 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 | `make eco-TARGET ECO=NAME` | a target of the change's build folder, such as `eco-scan_shift`, `eco-power` or `eco-layout_image` |
 | `make metal ECO=NAME` | a metal-only change on the spare cells of the routed layout, for a change set in `eco/NAME` or `tests/cases/NAME`: the patched copy, its synthesis with the spare masters only, the netlist comparison, the mapping onto free spares, the routing of the touched nets and the timing through the used spares |
 | `make metal-check ECO=NAME` | the checks that judge a metal-only change at both grades (frozen, equivalence, routing, DRC, slack and electrical rules) and the scan shift through every chain |
-| `make metal-signoff ECO=NAME` | the whole sign-off of a metal-only change at both grades with every own check on the changed layout, the DRC draws until every window with a touched net is checked, and the cases of the base check and the windows check |
+| `make metal-signoff ECO=NAME` | the whole sign-off of a metal-only change at both grades with every own check on the changed layout, and the cases of the base check, the enable check and the windows check |
+| `make drc_windows ECO=NAME` | further seeded DRC draws of sign-off until every window that holds changed metal of the change is checked, with the table of windows and draws |
 | `make metal-TARGET ECO=NAME` | a target of the change's build folder, such as `metal-scan_shift`, `metal-enable_case` or `metal-layout_image` |
 | `make base_digest` | compares the rebuilt release 2.1 DEF and GDS with the digests of its release record |
 | `make spare_inventory` | the free spare cells of the routed layout by island, with their distance to the loop, detector and register port |
