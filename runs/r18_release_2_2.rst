@@ -17,18 +17,10 @@ names.
 1 Recording runs
 ================
 
-``make metal-signoff ECO=acquisition`` on the working build (commit 9ba37d7,
-8 threads, final DEF f5118837...) ran the whole sign-off of both change
-configurations and every own check on the changed layout. Both passed every
-check but the record, which had no row yet:
-
-::
-
-    SIGNOFF FAIL recanati_tr_acquisition (not signed off): 30 passed; failed: record
-    SIGNOFF FAIL recanati_tr_1200_acquisition (not signed off): 30 passed; failed: record
-
-``signoff run`` of each with ``--record``, on the same build at commit
-08be453 (which changes documents only), then wrote the record:
+``make metal-signoff ECO=acquisition SIGNOFF_FLAGS=--record THREADS=8`` on
+the working build of commit 3e5fdbf (final DEF b456e04f...) ran the whole
+sign-off of both change configurations, wrote their figures into
+``runs/signoff.csv`` and ran every own check on the changed layout:
 
 ::
 
@@ -37,14 +29,19 @@ check but the record, which had no row yet:
 
 The frozen check kept the base layers, ports, pins, pin order and outline
 of the release 2.1 DEF, and the goals held at 0 cells added, removed,
-moved and resized (94 nets rerouted). Equivalence proved the changed
-layout's netlist equal to the synthesis of the patched RTL, the gate bench
-passed on both netlists from three random starts and from all ones, and
-the rtl check matched the netlist to the patched RTL. Every own check of
-the change passed at both grades: the clock report, the path report, the
-final figures, the four-state checks on the patched RTL and on the netlist,
-the scan shift through all eight chains, power with its three figures and
-the change's timing (section 3).
+moved and resized (94 nets rerouted, as sign-off counts a net whose wire
+changed at all). Equivalence proved the changed layout's netlist equal to
+the synthesis of the patched RTL, the gate bench passed on both netlists
+from three random starts and from all ones, and the rtl check matched the
+netlist to the patched RTL. Every own check of the change passed at both
+grades, 9 steps each: the whole sign-off run, the clock report, the path
+report, the final figures, the four-state checks on the patched RTL and on
+the netlist, the scan shift through all eight chains, power with its three
+figures and the change's timing (section 3).
+
+An earlier recording of the first layout of run r17, which routed every
+touched net again whole, passed the same way (+92.9 and +16.9 ps of setup),
+and its record was replaced by this one.
 
 2 Figures
 =========
@@ -55,7 +52,7 @@ release 2.1 (run r16).
 =======================================  ==================  ==================  ==================  ==================
 Figure                                   r16, 1.1 GHz        r16, 1.2 GHz        r18, 1.1 GHz        r18, 1.2 GHz
 =======================================  ==================  ==================  ==================  ==================
-setup slack at SS                        +90.2 ps            +14.2 ps            +92.9 ps            +16.9 ps
+setup slack at SS                        +90.2 ps            +14.2 ps            +90.4 ps            +14.4 ps
 hold slack at FF                         +11.8 ps            +11.8 ps            +11.8 ps            +11.8 ps
 static IR drop, worst rail               0.85%, 5.9 mV       0.93%, 6.5 mV       0.85%, 5.9 mV       0.93%, 6.5 mV
 clock skew at SS                         20.5 ps             20.5 ps             20.5 ps             20.5 ps
@@ -64,7 +61,7 @@ synthesized and placed cells             18,152 and 20,571   same               
 cell area                                2,942 um2           same                2,942 um2           same
 utilization after routing (own check)    57.4%               same                57.4%               same
 SLVT share (own check)                   20.9%               same                20.9%               same
-standard-cell power, full load, TT       8.411 mW            9.175 mW            8.417 mW            9.180 mW
+standard-cell power, full load, TT       8.411 mW            9.175 mW            8.416 mW            9.180 mW
 single / full, idle / full               59.4%, 4.1%         59.3%, 4.0%         59.4%, 4.1%         59.4%, 4.0%
 coverage, lines and branches             100.0%, 100.0%      same                100.0%, 100.0%      same
 mutants, main bench alone                29 of 30, 17 of 20  29 of 30, 17 of 20  29 of 30, 17 of 20  29 of 30, 17 of 20
@@ -75,11 +72,11 @@ The synthesized cells are those of the patched RTL's synthesis, which the
 layout is proved against. The placed cells and cell area are release
 2.1's, because every new cell is a spare. The worst setup path of both
 grades is still the ADC input of reader B (``adc_b_data[2]`` to
-``u_read_b.adc_q[2]``), 2.7 ps better than in release 2.1: the port
-budgets are read against the register clock pin nearest the mean arrival,
-and the three new sinks moved it. The worst hold path is the same scan link
-inside reader A, and the worst port hold (``cfg_addr[2]``, +12.2 ps) and the
-ADC inputs' hold (+16.8 ps) are unchanged at FF.
+``u_read_b.adc_q[2]``), 0.2 ps better than in release 2.1. The worst hold
+path is the same scan link inside reader A. At FF the worst port hold
+(``cfg_addr[2]``) is +12.1 ps against +12.2 ps, and the ADC inputs keep
++17.0 ps against +16.8 ps; both are read against the register clock pin
+nearest the mean arrival, which the new sinks moved by a fraction of a ps.
 
 The worst setup slack at SS of each path class at 833 ps is given in the
 following table (``scripts/path_classes.py``).
@@ -87,29 +84,27 @@ following table (``scripts/path_classes.py``).
 ===========================  ==============  ==============  ================================================
 Class                        r16             r18             Worst endpoint in r18
 ===========================  ==============  ==============  ================================================
-register to register         +22.5           +22.5           ``u_joint.z1[0]``
-input to register            +14.2           +16.9           ``u_read_b.adc_q[2]`` from ``adc_b_data[2]``
-register to output           +89.9           +87.1           ``afe_a_offset[3]``
-into SRAM                    +104.0          +87.2           ``u_store.u_sram_t5.u_macro/ce_in``
-out of SRAM                  +142.7          +142.6          ``u_loop.skew_low_q[13]``
-clock crossing               +158.7          +143.7          ``u_regcore.core_rdata[12]``
-clock gate enable            +184.5          +175.1          ``u_detector.u_gate_skew_history.u_icg/ENA``
+register to register         +22.5           +22.6           ``u_joint.z1[0]``
+input to register            +14.2           +14.4           ``u_read_b.adc_q[2]`` from ``adc_b_data[2]``
+register to output           +89.9           +89.7           ``afe_a_offset[3]``
+into SRAM                    +104.0          +87.4           ``u_store.u_sram_t5.u_macro/ce_in``
+out of SRAM                  +142.7          +142.7          ``u_loop.skew_low_q[13]``
+clock crossing               +158.7          +141.2          ``u_regcore.core_rdata[12]``
+clock gate enable            +184.5          +176.3          ``u_detector.u_gate_skew_history.u_icg/ENA``
 ===========================  ==============  ==============  ================================================
 
-The path into SRAM lost 16.8 ps. It runs from ``u_regcore.core_ack``
+The path into SRAM lost 16.6 ps. It runs from ``u_regcore.core_ack``
 through the register port's access term to the store's chip enable, and the
 clear decode of unlocked_read loads that term with one more spare input:
 the net ``_20982_`` went from 1.3 to 2.8 fF, which cost 10.4 ps in its
-inverter and 6.7 ps in the AND4 behind it (a path report of both layouts in
-OpenROAD gave +102.7 and +85.0 ps). The stage draws a new cell to a
-released pin only below 50 ps of slack, and this pin had 104 ps. The clock
-crossing class now ends on the patched read data bit 12, 143.7 ps within
-its one-cycle bound. The clock gate enable class lost 9.4 ps on a gate of
-the detector that the change does not touch, because the end term of
-unlocked_read loads the read-start net ``_21204_`` on its path (fanout 7 to
-8; OpenROAD gave +176.1 and +164.9 ps on the two layouts). The output class
-lost 2.8 ps as the input class gained 2.7 ps, which is the move of the
-budgets' reference register.
+inverter and 6.7 ps in the AND4 behind it (a path report of the base and of
+the first layout in OpenROAD gave +102.7 and +85.0 ps). The stage draws a
+new cell to a released pin only below 50 ps of slack, and this pin had
+104 ps. The clock crossing class now ends on the patched read data bit 12,
+141.2 ps within its one-cycle bound. The clock gate enable class lost 8.2 ps
+on a gate of the detector that the change does not touch, because the end
+term of unlocked_read loads the read-start net ``_21204_`` on its path
+(fanout 7 to 8).
 
 The loop-control endpoint groups at 833 ps are given in the following
 table, read by endpoint name from the same timing facts.
@@ -119,29 +114,29 @@ Endpoint group                           r16             r18
 =======================================  ==============  ==============
 skew integrator B (``u_loop.skew_b``)    +26.9           +27.0
 skew integrator A (``u_loop.skew_a``)    +38.7           +38.7
-lock window compare (``u_loop.lock``)    +43.2           +46.9
-loop integrator and NCO                  +35.9           +35.5
-ADC input registers                      +14.2           +16.9
-skew gate enable (new cone)              -               +311.2
-unlocked_read flops (new)                -               +201.6
-skew_hold flop (new)                     -               +554.9
+lock window compare (``u_loop.lock``)    +43.2           +46.3
+loop integrator and NCO                  +35.9           +35.8
+ADC input registers                      +14.2           +14.4
+skew gate enable (new cone)              -               +310.0
+unlocked_read flops (new)                -               +208.0
+skew_hold flop (new)                     -               +553.6
 =======================================  ==============  ==============
 
 The change put no gate into a loop-control data cone, so the groups moved
-by 0.4 ps at most, except the lock compare, which gained 3.7 ps. The skew
+by 0.2 ps at most, except the lock compare, which gained 3.1 ps. The skew
 gate's enable, rebuilt from four spare gates behind ``lock`` and
-``skew_hold``, keeps +311.2 ps at 833 ps and SS.
+``skew_hold``, keeps +310.0 ps at 833 ps and SS.
 
 3 Change timing and scan
 ========================
 
 The change's own timing step (``make metal-metal_timing``) gave the slacks
-of run r17, section 5, again: the change's paths keep +69.2 ps of setup at
-833 ps and +20.3 ps of hold at FF, and the skew gate's enable +287.8 ps of
-setup and +88.4 ps of hold as a clock-gating check. The scan shift passed
-through all eight chains, 337 flops on chain 4 with the three used spare
-flops. The four-state checks found no control output unknown after reset
-on the patched RTL or on the change's netlist.
+of run r17, section 5: the change's paths keep +66.2 ps of setup at 833 ps
+and +19.0 ps of hold at FF, and the skew gate's enable +286.6 ps of setup
+and +88.7 ps of hold as a clock-gating check. The scan shift passed through
+all eight chains, 337 flops on chain 4 with the three used spare flops. The
+four-state checks found no control output unknown after reset on the
+patched RTL or on the change's netlist.
 
 4 DRC windows of the touched nets
 =================================

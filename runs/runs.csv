@@ -31,5 +31,7 @@ r14,d991902,route,12,20571,2942,14.2,0.0,11.8,0,0,control mix after the trial (6
 r15,d991902,change (metal-only trial),12,20571,2942,14.4,0.0,11.8,0,0,trial on the release layout; 32 spares (3 flops); largest distance 14.1 um; 59 nets rerouted; six checks and scan shift pass; not released
 r16,d991902,sign-off,12,20571,2942,14.2,0.0,11.8,0,0,release 2.1 record run; SIGNOFF PASS of both grades (1.1 GHz setup +90.2 ps) and every own check
 r16,5136c42,sign-off,12,20571,2942,14.2,0.0,11.8,0,0,release 2.1; make signoff with the release bars from a clean checkout; SIGNOFF PASS of both grades (1.1 GHz setup +90.2 ps) and every own check; same DEF as the recording run
-r17,9ba37d7,change (metal-only acquisition),12,20571,2942,16.9,0.0,11.8,0,0,acquisition change on the release 2.1 spares; 42 spares (3 flops) in six control islands; 94 nets rerouted; no cell added or moved; first layout put a load 21.6 um from held_single (+12.7 ps at 833 ps) and was fixed by placing such cells beside the pin; metal-check passes both grades
-r18,08be453,change sign-off,12,20571,2942,16.9,0.0,11.8,0,0,recording runs of both change configurations on the working build; SIGNOFF PASS (30 passed; record written) and every own check of the change
+r17,9ba37d7,change (metal-only acquisition),12,20571,2942,16.9,0.0,11.8,0,0,first layout of the acquisition change; 42 spares (3 flops) in six control islands; every touched net routed again whole; changed metal in 29 windows; a load 21.6 um from held_single (+12.7 ps at 833 ps) fixed by placing such cells beside the pin; metal-check passes both grades
+r17,3e5fdbf,change (metal-only acquisition),12,20571,2942,14.4,0.0,11.8,0,0,released layout of the change; 36 nets that only gain pins keep their wires; changed metal 1755 segments in 16 windows; router 0 violations
+r18,08be453,change sign-off,12,20571,2942,16.9,0.0,11.8,0,0,recording runs of the first layout; SIGNOFF PASS of both change configurations; record replaced by the released layout's
+r18,3e5fdbf,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,recording run of the released layout; SIGNOFF PASS of both change configurations (30 passed; record written) and every own check
