@@ -40,7 +40,9 @@ times a clock gate's enable, clocks each used flop from a leaf of its own
 domain chosen by arrival, keeps the wires of nets that only gain pins, and
 proves the changed layout against the target netlist (Recanati-TR
 specification, section 14; run r17). The release
-commit of 2.2 and its release run are named in the README.
+commit of 2.2 is 7028d10, signed off in run r18. Release 2.1 is the base
+that ``make`` rebuilds; release 2.0 and earlier are rebuilt from their own
+commits (section 2.1).
 
 1.2 Figures
 -----------
@@ -118,8 +120,11 @@ following changes and additions:
 * The DRC of sign-off samples windows. Further seeded draws (``make
   drc_windows ECO=acquisition``) ran on the released layout, and run r18
   lists the windows of changed metal and the draw that checked each.
-  DRAWS_NOTE Windows without changed metal were checked only as far as
-  the draws reached, and their metal is that of release 2.1.
+  Seeds 0 to 10 checked all 16 windows of changed metal, and the deck
+  passed in each. The further draws ran on the working build, whose DEF
+  and GDS are those of the release run. Windows without changed metal were
+  checked only as far as the draws reached, and their metal is that of
+  release 2.1.
 * ``make signoff`` does not run those further draws, because a sparse
   window can need dozens of them at about two minutes of the whole machine
   each. It runs the windows check's bad case on its first draw.

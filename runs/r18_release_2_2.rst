@@ -138,21 +138,86 @@ all eight chains, 337 flops on chain 4 with the three used spare flops. The
 four-state checks found no control output unknown after reset on the
 patched RTL or on the change's netlist.
 
-4 DRC windows of the touched nets
-=================================
+4 DRC windows of the changed metal
+==================================
 
-DRAWS_PENDING
+The DRC of sign-off runs on 36 of the die's 176 windows, drawn by seed. The
+changed metal of the touched nets, every wire and via segment of the 94
+nets that the release 2.1 DEF does not hold on the same net or that it lost
+(1,755 segments), lies in 16 windows. ``make drc_windows ECO=acquisition``
+on the working build drew seeds 1 to 10, two at a time, after the first
+draw (seed 0) of the 1.1 GHz configuration's whole run, and took 52
+minutes. The deck passed in every draw. The windows and the draws that
+checked each are given in the following table (``scripts/drc_windows.py``).
+
+======  ========================  ====  ========================  ===========================
+Window  Box (um)                  Nets  Draws (seeds)             First net
+======  ========================  ====  ========================  ===========================
+4,2     38.6 18.9 48.2 28.3       2     5                         ``spare_c03_hi``
+4,6     38.6 56.6 48.2 66.0       1     0, 3, 5, 6, 9             ``spare_c10_hi``
+5,0     48.2 0.0 57.9 9.4         2     10                        ``_00055_``
+5,1     48.2 9.4 57.9 18.9        2     1, 6                      ``_00036_``
+5,2     48.2 18.9 57.9 28.3       25    1, 5, 9                   ``_00036_``
+5,3     48.2 28.3 57.9 37.7       14    0, 1, 6, 7, 8, 9          ``_00036_``
+5,4     48.2 37.7 57.9 47.1       1     0, 2, 5, 6, 8, 10         ``metal_acquisition_net_39``
+5,5     48.2 47.1 57.9 56.6       8     0, 3, 5, 9, 10            ``_00241_``
+5,6     48.2 56.6 57.9 66.0       4     1, 2, 4, 5, 7, 8          ``_02427_``
+6,0     57.9 0.0 67.5 9.4         6     2, 8                      ``_00055_``
+6,1     57.9 9.4 67.5 18.9        2     8                         ``metal_acquisition_net_10``
+6,2     57.9 18.9 67.5 28.3       43    1, 2, 4, 6, 7, 9          ``_00008_``
+6,3     57.9 28.3 67.5 37.7       35    0, 1, 2, 3, 4, 9, 10      ``_00008_``
+6,4     57.9 37.7 67.5 47.1       4     0, 1, 3, 4, 5, 6, 8, 10   ``_00156_``
+6,5     57.9 47.1 67.5 56.6       8     2, 3, 5, 7, 8, 9          ``_00156_``
+6,6     57.9 56.6 67.5 66.0       1     1, 2, 5, 7, 8, 9          ``metal_acquisition_net_41``
+======  ========================  ====  ========================  ===========================
+
+The working build's final DEF and GDS are those of the release run
+(SHA-256 b456e04f... of the DEF and 8c6b8f49... of the GDS with its dates
+zeroed, in both), so the draws hold for the released layout. The sparsest
+window, 5,0 at the south edge under the register port's write data, was
+drawn first by seed 10. On the first layout of run r17, which routed every
+touched net again whole, the changed metal lay in 29 windows, and seeds 0
+to 12 left three of them unchecked.
 
 5 Release run
 =============
 
-RELEASE_PENDING
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of
+the release commit 7028d10, into an empty build folder, took 58.7 minutes.
+It rebuilt release 2.1, found its DEF and GDS equal to the digests of the
+release 2.1 record, made the change, and gave:
+
+::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS recanati_tr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS recanati_tr_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS recanati_tr_acquisition: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS recanati_tr_1200_acquisition: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every own check passed: 12 steps of each base grade, 9 of each change
+grade, and the cases of the windows check (every routed net against the
+first draw fails), the base check (a wrong digest stops make before the
+change stage) and the enable check (a change list without the enable
+fails the comparison on the changed layout). The four runs had the release
+bars, so the record of each was compared and the mutants counted by the
+main bench alone (29 of 30 and 17 of 20 in every configuration). The
+change's final DEF is that of the recording run (b456e04f...), and the
+views' manifests name run r16 and commit 7028d10 for the base and run r18
+and commit 7028d10 for the change. ``runs/r18_release_2_2.digest`` holds
+the change's DEF and GDS digests, for a later change on release 2.2.
 
 6 Not checked
 =============
 
 LVS traced metal and vias to the cells' pins without device extraction,
 and the SRAMs are black boxes with typical-only timing and estimated power,
-as in release 2.1. The windows without a touched net were checked only as
-far as the draws reached, and hold metal of release 2.1. The layout was
-built with one seed, and hold is measured on the block alone.
+as in release 2.1. The windows without changed metal were checked only as
+far as the draws reached, and their metal is that of release 2.1. The
+further DRC draws ran on the working build, not in the release run, whose
+layout is the same file. The layout was built with one seed, and hold is
+measured on the block alone. The stage has no hold-repair step, and none
+was needed.

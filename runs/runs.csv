@@ -35,3 +35,4 @@ r17,9ba37d7,change (metal-only acquisition),12,20571,2942,16.9,0.0,11.8,0,0,firs
 r17,3e5fdbf,change (metal-only acquisition),12,20571,2942,14.4,0.0,11.8,0,0,released layout of the change; 36 nets that only gain pins keep their wires; changed metal 1755 segments in 16 windows; router 0 violations
 r18,08be453,change sign-off,12,20571,2942,16.9,0.0,11.8,0,0,recording runs of the first layout; SIGNOFF PASS of both change configurations; record replaced by the released layout's
 r18,3e5fdbf,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,recording run of the released layout; SIGNOFF PASS of both change configurations (30 passed; record written) and every own check
+r18,7028d10,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,release 2.2; make signoff with the release bars from a clean checkout; SIGNOFF PASS of base and change at both grades (record 24 of 24) and every own check; DRC draws 0 to 10 on the same layout checked all 16 windows of changed metal

@@ -21,8 +21,7 @@ the change of release 2.2 uses red. Supplies and fill are hidden.*
 
 ## Status
 
-**Release 2.2, signed off at 1.1 GHz and 1.2 GHz, on the commit that adds
-this line (run r18).** Release 2.2 is the first metal-only change on the
+**Release 2.2, signed off at 1.1 GHz and 1.2 GHz, at commit 7028d10 (run r18).** Release 2.2 is the first metal-only change on the
 spare cells of release 2.1. It adds STATUS bit 7 (`unlocked_read`), set when
 a read ends without lock, and LOOP_CTRL bit 12 (`skew_hold`), which holds
 the skew loops until lock through the enable of their clock gate
@@ -61,8 +60,15 @@ rebuilt from their own commits, a4d0586, 44d0d5c and b339958: `make` there
 builds that release's layout and views (release 1.1's change set with
 `make eco ECO=lock_loss`).
 
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 7028d10 gave
+SIGNOFF PASS for the base and the change at both grades with the release
+bars, and every own check passed, in 58.7 minutes. Later commits change
+documents and run records only.
+
 The targets against the measured results of release 2.2 are given in the
-following table, one column for each grade. All figures come from run r18.
+following table, one column for each grade. All figures come from run r18
+(recording run on commit 3e5fdbf, compared again by the release run on
+7028d10, which built the same layout).
 The layout is one for both grades, so a figure that does not depend on the
 clock is the same in both columns.
 
@@ -74,7 +80,7 @@ clock is the same in both columns.
 | Setup at SS, func and shift | no negative slack | +90.4 ps | +14.4 ps | sign-off | met |
 | Hold at FF and SS, func and shift | no negative slack | +11.8 ps | +11.8 ps | sign-off | met |
 | Static IR drop per rail | 3% | 0.85% (SRAMs at 3 mW) | 0.93% (SRAMs at 3.3 mW) | sign-off | met (estimate) |
-| DRC, LVS, routing | clean | clean | clean | sign-off; DRC draws of the changed metal in run r18 | DRAWS_STATE |
+| DRC, LVS, routing | clean | clean | clean | sign-off; DRC draws 0 to 10 of every window with changed metal | met |
 | Cells added, removed, moved, resized against release 2.1 | 0 | 0 | 0 | sign-off goals | met |
 | Base layers, ports, pins, pin order, outline | as release 2.1 | kept | kept | sign-off frozen | met |
 | Die area, outline fixed at RTL freeze | 16,000 to 16,002 um2 | 16,001 um2 | 16,001 um2 | sign-off goal | met |
