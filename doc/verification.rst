@@ -420,3 +420,23 @@ and by seeds 2, 3 and 4 of its mutant draw: the reset value of skew_hold,
 the reset, ``~lock`` and dual-update terms of the skew gate's enable, the
 ``~rg`` of the set term, the STATUS decode of the clear, and the hold term
 stuck at 1. Every one was caught at both grades.
+
+The results of the change's bench in the release run of release 2.2 (run
+r18, commit 7028d10) are given in the following table.
+
+=====================================  ==================  ==================
+Figure                                 1.1 GHz grade       1.2 GHz grade
+=====================================  ==================  ==================
+bench runs                             12 of 12 pass       12 of 12 pass
+gate bench on both netlists            24 of 24 pass       24 of 24 pass
+line coverage                          490 of 490, 100.0%  490 of 490, 100.0%
+branch coverage                        181 of 181, 100.0%  181 of 181, 100.0%
+mutants, all, main bench alone         29 of 30            29 of 30
+mutants, control, main bench alone     17 of 20            17 of 20
+mutants, control, with the gate bench  19 of 20            19 of 20
+=====================================  ==================  ==================
+
+The survivors of the main bench alone are those of release 2.1: the stuck
+``prior_sum[3]`` and the inverted reset value of ``sym3_q`` (section 2),
+and two clock gating mutants that the gate bench catches (reader B's NCO
+gate start term and the drain count's enable term).
