@@ -65,7 +65,6 @@ REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FLOW_SDC_
 
 .PHONY: all synth floorplan place check_floorplan check_floorplan_case check_constraints_case clean_flow FORCE
 .PHONY: ci ci-function ci-bench ci-bench-1100 ci-place ci-equiv ci-early ci-early-1100 ci-floorplan signoff signoff-grade
-.PHONY: change ci-change
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -156,7 +155,7 @@ clean_flow:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI_DIR        := build/ci
-CI_STEPS      := ci-function ci-bench-1100 ci-change ci-place ci-equiv ci-early ci-early-1100 ci-floorplan
+CI_STEPS      := ci-function ci-bench-1100 ci-place ci-equiv ci-early ci-early-1100 ci-floorplan
 
 # SIGNOFF_FLAGS takes --record or --release for a release run.
 SIGNOFF_RUN   ?= signoff run $(GRADE_TOML) -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -184,10 +183,6 @@ ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
 	  > $(CI_DIR)/function.log 2>&1; status=$$?; cat $(CI_DIR)/function.log; test $$status -eq 0
 	scripts/signoff_verdict.sh $(CI_DIR)/function.log lock design bench coverage mutants
-
-# Lock, design and bench of the released change at both grades
-ci-change:
-	$(MAKE) --no-print-directory ECO=$(RELEASE_CHANGE) ci-eco
 
 ci-bench-1100:
 	$(MAKE) --no-print-directory GRADE=1100 ci-bench
@@ -258,35 +253,24 @@ include make/metal.mk
 
 # The hand-off views: GDS, DEF, LEF, netlists and SPEF for SS, TT and FF, and
 # for each grade its Liberty at SS, TT and FF, SDC of each mode and corner and
-# the three power reports with their activity. Those of the released base
-# are in build/recanati_tr/views, those of the released change on it in
-# build/recanati_tr_$(RELEASE_CHANGE)/views.
-RELEASE_CHANGE := acquisition
-
-all: views change
-
-change:
-	$(MAKE) --no-print-directory ECO=$(RELEASE_CHANGE) metal
-	$(MAKE) --no-print-directory ECO=$(RELEASE_CHANGE) metal-views
+# the three power reports with their activity, in build/recanati_tr/views.
+all: views
 
 SIGNOFF_DIR   ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_NEEDS ?= place
 SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures spare_report xcheck xcheck_netlist \
                  xcheck_case scan_shift scan_case power abstract_case
 
-# Both grades of the base and of the released change, each with every own
-# check. Every step runs even after one fails, so that one run lists every
-# miss.
+# Both grades, each with every own check. Every step runs even after one
+# fails, so that one run lists every miss.
 signoff: views
 	@status=0; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
 	done; \
-	$(MAKE) --no-print-directory ECO=$(RELEASE_CHANGE) metal-signoff || status=1; \
-	echo "==== summary of both grades, base and change"; \
-	for name in $(foreach grade,$(GRADES),$(call grade_name,$(grade)) $(call grade_name,$(grade))_$(RELEASE_CHANGE)); do \
+	echo "==== summary of both grades"; \
+	for name in $(foreach grade,$(GRADES),$(call grade_name,$(grade))); do \
 	  cat build/signoff/$$name/steps.txt || status=1; \
 	done; \
-	cat build/signoff/$(TOP)_$(RELEASE_CHANGE)_change_steps.txt || status=1; \
 	exit $$status
 
 signoff-grade:

@@ -28,9 +28,12 @@ runs from one supply at the ASAP7 core voltage (VDD and VSS, 0.7 V at TT and
 block on M2 to M7, and M8 and M9 carry its power grid, whose M9 straps are
 the supply pins.
 
-``make`` builds the hand-off views of release 2.2 into
-``build/recanati_tr_acquisition/views/``, beside those of release 2.1, the
-base that the change is made on, in ``build/recanati_tr/views/``. The files of the layout are shared by both grades, and the
+The hand-off views of release 2.2 are built by ``make`` at its release
+commit into ``build/recanati_tr_acquisition/views/``, beside those of
+release 2.1, the base that the change is made on, in
+``build/recanati_tr/views/``. At later commits, which fold the change into
+the RTL, ``make`` builds the views of the head into
+``build/recanati_tr/views/``, and those are not released. The files of the layout are shared by both grades, and the
 folders ``grade_1100/`` and ``grade_1200/`` hold each grade's timing models,
 constraints and power reports. The views are listed in the following table.
 The folder's ``manifest.txt`` is generated with them and gives each file

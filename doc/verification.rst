@@ -348,7 +348,10 @@ Release 2.2 adds STATUS bit 7 (unlocked_read) and LOOP_CTRL bit 12
 (skew_hold) as a metal-only change (Recanati-TR interface specification,
 section 3.4). The RTL, the reference model and the bench of release 2.1 stay
 as they are, and the change's patches of all three (``eco/acquisition``) are
-applied to a copy, which the change's sign-off configurations name. The bench
+applied to a copy, which the change's sign-off configurations name. After
+release 2.2 the three patches are folded into ``rtl/``, ``model/`` and
+``tb/`` exactly, so the model and bench files of later commits equal those
+of release 2.2 with the patch applied. The bench
 patch was written from the specification by another engineer than the RTL
 patch. The bench keeps its twelve runs, so the cases sit in the lock_loss
 run (unlocked_read) and the skew run (skew_hold), as listed in the

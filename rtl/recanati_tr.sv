@@ -96,6 +96,8 @@ module recanati_tr #(
   logic        overrun_clear;
   logic        lock_lost_clear;
   logic        lock_loss_clear;
+  logic        unlocked_read_clear;
+  logic        skew_hold;
 
   // Data path and loops
   logic [19:0] psum_a0;
@@ -126,6 +128,7 @@ module recanati_tr #(
   logic        overrun;
   logic        lock_lost;
   logic [7:0]  lock_loss_count;
+  logic        unlocked_read;
 
   // --------------------------------------------------------------------------
   // Clocks, resets and root gates
@@ -291,6 +294,8 @@ module recanati_tr #(
     .overrun_clear   (overrun_clear),
     .lock_lost_clear (lock_lost_clear),
     .lock_loss_clear (lock_loss_clear),
+    .unlocked_read_clear (unlocked_read_clear),
+    .skew_hold       (skew_hold),
     .nco_w_a       (nco_w_a),
     .nco_phi_a     (nco_phi_a),
     .nco_one_a     (nco_one_a),
@@ -303,7 +308,8 @@ module recanati_tr #(
     .lock            (lock),
     .overrun         (overrun),
     .lock_lost       (lock_lost),
-    .lock_loss_count (lock_loss_count)
+    .lock_loss_count (lock_loss_count),
+    .unlocked_read   (unlocked_read)
   );
 
   assign sd_lock = lock;
@@ -394,6 +400,7 @@ module recanati_tr #(
     .overrun         (overrun),
     .lock_lost       (lock_lost),
     .lock_loss_count (lock_loss_count),
+    .unlocked_read   (unlocked_read),
     .nco_w         (nco_w_a),
     .nco_phi       (nco_phi_a),
     .nco_one       (nco_one_a),
@@ -408,7 +415,9 @@ module recanati_tr #(
     .thr_off       (thr_off),
     .overrun_clear   (overrun_clear),
     .lock_lost_clear (lock_lost_clear),
-    .lock_loss_clear (lock_loss_clear)
+    .lock_loss_clear (lock_loss_clear),
+    .unlocked_read_clear (unlocked_read_clear),
+    .skew_hold       (skew_hold)
   );
 
   // --------------------------------------------------------------------------

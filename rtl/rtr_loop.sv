@@ -29,6 +29,8 @@ module rtr_loop (
   input  logic               overrun_clear,
   input  logic               lock_lost_clear,
   input  logic               lock_loss_clear,
+  input  logic               unlocked_read_clear,
+  input  logic               skew_hold,
   output logic signed [1:0]  nco_w_a,
   output logic        [19:0] nco_phi_a,
   output logic               nco_one_a,
@@ -41,7 +43,8 @@ module rtr_loop (
   output logic               lock,
   output logic               overrun,
   output logic               lock_lost,
-  output logic        [7:0]  lock_loss_count
+  output logic        [7:0]  lock_loss_count,
+  output logic               unlocked_read
 );
 
   localparam logic signed [17:0] SKEW_MAX = 18'sd65535;
@@ -91,7 +94,7 @@ module rtr_loop (
 
   assign dual_update  = te_valid & ~held_single;
   assign integ_enable = te_valid | load | rst;
-  assign skew_enable  = dual_update | load | rst;
+  assign skew_enable  = (dual_update & ~(skew_hold & ~lock)) | load | rst;
   assign bound_enable = load | rst;
   assign lock_enable  = te_valid | start | rst;
   assign nco_enable   = rg | rst;
@@ -393,6 +396,36 @@ module rtr_loop (
       count_held <= 8'd0;
     end else begin
       count_held <= lock_loss_count;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Unlocked read flag
+  // ------------------------------------------------------------------------
+
+  logic unlocked_end_q;
+  logic unlocked_set;
+
+  // lock still shows the previous read in the start cycle, so the end term
+  // takes it as 0 there. The flag is set one edge after the read ends, from
+  // registers only, because the formatter inputs arrive late in the cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unlocked_end_q <= 1'b0;
+    end else begin
+      unlocked_end_q <= rg & (~lock | start);
+    end
+  end
+
+  assign unlocked_set = unlocked_end_q & ~rg;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unlocked_read <= 1'b0;
+    end else if (unlocked_set) begin
+      unlocked_read <= 1'b1;
+    end else if (unlocked_read_clear) begin
+      unlocked_read <= 1'b0;
     end
   end
 

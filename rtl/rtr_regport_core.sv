@@ -28,6 +28,7 @@ module rtr_regport_core (
   input  logic        overrun,
   input  logic        lock_lost,
   input  logic [7:0]  lock_loss_count,
+  input  logic        unlocked_read,
   input  logic [1:0]  nco_w,
   input  logic [19:0] nco_phi,
   input  logic        nco_one,
@@ -42,7 +43,9 @@ module rtr_regport_core (
   output logic [15:0] thr_off,
   output logic        overrun_clear,
   output logic        lock_lost_clear,
-  output logic        lock_loss_clear
+  output logic        lock_loss_clear,
+  output logic        unlocked_read_clear,
+  output logic        skew_hold
 );
 
   localparam logic [11:0] ADDR_LOOP_CTRL = 12'h800;
@@ -128,10 +131,10 @@ module rtr_regport_core (
 
   always_comb begin
     case (held_addr)
-      ADDR_LOOP_CTRL : reg_rdata = {20'd0, ks, ki, kp};
+      ADDR_LOOP_CTRL : reg_rdata = {19'd0, skew_hold, ks, ki, kp};
       ADDR_LOCK_CTRL : reg_rdata = {28'd0, lock_w};
       ADDR_LOCK_THR  : reg_rdata = {thr_off, thr_on};
-      ADDR_STATUS    : reg_rdata = {25'd0, lock_lost, rg, held_single, nco_w, overrun, lock};
+      ADDR_STATUS    : reg_rdata = {24'd0, unlocked_read, lock_lost, rg, held_single, nco_w, overrun, lock};
       ADDR_FREQ      : reg_rdata = {{8{integ[23]}}, integ};
       ADDR_SKEW_A    : reg_rdata = {{14{skew_a[17]}}, skew_a};
       ADDR_SKEW_B    : reg_rdata = {{14{skew_b[17]}}, skew_b};
@@ -172,13 +175,15 @@ module rtr_regport_core (
 
   always_ff @(posedge clk_loop_ctrl) begin
     if (rst) begin
-      kp <= 4'd1;
-      ki <= 4'd3;
-      ks <= 4'd3;
+      kp        <= 4'd1;
+      ki        <= 4'd3;
+      ks        <= 4'd3;
+      skew_hold <= 1'b0;
     end else begin
-      kp <= held_wdata[3:0];
-      ki <= held_wdata[7:4];
-      ks <= held_wdata[11:8];
+      kp        <= held_wdata[3:0];
+      ki        <= held_wdata[7:4];
+      ks        <= held_wdata[11:8];
+      skew_hold <= held_wdata[12];
     end
   end
 
@@ -214,5 +219,6 @@ module rtr_regport_core (
   assign overrun_clear   = reg_write & (held_addr == ADDR_STATUS) & held_wdata[1];
   assign lock_lost_clear = reg_write & (held_addr == ADDR_STATUS) & held_wdata[6];
   assign lock_loss_clear = reg_write & (held_addr == ADDR_LOCK_LOSS);
+  assign unlocked_read_clear = reg_write & (held_addr == ADDR_STATUS) & held_wdata[7];
 
 endmodule

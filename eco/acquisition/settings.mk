@@ -1,5 +1,0 @@
-# ==============================================================================
-# settings.mk                   Acquisition change: unlocked_read, skew_hold
-# ==============================================================================
-
-ECO_RUN          := r18

@@ -14,56 +14,54 @@ off in two grades: 1.1 GHz (ADCs at 2.2 GS/s) and 1.2 GHz (2.4 GS/s).
 ![Routed layout of release 2.2](doc/images/layout_r18.png)
 
 *Routed layout of release 2.2 (run r18), drawn by `make metal-layout_image
-ECO=acquisition`. Reader A's SRAM block lies in the north-east corner,
-reader B's in the south-east, and the logic west of them and in the channel
-between. The 37 spare cell islands are marked white, and the 42 spares that
-the change of release 2.2 uses red. Supplies and fill are hidden.*
+ECO=acquisition` at commit 7028d10. Reader A's SRAM block lies in the
+north-east corner, reader B's in the south-east, and the logic west of them
+and in the channel between. The 37 spare cell islands are marked white, and
+the 42 spares that the change of release 2.2 uses red. Supplies and fill
+are hidden.*
 
 ## Status
 
-**Release 2.2, signed off at 1.1 GHz and 1.2 GHz, at commit 7028d10 (run r18).** Release 2.2 is the first metal-only change on the
-spare cells of release 2.1. It adds STATUS bit 7 (`unlocked_read`), set when
-a read ends without lock, and LOOP_CTRL bit 12 (`skew_hold`), which holds
-the skew loops until lock through the enable of their clock gate
-([doc/interface.rst](doc/interface.rst), section 3.4). From this release
-firmware writes every reserved register bit as 0. Nothing at the ports
-changes, and only metal and via masks differ from release 2.1: the change
-takes 42 spares in six control islands (3 flops and 39 gates), touches 94
-nets (36 of them keep their released wires and gain a branch), and adds,
-removes, moves or resizes no cell
-([runs/r17_acquisition_change.rst](runs/r17_acquisition_change.rst)).
+**Release 2.2, signed off at 1.1 GHz and 1.2 GHz, at commit 7028d10 (run
+r18), is the current release.** Release 2.2 is the first metal-only change
+on the spare cells of release 2.1. It adds STATUS bit 7 (`unlocked_read`),
+set when a read ends without lock, and LOOP_CTRL bit 12 (`skew_hold`), which
+holds the skew loops until lock through the enable of their clock gate
+([doc/interface.rst](doc/interface.rst), section 3.4). From that release
+firmware writes every reserved register bit as 0. The change took 42 spares
+in six control islands and added, removed, moved or resized no cell
+([runs/r17_acquisition_change.rst](runs/r17_acquisition_change.rst),
+[runs/r18_release_2_2.rst](runs/r18_release_2_2.rst)).
 
-The change set `eco/acquisition` holds patches of the RTL, the model and
-the bench, which make applies to a copy. `rtl/`, `model/`, the flow and the
-layout of release 2.1 are unchanged, so `make` rebuilds release 2.1 first,
-stops unless its final DEF and GDS equal the digests of the release 2.1
-record, and then makes the change on it. `make signoff` signs off the base
-and the change at both grades with every own check. The DRC of sign-off
-samples windows, so `make drc_windows ECO=acquisition` draws further seeds
-until every window that holds changed metal has been checked; it runs for
-as long as the sparsest window needs, so it is a target of its own, and
-run r18 lists its draws. The
-sign-off configurations of the change are
-`signoff/recanati_tr_acquisition.toml` and
-`signoff/recanati_tr_1200_acquisition.toml`, with a frozen table that keeps
-the base layers, ports, pins, pin order and outline of release 2.1 and
-goals of no cell added, removed, moved or resized
-([runs/r18_release_2_2.rst](runs/r18_release_2_2.rst)).
+**The head is not a release.** Release 3.0 is an all-layer revision that
+brings the 1.2 GHz grade's full-load standard-cell power down to the 1.1
+GHz grade's figure of release 2.2 (at most 8.416 mW at 833 ps, against
+9.180 mW in run r18). As its first step the patches of the acquisition
+change are folded into `rtl/`, `model/` and `tb/` exactly, and the change
+set has left the head. The design lists needed no change, because the
+patch of the design lists only pointed them at the patched copy. `make` at
+the head therefore builds a new layout of the folded RTL, which has not
+been signed off; its power breakdown and the RTL changes for power follow.
+The trial metal-only change set in `tests/cases/metal_trial` was
+written on the RTL of release 2.1 and no longer applies to the folded RTL,
+so it is written again on the release 3.0 base. The figures below are those
+of release 2.2. There is no pending list.
 
-Nothing of the sign-off stands open, and there is no pending list. The
-release note, [doc/release.rst](doc/release.rst), lists the spare capacity
-left, what rests on estimates, what was not checked and the open items.
-
-Release 2.1 is the base that `make` rebuilds in `build/recanati_tr`.
-Release 2.0 (run r13), release 1.1 (run r11) and release 1.0 (run r10) are
-rebuilt from their own commits, a4d0586, 44d0d5c and b339958: `make` there
-builds that release's layout and views (release 1.1's change set with
-`make eco ECO=lock_loss`).
+Release 2.2 is rebuilt from its own commit: `git checkout 7028d10`, then
+`make` builds release 2.1 in `build/recanati_tr`, stops unless its DEF and
+GDS equal the digests of the release 2.1 record, and makes the change on it
+in `build/recanati_tr_acquisition`; `make signoff` signs off the base and
+the change at both grades, and `make drc_windows ECO=acquisition` draws the
+further DRC seeds of the changed metal. Release 2.0 (run r13), release 1.1
+(run r11) and release 1.0 (run r10) are rebuilt the same way from a4d0586,
+44d0d5c and b339958 (release 1.1's change set with `make eco
+ECO=lock_loss`).
 
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 7028d10 gave
 SIGNOFF PASS for the base and the change at both grades with the release
-bars, and every own check passed, in 58.7 minutes. Later commits change
-documents and run records only.
+bars, and every own check passed, in 58.7 minutes. The release note,
+[doc/release.rst](doc/release.rst), lists the spare capacity left, what
+rests on estimates, what was not checked and the open items.
 
 The targets against the measured results of release 2.2 are given in the
 following table, one column for each grade. All figures come from run r18
@@ -102,9 +100,8 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of the 1.2 GHz grade and the bench of the 1.1 GHz grade, lock, design and bench of the released change at both grades, flow through global placement with its checks, equivalence, early sign-off of both grades, floorplan checks |
-| `make` | RTL to the hand-off views of release 2.2 in `build/recanati_tr_acquisition/views/`, beside those of the release 2.1 base in `build/recanati_tr/views/`: the layout's GDS, DEF, LEF, netlists, SPEF for SS, TT and FF and scan chain map, and in `grade_1100/` and `grade_1200/` each grade's Liberty at SS, TT and FF, resolved SDC of each mode and corner and three power reports with their activity, each folder with a manifest naming run and commit |
-| `make change` | the released change alone: the base check, the change stage and its views (`make metal ECO=acquisition` and `make metal-views ECO=acquisition`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of the 1.2 GHz grade and the bench of the 1.1 GHz grade, flow through global placement with its checks, equivalence, early sign-off of both grades, floorplan checks |
+| `make` | RTL to the hand-off views of the head in `build/recanati_tr/views/`: the layout's GDS, DEF, LEF, netlists, SPEF for SS, TT and FF and scan chain map, and in `grade_1100/` and `grade_1200/` each grade's Liberty at SS, TT and FF, resolved SDC of each mode and corner and three power reports with their activity, each folder with a manifest naming run and commit |
 | `make eco ECO=NAME` | a functional change on the routed layout, for a functional change set in `eco/NAME` (the head holds none): the patched copy, its synthesis, the netlist comparison, the change stage and the change's views |
 | `make eco-TARGET ECO=NAME` | a target of the change's build folder, such as `eco-scan_shift`, `eco-power` or `eco-layout_image` |
 | `make metal ECO=NAME` | a metal-only change on the spare cells of the routed layout, for a change set in `eco/NAME` or `tests/cases/NAME`: the patched copy, its synthesis with the spare masters only, the netlist comparison, the mapping onto free spares, the routing of the touched nets and the timing through the used spares |
@@ -112,13 +109,13 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 | `make metal-signoff ECO=NAME` | the whole sign-off of a metal-only change at both grades with every own check on the changed layout, and the cases of the base check, the enable check and the windows check |
 | `make drc_windows ECO=NAME` | further seeded DRC draws of sign-off until every window that holds changed metal of the change is checked, with the table of windows and draws |
 | `make metal-TARGET ECO=NAME` | a target of the change's build folder, such as `metal-scan_shift`, `metal-enable_case` or `metal-layout_image` |
-| `make base_digest` | compares the rebuilt release 2.1 DEF and GDS with the digests of its release record |
+| `make base_digest` | compares the rebuilt base DEF and GDS with the digests of the release record that `BASE_DIGESTS` names (release 2.1's by default, until release 3.0 gives the next base) |
 | `make spare_inventory` | the free spare cells of the routed layout by island, with their distance to the loop, detector and register port |
 | `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv` that is not a change) and the commit |
 | `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
 | `make layout_image` | the routed layout picture in `build/recanati_tr/image/layout.png`, with the spare islands marked |
 | `make spare_report` | the spare cells of the routed layout by island kind and master, and their leakage at SS, TT and FF |
-| `make signoff` | the hand-off views, then the whole sign-off run and every own check of the base at the 1.1 GHz grade and at the 1.2 GHz grade, then those of the released change (`make metal-signoff ECO=acquisition`), listing each miss; `SIGNOFF_FLAGS=--record` or `--release` is passed to the four sign-off runs; the trial change is not run |
+| `make signoff` | the hand-off views, then the whole sign-off run and every own check at the 1.1 GHz grade and at the 1.2 GHz grade, listing each miss; `SIGNOFF_FLAGS=--record` or `--release` is passed to both sign-off runs |
 | `make signoff-grade GRADE=1100` | the sign-off run and own checks of one grade (1100 or 1200) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and the placed timing report |
 | `make power GRADE=1100` | standard-cell power of the bench's workload, single and idle windows on the routed layout at the grade's period (1200 by default), and the check of its ratios |
@@ -143,5 +140,5 @@ whose versions and steps are in [tools/README.rst](tools/README.rst).
 | [doc/release.rst](doc/release.rst) | releases 2.2, 2.1, 2.0, 1.1 and 1.0: contents, figures, spare capacity, estimates, what was not checked, open items |
 | [doc/verification.rst](doc/verification.rst) | bench runs, surviving mutants, own checks |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, those of the release 1.1 change and of releases 2.0, 2.1 and 2.2 too, and the runs that cover them |
-| [eco/](eco/) | the change stages' scripts (functional change on free sites, metal-only change on the spare cells, spare inventory) and the change set of release 2.2, `eco/acquisition` |
+| [eco/](eco/) | the change stages' scripts (functional change on free sites, metal-only change on the spare cells, spare inventory) (change sets of releases 1.1 and 2.2 are at their release commits) |
 | [runs/](runs/) | run table, sign-off figures and run records |
