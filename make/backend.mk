@@ -17,7 +17,7 @@ GRT_INPUTS    := flow/config.mk flow/global_route.tcl flow/global_route_post.tcl
 ROUTE_INPUTS  := flow/config.mk
 FINAL_INPUTS  := flow/config.mk flow/final_report.tcl
 
-.PHONY: detail_place cts grt route final gds clock_report spare_report path_report signoff-layout layout_image
+.PHONY: detail_place cts grt route final gds clock_report spare_report path_report trial_report signoff-layout layout_image
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -134,6 +134,20 @@ PATHS_DIR     := $(BUILD)/paths/$(GRADE_NAME)
 path_report:
 	mkdir -p $(PATHS_DIR)
 	python3 scripts/path_classes.py --timing $(SIGNOFF_DIR)/run/timing -o $(PATHS_DIR)/path_classes.txt
+
+# ------------------------------------------------------------------------------
+# Trial stage
+# ------------------------------------------------------------------------------
+# Trials of the RTL are judged after the clock tree and global routing, with
+# the grade's constraints, OCV and uncertainty, against the reference at the
+# same stage.
+TRIAL_DIR     := $(BUILD)/trial/$(GRADE_NAME)
+
+trial_report: $(RESULTS)/5_1_grt.odb
+	mkdir -p $(TRIAL_DIR)
+	TRIAL_DB=$(RESULTS)/5_1_grt.odb TRIAL_DIR=$(TRIAL_DIR) TRIAL_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_script,scripts/trial_report.tcl,$(TRIAL_DIR)/report.log)
+	@cat $(TRIAL_DIR)/summary.txt $(TRIAL_DIR)/groups.txt
 
 # ------------------------------------------------------------------------------
 # Layout sign-off

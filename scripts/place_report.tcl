@@ -95,40 +95,5 @@ append_report $report "worst paths" -group_path_count 3 -fields {slew cap fanout
 # ------------------------------------------------------------------------------
 # Worst slack by endpoint group
 # ------------------------------------------------------------------------------
-# The groups follow the path classes of the run records: the loop-control
-# registers, the multiplier and sum stages, the ADC input registers and the
-# crossing into core_rdata.
-set endpoint_groups {
-    "skew integrator B"          {u_loop.skew_b\[*}
-    "skew integrator A"          {u_loop.skew_a\[*}
-    "lock window compare"        {u_loop.lock$* u_loop.window_count_q* u_loop.error_sum_q*}
-    "loop integrator and NCO"    {u_loop.integ* u_loop.nco_* u_loop.pterm_q*}
-    "interpolator products"      {u_read_?.interp_product_q*}
-    "equalizer products"         {u_read_?.eq_product_q*}
-    "equalizer sums"             {u_read_?.y_q* u_read_?.psum* u_joint.*}
-    "ADC input registers"        {u_read_?.adc_q*}
-    "core read data"             {u_regcore.core_rdata*}
-}
-
-set channel [open $out/groups.txt w]
-puts $channel "Placed design at SS, func mode, ideal clocks: worst setup slack (ps) by endpoint group\n"
-foreach {title patterns} $endpoint_groups {
-    set worst ""
-    set where ""
-    foreach pattern $patterns {
-        foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "direction == input && name == D"] {
-            set slack [get_property $pin slack_max]
-            if {$slack eq "" || $slack eq "INF"} continue
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-                set where [get_full_name $pin]
-            }
-        }
-    }
-    if {$worst eq ""} {
-        puts $channel [format "%-26s %9s" $title "none"]
-    } else {
-        puts $channel [format "%-26s %9.1f  %s" $title $worst $where]
-    }
-}
-close $channel
+set groups_title "Placed design at SS, func mode, ideal clocks"
+source [file join [file dirname [info script]] endpoint_groups.tcl]
