@@ -21,10 +21,16 @@ POWER_RUNS    := workload single idle
 # Folder that holds the bench's rtl/, model/ and tb/
 POWER_SOURCES ?= .
 POWER_INPUTS  := scripts/power.sh scripts/power.tcl scripts/power_netlist.tcl scripts/sim_models.sh \
-                 scripts/cell_models.py scripts/vcd_window.py scripts/power_breakdown.py \
+                 scripts/cell_models.py scripts/vcd_window.py scripts/power_breakdown.py scripts/power_classes.py \
                  scripts/power_figures.py tools/verify_sim.sh $(GRADE_DESIGN) $(GRADE_SDC) constraints/func_common.sdc signoff/$(GRADE_NAME).limits.toml \
                  $(addprefix $(POWER_SOURCES)/,rtl/rtr_interp_pkg.sv model/rtr_model.sv tb/rtr_readback_pkg.sv \
                    tb/recanati_tr_tb.sv tb/recanati_tr_power_tb.sv)
+POWER_GRADE    = POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=signoff/$(GRADE_NAME).limits.toml \
+                 POWER_SOURCES=$(POWER_SOURCES)
+
+# A layout taken from another build has no extract key here, so the names,
+# sizes and dates of its files key the power runs instead.
+POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell stat -c '%n %s %Y' $(POWER_DEF) $(POWER_SPEF)))
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case
 .PHONY: scan_shift scan_case power power_reports
@@ -76,7 +82,7 @@ scan_case: $(FINAL_DEF)
 # The figures are written with a verdict line whether or not the ratios hold,
 # so the reports reach the views and power judges the ratios on its own.
 $(KEYS)/power_$(GRADE).key: $(POWER_DEF) $(POWER_SPEF) FORCE
-	@scripts/keyfile.sh $@ $(KEYS)/extract.key $(POWER_INPUTS)
+	@KEY_EXTRA="$(POWER_LAYOUT_KEY)" scripts/keyfile.sh $@ $(wildcard $(KEYS)/extract.key) $(POWER_INPUTS)
 
 power_reports: $(POWER_FIGURES)
 
@@ -84,7 +90,7 @@ $(POWER_FIGURES): $(KEYS)/power_$(GRADE).key
 	$(call stage_start,power)
 	rm -rf $(POWER_DIR) $@
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_FIGURES=$@ \
-	  POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=signoff/$(GRADE_NAME).limits.toml POWER_SOURCES=$(POWER_SOURCES) scripts/power.sh || true
+	  $(POWER_GRADE) scripts/power.sh || true
 	grep -Eq '^POWER (PASS|FAIL)$$' $@
 	$(call stage_end,power)
 

@@ -57,23 +57,28 @@ for run in workload single idle; do
   from=$(awk -v key="${run}_from_ns" '$1 == "FIGURE" && $2 == key {print $3}' "$work/sim.log")
   to=$(awk -v key="${run}_to_ns" '$1 == "FIGURE" && $2 == key {print $3}' "$work/sim.log")
   test -n "$from" -a -n "$to" || { echo "power: FAIL, no window in $work/sim.log"; exit 1; }
-  python3 scripts/vcd_window.py "$work/activity.vcd" --from-ns "$from" --to-ns "$to" -o "$work/window.vcd"
-  rm -f "$work/activity.vcd"
 
-  cat > "$work/bench_run.txt" <<EOF
-run         $run
-testbench   recanati_tr_power_tb around recanati_tr_tb, on the routed netlist
-plusargs    $plusargs +dump=FILE
-constraints $POWER_SDC
-start       random two-state start of recanati_tr, seed 1
-window_ns   $from $to
-scope       $scope
-layout      ${def#"$PWD"/}
-parasitics  ${spef_name:-placement estimate}
-EOF
+  {
+    echo "run         $run"
+    echo "testbench   recanati_tr_power_tb around recanati_tr_tb, on the routed netlist"
+    echo "plusargs    $plusargs +dump=FILE"
+    echo "constraints $POWER_SDC"
+    echo "start       random two-state start of recanati_tr, seed 1"
+    echo "window_ns   $from $to"
+    echo "scope       $scope"
+    echo "layout      ${def#"$PWD"/}"
+    echo "parasitics  ${spef_name:-placement estimate}"
+  } > "$work/bench_run.txt"
 
-  POWER_DEF=$def POWER_SPEF=$spef POWER_VCD=$work/window.vcd POWER_SCOPE=$scope \
-    POWER_REPORT=$work/power.rpt $openroad scripts/power.tcl > "$work/power.log" 2>&1 &
+  # The cut of a long dump takes minutes, so it runs beside the next
+  # simulation.
+  (
+    python3 scripts/vcd_window.py "$work/activity.vcd" --from-ns "$from" --to-ns "$to" -o "$work/window.vcd" \
+      > "$work/window.log" 2>&1
+    rm -f "$work/activity.vcd"
+    POWER_DEF=$def POWER_SPEF=$spef POWER_VCD=$work/window.vcd POWER_SCOPE=$scope \
+      POWER_REPORT=$work/power.rpt $openroad scripts/power.tcl > "$work/power.log" 2>&1
+  ) &
   jobs+=("$run:$!")
 done
 
@@ -81,7 +86,7 @@ done
 failed=0
 for job in "${jobs[@]}"; do
   if ! wait "${job#*:}"; then
-    echo "power: FAIL, the power report of the ${job%%:*} run failed ($out/${job%%:*}/power.log)"
+    echo "power: FAIL, the window or power report of the ${job%%:*} run failed ($out/${job%%:*})"
     failed=1
   fi
 done
@@ -91,6 +96,8 @@ test $failed -eq 0 || exit 1
 # Figures
 # ----------------------------------------------------------------------------
 
-python3 scripts/power_breakdown.py --dir "$out" -o "$(dirname "$figures")/power_breakdown.txt" > /dev/null
+stem=${figures%.txt}
+python3 scripts/power_breakdown.py --dir "$out" -o "${stem}_breakdown.txt" > /dev/null
+python3 scripts/power_classes.py --dir "$out" -o "${stem}_classes.txt" > /dev/null
 sram_mw=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]["fakeram_256x64"])' "$limits")
 python3 scripts/power_figures.py --dir "$out" --sram-mw "$sram_mw" -o "$figures"

@@ -45,3 +45,32 @@ puts $file "parasitics $parasitics"
 close $file
 report_power -digits 6 >> $report
 report_power -instances [get_cells *] -digits 8 > $report.instances
+
+# ------------------------------------------------------------------------------
+# Registers with their clock pins alone
+# ------------------------------------------------------------------------------
+# Every register pin but the clock keeps its duty and loses its toggles, so
+# the registers' power that remains is what their clock pins draw. The duties
+# are read before the first change, because each change makes the next read
+# propagate the activities again.
+set registers {}
+foreach cell [all_registers -cells] {
+    if {![string match fakeram* [get_property $cell ref_name]]} {
+        lappend registers $cell
+    }
+}
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins $pin 1
+}
+
+set duties {}
+foreach pin [get_pins -of_objects $registers] {
+    if {![dict exists $clock_pins $pin]} {
+        dict lappend duties [lindex [get_property $pin activity] 1] $pin
+    }
+}
+dict for {duty pins} $duties {
+    set_power_activity -pins $pins -density 0 -duty $duty
+}
+report_power -instances $registers -digits 8 > $report.clock_pins

@@ -26,14 +26,17 @@ def read_report(path):
     return groups, parasitics
 
 
+# Every pin must take its activity from the window's dump. A dump without
+# the bench's scope annotates none.
 def annotated(path):
     text = open(path).read()
-    found = re.search(r"^vcd\s+(\d+)", text, re.M)
-    missing = re.search(r"^unannotated\s+(\d+)", text, re.M)
-    if not found or not missing:
-        return "unknown"
-    total = int(found.group(1)) + int(missing.group(1))
-    return f"{100.0 * int(found.group(1)) / total:.1f}%"
+    counts = {}
+    for key in ("vcd", "unannotated"):
+        match = re.search(rf"^{key}\s+(\d+)", text, re.M)
+        counts[key] = int(match.group(1)) if match else 0
+    if counts["vcd"] == 0 or counts["unannotated"] > 0:
+        raise ValueError(f"{path}: {counts['unannotated']} pins without activity from the dump")
+    return f"{100.0 * counts['vcd'] / (counts['vcd'] + counts['unannotated']):.1f}%"
 
 
 def main():
