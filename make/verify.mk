@@ -18,6 +18,13 @@ POWER_DIR     := $(VERIFY)/power
 POWER_FIGURES := $(VERIFY)/power.txt
 POWER_RUNS    := workload single idle
 
+# Trial stage after the clock tree and global routing, with placement
+# estimates for the parasitics
+POWER_GRT_DB      ?= $(RESULTS)/5_1_grt.odb
+POWER_GRT_DEF     := $(VERIFY)/power_grt.def
+POWER_GRT_DIR     := $(VERIFY)/power_grt
+POWER_GRT_FIGURES := $(VERIFY)/power_grt.txt
+
 # Folder that holds the bench's rtl/, model/ and tb/
 POWER_SOURCES ?= .
 POWER_INPUTS  := scripts/power.sh scripts/power.tcl scripts/power_netlist.tcl scripts/sim_models.sh \
@@ -33,7 +40,7 @@ POWER_GRADE    = POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMIT
 POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell stat -c '%n %s %Y' $(POWER_DEF) $(POWER_SPEF)))
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case
-.PHONY: scan_shift scan_case power power_reports
+.PHONY: scan_shift scan_case power power_reports power_grt
 
 verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
 
@@ -97,3 +104,22 @@ $(POWER_FIGURES): $(KEYS)/power_$(GRADE).key
 power: $(POWER_FIGURES)
 	@cat $(POWER_FIGURES)
 	@grep -q '^POWER PASS$$' $(POWER_FIGURES)
+
+# ------------------------------------------------------------------------------
+# Power at the trial stage
+# ------------------------------------------------------------------------------
+# The layout tool writes the database out as DEF for the open tools. A trial
+# is compared only with the reference at the same stage, so its ratios are
+# reported and the target passes once the figures are written.
+power_grt: $(POWER_GRT_DB)
+	$(call stage_start,power_grt)
+	rm -rf $(POWER_GRT_DIR) $(POWER_GRT_FIGURES) $(POWER_GRT_DEF)
+	mkdir -p $(VERIFY)
+	POWER_DB=$(POWER_GRT_DB) POWER_DEF=$(POWER_GRT_DEF) \
+	  $(call pnr_script,scripts/power_def.tcl,$(VERIFY)/power_grt_def.log)
+	POWER_DEF=$(POWER_GRT_DEF) POWER_SPEF= POWER_NETLIST="netlist after global routing" \
+	  POWER_DIR=$(POWER_GRT_DIR) POWER_FIGURES=$(POWER_GRT_FIGURES) \
+	  $(POWER_GRADE) scripts/power.sh || true
+	grep -Eq '^POWER (PASS|FAIL)$$' $(POWER_GRT_FIGURES)
+	$(call stage_end,power_grt)
+	@cat $(POWER_GRT_FIGURES) $(VERIFY)/power_grt_classes.txt

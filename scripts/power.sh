@@ -60,7 +60,7 @@ for run in workload single idle; do
 
   {
     echo "run         $run"
-    echo "testbench   recanati_tr_power_tb around recanati_tr_tb, on the routed netlist"
+    echo "testbench   recanati_tr_power_tb around recanati_tr_tb, on the ${POWER_NETLIST:-routed netlist}"
     echo "plusargs    $plusargs +dump=FILE"
     echo "constraints $POWER_SDC"
     echo "start       random two-state start of recanati_tr, seed 1"
