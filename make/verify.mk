@@ -25,6 +25,11 @@ POWER_GRT_DEF     := $(VERIFY)/power_grt.def
 POWER_GRT_DIR     := $(VERIFY)/power_grt
 POWER_GRT_FIGURES := $(VERIFY)/power_grt.txt
 
+# Routed layout with its delays at TT
+POWER_SDF           := $(VERIFY)/power_timed.sdf
+POWER_TIMED_DIR     := $(VERIFY)/power_timed
+POWER_TIMED_FIGURES := $(VERIFY)/power_timed.txt
+
 # Folder that holds the bench's rtl/, model/ and tb/
 POWER_SOURCES ?= .
 POWER_INPUTS  := scripts/power.sh scripts/power.tcl scripts/power_netlist.tcl scripts/sim_models.sh \
@@ -40,7 +45,7 @@ POWER_GRADE    = POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMIT
 POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell stat -c '%n %s %Y' $(POWER_DEF) $(POWER_SPEF)))
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case
-.PHONY: scan_shift scan_case power power_reports power_grt
+.PHONY: scan_shift scan_case power power_reports power_grt power_timed
 
 verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
 
@@ -123,3 +128,20 @@ power_grt: $(POWER_GRT_DB)
 	grep -Eq '^POWER (PASS|FAIL)$$' $(POWER_GRT_FIGURES)
 	$(call stage_end,power_grt)
 	@cat $(POWER_GRT_FIGURES) $(VERIFY)/power_grt_classes.txt
+
+# ------------------------------------------------------------------------------
+# Power with the layout's delays
+# ------------------------------------------------------------------------------
+# The zero-delay reports of the same layout and grade are the reference of
+# the ratio, so they are made first.
+power_timed: $(POWER_FIGURES)
+	$(call stage_start,power_timed)
+	rm -rf $(POWER_TIMED_DIR) $(POWER_TIMED_FIGURES) $(POWER_SDF)
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(GRADE_SDC) POWER_SDF=$(POWER_SDF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_script,scripts/power_sdf.tcl,$(VERIFY)/power_timed_sdf.log)
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDF=$(POWER_SDF) POWER_REFERENCE=$(POWER_DIR) \
+	  POWER_DIR=$(POWER_TIMED_DIR) POWER_FIGURES=$(POWER_TIMED_FIGURES) $(POWER_GRADE) scripts/power.sh || true
+	grep -Eq '^POWER (PASS|FAIL)$$' $(POWER_TIMED_FIGURES)
+	$(call stage_end,power_timed)
+	@cat $(POWER_TIMED_FIGURES) $(VERIFY)/power_timed_classes.txt
+	@grep -q '^POWER PASS$$' $(POWER_TIMED_FIGURES)

@@ -66,7 +66,11 @@ def parse_cell(name, body):
             kind, argument = match.group(1), match.group(2).replace('"', "").strip()
             stack.append((kind, argument))
             if kind == "pin":
-                cell["pins"][argument.strip()] = {}
+                cell["pins"][argument.strip()] = {"timing": []}
+            elif kind == "timing" and len(stack) > 1 and stack[-2][0] == "pin":
+                cell["pins"][stack[-2][1].strip()]["timing"].append({"tables": set()})
+            elif len(stack) > 1 and stack[-2][0] == "timing":
+                timing_of(cell, stack)["tables"].add(kind)
             elif kind in ("ff", "latch"):
                 cell[kind] = {"vars": [part.strip() for part in argument.split(",")]}
             elif kind == "statetable":
@@ -91,10 +95,18 @@ def parse_cell(name, body):
                 cell[kind][key] = value
             elif kind == "statetable" and key == "table":
                 cell["statetable"]["table"] = value
+            elif kind == "timing" and key in ("related_pin", "timing_type", "sdf_cond") and stack[-2][0] == "pin":
+                timing_of(cell, stack)[key] = value
         for _ in range(line.count("}") - line.count("{")):
             if stack:
                 stack.pop()
     return cell
+
+
+def timing_of(cell, stack):
+    kinds = [kind for kind, _ in stack]
+    index = len(kinds) - 1 - kinds[::-1].index("timing")
+    return cell["pins"][stack[index - 1][1].strip()]["timing"][-1]
 
 
 # --------------------------------------------------------------------------
@@ -226,7 +238,69 @@ def gate_latch(cell):
             f"  always @* if (!{clock}) {state} = {' | '.join(terms)};"]
 
 
-def model(cell):
+# --------------------------------------------------------------------------
+# Specify paths
+# --------------------------------------------------------------------------
+
+DELAY_ARCS = ("combinational", "combinational_rise", "combinational_fall", "rising_edge", "falling_edge",
+              "preset", "clear")
+CHECK_ARCS = {"setup_rising": ("setup", "posedge"), "setup_falling": ("setup", "negedge"),
+              "hold_rising": ("hold", "posedge"), "hold_falling": ("hold", "negedge")}
+
+
+def condition(cell, text):
+    names = re.findall(r"[A-Za-z_]\w*", re.sub(r"\d+'[bB][01]", "", text or ""))
+    inputs = [pin for pin, data in cell["pins"].items() if data.get("direction") == "input"]
+    if not text or not names or any(name not in inputs for name in names):
+        return None
+    return text.strip()
+
+
+# Each Liberty delay arc becomes a path, conditional where the arc carries
+# an sdf_cond, so that the SDF's COND entries find a path of their own. An
+# arc from an output pin (the full adder's CON to SN) has no Verilog path.
+def specify(cell):
+    paths = {}
+    checks = []
+    for pin, data in cell["pins"].items():
+        for timing in data.get("timing", []):
+            kind = timing.get("timing_type", "combinational")
+            for source in timing.get("related_pin", "").split():
+                if cell["pins"].get(source, {}).get("direction") != "input":
+                    continue
+                if kind in DELAY_ARCS and data.get("direction") == "output":
+                    path = paths.setdefault((source, pin), {"conditions": [], "plain": False})
+                    text = condition(cell, timing.get("sdf_cond"))
+                    if text is None:
+                        path["plain"] = True
+                    elif text not in path["conditions"]:
+                        path["conditions"].append(text)
+                elif kind in CHECK_ARCS and "sdf_cond" not in timing:
+                    check, edge = CHECK_ARCS[kind]
+                    for table, data_edge in (("rise_constraint", "posedge"), ("fall_constraint", "negedge")):
+                        if table not in timing["tables"]:
+                            continue
+                        if check == "setup":
+                            line = f"    $setup({data_edge} {pin}, {edge} {source}, 0);"
+                        else:
+                            line = f"    $hold({edge} {source}, {data_edge} {pin}, 0);"
+                        if line not in checks:
+                            checks.append(line)
+    if not paths and not checks:
+        return []
+    lines = ["  specify"]
+    for (source, pin), path in paths.items():
+        for text in path["conditions"]:
+            lines.append(f"    if ({text}) ({source} => {pin}) = (0, 0);")
+        if path["plain"]:
+            keyword = "ifnone " if path["conditions"] else ""
+            lines.append(f"    {keyword}({source} => {pin}) = (0, 0);")
+    lines += checks
+    lines.append("  endspecify")
+    return lines
+
+
+def model(cell, paths=False):
     lines = header(cell)
     if cell["ff"]:
         lines += sequential(cell)
@@ -241,6 +315,8 @@ def model(cell):
         if function is None:
             raise ValueError(f"{cell['name']}: output {pin} has no function")
         lines.append(f"  assign {pin} = {verilog_expression(function)};")
+    if paths:
+        lines += specify(cell)
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -264,6 +340,7 @@ def main():
     parser.add_argument("--netlist", nargs="*", default=[])
     parser.add_argument("--cell", nargs="*", default=[])
     parser.add_argument("--pattern", default=r"\w+_ASAP7_75t_\w+")
+    parser.add_argument("--specify", action="store_true")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -277,7 +354,7 @@ def main():
     with open(arguments.output, "w") as out:
         out.write("`timescale 1ns/1ps\n\n")
         for name in sorted(cells):
-            out.write(model(cells[name]) + "\n")
+            out.write(model(cells[name], arguments.specify) + "\n")
     print(f"cell_models: {len(cells)} models in {arguments.output}")
     return 0
 
