@@ -172,6 +172,13 @@ floorplan check            utilization, halos, pin sides and layers, macro   a f
                            orientation, scan flops, routing layers
 power ratios               standard-cell power of the idle and single runs   the layout of run r06, at 70.3%             none
                            against the full-load run, at TT
+power by class             each window's standard-cell power by unit in      a run folder without one window's           none
+                           four classes, adding up to the report's total     clock-pin report
+trial-stage power          the power check on the database after the clock   a missing database                          none
+                           tree and global routing, placement estimates
+power with delays          the windows on the routed netlist with the        an empty SDF, an SDF whose cells are not    none
+                           layout's delays at TT, beside the zero-delay      in the netlist, and a dump without the
+                           power of the same layout                          bench's scope
 abstract check             signal pins on the block edge below M8, VDD and   a copy of the abstract with VDD on M8 and   none
                            VSS on M9 only, obstructions over the whole       an M9 obstruction, and the first abstract
                            block on M1 to M7, none on M9, and on M8 only     of run r07, closed on M8 and M9
@@ -194,6 +201,25 @@ it has no fault. The abstract check runs on its bad input in ``make
 signoff`` (target ``abstract_case``). The model constraints, resolved
 constraints and manifest checks were seen to fail on their bad inputs once,
 outside the make targets, and have no target that repeats it.
+
+The power check writes, beside ``power.txt``, a table of each window's
+standard-cell power by unit in four classes: clock tree, register clock
+pins, register data and combinational logic. The clock pin share is taken
+from a second report of the registers, in which every register pin but the
+clock keeps its duty and loses its toggles. On the release 2.2 layout that
+second report was seen to lower an active register's power and to leave a
+register without clock activity at its leakage in both reports. ``make
+power_grt`` runs the same check on the database after the clock tree and
+global routing, with placement estimates for the parasitics, so that a
+trial is compared with the reference at the same stage. ``make
+power_timed`` simulates the three windows on the routed netlist with the
+layout's delays at TT from an SDF, so that glitches are counted, and gives
+that power beside the zero-delay figure of the same layout. The cell models
+of those runs carry a specify path for each Liberty delay arc, and the runs
+fail unless every cell of the SDF is found and every path gets a delay.
+Every power run fails when a pin of the netlist takes no activity from the
+window's dump. The three checks were seen to fail on their bad inputs once,
+outside the make targets. Neither target is part of ``make signoff``.
 
 4 Release 1.1
 =============

@@ -118,7 +118,9 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 | `make signoff` | the hand-off views, then the whole sign-off run and every own check at the 1.1 GHz grade and at the 1.2 GHz grade, listing each miss; `SIGNOFF_FLAGS=--record` or `--release` is passed to both sign-off runs |
 | `make signoff-grade GRADE=1100` | the sign-off run and own checks of one grade (1100 or 1200) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and the placed timing report |
-| `make power GRADE=1100` | standard-cell power of the bench's workload, single and idle windows on the routed layout at the grade's period (1200 by default), and the check of its ratios |
+| `make power GRADE=1100` | standard-cell power of the bench's workload, single and idle windows on the routed layout at the grade's period (1200 by default), and the check of its ratios, with the power by unit and clock subtree and by unit and class |
+| `make power_grt GRADE=1100` | the same power after the clock tree and global routing, with placement estimates for the parasitics, to compare a trial with the reference at the same stage |
+| `make power_timed GRADE=1100` | the same windows simulated on the routed netlist with the layout's delays at TT from an SDF, so that glitches are counted, beside the zero-delay power |
 | `scripts/run_bench.sh [--team] [--top BENCH] [RUN..]` | testbench runs in Verilator, or in the team simulator with `--team`, of the main bench or of the extra bench that `--top` names |
 
 `build/` is a working folder and is never committed. The flow needs the
