@@ -18,16 +18,34 @@ POWER_DIR     := $(VERIFY)/power
 POWER_FIGURES := $(VERIFY)/power.txt
 POWER_RUNS    := workload single idle
 
+# Trial stage after the clock tree and global routing, with placement
+# estimates for the parasitics
+POWER_GRT_DB      ?= $(RESULTS)/5_1_grt.odb
+POWER_GRT_DEF     := $(VERIFY)/power_grt.def
+POWER_GRT_DIR     := $(VERIFY)/power_grt
+POWER_GRT_FIGURES := $(VERIFY)/power_grt.txt
+
+# Routed layout with its delays at TT
+POWER_SDF           := $(VERIFY)/power_timed.sdf
+POWER_TIMED_DIR     := $(VERIFY)/power_timed
+POWER_TIMED_FIGURES := $(VERIFY)/power_timed.txt
+
 # Folder that holds the bench's rtl/, model/ and tb/
 POWER_SOURCES ?= .
 POWER_INPUTS  := scripts/power.sh scripts/power.tcl scripts/power_netlist.tcl scripts/sim_models.sh \
-                 scripts/cell_models.py scripts/vcd_window.py scripts/power_breakdown.py \
+                 scripts/cell_models.py scripts/vcd_window.py scripts/power_breakdown.py scripts/power_classes.py \
                  scripts/power_figures.py tools/verify_sim.sh $(GRADE_DESIGN) $(GRADE_SDC) constraints/func_common.sdc signoff/$(GRADE_NAME).limits.toml \
                  $(addprefix $(POWER_SOURCES)/,rtl/rtr_interp_pkg.sv model/rtr_model.sv tb/rtr_readback_pkg.sv \
                    tb/recanati_tr_tb.sv tb/recanati_tr_power_tb.sv)
+POWER_GRADE    = POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=signoff/$(GRADE_NAME).limits.toml \
+                 POWER_SOURCES=$(POWER_SOURCES)
+
+# A layout taken from another build has no extract key here, so the names,
+# sizes and dates of its files key the power runs instead.
+POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell stat -c '%n %s %Y' $(POWER_DEF) $(POWER_SPEF)))
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case
-.PHONY: scan_shift scan_case power power_reports
+.PHONY: scan_shift scan_case power power_reports power_grt power_timed
 
 verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
 
@@ -76,7 +94,7 @@ scan_case: $(FINAL_DEF)
 # The figures are written with a verdict line whether or not the ratios hold,
 # so the reports reach the views and power judges the ratios on its own.
 $(KEYS)/power_$(GRADE).key: $(POWER_DEF) $(POWER_SPEF) FORCE
-	@scripts/keyfile.sh $@ $(KEYS)/extract.key $(POWER_INPUTS)
+	@KEY_EXTRA="$(POWER_LAYOUT_KEY)" scripts/keyfile.sh $@ $(wildcard $(KEYS)/extract.key) $(POWER_INPUTS)
 
 power_reports: $(POWER_FIGURES)
 
@@ -84,10 +102,46 @@ $(POWER_FIGURES): $(KEYS)/power_$(GRADE).key
 	$(call stage_start,power)
 	rm -rf $(POWER_DIR) $@
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_FIGURES=$@ \
-	  POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=signoff/$(GRADE_NAME).limits.toml POWER_SOURCES=$(POWER_SOURCES) scripts/power.sh || true
+	  $(POWER_GRADE) scripts/power.sh || true
 	grep -Eq '^POWER (PASS|FAIL)$$' $@
 	$(call stage_end,power)
 
 power: $(POWER_FIGURES)
 	@cat $(POWER_FIGURES)
 	@grep -q '^POWER PASS$$' $(POWER_FIGURES)
+
+# ------------------------------------------------------------------------------
+# Power at the trial stage
+# ------------------------------------------------------------------------------
+# The layout tool writes the database out as DEF for the open tools. A trial
+# is compared only with the reference at the same stage, so its ratios are
+# reported and the target passes once the figures are written.
+power_grt: $(POWER_GRT_DB)
+	$(call stage_start,power_grt)
+	rm -rf $(POWER_GRT_DIR) $(POWER_GRT_FIGURES) $(POWER_GRT_DEF)
+	mkdir -p $(VERIFY)
+	POWER_DB=$(POWER_GRT_DB) POWER_DEF=$(POWER_GRT_DEF) \
+	  $(call pnr_script,scripts/power_def.tcl,$(VERIFY)/power_grt_def.log)
+	POWER_DEF=$(POWER_GRT_DEF) POWER_SPEF= POWER_NETLIST="netlist after global routing" \
+	  POWER_DIR=$(POWER_GRT_DIR) POWER_FIGURES=$(POWER_GRT_FIGURES) \
+	  $(POWER_GRADE) scripts/power.sh || true
+	grep -Eq '^POWER (PASS|FAIL)$$' $(POWER_GRT_FIGURES)
+	$(call stage_end,power_grt)
+	@cat $(POWER_GRT_FIGURES) $(VERIFY)/power_grt_classes.txt
+
+# ------------------------------------------------------------------------------
+# Power with the layout's delays
+# ------------------------------------------------------------------------------
+# The zero-delay reports of the same layout and grade are the reference of
+# the ratio, so they are made first.
+power_timed: $(POWER_FIGURES)
+	$(call stage_start,power_timed)
+	rm -rf $(POWER_TIMED_DIR) $(POWER_TIMED_FIGURES) $(POWER_SDF)
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(GRADE_SDC) POWER_SDF=$(POWER_SDF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_script,scripts/power_sdf.tcl,$(VERIFY)/power_timed_sdf.log)
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDF=$(POWER_SDF) POWER_REFERENCE=$(POWER_DIR) \
+	  POWER_DIR=$(POWER_TIMED_DIR) POWER_FIGURES=$(POWER_TIMED_FIGURES) $(POWER_GRADE) scripts/power.sh || true
+	grep -Eq '^POWER (PASS|FAIL)$$' $(POWER_TIMED_FIGURES)
+	$(call stage_end,power_timed)
+	@cat $(POWER_TIMED_FIGURES) $(VERIFY)/power_timed_classes.txt
+	@grep -q '^POWER PASS$$' $(POWER_TIMED_FIGURES)
