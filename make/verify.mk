@@ -40,9 +40,9 @@ POWER_INPUTS  := scripts/power.sh scripts/power.tcl scripts/power_netlist.tcl sc
 POWER_GRADE    = POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMITS=signoff/$(GRADE_NAME).limits.toml \
                  POWER_SOURCES=$(POWER_SOURCES)
 
-# A layout taken from another build has no extract key here, so the names,
-# sizes and dates of its files key the power runs instead.
-POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell stat -c '%n %s %Y' $(POWER_DEF) $(POWER_SPEF)))
+# A layout taken from another build has no extract key here, so the content
+# of its files keys the power runs instead.
+POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell sha256sum $(POWER_DEF) $(POWER_SPEF) | cut -c1-64))
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case
 .PHONY: scan_shift scan_case power power_reports power_grt power_timed
