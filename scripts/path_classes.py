@@ -5,10 +5,26 @@
 
 import argparse
 import os
+import re
 import sys
 
 CLASSES = ("register to register", "input to register", "register to output", "into SRAM",
            "out of SRAM", "clock crossing", "clock gate enable", "reset recovery and removal")
+
+# Endpoint groups of the loop control, the reader stages and the ports, the
+# same as those of the placed and trial-stage reports
+GROUPS = (
+    ("skew integrator B",       r"u_loop\.skew_b\["),
+    ("skew integrator A",       r"u_loop\.skew_a\["),
+    ("lock window compare",     r"u_loop\.(lock\$|window_count_q|error_sum_q)"),
+    ("loop integrator and NCO", r"u_loop\.(integ|nco_|pterm_q)"),
+    ("interpolator products",   r"u_read_.\.interp_product"),
+    ("interpolator sums",       r"u_read_.\.y_q"),
+    ("equalizer products",      r"u_read_.\.eq_product"),
+    ("equalizer sums",          r"u_read_.\.psum|u_joint\."),
+    ("ADC input registers",     r"u_read_.\.adc_q"),
+    ("register port core side", r"u_regcore\."),
+)
 
 
 def instance(pin):
@@ -67,12 +83,18 @@ def main():
         clocks, slacks = read_facts(path)
         worst = {}
         for side, role, port, slack, end, start in slacks:
-            key = (classify(role, port, end, start, clocks), side)
-            if key not in worst or slack < worst[key][0]:
-                worst[key] = (slack, end)
+            keys = [(classify(role, port, end, start, clocks), side)]
+            if role not in ("recovery", "removal"):
+                keys += [(name, side) for name, pattern in GROUPS if re.match(pattern, end)]
+            for key in keys:
+                if key not in worst or slack < worst[key][0]:
+                    worst[key] = (slack, end)
         lines.append(f"{mode} {corner}")
         lines.append(f"  {'class':<28}{'setup':>9}{'hold':>9}  worst setup endpoint")
-        for name in CLASSES:
+        for name in CLASSES + ("",) + tuple(name for name, _ in GROUPS):
+            if not name:
+                lines.append(f"  {'endpoint group':<28}")
+                continue
             setup = worst.get((name, "max"))
             hold = worst.get((name, "min"))
             setup_text = f"{setup[0]:.1f}" if setup else "none"
