@@ -36,3 +36,4 @@ r17,3e5fdbf,change (metal-only acquisition),12,20571,2942,14.4,0.0,11.8,0,0,rele
 r18,08be453,change sign-off,12,20571,2942,16.9,0.0,11.8,0,0,recording runs of the first layout; SIGNOFF PASS of both change configurations; record replaced by the released layout's
 r18,3e5fdbf,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,recording run of the released layout; SIGNOFF PASS of both change configurations (30 passed; record written) and every own check
 r18,7028d10,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,release 2.2; make signoff with the release bars from a clean checkout; SIGNOFF PASS of base and change at both grades (record 24 of 24) and every own check; DRC draws 0 to 10 on the same layout checked all 16 windows of changed metal
+r19,d1d686a,routed (reference of release 3.0),12,20648,2952,22.2,0.0,8.4,0,na,folded RTL unchanged through the release flow; power TT 9.066 mW at 833 ps and 8.312 mW at 909 ps (10.188 and 9.342 with delays); trial stage WNS 9.8 ps; hold at FF below +10 ps on fmt_head into u_store.set_q; router 0 violations; sign-off DRC not run
