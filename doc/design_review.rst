@@ -360,3 +360,44 @@ R23   Firmware of release 2.1 may write a           low       The interface revi
       was ignored and would now hold the skew                 that reserved bits are written as 0 from       bit 20 set (skew run)
       loops until lock.                                       release 2.2.
 ====  ============================================  ========  =============================================  ==========================
+
+8 Review of release 3.0
+=======================
+
+Release 3.0 is an all-layer revision that brings the 1.2 GHz grade's
+full-load standard-cell power down to the 1.1 GHz grade's figure of release
+2.2, with the acquisition change folded into the RTL. The plan was reviewed
+against the requirements, the reader RTL, the power scripts and the run
+records of releases 1.0 to 2.2, and its findings are listed in the
+following table. A row whose last column says open has no covering run
+yet.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+R24   The power check defaulted to the placed       high      The folded RTL, unchanged, is routed as the    run r19: the reference at
+      DEF, with no clock tree, so every trial                 reference; trials are compared with it at      the trial stage (8.725
+      would read far below the target while the               the same stage, and the target is judged on    mW) and routed (9.066 mW),
+      single-reader ratio read high.                          routed layouts only.                           0.114 mW below run r18;
+                                                                                                             the release layout: open
+R25   Neither power figure counts glitches, and     high      The reference and each kept reader form are    run r19: the reference
+      a carry-save cut lets the multipliers'                  also simulated with the layout's delays at     with delays, 10.188 mW at
+      glitches run through the reduction tree.                TT, and the target holds on that figure too.   833 ps and 9.342 mW at
+                                                                                                             909 ps; the release
+                                                                                                             layout: open
+R26   A 12-to-2 reduction behind finished           high      One partial-product tree a lane, cut in        open (trial-stage slack
+      products adds about five adder levels to                carry-save form before any carry-propagate     of both product groups of
+      the product stages, which close with only               adder; a wider cut or pairwise sums as the     the rewritten reader);
+      +15.7 and +24.9 ps at 833 ps.                           fallback; each lever's saving from the         the saving by lever from
+                                                              breakdown.                                     the breakdown: run r19
+R27   At a release only the locked main bench       medium    Coverage and mutants with the release bars     open (the first trial
+      counts coverage and mutants, and the new                on the first trial RTL; an RTL assertion for   RTL at both grades)
+      reader stages draw new mutants.                         each new enable; a survivor that only the
+                                                              locked bench could catch is listed with its
+                                                              test.
+R28   A +10 ps floor on the worst path would let    medium    Every endpoint group whose logic does not      open (path classes and
+      power recovery take up to 36 ps from the                change keeps its run r18 slack less 4 ps,      groups of the release
+      loop-control groups that later metal-only               loop control and the register port stay out    layout against r18; the
+      changes need.                                           of recovery, and the changed reader stages     floors are in run r19)
+                                                              keep +10 ps.
+====  ============================================  ========  =============================================  ==========================
