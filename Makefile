@@ -259,7 +259,7 @@ all: views
 SIGNOFF_DIR   ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_NEEDS ?= place
 SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures spare_report xcheck xcheck_netlist \
-                 xcheck_case scan_shift scan_case power abstract_case
+                 xcheck_case scan_shift scan_case power abstract_case pin_check pin_check_case
 
 # Both grades, each with every own check. Every step runs even after one
 # fails, so that one run lists every miss.

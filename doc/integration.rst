@@ -102,7 +102,15 @@ that the analog island can reach each reader from the west.
 
 .. include:: pin_table.rst
 
-The table is regenerated from the built LEF by ``make pin_table``.
+The position of every pin is given in the following table.
+
+.. include:: pin_positions.rst
+
+The tables are regenerated from the built LEF by ``make pin_table``. The
+pins, their order and the supply straps are kept from release to release,
+so every sign-off run checks the tables generated from its LEF against the
+committed ones (``make pin_check``), and a bus pin moved by one track fails
+that check (``make pin_check_case``).
 
 3 Supply and routing over the block
 ===================================

@@ -30,7 +30,7 @@ ABSTRACT_CASE := tests/cases/abstract_bad
 # Commit of the checkout, with + when tracked files differ from it
 COMMIT        := $(shell git describe --always --dirty=+ 2>/dev/null || echo none)
 
-.PHONY: extract views manifest pin_table abstract_case power_grades
+.PHONY: extract views manifest pin_table pin_check pin_check_case abstract_case power_grades
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -138,5 +138,23 @@ manifest: $(VIEWS_DIR)/recanati_tr.gds
 # ------------------------------------------------------------------------------
 # Pin and supply tables of the integration notes
 # ------------------------------------------------------------------------------
+PIN_TABLES    := --pins doc/pin_table.rst --supply doc/supply_pins.rst --positions doc/pin_positions.rst
+PIN_CASE      := tests/cases/pin_moved
+
 pin_table: $(EXTRACT_DIR)/recanati_tr.lef
-	python3 scripts/pin_table.py $< --run $(RUN) --pins doc/pin_table.rst --supply doc/supply_pins.rst
+	python3 scripts/pin_table.py $< --run $(RUN) $(PIN_TABLES)
+
+# The pins, their order and the supply straps are frozen with the outline,
+# so the tables generated from the built LEF must equal the committed ones.
+pin_check: $(EXTRACT_DIR)/recanati_tr.lef
+	python3 scripts/pin_table.py $< $(PIN_TABLES) --check
+
+# One pin of a bus moved by a track, with the bus still in order, so the
+# check must fail on that pin's row alone.
+pin_check_case: $(EXTRACT_DIR)/recanati_tr.lef
+	mkdir -p $(VERIFY)/pin_case
+	sed -f $(PIN_CASE)/move.sed $< > $(VERIFY)/pin_case/recanati_tr.lef
+	! cmp -s $< $(VERIFY)/pin_case/recanati_tr.lef
+	! python3 scripts/pin_table.py $(VERIFY)/pin_case/recanati_tr.lef $(PIN_TABLES) --check 2> $(VERIFY)/pin_case/check.log
+	grep -q "committed 'cfg_wdata\[5\] .*40.956 .*generated 'cfg_wdata\[5\] .*41.004" $(VERIFY)/pin_case/check.log
+	test $$(grep -c 'pin_table: FAIL, doc/' $(VERIFY)/pin_case/check.log) -eq 1
