@@ -8,6 +8,8 @@
     "rtl/rtr_sram.sv",
     "rtl/rtr_clock_ctrl.sv",
     "rtl/rtr_read_ctrl.sv",
+    "rtl/rtr_csa_pkg.sv",
+    "rtl/rtr_csa_tree.sv",
     "rtl/rtr_reader.sv",
     "rtl/rtr_joint.sv",
     "rtl/rtr_detector.sv",

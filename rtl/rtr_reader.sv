@@ -183,30 +183,133 @@ module rtr_reader #(
   end
 
   // ------------------------------------------------------------------------
-  // Stage 2, interpolator products
+  // Stage 2, interpolator carry-save tree
   // ------------------------------------------------------------------------
 
-  logic signed [13:0] interp_product_q [0:1][0:3];
+  // The Booth rows of the four products of a lane (a sample digit times the
+  // coefficient) are reduced together to three vectors, and only the columns
+  // that a vector can reach are stored. Their sum modulo 2^16 is the sum of
+  // the products.
+  localparam int INTERP_WIDTH   = 16;
+  localparam int INTERP_DIGITS  = 3;
+  localparam int INTERP_ROWS    = rtr_csa_pkg::booth_row_count(4, INTERP_DIGITS);
+  localparam int INTERP_VECTORS = 3;
+
+  localparam logic [INTERP_WIDTH-1:0] INTERP_OFFSET = INTERP_WIDTH'(rtr_csa_pkg::booth_offset(4, INTERP_DIGITS, INTERP_WIDTH));
+
+  localparam rtr_csa_pkg::masks_t INTERP_TREE_MASKS =
+      rtr_csa_pkg::tree_masks(rtr_csa_pkg::booth_masks(4, INTERP_DIGITS, INTERP_WIDTH), INTERP_ROWS, INTERP_VECTORS, INTERP_WIDTH);
+
+  // The rounding adds 8 and drops four bits, so bits of vector 0 below bit 3
+  // and below every other vector never reach y_q and are not stored.
+  localparam int INTERP_ALONE = rtr_csa_pkg::lowest_column(INTERP_TREE_MASKS, 1, INTERP_VECTORS);
+
+  localparam rtr_csa_pkg::masks_t INTERP_MASKS =
+      rtr_csa_pkg::drop_low_columns(INTERP_TREE_MASKS, (INTERP_ALONE < 3) ? INTERP_ALONE : 3);
+
+  localparam int                   INTERP_BITS   = rtr_csa_pkg::stored_bits(INTERP_MASKS, INTERP_VECTORS);
+  localparam rtr_csa_pkg::places_t INTERP_PLACES = rtr_csa_pkg::stored_places(INTERP_MASKS, INTERP_VECTORS);
+
+  logic [6:0]              sample_bits [0:4];
+  logic [2:0]              sample_codes [0:4][0:INTERP_DIGITS-1];
+  logic [INTERP_WIDTH-1:0] interp_rows [0:1][0:INTERP_ROWS-1];
+  logic [INTERP_WIDTH-1:0] interp_vectors [0:1][0:INTERP_VECTORS-1];
+  logic [INTERP_BITS-1:0]  interp_packed [0:1];
+  logic [INTERP_BITS-1:0]  interp_product_vectors_q [0:1];
+
+  // Sample digits
+  always_comb begin
+    for (int w = 0; w < 5; w++) begin
+      sample_bits[w] = {window_q[w], 1'b0};
+      for (int k = 0; k < INTERP_DIGITS; k++) begin
+        sample_codes[w][k] = rtr_csa_pkg::booth_code(sample_bits[w][2*k +: 3]);
+      end
+    end
+  end
+
+  // Rows, lane 0 from window_q[1..4] and lane 1 from window_q[0..3]
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      for (int k = 0; k < INTERP_DIGITS; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          interp_rows[j][4*k+p] = INTERP_WIDTH'(rtr_csa_pkg::booth_row(sample_codes[p+1-j][k], coef_q[8*p +: 8])) << (2*k);
+        end
+      end
+
+      for (int k = 1; k < INTERP_DIGITS; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          interp_rows[j][4*k+p][2*k-2] = sample_codes[p+1-j][k-1][2];
+        end
+      end
+
+      for (int p = 1; p < 4; p++) begin
+        interp_rows[j][4*INTERP_DIGITS+p-1]                    = '0;
+        interp_rows[j][4*INTERP_DIGITS+p-1][2*INTERP_DIGITS-2] = sample_codes[p+1-j][INTERP_DIGITS-1][2];
+      end
+
+      interp_rows[j][INTERP_ROWS-1]                    = INTERP_OFFSET;
+      interp_rows[j][INTERP_ROWS-1][2*INTERP_DIGITS-2] = sample_codes[1-j][INTERP_DIGITS-1][2];
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_interp_tree
+    rtr_csa_tree #(
+      .WIDTH   (INTERP_WIDTH),
+      .ROWS    (INTERP_ROWS),
+      .VECTORS (INTERP_VECTORS)
+    ) u_tree (
+      .rows    (interp_rows[j]),
+      .vectors (interp_vectors[j])
+    );
+  end
+
+  // Stored columns
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      interp_packed[j] = '0;
+      for (int v = 0; v < INTERP_VECTORS; v++) begin
+        for (int c = 0; c < INTERP_WIDTH; c++) begin
+          if (INTERP_MASKS[rtr_csa_pkg::MAX_WIDTH*v+c]) begin
+            interp_packed[j][int'(INTERP_PLACES[8*(rtr_csa_pkg::MAX_WIDTH*v+c) +: 8])] = interp_vectors[j][v][c];
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk_interp) begin
-    for (int i = 0; i < 4; i++) begin
-      interp_product_q[0][i] <= 14'($signed(coef_q[8*i +: 8])) * 14'(window_q[i+1]);
-      interp_product_q[1][i] <= 14'($signed(coef_q[8*i +: 8])) * 14'(window_q[i]);
-    end
+    interp_product_vectors_q <= interp_packed;
   end
 
   // ------------------------------------------------------------------------
   // Stage 3, interpolator sums
   // ------------------------------------------------------------------------
 
-  logic signed [15:0] interp_sum [0:1];
-  logic signed [11:0] interp_round [0:1];
-  logic signed [7:0]  y_q [0:1];
+  logic [INTERP_WIDTH-1:0] interp_stored [0:1][0:INTERP_VECTORS-1];
+  logic signed [15:0]      interp_sum [0:1];
+  logic signed [11:0]      interp_round [0:1];
+  logic signed [7:0]       y_q [0:1];
+
+  // Vectors from the stored columns
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      for (int v = 0; v < INTERP_VECTORS; v++) begin
+        interp_stored[j][v] = '0;
+        for (int c = 0; c < INTERP_WIDTH; c++) begin
+          if (INTERP_MASKS[rtr_csa_pkg::MAX_WIDTH*v+c]) begin
+            interp_stored[j][v][c] = interp_product_vectors_q[j][int'(INTERP_PLACES[8*(rtr_csa_pkg::MAX_WIDTH*v+c) +: 8])];
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      interp_sum[j] = 16'(interp_product_q[j][0]) + 16'(interp_product_q[j][1])
-                    + 16'(interp_product_q[j][2]) + 16'(interp_product_q[j][3]);
+      interp_sum[j] = '0;
+      for (int v = 0; v < INTERP_VECTORS; v++) begin
+        interp_sum[j] = interp_sum[j] + interp_stored[j][v];
+      end
       interp_round[j] = 12'((interp_sum[j] + 16'sd8) >>> 4);
     end
   end
@@ -256,11 +359,33 @@ module rtr_reader #(
   end
 
   // ------------------------------------------------------------------------
-  // Stage 4, equalizer products
+  // Stage 4, equalizer carry-save tree
   // ------------------------------------------------------------------------
 
-  logic signed [7:0]  symbol [0:1][0:EQ_TAPS-1];
-  logic signed [15:0] eq_product_q [0:1][0:EQ_TAPS-1];
+  // The Booth rows of all products of a lane (a tap digit times the symbol)
+  // are reduced together to four vectors, which is as far as the cycle
+  // reaches. The partial sum fits in 20 bits, so the sum of the vectors
+  // modulo 2^20 is the partial sum itself.
+  localparam int EQ_WIDTH   = 20;
+  localparam int EQ_DIGITS  = 4;
+  localparam int EQ_ROWS    = rtr_csa_pkg::booth_row_count(EQ_TAPS, EQ_DIGITS);
+  localparam int EQ_VECTORS = 4;
+
+  localparam logic [EQ_WIDTH-1:0] EQ_OFFSET = EQ_WIDTH'(rtr_csa_pkg::booth_offset(EQ_TAPS, EQ_DIGITS, EQ_WIDTH));
+
+  localparam rtr_csa_pkg::masks_t EQ_MASKS =
+      rtr_csa_pkg::tree_masks(rtr_csa_pkg::booth_masks(EQ_TAPS, EQ_DIGITS, EQ_WIDTH), EQ_ROWS, EQ_VECTORS, EQ_WIDTH);
+
+  localparam int                   EQ_BITS   = rtr_csa_pkg::stored_bits(EQ_MASKS, EQ_VECTORS);
+  localparam rtr_csa_pkg::places_t EQ_PLACES = rtr_csa_pkg::stored_places(EQ_MASKS, EQ_VECTORS);
+
+  logic signed [7:0]   symbol [0:1][0:EQ_TAPS-1];
+  logic [8:0]          tap_bits [0:EQ_TAPS-1];
+  logic [2:0]          tap_codes [0:EQ_TAPS-1][0:EQ_DIGITS-1];
+  logic [EQ_WIDTH-1:0] eq_rows [0:1][0:EQ_ROWS-1];
+  logic [EQ_WIDTH-1:0] eq_vectors [0:1][0:EQ_VECTORS-1];
+  logic [EQ_BITS-1:0]  eq_packed [0:1];
+  logic [EQ_BITS-1:0]  eq_product_vectors_q [0:1];
 
   always_comb begin
     symbol[0][0] = y_q[0];
@@ -280,25 +405,96 @@ module rtr_reader #(
     end
   end
 
-  always_ff @(posedge clk_equalizer) begin
-    for (int j = 0; j < 2; j++) begin
-      for (int i = 0; i < EQ_TAPS; i++) begin
-        eq_product_q[j][i] <= 16'(tap_q[i]) * 16'(symbol[j][i]);
+  // Tap digits
+  always_comb begin
+    for (int i = 0; i < EQ_TAPS; i++) begin
+      tap_bits[i] = {tap_q[i], 1'b0};
+      for (int k = 0; k < EQ_DIGITS; k++) begin
+        tap_codes[i][k] = rtr_csa_pkg::booth_code(tap_bits[i][2*k +: 3]);
       end
     end
+  end
+
+  // Rows
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      for (int k = 0; k < EQ_DIGITS; k++) begin
+        for (int i = 0; i < EQ_TAPS; i++) begin
+          eq_rows[j][EQ_TAPS*k+i] = EQ_WIDTH'(rtr_csa_pkg::booth_row(tap_codes[i][k], symbol[j][i])) << (2*k);
+        end
+      end
+
+      for (int k = 1; k < EQ_DIGITS; k++) begin
+        for (int i = 0; i < EQ_TAPS; i++) begin
+          eq_rows[j][EQ_TAPS*k+i][2*k-2] = tap_codes[i][k-1][2];
+        end
+      end
+
+      for (int i = 1; i < EQ_TAPS; i++) begin
+        eq_rows[j][EQ_TAPS*EQ_DIGITS+i-1]                = '0;
+        eq_rows[j][EQ_TAPS*EQ_DIGITS+i-1][2*EQ_DIGITS-2] = tap_codes[i][EQ_DIGITS-1][2];
+      end
+
+      eq_rows[j][EQ_ROWS-1]                = EQ_OFFSET;
+      eq_rows[j][EQ_ROWS-1][2*EQ_DIGITS-2] = tap_codes[0][EQ_DIGITS-1][2];
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_eq_tree
+    rtr_csa_tree #(
+      .WIDTH   (EQ_WIDTH),
+      .ROWS    (EQ_ROWS),
+      .VECTORS (EQ_VECTORS)
+    ) u_tree (
+      .rows    (eq_rows[j]),
+      .vectors (eq_vectors[j])
+    );
+  end
+
+  // Stored columns
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      eq_packed[j] = '0;
+      for (int v = 0; v < EQ_VECTORS; v++) begin
+        for (int c = 0; c < EQ_WIDTH; c++) begin
+          if (EQ_MASKS[rtr_csa_pkg::MAX_WIDTH*v+c]) begin
+            eq_packed[j][int'(EQ_PLACES[8*(rtr_csa_pkg::MAX_WIDTH*v+c) +: 8])] = eq_vectors[j][v][c];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_equalizer) begin
+    eq_product_vectors_q <= eq_packed;
   end
 
   // ------------------------------------------------------------------------
   // Stage 5, partial sums
   // ------------------------------------------------------------------------
 
-  logic signed [19:0] partial [0:1];
+  logic [EQ_WIDTH-1:0] eq_stored [0:1][0:EQ_VECTORS-1];
+  logic [EQ_WIDTH-1:0] partial [0:1];
+
+  // Vectors from the stored columns
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      for (int v = 0; v < EQ_VECTORS; v++) begin
+        eq_stored[j][v] = '0;
+        for (int c = 0; c < EQ_WIDTH; c++) begin
+          if (EQ_MASKS[rtr_csa_pkg::MAX_WIDTH*v+c]) begin
+            eq_stored[j][v][c] = eq_product_vectors_q[j][int'(EQ_PLACES[8*(rtr_csa_pkg::MAX_WIDTH*v+c) +: 8])];
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      partial[j] = 20'sd0;
-      for (int i = 0; i < EQ_TAPS; i++) begin
-        partial[j] = partial[j] + 20'(eq_product_q[j][i]);
+      partial[j] = '0;
+      for (int v = 0; v < EQ_VECTORS; v++) begin
+        partial[j] = partial[j] + eq_stored[j][v];
       end
     end
   end
