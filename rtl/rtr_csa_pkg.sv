@@ -102,8 +102,8 @@ package rtr_csa_pkg;
   // Bits that each vector at the end of the tree can hold. This follows the
   // grouping of rtr_csa_tree exactly.
   function automatic masks_t tree_masks(input masks_t start, input int rows, input int vectors, input int width);
-    masks_t masks;
-    masks_t next;
+    masks_t               masks;
+    masks_t               next;
     logic [MAX_WIDTH-1:0] first;
     logic [MAX_WIDTH-1:0] second;
     logic [MAX_WIDTH-1:0] third;

@@ -187,13 +187,13 @@ module rtr_reader #(
   // ------------------------------------------------------------------------
 
   // The Booth rows of the four products of a lane (a sample digit times the
-  // coefficient) are reduced together to three vectors, and only the columns
+  // coefficient) are reduced together to four vectors, and only the columns
   // that a vector can reach are stored. Their sum modulo 2^16 is the sum of
   // the products.
   localparam int INTERP_WIDTH   = 16;
   localparam int INTERP_DIGITS  = 3;
   localparam int INTERP_ROWS    = rtr_csa_pkg::booth_row_count(4, INTERP_DIGITS);
-  localparam int INTERP_VECTORS = 3;
+  localparam int INTERP_VECTORS = 4;
 
   localparam logic [INTERP_WIDTH-1:0] INTERP_OFFSET = INTERP_WIDTH'(rtr_csa_pkg::booth_offset(4, INTERP_DIGITS, INTERP_WIDTH));
 
@@ -324,14 +324,30 @@ module rtr_reader #(
   // Tap registers
   // ------------------------------------------------------------------------
 
-  logic signed [7:0] tap_q [0:EQ_TAPS-1];
+  // Each tap is stored as the codes of its four Booth digits, which keeps
+  // the recoding out of stage 4. Digit k takes bits 3k+2:3k (negate, double,
+  // single). The taps only change on a set load.
+  localparam int EQ_DIGITS = 4;
+
+  logic [8:0]             tap_bits [0:EQ_TAPS-1];
+  logic [3*EQ_DIGITS-1:0] tap_codes [0:EQ_TAPS-1];
+  logic [3*EQ_DIGITS-1:0] tap_q [0:EQ_TAPS-1];
+
+  always_comb begin
+    for (int i = 0; i < EQ_TAPS; i++) begin
+      tap_bits[i] = {tap_word[8*i +: 8], 1'b0};
+      for (int k = 0; k < EQ_DIGITS; k++) begin
+        tap_codes[i][3*k +: 3] = rtr_csa_pkg::booth_code(tap_bits[i][2*k +: 3]);
+      end
+    end
+  end
 
   always_ff @(posedge clk_taps) begin
     for (int i = 0; i < EQ_TAPS; i++) begin
       if (rst) begin
-        tap_q[i] <= 8'sd0;
+        tap_q[i] <= '0;
       end else begin
-        tap_q[i] <= tap_word[8*i +: 8];
+        tap_q[i] <= tap_codes[i];
       end
     end
   end
@@ -367,7 +383,6 @@ module rtr_reader #(
   // reaches. The partial sum fits in 20 bits, so the sum of the vectors
   // modulo 2^20 is the partial sum itself.
   localparam int EQ_WIDTH   = 20;
-  localparam int EQ_DIGITS  = 4;
   localparam int EQ_ROWS    = rtr_csa_pkg::booth_row_count(EQ_TAPS, EQ_DIGITS);
   localparam int EQ_VECTORS = 4;
 
@@ -380,8 +395,6 @@ module rtr_reader #(
   localparam rtr_csa_pkg::places_t EQ_PLACES = rtr_csa_pkg::stored_places(EQ_MASKS, EQ_VECTORS);
 
   logic signed [7:0]   symbol [0:1][0:EQ_TAPS-1];
-  logic [8:0]          tap_bits [0:EQ_TAPS-1];
-  logic [2:0]          tap_codes [0:EQ_TAPS-1][0:EQ_DIGITS-1];
   logic [EQ_WIDTH-1:0] eq_rows [0:1][0:EQ_ROWS-1];
   logic [EQ_WIDTH-1:0] eq_vectors [0:1][0:EQ_VECTORS-1];
   logic [EQ_BITS-1:0]  eq_packed [0:1];
@@ -405,38 +418,28 @@ module rtr_reader #(
     end
   end
 
-  // Tap digits
-  always_comb begin
-    for (int i = 0; i < EQ_TAPS; i++) begin
-      tap_bits[i] = {tap_q[i], 1'b0};
-      for (int k = 0; k < EQ_DIGITS; k++) begin
-        tap_codes[i][k] = rtr_csa_pkg::booth_code(tap_bits[i][2*k +: 3]);
-      end
-    end
-  end
-
   // Rows
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       for (int k = 0; k < EQ_DIGITS; k++) begin
         for (int i = 0; i < EQ_TAPS; i++) begin
-          eq_rows[j][EQ_TAPS*k+i] = EQ_WIDTH'(rtr_csa_pkg::booth_row(tap_codes[i][k], symbol[j][i])) << (2*k);
+          eq_rows[j][EQ_TAPS*k+i] = EQ_WIDTH'(rtr_csa_pkg::booth_row(tap_q[i][3*k +: 3], symbol[j][i])) << (2*k);
         end
       end
 
       for (int k = 1; k < EQ_DIGITS; k++) begin
         for (int i = 0; i < EQ_TAPS; i++) begin
-          eq_rows[j][EQ_TAPS*k+i][2*k-2] = tap_codes[i][k-1][2];
+          eq_rows[j][EQ_TAPS*k+i][2*k-2] = tap_q[i][3*k-1];
         end
       end
 
       for (int i = 1; i < EQ_TAPS; i++) begin
         eq_rows[j][EQ_TAPS*EQ_DIGITS+i-1]                = '0;
-        eq_rows[j][EQ_TAPS*EQ_DIGITS+i-1][2*EQ_DIGITS-2] = tap_codes[i][EQ_DIGITS-1][2];
+        eq_rows[j][EQ_TAPS*EQ_DIGITS+i-1][2*EQ_DIGITS-2] = tap_q[i][3*EQ_DIGITS-1];
       end
 
       eq_rows[j][EQ_ROWS-1]                = EQ_OFFSET;
-      eq_rows[j][EQ_ROWS-1][2*EQ_DIGITS-2] = tap_codes[0][EQ_DIGITS-1][2];
+      eq_rows[j][EQ_ROWS-1][2*EQ_DIGITS-2] = tap_q[0][3*EQ_DIGITS-1];
     end
   end
 
