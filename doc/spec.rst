@@ -82,10 +82,12 @@ Stage  Registers                   Logic in the cycle before
 =====  ==========================  ============================================
 0      ADC input, read gate        port to flop
 1      window, coefficients        position, window select, table lookup
-2      interpolator products       4 taps x 2 lanes x 2 readers, 6x8
-3      interpolator sums y         4-term sum, round, saturate
-4      equalizer products          2 x T per lane and reader, 8x8
-5      reader partial sums P_r     T-term sums
+2      interpolator vectors        partial products of the 4 taps of a lane,
+                                   reduced in carry-save form to 4 vectors
+3      interpolator sums y         sum of the vectors, round, saturate
+4      equalizer vectors           partial products of the T taps of a lane,
+                                   reduced in carry-save form to 4 vectors
+5      reader partial sums P_r     sum of the vectors
 6      joint z, partials p_r       sum, round, saturate, isolation of reader B
 7      outputs, detector terms     slicer, Mueller-Muller products, sd_* ports
 8      timing errors TE, SE        sums over the cycle's valid symbols
@@ -94,10 +96,19 @@ Stage  Registers                   Logic in the cycle before
 11     window, coefficients        the stage-1 registers of a later pair
 =====  ==========================  ============================================
 
+The products of stages 2 and 4 are not registered as products. Each lane's
+radix-4 Booth rows (the samples recoded in the interpolator, the taps in the
+equalizer) are reduced by full adders to four vectors, with no
+carry-propagate adder before the register, and the next stage adds the
+vectors once. Only the columns that a vector can reach are stored. The tap
+registers hold each tap as its four Booth digit codes, recoded when a set
+loads, so the stage-4 rows need no recoding in the cycle. The store keeps
+the taps as written.
+
 The outputs of the pair that was in the ADC input register in cycle c are at
 the ``sd_*`` ports during cycle c + 7. The loop latency is the number of
 cycles from a sample's cycle in the ADC input register to the first cycle in
-which the interpolator product registers hold products made with a
+which the interpolator vector registers hold partial products made with a
 coefficient set that depends on it. It is 12 cycles plus the window's
 look-back (section 4.3), at most 3 cycles, so the worst case is 15 against
 the limit of 16.
