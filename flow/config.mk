@@ -61,8 +61,12 @@ export SCAN_CHAIN_MAP         = $(PROJECT_DIR)/build/$(DESIGN_NAME)/scan/chains.
 # Clock tree
 # ------------------------------------------------------------------------------
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
-export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                                -root_buf BUFx16f_ASAP7_75t_L -max_slew 40 -max_skew 25
+
+# Small buffers and a 55 ps slew aim below every gate, against sign-off's
+# 60 ps at TT on clock pins: the tree draws a fifth less than with BUFx12f
+# and BUFx16f at 40 ps (run r20), for a skew of about 33 ps at SS.
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+                                -root_buf BUFx8_ASAP7_75t_L -max_slew 55 -max_skew 25
 
 # Timing is repaired in the hook, once the constraints see the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -7,6 +7,63 @@
 set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
+# Clock gates at the centre of their sinks
+# ------------------------------------------------------------------------------
+# The placer puts a gate near its enable logic, so the tree below it starts
+# with a long wire and a large buffer. Each gate is moved to the centre of the
+# sinks on its output, leaf gates first so that a root gate then sees where
+# its leaf gates went. The store gate drives SRAMs only and stays.
+set block [ord::get_db_block]
+
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks [$iterm getInst] }
+    }
+    return $sinks
+}
+
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[is_gate $inst]} { lappend gates $inst }
+}
+set leaf_gates {}
+set root_gates {}
+foreach gate $gates {
+    set feeds_gate 0
+    set feeds_macro 0
+    foreach sink [gate_sinks $gate] {
+        if {[is_gate $sink]} { set feeds_gate 1 }
+        if {[[$sink getMaster] isBlock]} { set feeds_macro 1 }
+    }
+    if {$feeds_macro} continue
+    if {$feeds_gate} { lappend root_gates $gate } else { lappend leaf_gates $gate }
+}
+
+set moved 0
+foreach gate [concat $leaf_gates $root_gates] {
+    set sinks [gate_sinks $gate]
+    if {[llength $sinks] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        set box [$sink getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set box [$gate getBBox]
+    $gate setLocation [expr {$sum_x / [llength $sinks] - [$box getDX] / 2}] \
+                      [expr {$sum_y / [llength $sinks] - [$box getDY] / 2}]
+    incr moved
+}
+detailed_placement
+puts "Clock tree: $moved clock gates moved to the centre of their sinks"
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
@@ -40,7 +97,6 @@ proc hold_back_registers {net} {
     return $held
 }
 
-set block [ord::get_db_block]
 set loop_gate [$block findInst u_clocks.u_gate_loop.u_icg]
 set ::branches [dict create \
     always_on [hold_back_registers [$block findNet clk_core]] \
