@@ -1,5 +1,5 @@
 # ==============================================================================
-# global_route_post.tcl         scan_en tree repair after global routing
+# global_route_post.tcl         scan_en, port buffers, threshold recovery
 # ==============================================================================
 
 # Both modes hold scan_en constant, so the flow's design repair passes over the
@@ -12,9 +12,41 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
+# Timing repair can take out the buffer of an input with few loads, such as
+# core_rst_n, while sign-off wants a buffer at every port that switches.
+# Such an input gets one again. The scan_en tree starts with inverters,
+# which serve as well.
+set block [ord::get_db_block]
+set added 0
+foreach port [get_ports -quiet * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {clk_core clk_cfg}} continue
+    set net [[$block findBTerm $name] getNet]
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        if {![string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+    }
+    if {$unbuffered} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+            -buffer_name port_buffer_$added -net_name port_net_$added
+        puts "Port buffer: $name had none"
+        incr added
+    }
+}
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] threshold_recovery.tcl]
+repair_timing -hold -hold_margin 15
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -13,7 +13,7 @@ FINAL_GDS     := $(RESULTS)/6_final.gds
 PLACE_INPUTS  += flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_unused.tcl flow/spare_cells.tcl
 
 CTS_INPUTS    := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC_FILES)
-GRT_INPUTS    := flow/config.mk flow/global_route.tcl flow/global_route_post.tcl
+GRT_INPUTS    := flow/config.mk flow/global_route.tcl flow/global_route_post.tcl flow/threshold_recovery.tcl
 ROUTE_INPUTS  := flow/config.mk
 FINAL_INPUTS  := flow/config.mk flow/final_report.tcl
 
