@@ -26,3 +26,15 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.376]
+
+# --------------------------------------------------------------------------
+# Cell power
+# --------------------------------------------------------------------------
+# The 1.2 GHz grade draws no more standard-cell power than the 1.1 GHz grade
+# of release 2.2 in the same sign-off check: 33.2576 mW less 25.0312 mW of
+# SRAM estimate in the recording run of run r18. The SRAMs stay out, so
+# their estimate enters neither side.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.226
