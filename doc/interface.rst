@@ -87,8 +87,65 @@ given in the Recanati-TR specification, sections 3 to 7.
 ``fmt_select`` is a pulse that loads the set {``fmt_head``, ``fmt_zone``}
 (Recanati-TR specification, section 8.2). ``fmt_single`` must be valid with
 ``fmt_select`` and with the rising edge of ``fmt_read_gate``. The reader mode
-is sampled when read gate rises and held until the next read starts. Read gate
-must stay low for at least 12 cycles between two reads.
+is sampled when read gate rises and held until the next read starts. It
+changes at the edge that ends the read start cycle c0 (section 3.4), and
+held_single (STATUS bit 4) shows it from cycle c1 on. A change of
+``fmt_single`` during a read has no effect. Read gate must stay low for at
+least 12 cycles between two reads, and firmware must keep this gap in every
+case, with or without a change of the reader mode.
+
+2.1 Reads closer than 12 cycles
+-------------------------------
+
+The block does not check the gap between reads. This section gives what it
+does with a shorter gap, so that such a fault of the formatter can be
+recognized at the ports. It is not a mode of operation. Here g is the number
+of cycles with rg = 0 between two reads, cN is the last cycle of the first
+read and c0 = cN + g + 1 is the start cycle of the second.
+
+The second read runs in its own mode from the edge that ends its c0, and its
+valid outputs, from EQ_TAPS + 13 cycles after its first pair on, are those of
+a read in that mode. The mode changes at that edge for every stage at once,
+so the pairs of the first read that are still in the pipeline are carried on
+in the mode of the second read. Every valid symbol of the first read still
+reaches the ports 7 cycles after its pair, with ``sd_valid`` set. The joint
+sum of the last 4 - g pairs of the first read and the skew update of its last
+7 - g pairs are made in the new mode, with the results given in the following
+table. All earlier pairs are handled in the mode of the first read.
+
+=====================  ================================  ===========================================
+Pairs of the first     Dual read, then single-reader     Single-reader read, then dual read
+read                   read
+=====================  ================================  ===========================================
+last 4 - g, for g of   Summed without reader B (b = 0).  Summed with reader B. Reader B's pipeline
+1 to 3 (outputs from                                     takes its last step at the edge that ends
+c0 + 3 to cN + 7)                                        c0 of the first read and its next at the
+                                                         edge that ends c1 of the second. Its
+                                                         partial sums for these pairs therefore come
+                                                         from its samples up to the first pair of
+                                                         the first read, and not from the rest of
+                                                         that read. These samples and decisions are
+                                                         those of neither mode.
+last 7 - g, for g of   sk_A and sk_B hold, as in         sk_A and sk_B move by reader timing errors
+1 to 6                 single-reader mode.               that are not defined, because the detector
+                                                         holds its reader terms in single-reader
+                                                         mode. Their sum is kept.
+=====================  ================================  ===========================================
+
+State of the first read also reaches the second, whatever the two modes are.
+The read start clears lock, the window count and the error sum at the edge
+that ends c0, but the valid cycles of the last 7 - g pairs of the first read
+are then counted, with their error sums, in the first lock window of the
+second read. The proportional term of the last 8 - g pairs moves the NCO of
+the second read at the edges that end c1 to c(8 - g). The integrator takes
+every pair of the first read, as with any gap, since a read start does not
+reset it.
+
+With a gap of 8 cycles or more nothing of the first read reaches the second,
+and the two reads behave as with the gap of 12 cycles. After a short gap
+before a dual read, a set load sets sk_A, sk_B and the integrator from the
+priors again, and the next read start clears the NCO, the lock state and the
+detector history.
 
 3 Register port
 ===============
@@ -382,4 +439,7 @@ Release  Change
 2.2      STATUS bit 7 (unlocked_read) and LOOP_CTRL bit 12 (skew_hold),
          section 3.4. Firmware writes every bit outside the listed fields
          as 0 (section 3.2). No port, clock or other register changes.
+3.0      Section 2.1 gives what the block does when read gate is low for
+         fewer than 12 cycles between two reads. The function, ports,
+         clocks and registers are those of release 2.2.
 =======  ==================================================================

@@ -128,10 +128,11 @@ output depends on a sample from before the read.
 held_single is 0 (dual) after core reset and keeps its value after read gate
 falls, until the next read start. Read gate must stay low for at least 12
 cycles between two reads, so that the pairs of one read have left the loop
-filter before the next read starts and changes the mode. Outside read cycles
-and their drain (section 10.2), the ADC input register, the sample history
-and the pipeline data registers hold. The fill time keeps this from every
-valid output.
+filter before the next read starts and changes the mode. What the block does
+after a shorter gap is given in the Recanati-TR interface specification,
+section 2.1. Outside read cycles and their drain (section 10.2), the ADC
+input register, the sample history and the pipeline data registers hold. The
+fill time keeps this from every valid output.
 
 3.3 Lane validity
 -----------------
