@@ -60,6 +60,16 @@ files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_tb.sv",
 plusargs = ["+test=idle", "+test=single", "+test=saturation", "+test=core_reset", "+test=cfg_reset", "+test=lock_loss"]
 
 # --------------------------------------------------------------------------
+# Reader mode cases
+# --------------------------------------------------------------------------
+# Skew hold across reader modes and reads closer than the minimum gap. As
+# with the gate checks, sign-off runs it for coverage and mutants only.
+[[extra_bench]]
+top = "recanati_tr_mode_tb"
+files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_mode_tb.sv"]
+plusargs = ["+test=single_hold", "+test=mode_hold", "+test=close_single", "+test=close_dual"]
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 # The full-load window of the workload run, after the fill time.
