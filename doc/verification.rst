@@ -469,3 +469,149 @@ The survivors of the main bench alone are those of release 2.1: the stuck
 ``prior_sum[3]`` and the inverted reset value of ``sym3_q`` (section 2),
 and two clock gating mutants that the gate bench catches (reader B's NCO
 gate start term and the drain count's enable term).
+
+8 Release 3.0, reader mode bench
+================================
+
+The model and every bench file of release 2.2 are locked in release 3.0, so
+new cases go into benches of their own beside them. The reader mode bench
+(``recanati_tr_mode_tb``) instantiates the design and the reference model as
+the main bench does, with its own clocks, register port process and port
+comparison, and draws its samples from the bench's readback package. It does
+not reach inside the design. It is listed as an extra bench in the sign-off
+configuration, so it counts for coverage and mutants except at a release.
+Its runs are given in the following table. They leave eight of the twelve
+runs that a bench may have for later cases.
+
+============  ====================================================================
+Run           Cases
+============  ====================================================================
+single_hold   skew_hold set and clear in single-reader reads, with lock 0 and 1,
+              each after a dual read that ended 3 and 12 cycles before; skew_hold
+              and ``fmt_single`` written in mid-read; set loads against the hold,
+              with lock 0 and 1, in a read and in idle; a core reset in a
+              single-reader read with skew_hold set
+mode_hold     skew_hold across changes of reader mode with the gap of 12 cycles:
+              dual, single and dual reads without lock; a single read between two
+              locked dual reads, with the single read's lock shown in c0 of the
+              next; the hold cleared before a single and a dual read
+close_single  a dual read, then a single-reader read after gaps of 1 to 3 cycles
+              with flat samples, and of 1 to 12 cycles with channel samples
+close_dual    a single-reader read, then a dual read after gaps of 1 to 3 cycles
+              with flat samples, and of 4 to 12 cycles with channel samples
+============  ====================================================================
+
+Every output is compared with the reference model in every cycle, as in the
+main bench, with two exceptions that follow the Recanati-TR interface
+specification, section 2.1. There the model takes reader B's samples of a
+single-reader read and forms the skew loops' reader terms afresh, and the
+design does neither. After a single-reader read with a gap of 1 to 3 cycles,
+the lanes of the last 4 - g pairs are judged against the bench's own values.
+After a gap of 4 to 6 cycles, ``sd_sample`` and ``sd_decision`` from c0 + 20
+of the dual read on and the SKEW and STATUS reads after it are not compared
+with the reference. The skews are then judged by their sum, STATUS by lock,
+held_single and rg, and ``sd_valid`` and ``sd_lock`` are still compared in
+every cycle. The next set load ends the exception. Dual reads followed by
+single-reader reads agree with the model at every gap, and are compared in
+full.
+
+The flat samples make the stale partial sums of reader B visible. Reader A's
+samples are 3 and reader B's are 5 up to c0 of the single-reader read and -6
+from the next cycle on. With tap 0 at 16 and all other taps 0, z equals the
+sum of the two readers' samples in dual mode and reader A's sample alone in
+single-reader mode, whatever the interpolator phase. Every z then lies
+between -15 and 15, so every decision and timing error is 0 and the loops
+and the lock do not depend on the samples. The last 4 - g pairs must read 8
+(reader B's 5 held since that c0) and the earlier ones 3. The reference gives
+-3 for those pairs, and the bench checks that it differs in exactly those
+2(4 - g) lanes, so the case cannot pass on a value that both happen to give.
+The same samples check the dual-to-single case, in which the last 4 - g pairs
+read 3 and the earlier ones 8.
+
+In single-reader mode the detector holds its reader terms and TE_A and TE_B.
+A gap of 7 cycles or more after a dual read leaves them at 0, and a skew loop
+that ran in single-reader mode would then add 0. The hold of single-reader
+mode therefore shows at the ports only when the single read starts at most 6
+cycles after a dual read's last pair, while that read's last timing errors
+are still held. The single_hold run reads after a gap of 3 cycles for that
+reason. The reads after a gap of 12 cycles judge the design only through
+their dual reads and the set loads.
+
+Before the cases were written, the design and the model were compared cycle
+by cycle on two reads with gaps of 1 to 12 cycles in both directions, with
+channel samples. Dual to single, they agreed at every gap. Single to dual,
+the samples parted from c0 + 3 of the dual read at gaps of 1 to 3 cycles,
+and the skews parted at gaps of 4 and 5. At a gap of 6 the skews happened to
+agree, and from 7 cycles on the two agreed in every cycle.
+
+Each case was seen to fail on a copy of the RTL with one planted fault, at
+909 ps. The faults and the steps that failed are given in the following
+table.
+
+===============================================  =================================================  =================================
+Planted fault                                    Failing steps                                      Seen as
+===============================================  =================================================  =================================
+a set load is blocked in single-reader mode      single_hold, set load in a single read             ``sd_sample`` against the
+while skew_hold = 1 and lock = 0                                                                    reference, 193 failures
+the single-reader hold is lifted once lock = 1   single_hold, skew_hold 1 and lock 1 after a gap    ``sd_sample``, 172 failures
+with skew_hold set                               of 3
+the skew loops also run in single-reader mode    single_hold, skew_hold 0 after a gap of 3, and     ``sd_sample``
+                                                 skew_hold 1 with lock 1; close_single, gaps 1, 2
+                                                 and 4
+the reader mode follows ``fmt_single`` in every  single_hold, skew_hold and ``fmt_single``          ``sd_sample``, 341 failures
+read cycle                                       written in mid-read
+a core reset leaves skew_hold set                single_hold, core reset in a single read           LOOP_CTRL reads 0x1331
+skew_hold has no effect                          mode_hold, reads without lock and the single read  ``sd_sample``
+                                                 between locked reads; single_hold, every read
+                                                 with skew_hold 1
+skew_hold cannot be cleared                      mode_hold, hold cleared; single_hold, every read   ``sd_sample``
+                                                 with skew_hold 0
+the reader mode changes one edge late            close_single and close_dual, flat samples, gaps    lane 0 reads 8 for 3, and 3
+                                                 1 to 3; close_single, gaps 1, 2 and 4;             for 8
+                                                 single_hold, reads after a gap of 3
+reader B's root gate ignores the reader mode     close_dual, flat samples, gaps 1 to 3              lane 0 reads -3 for 8
+the lock window is cleared one edge after the    close_single, gaps 1 to 6 and flat; close_dual,    ``sd_lock`` one cycle late
+read start                                       gaps 1 to 6
+the proportional term is cleared at a read       close_single, gaps 1 and 3 to 7                    ``sd_sample``
+start
+===============================================  =================================================  =================================
+
+The results of ``signoff run --only lock,design,bench,coverage,mutants`` on
+the head with the reader mode bench are given in the following table. At both
+grades the survivors of all benches are the stuck ``prior_sum[3]`` and the
+inverted reset value of ``sym3_q`` (section 2).
+
+=========================================  ==================  ==================
+Figure                                     1.1 GHz grade       1.2 GHz grade
+=========================================  ==================  ==================
+main bench runs                            12 of 12 pass       12 of 12 pass
+reader mode bench runs                     4 of 4 pass         4 of 4 pass
+line coverage                              490 of 490, 100.0%  490 of 490, 100.0%
+branch coverage                            181 of 181, 100.0%  181 of 181, 100.0%
+mutants, all, with the extra benches       29 of 30            29 of 30
+mutants, control, with the extra benches   19 of 20            19 of 20
+mutants, all, main bench alone             29 of 30            29 of 30
+mutants, control, main bench alone         17 of 20            17 of 20
+=========================================  ==================  ==================
+
+The reader mode bench catches no mutant of the default draw that the other
+two miss. In the draw of seed 2 (1.1 GHz grade), the detector's ``dual``
+stuck at 1 survives every bench. It lets the reader terms run in
+single-reader mode, which changes only the skews after a single-reader read
+with a gap of 6 cycles or less, where section 2.1 of the interface
+specification leaves their movement undefined.
+
+The four runs take about 0.3 s together in the simulator of sign-off. They
+also pass in the team simulator in four states on the RTL and on the
+synthesized netlist at both clock periods. The sign-off command runs the
+extra bench on the RTL only and not on the final netlist. Its close reads
+depend on the clock gates of reader B and of the detector's reader terms,
+so they belong with the gate-level runs.
+
+What the bench does not hold is what the interface leaves undefined: the
+skews after a single-reader read with a gap of 1 to 6 cycles, and the
+samples with channel data at gaps of 1 to 3 cycles, where the flat samples
+stand in. With flat samples the loops see no timing error, so the skew side
+of those gaps is judged only with channel samples. The steps with gaps of 8
+to 12 cycles were compared with the reference in every cycle, but no planted
+fault changed them.
