@@ -37,3 +37,5 @@ r18,08be453,change sign-off,12,20571,2942,16.9,0.0,11.8,0,0,recording runs of th
 r18,3e5fdbf,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,recording run of the released layout; SIGNOFF PASS of both change configurations (30 passed; record written) and every own check
 r18,7028d10,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,release 2.2; make signoff with the release bars from a clean checkout; SIGNOFF PASS of base and change at both grades (record 24 of 24) and every own check; DRC draws 0 to 10 on the same layout checked all 16 windows of changed metal
 r19,d1d686a,routed (reference of release 3.0),12,20648,2952,22.2,0.0,8.4,0,na,folded RTL unchanged through the release flow; power TT 9.066 mW at 833 ps and 8.312 mW at 909 ps (10.188 and 9.342 with delays); trial stage WNS 9.8 ps; hold at FF below +10 ps on fmt_head into u_store.set_q; router 0 violations; sign-off DRC not run
+r20,a9f57b2,trial stage (reader form F5 of six),12,20084,na,12.1,0.0,na,0,na,six carry-save forms of the reader after clock tree and global route at 833 ps; F5 kept (four vectors in both stages, Booth-coded taps); trial-stage full load 7.975 mW against the reference's 8.725
+r20,a9f57b2,routed (F5 with clock tree and threshold recovery),12,20091,na,15.3,0.0,12.8,0,na,power TT 7.855 mW at 833 ps (9.005 with delays); SLVT 18.5%; clock tree 1.511 mW; sign-off slack electrical and clocks passed; router 0 violations; sign-off DRC not run
