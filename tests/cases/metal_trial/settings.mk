@@ -2,5 +2,5 @@
 # settings.mk                   Trial metal-only change: lock acquisitions
 # ==============================================================================
 
-ECO_RUN          := r15
+ECO_RUN          := r21
 
