@@ -36,16 +36,25 @@ in six control islands and added, removed, moved or resized no cell
 **The head is not a release.** Release 3.0 is an all-layer revision that
 brings the 1.2 GHz grade's full-load standard-cell power down to the 1.1
 GHz grade's figure of release 2.2 (at most 8.416 mW at 833 ps, against
-9.180 mW in run r18). As its first step the patches of the acquisition
-change are folded into `rtl/`, `model/` and `tb/` exactly, and the change
-set has left the head. The design lists needed no change, because the
-patch of the design lists only pointed them at the patched copy. `make` at
-the head therefore builds a new layout of the folded RTL, which has not
-been signed off; its power breakdown and the RTL changes for power follow.
-The trial metal-only change set in `tests/cases/metal_trial` was
-written on the RTL of release 2.1 and no longer applies to the folded RTL,
-so it is written again on the release 3.0 base. The figures below are those
-of release 2.2. There is no pending list.
+9.180 mW in run r18). The acquisition change is folded into `rtl/`,
+`model/` and `tb/` exactly, and its change set has left the head. The
+folded RTL, unchanged, was routed as the reference of the revision, with a
+power breakdown by unit and class ([runs/r19_reference.rst](runs/r19_reference.rst):
+9.066 mW at 833 ps, 10.188 mW with the layout's delays). The reader now
+holds carry-save vectors in place of its 992 product registers, the clock
+tree takes small buffers below gates placed at the centre of their sinks,
+and a threshold recovery step after global routing takes SLVT back down
+([runs/r20_power_trials.rst](runs/r20_power_trials.rst)). The last layout
+of run r20 draws 7.855 mW at 833 ps (9.005 mW with delays), with SLVT at
+18.5%, setup +15.3 ps at SS, hold +12.8 ps at FF and a single-reader ratio
+of 59.9%. It has not been through the whole sign-off, and skew integrator
+A reads 2.3 ps under its floor (run r18 less 4 ps). A reader mode bench
+beside the locked ones holds skew_hold in single-reader mode and the
+behaviour of reads closer than the 12-cycle gap
+([doc/interface.rst](doc/interface.rst), section 2.1). The reader rests on
+the bench alone, because its equivalence with release 2.2's reader was not
+proven. The figures in the table below are those of release 2.2. There is
+no pending list.
 
 Release 2.2 is rebuilt from its own commit: `git checkout 7028d10`, then
 `make` builds release 2.1 in `build/recanati_tr`, stops unless its DEF and
@@ -119,6 +128,8 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 | `make signoff-grade GRADE=1100` | the sign-off run and own checks of one grade (1100 or 1200) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and the placed timing report |
 | `make power GRADE=1100` | standard-cell power of the bench's workload, single and idle windows on the routed layout at the grade's period (1200 by default), and the check of its ratios, with the power by unit and clock subtree and by unit and class |
+| `make trial_report GRADE=1100` | worst setup slack by endpoint group after the clock tree and global routing, at SS with the grade's constraints, to judge a trial against the reference at the same stage |
+| `make pin_check` | the pin, position and supply tables generated from the built LEF against the committed ones; `make pin_check_case` shows it failing on a moved pin |
 | `make power_grt GRADE=1100` | the same power after the clock tree and global routing, with placement estimates for the parasitics, to compare a trial with the reference at the same stage |
 | `make power_timed GRADE=1100` | the same windows simulated on the routed netlist with the layout's delays at TT from an SDF, so that glitches are counted, beside the zero-delay power |
 | `scripts/run_bench.sh [--team] [--top BENCH] [RUN..]` | testbench runs in Verilator, or in the team simulator with `--team`, of the main bench or of the extra bench that `--top` names |
