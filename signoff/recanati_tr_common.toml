@@ -62,12 +62,13 @@ plusargs = ["+test=idle", "+test=single", "+test=saturation", "+test=core_reset"
 # --------------------------------------------------------------------------
 # Reader mode cases
 # --------------------------------------------------------------------------
-# Skew hold across reader modes and reads closer than the minimum gap. As
-# with the gate checks, sign-off runs it for coverage and mutants only.
+# Skew hold across reader modes, reads closer than the minimum gap and taps
+# over the full 8-bit range. As with the gate checks, sign-off runs it for
+# coverage and mutants only.
 [[extra_bench]]
 top = "recanati_tr_mode_tb"
 files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_mode_tb.sv"]
-plusargs = ["+test=single_hold", "+test=mode_hold", "+test=close_single", "+test=close_dual"]
+plusargs = ["+test=single_hold", "+test=mode_hold", "+test=close_single", "+test=close_dual", "+test=tap_range"]
 
 # --------------------------------------------------------------------------
 # Power

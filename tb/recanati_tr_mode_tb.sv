@@ -1045,6 +1045,131 @@ module recanati_tr_mode_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Run: tap_range, taps over the full 8-bit range
+  // ------------------------------------------------------------------------
+
+  localparam int          SET_CODES   = 300;
+  localparam int          SET_RANDOM  = 320;
+  localparam int          CODE_SETS   = 8;
+  localparam int          RANDOM_SETS = 8;
+  localparam int unsigned TAP_SEED    = 32'h2b8e_51c3;
+  localparam int          RANGE_READ  = 100;
+  localparam int          RANGE_GAP   = 20;
+  localparam int          RANGE_LANES = 140;
+  localparam real         RANGE_SCALE = 700.0;
+
+  // Byte j repeats the three bits of j, so the triple of every Booth digit
+  // is a rotation of j and the eight bytes give each digit every code.
+  // Digit 0 has the implied 0 as its low bit, so it takes 0, 1, -1 and -2
+  // only.
+  function automatic logic [7:0] code_byte(input int j);
+    logic [2:0] bits;
+    bits = 3'(j);
+    return {bits, bits, bits[2:1]};
+  endfunction
+
+  // Valid lanes of the reference, and those at the rails of sat8
+  bit range_count_on = 0;
+  int range_lanes    = 0;
+  int range_total    = 0;
+  int range_railed   = 0;
+  int range_largest  = 0;
+
+  always @(negedge clk_core) begin
+    int value;
+    if (range_count_on) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (exp_sd_valid[lane] === 1'b1) begin
+          value = $signed(exp_sd_sample[8*lane +: 8]);
+          range_lanes++;
+          range_total++;
+          if (value == 127 || value == -128) begin
+            range_railed++;
+          end
+          if (value < 0) begin
+            value = -value;
+          end
+          if (value > range_largest) begin
+            range_largest = value;
+          end
+        end
+      end
+    end
+  end
+
+  // The sample amplitude of each set is scaled to the sum of its tap
+  // magnitudes, so that z stays off the rails of sat8, where a tap code
+  // error could no longer be seen.
+  task automatic range_read(input int set, input logic [7:0] taps_a[12], input logic [7:0] taps_b[12]);
+    int magnitude;
+
+    magnitude = 0;
+    for (int tap = 0; tap < 12; tap++) begin
+      magnitude += ($signed(taps_a[tap]) < 0) ? -$signed(taps_a[tap]) : $signed(taps_a[tap]);
+      magnitude += ($signed(taps_b[tap]) < 0) ? -$signed(taps_b[tap]) : $signed(taps_b[tap]);
+    end
+    channel.amplitude = RANGE_SCALE / magnitude;
+
+    write_set(set, taps_a, taps_b, prior(set % 64, 63 - set % 64, set % 5 - 2, 0),
+              prior((set + 17) % 64, (set + 40) % 64, 2 - set % 5, 0));
+    load_set(set, 1'b0);
+    range_lanes    = 0;
+    range_count_on = 1'b1;
+    read_for(1'b0, RANGE_READ);
+    core_wait(RANGE_GAP);
+    range_count_on = 1'b0;
+    if (range_lanes < RANGE_LANES) begin
+      fail($sformatf("%s: %0d valid lanes, expected at least %0d", step, range_lanes, RANGE_LANES));
+    end
+  endtask
+
+  task automatic run_tap_range();
+    logic [7:0] taps_a[12];
+    logic [7:0] taps_b[12];
+    xorshift    tap_source;
+    int         lowest;
+    int         highest;
+
+    channel.noise_sigma   = 0.25;
+    channel.arrival       = '{0.2, -0.2};
+    channel.frequency_ppm = 300.0;
+
+    // every code of every digit
+    for (int s = 0; s < CODE_SETS; s++) begin
+      step = $sformatf("tap codes, set %0d", s);
+      for (int tap = 0; tap < 12; tap++) begin
+        taps_a[tap] = code_byte(s + tap);
+        taps_b[tap] = code_byte(s + tap + 3);
+      end
+      range_read(SET_CODES + s, taps_a, taps_b);
+    end
+
+    // random taps, -128 to 127
+    tap_source = new(TAP_SEED);
+    lowest     = 0;
+    highest    = 0;
+    for (int s = 0; s < RANDOM_SETS; s++) begin
+      step = $sformatf("random taps, set %0d", s);
+      for (int tap = 0; tap < 12; tap++) begin
+        taps_a[tap] = 8'(tap_source.next());
+        taps_b[tap] = 8'(tap_source.next());
+        lowest      = ($signed(taps_a[tap]) < lowest) ? $signed(taps_a[tap]) : lowest;
+        lowest      = ($signed(taps_b[tap]) < lowest) ? $signed(taps_b[tap]) : lowest;
+        highest     = ($signed(taps_a[tap]) > highest) ? $signed(taps_a[tap]) : highest;
+        highest     = ($signed(taps_b[tap]) > highest) ? $signed(taps_b[tap]) : highest;
+      end
+      range_read(SET_RANDOM + s, taps_a, taps_b);
+    end
+
+    step = "tap range";
+    $display("tap_range: random taps from %0d to %0d, %0d valid lanes, largest z magnitude %0d", lowest,
+             highest, range_total, range_largest);
+    if (range_railed != 0) begin
+      fail($sformatf("%s: the reference's z reached the rails of sat8 in %0d lanes", step, range_railed));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run selection and watchdog
   // ------------------------------------------------------------------------
 
@@ -1076,6 +1201,7 @@ module recanati_tr_mode_tb;
       "mode_hold":    run_mode_hold();
       "close_single": run_close_single();
       "close_dual":   run_close_dual();
+      "tap_range":    run_tap_range();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
