@@ -480,7 +480,7 @@ the main bench does, with its own clocks, register port process and port
 comparison, and draws its samples from the bench's readback package. It does
 not reach inside the design. It is listed as an extra bench in the sign-off
 configuration, so it counts for coverage and mutants except at a release.
-Its runs are given in the following table. They leave eight of the twelve
+Its runs are given in the following table. They leave seven of the twelve
 runs that a bench may have for later cases.
 
 ============  ====================================================================
@@ -499,6 +499,9 @@ close_single  a dual read, then a single-reader read after gaps of 1 to 3 cycles
               with flat samples, and of 1 to 12 cycles with channel samples
 close_dual    a single-reader read, then a dual read after gaps of 1 to 3 cycles
               with flat samples, and of 4 to 12 cycles with channel samples
+tap_range     eight sets that give every Booth digit of every tap of both readers
+              each of its codes, and eight sets of taps drawn from -128 to 127,
+              each read in dual mode for 100 cycles with channel samples
 ============  ====================================================================
 
 Every output is compared with the reference model in every cycle, as in the
@@ -544,6 +547,29 @@ the samples parted from c0 + 3 of the dual read at gaps of 1 to 3 cycles,
 and the skews parted at gaps of 4 and 5. At a gap of 6 the skews happened to
 agree, and from 7 cycles on the two agreed in every cycle.
 
+The tap_range run covers the tap registers, which hold each tap as the codes
+of its four Booth digits (Recanati-TR specification, section 3.1). An
+inverted code bit changes a product only while its digit is not zero, and
+the other benches leave some digits of some taps at zero in every read. Eight
+sets give every digit of every tap each of its codes. Byte j of the pattern
+repeats the three bits of j (0x00, 0x24, 0x49, 0x6d, 0x92, 0xb6, 0xdb and
+0xff), so the three bits of each digit are a rotation of j. Tap i of set s
+takes byte s + i on reader A and s + i + 3 on reader B, modulo 8. Digit 0
+has an implied 0 as its low bit, so it takes the values 0, 1, -1 and -2
+only. Eight more sets draw every tap from -128 to 127 with the bench's own
+generator and a fixed seed, so they are the same in every simulator. Each
+set is loaded in idle and read for 100 cycles, with 20 cycles of read gate
+low after the read, and every output is compared with the reference in
+every cycle.
+
+Taps near full scale would drive z into saturation, where a wrong product
+no longer shows. The sample amplitude of each set is therefore 700 divided
+by the sum of its 24 tap magnitudes, which gives 0.38 to 0.58 against 4 in
+the main bench. The run fails if the reference's z reaches -128 or 127 in a
+valid lane, or if a set gives fewer than 140 valid lanes. Each set gives 166
+valid lanes, and the largest magnitude of z is 96 at 909 ps and 106 at
+833 ps.
+
 Each case was seen to fail on a copy of the RTL with one planted fault, at
 909 ps. The faults and the steps that failed are given in the following
 table.
@@ -574,39 +600,70 @@ the lock window is cleared one edge after the    close_single, gaps 1 to 6 and f
 read start                                       gaps 1 to 6
 the proportional term is cleared at a read       close_single, gaps 1 and 3 to 7                    ``sd_sample``
 start
+the negate code of digit 1 of reader B's tap 6   tap_range, code sets 0 to 5 and random sets 0,     ``sd_sample``, 779 failures
+is inverted where the tap is recoded             1, 4, 5 and 6
 ===============================================  =================================================  =================================
 
 The results of ``signoff run --only lock,design,bench,coverage,mutants`` on
-the head with the reader mode bench are given in the following table. At both
-grades the survivors of all benches are the stuck ``prior_sum[3]`` and the
-inverted reset value of ``sym3_q`` (section 2).
+the head with the tap_range run are given in the following table. The draw
+is that of run r20. At both grades the only survivor of all benches is the
+inverted reset value of ``sym3_q`` (section 2), and the stuck
+``prior_sum[3]`` is now proved to change no output.
 
 =========================================  ==================  ==================
 Figure                                     1.1 GHz grade       1.2 GHz grade
 =========================================  ==================  ==================
 main bench runs                            12 of 12 pass       12 of 12 pass
-reader mode bench runs                     4 of 4 pass         4 of 4 pass
-line coverage                              490 of 490, 100.0%  490 of 490, 100.0%
-branch coverage                            181 of 181, 100.0%  181 of 181, 100.0%
-mutants, all, with the extra benches       29 of 30            29 of 30
+reader mode bench runs                     5 of 5 pass         5 of 5 pass
+line coverage                              565 of 565, 100.0%  565 of 565, 100.0%
+branch coverage                            189 of 189, 100.0%  189 of 189, 100.0%
+mutants, all, with the extra benches       30 of 30            30 of 30
 mutants, control, with the extra benches   19 of 20            19 of 20
 mutants, all, main bench alone             29 of 30            29 of 30
 mutants, control, main bench alone         17 of 20            17 of 20
 =========================================  ==================  ==================
 
-The reader mode bench catches no mutant of the default draw that the other
-two miss. In the draw of seed 2 (1.1 GHz grade), the detector's ``dual``
-stuck at 1 survives every bench. It lets the reader terms run in
-single-reader mode, which changes only the skews after a single-reader read
-with a gap of 6 cycles or less, where section 2.1 of the interface
-specification leaves their movement undefined.
+Row 24 of the draw inverts bit 49 of reader B's ``tap_bits``, which reaches
+``tap_q`` as the negate code of digit 1. It survived every other bench in
+run r20, and tap_range catches it at both grades. Run r20 names the tap as
+tap 5, but the flattened array holds tap 0 in its top bits, and the mutant
+is tap 6. It fails exactly the sets in which digit 1 of reader B's tap 6 is
+not zero, with the same failures as the planted fault of the table above
+(779 at 909 ps and 811 at 833 ps). In the main bench only the idle run
+loads taps with such digits, drawn from -6 to 6 by the simulator's random
+generator. At sign-off's seed 1 reader B's tap 6 draws 1, whose digit 1 is
+zero, while at seeds 2, 3, 4, 5 and 7 the idle run catches the planted
+fault.
 
-The four runs take about 0.3 s together in the simulator of sign-off. They
-also pass in the team simulator in four states on the RTL and on the
-synthesized netlist at both clock periods. The sign-off command runs the
-extra bench on the RTL only and not on the final netlist. Its close reads
-depend on the clock gates of reader B and of the detector's reader terms,
-so they belong with the gate-level runs.
+The same copy of the RTL, with the inverted bit chosen by a simulation
+argument, was run on each of the 288 code bits of both readers (12 taps of
+12 bits each). tap_range failed on every one at 909 ps and at 833 ps. The
+main bench alone, at seed 1 and 909 ps, missed 32, as given in the
+following table by code bit. Taps from -6 to 6 never give digit 2 a value
+other than zero, and neither do 0x7f and 0x80, so the locked bench sees
+that digit's negate code only on taps 0 and 1 of its channel sets.
+
+=================================  ==================  ==================
+Code bit                           Main bench alone    tap_range
+=================================  ==================  ==================
+negate, digit 2 (bit 8)            3 of 24             24 of 24
+negate, digit 1 (bit 5)            16 of 24            24 of 24
+negate, digit 0 (bit 2)            21 of 24            24 of 24
+every other bit                    216 of 216          216 of 216
+=================================  ==================  ==================
+
+In the draw of seed 2 (1.1 GHz grade), the detector's ``dual`` stuck at 1
+survives every bench. It lets the reader terms run in single-reader mode,
+which changes only the skews after a single-reader read with a gap of 6
+cycles or less, where section 2.1 of the interface specification leaves
+their movement undefined.
+
+The five runs take about 0.5 s together in the simulator of sign-off, of
+which tap_range takes 0.1 s. They also pass in the team simulator in four
+states on the RTL and on the synthesized netlist at both clock periods. The
+sign-off command runs the extra bench on the RTL only and not on the final
+netlist. Its close reads depend on the clock gates of reader B and of the
+detector's reader terms, so they belong with the gate-level runs.
 
 What the bench does not hold is what the interface leaves undefined: the
 skews after a single-reader read with a gap of 1 to 6 cycles, and the
@@ -615,3 +672,9 @@ stand in. With flat samples the loops see no timing error, so the skew side
 of those gaps is judged only with channel samples. The steps with gaps of 8
 to 12 cycles were compared with the reference in every cycle, but no planted
 fault changed them.
+
+tap_range loads its sets in idle and reads them in dual mode only, so a
+load of full-range taps during a read and reader A's taps in a
+single-reader read are left to the main bench. Its samples stay below a
+seventh of the main bench's amplitude, so the interpolators run far from
+their own saturation in this run.
