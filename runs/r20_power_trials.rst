@@ -2,9 +2,9 @@
 .. r20_power_trials.rst : reader forms and flow steps for release 3.0
 .. ==========================================================================
 
-===========================================================
+============================================================
 Run r20: reader forms and flow steps for release 3.0's power
-===========================================================
+============================================================
 
 Run r19 gave the reference and its breakdown: 9.066 mW full load at 833 ps,
 0.650 mW above the target, with 1.32 mW in the equalizer's 768 product
@@ -86,14 +86,21 @@ Row    Mutant                                            Test that would catch i
 95     rtr_reader.sv:102, constant bit 0 of the reset    none: the flag it resets is rewritten before
        term of ``sym3_q`` inverted                       any read uses it (verification notes)
 24     bit 49 of reader B's ``tap_bits`` inverted, the   a dual-reader read after loading a set whose
-       negate code of digit 1 of tap 5                   reader-B tap 5 has bits 3 to 1 not all
+       negate code of digit 1 of tap 6                   reader-B tap 6 has bits 3 to 1 not all
                                                          equal, with symbols that are not zero
 =====  ================================================  ===========================================
 
-The locked bench never loads such a tap: its channel taps are zero past the
-fifth, its saturation taps are 0x7f and 0x80, and its idle run draws taps
-from -6 to 6. The test that catches row 24 needs a new bench file and is
-not in this run.
+The locked bench never loads such a tap at the simulator seed that
+sign-off uses: its channel taps are zero past the fifth, its saturation
+taps are 0x7f and 0x80, and its idle run draws taps from -6 to 6. The
+reader mode bench, beside the locked ones, gained a run (tap_range) whose
+sets give every Booth digit of every tap each of its codes, and random sets
+over the full 8-bit range. It catches row 24 at both grades (779 and 811
+failing cycles), so with the extra benches the draw is caught 30 of 30 and
+19 of 20. At a release only the main bench counts, and there row 24 still
+survives, with the bars (26 of 30, 14 of 20) met. A sweep that inverted
+each of the 288 tap code bits in turn was caught by tap_range every time;
+the main bench alone missed 32 of them (verification notes, section 8).
 
 The four-state check passes on the RTL and on the synthesized netlist. The
 reader was not proven equivalent to its release 2.2 form: a miter of both
@@ -178,4 +185,4 @@ layout skew integrator A reads +32.4 ps against its floor of +34.7 ps (run
 r18's +38.7 less 4 ps); the reference, with no change of logic, read +31.8
 ps. Hold at FF is +12.8 ps, so the formatter inputs' +8.4 ps of run r19 is
 gone, though the flow does nothing for it on purpose. The metal-only trial
-on the new base and the survivor of row 24 are open.
+on the new base is open.
