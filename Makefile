@@ -143,7 +143,7 @@ check_floorplan_case:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan_case.log 2>&1; test $$? -eq 1
 	grep -E '^check_floorplan: [0-9]+ misses' $(CI_DIR)/floorplan_case.log
 	for target in 'spare islands present' 'spare islands each hold' 'spare inputs all tied' 'spare cells clear' \
-	              'spare islands each within two rows' 'spare islands, two in each' 'spare islands within' \
+	              'spare islands each within two rows' 'spare islands, two channel islands in each' 'spare islands within' \
 	              'loop, detector and register port registers within'; do \
 	  grep "^FAIL  $$target" $(CI_DIR)/floorplan_case.log || exit 1; \
 	done

@@ -162,11 +162,6 @@ set ::control_region [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [linde
 puts [format "Spares: control region %.1f %.1f %.1f %.1f um from %d registers" \
           {*}[lmap value $::control_region {um $value}] [llength $::control_points]]
 
-proc in_region {x y} {
-    lassign $::control_region x0 y0 x1 y1
-    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
-}
-
 proc near_control {x y} {
     set reach [dbu 10.0]
     foreach point $::control_points {
@@ -200,7 +195,7 @@ foreach point [lattice {*}$::control_region $control_pitch] {
     if {![in_macro_zone {*}$point] && [near_control {*}$point]} { lappend targets [list control {*}$point] }
 }
 foreach point [lattice [$core xMin] [$core yMin] [$core xMax] [$core yMax] $other_pitch] {
-    if {![in_macro_zone {*}$point] && ![in_region {*}$point]} { lappend targets [list other {*}$point] }
+    if {![in_macro_zone {*}$point] && ![near_control {*}$point]} { lappend targets [list other {*}$point] }
 }
 foreach channel $channels {
     lassign $channel x0 y0 x1 y1
@@ -365,6 +360,39 @@ proc farthest_site {} {
 set dropped 0
 foreach target [lsort -index 2 -integer [lsort -index 1 -integer $targets]] {
     if {![add_island {*}$target]} { incr dropped }
+}
+
+# Where the control registers spread wider than the lattice's points near
+# them, a control island is added at the register farthest from every
+# control island, until none lies beyond 12 um. The check allows 14 um, and
+# the rest is left for the registers that legalization moves.
+proc farthest_control {} {
+    set worst 0
+    set worst_at {0 0}
+    foreach point $::control_points {
+        lassign $point xc yc
+        set nearest ""
+        foreach island $::islands {
+            lassign $island name kind x0 y0 x1 y1
+            if {$kind ne "control"} continue
+            set dx [expr {$xc < $x0 ? $x0 - $xc : ($xc > $x1 ? $xc - $x1 : 0)}]
+            set dy [expr {$yc < $y0 ? $y0 - $yc : ($yc > $y1 ? $yc - $y1 : 0)}]
+            if {$nearest eq "" || $dx + $dy < $nearest} { set nearest [expr {$dx + $dy}] }
+        }
+        if {$nearest eq ""} { set nearest [dbu 1000.0] }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_at [list $xc $yc]
+        }
+    }
+    list $worst {*}$worst_at
+}
+
+set control_reach [dbu 12.0]
+for {set added 0} {$added < 20} {incr added} {
+    lassign [farthest_control] worst x y
+    if {$worst <= $control_reach} break
+    if {![add_island control $x $y]} break
 }
 
 # The lattice leaves corners of the west region and the halo edges farther

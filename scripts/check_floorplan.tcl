@@ -325,7 +325,9 @@ proc nearest_island {x y island_boxes {prefix ""}} {
     return $nearest
 }
 
-# Each pin channel holds two islands of its own.
+# Each pin channel holds two channel islands of its own. A control island
+# may stand there too, where loop or register-port registers were placed in
+# the channel, and is not counted.
 set channel_misses 0
 foreach {west east} {p0 t0 t1 t2 p1 t3 t4 t5} {
     if {![dict exists $boxes $west] || ![dict exists $boxes $east]} continue
@@ -335,15 +337,16 @@ foreach {west east} {p0 t0 t1 t2 p1 t3 t4 t5} {
     set top    [lindex [dict get $boxes $west] 3]
     set inside 0
     dict for {island box} $island_boxes {
+        if {![string match p* $island]} continue
         lassign $box x0 y0 x1 y1
         if {$x0 >= $left - 0.001 && $x1 <= $right + 0.001 && $y0 >= $bottom && $y1 <= $top} { incr inside }
     }
     if {$inside != 2} {
-        puts "      channel u_sram_$west to u_sram_$east holds $inside islands"
+        puts "      channel u_sram_$west to u_sram_$east holds $inside channel islands"
         incr channel_misses
     }
 }
-verdict [expr {$channel_misses == 0}] "spare islands, two in each SRAM pin channel ($channel_misses channels wrong)"
+verdict [expr {$channel_misses == 0}] "spare islands, two channel islands in each SRAM pin channel ($channel_misses channels wrong)"
 
 # Reach: every standard cell within the limit of an island, Manhattan from
 # the cell's centre to the island's box. A cell that global placement left
