@@ -104,9 +104,17 @@ proc remove_ahead {buffer input} {
     odb::dbNet_destroy $link
 }
 
+proc max_slew {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+}
+
 # Leaf sizes and buffers ahead are tried in every combination, and the one
 # nearest the target stays. A buffer ahead moves a leaf further than most
-# gaps, so the leaf size sets the rest.
+# gaps, so the leaf size sets the rest. A size whose register clock pins
+# slew past 75 ps at SS on this estimate is passed over: sign-off allows 60
+# ps at TT, which read 1.5 times faster, and a BUFx2 on 16 registers gave 63.
+set ::leaf_slew_limit 75.0
+
 proc trim_leaf {input pins target name} {
     set leaf  [$input getInst]
     set best  {}
@@ -121,6 +129,10 @@ proc trim_leaf {input pins target name} {
                 $leaf swapMaster [[ord::get_db] findMaster $size]
                 estimate_parasitics -placement
                 set gap [expr {abs([mean_arrival $pins] - $target)}]
+                set slew [max_slew $pins]
+                if {$slew > $::leaf_slew_limit} {
+                    set gap [expr {1000.0 + $slew}]
+                }
                 if {$best eq "" || $gap < [lindex $best 0]} {
                     set best [list $gap $trim_master $count $size]
                 }

@@ -48,6 +48,35 @@ report_worst_slack -min
 source [file join [file dirname [info script]] threshold_recovery.tcl]
 repair_timing -hold -hold_margin 15
 
+# ------------------------------------------------------------------------------
+# Hold margin at the inputs
+# ------------------------------------------------------------------------------
+# The formatter and register-port inputs end at registers of the always-on
+# branch, which is clocked after the mean arrival that their budgets count
+# from, and their hold slack fell 7 to 10 ps from this estimate to the
+# extracted layout. An input path under 25 ps of hold here gets a BUFx2 at
+# its register, where setup has 60 ps to spare.
+set input_hold_margin 25
+set input_setup_room 60
+set added 0
+global_route -start_incremental
+foreach port [get_ports -quiet * -filter "direction == input"] {
+    if {[get_full_name $port] in {clk_core clk_cfg scan_en}} continue
+    foreach end [get_fanout -flat -endpoints_only -from $port] {
+        set hold  [get_property $end slack_min]
+        set setup [get_property $end slack_max]
+        if {$hold eq "" || $hold eq "INF" || $hold >= $input_hold_margin} continue
+        if {$setup eq "" || $setup eq "INF" || $setup < $input_setup_room} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $end] \
+            -buffer_name input_hold_$added -net_name input_hold_net_$added
+        incr added
+    }
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+puts "Input hold margin: $added input paths under $input_hold_margin ps got a buffer"
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
