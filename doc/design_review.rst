@@ -369,35 +369,41 @@ full-load standard-cell power down to the 1.1 GHz grade's figure of release
 2.2, with the acquisition change folded into the RTL. The plan was reviewed
 against the requirements, the reader RTL, the power scripts and the run
 records of releases 1.0 to 2.2, and its findings are listed in the
-following table. A row whose last column says open has no covering run
-yet.
+following table. A row whose last column says open is not yet covered in full.
 
 ====  ============================================  ========  =============================================  ==========================
 ID    Failing case                                  Severity  Fix                                            Covered by
 ====  ============================================  ========  =============================================  ==========================
-R24   The power check defaulted to the placed       high      The folded RTL, unchanged, is routed as the    run r19: the reference at
-      DEF, with no clock tree, so every trial                 reference; trials are compared with it at      the trial stage (8.725
-      would read far below the target while the               the same stage, and the target is judged on    mW) and routed (9.066 mW),
-      single-reader ratio read high.                          routed layouts only.                           0.114 mW below run r18;
-                                                                                                             the release layout: open
-R25   Neither power figure counts glitches, and     high      The reference and each kept reader form are    run r19: the reference
-      a carry-save cut lets the multipliers'                  also simulated with the layout's delays at     with delays, 10.188 mW at
-      glitches run through the reduction tree.                TT, and the target holds on that figure too.   833 ps and 9.342 mW at
-                                                                                                             909 ps; the release
-                                                                                                             layout: open
-R26   A 12-to-2 reduction behind finished           high      One partial-product tree a lane, cut in        open (trial-stage slack
-      products adds about five adder levels to                carry-save form before any carry-propagate     of both product groups of
-      the product stages, which close with only               adder; a wider cut or pairwise sums as the     the rewritten reader);
-      +15.7 and +24.9 ps at 833 ps.                           fallback; each lever's saving from the         the saving by lever from
-                                                              breakdown.                                     the breakdown: run r19
-R27   At a release only the locked main bench       medium    Coverage and mutants with the release bars     open (the first trial
-      counts coverage and mutants, and the new                on the first trial RTL; an RTL assertion for   RTL at both grades)
-      reader stages draw new mutants.                         each new enable; a survivor that only the
-                                                              locked bench could catch is listed with its
-                                                              test.
-R28   A +10 ps floor on the worst path would let    medium    Every endpoint group whose logic does not      open (path classes and
-      power recovery take up to 36 ps from the                change keeps its run r18 slack less 4 ps,      groups of the release
-      loop-control groups that later metal-only               loop control and the register port stay out    layout against r18; the
-      changes need.                                           of recovery, and the changed reader stages     floors are in run r19)
-                                                              keep +10 ps.
+R24   The power check defaulted to the placed DEF,  high      The folded RTL, unchanged, is routed as the    run r19: the reference at
+      with no clock tree, so every trial would                reference; trials are compared with it at the  the trial stage (8.725 mW)
+      read far below the target while the single-             same stage, and the target is judged on        and routed (9.066 mW),
+      reader ratio read high.                                 routed layouts only.                           0.114 mW below run r18;
+                                                                                                             run r21: the revision's
+                                                                                                             routed layout, 7.806 mW
+R25   Neither power figure counts glitches, and a   high      The reference and each kept reader form are    run r19: the reference
+      carry-save cut lets the multipliers'                    also simulated with the layout's delays at     with delays, 10.188 mW at
+      glitches run through the reduction tree.                TT, and the target holds on that figure too.   833 ps and 9.342 mW at 909
+                                                                                                             ps; run r21: the revision
+                                                                                                             with delays, 8.941 mW at
+                                                                                                             833 ps
+R26   A 12-to-2 reduction behind finished products  high      One partial-product tree a lane, cut in        run r20: six forms at the
+      adds about five adder levels to the product             carry-save form before any carry-propagate     trial stage, the kept one
+      stages, which close with only +15.7 and                 adder; a wider cut or pairwise sums as the     with the product groups at
+      +24.9 ps at 833 ps.                                     fallback; each lever's saving from the         +24.2 and +12.1 ps; the
+                                                              breakdown.                                     saving by lever from the
+                                                                                                             breakdown: run r19
+R27   At a release only the locked main bench       medium    Coverage and mutants with the release bars on  run r20: 29 of 30 and 17
+      counts coverage and mutants, and the new                the first trial RTL; an RTL assertion for      of 20 by the main bench at
+      reader stages draw new mutants.                         each new enable; a survivor that only the      both grades, no new
+                                                              locked bench could catch is listed with its    enable; the survivor of a
+                                                              test.                                          tap code is caught by the
+                                                                                                             reader mode bench's
+                                                                                                             tap_range run
+R28   A +10 ps floor on the worst path would let    medium    Every endpoint group whose logic does not      run r21: the groups
+      power recovery take up to 36 ps from the                change keeps its run r18 slack less 4 ps,      against their floors, skew
+      loop-control groups that later metal-only               loop control and the register port stay out    integrator A and the lock
+      changes need.                                           of recovery, and the changed reader stages     window compare 4.7 and 4.3
+                                                              keep +10 ps.                                   ps short (open); the
+                                                                                                             metal-only trial on the
+                                                                                                             new base (run r21)
 ====  ============================================  ========  =============================================  ==========================

@@ -39,3 +39,5 @@ r18,7028d10,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,release 2.2; make si
 r19,d1d686a,routed (reference of release 3.0),12,20648,2952,22.2,0.0,8.4,0,na,folded RTL unchanged through the release flow; power TT 9.066 mW at 833 ps and 8.312 mW at 909 ps (10.188 and 9.342 with delays); trial stage WNS 9.8 ps; hold at FF below +10 ps on fmt_head into u_store.set_q; router 0 violations; sign-off DRC not run
 r20,a9f57b2,trial stage (reader form F5 of six),12,20084,na,12.1,0.0,na,0,na,six carry-save forms of the reader after clock tree and global route at 833 ps; F5 kept (four vectors in both stages, Booth-coded taps); trial-stage full load 7.975 mW against the reference's 8.725
 r20,a9f57b2,routed (F5 with clock tree and threshold recovery),12,20091,na,15.3,0.0,12.8,0,na,power TT 7.855 mW at 833 ps (9.005 with delays); SLVT 18.5%; clock tree 1.511 mW; sign-off slack electrical and clocks passed; router 0 violations; sign-off DRC not run
+r21,5fd7088,sign-off (recording run),12,20172,2827,17.9,0.0,11.9,0,0,SIGNOFF PASS of both grades (29 passed) with every own check; power TT 7.806 mW at 833 ps and 7.157 mW at 909 ps (8.941 and 8.199 with delays); sign-off cell power 7.634 mW; SLVT 15.1%; skew integrator A and lock window compare under their floors
+r21,5fd7088,change (metal-only trial on the new base),12,20172,2827,na,0.0,na,0,0,21 spares (3 flops) and 46 nets; no cell added or moved; frozen equivalence routing DRC slack and electrical checks passed

@@ -44,17 +44,22 @@ power breakdown by unit and class ([runs/r19_reference.rst](runs/r19_reference.r
 holds carry-save vectors in place of its 992 product registers, the clock
 tree takes small buffers below gates placed at the centre of their sinks,
 and a threshold recovery step after global routing takes SLVT back down
-([runs/r20_power_trials.rst](runs/r20_power_trials.rst)). The last layout
-of run r20 draws 7.855 mW at 833 ps (9.005 mW with delays), with SLVT at
-18.5%, setup +15.3 ps at SS, hold +12.8 ps at FF and a single-reader ratio
-of 59.9%. It has not been through the whole sign-off, and skew integrator
-A reads 2.3 ps under its floor (run r18 less 4 ps). A reader mode bench
+([runs/r20_power_trials.rst](runs/r20_power_trials.rst)). A recording run
+of the whole sign-off on commit 5fd7088 gave SIGNOFF PASS at both grades
+with every own check ([runs/r21_first_signoff.rst](runs/r21_first_signoff.rst)):
+7.806 mW full load at 833 ps (8.941 mW with the layout's delays, against the
+reference's 9.342 mW at 909 ps), 7.157 mW at 909 ps, a sign-off cell power
+of 7.634 mW against the goal of 8.226 mW, SLVT 15.1%, setup +17.9 ps at SS
+and hold +11.9 ps at FF. Skew integrator A and the lock window compare
+read 4.7 and 4.3 ps under their floors (run r18 less 4 ps), as the
+unchanged reference did, and the release run has not been made. The trial
+metal-only change passed its judging checks on the new layout. A reader mode bench
 beside the locked ones holds skew_hold in single-reader mode and the
 behaviour of reads closer than the 12-cycle gap
 ([doc/interface.rst](doc/interface.rst), section 2.1). The reader rests on
 the bench alone, because its equivalence with release 2.2's reader was not
-proven. The figures in the table below are those of release 2.2. There is
-no pending list.
+proven. The figures in the table below are those of release 2.2. The pending
+list, `tb/pending`, holds the two loop-control floors.
 
 Release 2.2 is rebuilt from its own commit: `git checkout 7028d10`, then
 `make` builds release 2.1 in `build/recanati_tr`, stops unless its DEF and
