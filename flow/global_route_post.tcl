@@ -43,6 +43,47 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------------------------
+# Loop-control floors
+# ------------------------------------------------------------------------------
+# Each loop-control group keeps its release 2.2 slack less 4 ps at sign-off,
+# which reads about 8 ps better than this estimate, so the floors below are
+# those less 5 ps. A group under its floor gets a path limit of the period
+# less the floor for one setup repair, which then sees the floor as zero
+# slack, and the limit is taken off again. Repair resizes freely here, and
+# threshold recovery below takes SLVT back down outside these cones.
+set group_floors {
+    {u_loop.skew_b[*}                                           18.0
+    {u_loop.skew_a[*}                                           29.7
+    {u_loop.lock$* u_loop.window_count_q* u_loop.error_sum_q*}  37.3
+    {u_loop.integ* u_loop.nco_* u_loop.pterm_q*}                26.8
+}
+set raised 0
+set limited {}
+foreach {patterns floor} $group_floors {
+    set cells [get_cells -quiet $patterns]
+    set worst ""
+    foreach pin [get_pins -of_objects $cells -filter "direction == input && name == D"] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq "" || $worst >= $floor} continue
+    set ends [get_pins -of_objects $cells -filter "direction == input && name == D"]
+    set_max_delay [expr {[get_property [get_clocks clk_core] period] - $floor}] -to $ends
+    lappend limited {*}$ends
+    puts [format "Loop-control floor: %s at %.1f ps against %.1f ps" [lindex $patterns 0] $worst $floor]
+    incr raised
+}
+if {$raised} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0
+    detailed_placement
+    global_route -end_incremental
+    unset_path_exceptions -setup -to $limited
+    estimate_parasitics -global_routing
+}
+
+# ------------------------------------------------------------------------------
 # Threshold recovery
 # ------------------------------------------------------------------------------
 source [file join [file dirname [info script]] threshold_recovery.tcl]
