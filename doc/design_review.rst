@@ -400,10 +400,11 @@ R27   At a release only the locked main bench       medium    Coverage and mutan
                                                                                                              reader mode bench's
                                                                                                              tap_range run
 R28   A +10 ps floor on the worst path would let    medium    Every endpoint group whose logic does not      run r21: the groups
-      power recovery take up to 36 ps from the                change keeps its run r18 slack less 4 ps,      against their floors, skew
-      loop-control groups that later metal-only               loop control and the register port stay out    integrator A and the lock
-      changes need.                                           of recovery, and the changed reader stages     window compare 4.7 and 4.3
-                                                              keep +10 ps.                                   ps short (open); the
-                                                                                                             metal-only trial on the
-                                                                                                             new base (run r21)
+      power recovery take up to 36 ps from the                change keeps its run r18 slack less 4 ps,      against their floors, two
+      loop-control groups that later metal-only               loop control and the register port stay out    short on 5fd7088 and met
+      changes need.                                           of recovery, and the changed reader stages     on fb80178 by sign-off's
+                                                              keep +10 ps.                                   slack checks (the release
+                                                                                                             layout: open); the metal-
+                                                                                                             only trial on the new base
+                                                                                                             (run r21)
 ====  ============================================  ========  =============================================  ==========================

@@ -88,7 +88,28 @@ repair with extra setup uncertainty on the clock pins of the groups under
 their floor. It took skew integrator A from +20.0 to +32.3 ps and the lock
 window compare from +30.2 to +32.9 ps on the global-route estimate, but the
 repair resized 15,457 cells over the whole design and took SLVT from 15.0%
-to 38.1%, so it was not kept. The floors stay open.
+to 38.1%, so it was not kept. In the flow's hook after global routing the
+same uncertainty changed nothing, because it did not make the paths fail.
+The step kept (commit fb80178) gives each group under its floor less 5 ps
+on the global-route estimate a path limit of the period less that floor
+for one setup repair, and takes it off again before threshold recovery.
+The routed layout's groups are given in the following table, from
+sign-off's slack, electrical and clock checks, which passed; the whole
+sign-off was not run again on it.
+
+============================  ==========  ==========  ==========
+Group                         floor       5fd7088     fb80178
+============================  ==========  ==========  ==========
+skew integrator B             +23.0       +34.8       +34.6
+skew integrator A             +34.7       +30.0       +39.2
+lock window compare           +42.3       +38.0       +82.0
+loop integrator and NCO       +31.8       +43.0       +62.0
+register port core side       +76.6       +135.1      +140.4
+ADC input registers           +10.4       +17.9       +17.9
+============================  ==========  ==========  ==========
+
+The layout of fb80178 reads setup +17.9 ps at SS and hold +14.7 ps at FF,
+7.827 mW full load at 833 ps and SLVT 14.6%.
 
 3 Metal-only trial on the new base
 ==================================

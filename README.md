@@ -51,15 +51,18 @@ with every own check ([runs/r21_first_signoff.rst](runs/r21_first_signoff.rst)):
 reference's 9.342 mW at 909 ps), 7.157 mW at 909 ps, a sign-off cell power
 of 7.634 mW against the goal of 8.226 mW, SLVT 15.1%, setup +17.9 ps at SS
 and hold +11.9 ps at FF. Skew integrator A and the lock window compare
-read 4.7 and 4.3 ps under their floors (run r18 less 4 ps), as the
-unchanged reference did, and the release run has not been made. The trial
+read 4.7 and 4.3 ps under their floors (run r18 less 4 ps) there, as the
+unchanged reference did; a path limit during one setup repair after global
+routing (commit fb80178) lifted them to +39.2 and +82.0 ps, checked by
+sign-off's slack, electrical and clock checks only. The release run has
+not been made. The trial
 metal-only change passed its judging checks on the new layout. A reader mode bench
 beside the locked ones holds skew_hold in single-reader mode and the
 behaviour of reads closer than the 12-cycle gap
 ([doc/interface.rst](doc/interface.rst), section 2.1). The reader rests on
 the bench alone, because its equivalence with release 2.2's reader was not
-proven. The figures in the table below are those of release 2.2. The pending
-list, `tb/pending`, holds the two loop-control floors.
+proven. The figures in the table below are those of release 2.2. There is no
+pending list.
 
 Release 2.2 is rebuilt from its own commit: `git checkout 7028d10`, then
 `make` builds release 2.1 in `build/recanati_tr`, stops unless its DEF and
