@@ -58,7 +58,7 @@ metal_named:
 # The change is made on the released base layers. No routed database is
 # committed, so make rebuilds the base and stops here when its DEF or GDS
 # differs from the digests of the release record.
-BASE_DIGESTS  ?= runs/r16_release_2_1.digest
+BASE_DIGESTS  ?= runs/r22_release_3_0.digest
 
 base_digest: gds
 	python3 scripts/base_digest.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --check $(BASE_DIGESTS)

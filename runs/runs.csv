@@ -41,3 +41,5 @@ r20,a9f57b2,trial stage (reader form F5 of six),12,20084,na,12.1,0.0,na,0,na,six
 r20,a9f57b2,routed (F5 with clock tree and threshold recovery),12,20091,na,15.3,0.0,12.8,0,na,power TT 7.855 mW at 833 ps (9.005 with delays); SLVT 18.5%; clock tree 1.511 mW; sign-off slack electrical and clocks passed; router 0 violations; sign-off DRC not run
 r21,5fd7088,sign-off (recording run),12,20172,2827,17.9,0.0,11.9,0,0,SIGNOFF PASS of both grades (29 passed) with every own check; power TT 7.806 mW at 833 ps and 7.157 mW at 909 ps (8.941 and 8.199 with delays); sign-off cell power 7.634 mW; SLVT 15.1%; skew integrator A and lock window compare under their floors
 r21,5fd7088,change (metal-only trial on the new base),12,20172,2827,na,0.0,na,0,0,21 spares (3 flops) and 46 nets; no cell added or moved; frozen equivalence routing DRC slack and electrical checks passed
+r22,7fc3d4b,sign-off (recording run),12,20269,2837,17.9,0.0,14.7,0,0,SIGNOFF PASS of both grades (29 passed) with every own check; power TT 7.827 mW at 833 ps and 7.176 mW at 909 ps (9.007 and 8.258 with delays); sign-off cell power 7.652 mW; SLVT 14.6%; every endpoint group at its floor; DEF bcb3ce7d as in run r21 at fb80178
+r22,7fc3d4b,change (metal-only trial on the release base),12,20269,2837,na,0.0,na,0,0,21 spares (3 flops) and 46 nets; base digests equal; no cell added or moved; frozen equivalence routing DRC slack and electrical checks passed at both grades and the scan shift

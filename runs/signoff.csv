@@ -8,19 +8,19 @@ recanati_tr,bench_single_from_ns,520
 recanati_tr,bench_single_to_ns,3248
 recanati_tr,bench_workload_from_ns,545
 recanati_tr,bench_workload_to_ns,4182
-recanati_tr,cell_area_um2,2830.94
+recanati_tr,cell_area_um2,2841.26
 recanati_tr,core_area_um2,14905.2
 recanati_tr,die_area_um2,16001.1
 recanati_tr,excepted_endpoints,3168
 recanati_tr,exceptions,16
-recanati_tr,hold_slack_ns,0.011877
+recanati_tr,hold_slack_ns,0.014653
 recanati_tr,max_delays_ns,15.909
 recanati_tr,period_ns,0.909
-recanati_tr,power_mw,32.0303
-recanati_tr,setup_slack_ns,0.09394
+recanati_tr,power_mw,32.0471
+recanati_tr,setup_slack_ns,0.093923
 recanati_tr,synth_cells,17672
 recanati_tr,timed_endpoints,9232
-recanati_tr,wire_length_um,157479
+recanati_tr,wire_length_um,157752
 recanati_tr_1200,bench_cycles,4695
 recanati_tr_1200,bench_eq_samples_per_cycle,2
 recanati_tr_1200,bench_idle_from_ns,908
@@ -30,20 +30,20 @@ recanati_tr_1200,bench_single_from_ns,515
 recanati_tr_1200,bench_single_to_ns,3014
 recanati_tr_1200,bench_workload_from_ns,545
 recanati_tr_1200,bench_workload_to_ns,3877
-recanati_tr_1200,cell_area_um2,2830.94
-recanati_tr_1200,cell_power_mw,7.63388
+recanati_tr_1200,cell_area_um2,2841.26
+recanati_tr_1200,cell_power_mw,7.65247
 recanati_tr_1200,core_area_um2,14905.2
 recanati_tr_1200,die_area_um2,16001.1
 recanati_tr_1200,excepted_endpoints,3168
 recanati_tr_1200,exceptions,16
-recanati_tr_1200,hold_slack_ns,0.011877
+recanati_tr_1200,hold_slack_ns,0.014653
 recanati_tr_1200,max_delays_ns,15.833
 recanati_tr_1200,period_ns,0.833
-recanati_tr_1200,power_mw,35.0651
-recanati_tr_1200,setup_slack_ns,0.01794
+recanati_tr_1200,power_mw,35.0837
+recanati_tr_1200,setup_slack_ns,0.017923
 recanati_tr_1200,synth_cells,17672
 recanati_tr_1200,timed_endpoints,9232
-recanati_tr_1200,wire_length_um,157479
+recanati_tr_1200,wire_length_um,157752
 recanati_tr_1200_acquisition,bench_cycles,4695
 recanati_tr_1200_acquisition,bench_eq_samples_per_cycle,2
 recanati_tr_1200_acquisition,bench_idle_from_ns,908

@@ -2,5 +2,5 @@
 # settings.mk                   Trial metal-only change: lock acquisitions
 # ==============================================================================
 
-ECO_RUN          := r21
+ECO_RUN          := r22
 

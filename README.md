@@ -126,7 +126,7 @@ power rest on the typical-only SRAM model, so those figures are estimates.
 | `make metal-signoff ECO=NAME` | the whole sign-off of a metal-only change at both grades with every own check on the changed layout, and the cases of the base check, the enable check and the windows check |
 | `make drc_windows ECO=NAME` | further seeded DRC draws of sign-off until every window that holds changed metal of the change is checked, with the table of windows and draws |
 | `make metal-TARGET ECO=NAME` | a target of the change's build folder, such as `metal-scan_shift`, `metal-enable_case` or `metal-layout_image` |
-| `make base_digest` | compares the rebuilt base DEF and GDS with the digests of the release record that `BASE_DIGESTS` names (release 2.1's by default, until release 3.0 gives the next base) |
+| `make base_digest` | compares the rebuilt base DEF and GDS with the digests of the release record that `BASE_DIGESTS` names (release 3.0's, `runs/r22_release_3_0.digest`, by default) |
 | `make spare_inventory` | the free spare cells of the routed layout by island, with their distance to the loop, detector and register port |
 | `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv` that is not a change) and the commit |
 | `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
