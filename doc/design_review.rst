@@ -369,7 +369,8 @@ full-load standard-cell power down to the 1.1 GHz grade's figure of release
 2.2, with the acquisition change folded into the RTL. The plan was reviewed
 against the requirements, the reader RTL, the power scripts and the run
 records of releases 1.0 to 2.2, and its findings are listed in the
-following table. A row whose last column says open is not yet covered in full.
+following table. Each row is covered by the runs that its last column
+names, run r22 being the sign-off of the release layout.
 
 ====  ============================================  ========  =============================================  ==========================
 ID    Failing case                                  Severity  Fix                                            Covered by
@@ -378,14 +379,17 @@ R24   The power check defaulted to the placed DEF,  high      The folded RTL, un
       with no clock tree, so every trial would                reference; trials are compared with it at the  the trial stage (8.725 mW)
       read far below the target while the single-             same stage, and the target is judged on        and routed (9.066 mW),
       reader ratio read high.                                 routed layouts only.                           0.114 mW below run r18;
-                                                                                                             run r21: the revision's
-                                                                                                             routed layout, 7.806 mW
+                                                                                                             run r22: the release
+                                                                                                             layout, 7.827 mW routed,
+                                                                                                             by the power check and the
+                                                                                                             sign-off goal (7.652 mW)
 R25   Neither power figure counts glitches, and a   high      The reference and each kept reader form are    run r19: the reference
       carry-save cut lets the multipliers'                    also simulated with the layout's delays at     with delays, 10.188 mW at
       glitches run through the reduction tree.                TT, and the target holds on that figure too.   833 ps and 9.342 mW at 909
-                                                                                                             ps; run r21: the revision
-                                                                                                             with delays, 8.941 mW at
-                                                                                                             833 ps
+                                                                                                             ps; run r22: the release
+                                                                                                             layout with delays, 9.007
+                                                                                                             mW at 833 ps and 8.258 mW
+                                                                                                             at 909 ps
 R26   A 12-to-2 reduction behind finished products  high      One partial-product tree a lane, cut in        run r20: six forms at the
       adds about five adder levels to the product             carry-save form before any carry-propagate     trial stage, the kept one
       stages, which close with only +15.7 and                 adder; a wider cut or pairwise sums as the     with the product groups at
@@ -398,13 +402,19 @@ R27   At a release only the locked main bench       medium    Coverage and mutan
                                                               locked bench could catch is listed with its    enable; the survivor of a
                                                               test.                                          tap code is caught by the
                                                                                                              reader mode bench's
-                                                                                                             tap_range run
-R28   A +10 ps floor on the worst path would let    medium    Every endpoint group whose logic does not      run r21: the groups
-      power recovery take up to 36 ps from the                change keeps its run r18 slack less 4 ps,      against their floors, two
-      loop-control groups that later metal-only               loop control and the register port stay out    short on 5fd7088 and met
-      changes need.                                           of recovery, and the changed reader stages     on fb80178 by sign-off's
-                                                              keep +10 ps.                                   slack checks (the release
-                                                                                                             layout: open); the metal-
-                                                                                                             only trial on the new base
-                                                                                                             (run r21)
+                                                                                                             tap_range run; run r22:
+                                                                                                             the release run, 29 of
+                                                                                                             30 and 17 of 20 at both
+                                                                                                             grades
+R28   A +10 ps floor on the worst path would let    medium    Every endpoint group whose logic does not      run r22: the path classes
+      power recovery take up to 36 ps from the                change keeps its run r18 slack less 4 ps,      and loop-control groups of
+      loop-control groups that later metal-only               loop control and the register port stay out    the release layout against
+      changes need.                                           of recovery, and the changed reader stages     run r18, every group at
+                                                              keep +10 ps.                                   its floor (skew integrator
+                                                                                                             A the closest, +39.2
+                                                                                                             against +34.7 ps); the
+                                                                                                             metal-only trial on the
+                                                                                                             release base at both
+                                                                                                             grades (run r22, section
+                                                                                                             4)
 ====  ============================================  ========  =============================================  ==========================

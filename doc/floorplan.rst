@@ -139,35 +139,53 @@ Each island takes the nearest place within 10 um where both rows are free.
 Where a row site is still farther than 19 um from every island, one more
 island is placed there.
 
-The islands of run r14 are given in the following table, with their centres
-in um. The layout picture of the README marks them white.
+Where a register of the loop, detector or register port still lies
+farther than 12 um from every control island, one more control island is
+placed at the register farthest from them, until none is; the check allows
+14 um, and the rest is left for the registers that legalization moves. This
+rule was added in release 3.0, whose placement spreads those registers
+wider than the grid's points near them.
+
+The islands of release 3.0 (run r22) are given in the following table,
+with their centres in um. The layout picture of the README marks them
+white.
 
 =======  ======  ======  =======  ======  ======  =======  ======  ======
 Island   x       y       Island   x       y       Island   x       y
 =======  ======  ======  =======  ======  ======  =======  ======  ======
-c01      47.4    9.2     c02      58.1    9.2     c03      47.4    22.9
-c04      58.1    22.9    c05      47.4    36.5    c06      58.1    36.5
-c07      47.4    50.2    c08      58.1    50.2    c09      68.8    50.2
-c10      47.4    64.0    c11      58.1    64.0    c12      47.4    77.5
-c13      58.1    77.5    o01      11.5    12.2    o02      30.3    12.2
-o03      11.5    31.9    o04      30.3    31.9    o05      11.5    51.8
-o06      30.3    51.8    o07      86.5    51.8    o08      105.3   51.8
-o09      124.0   51.8    o10      142.7   51.8    o11      11.5    71.8
-o12      30.3    71.8    o13      11.5    91.5    o14      30.3    91.5
-o15      49.0    91.5    o16      64.4    101.2   p01      87.8    12.7
-p02      131.4   12.7    p03      87.8    33.8    p04      131.4   33.8
-p05      87.8    69.9    p06      131.4   69.9    p07      87.8    91.0
-p08      131.4   91.0
+c01      46.7    9.4     c02      59.4    9.4     c03      34.0    23.2
+c04      46.7    37.3    c05      59.4    37.3    c06      59.4    51.0
+c07      72.1    51.0    c08      84.8    51.0    c09      97.4    51.0
+c10      110.1   51.0    c11      122.8   51.0    c12      135.5   51.0
+c13      88.2    18.1    c14      88.2    71.8    c15      88.2    35.4
+o01      11.5    12.2    o02      30.3    12.2    o03      11.5    31.9
+o04      49.0    31.9    o05      11.5    51.8    o06      30.3    51.8
+o07      49.0    51.8    o08      11.5    71.8    o09      30.3    71.8
+o10      49.0    71.8    o11      11.5    91.5    o12      30.3    91.5
+o13      49.0    91.5    o14      64.4    81.5    o15      150.5   58.0
+o16      62.1    101.2   p01      87.8    12.7    p02      131.4   12.7
+p03      87.8    33.8    p04      131.4   33.8    p05      87.8    69.9
+p06      131.4   69.9    p07      87.8    91.0    p08      131.4   91.0
 =======  ======  ======  =======  ======  ======  =======  ======  ======
 
-The control region of run r14 spans 42.1 to 74.2 um in x and 2.4 to 84.4 um
-in y. Island o16 was added at the north core edge beside the SRAM blocks.
-After global placement the farthest standard cell lies 17.3 um (Manhattan,
-from its centre to the island's box) from an island, and the farthest
-register of the loop, detector and register port 10.5 um from a control
-island. The 37 islands hold 674 cells and 71.7 um2, 0.48% of the core area,
-and the utilization after routing rises from 57.0% in release 2.0 to 57.4%
-inside the outline fixed at RTL freeze.
+The control region of run r22 spans 27.7 to 141.9 um in x and 2.5 to
+71.8 um in y, from 612 registers: the loop and detector lie west of the
+SRAM blocks and in the channel between them. The grid gave 12 control
+islands (c01 to c12), and the rule above added c13, c14 and c15, which
+stand in the pin channel between the prior and tap SRAMs, where loop
+registers were placed. The 15 control, 16 other and 8 channel islands hold
+726 cells. After
+global placement the farthest standard cell lies 17.5 um (Manhattan, from
+its centre to the island's box) from an island, and the farthest register
+of the loop, detector and register port 11.0 um from a control island.
+
+Release 2.1 and 2.2 held 37 islands (13 control, 16 other and 8 channel,
+674 cells and 71.7 um2, 0.48% of the core area), placed by the grid alone
+(run r14): the control region spanned 42.1 to 74.2 um in x and 2.4 to
+84.4 um in y, the farthest standard cell lay 17.3 um and the farthest
+control register 10.5 um from an island, and the utilization after routing
+rose from 57.0% in release 2.0 to 57.4% inside the outline fixed at RTL
+freeze.
 
 5.3 Sizing
 ----------
@@ -182,7 +200,7 @@ whole. The plan's control mix (4 NAND2, 4 NOR2, 2
 AOI22, 2 XOR2 and 4 flops) left the islands within 20 um of the loop,
 detector and register port 58 NOR2 against the 64 it needs, so the control
 mix was changed after the trial, before the base layers are fixed. The
-spares of the release layout against that change are given in the
+spares of the release 2.1 layout against that change are given in the
 following table (``make spare_inventory``, distances from the island's
 centre to the nearest register of the loop, detector or register port).
 
@@ -201,3 +219,11 @@ forms. Scaled by its type counts, the islands within 20 um carry about 1.45
 times a change of its kind in the patched form and 1.23 times in the
 rebuilt form, bound by the AOI22 in both, and the control islands alone
 about 1.2 and 1.0 times. These factors are estimates.
+
+On the release 3.0 layout (run r22, section 4) the 15 control islands hold
+45 INV, 15 BUF, 90 NAND2, 105 NOR2, 15 AOI22, 30 OAI22, 15 XOR2 and 45
+flops, and the 25 islands within 20 um of that logic 65, 25, 110, 125, 25,
+40, 25 and 65. Scaled the same way, the islands within 20 um carry about
+1.95 times the release 1.1 change in the patched form and 1.87 times in
+the rebuilt form, bound by the NOR2, and the control islands alone about
+1.36 and 1.15 times, bound by the AOI22. These factors are estimates.

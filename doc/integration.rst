@@ -9,18 +9,15 @@ Recanati-TR integration notes
 1 Block
 =======
 
-Release 2.2 is one layout, closed at 833 ps, and sold in two grades: the
+Release 3.0 is one layout, closed at 833 ps, and sold in two grades: the
 1.1 GHz grade (clk_core at 909 ps) and the 1.2 GHz grade (clk_core at
-833 ps). Both are signed off on that layout. It is the layout of release
-2.1 with a metal-only change on its spare cells, which adds STATUS bit 7
-(unlocked_read) and LOOP_CTRL bit 12 (skew_hold) (section 6). The ports,
-pins, pin order, outline, supplies and base layers are those of release
-2.1, so nothing changes at the ports, and only metal and via masks differ.
-The netlists, SPEF, Liberty views, chain map and power figures of release
-2.2 replace those of release 2.1, since routing and timing change. The
-figures of this document come from run r18, the sign-off of both grades of
-the change: its recording run made them, and its release run compared them
-again on the release commit, which the README names.
+833 ps). Both are signed off on that layout. It is an all-layer revision of
+release 2.2 that lowers the standard-cell power (section 11): every mask
+is new, while the function, ports, pins, pin order, outline, supplies and
+firmware view are those of release 2.2, whose LEF it keeps byte for byte.
+The figures of this document come from run r22, the sign-off of both
+grades of release 3.0: its recording run made them, and its release run
+compared them again on the release commit, which the README names.
 
 Recanati-TR is one hard macro, ``recanati_tr``, of 154.332 x 103.680 um. It
 runs from one supply at the ASAP7 core voltage (VDD and VSS, 0.7 V at TT and
@@ -28,12 +25,11 @@ runs from one supply at the ASAP7 core voltage (VDD and VSS, 0.7 V at TT and
 block on M2 to M7, and M8 and M9 carry its power grid, whose M9 straps are
 the supply pins.
 
-The hand-off views of release 2.2 are built by ``make`` at its release
-commit into ``build/recanati_tr_acquisition/views/``, beside those of
-release 2.1, the base that the change is made on, in
-``build/recanati_tr/views/``. At later commits, which fold the change into
-the RTL, ``make`` builds the views of the head into
-``build/recanati_tr/views/``, and those are not released. The files of the layout are shared by both grades, and the
+The hand-off views of release 3.0 are built by ``make`` at its release
+commit into ``build/recanati_tr/views/``; at a later commit ``make`` builds
+the views of that commit, which are released only when the README names
+it. Release 2.2's views are built at its own commit, 7028d10, into
+``build/recanati_tr_acquisition/views/``. The files of the layout are shared by both grades, and the
 folders ``grade_1100/`` and ``grade_1200/`` hold each grade's timing models,
 constraints and power reports. The views are listed in the following table.
 The folder's ``manifest.txt`` is generated with them and gives each file
@@ -154,14 +150,16 @@ delay, as for any clock that the SoC balances to its sinks. The timing models
 carry the same delay from the clock port, with no source latency.
 
 The block's clock insertion delays, from the clock port to the mean register
-arrival on the routed layout of run r18, are given in the following table.
-They are the same in both grades.
+arrival on the routed layout of run r22, are given in the following table.
+They are the same in both grades. They are 29 to 12 ps (clk_core) and 24
+to 12 ps (clk_cfg) longer than release 2.2's (244, 178 and 141 ps; 112, 82
+and 65 ps), so the SoC balances the clocks to the new figures.
 
 =========  =======  =======  =======
 Clock      SS (ps)  TT (ps)  FF (ps)
 =========  =======  =======  =======
-clk_core   244      178      141
-clk_cfg    112      82       65
+clk_core   273      197      153
+clk_cfg    136      98       77
 =========  =======  =======  =======
 
 4.2 Resets
@@ -214,15 +212,15 @@ are written without driving cells, so the SoC's own drivers and loads apply
 at the pins. The models cover functional mode only, and shift mode is timed
 from the netlist and SPEF with the shift constraints.
 
-The block's worst hold slack in run r18 is 11.8 ps at FF, in both modes
-and both grades, on a scan link inside reader A. The worst hold slack at a
-port is 12.1 ps at FF, from ``cfg_addr[2]`` into the register port's held
-address, and the ADC inputs keep 17.0 ps (``adc_b_data[4]``), each with the
-input arriving at the earliest edge that the budget allows. They are
+The block's worst hold slack in run r22 is 14.7 ps at FF, in both modes
+and both grades, on ``u_loop.skew_a[9]`` inside the loop. The worst hold
+slack at a port is 14.9 ps at FF, from ``fmt_read_gate`` into the read
+control's read gate register, and the ADC inputs keep 15.4 ps, each with
+the input arriving at the earliest edge that the budget allows. They are
 measured on the block alone, so the SoC's own timing of those inputs must
-confirm them. The worst setup slack at SS is +14.4 ps in the
-1.2 GHz grade and +90.4 ps in the 1.1 GHz grade, on the ADC input path from
-``adc_b_data[2]``.
+confirm them. The worst setup slack at SS is +17.9 ps in the
+1.2 GHz grade and +93.9 ps in the 1.1 GHz grade, on the ADC input path from
+``adc_a_data[4]``.
 
 5.2 Crossings and modes
 -----------------------
@@ -264,8 +262,8 @@ reading the word first, which copies its high half into the staging register.
 A core reset returns the control registers to their reset values, so firmware
 writes them again after one.
 
-Release 2.2 adds two bits that firmware sees (Recanati-TR interface
-specification, section 3.4). STATUS bit 7 (unlocked_read) is set when a
+Release 2.2 added two bits that firmware sees, and release 3.0 keeps them
+(Recanati-TR interface specification, section 3.4). STATUS bit 7 (unlocked_read) is set when a
 read ends with lock 0 in its last cycle, and a write of 1 clears it, so
 firmware that reads back-to-back sectors can check after them that each
 read reached lock. LOOP_CTRL bit 12 (skew_hold, reset 0) holds both skew
@@ -282,14 +280,15 @@ Scan is full scan on the ports ``scan_en``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with chain N from ``scan_in[N]`` to ``scan_out[N]``. The
 reset synchronizers are not on the chains.
 
-The chains of run r18 are given in the following table. The three spare
-flops that the change of release 2.2 uses are on chain 4, and unused spare
-flops are on no chain (section 10).
+The chains of run r22 are given in the following table. Release 3.0 has
+fewer registers than release 2.2 (whose chains 0 to 6 held 333 to 337), so
+the chains are shorter; their ports are the same. Unused spare flops are
+on no chain (section 10).
 
 =======  ========  ==============================================
 Chain    Clock     Registers
 =======  ========  ==============================================
-0 to 6   clk_core  333, 334 on chains 2 and 6, 337 on chain 4
+0 to 6   clk_core  263 each
 7        clk_cfg   113
 =======  ========  ==============================================
 
@@ -310,32 +309,35 @@ and the TT parasitics (0.7 V, 25 C). The SRAMs are taken at the estimate of
 the grade's limits, 3 mW each at 1.1 GHz and 3.3 mW at 1.2 GHz, in every
 mode.
 
-The power by mode and grade of run r18 is given in the following table.
+The power by mode and grade of run r22 is given in the following table.
 
 =====  ===================  ==========  ================  ================  ==========
 Grade  Mode                 Window      Standard cells    SRAMs, estimate   Total
                             (ns)        (mW)              (mW)              (mW)
 =====  ===================  ==========  ================  ================  ==========
-1.1    Full load            545, 4182   8.416             24.0              32.4
-1.1    Single reader        520, 3248   4.998             24.0              29.0
-1.1    Idle, read gate low  908, 2454   0.345             24.0              24.3
-1.2    Full load            545, 3877   9.180             26.4              35.6
-1.2    Single reader        515, 3014   5.450             26.4              31.9
-1.2    Idle, read gate low  908, 2379   0.368             26.4              26.8
+1.1    Full load            545, 4182   7.176             24.0              31.2
+1.1    Single reader        520, 3248   4.325             24.0              28.3
+1.1    Idle, read gate low  908, 2454   0.344             24.0              24.3
+1.2    Full load            545, 3877   7.827             26.4              34.2
+1.2    Single reader        515, 3014   4.714             26.4              31.1
+1.2    Idle, read gate low  908, 2379   0.369             26.4              26.8
 =====  ===================  ==========  ================  ================  ==========
 
-Single-reader standard-cell power is 59.4% of full load at 1.1 GHz and
-59.4% at 1.2 GHz, and idle power 4.1% and 4.0%, against the specification's
-limits of 62% and 15%.
+Single-reader standard-cell power is 60.3% of full load at 1.1 GHz and
+60.2% at 1.2 GHz, and idle power 4.8% and 4.7%, against the specification's
+limits of 62% and 15%. These figures come from a simulation without cell
+delays. Simulated with the layout's delays at TT, so that glitches count,
+full load is 8.258 mW at 1.1 GHz and 9.007 mW at 1.2 GHz (run r22); the
+SoC's power budget should take those.
 
 8.2 Static IR drop
 ------------------
 
-The block's own static drop in run r18 is 0.93% (6.5 mV) on the worst rail
-in the 1.2 GHz grade, with each SRAM at 3.3 mW, and 0.85% (5.9 mV) in the
+The block's own static drop in run r22 is 0.66% (4.6 mV) on the worst rail
+in the 1.2 GHz grade, with each SRAM at 3.3 mW, and 0.60% (4.2 mV) in the
 1.1 GHz grade, with each SRAM at 3 mW, each rail fed over its M9 straps.
 Because the drops of the two levels add, the SoC's grid may drop at most the
-remaining 2.07% (14.5 mV at 0.7 V) from its supply to the block's M9 straps
+remaining 2.34% (16.4 mV at 0.7 V) from its supply to the block's M9 straps
 in the 1.2 GHz grade.
 
 9 Estimates
@@ -353,28 +355,51 @@ The following figures rest on estimates and must be read as such:
 10 Spare cells
 ==============
 
-The layout holds 674 LVT spare cells in 37 islands, for changes after the
-base layers are fixed (Recanati-TR floorplan notes, section 5). The change
-of release 2.2 uses 42 of them (3 flops and 39 gates), which are now logic
-like any other. The inputs of the unused spares are tied inside the block
+The layout holds 726 LVT spare cells in 39 islands, for changes after the
+base layers are fixed (Recanati-TR floorplan notes, section 5). None is
+used in release 3.0. The inputs of the spares are tied inside the block
 and their outputs are open, so they are invisible at the ports: no pin,
 budget, chain or mode changes, and the timing models contain no spare path.
 They draw leakage only, which the power figures of section 8 include. The
-leakage of all 674 on the release 2.1 layout (run r16) is given in the
+leakage of all 726 on the release 3.0 layout (run r22) is given in the
 following table, from Liberty's leakage of each corner (``make
 spare_report``).
 
 =======  ==================  ============
 Corner   Conditions          Leakage (uW)
 =======  ==================  ============
-SS       0.63 V, 100 C       6.1
-TT       0.7 V, 25 C         0.61
-FF       0.77 V, 0 C         0.33
+SS       0.63 V, 100 C       6.5
+TT       0.7 V, 25 C         0.66
+FF       0.77 V, 0 C         0.35
 =======  ==================  ============
 
 A metal-only change on these cells keeps the base layers, ports, pins, pin
-order and outline of release 2.1, and its sign-off holds them frozen against
-that layout. The SoC takes the change's GDS, netlists, SPEF, timing models
-and chain map in place of release 2.1's, since routing and timing change,
-as it does for release 2.2. The spares left free for the next change are
-given in the Recanati-TR release note, section 1.3.
+order and outline of release 3.0, and its sign-off holds them frozen against
+that layout. The SoC then takes the change's GDS, netlists, SPEF, timing
+models and chain map in place of release 3.0's, since routing and timing
+change. The spares and their capacity are given in the Recanati-TR release
+note, section 1.5.
+
+11 Changes for the SoC from release 2.2
+=======================================
+
+Release 3.0 replaces release 2.2 as follows.
+
+* Masks. Every mask is new: base layers, metal and vias. The GDS, DEF,
+  both netlists and the SPEF of each corner replace release 2.2's.
+* Timing and power views. The Liberty models of both grades at SS, TT and
+  FF, the resolved mode constraints and the power reports replace release
+  2.2's. The clock insertion delays are longer (section 4.1), so the SoC
+  balances clk_core and clk_cfg to the new figures; the port budgets do
+  not change (section 5.1).
+* Power. Full-load standard-cell power falls from 9.180 to 7.827 mW at
+  1.2 GHz and from 8.416 to 7.176 mW at 1.1 GHz (section 8.1), and the
+  block's own drop from 0.93% to 0.66% (section 8.2).
+* Scan. The chains have the same ports and clocks but fewer registers
+  (section 7), so the chain map and the test patterns are new.
+* Unchanged. The LEF (outline, pins, pin order, obstructions and supply
+  straps) is byte for byte that of release 2.2, and the sign-off's pin
+  check holds the pin, position and supply tables of section 2. The
+  function, registers and firmware view are those of release 2.2, the
+  SRAM count and model are the same, and the supply, clocks, resets and
+  formatter rules of sections 3 to 6 are unchanged.

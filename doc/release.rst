@@ -6,10 +6,205 @@
 Recanati-TR releases
 ==================================
 
-1 Release 2.2
+1 Release 3.0
 =============
 
 1.1 Change
+----------
+
+Release 3.0 is an all-layer revision. It brings the 1.2 GHz grade's
+full-load standard-cell power down to the 1.1 GHz grade's figure of release
+2.2, so that the next drive generation can run the ADCs at 2.4 GS/s within
+the power that the current one draws, and it folds the acquisition change of
+release 2.2 into the RTL. The function, ports, pins, pin order, outline,
+supplies, SRAM count, registers and firmware view are those of release 2.2;
+every mask is new.
+
+* RTL. ``rtl/``, ``model/`` and ``tb/`` hold the acquisition change of
+  release 2.2 exactly, and its change set has left the head. Each reader
+  now keeps its products in carry-save form: each lane's partial products
+  are radix-4 Booth rows, reduced to four vectors in the product stage and
+  added once in the stage after it, in the equalizer and in the
+  interpolator, and the taps are held as Booth digit codes (Recanati-TR
+  specification, section 3.1). 400 vector registers and 96 tap bits take
+  the place of 992 product registers, with the same cycle count, so the
+  loop latency and the bench's timing are unchanged. No other unit's RTL
+  changed (run r20).
+* Clock tree. The clock gates stand at the centre of their registers, and
+  the tree below them is built of BUFx4 to BUFx8 with a 55 ps slew aim at
+  SS; the hand-built leaves have a slew limit of 75 ps at SS (run r20).
+* Threshold recovery. After global routing a step swaps SLVT cells with
+  20 ps of setup margin to LVT, outside the loop-control, register-port,
+  SRAM, output and clock-gate enable cones. Before it, the loop-control
+  endpoint groups that lie under their floor get a path limit of the
+  period less the floor for one setup repair (runs r20 and r21).
+* Spares. The islands are placed again by the plan of release 2.1, with
+  one rule added for control registers that the grid leaves more than
+  12 um from a control island: 39 islands of the plan's mix, 726 cells
+  (Recanati-TR floorplan notes, section 5).
+
+The release commit of 3.0 is 2c28c66, signed off in run r22. Its DEF and
+GDS digests (``runs/r22_release_3_0.digest``) are the base of later
+metal-only changes, and ``make metal`` checks the rebuilt base against
+them. Release 2.2 is rebuilt from its own commit, 7028d10 (section 2.1).
+
+1.2 Figures
+-----------
+
+The results of run r22 against the targets of each grade are given in the
+following table. Run r22's recording run made them on commit 7fc3d4b, and
+its release run compared them on the release commit.
+
+==============================================  ==================  ==================  ==================
+Figure                                          Limit               1.1 GHz grade       1.2 GHz grade
+==============================================  ==================  ==================  ==================
+Sign-off, both modes, SS, TT and FF             SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+Full load, standard cells, TT                   8.416 mW at 833 ps  7.176 mW            7.827 mW
+Full load with the layout's delays, TT          9.342 mW at 833 ps  8.258 mW            9.007 mW
+Cell power in sign-off (1.2 GHz goal)           8.226 mW            -                   7.652 mW
+Setup slack, SS                                 +10 ps              +93.9 ps            +17.9 ps
+Hold slack, FF                                  +10 ps              +14.7 ps            +14.7 ps
+Loop-control groups, setup at SS                run r18 less 4 ps   met                 met
+Changed reader stages, setup at SS              +10 ps              +97.5 ps            +21.5 ps
+Static IR drop, worst rail                      3%                  0.60% (3 mW SRAM)   0.66% (3.3 mW)
+DRC, LVS, routing                               clean               clean               clean
+SLVT share                                      32%                 14.6%               14.6%
+Idle power / full load, standard cells, TT      15%                 4.8%                4.7%
+Single reader / full load, standard cells, TT   62%                 60.3%               60.2%
+Samples per cycle, loop latency                 2.0, 16 cycles      2.0, 15             2.0, 15
+Die area                                        16,000 to 16,002    16,001 um2          16,001 um2
+Cells, synthesized and placed                   36,000              17,672 and 20,269   17,672 and 20,269
+Line and branch coverage                        90%                 100.0% and 100.0%   100.0% and 100.0%
+Mutants, all and control, main bench            26 of 30, 14 of 20  29 of 30, 17 of 20  29 of 30, 17 of 20
+==============================================  ==================  ==================  ==================
+
+The power limits are those of the 1.2 GHz grade at 833 ps: at most release
+2.2's 1.1 GHz figure (8.416 mW), and with the layout's delays at most the
+reference's figure at 909 ps (9.342 mW). At 909 ps full load is 7.176 mW,
+below 8.416 mW. The sign-off goal on cell power is the 1.1 GHz grade's
+``power_mw`` less ``macro_power_mw`` of release 2.2 in the same check,
+33.2576 less 25.0312 mW. The worst setup path of both grades is the ADC
+input ``adc_a_data[4]`` into ``u_read_a.adc_q[4]``; the worst hold path is
+``u_loop.skew_a[9]`` at FF, and the worst port hold is +14.9 ps from
+``fmt_read_gate``.
+
+1.3 Power against release 2.2
+-----------------------------
+
+The standard-cell power of the three bench windows at TT is given in the
+following table beside release 2.2 (run r18) and the reference (run r19,
+the folded RTL routed without change), in mW, from the project's power
+check of this revision on each layout.
+
+==========================================  ==========  ==========  ==========
+Figure                                      r18         r19         r22
+==========================================  ==========  ==========  ==========
+full load, 833 ps                           9.180       9.066       7.827
+full load, 909 ps                           8.416       8.312       7.176
+full load with delays, 833 ps               10.358      10.188      9.007
+full load with delays, 909 ps               9.497       9.342       8.258
+single reader, 833 ps                       5.450       5.379       4.714
+idle, 833 ps                                0.368       0.349       0.369
+clock tree, 833 ps                          2.035       1.968       1.477
+register clock pins, 833 ps                 2.889       2.886       1.983
+register data, 833 ps                       1.050       1.019       0.980
+combinational logic, 833 ps                 3.207       3.193       3.386
+==========================================  ==========  ==========  ==========
+
+Full load at 833 ps fell by 14.7% against release 2.2 (1.353 mW), and by
+13.0% with the layout's delays. The readers' register clock pins and the
+clock tree below their gates give almost all of it; the logic of the
+joint unit, which now ends the equalizer's reduction, and of the loop rose
+by 0.19 mW together (run r22, section 3.1). The single-reader ratio rose
+from 59.4% to 60.2%, because the saving lies in the readers.
+
+1.4 Reads closer than the 12-cycle gap
+--------------------------------------
+
+Read gate must stay low for at least 12 cycles between reads. Where the
+formatter breaks that rule and the reader mode changes between the two
+reads, release 2.2's RTL and its reference model differ: after a
+single-reader read followed by a dual read with a gap of 1 to 3 cycles the
+samples part, and with a gap of 4 or 5 the skews part; dual followed by
+single-reader reads agree at every gap. Release 3.0 keeps release 2.2's
+RTL behaviour, which the Recanati-TR interface specification, section 2.1,
+now states, and the reader mode bench judges it (Recanati-TR verification
+notes, section 8). The reference model is locked and keeps its own
+behaviour there, so the bench compares those cycles with its own values,
+as the verification notes give.
+
+1.5 Spare capacity
+------------------
+
+The spares of the release layout and after the trial change are given in
+run r22, section 4. The islands within 20 um of the loop, detector and
+register port (25 of 39) carry about 1.95 times a change of the release
+1.1 kind in the patched form and 1.87 times in the rebuilt form, against
+1.45 and 1.23 in release 2.1, and the control islands alone about 1.36 and
+1.15 times. These factors are estimates. The trial change took 21 spares
+on this layout and passed every check that judges a metal-only change at
+both grades.
+
+1.6 Estimates
+-------------
+
+The SRAM paths and SRAM power rest on the typical-only SRAM model, and the
+drop analysis takes each SRAM at 3 mW and 3.3 mW, as in release 2.2. The
+figures with the layout's delays come from the team simulator with late
+delays at TT, every register started at 0 and pulses shorter than a path's
+delay filtered, so glitch power is an estimate too (run r19, section 6).
+The spare capacity factors are scaled estimates.
+
+1.7 Not checked
+---------------
+
+* The reader's equivalence with release 2.2's reader was not proven: a
+  miter was undecided by one prover and timed out in another (run r20).
+  The reader rests on the benches; every other unit's RTL is that of
+  release 2.2.
+* The DRC of sign-off ran on 36 of the die's 176 windows. No further draw
+  was made on this layout, whose metal is new everywhere.
+* The reader mode bench runs on RTL only in sign-off; it was run by hand
+  in the team simulator on a synthesized netlist before the layout, not on
+  the routed one.
+* Mutant row 24 of the release draw (a negate code bit of reader B's tap
+  6) survives the main bench, which is locked, and is caught by the reader
+  mode bench's tap_range run. The control survivor, the reset value of
+  ``sym3_q``, survives every bench (Recanati-TR verification notes,
+  sections 2 and 8).
+* LVS traced metal and vias to the cells' pins without device extraction.
+  The layout was built with one seed, and hold is measured on the block
+  alone.
+* The reference and trial stages of the revision were judged with one
+  synthesis each; three synthesis seeds of the reference moved endpoint
+  groups by up to 40 ps at the trial stage (run r20), so the floors were
+  judged on routed layouts only.
+
+1.8 Open items
+--------------
+
+No item of the sign-off stands open, and there is no pending list. The
+following differ from the plan and are kept:
+
+* The layout holds 39 spare islands, not release 2.1's 37: the control
+  registers spread wider on this placement, the grid gave 12 control
+  islands, and the rule added in this release placed three more, so that
+  no control register lies farther than 14 um from one (run r22, section
+  3.5). Those three stand in an SRAM pin channel, where loop registers
+  were placed.
+* The clock tree's skew at SS rose from 20.5 to 36.9 ps and its insertion
+  from 244 to 273 ps, the price of gates at the centre of their registers
+  and smaller buffers. The port registers stay within 15.1 ps of the mean
+  arrival, but the SoC balances clk_core to the new insertion delay
+  (Recanati-TR integration notes, section 4.1).
+* One of the flow's own power recovery steps stops with several timing
+  scenes loaded, and the repair's power recovery changed no cell on this
+  design, so threshold recovery is a step of the project's own.
+
+2 Release 2.2
+=============
+
+2.1 Change
 ----------
 
 Release 2.2 is the first metal-only change on the spare cells of release
@@ -42,9 +237,9 @@ proves the changed layout against the target netlist (Recanati-TR
 specification, section 14; run r17). The release
 commit of 2.2 is 7028d10, signed off in run r18. Release 2.1 is the base
 that ``make`` rebuilds; release 2.0 and earlier are rebuilt from their own
-commits (section 2.1).
+commits (section 3.1).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The results of the change's sign-off (run r18) against the targets of each
@@ -82,7 +277,7 @@ layout is proved against is that of the patched RTL (18,300 cells against
 cell is a spare. A before-and-after table by path class and loop-control
 group is in run r18.
 
-1.3 Spare capacity left
+2.3 Spare capacity left
 -----------------------
 
 The free spares after the change are given in the following table, from the
@@ -103,18 +298,18 @@ still carry about 1.27 times a change of that kind in the patched form,
 bound by the NOR2, and 1.15 times in the rebuilt form, bound by the AOI22,
 against 1.45 and 1.23 before this change. These factors are estimates.
 
-1.4 Estimates
+2.4 Estimates
 -------------
 
-The estimates of release 2.1 (section 2.3) hold for release 2.2. The stage's
+The estimates of release 2.1 (section 3.3) hold for release 2.2. The stage's
 own timing of the change is an estimate that sign-off replaces: on the
 first layout it read +47.6 ps on a path that sign-off timed at +12.7 ps
 (run r17).
 
-1.5 Not checked
+2.5 Not checked
 ---------------
 
-Everything in sections 2.5, 3.4 and 5.4 holds for release 2.2, with the
+Everything in sections 3.5, 4.4 and 6.4 holds for release 2.2, with the
 following changes and additions:
 
 * The DRC of sign-off samples windows. Further seeded draws (``make
@@ -138,17 +333,17 @@ following changes and additions:
   which were not derived.
 * The hold slack of 11.8 ps at FF is measured on the block alone.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 No item of the sign-off stands open. Islands c04 and c06, over the loop and
 register port, are nearly used up, so the next change near them takes
 spares from the neighbouring islands.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.1 adds spare cells to the layout of release 2.0, so that a change
@@ -167,7 +362,7 @@ and every output open. The own checks that look at every flop pass over the
 unused spare flops by name, and the floorplan check in CI holds the islands'
 mix, ties, keep-outs and reach. A metal-only change stage (``make metal
 ECO=NAME``, Recanati-TR specification, section 14) maps a change onto the
-spares. Its trial change ran on three layouts before release (section 2.4). The bench
+spares. Its trial change ran on three layouts before release (section 3.4). The bench
 gains a core reset in the SRAM cycle of a store read, which kills the
 ``read_done`` mutant that survived at 833 ps, and its mismatch message now
 prints ns. The release commit of 2.1 is 5136c42, signed off in run r16.
@@ -175,7 +370,7 @@ Release 2.0 is rebuilt
 from its own commit, a4d0586: ``make`` on a checkout of that commit builds
 its layout and the views of both grades.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The results of the release run (run r16) against the targets of each grade
@@ -208,15 +403,15 @@ Full-load standard-cell power is 8.411 and 9.175 mW against 8.432 and
 SS. The path classes, the loop-control groups and the spare grid's three
 layouts are compared in run r14.
 
-2.3 Estimates
+3.3 Estimates
 -------------
 
-The estimates of release 2.0 (section 3.3) hold for release 2.1: SRAM
+The estimates of release 2.0 (section 4.3) hold for release 2.1: SRAM
 timing and power rest on the typical-only SRAM model, and the drop analysis
 takes each SRAM at 3 mW and 3.3 mW. The spare cells' leakage is Liberty's,
 with the state probabilities of the power tool.
 
-2.4 Trial metal-only change
+3.4 Trial metal-only change
 ---------------------------
 
 The trial change set ``tests/cases/metal_trial`` adds a two-bit count of
@@ -247,7 +442,7 @@ estimate, Recanati-TR floorplan notes, section 5.3). The grid and
 the tie scheme served as planned. The trial needed no constant, so it did
 not load the tie nets.
 
-2.5 Not checked
+3.5 Not checked
 ---------------
 
 Everything in sections 3.4 and 5.4 holds for release 2.1, with the
@@ -266,7 +461,7 @@ following changes and additions:
 * The spare cells' placement is checked at global placement (the floorplan
   check) and in the final layout only by the sign-off checks and the spare
   report. The reach figure (17.3 um) is measured at global placement.
-* The trial change is judged by the checks of section 2.4 alone. The bench,
+* The trial change is judged by the checks of section 3.4 alone. The bench,
   gate-level runs, coverage, mutants, power, drop and the rtl check were
   not run on it, because the model and bench do not know the count. DRC
   sampled its default windows. The trial's patches are a test input and
@@ -276,7 +471,7 @@ following changes and additions:
   scale its type counts.
 * The hold slack of 11.8 ps at FF is measured on the block alone.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 No item of the sign-off stands open. Two weaknesses are listed for the next
@@ -286,10 +481,10 @@ buffer, because the leaves near the loop's islands hold 16 registers; and
 a change on the loop's compare cones needs a register stage, which only an
 RTL change that takes the input a cycle later can give.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.0 closes the block at 833 ps and signs the one layout off in two
@@ -309,7 +504,7 @@ design list, and ``make`` builds one layout and the views of both grades.
 Release 1.1 is rebuilt from its own commit, 44d0d5c, and its change set
 with it. The release commit of 2.0 is a4d0586, signed off in run r13.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The results of the release run (run r13) against the targets of each grade
@@ -341,18 +536,18 @@ buffers to reach 833 ps. The single-reader ratio fell from 60.9% to 59.1%, so th
 2-point margin of releases 1.0 and 1.1 is now met and its open item is
 closed. The path classes at 909 and 833 ps are compared in run r12.
 
-3.3 Estimates
+4.3 Estimates
 -------------
 
 The SRAM figures rest on the typical-only SRAM model, as in release 1.0
-(section 5.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
+(section 6.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
 grade and at 3.3 mW in the 1.2 GHz grade, the estimate scaled with the
 clock.
 
-3.4 Not checked
+4.4 Not checked
 ---------------
 
-Everything in section 5.4 holds for release 2.0, with the following
+Everything in section 6.4 holds for release 2.0, with the following
 additions:
 
 * The 1.2 GHz setup margin of 5.6 ps, on the ADC input of reader B, rests on
@@ -373,17 +568,17 @@ additions:
   Its equivalence to the synthesized netlist is proved.
 * The hold slack of 11.2 ps at FF is measured on the block alone.
 
-3.5 Open items
+4.5 Open items
 --------------
 
-No item of the sign-off stands open. The weaknesses of section 3.4 are
+No item of the sign-off stands open. The weaknesses of section 4.4 are
 listed for the next release: the setup margin on the ADC inputs and the
 better test for the ``read_done`` mutant.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.1 adds the lock-loss status of the register port: STATUS bit 6
@@ -403,9 +598,9 @@ branch, joins them to scan chain 4, and routes the 272 nets that it touches.
 The release commit is 44d0d5c, signed off in run r11. ``make`` on a
 checkout of that commit builds the views of release 1.1 into
 ``build/recanati_tr_lock_loss/views/``, in the files of release 1.0.
-Release 2.0 folds the change into the sources (section 3).
+Release 2.0 folds the change into the sources (section 4).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The results of run r11 against the specification's targets and the change's
@@ -440,16 +635,16 @@ moves wires next to the touched nets; run r11 keeps the miss and the goal set
 again. The worst hold path is ``fmt_zone[0]`` into ``u_store.set_q[0]``,
 whose margin fell from 9.6 to 6.7 ps when the router moved a wire on it.
 
-4.3 Estimates
+5.3 Estimates
 -------------
 
-The estimates of release 1.0 (section 5.3) hold for release 1.1. The change
+The estimates of release 1.0 (section 6.3) hold for release 1.1. The change
 adds no SRAM path.
 
-4.4 Not checked
+5.4 Not checked
 ---------------
 
-Everything in section 5.4 holds for release 1.1, with the following
+Everything in section 6.4 holds for release 1.1, with the following
 additions and changes:
 
 * The equivalence of the changed routed netlist to the changed RTL is not a
@@ -462,17 +657,17 @@ additions and changes:
   place, because the frozen placement keeps every start cell.
 * The hold slack of 6.7 ps at FF is measured on the block alone.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The open item of release 1.0 stays open, with the single-reader ratio at
 60.9% (1.1 points of margin where 2 were aimed at). It stands in
 signoff/pending.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 is the signed-off hard macro ``recanati_tr``: the joint timing
@@ -502,7 +697,7 @@ stage. The Recanati-TR integration notes give the pins, supply straps,
 clocks, boundary constraints, scan chains, resets and power that the SoC
 works from.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The results of run r10 against the specification's targets are given in
@@ -533,7 +728,7 @@ its port to the mean register arrival is 252 ps at SS, 184 ps at TT and
 146 ps at FF, and its registers are clocked within 17.8 ps of each other at
 SS.
 
-5.3 Estimates
+6.3 Estimates
 -------------
 
 The following figures rest on estimates:
@@ -545,7 +740,7 @@ The following figures rest on estimates:
 * The eight SRAM cells are empty in the GDS, because the kit has no layout
   for them. DRC and LVS cover the block around them, not their inside.
 
-5.4 Not checked
+6.4 Not checked
 ---------------
 
 The following were not run, or were run only in part, for this release:
@@ -572,7 +767,7 @@ The following were not run, or were run only in part, for this release:
 * Timing of the block inside the SoC. Its hold slack of 9.1 ps at FF is
   measured on the block alone.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The open item of this release is given in the following table.

@@ -606,11 +606,13 @@ pins on M5. Signals route on M1 to M7, and M8 and M9 carry the power mesh.
 The outline, sizes and margins are derived in the Recanati-TR floorplan
 notes.
 
-Since release 2.1 the layout carries 37 islands of spare cells (674 LVT
-cells), so that a change after the base layers are fixed costs metal masks
-only. Control islands of 21 gates and 3 scan flops lie on a 14 um grid over
-the loop, detector and register port, smaller islands of 10 gates and 2
-flops on a 20 um grid elsewhere, and two in each SRAM pin channel. Every
+Since release 2.1 the layout carries islands of spare cells, 39 islands
+(726 LVT cells) in release 3.0, so that a change after the base layers are
+fixed costs metal masks only. Control islands of 21 gates and 3 scan flops
+lie on a 14 um grid over the loop, detector and register port, with more
+where those registers lie farther than 12 um from one, smaller islands of
+10 gates and 2 flops on a 20 um grid elsewhere, and two in each SRAM pin
+channel. Every
 spare input is tied and every output open, so the spare cells add only
 leakage, and no spare output reaches a port or a register of the function.
 Their mix, grid and places are given in the Recanati-TR floorplan notes,
@@ -731,7 +733,9 @@ r12.
 =========================
 
 A change asked for after the base layers are fixed is made on the spare
-cells of the release 2.1 layout, so that only metal and via masks change. It
+cells of the released layout (release 3.0's since that release, whose DEF
+and GDS digests ``make`` checks first), so that only metal and via masks
+change. It
 is kept as a change set of the same form as in section 12 (patches and
 settings), in ``eco/NAME``, or in ``tests/cases/NAME`` for a trial that is
 never released, beside a sign-off configuration for each grade.

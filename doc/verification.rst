@@ -673,6 +673,18 @@ of those gaps is judged only with channel samples. The steps with gaps of 8
 to 12 cycles were compared with the reference in every cycle, but no planted
 fault changed them.
 
+In run r22, the sign-off of release 3.0, the recording run on commit
+7fc3d4b gave the figures of the table above at both grades, and the release
+run on 2c28c66, whose bars count the main bench alone, gave 29 of 30 and 17
+of 20 at both grades with 100.0% line and branch coverage. The five runs
+were also run once by hand, outside make, on the routed netlist of the
+release layout (zero delays, four states, the power check's cell models)
+in the team simulator at 833 and 909 ps, and all ten passed with the
+figures given above for the RTL. A copy of that netlist with the data input
+of one of reader B's equalizer vector flops tied to the flop's own output
+failed tap_range with 11,959 failures. That run is not a make target, and
+the gating bench was not run on the netlist.
+
 tap_range loads its sets in idle and reads them in dual mode only, so a
 load of full-range taps during a read and reader A's taps in a
 single-reader read are left to the main bench. Its samples stay below a

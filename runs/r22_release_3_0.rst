@@ -282,11 +282,13 @@ applied again with one rule added: where a register of the loop, detector
 or register port lies farther than 12 um from every control island after
 the grid, one more control island is placed at it. The control registers
 of this placement spread over 27.7 to 141.9 um in x, against 42.1 to
-74.2 um in run r14, so the grid alone left registers 17 um and more from
-a control island, and the floorplan check's 14 um rule failed (run r21).
-The rule added two control islands, so the layout holds 39 islands of the
-plan's mix, not 37. The spare leakage is 6.50 uW at SS, 0.66 uW at TT and
-0.35 uW at FF.
+74.2 um in run r14, so the grid alone left some of them beyond the
+floorplan check's 14 um, and the floorplan fault's clean run failed on the
+first layout of the revision (run r21). The grid gave 12 control islands
+on this placement and the rule added three (c13 to c15, in the pin channel
+between the prior and tap SRAMs, where loop registers were placed), so the
+layout holds 39 islands of the plan's mix, two more than release 2.1's 37.
+The spare leakage is 6.50 uW at SS, 0.66 uW at TT and 0.35 uW at FF.
 
 4 Metal-only trial on the release base
 ======================================
@@ -336,9 +338,37 @@ These factors are estimates.
 5 Release run
 =============
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a
-clean checkout of the release commit, is recorded in this section once it
-has run.
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of
+the release commit 2c28c66, into an empty build folder, took 22.2 minutes
+and gave:
+
+::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS recanati_tr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS recanati_tr_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check of both grades passed, the same 14 steps each as in the
+recording run. With the release bars the mutants were counted by the main
+bench alone, 29 of 30 and 17 of 20 at both grades, and line and branch
+coverage were 100.0%. The final DEF (bcb3ce7d...) and the GDS with its
+dates zeroed equal the digests of ``runs/r22_release_3_0.digest``, and the
+views' manifest names run r22 and commit 2c28c66. The record of the
+1.2 GHz grade has one item more than the 1.1 GHz grade's, its cell power.
+
+The reader mode bench runs on the RTL only in sign-off. Its five runs were
+also run once by hand, outside make, on the routed netlist of this layout
+(the views' simulation netlist with the power check's cell and SRAM
+models, zero delays, four states) in the team simulator, with seed 1 at
+833 ps and at 909 ps: all ten passed, and tap_range gave 2,656 valid
+lanes (166 a set) and a largest magnitude of z of 106 at 833 ps and 96 at
+909 ps, the figures that the Recanati-TR verification notes, section 8,
+give for the RTL. A
+copy of the netlist in which the data input of one of reader B's
+equalizer vector flops (``eq_product_vectors_q[0][12]``) was tied to the
+flop's own output failed tap_range with 11,959 failures. This run is not
+a make target and is not repeated by sign-off.
 
 6 Not checked
 =============
@@ -352,4 +382,5 @@ The delay-annotated power runs start every register at 0, use late delays
 only, and filter pulses shorter than a path's delay (run r19, section 6).
 The reader's equivalence with release 2.2's reader was not proven (run
 r20), so the reader rests on the benches. The extra benches run on RTL
-only in sign-off.
+only in sign-off; the reader mode bench ran once by hand on the routed
+netlist (section 5), the gating bench did not.

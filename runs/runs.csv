@@ -37,9 +37,10 @@ r18,08be453,change sign-off,12,20571,2942,16.9,0.0,11.8,0,0,recording runs of th
 r18,3e5fdbf,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,recording run of the released layout; SIGNOFF PASS of both change configurations (30 passed; record written) and every own check
 r18,7028d10,change sign-off,12,20571,2942,14.4,0.0,11.8,0,0,release 2.2; make signoff with the release bars from a clean checkout; SIGNOFF PASS of base and change at both grades (record 24 of 24) and every own check; DRC draws 0 to 10 on the same layout checked all 16 windows of changed metal
 r19,d1d686a,routed (reference of release 3.0),12,20648,2952,22.2,0.0,8.4,0,na,folded RTL unchanged through the release flow; power TT 9.066 mW at 833 ps and 8.312 mW at 909 ps (10.188 and 9.342 with delays); trial stage WNS 9.8 ps; hold at FF below +10 ps on fmt_head into u_store.set_q; router 0 violations; sign-off DRC not run
-r20,a9f57b2,trial stage (reader form F5 of six),12,20084,na,12.1,0.0,na,0,na,six carry-save forms of the reader after clock tree and global route at 833 ps; F5 kept (four vectors in both stages, Booth-coded taps); trial-stage full load 7.975 mW against the reference's 8.725
+r20,a9f57b2,trial stage (reader form F5 of six),12,20084,na,12.1,0.0,na,0,na,six carry-save forms of the reader after clock tree and global route at 833 ps; F5 kept (four vectors in both stages and Booth-coded taps); trial-stage full load 7.975 mW against the reference's 8.725
 r20,a9f57b2,routed (F5 with clock tree and threshold recovery),12,20091,na,15.3,0.0,12.8,0,na,power TT 7.855 mW at 833 ps (9.005 with delays); SLVT 18.5%; clock tree 1.511 mW; sign-off slack electrical and clocks passed; router 0 violations; sign-off DRC not run
 r21,5fd7088,sign-off (recording run),12,20172,2827,17.9,0.0,11.9,0,0,SIGNOFF PASS of both grades (29 passed) with every own check; power TT 7.806 mW at 833 ps and 7.157 mW at 909 ps (8.941 and 8.199 with delays); sign-off cell power 7.634 mW; SLVT 15.1%; skew integrator A and lock window compare under their floors
 r21,5fd7088,change (metal-only trial on the new base),12,20172,2827,na,0.0,na,0,0,21 spares (3 flops) and 46 nets; no cell added or moved; frozen equivalence routing DRC slack and electrical checks passed
 r22,7fc3d4b,sign-off (recording run),12,20269,2837,17.9,0.0,14.7,0,0,SIGNOFF PASS of both grades (29 passed) with every own check; power TT 7.827 mW at 833 ps and 7.176 mW at 909 ps (9.007 and 8.258 with delays); sign-off cell power 7.652 mW; SLVT 14.6%; every endpoint group at its floor; DEF bcb3ce7d as in run r21 at fb80178
 r22,7fc3d4b,change (metal-only trial on the release base),12,20269,2837,na,0.0,na,0,0,21 spares (3 flops) and 46 nets; base digests equal; no cell added or moved; frozen equivalence routing DRC slack and electrical checks passed at both grades and the scan shift
+r22,2c28c66,release sign-off,12,20269,2837,17.9,0.0,14.7,0,0,release 3.0; make signoff with the release bars from a clean checkout (22.2 min); SIGNOFF PASS of both grades (record 24 of 24 and 25 of 25) and every own check; mutants by the main bench 29 of 30 and 17 of 20; DEF and GDS equal the release digests

@@ -11,107 +11,100 @@ block is one flat ASAP7 macro, `recanati_tr`, with fine-grained clock gating
 and full scan. One layout, closed at 833 ps at SS and held at FF, is signed
 off in two grades: 1.1 GHz (ADCs at 2.2 GS/s) and 1.2 GHz (2.4 GS/s).
 
-![Routed layout of release 2.2](doc/images/layout_r18.png)
+![Routed layout of release 3.0](doc/images/layout_r22.png)
 
-*Routed layout of release 2.2 (run r18), drawn by `make metal-layout_image
-ECO=acquisition` at commit 7028d10. Reader A's SRAM block lies in the
-north-east corner, reader B's in the south-east, and the logic west of them
-and in the channel between. The 37 spare cell islands are marked white, and
-the 42 spares that the change of release 2.2 uses red. Supplies and fill
-are hidden.*
+*Routed layout of release 3.0 (run r22), drawn by `make layout_image` at
+commit 7fc3d4b, whose layout is that of the release commit 2c28c66. Reader
+A's SRAM block lies in the north-east, reader B's in the south-east, and
+the logic west of them and in the channel between. The 39 spare cell
+islands are marked white. Supplies and fill are hidden.*
 
 ## Status
 
-**Release 2.2, signed off at 1.1 GHz and 1.2 GHz, at commit 7028d10 (run
-r18), is the current release.** Release 2.2 is the first metal-only change
-on the spare cells of release 2.1. It adds STATUS bit 7 (`unlocked_read`),
-set when a read ends without lock, and LOOP_CTRL bit 12 (`skew_hold`), which
-holds the skew loops until lock through the enable of their clock gate
-([doc/interface.rst](doc/interface.rst), section 3.4). From that release
-firmware writes every reserved register bit as 0. The change took 42 spares
-in six control islands and added, removed, moved or resized no cell
-([runs/r17_acquisition_change.rst](runs/r17_acquisition_change.rst),
-[runs/r18_release_2_2.rst](runs/r18_release_2_2.rst)).
+**Release 3.0, signed off at 1.1 GHz and 1.2 GHz, at commit 2c28c66 (run
+r22).** Release 3.0 is an all-layer revision of release 2.2 that brings the
+1.2 GHz grade's full-load standard-cell power to 7.827 mW at TT, below the
+1.1 GHz grade's 8.416 mW of release 2.2 (9.180 mW at 1.2 GHz there), and
+folds the acquisition change of release 2.2 into the RTL. The readers keep
+their products in carry-save form (Booth rows reduced to four vectors and
+added once in the next stage, taps held as Booth digit codes), the clock
+gates stand at the centre of their registers with smaller buffers below
+them, and a threshold recovery step after global routing leaves the
+loop-control, register-port, SRAM, output and clock-gate enable cones
+alone. The function, ports, pins, pin order, outline, supplies, SRAM count
+and firmware view are those of release 2.2, and the LEF is byte for byte
+the same; every mask is new
+([doc/release.rst](doc/release.rst), section 1;
+[doc/integration.rst](doc/integration.rst), section 11).
 
-**The head is not a release.** Release 3.0 is an all-layer revision that
-brings the 1.2 GHz grade's full-load standard-cell power down to the 1.1
-GHz grade's figure of release 2.2 (at most 8.416 mW at 833 ps, against
-9.180 mW in run r18). The acquisition change is folded into `rtl/`,
-`model/` and `tb/` exactly, and its change set has left the head. The
-folded RTL, unchanged, was routed as the reference of the revision, with a
-power breakdown by unit and class ([runs/r19_reference.rst](runs/r19_reference.rst):
-9.066 mW at 833 ps, 10.188 mW with the layout's delays). The reader now
-holds carry-save vectors in place of its 992 product registers, the clock
-tree takes small buffers below gates placed at the centre of their sinks,
-and a threshold recovery step after global routing takes SLVT back down
-([runs/r20_power_trials.rst](runs/r20_power_trials.rst)). A recording run
-of the whole sign-off on commit 5fd7088 gave SIGNOFF PASS at both grades
-with every own check ([runs/r21_first_signoff.rst](runs/r21_first_signoff.rst)):
-7.806 mW full load at 833 ps (8.941 mW with the layout's delays, against the
-reference's 9.342 mW at 909 ps), 7.157 mW at 909 ps, a sign-off cell power
-of 7.634 mW against the goal of 8.226 mW, SLVT 15.1%, setup +17.9 ps at SS
-and hold +11.9 ps at FF. Skew integrator A and the lock window compare
-read 4.7 and 4.3 ps under their floors (run r18 less 4 ps) there, as the
-unchanged reference did; a path limit during one setup repair after global
-routing (commit fb80178) lifted them to +39.2 and +82.0 ps, checked by
-sign-off's slack, electrical and clock checks only. The release run has
-not been made. The trial
-metal-only change passed its judging checks on the new layout. A reader mode bench
-beside the locked ones holds skew_hold in single-reader mode and the
-behaviour of reads closer than the 12-cycle gap
-([doc/interface.rst](doc/interface.rst), section 2.1). The reader rests on
-the bench alone, because its equivalence with release 2.2's reader was not
-proven. The figures in the table below are those of release 2.2. There is no
-pending list.
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 2c28c66 gave
+SIGNOFF PASS at both grades with the release bars, and every own check
+passed, in 22.2 minutes (run r22, [runs/r22_release_3_0.rst](runs/r22_release_3_0.rst),
+section 5). The recording run on 7fc3d4b, which builds the same layout
+(final DEF bcb3ce7d), made the figures of the table below. The DEF and GDS
+digests of release 3.0 (`runs/r22_release_3_0.digest`) are the base of
+later metal-only changes, and the trial metal-only change passed its
+judging checks on that base at both grades. Run r19 is the revision's
+reference (the folded RTL routed unchanged), run r20 the reader forms and
+flow steps, and run r21 the first sign-off of the revision.
 
-Release 2.2 is rebuilt from its own commit: `git checkout 7028d10`, then
-`make` builds release 2.1 in `build/recanati_tr`, stops unless its DEF and
-GDS equal the digests of the release 2.1 record, and makes the change on it
-in `build/recanati_tr_acquisition`; `make signoff` signs off the base and
-the change at both grades, and `make drc_windows ECO=acquisition` draws the
-further DRC seeds of the changed metal. Release 2.0 (run r13), release 1.1
-(run r11) and release 1.0 (run r10) are rebuilt the same way from a4d0586,
-44d0d5c and b339958 (release 1.1's change set with `make eco
-ECO=lock_loss`).
+What is open or differs from the plan (release note, sections 1.7 and
+1.8): the reader's equivalence with release 2.2's reader was not proven,
+so it rests on the benches; the layout holds 39 spare islands rather than
+37, because the control registers spread wider and a rule of this release
+adds control islands near them; clock skew at SS rose from 20.5 to 36.9 ps
+and insertion by 29 ps, which the SoC balances to; sign-off's DRC ran on
+36 of 176 windows; mutant row 24 survives the locked main bench and is
+caught by the reader mode bench. There is no pending list.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 7028d10 gave
-SIGNOFF PASS for the base and the change at both grades with the release
-bars, and every own check passed, in 58.7 minutes. The release note,
-[doc/release.rst](doc/release.rst), lists the spare capacity left, what
-rests on estimates, what was not checked and the open items.
-
-The targets against the measured results of release 2.2 are given in the
-following table, one column for each grade. All figures come from run r18
-(recording run on commit 3e5fdbf, compared again by the release run on
-7028d10, which built the same layout).
-The layout is one for both grades, so a figure that does not depend on the
-clock is the same in both columns.
+The targets against the measured results of release 3.0 are given in the
+following table, one column for each grade. All figures come from run r22
+(recording run on commit 7fc3d4b, compared again by the release run on
+2c28c66, which built the same layout); the power figures come from the
+project's power check at TT on that layout. The layout is one for both
+grades, so a figure that does not depend on the clock is the same in both
+columns.
 
 | Target | Limit | 1.1 GHz grade | 1.2 GHz grade | Source | State |
 |---|---|---|---|---|---|
 | clk_core period | 909 ps / 833 ps | 909 ps | 833 ps | constraints | met |
+| Full-load standard-cell power, TT | at most 8.416 mW at 833 ps; below 8.416 mW at 909 ps | 7.176 mW | 7.827 mW | own check (power) | met |
+| The same with the layout's delays, TT | at most 9.342 mW (the reference at 909 ps) at 833 ps | 8.258 mW | 9.007 mW | `make power_timed` | met |
+| Cell power in sign-off (power_mw less macro_power_mw) | at most 8.226 mW (release 2.2, 1.1 GHz), a goal of the 1.2 GHz grade | 7.016 mW (no goal) | 7.652 mW | sign-off | met |
 | Equalized samples per cycle, read gate high | 2.0 | 2.00 | 2.00 | bench workload | met |
 | Loop latency, ADC register to interpolator phase | 16 cycles | 15 | 15 | bench latency | met |
-| Setup at SS, func and shift | no negative slack | +90.4 ps | +14.4 ps | sign-off | met |
-| Hold at FF and SS, func and shift | no negative slack | +11.8 ps | +11.8 ps | sign-off | met |
-| Static IR drop per rail | 3% | 0.85% (SRAMs at 3 mW) | 0.93% (SRAMs at 3.3 mW) | sign-off | met (estimate) |
-| DRC, LVS, routing | clean | clean | clean | sign-off; DRC draws 0 to 10 of every window with changed metal | met |
-| Cells added, removed, moved, resized against release 2.1 | 0 | 0 | 0 | sign-off goals | met |
-| Base layers, ports, pins, pin order, outline | as release 2.1 | kept | kept | sign-off frozen | met |
+| Setup at SS, func and shift | at least +10 ps | +93.9 ps | +17.9 ps | sign-off | met |
+| Hold at FF and SS, func and shift | at least +10 ps | +14.7 ps | +14.7 ps | sign-off | met |
+| Loop-control and register-port groups, setup at SS | run r18 less 4 ps, at 833 ps | same layout | met, each at least 4.5 ps over its floor | sign-off timing, path classes | met |
+| Changed reader stages, setup at SS | at least +10 ps | +97.5 ps | +21.5 ps | sign-off timing, path classes | met |
+| Static IR drop per rail | 3% | 0.60% (SRAMs at 3 mW) | 0.66% (SRAMs at 3.3 mW) | sign-off | met (estimate) |
+| DRC, LVS, routing | clean | clean | clean | sign-off; DRC on 36 of 176 windows | met |
+| Outline, pins, pin order | as release 2.2 | kept (LEF equal) | kept | own pin check | met |
 | Die area, outline fixed at RTL freeze | 16,000 to 16,002 um2 | 16,001 um2 | 16,001 um2 | sign-off goal | met |
-| SLVT share | at most 32% | 20.9% | 20.9% | own check | met |
-| Idle standard-cell power / full load | at most 15% | 4.1% | 4.0% | own check, TT, bench at the grade's period | met |
-| Single-reader standard-cell power / full load | at most 62% | 59.4% | 59.4% | own check, TT, bench at the grade's period | met, 2.6 points of margin |
-| Starting utilization | 54% | 54.0% | 54.0% | floorplan of release 1.0, kept | met |
-| Outline | about 1.5:1 | 1.51 | 1.51 | floorplan of release 1.0, kept | met |
-| Cells | about 18,000, at most 36,000 | 18,300 synthesized, 20,571 placed (674 spare, 42 used) | same layout | sign-off | met |
+| SLVT share | at most 32% | 14.6% | 14.6% | own check | met |
+| Idle standard-cell power / full load | at most 15% | 4.8% | 4.7% | own check, TT, bench at the grade's period | met |
+| Single-reader standard-cell power / full load | at most 62% | 60.3% | 60.2% | own check, TT, bench at the grade's period | met, 1.7 points of margin |
+| Spares | the plan of release 2.1, no cell farther than 20 um from an island | 39 islands, 726 cells, 17.5 um | same layout | floorplan check | met (39 islands, not 37) |
+| Cells | about 18,000, at most 36,000 | 17,672 synthesized, 20,269 placed (726 spare) | same layout | sign-off, final figures | met |
 | Coverage, lines and branches | 90% | 100.0% and 100.0% | 100.0% and 100.0% | sign-off | met |
-| Mutants caught by the main bench, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off | met |
+| Mutants caught by the main bench, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | sign-off (release bars) | met |
 
 EQ_TAPS is 12, the largest value the plan allows. The first estimate of
 50,000 cells is corrected to about 18,000 by the first synthesis (run r01),
 and no logic is added to reach the first estimate. The SRAM paths and SRAM
 power rest on the typical-only SRAM model, so those figures are estimates.
+The before-and-after tables against release 2.2 and the reference (power
+by unit and class at both grades, with zero delays and with delays, path
+classes and endpoint groups, clock tree, spares and their capacity) are in
+run r22, section 3.
+
+Release 2.2 is rebuilt from its own commit: `git checkout 7028d10`, then
+`make` builds release 2.1 in `build/recanati_tr`, stops unless its DEF and
+GDS equal the digests of the release 2.1 record, and makes the change on it
+in `build/recanati_tr_acquisition`; `make signoff` signs off the base and
+the change at both grades. Release 2.0 (run r13), release 1.1 (run r11) and
+release 1.0 (run r10) are rebuilt the same way from a4d0586, 44d0d5c and
+b339958 (release 1.1's change set with `make eco ECO=lock_loss`).
 
 ## Using the repository
 
@@ -158,8 +151,8 @@ whose versions and steps are in [tools/README.rst](tools/README.rst).
 | [doc/interface.rst](doc/interface.rst) | ports, registers, register-port handshake, resets, ordering of requests |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, SRAM blocks, pins, power grid and spare cells |
 | [doc/integration.rst](doc/integration.rst) | what the SoC must provide and may assume |
-| [doc/release.rst](doc/release.rst) | releases 2.2, 2.1, 2.0, 1.1 and 1.0: contents, figures, spare capacity, estimates, what was not checked, open items |
+| [doc/release.rst](doc/release.rst) | releases 3.0, 2.2, 2.1, 2.0, 1.1 and 1.0: contents, figures, spare capacity, estimates, what was not checked, open items |
 | [doc/verification.rst](doc/verification.rst) | bench runs, surviving mutants, own checks |
-| [doc/design_review.rst](doc/design_review.rst) | review findings, those of the release 1.1 change and of releases 2.0, 2.1 and 2.2 too, and the runs that cover them |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, those of the release 1.1 change and of releases 2.0, 2.1, 2.2 and 3.0 too, and the runs that cover them |
 | [eco/](eco/) | the change stages' scripts (functional change on free sites, metal-only change on the spare cells, spare inventory) (change sets of releases 1.1 and 2.2 are at their release commits) |
 | [runs/](runs/) | run table, sign-off figures and run records |
