@@ -192,6 +192,11 @@ following differ from the plan and are kept:
   no control register lies farther than 14 um from one (run r22, section
   3.5). Those three stand in an SRAM pin channel, where loop registers
   were placed.
+* The plan asked for fewer and smaller buffers below the leaf gates. The
+  tree holds 239 buffers, one fewer than release 2.2's 240 but more than
+  the reference's 211; they are smaller (all BUFx2 to BUFx8 but two
+  BUFx12f, where the reference had 96 BUFx12f and BUFx16f), and the tree draws
+  0.491 mW less than the reference's (run r22, section 3.4).
 * The clock tree's skew at SS rose from 20.5 to 36.9 ps and its insertion
   from 244 to 273 ps, the price of gates at the centre of their registers
   and smaller buffers. The port registers stay within 15.1 ps of the mean
