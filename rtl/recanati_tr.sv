@@ -81,6 +81,8 @@ module recanati_tr #(
   logic [31:0] stage_q;
   logic        access_wait;
   logic        store_wait;
+  logic        store_drain;
+  logic        store_full;
   logic        fw_access;
   logic        fw_write;
   logic [2:0]  fw_index;
@@ -145,6 +147,7 @@ module recanati_tr #(
     .load_next        (load_next),
     .access_wait      (access_wait),
     .store_wait       (store_wait),
+    .store_drain      (store_drain),
     .sel              (sel_q),
     .core_rst         (core_rst),
     .cfg_rst          (cfg_rst),
@@ -348,7 +351,9 @@ module recanati_tr #(
     .afe_a_gain   (afe_a_gain),
     .afe_a_offset (afe_a_offset),
     .afe_b_gain   (afe_b_gain),
-    .afe_b_offset (afe_b_offset)
+    .afe_b_offset (afe_b_offset),
+    .store_drain  (store_drain),
+    .store_full   (store_full)
   );
 
   // --------------------------------------------------------------------------
@@ -388,6 +393,7 @@ module recanati_tr #(
     .sel_q         (sel_q),
     .access_wait   (access_wait),
     .store_wait    (store_wait),
+    .store_full    (store_full),
     .fw_access     (fw_access),
     .fw_write      (fw_write),
     .fw_index      (fw_index),

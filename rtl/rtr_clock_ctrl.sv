@@ -13,6 +13,7 @@ module rtr_clock_ctrl (
   input  logic load_next,
   input  logic access_wait,
   input  logic store_wait,
+  input  logic store_drain,
   input  logic sel,
   output logic core_rst,
   output logic cfg_rst,
@@ -82,7 +83,7 @@ module rtr_clock_ctrl (
 
   rtr_clock_gate u_gate_store (
     .clk         (clk_core),
-    .enable      (sel | store_wait),
+    .enable      (sel | store_wait | store_drain),
     .test_enable (scan_en),
     .gclk        (clk_store)
   );

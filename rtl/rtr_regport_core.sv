@@ -16,6 +16,7 @@ module rtr_regport_core (
   input  logic        sel_q,
   output logic        access_wait,
   output logic        store_wait,
+  input  logic        store_full,
   output logic        fw_access,
   output logic        fw_write,
   output logic [2:0]  fw_index,
@@ -86,9 +87,11 @@ module rtr_regport_core (
   // The held address, direction and data come from clk_cfg. They are read
   // only while req_sync is high, and clk_cfg changes them only once the
   // acknowledge has returned low, so they are stable whenever they are used.
+  // A store write also waits while the store is full (store_full): with four
+  // 256x128 SRAMs, until the write buffer entry of its SRAM is written back.
   assign access_wait = req_sync & ~core_ack;
   assign store_wait  = access_wait & ~held_addr[11];
-  assign execute     = access_wait & ~busy_q & ~rst & ~sel_q;
+  assign execute     = access_wait & ~busy_q & ~rst & ~sel_q & ~(store_wait & store_full);
   assign store_read  = execute & ~held_addr[11] & ~held_write;
   assign read_done   = busy_q & ~rst;
   assign done        = (execute & ~store_read) | read_done;

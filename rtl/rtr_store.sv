@@ -32,7 +32,9 @@ module rtr_store (
   output logic [5:0]  afe_a_gain,
   output logic [5:0]  afe_a_offset,
   output logic [5:0]  afe_b_gain,
-  output logic [5:0]  afe_b_offset
+  output logic [5:0]  afe_b_offset,
+  output logic        store_drain,
+  output logic        store_full
 );
 
   localparam int T0 = 0;
@@ -214,6 +216,10 @@ module rtr_store (
   assign skew_b_prior = prior_b[19:12];
 
   assign fw_rdata = sram_rd[fw_index];
+
+  // Writes go straight into the SRAMs, so nothing waits to be written back.
+  assign store_drain = 1'b0;
+  assign store_full  = 1'b0;
 
   // --------------------------------------------------------------------------
   // Front-end outputs
