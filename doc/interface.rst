@@ -422,7 +422,46 @@ set load with skew_hold = 1 and lock = 0,     The load wins, and sk_A and sk_B t
 same edge
 ============================================  ============================================================
 
-6 Revisions
+6 Derivative with four 256x128 SRAMs
+====================================
+
+The derivative of release 3.1 (Recanati-TR specification, section 15) has
+the ports, pins, registers, address map and cycle timing of release 3.0,
+with one difference. A store write to an SRAM whose write buffer entry holds
+another word waits until that entry has been written back.
+
+The SRAM of a store index is given in the following table. Two indexes share
+each SRAM, each in one half of its 128-bit word.
+
+=======  =====  ======
+Index    SRAM   Half
+=======  =====  ======
+0, 1     XA     0, 1
+2, 6     YA     0, 1
+3, 4     XB     0, 1
+5, 7     YB     0, 1
+=======  =====  ======
+
+A store write leaves its word in the entry of its SRAM. It merges into that
+entry when the entry is empty or holds the same word (address bits 7:0), and
+then it is carried out in the cycle of section 3.1. When the entry holds
+another word, the write is carried out in the first cycle that meets the
+conditions of section 3.1 and follows the write-back's write. A cycle is free
+for an SRAM when sel_q is 0 or the core is in reset, and no store access to
+that SRAM is carried out in it. The write-back reads in the first free cycle
+after the store write's cycle and writes in the next cycle when that cycle is
+free, or else in the next free cycle. An entry that holds both halves of its
+word needs no read and is written in its first free cycle. A waiting write is
+not carried out, so the cycles in which it waits are free. With sel_q low in
+only one cycle at a time, the write thus waits for two such cycles, the
+write-back's read and write, and is carried out in the third.
+
+Store reads, register accesses and writes to other SRAMs never wait, and
+reads of a buffered word return the buffered data. Firmware that leaves
+about 30 cycles between accesses never sees the wait. A core reset writes
+every entry back and clears the buffer, so an acknowledged write is kept.
+
+7 Revisions
 ===========
 
 The releases of this interface are listed in the following table.
@@ -442,4 +481,6 @@ Release  Change
 3.0      Section 2.1 gives what the block does when read gate is low for
          fewer than 12 cycles between two reads. The function, ports,
          clocks and registers are those of release 2.2.
+3.1      The derivative with four 256x128 SRAMs (section 6). Release 3.0
+         itself is unchanged.
 =======  ==================================================================

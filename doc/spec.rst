@@ -509,7 +509,9 @@ Root         Enable
 reader A     active or core reset or pending
 reader B     (active and held_single = 0) or core reset or pending
 loop         active or core reset or pending
-store        a set load or a store access
+store        a set load or a store access, and in the four-SRAM
+             derivative also a valid write buffer entry or a core reset
+             (section 15.3)
 ===========  ============================================================
 
 Leaf gates cover register groups with their own enables: tap and prior
@@ -807,3 +809,99 @@ wire or via that the release layout does not hold on that net, or one that
 it lost) has been checked. A
 trial is judged by frozen, equivalence, routing, DRC, timing and electrical
 rules at both grades, and the scan shift through every chain.
+
+15 Derivative with four 256x128 SRAMs
+=====================================
+
+15.1 Store map
+--------------
+
+The derivative of release 3.1 has the function, ports, pins, outline,
+supplies, registers and cycle behaviour of release 3.0, with four
+``fakeram_256x128`` SRAMs (16.72 x 84 um) in place of the eight 256x64. The
+SRAM bits and area are unchanged. It is selected by its own design list and
+build settings, and the top module is ``recanati_tr`` in both. Only the store
+(one SRAM wrapper for each SRAM type), the store root gate's enable and the
+register port's wait for a full store differ from release 3.0.
+
+Each 128-bit word holds two 64-bit store words of section 8.1 side by side,
+so that a firmware store word is one half of one SRAM word and a set load
+reads every SRAM once, in one cycle. The map is given in the following table.
+
+======  ===========  ============  =================
+SRAM    Bits 63:0    Bits 127:64   Word at set load
+======  ===========  ============  =================
+XA      T0           T1            s[7:0]
+YA      T2           P0            s[8:1]
+XB      T3           T4            s[7:0]
+YB      T5           P1            s[8:1]
+======  ===========  ============  =================
+
+The firmware address of section 8.1 is kept. Index 0 to 7 selects the SRAM
+and half in the table, and bits 7:0 give the SRAM word.
+
+15.2 Write buffer and write-back
+--------------------------------
+
+The SRAM has no write mask, so a store write of one half is a
+read-modify-write. To keep every access at the ports in its release 3.0
+cycle, a store write is carried out in its access cycle and acknowledged at
+the same edge, and the written half goes into a write buffer. Each SRAM has
+one entry, which holds the word address, a valid bit for each half, and the
+data of both halves. A store write to the entry's own word merges into it. A
+store write to an SRAM whose entry holds another word waits until that entry
+has been written back (section 15.4). A store write does not use the SRAM.
+
+A cycle is free for an SRAM when no set load reads in it and no store access
+to that SRAM is carried out in it. The write-back of an entry reads the SRAM
+at the entry's word in the first free cycle and writes the whole word in the
+next cycle, taking each half from the entry where the entry holds it and
+from the read where it does not. If the cycle after the read is not free, the
+entry takes the read's halves at its end, and the word is written in the
+next free cycle. An entry that holds both halves is written in its first
+free cycle without a read. The entry is empty from the cycle after its
+write. A store write in the write-back's write cycle therefore defers the
+write by a cycle, so that the SRAM receives the merged entry.
+
+Every read of a word that the buffer holds (a set load, a store read and the
+write-back's own read) takes the buffered halves in place of the SRAM's. A
+set load or store read thus sees a store write from the cycle after the
+write's cycle, as in release 3.0.
+
+15.3 Clocks and resets
+----------------------
+
+The SRAMs and the entries' control registers are clocked by the store root
+gate. Its enable is a set load, a store access waiting at the core, a valid
+entry or a core reset, so that an entry can always be written back. Each
+half's data registers have a leaf gate of their own, opened by a store write
+of that half, by a fill and by the clear below.
+
+A core reset lasts at least two cycles, and no set load or access uses the
+SRAMs then. Every core reset therefore writes all four entries back in its
+first two cycles (a read in the first and the write in the second, or the
+write in the first for an entry that holds both halves) and clears every
+entry at the edge that ends its second cycle. An acknowledged write is never
+lost. After the first core reset ends, no SRAM enable and no buffer bit is
+unknown. At power-up the drain drives an unknown enable, which writes nothing
+in the SRAM model and only an undefined word into the undefined store in
+silicon.
+
+15.4 Timing at the ports
+------------------------
+
+Every port shows the cycles of release 3.0 except one case. A store write
+to an SRAM whose entry holds another word is carried out in the first cycle
+that meets the conditions of the interface specification (section 3.1) after
+that entry is empty. Firmware accesses are about 30 cycles apart and a
+write-back needs two free cycles, so the wait is only seen when set loads
+fill every cycle but the access cycles. The Recanati-TR interface
+specification, section 6, states it for firmware.
+
+15.5 Floorplan
+--------------
+
+The SRAMs are 84 um tall in a core of 99.36 um, so the two SRAM blocks of
+section 11 become one row of two facing pairs. The arrangement, channels
+and pin access are derived in the Recanati-TR floorplan notes.
+
