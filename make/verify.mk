@@ -53,7 +53,7 @@ verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
 # Four-state reset check
 # ------------------------------------------------------------------------------
 xcheck:
-	scripts/xcheck.sh $(XCHECK_ARGS) --out $(VERIFY)/xcheck
+	scripts/xcheck.sh --design $(DESIGN_JSON) $(XCHECK_ARGS) --out $(VERIFY)/xcheck
 
 xcheck_netlist: $(NETLIST)
 	scripts/xcheck.sh --netlist $(NETLIST) --out $(VERIFY)/xcheck_netlist
@@ -64,7 +64,7 @@ xcheck_case:
 	mkdir -p $(VERIFY)/xcheck_case
 	cp -r rtl $(VERIFY)/xcheck_case/rtl
 	patch -s -p1 -d $(VERIFY)/xcheck_case < $(XCHECK_CASE)/lock_unreset.patch
-	! scripts/xcheck.sh --rtl $(VERIFY)/xcheck_case/rtl --out $(VERIFY)/xcheck_case/run
+	! scripts/xcheck.sh --design $(DESIGN_JSON) --rtl $(VERIFY)/xcheck_case/rtl --out $(VERIFY)/xcheck_case/run
 
 # ------------------------------------------------------------------------------
 # Scan shift
