@@ -4,8 +4,8 @@
 
 EQUIV_EXE     := /usr/local/bin/eqcheck
 
-EQUIV_LIBS     = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
-                 $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+EQUIV_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
+EQUIV_LIBS     = $(EQUIV_CELL_LIBS) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -30,3 +30,13 @@ define equiv_run
 	  || { status=$$?; tail -20 run.log; echo "equivalence: exit $$status, only 0 passes"; exit 1; }
 	@grep -h 'Verdict:' $(1)/run.log
 endef
+
+# ------------------------------------------------------------------------------
+# One proof with its verdict
+# ------------------------------------------------------------------------------
+# EQUIV_CHECK --out DIR ..: see tools/equiv_check.sh. Each macro named by
+# equiv_macro_libs is added to the cell libraries. A proof that does not pass
+# still writes DIR/verdict.txt, so that a table can list every verdict.
+equiv_macro_libs = $(foreach macro,$(1),--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+EQUIV_CHECK    = tools/equiv_check.sh --threads $(THREADS) $(addprefix --lib ,$(EQUIV_CELL_LIBS))

@@ -15,14 +15,14 @@ set_thread_count $::env(SYNTH_THREADS)
 foreach vt $::env(SYNTH_VT) {
     read_liberty [glob $libs/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
 }
-read_liberty $libs/fakeram_256x64.lib
+read_liberty $libs/$::env(SRAM_MACRO).lib
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(SYNTH_VT) {
     set tag [string map {VT ""} $vt]
     read_lef -library $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-read_lef -library $platform/lef/fakeram_256x64.lef
+read_lef -library $platform/lef/$::env(SRAM_MACRO).lef
 
 # DFFHQx4 has no scan twin, and the scan flops go in by swap after the floorplan.
 # A metal-only change may use only the masters of the spare cells, so

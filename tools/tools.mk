@@ -13,13 +13,14 @@ SYNTH_ONLY_CELLS ?=
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-# synth_run OUT_DIR: synthesize $(RTL_FILES) into OUT_DIR/synth.v
+# synth_run OUT_DIR [SCRIPT]: synthesize $(RTL_FILES) into OUT_DIR/synth.v, by
+# tools/synth.tcl unless SCRIPT is given
 define synth_run
 	mkdir -p $(1)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_VT="$(SYNTH_VT)" \
 	SYNTH_ONLY_CELLS="$(SYNTH_ONLY_CELLS)" \
-	$(SYNTH_EXE) $(CURDIR)/tools/synth.tcl > $(1)/synth.log 2>&1 \
+	$(SYNTH_EXE) $(CURDIR)/$(or $(2),tools/synth.tcl) > $(1)/synth.log 2>&1 \
 	  || { tail -40 $(1)/synth.log; exit 1; }
 endef
 
