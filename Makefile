@@ -8,7 +8,35 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-DESIGN_JSON   := design.json
+# ------------------------------------------------------------------------------
+# Configuration
+# ------------------------------------------------------------------------------
+# VARIANT selects the layout: base (eight 256x64 SRAMs) or sram128 (four
+# 256x128 SRAMs). Each has its own design lists, flow settings, build folder
+# and sign-off configurations, and the top module is the same. The SRAM
+# master is set here alone, and the flow settings and own scripts read it
+# from the environment.
+VARIANT       ?= base
+
+ifeq ($(VARIANT),base)
+LAYOUT_NAME   := $(TOP)
+DESIGN_STEM   := design
+FLOW_CONFIG   := flow/config.mk
+SRAM_MACRO    := fakeram_256x64
+else ifeq ($(VARIANT),sram128)
+LAYOUT_NAME   := $(TOP)_sram128
+DESIGN_STEM   := design_sram128
+FLOW_CONFIG   := flow/config_sram128.mk
+SRAM_MACRO    := fakeram_256x128
+else
+$(error VARIANT must be base or sram128, not $(VARIANT))
+endif
+export SRAM_MACRO
+
+# Every flow configuration includes the base one, so both are inputs.
+FLOW_CONFIGS  := $(sort flow/config.mk $(FLOW_CONFIG))
+
+DESIGN_JSON   := $(DESIGN_STEM).json
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # The layout closes against the 1.2 GHz grade's constraints, and both grades
@@ -25,8 +53,8 @@ FLOW_SDC_FILES := $(FLOW_SDC) constraints/func_common.sdc
 GRADES        := 1100 1200
 GRADE         ?= 1200
 
-grade_name    = $(TOP)$(if $(filter-out 1100,$(1)),_$(1))
-grade_design  = $(if $(filter 1100,$(1)),design.json,design_$(1).json)
+grade_name    = $(LAYOUT_NAME)$(if $(filter-out 1100,$(1)),_$(1))
+grade_design  = $(DESIGN_STEM)$(if $(filter-out 1100,$(1)),_$(1)).json
 
 GRADE_NAME    := $(call grade_name,$(GRADE))
 GRADE_TOML    := signoff/$(GRADE_NAME).toml
@@ -37,7 +65,7 @@ GRADE_DESIGN  := $(call grade_design,$(GRADE))
 # source line, for tools that copy the file away from its folder
 flat_sdc = awk '/^source \[file join/ { while ((getline line < "constraints/func_common.sdc") > 0) print line; next } { print }' $(1)
 
-BUILD         ?= build/$(TOP)
+BUILD         ?= build/$(LAYOUT_NAME)
 KEYS          := $(BUILD)/keys
 SYNTH_DIR     := $(BUILD)/synth
 ORFS_WORK     := $(abspath $(BUILD)/orfs)
@@ -45,26 +73,27 @@ RESULTS       := $(ORFS_WORK)/results/asap7/$(TOP)/base
 PLACE_DIR     := $(BUILD)/place
 
 NETLIST       := $(SYNTH_DIR)/synth.v
-FLOORPLAN_CASE := tests/cases/floorplan_bad
+FLOORPLAN_CASE := tests/cases/floorplan_bad$(if $(filter sram128,$(VARIANT)),_sram128)
 OPENROAD      := openroad -exit -no_init -no_splash -threads $(THREADS)
 TIMES         := $(BUILD)/stage_times.txt
 
 stage_start = @mkdir -p $(BUILD) && date +%s > $(BUILD)/$(1).start
 stage_end   = @echo "$(1) $$(( $$(date +%s) - $$(cat $(BUILD)/$(1).start) )) s" | tee -a $(TIMES)
 
+# The scan stitch writes its chain map into the build folder.
 ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-       NETLIST=$(abspath $(NETLIST)) $(ORFS_TOOL_ARGS)
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) \
+       NETLIST=$(abspath $(NETLIST)) SCAN_CHAIN_MAP=$(abspath $(BUILD))/scan/chains.txt $(ORFS_TOOL_ARGS)
 
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := $(FLOW_CONFIGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
                     flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOW_SDC_FILES)
-PLACE_INPUTS     := flow/config.mk
+PLACE_INPUTS     := $(FLOW_CONFIGS)
 REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FLOW_SDC_FILES)
 
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place check_floorplan check_floorplan_case check_constraints_case clean_flow FORCE
-.PHONY: ci ci-function ci-bench ci-bench-1100 ci-place ci-equiv ci-early ci-early-1100 ci-floorplan signoff signoff-grade
+.PHONY: ci ci-function ci-bench ci-bench-1100 ci-place ci-equiv ci-early ci-early-1100 ci-floorplan signoff signoff-variant signoff-grade
 
 # ------------------------------------------------------------------------------
 # Stage keys
@@ -73,7 +102,7 @@ REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FLOW_SDC_
 # inputs, so an edit that leaves a stage's inputs equal reruns nothing.
 $(KEYS)/synth.key: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
-	@KEY_EXTRA="$(TOP) $(SYNTH_VT) $(SYNTH_ONLY_CELLS) $(RTL_FILES)" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES)
+	@KEY_EXTRA="$(TOP) $(SRAM_MACRO) $(SYNTH_VT) $(SYNTH_ONLY_CELLS) $(RTL_FILES)" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES)
 
 $(KEYS)/floorplan.key: $(NETLIST) FORCE
 	@scripts/keyfile.sh $@ $(NETLIST) $(FLOORPLAN_INPUTS)
@@ -131,7 +160,7 @@ $(PLACE_DIR)/placed.def: $(KEYS)/report.key
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
 check_floorplan: place
-	PLACED_DEF=$(PLACE_DIR)/placed.def FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	PLACED_DEF=$(PLACE_DIR)/placed.def FLOW_CONFIG="$(FLOW_CONFIGS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The case breaks the floorplan rules, so the check must fail on it. A crash
@@ -143,7 +172,7 @@ check_floorplan_case:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan_case.log 2>&1; test $$? -eq 1
 	grep -E '^check_floorplan: [0-9]+ misses' $(CI_DIR)/floorplan_case.log
 	for target in 'spare islands present' 'spare islands each hold' 'spare inputs all tied' 'spare cells clear' \
-	              'spare islands each within two rows' 'spare islands, two channel islands in each' 'spare islands within' \
+	              'spare islands each within two rows' 'spare islands, channel islands in each' 'spare islands within' \
 	              'loop, detector and register port registers within'; do \
 	  grep "^FAIL  $$target" $(CI_DIR)/floorplan_case.log || exit 1; \
 	done
@@ -250,10 +279,11 @@ include make/views.mk
 include make/verify.mk
 include make/eco.mk
 include make/metal.mk
+include make/equiv_units.mk
 
 # The hand-off views: GDS, DEF, LEF, netlists and SPEF for SS, TT and FF, and
 # for each grade its Liberty at SS, TT and FF, SDC of each mode and corner and
-# the three power reports with their activity, in build/recanati_tr/views.
+# the three power reports with their activity, in $(BUILD)/views.
 all: views
 
 SIGNOFF_DIR   ?= build/signoff/$(GRADE_NAME)
@@ -261,15 +291,26 @@ SIGNOFF_NEEDS ?= place
 SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures spare_report xcheck xcheck_netlist \
                  xcheck_case scan_shift scan_case power abstract_case pin_check pin_check_case
 
-# Both grades, each with every own check. Every step runs even after one
-# fails, so that one run lists every miss.
-signoff: views
+# Both layouts, and both grades of each, every configuration with every own
+# check. Every step runs even after one fails, so that one run lists every
+# miss.
+VARIANTS      := base sram128
+SIGNOFF_NAMES := $(foreach variant,$(VARIANTS),$(foreach grade,$(GRADES), \
+                   $(TOP)$(if $(filter-out base,$(variant)),_$(variant))$(if $(filter-out 1100,$(grade)),_$(grade))))
+
+signoff:
+	@status=0; for variant in $(VARIANTS); do \
+	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-variant || status=1; \
+	done; \
+	echo "==== summary of every configuration"; \
+	for name in $(SIGNOFF_NAMES); do \
+	  cat build/signoff/$$name/steps.txt || status=1; \
+	done; \
+	exit $$status
+
+signoff-variant: views
 	@status=0; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
-	done; \
-	echo "==== summary of both grades"; \
-	for name in $(foreach grade,$(GRADES),$(call grade_name,$(grade))); do \
-	  cat build/signoff/$$name/steps.txt || status=1; \
 	done; \
 	exit $$status
 
@@ -290,7 +331,7 @@ signoff-grade:
 # fault of the sign-off configuration reads it. The faults run make in a
 # copy of the project, which must not inherit this make's variables, and
 # make passes those given on its command line in the environment too.
-MAKE_VARIABLES := MAKEFLAGS MFLAGS MAKELEVEL LAYOUT BUILD DESIGN_JSON GRADE VERIFY VERIFY_ROOT RUN SIGNOFF_DIR SIGNOFF_RUN \
+MAKE_VARIABLES := MAKEFLAGS MFLAGS MAKELEVEL VARIANT SRAM_MACRO LAYOUT BUILD DESIGN_JSON GRADE VERIFY VERIFY_ROOT RUN SIGNOFF_DIR SIGNOFF_RUN \
                   SIGNOFF_NEEDS SIGNOFF_STEPS SIGNOFF_FLAGS XCHECK_ARGS POWER_SOURCES THREADS
 
 signoff-full: views $(SIGNOFF_NEEDS)

@@ -15,7 +15,7 @@ foreach {corner tag} {slow SS fast FF} {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${tag}_nldm_*.lib*] {
         read_liberty -corner $corner $lib
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/$::env(SRAM_MACRO).lib
 }
 
 read_db $::env(ECO_START_DB)

@@ -24,8 +24,13 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 export CORNER             = WC
 export CORNERS            = slow fast
 
-SRAM_VIEWS                = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# The SRAM master comes from the project's Makefile, which sets it for each
+# configuration.
+ifeq ($(SRAM_MACRO),)
+$(error SRAM_MACRO is not set: run the flow through the project's Makefile)
+endif
+SRAM_VIEWS                = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 export ADDITIONAL_LIBS    = $(SRAM_VIEWS)
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SRAM_VIEWS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS)
@@ -41,6 +46,13 @@ export FROZEN_CORE        = 150.012 99.360
 export SRAM_CHANNEL       = 8.0
 export MACRO_HALO         = 1.08
 
+# SRAM rows as edge:stems west to east, each pair of stems one facing pair
+export SRAM_ROWS          = north:p0,t0,t1,t2 south:p1,t3,t4,t5
+
+# Pin spans are fixed with the outline. They follow the SRAM blocks of the
+# floorplan at RTL freeze: macro width and height, channel and halo in um.
+export PIN_FRAME          = 16.72 42.0 8.0 1.08
+
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
@@ -55,7 +67,6 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
-export SCAN_CHAIN_MAP         = $(PROJECT_DIR)/build/$(DESIGN_NAME)/scan/chains.txt
 
 # ------------------------------------------------------------------------------
 # Clock tree

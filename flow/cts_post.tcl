@@ -285,9 +285,10 @@ set loop_net [[[$block findInst u_clocks.u_gate_loop.u_icg] findITerm GCLK] getN
 build_branch always_on [dict get $::branches always_on] $root_net
 build_branch loop      [dict get $::branches loop]      $loop_net
 
+set sram_names [lmap entry $::sram_clock_pins { lindex $entry 0 }]
 set arrivals {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk_core] -filter "is_clock"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x64"} {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $sram_names} {
         lappend arrivals [get_property $pin arrival_max_rise]
     }
 }

@@ -71,7 +71,7 @@ puts "Clock tree: $moved clock gates moved to the centre of their sinks"
 # register tree stands.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
     $pin disconnect

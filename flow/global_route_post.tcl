@@ -57,6 +57,16 @@ set group_floors {
     {u_loop.lock$* u_loop.window_count_q* u_loop.error_sum_q*}  37.3
     {u_loop.integ* u_loop.nco_* u_loop.pterm_q*}                26.8
 }
+
+# With FLOORS_HELD set, the ADC input registers (floor +10.4 ps) join the
+# groups, and every group keeps its limit during the repair, because a
+# repair that raises one group may otherwise resize another under its floor.
+# Release 3.0's layout was made without this and is kept as released.
+set held [expr {[info exists ::env(FLOORS_HELD)] && $::env(FLOORS_HELD)}]
+if {$held} {
+    lappend group_floors {u_read_?.adc_q*} 5.4
+}
+
 set raised 0
 set limited {}
 foreach {patterns floor} $group_floors {
@@ -67,10 +77,11 @@ foreach {patterns floor} $group_floors {
         if {$slack eq "" || $slack eq "INF"} continue
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
-    if {$worst eq "" || $worst >= $floor} continue
+    if {$worst eq "" || ($worst >= $floor && !$held)} continue
     set ends [get_pins -of_objects $cells -filter "direction == input && name == D"]
     set_max_delay [expr {[get_property [get_clocks clk_core] period] - $floor}] -to $ends
     lappend limited {*}$ends
+    if {$worst >= $floor} continue
     puts [format "Loop-control floor: %s at %.1f ps against %.1f ps" [lindex $patterns 0] $worst $floor]
     incr raised
 }

@@ -1,5 +1,5 @@
 # ==============================================================================
-# macro_place.tcl               SRAM blocks in the east corners
+# macro_place.tcl               SRAM rows of facing pairs
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -14,17 +14,39 @@ set core_top    [expr {double([$core yMax]) / $dbu}]
 set site    0.054
 set channel $::env(SRAM_CHANNEL)
 set halo    $::env(MACRO_HALO)
+set setback [expr {[info exists ::env(SRAM_EAST_SETBACK)] ? double($::env(SRAM_EAST_SETBACK)) : 0.0}]
+
+# ------------------------------------------------------------------------------
+# SRAM instances
+# ------------------------------------------------------------------------------
+# SRAM_ROWS names each row as edge:stem,stem,..., west to east, where the stem
+# is the part of the wrapper's name after u_sram_.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend srams $inst }
+}
 
 proc find_sram {name} {
     set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    foreach inst $::srams {
         if {[string match "*u_store*u_sram_${name}*u_macro" [$inst getName]]} { lappend found $inst }
     }
     if {[llength $found] != 1} {
-        utl::error FLW 1 "SRAM $name: expected one fakeram_256x64 instance, found [llength $found]"
+        utl::error FLW 1 "SRAM $name: expected one macro instance, found [llength $found]"
     }
     return [lindex $found 0]
+}
+
+set rows {}
+foreach entry $::env(SRAM_ROWS) {
+    lassign [split $entry :] edge names
+    if {$edge ni {north south}} { utl::error FLW 5 "SRAM row $entry: the edge must be north or south" }
+    lappend rows $edge [lmap name [split $names ,] { find_sram $name }]
+}
+
+set placed [tcl::mathop::+ {*}[lmap {edge insts} $rows { llength $insts }]]
+if {$placed != [llength $srams]} {
+    utl::error FLW 6 "SRAM rows name $placed macros, the netlist holds [llength $srams]"
 }
 
 proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
@@ -32,41 +54,42 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
 # ------------------------------------------------------------------------------
 # Columns
 # ------------------------------------------------------------------------------
-# Each block is two facing pairs: an MY macro with its pins on its east edge,
+# Each row is made of facing pairs: an MY macro with its pins on its east edge,
 # a channel, and an R0 macro with its pins on its west edge. Columns are set
-# from the east core edge westwards. The east column is flush with the core
-# edge, and the others are snapped down onto the site grid, so the channels
-# come out within one site of the nominal width.
-set width   [expr {[[[find_sram t0] getMaster] getWidth] / double($dbu)}]
-set height  [expr {[[[find_sram t0] getMaster] getHeight] / double($dbu)}]
+# from the east end of the row westwards. Without a setback the east column is
+# flush with the core edge; every other column is snapped down onto the site
+# grid, so the channels come out within one site of the nominal width.
+set master  [[lindex $srams 0] getMaster]
+set width   [expr {[$master getWidth] / double($dbu)}]
+set height  [expr {[$master getHeight] / double($dbu)}]
 set between [expr {2 * $halo}]
 
-set x4 [expr {$core_right - $width}]
-set x3 [snap_down [expr {$x4 - $channel - $width}] $site]
-set x2 [snap_down [expr {$x3 - $between - $width}] $site]
-set x1 [snap_down [expr {$x2 - $channel - $width}] $site]
-
-set columns [list $x1 MY $x2 R0 $x3 MY $x4 R0]
+proc columns {count} {
+    global core_right setback width channel between site
+    set x [expr {$core_right - $setback - $width}]
+    if {$setback > 0} { set x [snap_down $x $site] }
+    set columns [list $x]
+    for {set index [expr {$count - 2}]} {$index >= 0} {incr index -1} {
+        set gap [expr {$index % 2 == 0 ? $channel : $between}]
+        set x [snap_down [expr {$x - $gap - $width}] $site]
+        set columns [linsert $columns 0 $x]
+    }
+    return $columns
+}
 
 # ------------------------------------------------------------------------------
-# Blocks
+# Rows
 # ------------------------------------------------------------------------------
 # The positions are on the grid already, so place_macro takes them exactly.
-# The north row lands on the M4 tracks because the core height is a whole
-# multiple of 2.16 um.
-# Reader B's block mirrors reader A's about the horizontal middle line by
-# position only. Flipping the macros as well would put their pins half an M4
-# pitch off the tracks, so both blocks keep MY and R0.
-set north [expr {$core_top - $height}]
-set south $core_bottom
-
-set reader_a {p0 t0 t1 t2}
-set reader_b {p1 t3 t4 t5}
-
-foreach {row names} [list $north $reader_a $south $reader_b] {
-    foreach name $names {x orient} $columns {
-        set inst [find_sram $name]
-        place_macro -macro_name [$inst getName] -location [list $x $row] -orientation $orient -exact
+# A north row lands on the M4 tracks because the core height is a whole
+# multiple of 2.16 um. A row on the south edge keeps MY and R0 as well, since
+# flipping the macros would put their pins half an M4 pitch off the tracks.
+foreach {edge insts} $rows {
+    set y [expr {$edge eq "north" ? $core_top - $height : $core_bottom}]
+    set index 0
+    foreach inst $insts x [columns [llength $insts]] {
+        set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
 
         # The rows under the halo are cut later by tapcell, but global
@@ -75,10 +98,13 @@ foreach {row names} [list $north $reader_a $south $reader_b] {
         set keep [expr {round($halo * $dbu)}]
         odb::dbBlockage_create $block [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
                                       [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]
-        puts [format "Macro %-4s %-34s %8.3f %8.3f %s" $name [$inst getName] $x $row $orient]
+        regexp {u_sram_([a-z0-9]+)} [$inst getName] -> name
+        puts [format "Macro %-4s %-34s %8.3f %8.3f %s" $name [$inst getName] $x $y $orient]
+        incr index
     }
+    set xs [columns [llength $insts]]
+    puts [format "Macro row %s: %.3f x %.3f um from x %.3f, channels %s um, %.3f um from the east core edge" \
+              $edge [expr {[lindex $xs end] + $width - [lindex $xs 0]}] $height [lindex $xs 0] \
+              [join [lmap {west east} $xs { format %.3f [expr {$east - $west - $width}] }] " and "] \
+              [expr {$core_right - [lindex $xs end] - $width}]]
 }
-
-puts [format "Macro block: %.3f x %.3f um, channels %.3f and %.3f um" \
-          [expr {$core_right - $x1}] $height \
-          [expr {$x2 - $x1 - $width}] [expr {$x4 - $x3 - $width}]]

@@ -39,7 +39,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The SRAM supply pins are M4 bars across the macro, reached by M5 straps.
 set halo $::env(MACRO_HALO)
 
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $sram_masters} { lappend sram_masters [$master getName] }
+}
+
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
     -halo [list $halo $halo $halo $halo]
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.300

@@ -73,10 +73,11 @@ spread $reader_b west M4 [expr {$core_bottom + $gap}] [expr {$middle - $gap}]
 # ------------------------------------------------------------------------------
 # East: sequence detector on M4, between the SRAM blocks
 # ------------------------------------------------------------------------------
-set sram       [[ord::get_db] findMaster fakeram_256x64]
-set sram_high  [expr {double([$sram getHeight]) / $dbu}]
-set sram_wide  [expr {double([$sram getWidth]) / $dbu}]
-set clear      [expr {$sram_high + 2 * $::env(MACRO_HALO)}]
+# The spans were derived at RTL freeze from the two SRAM blocks of that
+# floorplan, and every configuration keeps them, whatever its macros. The
+# frame gives that floorplan's macro width and height, channel and halo.
+lassign $::env(PIN_FRAME) sram_wide sram_high frame_channel frame_halo
+set clear      [expr {$sram_high + 2 * $frame_halo}]
 
 spread [ports sd_*] east M4 [expr {$core_bottom + $clear}] [expr {$core_top - $clear}]
 
@@ -84,7 +85,7 @@ spread [ports sd_*] east M4 [expr {$core_bottom + $clear}] [expr {$core_top - $c
 # South: formatter, register port, resets and scan on M5
 # ------------------------------------------------------------------------------
 # The register port group ends west of reader B's SRAM block.
-set block_west [expr {$core_right - 4 * $sram_wide - 2 * $::env(SRAM_CHANNEL) - 2 * $::env(MACRO_HALO)}]
+set block_west [expr {$core_right - 4 * $sram_wide - 2 * $frame_channel - 2 * $frame_halo}]
 set formatter_end [expr {$core_left + 0.15 * ($block_west - $core_left)}]
 
 spread [ports fmt_*] south M5 [expr {$core_left + $gap}] $formatter_end

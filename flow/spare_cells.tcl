@@ -98,7 +98,8 @@ proc line_orient {line x} {
 # ------------------------------------------------------------------------------
 # Macros with the same bottom edge form one block. Its box, halo included,
 # gets no lattice island. A gap between two macros of a block that holds
-# rows is a pin channel, a dead end that gets two islands of its own.
+# rows is a pin channel, a dead end that gets islands of its own, one for
+# every 21 um of its depth and two at least, evenly spaced along it.
 set halo [dbu $::env(MACRO_HALO)]
 set macro_rows {}
 foreach inst [$block getInsts] {
@@ -123,6 +124,10 @@ dict for {bottom macros} $macro_rows {
             lappend channels [list [expr {$west + $halo}] $bottom [expr {$east - $halo}] $top]
         }
     }
+}
+
+proc channel_islands {depth} {
+    expr {max(2, int(round($depth / double([dbu 21.0]))))}
 }
 
 proc in_macro_zone {x y} {
@@ -200,7 +205,9 @@ foreach point [lattice [$core xMin] [$core yMin] [$core xMax] [$core yMax] $othe
 foreach channel $channels {
     lassign $channel x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
-    foreach fraction {0.25 0.75} {
+    set count [channel_islands [expr {$y1 - $y0}]]
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {(2 * $index + 1) / (2.0 * $count)}]
         lappend targets [list channel $x [expr {round($y0 + $fraction * ($y1 - $y0))}]]
     }
 }

@@ -12,18 +12,18 @@ FINAL_GDS     := $(RESULTS)/6_final.gds
 # The stitch and spare cell hooks run inside global placement.
 PLACE_INPUTS  += flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_unused.tcl flow/spare_cells.tcl
 
-CTS_INPUTS    := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC_FILES)
-GRT_INPUTS    := flow/config.mk flow/global_route.tcl flow/global_route_post.tcl flow/threshold_recovery.tcl
-ROUTE_INPUTS  := flow/config.mk
-FINAL_INPUTS  := flow/config.mk flow/final_report.tcl
+CTS_INPUTS    := $(FLOW_CONFIGS) flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC_FILES)
+GRT_INPUTS    := $(FLOW_CONFIGS) flow/global_route.tcl flow/global_route_post.tcl flow/threshold_recovery.tcl
+ROUTE_INPUTS  := $(FLOW_CONFIGS)
+FINAL_INPUTS  := $(FLOW_CONFIGS) flow/final_report.tcl
 
-.PHONY: detail_place cts grt route final gds clock_report spare_report path_report trial_report signoff-layout layout_image
+.PHONY: detail_place cts grt route final gds clock_report spare_report path_report trial_report trial_image signoff-layout layout_image
 
 # ------------------------------------------------------------------------------
 # Stage keys
 # ------------------------------------------------------------------------------
 $(KEYS)/detail_place.key: $(RESULTS)/3_3_place_gp.odb FORCE
-	@scripts/keyfile.sh $@ $(KEYS)/place.key flow/config.mk
+	@scripts/keyfile.sh $@ $(KEYS)/place.key $(FLOW_CONFIGS)
 
 $(KEYS)/cts.key: $(RESULTS)/3_place.odb FORCE
 	@scripts/keyfile.sh $@ $(KEYS)/detail_place.key $(CTS_INPUTS)
@@ -147,7 +147,14 @@ trial_report: $(RESULTS)/5_1_grt.odb
 	mkdir -p $(TRIAL_DIR)
 	TRIAL_DB=$(RESULTS)/5_1_grt.odb TRIAL_DIR=$(TRIAL_DIR) TRIAL_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call pnr_script,scripts/trial_report.tcl,$(TRIAL_DIR)/report.log)
-	@cat $(TRIAL_DIR)/summary.txt $(TRIAL_DIR)/groups.txt
+	@cat $(TRIAL_DIR)/summary.txt $(TRIAL_DIR)/groups.txt $(TRIAL_DIR)/classes.txt
+
+# Picture of the trial layout, with the spare islands marked
+trial_image: trial_report
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TRIAL_DIR)/trial.def IMAGE_BOXES=$(TRIAL_DIR)/islands.txt \
+	  IMAGE_OUT=$(TRIAL_DIR)/trial_plain.png $(OPENROAD) scripts/layout_image.tcl > $(TRIAL_DIR)/image.log 2>&1
+	python3 scripts/image_marks.py --png $(TRIAL_DIR)/trial_plain.png --boxes $(TRIAL_DIR)/islands.txt \
+	  --out $(TRIAL_DIR)/trial.png
 
 # ------------------------------------------------------------------------------
 # Layout sign-off

@@ -8,7 +8,7 @@
 # signoff/recanati_tr_1200_NAME.toml. make eco ECO=NAME builds it. A trial
 # change set, which is never released, is kept in tests/cases/NAME instead.
 ECO           ?=
-ECO_BUILD     := build/$(TOP)_$(ECO)
+ECO_BUILD     := build/$(LAYOUT_NAME)_$(ECO)
 ECO_SRC       := $(ECO_BUILD)/src
 ECO_SET       := $(if $(ECO),$(firstword $(wildcard eco/$(ECO) tests/cases/$(ECO))))
 ECO_PATCHES   := $(if $(ECO_SET),$(wildcard $(ECO_SET)/*.patch))
@@ -24,12 +24,12 @@ ifneq ($(ECO_SET),)
 endif
 
 # The released layout that the change starts from, built by this Makefile
-RELEASE_BUILD := build/$(TOP)
+RELEASE_BUILD := build/$(LAYOUT_NAME)
 RELEASE_RESULTS := $(abspath $(RELEASE_BUILD))/orfs/results/asap7/$(TOP)/base
 
 # A second make on the change's build folder, with the patched copy as its
 # design and its own sign-off configuration
-ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=eco BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json \
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=eco BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/$(DESIGN_STEM).json \
            VERIFY_ROOT=$(ECO_BUILD)/verify RUN=$(ECO_RUN) SIGNOFF_NEEDS= \
            SIGNOFF_STEPS="$(ECO_SIGNOFF_STEPS)" XCHECK_ARGS="--rtl $(ECO_SRC)/rtl" POWER_SOURCES=$(ECO_SRC)
 
@@ -91,9 +91,9 @@ SIGNOFF_DIR   := build/signoff/$(GRADE_NAME)_$(ECO)
 $(KEYS)/src.key: FORCE
 	@scripts/keyfile.sh $@ $(ECO_PATCHES) $(ECO_SET)/settings.mk design*.json $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 
-eco_src: $(ECO_SRC)/design.json
+eco_src: $(ECO_SRC)/$(DESIGN_STEM).json
 
-$(ECO_SRC)/design.json: $(KEYS)/src.key
+$(ECO_SRC)/$(DESIGN_STEM).json: $(KEYS)/src.key
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design*.json $(ECO_SRC)/
@@ -104,7 +104,7 @@ $(ECO_SRC)/design.json: $(KEYS)/src.key
 # ------------------------------------------------------------------------------
 ECO_DIR       := $(BUILD)/eco
 ECO_CHANGES   := $(ECO_DIR)/changes.tcl
-ECO_LIBS      := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+ECO_LIBS      := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 
 # The unused spare flops of the released layout are on neither side of the
 # change. A metal-only change compares a netlist of its own

@@ -14,7 +14,7 @@ SPARE_MASTERS := INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp
 # (SDFHx1) stand for. The unchanged design keeps its reset synchronizer
 # flops, clock gates and SRAMs.
 SPARE_FLOP    := DFFHQNx1_ASAP7_75t_L
-METAL_KEEP    := DFFASRHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L fakeram_256x64
+METAL_KEEP    := DFFASRHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L $(SRAM_MACRO)
 
 # The patched copy is synthesized twice. The released synthesis gives the
 # netlist that sign-off proves the changed layout against, because it maps
@@ -81,7 +81,7 @@ METAL_STEPS_FILE = build/signoff/$(ECO)_steps.txt
 metal-check: metal_named
 	@mkdir -p build/signoff && rm -f $(METAL_STEPS_FILE)
 	@for grade in $(GRADES); do \
-	  name=$$(test $$grade = 1100 && echo $(TOP) || echo $(TOP)_$$grade)_$(ECO); \
+	  name=$$(test $$grade = 1100 && echo $(LAYOUT_NAME) || echo $(LAYOUT_NAME)_$$grade)_$(ECO); \
 	  out=build/signoff/$(ECO)_$$grade; \
 	  echo "==== $$name"; \
 	  env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(METAL_TOML_DIR)/$$name.toml --only $(METAL_CHECKS) \
@@ -91,7 +91,7 @@ metal-check: metal_named
 	  echo "$$name checks $$result" | tee -a $(METAL_STEPS_FILE); \
 	done
 	@if $(METAL_MAKE) scan_shift; then result=pass; else result=FAIL; fi; \
-	  echo "$(TOP)_$(ECO) scan_shift $$result" | tee -a $(METAL_STEPS_FILE)
+	  echo "$(LAYOUT_NAME)_$(ECO) scan_shift $$result" | tee -a $(METAL_STEPS_FILE)
 	@echo "==== summary"
 	@cat $(METAL_STEPS_FILE)
 	@! grep -q ' FAIL$$' $(METAL_STEPS_FILE)
@@ -107,7 +107,7 @@ metal-check: metal_named
 # own, run on the released layout and listed in its run record.
 METAL_SIGNOFF_STEPS := signoff-full clock_report path_report final_figures xcheck xcheck_netlist \
                        scan_shift power metal_timing
-METAL_SIGNOFF_FILE   = build/signoff/$(TOP)_$(ECO)_change_steps.txt
+METAL_SIGNOFF_FILE   = build/signoff/$(LAYOUT_NAME)_$(ECO)_change_steps.txt
 
 metal-signoff: metal
 	$(METAL_MAKE) views
@@ -118,7 +118,7 @@ metal-signoff: metal
 	for step in drc_windows_case base_digest_case metal-enable_case; do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ECO=$(ECO) $$step; then result=pass; else result=FAIL; status=1; fi; \
-	  echo "$(TOP)_$(ECO) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(METAL_SIGNOFF_FILE); \
+	  echo "$(LAYOUT_NAME)_$(ECO) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(METAL_SIGNOFF_FILE); \
 	done; \
 	exit $$status
 
@@ -133,18 +133,18 @@ TOUCHED_NETS    = $(ECO_BUILD)/eco/touched_nets.txt
 DRC_DRAWS_MAX  := 200
 DRC_BATCH      := 2
 DRC_JOBS       := 3
-DRC_WINDOWS     = build/signoff/$(TOP)_$(ECO)_drc_windows.txt
-DRC_DRAW        = build/signoff/$(TOP)_$(ECO)_drc_seed
+DRC_WINDOWS     = build/signoff/$(LAYOUT_NAME)_$(ECO)_drc_windows.txt
+DRC_DRAW        = build/signoff/$(LAYOUT_NAME)_$(ECO)_drc_seed
 
 drc_windows: metal_named
-	@draws="0=build/signoff/$(TOP)_$(ECO)/run"; seed=0; \
+	@draws="0=build/signoff/$(LAYOUT_NAME)_$(ECO)/run"; seed=0; \
 	while ! python3 scripts/drc_windows.py --def $(METAL_DEF) --base $(FINAL_DEF) --nets $(TOUCHED_NETS) --draws $$draws \
 	          -o $(DRC_WINDOWS); do \
 	  if [ $$seed -ge $(DRC_DRAWS_MAX) ]; then echo "drc_windows: $(DRC_DRAWS_MAX) draws left windows unchecked"; exit 1; fi; \
 	  batch=""; \
 	  for count in $$(seq $(DRC_BATCH)); do \
 	    seed=$$((seed + 1)); batch="$$batch $$seed"; \
-	    env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(METAL_TOML_DIR)/$(TOP)_$(ECO).toml --only drc \
+	    env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(METAL_TOML_DIR)/$(LAYOUT_NAME)_$(ECO).toml --only drc \
 	      --seed $$seed -j $(DRC_JOBS) --out $(DRC_DRAW)$$seed > $(DRC_DRAW)$$seed.log 2>&1 & \
 	  done; \
 	  echo "==== DRC draws of seeds$$batch"; \
@@ -162,7 +162,7 @@ drc_windows_case: metal_named
 	     nets && /ROUTED/ && name != "" { print name; name = "" }' $(METAL_DEF) \
 	  | sed 's/\\//g' > $(ECO_BUILD)/cases/all_nets.txt
 	! python3 scripts/drc_windows.py --def $(METAL_DEF) --base $(FINAL_DEF) --nets $(ECO_BUILD)/cases/all_nets.txt \
-	  --draws 0=build/signoff/$(TOP)_$(ECO)/run -o $(ECO_BUILD)/cases/drc_windows.txt > $(ECO_BUILD)/cases/drc_windows.log 2>&1
+	  --draws 0=build/signoff/$(LAYOUT_NAME)_$(ECO)/run -o $(ECO_BUILD)/cases/drc_windows.txt > $(ECO_BUILD)/cases/drc_windows.log 2>&1
 	grep 'windows with touched nets unchecked' $(ECO_BUILD)/cases/drc_windows.log
 
 # Targets of the second make, such as metal-scan_shift

@@ -1,7 +1,8 @@
 # ==============================================================================
 # check_floorplan.tcl           Placed design against floorplan targets
 # ==============================================================================
-# Reads PLACED_DEF with the ASAP7 views and the settings in FLOW_CONFIG, and
+# Reads PLACED_DEF with the ASAP7 views and the settings in FLOW_CONFIG (one
+# file, or a base file and the files that override it, in that order), and
 # exits with 1 on any miss.
 
 set platform $::env(PLATFORM_DIR)
@@ -10,7 +11,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$::env(SRAM_MACRO).lef
 read_def $::env(PLACED_DEF)
 
 set block [ord::get_db_block]
@@ -33,13 +34,15 @@ proc verdict {ok text} {
 # Flow settings
 # ------------------------------------------------------------------------------
 set settings {}
-set channel [open $::env(FLOW_CONFIG)]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file $::env(FLOW_CONFIG) {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $channel
 }
-close $channel
 
 proc setting {name} {
     global settings
@@ -102,14 +105,38 @@ verdict [expr {$flops > 0 && $scan_flops >= 0.95 * $flops}] "scan flops present 
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
-set expected {
-    p0 {north MY 0}  t0 {north R0 1}  t1 {north MY 2}  t2 {north R0 3}
-    p1 {south MY 0}  t3 {south R0 1}  t4 {south MY 2}  t5 {south R0 3}
+# The rows come from the flow settings (edge:stems west to east), and each
+# pair of stems is a facing pair, MY then R0. Whatever the rows, the macros
+# must hold the store's 131,072 bits, which the master's name gives.
+set expected {}
+set pairs {}
+set row_ends {}
+foreach entry [setting SRAM_ROWS] {
+    lassign [split $entry :] side names
+    set names [split $names ,]
+    set column 0
+    foreach name $names {
+        dict set expected $name [list $side [expr {$column % 2 == 0 ? "MY" : "R0"}] $column]
+        incr column
+    }
+    foreach {west east} $names { lappend pairs $west $east }
+    dict set row_ends [lindex $names end] 1
 }
+set setback [expr {[setting SRAM_EAST_SETBACK] eq "" ? 0.0 : [setting SRAM_EAST_SETBACK]}]
 set tolerance 0.001
 set site 0.054
 
-verdict [expr {[llength $macros] == 8}] "eight SRAM macros ([llength $macros])"
+verdict [expr {[dict size $expected] > 0}] "SRAM rows set ([setting SRAM_ROWS])"
+verdict [expr {[llength $macros] == [dict size $expected]}] \
+    "SRAM macros as the rows name them ([llength $macros] of [dict size $expected])"
+
+set bits 0
+foreach inst $macros {
+    if {[regexp {_(\d+)x(\d+)$} [[$inst getMaster] getName] -> words width]} {
+        incr bits [expr {$words * $width}]
+    }
+}
+verdict [expr {$bits == 131072}] "SRAM macros hold the store's 131072 bits ($bits)"
 
 set boxes {}
 dict for {name place} $expected {
@@ -134,15 +161,20 @@ dict for {name place} $expected {
     } else {
         verdict [expr {abs($bottom - $core_bottom) < $tolerance}] "u_sram_$name flush with the south core edge"
     }
-    if {$column == 3} {
+    if {[dict exists $row_ends $name] && $setback == 0} {
         verdict [expr {abs($right - $core_right) < $tolerance}] "u_sram_$name flush with the east core edge"
+    } elseif {[dict exists $row_ends $name]} {
+        set sites [expr {($left - $core_left) / $site}]
+        verdict [expr {abs($sites - round($sites)) < 0.01 && abs($core_right - $right - $setback) <= $site}] \
+            [format "u_sram_%s on the site grid, %.3f um from the east core edge (%.3f)" $name $setback \
+                 [expr {$core_right - $right}]]
     } else {
         set sites [expr {($left - $core_left) / $site}]
         verdict [expr {abs($sites - round($sites)) < 0.01}] "u_sram_$name on the site grid"
     }
 }
 
-foreach {west east} {p0 t0 t1 t2 p1 t3 t4 t5} {
+foreach {west east} $pairs {
     if {![dict exists $boxes $west] || ![dict exists $boxes $east]} continue
     set width [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
     verdict [expr {abs($width - $nominal) <= $site}] [format "channel u_sram_%s to u_sram_%s %.3f um" $west $east $width]
@@ -228,9 +260,20 @@ foreach inst [$block getInsts] {
     dict set islands $island $cell [[$inst getMaster] getName]
     lappend spare_insts $inst
 }
+# A pin channel takes an island for every 21 um of its depth, two at least,
+# as the flow places them.
+proc channel_islands {depth} { expr {max(2, int(round($depth / 21.0)))} }
+
+set channel_expected 0
+foreach {west east} $pairs {
+    if {![dict exists $boxes $west]} continue
+    lassign [dict get $boxes $west] left bottom right top
+    incr channel_expected [channel_islands [expr {$top - $bottom}]]
+}
+
 set counts {c 0 o 0 p 0}
 foreach island [dict keys $islands] { dict incr counts [string index $island 0] }
-verdict [expr {[dict get $counts c] >= 10 && [dict get $counts o] >= 14 && [dict get $counts p] == 8}] \
+verdict [expr {[dict get $counts c] >= 10 && [dict get $counts o] >= 14 && [dict get $counts p] == $channel_expected}] \
     [format "spare islands present (%d control, %d other, %d channel, %d cells)" \
          [dict get $counts c] [dict get $counts o] [dict get $counts p] [llength $spare_insts]]
 
@@ -325,11 +368,11 @@ proc nearest_island {x y island_boxes {prefix ""}} {
     return $nearest
 }
 
-# Each pin channel holds two channel islands of its own. A control island
+# Each pin channel holds its own channel islands. A control island
 # may stand there too, where loop or register-port registers were placed in
 # the channel, and is not counted.
 set channel_misses 0
-foreach {west east} {p0 t0 t1 t2 p1 t3 t4 t5} {
+foreach {west east} $pairs {
     if {![dict exists $boxes $west] || ![dict exists $boxes $east]} continue
     set left  [expr {[lindex [dict get $boxes $west] 2] + $halo}]
     set right [expr {[lindex [dict get $boxes $east] 0] - $halo}]
@@ -341,12 +384,13 @@ foreach {west east} {p0 t0 t1 t2 p1 t3 t4 t5} {
         lassign $box x0 y0 x1 y1
         if {$x0 >= $left - 0.001 && $x1 <= $right + 0.001 && $y0 >= $bottom && $y1 <= $top} { incr inside }
     }
-    if {$inside != 2} {
-        puts "      channel u_sram_$west to u_sram_$east holds $inside channel islands"
+    set wanted [channel_islands [expr {$top - $bottom}]]
+    if {$inside != $wanted} {
+        puts "      channel u_sram_$west to u_sram_$east holds $inside channel islands, wanted $wanted"
         incr channel_misses
     }
 }
-verdict [expr {$channel_misses == 0}] "spare islands, two channel islands in each SRAM pin channel ($channel_misses channels wrong)"
+verdict [expr {$channel_misses == 0}] "spare islands, channel islands in each SRAM pin channel by its depth ($channel_misses channels wrong)"
 
 # Reach: every standard cell within the limit of an island, Manhattan from
 # the cell's centre to the island's box. A cell that global placement left
@@ -398,12 +442,23 @@ verdict [expr {[llength $control_registers] > 0 && $far_control == 0}] \
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
+# The spans are those of the SRAM blocks of the floorplan at RTL freeze
+# (PIN_FRAME), which every configuration keeps.
 set die_width  [um [$die xMax]]
 set die_height [um [$die yMax]]
 set middle     [expr {$die_height / 2}]
-set block_west [expr {[dict exists $boxes p1] ? [lindex [dict get $boxes p1] 0] : $core_right}]
-set south_top  [expr {[dict exists $boxes p1] ? [lindex [dict get $boxes p1] 3] : $middle}]
-set north_low  [expr {[dict exists $boxes p0] ? [lindex [dict get $boxes p0] 1] : $middle}]
+set frame      [setting PIN_FRAME]
+verdict [expr {[llength $frame] == 4}] "pin frame set ($frame)"
+if {[llength $frame] == 4} {
+    lassign $frame frame_width frame_height frame_channel frame_halo
+    set block_west [expr {$core_right - 4 * $frame_width - 2 * $frame_channel - 2 * $frame_halo}]
+    set south_top  [expr {$core_bottom + $frame_height}]
+    set north_low  [expr {$core_top - $frame_height}]
+} else {
+    set block_west $core_right
+    set south_top  $middle
+    set north_low  $middle
+}
 
 # pattern side layer low high: the pin centre must lie within low..high along its edge
 set rules [list \

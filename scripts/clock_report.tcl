@@ -13,7 +13,7 @@ set results  [file dirname $::env(FINAL_DB)]
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*] {
     read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$::env(SRAM_MACRO).lib
 
 read_db $::env(FINAL_DB)
 
@@ -34,12 +34,17 @@ proc clock_of {pin} {
     get_property [lindex [get_property $pin clocks] 0] full_name
 }
 
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend srams [$inst getName] }
+}
+
 set registers {}
 set flops     {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
     if {![get_property $pin is_clock]} continue
     if {[get_property $pin clocks] eq ""} continue
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
+    if {[get_full_name [get_cells -of_objects $pin]] in $srams} continue
     dict lappend registers [clock_of $pin] [list [get_full_name $pin] [arrival $pin]]
     dict set flops [get_full_name $pin] 1
 }

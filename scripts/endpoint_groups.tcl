@@ -17,6 +17,7 @@ set endpoint_groups {
     "equalizer products"         {u_read_?.eq_product*}
     "equalizer sums"             {u_read_?.psum* u_joint.*}
     "ADC input registers"        {u_read_?.adc_q*}
+    "store"                      {u_store.*}
     "core read data"             {u_regcore.core_rdata*}
     "register port core side"    {u_regcore.*}
 }

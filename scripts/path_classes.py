@@ -23,6 +23,7 @@ GROUPS = (
     ("equalizer products",      r"u_read_.\.eq_product"),
     ("equalizer sums",          r"u_read_.\.psum|u_joint\."),
     ("ADC input registers",     r"u_read_.\.adc_q"),
+    ("store",                   r"u_store\."),
     ("register port core side", r"u_regcore\."),
 )
 

@@ -10,7 +10,7 @@ set platform $::env(PLATFORM_DIR)
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_*.lib*] {
     read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$::env(SRAM_MACRO).lib
 
 read_db $::env(PLACED_DB)
 read_sdc $::env(PLACE_SDC)
@@ -78,9 +78,13 @@ verdict [expr {$unclocked == 0}] "every register clocked ($unclocked unclocked, 
 set core   [$block getCoreArea]
 set boxes  {}
 set macros 0
+set bits   0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     incr macros
+    if {[regexp {_(\d+)x(\d+)$} [[$inst getMaster] getName] -> words width]} {
+        incr bits [expr {$words * $width}]
+    }
     set name [$inst getName]
     set box  [$inst getBBox]
     set status [$inst getPlacementStatus]
@@ -100,7 +104,8 @@ foreach inst [$block getInsts] {
     }
     lappend boxes $name $box
 }
-verdict [expr {$macros == 8}] "eight SRAM macros ($macros)"
+# Eight 256x64 or four 256x128 macros: the store holds 131,072 bits either way.
+verdict [expr {$bits == 131072}] "SRAM macros hold the store's 131072 bits ($macros macros, $bits bits)"
 
 # ------------------------------------------------------------------------------
 # Supplies

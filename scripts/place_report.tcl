@@ -11,7 +11,7 @@ set out      $::env(PLACE_DIR)
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_*.lib*] {
     read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$::env(SRAM_MACRO).lib
 
 read_db $::env(PLACED_DB)
 write_def $out/placed.def

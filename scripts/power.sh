@@ -133,7 +133,7 @@ test $failed -eq 0 || exit 1
 stem=${figures%.txt}
 python3 scripts/power_breakdown.py --dir "$out" -o "${stem}_breakdown.txt" > /dev/null
 python3 scripts/power_classes.py --dir "$out" -o "${stem}_classes.txt" > /dev/null
-sram_mw=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]["fakeram_256x64"])' "$limits")
+sram_mw=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"][sys.argv[2]])' "$limits" "${SRAM_MACRO:?}")
 reference=()
 if [ -n "${POWER_REFERENCE:-}" ]; then
   reference=(--reference "$POWER_REFERENCE")

@@ -67,7 +67,7 @@ fi
 # platform's SRAM model with its ORed write corrected. These copies do the
 # same for runs outside it, and are written to the build folder only.
 models=$work/kit_models.sv
-sram_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/fakeram_256x64.v
+sram_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/${SRAM_MACRO:?}.v
 {
   echo '`timescale 1ns/1ps'
   sed -e 's/(wd_in) | (mem\[addr_in\]);/wd_in;/' -e '/\$display/d' "$sram_model" \

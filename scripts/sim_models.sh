@@ -34,7 +34,7 @@ python3 scripts/cell_models.py -o "$out/cells.v" "${paths[@]}" \
 # clock-to-output path and checks stay only where delays are annotated.
 {
   echo '`timescale 1ns/1ps'
-  sed -e 's/(wd_in) | (mem\[addr_in\]);/wd_in;/' -e '/\$display/d' "$platform/verilog/fakeram_256x64.v" \
+  sed -e 's/(wd_in) | (mem\[addr_in\]);/wd_in;/' -e '/\$display/d' "$platform/verilog/${SRAM_MACRO:?}.v" \
     | if [ ${#paths[@]} -eq 0 ]; then awk '/specify/ {skip = 1} !skip {print} /endspecify/ {skip = 0}'; else cat; fi
 } > "$out/sram.v"
 

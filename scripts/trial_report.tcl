@@ -11,7 +11,7 @@ set out      $::env(TRIAL_DIR)
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_*.lib*] {
     read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$::env(SRAM_MACRO).lib
 
 read_db $::env(TRIAL_DB)
 write_def $out/trial.def
@@ -57,3 +57,44 @@ close $channel
 # ------------------------------------------------------------------------------
 set groups_title "Clock tree and global route at SS, func mode, propagated clocks"
 source [file join [file dirname [info script]] endpoint_groups.tcl]
+
+# ------------------------------------------------------------------------------
+# Worst slack by path class
+# ------------------------------------------------------------------------------
+# The classes of the sign-off path report, each read as the worst path
+# between its start and end points.
+set srams {}
+set registers {}
+foreach cell [all_registers -edge_triggered -cells] {
+    if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+        lappend srams $cell
+    } else {
+        lappend registers $cell
+    }
+}
+set gate_enables {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gate_enables [get_pins [$inst getName]/ENA] }
+}
+
+proc class_slack {args} {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack {*}$args] 0]
+    if {$path eq ""} { return "none" }
+    format %.1f [get_property $path slack]
+}
+
+set classes [list \
+    "register to register" [list -from $registers -to $registers] \
+    "input to register"    [list -from [all_inputs] -to $registers] \
+    "register to output"   [list -to [all_outputs]] \
+    "into SRAM"            [list -to $srams] \
+    "out of SRAM"          [list -from $srams] \
+    "clock crossing"       [list -from [get_clocks clk_cfg] -to [get_clocks clk_core]] \
+    "clock gate enable"    [list -to $gate_enables]]
+
+set channel [open $out/classes.txt w]
+puts $channel "$groups_title: worst setup slack (ps) by path class\n"
+foreach {title arguments} $classes {
+    puts $channel [format "%-26s %9s" $title [class_slack {*}$arguments]]
+}
+close $channel

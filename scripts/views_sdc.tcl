@@ -17,7 +17,7 @@ set slacks   $out/recanati_tr_${mode}_$corner.slack
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*] {
     read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$::env(SRAM_MACRO).lib
 
 read_db $::env(FINAL_DB)
 read_spef $::env(VIEWS_SPEF)

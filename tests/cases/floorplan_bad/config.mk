@@ -6,3 +6,5 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M9
 export SRAM_CHANNEL       = 8.0
 export MACRO_HALO         = 1.08
+export SRAM_ROWS          = north:p0,t0,t1,t2 south:p1,t3,t4,t5
+export PIN_FRAME          = 16.72 42.0 8.0 1.08
