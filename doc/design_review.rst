@@ -418,3 +418,40 @@ R28   A +10 ps floor on the worst path would let    medium    Every endpoint gro
                                                                                                              grades (run r22, section
                                                                                                              4)
 ====  ============================================  ========  =============================================  ==========================
+
+9 Review of release 3.1
+=======================
+
+Release 3.1 adds a derivative with four 256x128 SRAMs beside release 3.0.
+Its plan was reviewed against the requirements, the locked model and
+benches and the store of release 3.0, and its findings are listed in the
+following table. Bench runs of the store bench are named by their
+``+test`` argument.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+R29   The store root gate opened only for a set     high      The store root gate also opens while any       main bench store and
+      load or a store access. A write-back needs              entry is valid and during a core reset         core_reset runs on the
+      two edges, so entries piled up in the                   (specification, section 10.2 and 15.3).        derivative's RTL and both
+      main bench's store run and ``cfg_ack``                                                                 routed netlists at both
+      missed the model's cycle, and a core reset                                                             grades; RTL assertions
+      after a write could not drain the buffer.                                                              that a waiting entry's
+                                                                                                             read and write are taken,
+                                                                                                             seen failing with the
+                                                                                                             drain term removed
+R30   A buffer of two entries a SRAM cannot drain   high      One entry a SRAM. A write to an SRAM whose     four-state check with a
+      in a two-cycle reset, so one valid bit had              entry holds another word waits. Every core     store write, a two-cycle
+      no reset, and a set load's buffer compare               reset writes every entry back in its first     core reset and a set load
+      was unknown at power-up.                                two cycles and clears the buffer at the end    on the RTL and netlist;
+                                                              of the second.                                 store bench reset_drain
+R31   A write merged between a write-back's read    medium    The write-back writes the entry as it stands   store bench
+      and its write was lost with the retired                 in its write cycle, and a store write to that  merge_in_write_back on the
+      entry.                                                  SRAM defers the write-back's write.            RTL and both routed
+                                                                                                             netlists
+R32   The full-buffer case could not fill the       medium    The case holds ``fmt_select`` high in every    store bench
+      buffer, because an access waits for a cycle             cycle but the access cycles and makes a        second_write_waits, seen
+      with sel_q = 0 and then met an empty                    second write to an SRAM whose entry still      failing on an RTL copy
+      buffer.                                                 waits.                                         with the wait removed
+====  ============================================  ========  =============================================  ==========================
+

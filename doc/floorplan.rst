@@ -227,3 +227,131 @@ flops, and the 25 islands within 20 um of that logic 65, 25, 110, 125, 25,
 1.95 times the release 1.1 change in the patched form and 1.87 times in
 the rebuilt form, bound by the NOR2, and the control islands alone about
 1.36 and 1.15 times, bound by the AOI22. These factors are estimates.
+
+6 Derivative with four 256x128 SRAMs
+====================================
+
+The derivative of release 3.1 keeps release 3.0's outline, pins, pin order
+and power grid, and holds the store in four fakeram_256x128 macros of
+16.72 x 84 um in place of the eight 256x64 macros. The SRAM area (5,618
+um2) is the same. Its flow settings (flow/config_sram128.mk) include those
+of release 3.0 and change the SRAM row, the SRAM master and one closure
+setting. The scripts that place the macros, pins, grid and spare islands
+are those of release 3.0, and find the macros, channels and control
+registers by query.
+
+6.1 Arrangement
+---------------
+
+An 84 um macro fills 85% of the 99.36 um core height, so the four macros
+form one row of two facing pairs, MY beside R0, with the pin edges of each
+pair facing an 8 um channel and the pairs 2.16 um apart. The row is
+4 x 16.72 + 2 x 8 + 2.16 = 85.04 um wide (85.104 um once the columns are
+snapped to the site grid). Two arrangements were placed at the trial
+stage and compared with release 3.0 at the same stage (run r23).
+
+* (a) The row is flush with the north and east core edges. A strip of
+  14.28 um of rows (52 rows) lies below it, and the logic west of the row
+  is 63.8 um wide.
+* (b) The row is set back 10.8 um from the east core edge, leaving a
+  column of 9.7 um of rows beside the ``sd_*`` pins for the output
+  registers.
+
+The main figures at the trial stage (SS, 833 ps, after the clock tree and
+global routing) are given in the following table, from run r23.
+
+============================  ===========  ===========  ===========
+Figure                        Release 3.0  (a)          (b)
+============================  ===========  ===========  ===========
+worst setup slack             -15.6 ps     +0.8 ps      +4.5 ps
+loop integrator and NCO       +43.2 ps     +39.5 ps     +15.6 ps
+equalizer products            +12.2 ps     +12.9 ps     +7.3 ps
+into SRAM                     +133.9 ps    +102.5 ps    +70.9 ps
+die above routing capacity    0.4%         1.4%         2.2%
+full load, TT                 7.564 mW     7.570 mW     7.635 mW
+============================  ===========  ===========  ===========
+
+The placer left the column of (b) nearly empty, because the output
+registers follow the detector, whose inputs come from the joint sum west
+of the macros. The column only narrowed the logic region, and the loop,
+the equalizer and the paths into the SRAMs lost slack against (a).
+Arrangement (a) is used. It matches release 3.0 at the trial stage within
+the stage's noise and draws the same power.
+
+The row is placed on the north edge because in R0 and MY the read data
+pins take the lowest 37 um of each pin edge, which then lie nearest the
+strip and the logic west of the row. On the south edge they would sit at
+the dead end of the channels, and flipping the macros would put their pins
+half an M4 pitch off the tracks. The prior and short-tap macros (YA and YB)
+form the west pair, nearest the loop, the skew registers and the front-end
+output registers that a set load writes, and the long-tap macros (XA and
+XB) form the east pair.
+
+The picture of each trial is given below (spare islands white).
+
+.. image:: images/trial_r23_a.png
+
+.. image:: images/trial_r23_b.png
+
+6.2 Channels and pin access
+---------------------------
+
+Each pin channel keeps the 8 um of release 3.0 (5.84 um of rows between
+the halos). A 256x128 edge carries 267 pins on 84 um, against 150 on 42 um
+for a 256x64, so a channel serves about as many pins per um of its length,
+and the two channels hold the same row area as release 3.0's four
+(2 x 5.84 x 84 = 981 um2) for the hold buffers on the SRAM inputs. The
+macros obstruct M1 to M4 only, so signals leave a channel through its
+south end or on M5 to M7 over the macros. The M5 straps of the SRAM grid
+(2.16 um pitch) leave most M5 tracks over the macros free, and M6 and M7
+carry only the core grid's straps there.
+
+The pins keep the spans of release 3.0, which were derived from its two
+SRAM blocks. The flow settings give that frame (PIN_FRAME: macro width and
+height, channel and halo of release 3.0), so that the pin script places
+every pin where release 3.0 has it, and the pin tables generated from the
+derivative's abstract equal the committed ones. The ``sd_*`` pins (46.3 to
+57.4 um on the east edge, on M4) now lie in front of XB. Their wires enter
+through the 2.16 um die margin and the halo and cross XB on M5 to M7 to
+the output registers.
+
+6.3 Tap registers and the macro outputs
+---------------------------------------
+
+A set load reads all four macros in one cycle, and each 128-bit word
+passes the write buffer's forwarding multiplexers on its way to the tap,
+skew, integrator and front-end registers. On the routed layout of run r23
+the tap registers of reader A (144) lie at 35 to 64 um in x and 33 to
+64 um in y, those of reader B at 14 to 43 um and 9 to 35 um, and the
+front-end output registers at 45 to 64 um in x, so every tap register is
+west of the row and the longest read paths start at the east pair and
+cross the west pair on M6. The write buffer's 556 registers lie in the
+channels and the strip, between the register port and the macros, and the
+detector and output registers lie in the strip. The paths out of the SRAMs
+keep +70.3 ps at SS at 833 ps and the paths into them +114.3 ps.
+
+6.4 Power grid
+--------------
+
+The grid script is that of release 3.0, and its SRAM grid takes the
+macro masters that the netlist holds. M5 straps at a 2.16 um pitch cross
+each macro to its M4 supply bars. With each macro at 6.6 mW the static IR
+drop of run r23's layout is 1.09% (7.6 mV), within the 3% limit.
+
+6.5 Spare cells
+---------------
+
+The islands follow the plan of section 5.2 on the derivative's placement.
+A pin channel is 84 um deep, and takes one island for every 21 um of its
+depth, so each channel holds four islands, at 1/8, 3/8, 5/8 and 7/8 of its
+depth (release 3.0's 42 um channels take two by the same rule). The
+layout of run r23 holds 14 control, 17 other and 8 channel islands, 714
+cells. The farthest standard cell lies 17.4 um from an island and the
+farthest register of the loop, detector and register port 9.4 um from a
+control island. The 19 islands within 20 um of that logic hold 52 INV,
+19 BUF, 94 NAND2, 108 NOR2, 19 AOI22, 33 OAI22, 19 XOR2 and 52 flops.
+Scaled by the type counts of the release 1.1 change (section 5.3), they
+carry about 1.69 times a change of that kind in the patched form (bound by
+the NOR2) and 1.46 times in the rebuilt form (AOI22), and the control
+islands alone about 1.27 and 1.08 times (AOI22). These factors are
+estimates.
