@@ -184,7 +184,8 @@ clean_flow:
 # Continuous integration
 # ------------------------------------------------------------------------------
 CI_DIR        := build/ci
-CI_STEPS      := ci-function ci-bench-1100 ci-place ci-equiv ci-early ci-early-1100 ci-floorplan
+CI_STEPS      := ci-function ci-bench-1100 ci-place ci-equiv ci-early ci-early-1100 ci-floorplan \
+                 ci-sram128-bench ci-sram128-place ci-sram128-equiv ci-sram128-early ci-sram128-floorplan
 
 # SIGNOFF_FLAGS takes --record or --release for a release run.
 SIGNOFF_RUN   ?= signoff run $(GRADE_TOML) -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -280,6 +281,7 @@ include make/verify.mk
 include make/eco.mk
 include make/metal.mk
 include make/equiv_units.mk
+include make/release_checks.mk
 
 # The hand-off views: GDS, DEF, LEF, netlists and SPEF for SS, TT and FF, and
 # for each grade its Liberty at SS, TT and FF, SDC of each mode and corner and
@@ -289,21 +291,34 @@ all: views
 SIGNOFF_DIR   ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_NEEDS ?= place
 SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures spare_report xcheck xcheck_netlist \
-                 xcheck_case scan_shift scan_case power abstract_case pin_check pin_check_case
+                 xcheck_case scan_shift scan_case power abstract_case pin_check pin_check_case \
+                 netlist_benches netlist_benches_case
+
+# Checks of each layout as a whole, once for both grades: the layout against
+# its release digests and further DRC draws. A release run draws a few more
+# windows only, because covering every window takes hundreds of draws.
+LAYOUT_STEPS  ?= base_digest drc_coverage drc_coverage_case
+LAYOUT_DIR     = build/signoff/$(LAYOUT_NAME)_layout
+RELEASE_DRC_DRAWS ?= 3
 
 # Both layouts, and both grades of each, every configuration with every own
 # check. Every step runs even after one fails, so that one run lists every
 # miss.
 VARIANTS      := base sram128
 SIGNOFF_NAMES := $(foreach variant,$(VARIANTS),$(foreach grade,$(GRADES), \
-                   $(TOP)$(if $(filter-out base,$(variant)),_$(variant))$(if $(filter-out 1100,$(grade)),_$(grade))))
+                   $(TOP)$(if $(filter-out base,$(variant)),_$(variant))$(if $(filter-out 1100,$(grade)),_$(grade))) \
+                   $(TOP)$(if $(filter-out base,$(variant)),_$(variant))_layout)
 
 signoff:
 	@status=0; for variant in $(VARIANTS); do \
 	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-variant || status=1; \
 	done; \
+	mkdir -p build/signoff/units && rm -f build/signoff/units/steps.txt; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory equiv_units; then result=pass; else result=FAIL; status=1; fi; \
+	echo "units equiv_units $$result $$(( $$(date +%s) - start )) s" | tee build/signoff/units/steps.txt; \
 	echo "==== summary of every configuration"; \
-	for name in $(SIGNOFF_NAMES); do \
+	for name in $(SIGNOFF_NAMES) units; do \
 	  cat build/signoff/$$name/steps.txt || status=1; \
 	done; \
 	exit $$status
@@ -311,6 +326,14 @@ signoff:
 signoff-variant: views
 	@status=0; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	mkdir -p $(LAYOUT_DIR) && rm -f $(LAYOUT_DIR)/steps.txt; \
+	for step in $(LAYOUT_STEPS); do \
+	  echo "==== $(notdir $(LAYOUT_DIR)) $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory COVER_MAX_DRAWS=$(RELEASE_DRC_DRAWS) COVER_JOBS=$(THREADS) $$step; then result=pass; \
+	  else result=FAIL; status=1; fi; \
+	  echo "$(notdir $(LAYOUT_DIR)) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/steps.txt; \
 	done; \
 	exit $$status
 

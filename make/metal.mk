@@ -57,8 +57,10 @@ metal_named:
 
 # The change is made on the released base layers. No routed database is
 # committed, so make rebuilds the base and stops here when its DEF or GDS
-# differs from the digests of the release record.
-BASE_DIGESTS  ?= runs/r22_release_3_0.digest
+# differs from the digests of the release record. Each layout has its own.
+BASE_DIGESTS_base    := runs/r22_release_3_0.digest
+BASE_DIGESTS_sram128 := runs/r24_release_3_1_sram128.digest
+BASE_DIGESTS         ?= $(BASE_DIGESTS_$(VARIANT))
 
 base_digest: gds
 	python3 scripts/base_digest.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --check $(BASE_DIGESTS)
@@ -76,13 +78,16 @@ base_digest_case: gds
 
 # The judging checks of both grades and the scan shift through every chain.
 # Every step runs even after one fails, so that one run lists every miss.
-METAL_STEPS_FILE = build/signoff/$(ECO)_steps.txt
+# The derivative's folders carry its layout name, so that both layouts'
+# checks of one change set can stand side by side.
+METAL_CHECK_STEM = $(if $(filter base,$(VARIANT)),$(ECO),$(LAYOUT_NAME)_$(ECO))
+METAL_STEPS_FILE = build/signoff/$(METAL_CHECK_STEM)_steps.txt
 
 metal-check: metal_named
 	@mkdir -p build/signoff && rm -f $(METAL_STEPS_FILE)
 	@for grade in $(GRADES); do \
 	  name=$$(test $$grade = 1100 && echo $(LAYOUT_NAME) || echo $(LAYOUT_NAME)_$$grade)_$(ECO); \
-	  out=build/signoff/$(ECO)_$$grade; \
+	  out=build/signoff/$(METAL_CHECK_STEM)_$$grade; \
 	  echo "==== $$name"; \
 	  env $(addprefix -u ,$(MAKE_VARIABLES)) signoff run $(METAL_TOML_DIR)/$$name.toml --only $(METAL_CHECKS) \
 	    -j $(THREADS) --out $$out > $$out.log 2>&1; \
@@ -125,10 +130,12 @@ metal-signoff: metal
 # The deck samples the die's windows, so further seeded draws run until
 # every window that holds a touched net has been checked. The first draw is
 # that of the 1.1 GHz configuration's whole run, and the layout is one for
-# both grades. Draws run two at a time, three threads each, beside other
-# work, because each starts with a long single-threaded comparison of the
-# GDS with the database.
+# both grades. A trial has no whole run, so its first draw is the DRC of
+# metal-check at 1.1 GHz. Draws run two at a time, three threads each, beside
+# other work, because each starts with a long single-threaded comparison of
+# the GDS with the database.
 METAL_DEF       = $(ECO_BUILD)/orfs/results/asap7/$(TOP)/base/6_final.def
+DRC_FIRST_DRAW  = $(if $(filter eco/%,$(ECO_SET)),build/signoff/$(LAYOUT_NAME)_$(ECO)/run,build/signoff/$(METAL_CHECK_STEM)_1100)
 TOUCHED_NETS    = $(ECO_BUILD)/eco/touched_nets.txt
 DRC_DRAWS_MAX  := 200
 DRC_BATCH      := 2
@@ -137,7 +144,7 @@ DRC_WINDOWS     = build/signoff/$(LAYOUT_NAME)_$(ECO)_drc_windows.txt
 DRC_DRAW        = build/signoff/$(LAYOUT_NAME)_$(ECO)_drc_seed
 
 drc_windows: metal_named
-	@draws="0=build/signoff/$(LAYOUT_NAME)_$(ECO)/run"; seed=0; \
+	@draws="0=$(DRC_FIRST_DRAW)"; seed=0; \
 	while ! python3 scripts/drc_windows.py --def $(METAL_DEF) --base $(FINAL_DEF) --nets $(TOUCHED_NETS) --draws $$draws \
 	          -o $(DRC_WINDOWS); do \
 	  if [ $$seed -ge $(DRC_DRAWS_MAX) ]; then echo "drc_windows: $(DRC_DRAWS_MAX) draws left windows unchecked"; exit 1; fi; \
@@ -162,7 +169,7 @@ drc_windows_case: metal_named
 	     nets && /ROUTED/ && name != "" { print name; name = "" }' $(METAL_DEF) \
 	  | sed 's/\\//g' > $(ECO_BUILD)/cases/all_nets.txt
 	! python3 scripts/drc_windows.py --def $(METAL_DEF) --base $(FINAL_DEF) --nets $(ECO_BUILD)/cases/all_nets.txt \
-	  --draws 0=build/signoff/$(LAYOUT_NAME)_$(ECO)/run -o $(ECO_BUILD)/cases/drc_windows.txt > $(ECO_BUILD)/cases/drc_windows.log 2>&1
+	  --draws 0=$(DRC_FIRST_DRAW) -o $(ECO_BUILD)/cases/drc_windows.txt > $(ECO_BUILD)/cases/drc_windows.log 2>&1
 	grep 'windows with touched nets unchecked' $(ECO_BUILD)/cases/drc_windows.log
 
 # Targets of the second make, such as metal-scan_shift

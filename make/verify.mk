@@ -45,7 +45,7 @@ POWER_GRADE    = POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMIT
 POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell sha256sum $(POWER_DEF) $(POWER_SPEF) | cut -c1-64))
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case
-.PHONY: scan_shift scan_case power power_reports power_grt power_timed
+.PHONY: scan_shift scan_case power power_reports power_grt power_timed store_bench
 
 verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
 
@@ -65,6 +65,15 @@ xcheck_case:
 	cp -r rtl $(VERIFY)/xcheck_case/rtl
 	patch -s -p1 -d $(VERIFY)/xcheck_case < $(XCHECK_CASE)/lock_unreset.patch
 	! scripts/xcheck.sh --design $(DESIGN_JSON) --rtl $(VERIFY)/xcheck_case/rtl --out $(VERIFY)/xcheck_case/run
+
+# ------------------------------------------------------------------------------
+# Store bench on the RTL
+# ------------------------------------------------------------------------------
+# The write buffer cases at the grade's period, which the stated-wait fault
+# of the derivative's sign-off runs on a patched copy. Sign-off itself runs
+# the bench for coverage and mutants.
+store_bench:
+	scripts/run_bench.sh --design $(GRADE_DESIGN) --top recanati_tr_store_tb
 
 # ------------------------------------------------------------------------------
 # Scan shift

@@ -9,32 +9,36 @@ cd "$(dirname "$0")/.."
 simulator=verilator
 seed=1
 top=recanati_tr_tb
+design_list=design.json
 runs=()
-# arguments: [--team] [--seed N] [--top BENCH] [RUN ...], default every run of the bench
+# arguments: [--team] [--seed N] [--top BENCH] [--design LIST] [RUN ...], default every run of the bench
 while [ $# -gt 0 ]; do
   case "$1" in
-    --team) simulator=team ;;
-    --seed) seed=$2; shift ;;
-    --top)  top=$2; shift ;;
+    --team)   simulator=team ;;
+    --seed)   seed=$2; shift ;;
+    --top)    top=$2; shift ;;
+    --design) design_list=$2; shift ;;
     *)      runs+=("$1") ;;
   esac
   shift
 done
 
-work=build/bench/$simulator/$top
+work=build/bench/$simulator/$(basename "$design_list" .json)/$top
 mkdir -p "$work"
 
 # ----------------------------------------------------------------------------
-# Sources from design.json, or from an extra bench of the sign-off file
+# Sources from the design list, or from an extra bench of a sign-off file
 # ----------------------------------------------------------------------------
 
 read_design() {
-  python3 - "$1" "$top" <<'EOF'
+  python3 - "$1" "$top" "$design_list" <<'EOF'
+import glob
 import json
 import sys
 import tomllib
-design = json.load(open("design.json"))
-benches = [design["bench"]] + tomllib.load(open("signoff/recanati_tr_common.toml", "rb")).get("extra_bench", [])
+design = json.load(open(sys.argv[3]))
+benches = [design["bench"]] + [bench for path in sorted(glob.glob("signoff/*.toml"))
+                               for bench in tomllib.load(open(path, "rb")).get("extra_bench", [])]
 found = [bench for bench in benches if bench["top"] == sys.argv[2]]
 if not found:
     sys.exit(f"run_bench: no bench with the top {sys.argv[2]}")

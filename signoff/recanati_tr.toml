@@ -5,6 +5,12 @@
 include = ["signoff/recanati_tr.limits.toml", "signoff/recanati_tr_common.toml"]
 design = "design.json"
 
+[vars]
+layout         = "recanati_tr"
+variant        = "base"
+macro          = "fakeram_256x64"
+floorplan_case = "tests/cases/floorplan_bad"
+
 # --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------

@@ -1,20 +1,23 @@
 # ==========================================================================
-# recanati_tr_common.toml : layout, crossings and own checks of both grades
+# recanati_tr_common.toml : layout, crossings and own checks of every grade
 # ==========================================================================
 
 # --------------------------------------------------------------------------
 # Layout files
 # --------------------------------------------------------------------------
+# Each grade's own file sets the variables: layout (its build folder under
+# build/), variant (the make VARIANT), macro (the SRAM master) and
+# floorplan_case (the layout's bad floorplan).
 [files]
-synth = "build/recanati_tr/synth/synth.v"
-def = "build/recanati_tr/orfs/results/asap7/recanati_tr/base/6_final.def"
-gds = "build/recanati_tr/orfs/results/asap7/recanati_tr/base/6_final.gds"
+synth = "build/$layout/synth/synth.v"
+def = "build/$layout/orfs/results/asap7/recanati_tr/base/6_final.def"
+gds = "build/$layout/orfs/results/asap7/recanati_tr/base/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 [[macro]]
-name = "fakeram_256x64"
+name = "$macro"
 
 # --------------------------------------------------------------------------
 # Scan
@@ -88,31 +91,31 @@ to_ns = "workload_to_ns"
 [[fault]]
 name = "xcheck_unreset"
 patch = "tests/cases/xcheck_unreset/lock_unreset.patch"
-command = "make xcheck VERIFY_THREADS=1"
+command = "make VARIANT=$variant xcheck VERIFY_THREADS=1"
 says = "power-up: sd_lock is X"
 
 [[fault]]
 name = "scan_swapped"
-build = """awk -f tests/cases/scan_swapped/swap.awk build/recanati_tr/scan/chains.txt > chains_swapped.txt \
-  && mv chains_swapped.txt build/recanati_tr/scan/chains.txt"""
-command = """make scan_shift VERIFY_THREADS=1 \
-  -o $PWD/build/recanati_tr/orfs/results/asap7/recanati_tr/base/6_final.def"""
+build = """awk -f tests/cases/scan_swapped/swap.awk build/$layout/scan/chains.txt > chains_swapped.txt \
+  && mv chains_swapped.txt build/$layout/scan/chains.txt"""
+command = """make VARIANT=$variant scan_shift VERIFY_THREADS=1 \
+  -o $PWD/build/$layout/orfs/results/asap7/recanati_tr/base/6_final.def"""
 says = "SCAN FAIL chain 3 position 10"
-needs = ["build/recanati_tr/orfs/results/asap7/recanati_tr/base/6_final.v"]
+needs = ["build/$layout/orfs/results/asap7/recanati_tr/base/6_final.v"]
 
 [[fault]]
 name = "floorplan_bad"
-build = """cp tests/cases/floorplan_bad/config.mk flow/config.mk \
-  && cp tests/cases/floorplan_bad/placed.def build/recanati_tr/place/placed.def"""
-command = "make check_floorplan THREADS=1 -o build/recanati_tr/place/placed.def"
+build = """cp $floorplan_case/config.mk flow/config.mk \
+  && cp $floorplan_case/placed.def build/$layout/place/placed.def"""
+command = "make VARIANT=$variant check_floorplan THREADS=1 -o build/$layout/place/placed.def"
 says = "FAIL  pins on their interface's side"
-needs = ["build/recanati_tr/place/placed.def"]
+needs = ["build/$layout/place/placed.def"]
 
 [[fault]]
 name = "place_sdc_bad"
 build = "cp tests/cases/place_sdc_bad/func_common.sdc constraints/func_common.sdc"
-command = "make ci-place THREADS=1 -o build/recanati_tr/place/placed.def"
+command = "make VARIANT=$variant ci-place THREADS=1 -o build/$layout/place/placed.def"
 says = "place checks: 1 misses"
-needs = ["build/recanati_tr/orfs/results/asap7/recanati_tr/base/2_floorplan.odb",
-         "build/recanati_tr/orfs/results/asap7/recanati_tr/base/3_3_place_gp.odb",
-         "build/recanati_tr/place/placed.def"]
+needs = ["build/$layout/orfs/results/asap7/recanati_tr/base/2_floorplan.odb",
+         "build/$layout/orfs/results/asap7/recanati_tr/base/3_3_place_gp.odb",
+         "build/$layout/place/placed.def"]
