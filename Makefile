@@ -297,7 +297,7 @@ SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures spare_repor
 # Checks of each layout as a whole, once for both grades: the layout against
 # its release digests and further DRC draws. A release run draws a few more
 # windows only, because covering every window takes hundreds of draws.
-LAYOUT_STEPS  ?= base_digest drc_coverage drc_coverage_case
+LAYOUT_STEPS  ?= base_digest route_drc route_drc_case drc_coverage drc_coverage_case
 LAYOUT_DIR     = build/signoff/$(LAYOUT_NAME)_layout
 RELEASE_DRC_DRAWS ?= 3
 

@@ -2,7 +2,7 @@
 # release_checks.mk             DRC coverage, netlist benches, derivative CI
 # ==============================================================================
 
-.PHONY: drc_coverage drc_coverage_case netlist_benches netlist_benches_case
+.PHONY: drc_coverage drc_coverage_case route_drc route_drc_case netlist_benches netlist_benches_case
 .PHONY: ci-sram128-bench ci-sram128-place ci-sram128-equiv ci-sram128-early ci-sram128-floorplan
 .PHONY: ci-grade-bench ci-grade-early
 
@@ -52,6 +52,25 @@ drc_coverage_case: $(FINAL_GDS)
 	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --seeds $(COVER_DIR)/case/first_seed.txt --root $(COVER_DIR)/case/failed \
 	  --max-draws 1 --read-only -o $(COVER_DIR)/case/failed.txt > $(COVER_DIR)/case/failed.log 2>&1
 	grep "the draws of seeds $$(cat $(COVER_DIR)/case/first_seed.txt) did not pass" $(COVER_DIR)/case/failed.log
+
+# ------------------------------------------------------------------------------
+# Router's check of the whole die
+# ------------------------------------------------------------------------------
+# Until the draws cover every window, the router's own check of every routed
+# shape stands in for the windows that no draw has reached. It knows the
+# routing rules of the technology only, not the deck's cell and well rules.
+# The case is a report with one spacing marker, which must fail.
+ROUTE_DRC_REPORT  = $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt
+ROUTE_DRC_METRICS = $(ORFS_WORK)/logs/asap7/$(TOP)/base/5_2_route.json
+ROUTE_DRC_CASE   := tests/cases/route_drc_marker
+
+route_drc: $(FINAL_DEF)
+	python3 scripts/route_drc.py --report $(ROUTE_DRC_REPORT) --metrics $(ROUTE_DRC_METRICS)
+
+route_drc_case: $(FINAL_DEF)
+	! python3 scripts/route_drc.py --report $(ROUTE_DRC_CASE)/5_route_drc.rpt --metrics $(ROUTE_DRC_METRICS) \
+	  > $(BUILD)/route_drc_case.log 2>&1
+	grep 'route_drc: FAIL, 1 markers in the report' $(BUILD)/route_drc_case.log
 
 # ------------------------------------------------------------------------------
 # Extra benches on the routed netlist
