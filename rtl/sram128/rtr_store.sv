@@ -61,19 +61,19 @@ module rtr_store (
   logic [3:0]   fill;
   logic [3:0]   entry_valid;
   logic [3:0]   entry_full;
-  logic [1:0]   entry_half [4];
-  logic [7:0]   entry_word [4];
-  logic [63:0]  entry_data [4][2];
-  logic [1:0]   write_half [4];
-  logic [1:0]   data_enable [4];
-  logic [1:0]   forward_q [4];
+  logic [3:0][1:0]  entry_half;
+  logic [3:0][7:0]  entry_word;
+  wire  [63:0]      entry_data [4][2];
+  logic [1:0]       write_half [4];
+  logic [1:0]       data_enable [4];
+  logic [3:0][1:0]  forward_q;
   logic [7:0]   set_word [4];
   logic [3:0]   sram_ce;
   logic [3:0]   sram_we;
   logic [7:0]   sram_addr [4];
   logic [127:0] sram_wd [4];
   logic [127:0] sram_rd [4];
-  logic [127:0] word_out [4];
+  logic [3:0][127:0] word_out;
   logic [31:0]  taps_high_a;
   logic [31:0]  taps_high_b;
   logic [31:0]  prior_a;
@@ -196,10 +196,12 @@ module rtr_store (
   // --------------------------------------------------------------------------
 
   // A fill takes the half that the write-back's read returned, when a set
-  // load or a store write held the write-back's write off.
+  // load or a store write held the write-back's write off. Each half has a
+  // register of its own, so that the halves read as plain registers.
   for (genvar macro = 0; macro < 4; macro++) begin : g_entry
     for (genvar half = 0; half < 2; half++) begin : g_half
-      logic clk_data;
+      logic        clk_data;
+      logic [63:0] data_q;
 
       rtr_clock_gate u_gate_data (
         .clk         (clk),
@@ -210,13 +212,15 @@ module rtr_store (
 
       always_ff @(posedge clk_data) begin
         if (drain_end) begin
-          entry_data[macro][half] <= '0;
+          data_q <= '0;
         end else if (write_half[macro][half]) begin
-          entry_data[macro][half] <= fw_wdata;
+          data_q <= fw_wdata;
         end else begin
-          entry_data[macro][half] <= sram_rd[macro][64*half +: 64];
+          data_q <= sram_rd[macro][64*half +: 64];
         end
       end
+
+      assign entry_data[macro][half] = data_q;
     end
   end
 
