@@ -89,7 +89,7 @@ SIGNOFF_DIR   := build/signoff/$(GRADE_NAME)_$(ECO)
 # applied to a copy of them, which the sign-off configuration of the change
 # names.
 $(KEYS)/src.key: FORCE
-	@scripts/keyfile.sh $@ $(ECO_PATCHES) $(ECO_SET)/settings.mk design*.json $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	@scripts/keyfile.sh $@ $(ECO_PATCHES) $(ECO_SET)/settings.mk design*.json $(wildcard rtl/*.sv rtl/*/*.sv model/*.sv tb/*.sv)
 
 eco_src: $(ECO_SRC)/$(DESIGN_STEM).json
 
