@@ -346,7 +346,10 @@ A pin channel is 84 um deep, and takes one island for every 21 um of its
 depth, so each channel holds four islands, at 1/8, 3/8, 5/8 and 7/8 of its
 depth (release 3.0's 42 um channels take two by the same rule). The
 layout of run r23 holds 14 control, 17 other and 8 channel islands, 714
-cells. The farthest standard cell lies 17.4 um from an island and the
+cells. The release layout of run r24, placed again after the write
+buffer's registers were renamed, holds 12 control, 17 other and 8 channel
+islands, 662 cells, with no standard cell farther than 17.5 um from an
+island; the figures below are run r23's. The farthest standard cell lies 17.4 um from an island and the
 farthest register of the loop, detector and register port 9.4 um from a
 control island. The 19 islands within 20 um of that logic hold 52 INV,
 19 BUF, 94 NAND2, 108 NOR2, 19 AOI22, 33 OAI22, 19 XOR2 and 52 flops.

@@ -403,3 +403,57 @@ Release 3.0 replaces release 2.2 as follows.
   function, registers and firmware view are those of release 2.2, the
   SRAM count and model are the same, and the supply, clocks, resets and
   formatter rules of sections 3 to 6 are unchanged.
+
+12 Derivative with four 256x128 SRAMs
+=====================================
+
+Release 3.1 adds a derivative of release 3.0 for an SoC whose memory set
+has the 256x128 instance and no 256x64. It is a drop-in block: its name
+(``recanati_tr``), outline, pins, pin order, supply straps, function,
+registers, firmware view and port timing are those of release 3.0, and the
+LEF pin tables generated from its abstract equal the tables of section 2.
+Its store holds four ``fakeram_256x128`` macros (16.72 x 84 um) in place of
+the eight ``fakeram_256x64``, with the same bits. Its hand-off views are
+built by ``make VARIANT=sram128`` into ``build/recanati_tr_sram128/views/``,
+each folder with a manifest naming its run and commit, and it is signed off
+in both grades beside release 3.0 (run r24).
+
+12.1 Differences for the SoC
+----------------------------
+
+The derivative differs from release 3.0 at its boundary in the following
+points only.
+
+* Timing at the ports. A store write to an SRAM whose write buffer entry
+  holds another word waits until that entry has been written back
+  (Recanati-TR interface specification, section 6). Firmware that leaves
+  about 30 cycles between accesses never sees the wait, and every other
+  access keeps its release 3.0 cycle.
+* Clock insertion delay. The SoC balances clk_core and clk_cfg to the
+  derivative's own figures, which are given in the following table from
+  run r24 (routed layout, mean register arrival).
+
+  =========  =======  =======  =======
+  Clock      SS (ps)  TT (ps)  FF (ps)
+  =========  =======  =======  =======
+  clk_core   281      202      157
+  clk_cfg    170      124      97
+  =========  =======  =======  =======
+
+  clk_core arrives 8, 5 and 4 ps later than in release 3.0 and clk_cfg 34,
+  26 and 20 ps later, since each tree is built for the derivative's own
+  placement. The port registers stay within 13.8 ps of the mean arrival, so
+  the port budgets of section 5.1 do not change.
+* SRAM power. Each 256x128 macro is taken at 6.0 mW at 1.1 GHz and 6.6 mW
+  at 1.2 GHz, the mission's 3 mW for a 256x64 scaled with the word width,
+  an estimate like that of section 9. The four macros thus count as
+  24.0 and 26.4 mW, as release 3.0's eight do, and the block's own static
+  drop is 0.77% and 0.84% (section 8.2 gives release 3.0's).
+* Views. The GDS, DEF, netlists, SPEF, Liberty models and power reports
+  are the derivative's own. The macro name in the netlist and the GDS is
+  ``fakeram_256x128``, which the SoC's memory set must provide with its
+  own abstract and model.
+
+Power, scan ports, test modes, resets, crossings and the formatter rules of
+sections 4 to 7 are those of release 3.0, with the figures of run r24.
+

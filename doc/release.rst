@@ -6,10 +6,164 @@
 Recanati-TR releases
 ==================================
 
-1 Release 3.0
+1 Release 3.1
 =============
 
 1.1 Change
+----------
+
+Release 3.1 adds a drop-in derivative of release 3.0 with four 256x128
+SRAMs, for an SoC whose memory set has that instance and no 256x64.
+Release 3.0 stays the main product: the head builds its layout unchanged,
+with the final DEF and GDS of run r22, and signs it off as before. The
+derivative has the function, ports, pins, pin order, outline, supplies,
+registers and firmware view of release 3.0, and its port timing differs in
+one case (Recanati-TR interface specification, section 6).
+
+* RTL. The derivative's design lists replace the store and the SRAM
+  wrapper (Recanati-TR specification, section 15). Each 128-bit SRAM word
+  holds two store words of release 3.0, and a store write goes into a
+  write buffer of one entry an SRAM, which free cycles write back. The
+  store root gate gains a drain term, a valid entry or a core reset, and
+  the register port holds back a store write to an SRAM whose entry holds
+  another word. Release 3.0's store drives both new terms low, and its
+  synthesized netlist is byte for byte that of run r22.
+* Layout. The four 16.72 x 84 um macros form one row of two facing pairs
+  against the north core edge, with a strip of logic below it (Recanati-TR
+  floorplan notes, section 6; run r23). The pins keep release 3.0's places,
+  and the pin tables generated from the derivative's abstract equal the
+  committed ones. Every endpoint floor is held through the repair after
+  global routing, a setting of the derivative alone.
+* Scripts. The layout, report and power scripts find the SRAMs by query,
+  and ``VARIANT=base`` or ``VARIANT=sram128`` selects the configuration,
+  its build folder, design lists and sign-off configurations. Release
+  3.0's layout rebuilt from them equals run r22's.
+* Checks. A store bench, a four-state store case, the gating, reader mode
+  and store benches on the routed netlists of both layouts, unit proofs
+  against release 3.0, the router's whole-die check and further DRC draws
+  join ``make signoff``, which signs off all four configurations.
+
+The release commit of 3.1 and its run are named in the README. The
+derivative's DEF and GDS digests are in
+``runs/r24_release_3_1_sram128.digest``, and ``make metal VARIANT=sram128``
+checks a rebuilt derivative against them.
+
+1.2 Figures
+-----------
+
+The results of run r24 against the targets are given in the following
+table, one column for each configuration. Release 3.0's layout is that of
+run r22, and its figures are r22's.
+
+==============================================  ==================  ==================  ==================  ==================  ==================
+Figure                                          Limit               3.0, 1.1 GHz        3.0, 1.2 GHz        3.1 der., 1.1 GHz   3.1 der., 1.2 GHz
+==============================================  ==================  ==================  ==================  ==================  ==================
+Sign-off, both modes, SS, TT and FF             SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS        SIGNOFF PASS
+Full load, standard cells, TT                   8.416 mW at 833 ps  7.176 mW            7.827 mW            7.177 mW            7.826 mW
+Full load with the layout's delays, TT          9.342 mW at 833 ps  8.258 mW            9.007 mW            8.257 mW            9.003 mW
+Cell power in sign-off (1.2 GHz goal)           8.226 mW            -                   7.652 mW            -                   7.661 mW
+Setup slack, SS                                 +10 ps              +93.9 ps            +17.9 ps            +93.7 ps            +17.7 ps
+Hold slack, FF                                  +10 ps              +14.7 ps            +14.7 ps            +13.4 ps            +13.4 ps
+Endpoint groups, setup at SS                    r18 less 4 ps       met                 met                 met                 met
+Store and register-port core groups             +10 ps              -                   -                   +40.3, +118.9 ps    +40.3, +118.9 ps
+Static IR drop, worst rail                      3%                  0.60%               0.66%               0.77%               0.84%
+DRC, LVS, routing                               clean               clean               clean               clean               clean
+SLVT share                                      32%                 14.6%               14.6%               16.3%               16.3%
+Idle power / full load, standard cells, TT      15%                 4.8%                4.7%                6.8%                6.7%
+Single reader / full load, standard cells, TT   62%                 60.3%               60.2%               60.9%               60.8%
+Samples per cycle, loop latency                 2.0, 16 cycles      2.0, 15             2.0, 15             2.0, 15             2.0, 15
+Die area                                        16,000 to 16,002    16,001 um2          16,001 um2          16,001 um2          16,001 um2
+Cells, synthesized and placed                   36,000              17,672, 20,269      17,672, 20,269      20,739, 24,272      20,739, 24,272
+Line and branch coverage                        90%                 100.0%, 100.0%      100.0%, 100.0%      100.0%, 100.0%      100.0%, 100.0%
+Mutants, all and control, main bench            26 of 30, 14 of 20  29 of 30, 17 of 20  29 of 30, 17 of 20  27 of 30, 18 of 20  27 of 30, 18 of 20
+==============================================  ==================  ==================  ==================  ==================  ==================
+
+The drop analysis takes each 256x64 SRAM at 3 mW and 3.3 mW and each
+256x128 at 6 mW and 6.6 mW. The derivative's worst setup path at 833 ps
+ends on a detector term register (+17.7 ps), and its endpoint groups each
+keep at least 8 ps over release 3.0's floors (the ADC input registers,
++18.5 against +10.4 ps; run r24, section 3.3).
+
+1.3 Derivative against release 3.0
+----------------------------------
+
+Full load at TT is 7.826 mW against 7.827 mW at 833 ps and 7.177 against
+7.176 mW at 909 ps. The write buffer adds 556 registers, which are clocked
+only while a store access waits, an entry is valid or a set is loaded, so
+the store draws 0.044 mW in the full-load window. The idle ratio rises by
+2.0 points at both grades, in the clock tree that stays on in idle, and
+the single-reader ratio by 0.6 points. The derivative holds 4,003 more
+placed cells and fills 60.4% of the core against release 3.0's 56.7%. The
+write buffer's control registers share the store root gate's net with the
+SRAMs, which the tree clocks ahead of the registers, so the register skew
+at SS is 121.8 ps against 36.9 ps, and the port registers stay within
+13.8 ps of the mean arrival. The insertion delays are in the Recanati-TR
+integration notes, section 12. The tables by unit, class, path class,
+endpoint group, clock tree and spares are in run r24, section 3.
+
+1.4 Checks of release 3.0's layout
+----------------------------------
+
+Release 3.0 ran its extra benches on RTL only and sign-off's DRC on 36 of
+its 176 windows. In release 3.1 the gating, reader mode and store benches
+run on release 3.0's routed netlist at both periods, 17 runs each, and all
+pass, as they do on the derivative's. Further seeded draws of sign-off's
+deck passed on every draw but cover 89 of release 3.0's 176 windows and 70
+of the derivative's before the release run. The draw favours windows with
+signal wires, so
+a window over the SRAMs or at the edge is drawn in about 1.4% of draws,
+and covering every window needs about 260 and 320 draws (about 25 and 30
+hours at four threads). Both stand open, with the router's check of every
+routed shape of each whole die in their place (no marker).
+
+1.5 Estimates
+-------------
+
+The SRAM paths and SRAM power rest on typical-only SRAM models. The drop
+analysis takes each 256x128 at 6.0 and 6.6 mW, the mission's 3 mW for a
+256x64 scaled with the word width at the same power per bit, and each
+256x64 at 3.0 and 3.3 mW. The figures with the layout's delays and the
+spare capacity factors are estimates as in release 3.0 (section 2.6).
+
+1.6 Not checked
+---------------
+
+* The new store, the top's two new nets and the new terms of the store root
+  gate and the register port rest on the benches, the RTL assertions and
+  the four-state check. The unit proofs cover only the units that the
+  derivative does not change.
+* DRC windows beyond the draws of section 1.4. The router's check knows the
+  routing rules only, not the deck's cell and well rules.
+* LVS without device extraction, one seed for each layout, hold measured on
+  the block alone, as in release 3.0 (section 2.7).
+* The trial stage was judged with one synthesis and one flow seed for each
+  arrangement (run r23).
+
+1.7 Open items
+--------------
+
+* DRC windows of both layouts, as in section 1.4. The rows stand in the
+  pending list.
+* The metal-only trial change on the derivative's base passes its checks
+  at 1.1 GHz but misses setup at SS at 1.2 GHz by 18.7 ps on two
+  endpoints, a crossing path from the register port's held address to the
+  new count (run r24, section 4). On release 3.0's base the change stage
+  took the STATUS write decode from the released layout; on the
+  derivative's it found no released net for it and built the decode again
+  from ten spare gates spread over several islands. Release 3.0's base took
+  the same change at both grades. A change of that kind on the derivative
+  needs a register stage on the clear or a stage that reuses a released
+  decode term.
+* The main bench alone catches 27 of 30 drawn mutants and 18 of 20 in
+  control logic in the derivative's configurations. Its control survivor is
+  release 3.0's, the reset value of ``sym3_q``. In an earlier draw of the
+  derivative's RTL the reset value of an entry's half-valid bits survived
+  the main bench, and the store bench's reset_drain run catches it.
+
+2 Release 3.0
+=============
+
+2.1 Change
 ----------
 
 Release 3.0 is an all-layer revision. It brings the 1.2 GHz grade's
@@ -46,9 +200,9 @@ every mask is new.
 The release commit of 3.0 is 2c28c66, signed off in run r22. Its DEF and
 GDS digests (``runs/r22_release_3_0.digest``) are the base of later
 metal-only changes, and ``make metal`` checks the rebuilt base against
-them. Release 2.2 is rebuilt from its own commit, 7028d10 (section 2.1).
+them. Release 2.2 is rebuilt from its own commit, 7028d10 (section 3.1).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The results of run r22 against the targets of each grade are given in the
@@ -88,7 +242,7 @@ input ``adc_a_data[4]`` into ``u_read_a.adc_q[4]``; the worst hold path is
 ``u_loop.skew_a[9]`` at FF, and the worst port hold is +14.9 ps from
 ``fmt_read_gate``.
 
-1.3 Power against release 2.2
+2.3 Power against release 2.2
 -----------------------------
 
 The standard-cell power of the three bench windows at TT is given in the
@@ -118,7 +272,7 @@ joint unit, which now ends the equalizer's reduction, and of the loop rose
 by 0.19 mW together (run r22, section 3.1). The single-reader ratio rose
 from 59.4% to 60.2%, because the saving lies in the readers.
 
-1.4 Reads closer than the 12-cycle gap
+2.4 Reads closer than the 12-cycle gap
 --------------------------------------
 
 Read gate must stay low for at least 12 cycles between reads. Where the
@@ -133,7 +287,7 @@ notes, section 8). The reference model is locked and keeps its own
 behaviour there, so the bench compares those cycles with its own values,
 as the verification notes give.
 
-1.5 Spare capacity
+2.5 Spare capacity
 ------------------
 
 The spares of the release layout and after the trial change are given in
@@ -145,7 +299,7 @@ register port (25 of 39) carry about 1.95 times a change of the release
 on this layout and passed every check that judges a metal-only change at
 both grades.
 
-1.6 Estimates
+2.6 Estimates
 -------------
 
 The SRAM paths and SRAM power rest on the typical-only SRAM model, and the
@@ -155,7 +309,7 @@ delays at TT, every register started at 0 and pulses shorter than a path's
 delay filtered, so glitch power is an estimate too (run r19, section 6).
 The spare capacity factors are scaled estimates.
 
-1.7 Not checked
+2.7 Not checked
 ---------------
 
 * The reader's equivalence with release 2.2's reader was not proven: a
@@ -180,7 +334,7 @@ The spare capacity factors are scaled estimates.
   groups by up to 40 ps at the trial stage (run r20), so the floors were
   judged on routed layouts only.
 
-1.8 Open items
+2.8 Open items
 --------------
 
 No item of the sign-off stands open, and there is no pending list. The
@@ -206,10 +360,10 @@ following differ from the plan and are kept:
   scenes loaded, and the repair's power recovery changed no cell on this
   design, so threshold recovery is a step of the project's own.
 
-2 Release 2.2
+3 Release 2.2
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.2 is the first metal-only change on the spare cells of release
@@ -242,9 +396,9 @@ proves the changed layout against the target netlist (Recanati-TR
 specification, section 14; run r17). The release
 commit of 2.2 is 7028d10, signed off in run r18. Release 2.1 is the base
 that ``make`` rebuilds; release 2.0 and earlier are rebuilt from their own
-commits (section 3.1).
+commits (section 4.1).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The results of the change's sign-off (run r18) against the targets of each
@@ -282,7 +436,7 @@ layout is proved against is that of the patched RTL (18,300 cells against
 cell is a spare. A before-and-after table by path class and loop-control
 group is in run r18.
 
-2.3 Spare capacity left
+3.3 Spare capacity left
 -----------------------
 
 The free spares after the change are given in the following table, from the
@@ -303,18 +457,18 @@ still carry about 1.27 times a change of that kind in the patched form,
 bound by the NOR2, and 1.15 times in the rebuilt form, bound by the AOI22,
 against 1.45 and 1.23 before this change. These factors are estimates.
 
-2.4 Estimates
+3.4 Estimates
 -------------
 
-The estimates of release 2.1 (section 3.3) hold for release 2.2. The stage's
+The estimates of release 2.1 (section 4.3) hold for release 2.2. The stage's
 own timing of the change is an estimate that sign-off replaces: on the
 first layout it read +47.6 ps on a path that sign-off timed at +12.7 ps
 (run r17).
 
-2.5 Not checked
+3.5 Not checked
 ---------------
 
-Everything in sections 3.5, 4.4 and 6.4 holds for release 2.2, with the
+Everything in sections 4.5, 4.4 and 6.4 holds for release 2.2, with the
 following changes and additions:
 
 * The DRC of sign-off samples windows. Further seeded draws (``make
@@ -338,17 +492,17 @@ following changes and additions:
   which were not derived.
 * The hold slack of 11.8 ps at FF is measured on the block alone.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 No item of the sign-off stands open. Islands c04 and c06, over the loop and
 register port, are nearly used up, so the next change near them takes
 spares from the neighbouring islands.
 
-3 Release 2.1
+4 Release 2.1
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.1 adds spare cells to the layout of release 2.0, so that a change
@@ -367,7 +521,7 @@ and every output open. The own checks that look at every flop pass over the
 unused spare flops by name, and the floorplan check in CI holds the islands'
 mix, ties, keep-outs and reach. A metal-only change stage (``make metal
 ECO=NAME``, Recanati-TR specification, section 14) maps a change onto the
-spares. Its trial change ran on three layouts before release (section 3.4). The bench
+spares. Its trial change ran on three layouts before release (section 4.4). The bench
 gains a core reset in the SRAM cycle of a store read, which kills the
 ``read_done`` mutant that survived at 833 ps, and its mismatch message now
 prints ns. The release commit of 2.1 is 5136c42, signed off in run r16.
@@ -375,7 +529,7 @@ Release 2.0 is rebuilt
 from its own commit, a4d0586: ``make`` on a checkout of that commit builds
 its layout and the views of both grades.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The results of the release run (run r16) against the targets of each grade
@@ -408,15 +562,15 @@ Full-load standard-cell power is 8.411 and 9.175 mW against 8.432 and
 SS. The path classes, the loop-control groups and the spare grid's three
 layouts are compared in run r14.
 
-3.3 Estimates
+4.3 Estimates
 -------------
 
-The estimates of release 2.0 (section 4.3) hold for release 2.1: SRAM
+The estimates of release 2.0 (section 5.3) hold for release 2.1: SRAM
 timing and power rest on the typical-only SRAM model, and the drop analysis
 takes each SRAM at 3 mW and 3.3 mW. The spare cells' leakage is Liberty's,
 with the state probabilities of the power tool.
 
-3.4 Trial metal-only change
+4.4 Trial metal-only change
 ---------------------------
 
 The trial change set ``tests/cases/metal_trial`` adds a two-bit count of
@@ -447,10 +601,10 @@ estimate, Recanati-TR floorplan notes, section 5.3). The grid and
 the tie scheme served as planned. The trial needed no constant, so it did
 not load the tie nets.
 
-3.5 Not checked
+4.5 Not checked
 ---------------
 
-Everything in sections 3.4 and 5.4 holds for release 2.1, with the
+Everything in sections 4.4 and 6.4 holds for release 2.1, with the
 following changes and additions:
 
 * The 1.2 GHz setup margin is now 14.2 ps, still on the ADC inputs, whose
@@ -466,7 +620,7 @@ following changes and additions:
 * The spare cells' placement is checked at global placement (the floorplan
   check) and in the final layout only by the sign-off checks and the spare
   report. The reach figure (17.3 um) is measured at global placement.
-* The trial change is judged by the checks of section 3.4 alone. The bench,
+* The trial change is judged by the checks of section 4.4 alone. The bench,
   gate-level runs, coverage, mutants, power, drop and the rtl check were
   not run on it, because the model and bench do not know the count. DRC
   sampled its default windows. The trial's patches are a test input and
@@ -476,7 +630,7 @@ following changes and additions:
   scale its type counts.
 * The hold slack of 11.8 ps at FF is measured on the block alone.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 No item of the sign-off stands open. Two weaknesses are listed for the next
@@ -486,10 +640,10 @@ buffer, because the leaves near the loop's islands hold 16 registers; and
 a change on the loop's compare cones needs a register stage, which only an
 RTL change that takes the input a cycle later can give.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 2.0 closes the block at 833 ps and signs the one layout off in two
@@ -509,7 +663,7 @@ design list, and ``make`` builds one layout and the views of both grades.
 Release 1.1 is rebuilt from its own commit, 44d0d5c, and its change set
 with it. The release commit of 2.0 is a4d0586, signed off in run r13.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The results of the release run (run r13) against the targets of each grade
@@ -541,18 +695,18 @@ buffers to reach 833 ps. The single-reader ratio fell from 60.9% to 59.1%, so th
 2-point margin of releases 1.0 and 1.1 is now met and its open item is
 closed. The path classes at 909 and 833 ps are compared in run r12.
 
-4.3 Estimates
+5.3 Estimates
 -------------
 
 The SRAM figures rest on the typical-only SRAM model, as in release 1.0
-(section 6.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
+(section 7.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
 grade and at 3.3 mW in the 1.2 GHz grade, the estimate scaled with the
 clock.
 
-4.4 Not checked
+5.4 Not checked
 ---------------
 
-Everything in section 6.4 holds for release 2.0, with the following
+Everything in section 7.4 holds for release 2.0, with the following
 additions:
 
 * The 1.2 GHz setup margin of 5.6 ps, on the ADC input of reader B, rests on
@@ -573,17 +727,17 @@ additions:
   Its equivalence to the synthesized netlist is proved.
 * The hold slack of 11.2 ps at FF is measured on the block alone.
 
-4.5 Open items
+5.5 Open items
 --------------
 
-No item of the sign-off stands open. The weaknesses of section 4.4 are
+No item of the sign-off stands open. The weaknesses of section 5.4 are
 listed for the next release: the setup margin on the ADC inputs and the
 better test for the ``read_done`` mutant.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 adds the lock-loss status of the register port: STATUS bit 6
@@ -603,9 +757,9 @@ branch, joins them to scan chain 4, and routes the 272 nets that it touches.
 The release commit is 44d0d5c, signed off in run r11. ``make`` on a
 checkout of that commit builds the views of release 1.1 into
 ``build/recanati_tr_lock_loss/views/``, in the files of release 1.0.
-Release 2.0 folds the change into the sources (section 4).
+Release 2.0 folds the change into the sources (section 5).
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The results of run r11 against the specification's targets and the change's
@@ -640,16 +794,16 @@ moves wires next to the touched nets; run r11 keeps the miss and the goal set
 again. The worst hold path is ``fmt_zone[0]`` into ``u_store.set_q[0]``,
 whose margin fell from 9.6 to 6.7 ps when the router moved a wire on it.
 
-5.3 Estimates
+6.3 Estimates
 -------------
 
-The estimates of release 1.0 (section 6.3) hold for release 1.1. The change
+The estimates of release 1.0 (section 7.3) hold for release 1.1. The change
 adds no SRAM path.
 
-5.4 Not checked
+6.4 Not checked
 ---------------
 
-Everything in section 6.4 holds for release 1.1, with the following
+Everything in section 7.4 holds for release 1.1, with the following
 additions and changes:
 
 * The equivalence of the changed routed netlist to the changed RTL is not a
@@ -662,17 +816,17 @@ additions and changes:
   place, because the frozen placement keeps every start cell.
 * The hold slack of 6.7 ps at FF is measured on the block alone.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The open item of release 1.0 stays open, with the single-reader ratio at
 60.9% (1.1 points of margin where 2 were aimed at). It stands in
 signoff/pending.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 is the signed-off hard macro ``recanati_tr``: the joint timing
@@ -702,7 +856,7 @@ stage. The Recanati-TR integration notes give the pins, supply straps,
 clocks, boundary constraints, scan chains, resets and power that the SoC
 works from.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The results of run r10 against the specification's targets are given in
@@ -733,7 +887,7 @@ its port to the mean register arrival is 252 ps at SS, 184 ps at TT and
 146 ps at FF, and its registers are clocked within 17.8 ps of each other at
 SS.
 
-6.3 Estimates
+7.3 Estimates
 -------------
 
 The following figures rest on estimates:
@@ -745,7 +899,7 @@ The following figures rest on estimates:
 * The eight SRAM cells are empty in the GDS, because the kit has no layout
   for them. DRC and LVS cover the block around them, not their inside.
 
-6.4 Not checked
+7.4 Not checked
 ---------------
 
 The following were not run, or were run only in part, for this release:
@@ -772,7 +926,7 @@ The following were not run, or were run only in part, for this release:
 * Timing of the block inside the SoC. Its hold slack of 9.1 ps at FF is
   measured on the block alone.
 
-6.5 Open items
+7.5 Open items
 --------------
 
 The open item of this release is given in the following table.

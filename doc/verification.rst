@@ -690,3 +690,77 @@ load of full-range taps during a read and reader A's taps in a
 single-reader read are left to the main bench. Its samples stay below a
 seventh of the main bench's amplitude, so the interpolators run far from
 their own saturation in this run.
+
+9 Release 3.1, four-SRAM derivative
+===================================
+
+The derivative of release 3.1 has its own design lists and runs the locked
+model and every locked bench unchanged, on its RTL and on its routed
+netlists. The cases of its write buffer that the locked benches do not reach
+are in the store bench (``recanati_tr_store_tb``), a bench of its own beside
+them, built as the reader mode bench is. It is an extra bench of the
+derivative's sign-off configurations. Its runs are given in the following
+table.
+
+===================  ==================================================================
+Run                  Cases
+===================  ==================================================================
+load_after_write     a store write, then a set load of that word on the next cycle
+read_other_half      a store write, then a store read of the other half of the same
+                     SRAM word
+both_halves          writes to both halves of one word, read back and loaded
+second_write_waits   ``fmt_select`` high in every cycle but the access cycles, and a
+                     second write to an SRAM whose entry still waits
+merge_in_write_back  set loads in every cycle but single-cycle gaps, W1 (T0 word 5) in
+                     the first gap, the write-back's read of XA word 5 in the second,
+                     W2 (T1 word 5) in the write-back's write cycle, then both halves
+                     read and sets 5 and 261 loaded
+reset_drain          acknowledged writes to all four SRAMs, a core reset of two cycles
+                     in the next cycle, then store reads and set loads of those words
+===================  ==================================================================
+
+Every port is compared with the reference model in every cycle, as in the
+main bench. The one exception is the wait that the Recanati-TR interface
+specification, section 6, states. The model cannot know it, so the bench
+runs a second copy of the model whose ``fmt_select`` stays high in the two
+access cycles that the waiting write gives up, the write-back's read and
+write. During the wait ``cfg_ack`` and ``cfg_rdata`` are compared with that
+copy, and the run fails if the copy's access does not fall in the stated
+cycle or if no wait is seen. A write to another SRAM is checked not to
+wait. The plusarg ``+sram_width=64`` names release 3.0's store, in which
+the second write runs in its first gap. Every other run passes on release
+3.0's RTL and netlist as well.
+
+The store bench is seen to fail on an RTL copy with the wait removed
+(``tests/cases/store_wait_removed``, a fault of the derivative's sign-off),
+in ``second_write_waits`` at the stated cycle. Copies without forwarding,
+without the deferred write-back write and without the reset drain fail in
+``load_after_write``, ``both_halves`` and ``reset_drain`` respectively. The
+derivative's draw of mutants leaves one survivor of the new logic against
+the main bench, the reset value of an entry's half-valid bits, and
+``reset_drain`` catches it.
+
+Two RTL assertions of the store check that a valid entry whose SRAM is free
+takes its read or its write in that cycle, which fails when the store root
+gate stays closed while an entry waits, and that each data half of an entry
+holds while its leaf gate is closed. The first fails on a copy whose drain
+term is removed from the store root gate, in the main bench's store and
+core_reset runs.
+
+The four-state check runs a second bench (``recanati_tr_xcheck_store_tb``)
+on every design list. It writes the prior of set 5 while set loads fill
+every cycle, cuts the write's acknowledge by a core reset of two cycles in
+the next cycle, and loads the set. Every output must be known, and
+``afe_a_*``, the store word and the staging register must equal what was
+written. It fails on a copy whose reset drain keeps the valid bits
+(``tests/cases/xcheck_store_unreset``).
+
+The gating, reader mode and store benches run on the routed netlist of each
+layout at each grade's period (``make netlist_benches``), every run of
+each, with a netlist whose reader B root gate is forced open as the bad
+input. ``make equiv_units`` proves every unit that the derivative does not
+change equal to its release 3.0 form, and the derivative's netlist equal to
+its RTL. The new store, the top's two new nets and the new terms of the
+store root gate and the register port's wait rest on the benches, the
+assertions and the four-state check alone.
+

@@ -182,7 +182,7 @@ passed) and for the change (31 passed), each with the record compared, and
 every own check of both, in 26.1 minutes. The DRC deck of the change's
 configuration was also run with seeds 1, 2 and 3 on that build, each on 36
 other windows drawn, and passed each time. Which windows hold the new cells
-was not worked out, so what the Recanati-TR release note, section 5.4, says
+was not worked out, so what the Recanati-TR release note, section 6.4, says
 of the sampled DRC holds for the change too.
 
 5 What the stage does not do

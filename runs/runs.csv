@@ -44,3 +44,12 @@ r21,5fd7088,change (metal-only trial on the new base),12,20172,2827,na,0.0,na,0,
 r22,7fc3d4b,sign-off (recording run),12,20269,2837,17.9,0.0,14.7,0,0,SIGNOFF PASS of both grades (29 passed) with every own check; power TT 7.827 mW at 833 ps and 7.176 mW at 909 ps (9.007 and 8.258 with delays); sign-off cell power 7.652 mW; SLVT 14.6%; every endpoint group at its floor; DEF bcb3ce7d as in run r21 at fb80178
 r22,7fc3d4b,change (metal-only trial on the release base),12,20269,2837,na,0.0,na,0,0,21 spares (3 flops) and 46 nets; base digests equal; no cell added or moved; frozen equivalence routing DRC slack and electrical checks passed at both grades and the scan shift
 r22,2c28c66,release sign-off,12,20269,2837,17.9,0.0,14.7,0,0,release 3.0; make signoff with the release bars from a clean checkout (22.2 min); SIGNOFF PASS of both grades (record 24 of 24 and 25 of 25) and every own check; mutants by the main bench 29 of 30 and 17 of 20; DEF and GDS equal the release digests
+r23,81191b7,trial stage (four-SRAM derivative; row north flush east),12,24467,na,0.8,na,na,11,na,arrangement (a) at the trial stage at 833 ps: worst +0.8 ps (release 3.0 -15.6); 1.4% of the die above routing capacity; 7.570 mW at TT; kept
+r23,81191b7,trial stage (four-SRAM derivative; row set back 10.8 um),12,24407,na,4.5,na,na,10,na,arrangement (b): loop integrator +15.6 and into SRAM +70.9 ps; 2.2% above capacity; 7.635 mW; the east column stayed empty; not kept
+r23,81191b7,routed (four-SRAM derivative a1),12,na,na,9.6,0.0,12.7,0,0,skew integrator A +28.6 against its +34.7 floor and ADC inputs +9.6 against +10.4 after the repair resized skew A's cone
+r23,81191b7,routed (four-SRAM derivative a2),12,24424,3389,10.8,0.0,12.9,0,0,every loop-control floor held through the repair after global routing; every group at its floor
+r24,aba3de2,sign-off (recording run; release 3.0 layout),12,20269,2837,17.9,0.0,14.7,0,0,SIGNOFF PASS of recanati_tr and recanati_tr_1200 (29 passed each) with every own check; DEF and GDS equal run r22's digests
+r24,aba3de2,sign-off (recording run; derivative),12,24424,3389,10.8,0.0,12.9,0,0,SIGNOFF FAIL of recanati_tr_sram128 on rtl: the write buffer's data array read as a memory that the RTL check could not map
+r24,06be8b3,routed (derivative; detector terms held),12,na,na,13.8,0.0,13.3,0,0,register to register moved to the joint sum at +13.8 ps and skew integrator B fell to +31.8 ps; not kept
+r24,06be8b3,sign-off (recording run; derivative),12,24272,3379,17.7,0.0,13.4,0,0,SIGNOFF PASS of recanati_tr_sram128 and recanati_tr_sram128_1200 (29 passed each) with every own check; power TT 7.826 mW at 833 ps and 7.177 mW at 909 ps (9.003 and 8.257 with delays); sign-off cell power 7.661 mW; every endpoint group at its floor; DEF 31536fb3
+r24,06be8b3,change (metal-only trial on the derivative's base),12,24272,3379,-18.7,na,13.5,0,0,32 spares (3 flops) and 91 nets; base digests equal; no cell added or moved; frozen equivalence routing DRC and electrical checks passed at both grades; slack passed at 909 ps and failed at 833 ps on two endpoints

@@ -110,3 +110,48 @@ recanati_tr_lock_loss,setup_slack_ns,0.020473
 recanati_tr_lock_loss,synth_cells,17183
 recanati_tr_lock_loss,timed_endpoints,11228
 recanati_tr_lock_loss,wire_length_um,149282
+recanati_tr_sram128,bench_cycles,4641
+recanati_tr_sram128,bench_eq_samples_per_cycle,2
+recanati_tr_sram128,bench_idle_from_ns,908
+recanati_tr_sram128,bench_idle_to_ns,2454
+recanati_tr_sram128,bench_loop_latency_cycles,15
+recanati_tr_sram128,bench_single_from_ns,520
+recanati_tr_sram128,bench_single_to_ns,3248
+recanati_tr_sram128,bench_workload_from_ns,545
+recanati_tr_sram128,bench_workload_to_ns,4182
+recanati_tr_sram128,cell_area_um2,3383.22
+recanati_tr_sram128,core_area_um2,14905.2
+recanati_tr_sram128,die_area_um2,16001.1
+recanati_tr_sram128,excepted_endpoints,3264
+recanati_tr_sram128,exceptions,16
+recanati_tr_sram128,hold_slack_ns,0.013418
+recanati_tr_sram128,max_delays_ns,15.909
+recanati_tr_sram128,period_ns,0.909
+recanati_tr_sram128,power_mw,31.5413
+recanati_tr_sram128,setup_slack_ns,0.093717
+recanati_tr_sram128,synth_cells,20739
+recanati_tr_sram128,timed_endpoints,11444
+recanati_tr_sram128,wire_length_um,197900
+recanati_tr_sram128_1200,bench_cycles,4695
+recanati_tr_sram128_1200,bench_eq_samples_per_cycle,2
+recanati_tr_sram128_1200,bench_idle_from_ns,908
+recanati_tr_sram128_1200,bench_idle_to_ns,2379
+recanati_tr_sram128_1200,bench_loop_latency_cycles,15
+recanati_tr_sram128_1200,bench_single_from_ns,515
+recanati_tr_sram128_1200,bench_single_to_ns,3014
+recanati_tr_sram128_1200,bench_workload_from_ns,545
+recanati_tr_sram128_1200,bench_workload_to_ns,3877
+recanati_tr_sram128_1200,cell_area_um2,3383.22
+recanati_tr_sram128_1200,cell_power_mw,7.66054
+recanati_tr_sram128_1200,core_area_um2,14905.2
+recanati_tr_sram128_1200,die_area_um2,16001.1
+recanati_tr_sram128_1200,excepted_endpoints,3264
+recanati_tr_sram128_1200,exceptions,16
+recanati_tr_sram128_1200,hold_slack_ns,0.013418
+recanati_tr_sram128_1200,max_delays_ns,15.833
+recanati_tr_sram128_1200,period_ns,0.833
+recanati_tr_sram128_1200,power_mw,34.5761
+recanati_tr_sram128_1200,setup_slack_ns,0.017717
+recanati_tr_sram128_1200,synth_cells,20739
+recanati_tr_sram128_1200,timed_endpoints,11444
+recanati_tr_sram128_1200,wire_length_um,197900
