@@ -43,7 +43,7 @@ one case (Recanati-TR interface specification, section 6).
   against release 3.0, the router's whole-die check and further DRC draws
   join ``make signoff``, which signs off all four configurations.
 
-The release commit of 3.1 and its run are named in the README. The
+The release commit of 3.1 is 88a9cb7, signed off in run r24. The
 derivative's DEF and GDS digests are in
 ``runs/r24_release_3_1_sram128.digest``, and ``make metal VARIANT=sram128``
 checks a rebuilt derivative against them.
@@ -108,8 +108,8 @@ Release 3.0 ran its extra benches on RTL only and sign-off's DRC on 36 of
 its 176 windows. In release 3.1 the gating, reader mode and store benches
 run on release 3.0's routed netlist at both periods, 17 runs each, and all
 pass, as they do on the derivative's. Further seeded draws of sign-off's
-deck passed on every draw but cover 89 of release 3.0's 176 windows and 70
-of the derivative's before the release run. The draw favours windows with
+deck passed on every draw but cover 99 of release 3.0's 176 windows and 96
+of the derivative's (run r24, section 5.2). The draw favours windows with
 signal wires, so
 a window over the SRAMs or at the edge is drawn in about 1.4% of draws,
 and covering every window needs about 260 and 320 draws (about 25 and 30

@@ -340,14 +340,15 @@ for each seed and draws the windows by their signal wires, with a floor of
 about 1% of the densest window. ``make drc_coverage`` runs the committed
 seeds and further ones and records, from each draw's own cut files and
 report, which windows a passing draw checked. Every draw passed. The
-coverage reached by the draws made before the release run is
-given in the following table.
+coverage reached by the draws made beside the recording and release runs,
+whose covering seeds stand in ``runs/drc_seeds_r22.txt`` and
+``runs/drc_seeds_r24.txt``, is given in the following table.
 
 =====================  =====================  =======  =======================
 Layout                 Seeds                  Draws    Windows checked, of 176
 =====================  =====================  =======  =======================
-release 3.0 (run r22)  1 to 9                 9        89
-derivative (run r24)   1 to 3                 3        70
+release 3.0 (run r22)  1 to 14                14       99
+derivative (run r24)   1 to 9                 9        96
 =====================  =====================  =======  =======================
 
 The windows left are those over the SRAMs and along the edges, with few or
@@ -383,7 +384,37 @@ benches, the RTL assertions and the four-state check.
 7 Release run
 =============
 
-The release run is recorded here when it has run on the release commit.
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of
+the release commit 88a9cb7, into an empty build folder, took 87.0 minutes
+and gave:
+
+::
+
+    SIGNOFF PASS recanati_tr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS recanati_tr_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS recanati_tr_sram128: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS recanati_tr_sram128_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    recanati_tr_layout drc_coverage FAIL 870 s
+    recanati_tr_sram128_layout drc_coverage FAIL 746 s
+    units equiv_units pass 71 s
+
+The record check compared 24 of 24 and 25 of 25 figures with the
+recording run in each grade, and every own check of each configuration
+passed, 16 steps each. Release 3.0's rebuilt layout equals run r22's
+digests (final DEF bcb3ce7d...), and the derivative's equals its own
+(31536fb3...). The router's whole-die check passed on both layouts, and
+the unit proofs passed 15 of 15. The DRC coverage step ran the first three
+committed seeds on each layout, which checked 66 and 70 of the 176
+windows, and failed as it must while windows stay unchecked; its bad cases
+passed. Both coverage rows stand in the pending list. The hand-off views
+of both layouts, each with a manifest naming run r24 and commit 88a9cb7,
+were built in ``build/recanati_tr/views`` and
+``build/recanati_tr_sram128/views``.
+
+The four-state check, both of its benches, was also run by hand on the
+routed netlist of each layout (``scripts/xcheck.sh --netlist`` with the
+layout's design list) and passed; the make target runs it on the
+synthesized netlist.
 
 8 Not checked
 =============

@@ -53,3 +53,4 @@ r24,aba3de2,sign-off (recording run; derivative),12,24424,3389,10.8,0.0,12.9,0,0
 r24,06be8b3,routed (derivative; detector terms held),12,na,na,13.8,0.0,13.3,0,0,register to register moved to the joint sum at +13.8 ps and skew integrator B fell to +31.8 ps; not kept
 r24,06be8b3,sign-off (recording run; derivative),12,24272,3379,17.7,0.0,13.4,0,0,SIGNOFF PASS of recanati_tr_sram128 and recanati_tr_sram128_1200 (29 passed each) with every own check; power TT 7.826 mW at 833 ps and 7.177 mW at 909 ps (9.003 and 8.257 with delays); sign-off cell power 7.661 mW; every endpoint group at its floor; DEF 31536fb3
 r24,06be8b3,change (metal-only trial on the derivative's base),12,24272,3379,-18.7,na,13.5,0,0,32 spares (3 flops) and 91 nets; base digests equal; no cell added or moved; frozen equivalence routing DRC and electrical checks passed at both grades; slack passed at 909 ps and failed at 833 ps on two endpoints
+r24,88a9cb7,release sign-off,12,24272,3379,17.7,0.0,13.4,0,0,release 3.1; make signoff with the release bars from a clean checkout (87.0 min); SIGNOFF PASS of all four configurations (record 24 of 24 and 25 of 25 in each grade) and every own check but the DRC window coverage (66 and 70 of 176 windows in three draws; open); both layouts equal their digests; unit proofs 15 of 15

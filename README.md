@@ -32,7 +32,7 @@ marked white.*
 ## Status
 
 **Release 3.1, signed off at 1.1 GHz and 1.2 GHz, with eight 256x64 or four
-256x128 SRAMs (run r24).** Release 3.1 keeps
+256x128 SRAMs, at commit 88a9cb7 (run r24).** Release 3.1 keeps
 release 3.0's layout with eight 256x64 SRAMs unchanged (its final DEF and
 GDS equal run r22's digests) and adds a drop-in derivative with four
 256x128 SRAMs for an SoC whose memory set has no 256x64. The derivative has
@@ -45,16 +45,19 @@ write-back ([doc/interface.rst](doc/interface.rst), section 6;
 [doc/release.rst](doc/release.rst), section 1;
 [doc/integration.rst](doc/integration.rst), section 12).
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release
-commit signs off all four configurations (run r24,
-[runs/r24_release_3_1.rst](runs/r24_release_3_1.rst), section 7). The
-recording run on aba3de2 (release 3.0's layout) and 06be8b3 (the
-derivative) made the figures of the table below.
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 88a9cb7 gave
+SIGNOFF PASS of all four configurations with the release bars (30 passed
+each, record 24 of 24 and 25 of 25), and every own check passed but the
+DRC window coverage of each layout, which stands open (run r24, 87.0
+minutes, [runs/r24_release_3_1.rst](runs/r24_release_3_1.rst), section
+7). The recording run on aba3de2 (release 3.0's layout) and 06be8b3 (the
+derivative) made the figures of the table below; the commits after
+88a9cb7 change documents and run records only.
 
 What is open (release note, sections 1.6 and 1.7, and `signoff/pending`):
 sign-off's DRC draws windows by their signal wires, so the windows over the
 SRAMs and at the edges come up in about 1.4% of draws; the passing draws
-cover 89 of release 3.0's 176 windows and 70 of the derivative's, full
+cover 99 of release 3.0's 176 windows and 96 of the derivative's, full
 coverage needs about 260 and 320 draws, and the router's check of every
 routed shape of each whole die stands in (tool limit). The metal-only trial
 change passes on release 3.0's base at both grades but misses setup at 1.2
@@ -80,7 +83,7 @@ the power figures come from the project's power check at TT on each layout.
 | Hold at FF and SS, func and shift | at least +10 ps | +14.7 ps | +14.7 ps | +13.4 ps | +13.4 ps | sign-off | met |
 | Endpoint groups, setup at SS at 833 ps | release 3.0's floors (run r18 less 4 ps); store and register-port core +10 ps | same layout | met | same layout | met, ADC input closest (+18.5 against +10.4) | sign-off timing, path classes | met |
 | Static IR drop per rail | 3% | 0.60% (3 mW SRAMs) | 0.66% (3.3 mW) | 0.77% (6 mW) | 0.84% (6.6 mW) | sign-off | met (estimate) |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off; DRC draws cover 89 and 70 of 176 windows | met on the drawn windows |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off; DRC draws cover 99 and 96 of 176 windows | met on the drawn windows |
 | Outline, pins, pin order | as release 3.0 | kept | kept | kept (pin tables equal) | kept | own pin check | met |
 | Die area | 16,000 to 16,002 um2 | 16,001 um2 | 16,001 um2 | 16,001 um2 | 16,001 um2 | sign-off goal | met |
 | SLVT share | at most 32% | 14.6% | 14.6% | 16.3% | 16.3% | own check | met |
