@@ -52,6 +52,18 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Nets that a layout keeps for later metal-only changes (the derivative's
+# register write decodes): each stays, with its driver serving no other logic.
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+    foreach name $::env(SYNTH_KEEP_NETS) {
+        set net [get_nets $name]
+        if {[llength $net] != 1} {
+            error "synth: SYNTH_KEEP_NETS names $name, which is not one net"
+        }
+        set_dont_touch $net
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------

@@ -19,7 +19,7 @@ define synth_run
 	mkdir -p $(1)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_VT="$(SYNTH_VT)" \
-	SYNTH_ONLY_CELLS="$(SYNTH_ONLY_CELLS)" \
+	SYNTH_ONLY_CELLS="$(SYNTH_ONLY_CELLS)" SYNTH_KEEP_NETS="$(SYNTH_KEEP_NETS)" \
 	$(SYNTH_EXE) $(CURDIR)/$(or $(2),tools/synth.tcl) > $(1)/synth.log 2>&1 \
 	  || { tail -40 $(1)/synth.log; exit 1; }
 endef
