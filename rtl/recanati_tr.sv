@@ -332,6 +332,7 @@ module recanati_tr #(
     .rg           (rg),
     .held_single  (held_single),
     .single_q     (single_q),
+    .store_wait   (store_wait),
     .fw_access    (fw_access),
     .fw_write     (fw_write),
     .fw_index     (fw_index),

@@ -69,7 +69,9 @@ module rtr_regport_core (
   logic        reg_write;
   logic [31:0] reg_rdata;
   logic        write_loop_ctrl;
+  logic        write_lock_ctrl;
   logic        write_lock_thr;
+  logic        write_status;
   logic        clk_rdata;
   logic        clk_loop_ctrl;
   logic        clk_lock_thr;
@@ -166,8 +168,14 @@ module rtr_regport_core (
   // Control registers
   // --------------------------------------------------------------------------
 
+  // Write decode of each writable register word (LOCK_LOSS's is its clear,
+  // below). The derivative's synthesis keeps these nets, so that a
+  // metal-only change finds each word's write strobe in the layout and
+  // builds no decode from spare gates.
   assign write_loop_ctrl = reg_write & (held_addr == ADDR_LOOP_CTRL);
+  assign write_lock_ctrl = reg_write & (held_addr == ADDR_LOCK_CTRL);
   assign write_lock_thr  = reg_write & (held_addr == ADDR_LOCK_THR);
+  assign write_status    = reg_write & (held_addr == ADDR_STATUS);
 
   rtr_clock_gate u_gate_loop_ctrl (
     .clk         (clk),
@@ -193,7 +201,7 @@ module rtr_regport_core (
   always_ff @(posedge clk) begin
     if (rst) begin
       lock_w <= 4'd6;
-    end else if (reg_write && held_addr == ADDR_LOCK_CTRL) begin
+    end else if (write_lock_ctrl) begin
       lock_w <= held_wdata[3:0];
     end
   end
@@ -219,7 +227,7 @@ module rtr_regport_core (
   // Status clear
   // --------------------------------------------------------------------------
 
-  assign overrun_clear   = reg_write & (held_addr == ADDR_STATUS) & held_wdata[1];
+  assign overrun_clear   = write_status & held_wdata[1];
   assign lock_lost_clear = reg_write & (held_addr == ADDR_STATUS) & held_wdata[6];
   assign lock_loss_clear = reg_write & (held_addr == ADDR_LOCK_LOSS);
   assign unlocked_read_clear = reg_write & (held_addr == ADDR_STATUS) & held_wdata[7];

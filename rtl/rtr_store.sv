@@ -13,6 +13,11 @@ module rtr_store (
   input  logic        rg,
   input  logic        held_single,
   input  logic        single_q,
+  // The store access wait enables the write buffer's clock in the
+  // four-SRAM store; this store has no write buffer and leaves it unread.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        store_wait,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        fw_access,
   input  logic        fw_write,
   input  logic [2:0]  fw_index,

@@ -13,6 +13,7 @@ module rtr_store (
   input  logic        rg,
   input  logic        held_single,
   input  logic        single_q,
+  input  logic        store_wait,
   input  logic        fw_access,
   input  logic        fw_write,
   input  logic [2:0]  fw_index,
@@ -79,6 +80,7 @@ module rtr_store (
   logic [31:0]  prior_a;
   logic [31:0]  prior_b;
   logic         clk_afe;
+  logic         clk_buffer;
 
   // --------------------------------------------------------------------------
   // Formatter registers
@@ -149,6 +151,18 @@ module rtr_store (
   assign store_full  = fw_write & entry_valid[fw_macro] & (entry_word[fw_macro] != fw_word);
   assign store_drain = (|entry_valid) | rst;
 
+  // The write buffer's control and forwarding registers take a gate of their
+  // own, with the enable of the store root gate (its terms formed again here:
+  // sel_q, store_wait and store_drain). The root gate's output then clocks
+  // the SRAMs alone, so the tree can clock the SRAMs ahead of the registers
+  // and these registers with the rest.
+  rtr_clock_gate u_gate_buffer (
+    .clk         (clk),
+    .enable      (sel_q | store_wait | store_drain),
+    .test_enable (scan_en),
+    .gclk        (clk_buffer)
+  );
+
   // The write-back reads and writes an SRAM only in cycles that neither a
   // set load nor a store access of that SRAM uses. A store write therefore
   // defers the write-back's write, so the write takes the merged entry.
@@ -167,7 +181,7 @@ module rtr_store (
     end
   end
 
-  always_ff @(posedge clk_store) begin
+  always_ff @(posedge clk_buffer) begin
     for (int macro = 0; macro < 4; macro++) begin
       if (drain_end) begin
         entry_valid[macro] <= 1'b0;
@@ -297,7 +311,7 @@ module rtr_store (
   // A set load or store read of a word that the buffer holds takes the
   // buffered halves. The entry cannot change between the read and its data
   // cycle in a half that is forwarded.
-  always_ff @(posedge clk_store) begin
+  always_ff @(posedge clk_buffer) begin
     for (int macro = 0; macro < 4; macro++) begin
       if ((set_read | store_read[macro]) & entry_valid[macro] & (entry_word[macro] == sram_addr[macro])) begin
         forward_q[macro] <= entry_half[macro];
@@ -362,7 +376,7 @@ module rtr_store (
   // --------------------------------------------------------------------------
 
   // A valid entry whose SRAM is free takes its read or its write in that
-  // cycle. Both fail if the store clock stays off while the entry waits.
+  // cycle. Both fail if the write buffer clock stays off while the entry waits.
   for (genvar macro = 0; macro < 4; macro++) begin : g_check
     assert property (@(posedge clk) disable iff (drain_end)
       entry_valid[macro] && macro_free[macro] && !entry_full[macro] && !back_read_q[macro] |=> back_read_q[macro])
