@@ -514,6 +514,10 @@ store        a set load or a store access, and in the four-SRAM
              (section 15.3)
 ===========  ============================================================
 
+The four-SRAM derivative's write buffer gate (section 15.3) has the store
+root's enable and sits on clk_core beside the root gates; it clocks the write
+buffer's control and forwarding registers.
+
 Leaf gates cover register groups with their own enables: tap and prior
 registers on a load, history and pipeline registers on read cycles, the
 register port on an access. In single-reader mode reader B's interpolator,
@@ -558,7 +562,8 @@ root gates, from each root gate to its leaf gates and registers, and from
 each leaf gate to its registers, with gated branches balanced against the
 rest. Its skew limit is 25 ps and its slew aim 40 ps at the registers.
 
-Three groups of sinks are clocked from branches that the flow builds itself
+Three groups of sinks (four in the four-SRAM derivative) are clocked from
+branches that the flow builds itself
 after the tree, because the tree builder would pad each of them with buffer
 chains of its own. These branches are given in the following table. Each
 groups its registers by place, at most 16 to a leaf buffer, and hangs the
@@ -579,6 +584,10 @@ loop                             the registers straight under the loop  loop roo
 SRAM                             the eight SRAM clock pins, one buffer  store root gate, moved up the
                                  for each block of four                 tree until the SRAMs are clocked
                                                                         ahead of the registers
+write buffer (four-SRAM          the write buffer's control and         write buffer gate output; the
+derivative, from release 3.2)    forwarding registers (56)              gate's clock pin moved up the
+                                                                        tree until the latest leaf is
+                                                                        no longer late
 ===============================  =====================================  ================================
 
 The SRAMs are clocked ahead of the registers on purpose, so that their
@@ -821,8 +830,9 @@ supplies, registers and cycle behaviour of release 3.0, with four
 ``fakeram_256x128`` SRAMs (16.72 x 84 um) in place of the eight 256x64. The
 SRAM bits and area are unchanged. It is selected by its own design list and
 build settings, and the top module is ``recanati_tr`` in both. Only the store
-(one SRAM wrapper for each SRAM type), the store root gate's enable and the
-register port's wait for a full store differ from release 3.0.
+(one SRAM wrapper for each SRAM type), the store root gate's enable, the
+write buffer gate (from release 3.2) and the register port's wait for a full
+store differ from release 3.0.
 
 Each 128-bit word holds two 64-bit store words of section 8.1 side by side,
 so that a firmware store word is one half of one SRAM word and a set load
@@ -871,11 +881,18 @@ write's cycle, as in release 3.0.
 15.3 Clocks and resets
 ----------------------
 
-The SRAMs and the entries' control registers are clocked by the store root
-gate. Its enable is a set load, a store access waiting at the core, a valid
-entry or a core reset, so that an entry can always be written back. Each
-half's data registers have a leaf gate of their own, opened by a store write
-of that half, by a fill and by the clear below.
+The SRAMs are clocked by the store root gate. Its enable is a set load, a
+store access waiting at the core, a valid entry or a core reset, so that an
+entry can always be written back. From release 3.2 the entries' control
+registers and the forwarding registers are clocked by a gate of their own in
+the store, the write buffer gate, whose enable has the same terms (the store
+takes the access wait for it). The store root gate's output then clocks the
+SRAMs alone, so that the tree clocks the SRAMs ahead of the registers and
+these registers with the rest (section 10.4); in release 3.1 they shared the
+store root gate's output and were clocked early with the SRAMs, which gave
+the register skew at SS of 121.8 ps of run r24. Each half's data registers
+have a leaf gate of their own, opened by a store write of that half, by a
+fill and by the clear below.
 
 A core reset lasts at least two cycles, and no set load or access uses the
 SRAMs then. Every core reset therefore writes all four entries back in its

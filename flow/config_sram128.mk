@@ -14,6 +14,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SRAM_ROWS          = north:ya,yb,xa,xb
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The write buffer's control and forwarding registers have a gate of their
+# own, with the store root gate's enable. Its registers get a hand-built
+# branch trimmed to the mean register arrival, as the always-on and loop
+# registers do, and the store root gate clocks the SRAMs alone.
+export STORE_BUFFER_GATE  = u_store.u_gate_buffer.u_icg
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 # Every endpoint floor is held through the repair after global routing.

@@ -104,6 +104,23 @@ proc remove_ahead {buffer input} {
     odb::dbNet_destroy $link
 }
 
+# lift_pin ITERM: moves a clock input pin from its net to the net ahead of
+# that net's buffer, one level up the tree. Returns 0, and moves nothing,
+# where the net has no buffer driver or the net ahead is a clock port's.
+proc lift_pin {iterm} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set upper [[$driver findITerm A] getNet]
+    if {[llength [$upper getBTerms]] > 0} { return 0 }
+    $iterm disconnect
+    $iterm connect $upper
+    estimate_parasitics -placement
+    return 1
+}
+
 proc max_slew {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
 }
@@ -179,7 +196,7 @@ proc place_groups {entries count} {
     return [list $members $centres]
 }
 
-proc build_branch {name held source_net} {
+proc build_branch {name held source_net {lift ""}} {
     set block        [ord::get_db_block]
     set leaf_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     set chain_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -261,6 +278,32 @@ proc build_branch {name held source_net} {
         }
     }
 
+    # A gate whose registers all hang on this branch (LIFT, its clock pin) is
+    # a plain sink of the tree, so the branch starts a gate and a chain stage
+    # late. The clock pin moves up the tree a level at a time while the latest
+    # leaf is late. A level that leaves it early by more than twice the
+    # previous level's lateness is taken back, since the trim below can only
+    # delay a leaf by a few buffers.
+    if {$lift ne ""} {
+        set current [latest_leaf $leaves]
+        while {$current > $target} {
+            set net [$lift getNet]
+            if {![lift_pin $lift]} break
+            set previous $current
+            set current [latest_leaf $leaves]
+            set target  [mean_arrival $other_pins]
+            if {$current < $target && $target - $current > 2 * ($previous - $target)} {
+                $lift disconnect
+                $lift connect $net
+                estimate_parasitics -placement
+                set current [latest_leaf $leaves]
+                break
+            }
+        }
+        puts [format "Clock branch %s: gate clock on %s, latest leaf %.1f ps against %.1f ps" \
+                  $name [[$lift getNet] getName] $current $target]
+    }
+
     # each leaf then takes the leaf size and the buffers ahead of it that bring
     # it nearest the target
     set trims 0
@@ -284,6 +327,11 @@ foreach iterm [[$block findNet clk_core] getITerms] {
 set loop_net [[[$block findInst u_clocks.u_gate_loop.u_icg] findITerm GCLK] getNet]
 build_branch always_on [dict get $::branches always_on] $root_net
 build_branch loop      [dict get $::branches loop]      $loop_net
+if {[dict exists $::branches store_buffer]} {
+    set buffer_gate [$block findInst $::env(STORE_BUFFER_GATE)]
+    build_branch store_buffer [dict get $::branches store_buffer] \
+        [[$buffer_gate findITerm GCLK] getNet] [$buffer_gate findITerm CLK]
+}
 
 set sram_names [lmap entry $::sram_clock_pins { lindex $entry 0 }]
 set arrivals {}
@@ -318,18 +366,9 @@ proc sram_arrival {} {
 set gate_clock [$store_gate findITerm CLK]
 set mean [mean_clock_arrival clk_core slow]
 while {[sram_arrival] > $mean - $sram_lead} {
-    set driver ""
-    foreach iterm [[$gate_clock getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set upper [[$driver findITerm A] getNet]
-    if {[llength [$upper getBTerms]] > 0} break
-    $gate_clock disconnect
-    $gate_clock connect $upper
-    estimate_parasitics -placement
+    if {![lift_pin $gate_clock]} break
     puts [format "Store gate on %s: SRAM clock %.1f ps, register mean %.1f ps" \
-              [$upper getName] [sram_arrival] $mean]
+              [[$gate_clock getNet] getName] [sram_arrival] $mean]
 }
 
 # ------------------------------------------------------------------------------

@@ -101,6 +101,18 @@ set loop_gate [$block findInst u_clocks.u_gate_loop.u_icg]
 set ::branches [dict create \
     always_on [hold_back_registers [$block findNet clk_core]] \
     loop      [hold_back_registers [[$loop_gate findITerm GCLK] getNet]]]
+
+# A layout whose flow settings name a write buffer gate (STORE_BUFFER_GATE,
+# the four-SRAM derivative) hangs that gate's registers on a branch too, so
+# that they are clocked with the rest while the store root gate clocks the
+# SRAMs ahead.
+if {[info exists ::env(STORE_BUFFER_GATE)] && $::env(STORE_BUFFER_GATE) ne ""} {
+    set buffer_gate [$block findInst $::env(STORE_BUFFER_GATE)]
+    if {$buffer_gate eq "NULL"} {
+        utl::error FLW 90 "Clock tree: no instance $::env(STORE_BUFFER_GATE) for STORE_BUFFER_GATE"
+    }
+    dict set ::branches store_buffer [hold_back_registers [[$buffer_gate findITerm GCLK] getNet]]
+}
 dict for {name pins} $::branches {
     puts "Clock tree: [llength $pins] register clock pins held back for the $name branch"
 }
