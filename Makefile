@@ -28,6 +28,14 @@ LAYOUT_NAME   := $(TOP)_sram128
 DESIGN_STEM   := design_sram128
 FLOW_CONFIG   := flow/config_sram128.mk
 SRAM_MACRO    := fakeram_256x128
+# The register write decodes stay as nets of their own, so that a metal-only
+# change finds each word's write strobe in the layout (floorplan notes,
+# section 6.6).
+SYNTH_KEEP_NETS := u_regcore.write_loop_ctrl u_regcore.write_lock_ctrl u_regcore.write_lock_thr \
+                   u_regcore.write_status u_regcore.lock_loss_clear
+# A used spare flop takes the clock leaf that costs its hold paths least
+# (eco/spare_change.tcl).
+SPARE_LEAF_COST := hold
 else
 $(error VARIANT must be base or sram128, not $(VARIANT))
 endif
@@ -102,7 +110,7 @@ REPORT_INPUTS    := scripts/place_report.tcl scripts/place_image.tcl $(FLOW_SDC_
 # inputs, so an edit that leaves a stage's inputs equal reruns nothing.
 $(KEYS)/synth.key: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
-	@KEY_EXTRA="$(TOP) $(SRAM_MACRO) $(SYNTH_VT) $(SYNTH_ONLY_CELLS) $(RTL_FILES)" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES)
+	@KEY_EXTRA="$(TOP) $(SRAM_MACRO) $(SYNTH_VT) $(SYNTH_ONLY_CELLS) $(RTL_FILES)$(if $(SYNTH_KEEP_NETS), keep $(SYNTH_KEEP_NETS))" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES)
 
 $(KEYS)/floorplan.key: $(NETLIST) FORCE
 	@scripts/keyfile.sh $@ $(NETLIST) $(FLOORPLAN_INPUTS)

@@ -358,3 +358,82 @@ carry about 1.69 times a change of that kind in the patched form (bound by
 the NOR2) and 1.46 times in the rebuilt form (AOI22), and the control
 islands alone about 1.27 and 1.08 times (AOI22). These factors are
 estimates.
+
+6.6 Write decodes and spare flop leaves (release 3.2)
+-----------------------------------------------------
+
+The metal-only trial change of run r22 clears its new two-bit count with a
+write of STATUS with bit 8 set. On release 3.0's base the netlist
+comparison took the STATUS write decode from the layout. On the
+derivative's base of release 3.1 no released net held that decode, the
+change stage built it again from the held address bits, ten spare gates
+deep between the pin channel of the west SRAM pair and the loop strip, and
+the path from the held address (clk_cfg) to the count's flops missed its
+bound of one clk_core period, with the clock latency ignored, by 18.7 ps
+at 833 ps (run r24, section 4). The clock leaf of the spare flops played no
+part in that path.
+
+Two ways close such a crossing on the derivative:
+
+* keep a released net for each register word's write decode, so that a
+  change joins the decode with one or two spare gates at its driver; or
+* place the islands so that a decode rebuilt from spares meets the bound
+  at 833 ps.
+
+The first is used. Its delay does not depend on where the islands fall,
+which moves with every placement of the derivative (run r24's layout had
+12 control islands, run r25's has 20), and it costs no cell: the
+derivative's synthesis keeps the write decodes of LOOP_CTRL, LOCK_CTRL,
+LOCK_THR and STATUS and the LOCK_LOSS clear as nets of their own (the
+setting ``SYNTH_KEEP_NETS`` of ``VARIANT=sram128`` in the Makefile), and
+release 3.0's netlist, which does not take the setting, is unchanged.
+Since a full decode is true in none of the comparison's random words, the
+comparison draws a family of words around one input that sets each kept
+decode (Recanati-TR specification, section 14).
+
+On the layout of run r25 both ways were tried with the trial change of
+run r22, unchanged, and ``make VARIANT=sram128 metal-check
+ECO=metal_trial`` passed at both grades with either. The figures are given
+in the following table (SS at 833 ps and FF, sign-off's timing of the
+metal-check run at 1.2 GHz).
+
+=============================================  ===============  ===============
+Figure                                         Decode rebuilt   Decode kept
+=============================================  ===============  ===============
+spare cells used (of them flops)               29 (3)           22 (3)
+held address to the count flops, setup         +119.1 ps        +152.8 ps
+worst setup into the count flops               +99.5 ps         +133.1 ps
+worst hold into the new flops, FF              +45.8 ps         +43.3 ps
+whole design, setup at 833 ps and hold         +19.7, +13.7 ps  +19.7, +13.8 ps
+=============================================  ===============  ===============
+
+The rebuilt decode meets the bound on this layout too, because the
+placement of run r25 has control islands beside the register port; the
+kept decode does not rest on that. The worst setup path into the count's
+flops starts at the store's buffered word compare, which enters the
+register port's execute term through the access wait, and stays within
+one clk_core cycle.
+
+A used spare flop joins the clock leaf of its domain that costs least:
+the distance of the leaf's arrival from its partners' mean, its wire, and
+in the derivative the time by which the leaf arrives after the latest
+partner that launches into the flop or before the earliest one that
+captures from it, since that time comes off hold (``ECO_LEAF_COST=hold``,
+set by ``SPARE_LEAF_COST`` of ``VARIANT=sram128``). In the trial the three
+flops took ``clk_loop_leaf_1``, 4 to 11 ps after their partners' mean at
+SS, with hold at FF of +43.3 ps or more into them.
+
+6.7 Spare capacity of run r25's layout
+--------------------------------------
+
+The layout of run r25 holds 20 control, 14 other and 8 channel islands,
+828 cells, with no row site farther than 18.7 um from an island. The 30
+islands within 20 um of the loop, detector and register port hold 80 INV,
+30 BUF, 140 NAND2, 160 NOR2, 30 AOI22, 50 OAI22, 30 XOR2 and 80 flops
+(``make VARIANT=sram128 spare_inventory``), and the 20 control islands 60,
+20, 120, 140, 20, 40, 20 and 60. Scaled by the type counts of the release
+1.1 change (section 5.3), the islands within 20 um carry about 2.50 times
+a change of that kind in the patched form (bound by the NOR2) and 2.31
+times in the rebuilt form (AOI22), and the control islands alone about
+1.82 and 1.54 times (AOI22). Release 3.1's factors, taken on run r23's
+layout, were about 1.69 and 1.46 times. These factors are estimates.

@@ -761,6 +761,16 @@ gains a field, for example) is joined to its released net by one gate and a
 term of the new cone, when the solver proves that form and it needs fewer
 cells than the rebuilt cone.
 
+The comparison matches nets by their words on random inputs, and a full
+write decode of a register word (the request, the write bit and twelve
+address bits) is true in none of them. In the four-SRAM derivative, whose
+synthesis keeps the write decode of each register word as a net of its own
+(floorplan notes, section 6.6), the comparison adds for each kept decode a
+family of words around one input that sets it, found by the solver, so
+that a change that uses the decode takes the released net and builds no
+decode from spares. Release 3.0's netlist keeps no decode, and its
+comparison is unchanged.
+
 The comparison holds the inputs of clock gates to their released nets as it
 holds register inputs, so a changed enable is listed and rebuilt from spare
 cells as well. A gate's clock and test enable may not change. After the
@@ -783,9 +793,12 @@ are the nets below that source, through buffers only, that clock flops. No
 buffer can be added, so the flop joins a released leaf. Each leaf is priced
 by the distance of its SS arrival from the mean arrival of the flop's
 partners (the registers and clock gates that feed it or that it reaches)
-plus its wire to the spare, at 1 ps for each um. A leaf whose sinks see more
-than 60 ps of clock slew at SS takes no new flop, and a leaf takes at most
-four. The used spare flops join the chain link that they lengthen least,
+plus its wire to the spare, at 1 ps for each um. In the four-SRAM
+derivative the price also holds the time by which the leaf arrives after
+the latest partner that launches into the flop or before the earliest
+partner that captures from it, which would come off hold. A leaf whose
+sinks see more than 60 ps of clock slew at SS takes no new flop, and a
+leaf takes at most four. The used spare flops join the chain link that they lengthen least,
 among links whose two flops hang in the same domain first, with scan enable
 from the link's own scan_en net, and the chain map is written again. Unused
 spare flops stay off the chains.

@@ -523,21 +523,32 @@ foreach entry [concat $::eco_pins $::eco_enables] {
 # each um: the leaves of a domain are trimmed to within a few ps, while a
 # long clock wire loads every sink of the leaf. A leaf takes at most four
 # new flops.
+#
+# With ECO_LEAF_COST=hold (the derivative's setting) the price also holds
+# the skew that eats hold margin: the time by which the leaf arrives after
+# the latest partner that launches into the new flop, and before the
+# earliest partner that captures from it. A leaf inside that span adds
+# nothing; one outside it pays each ps twice, once as distance from the
+# mean and once as hold margin taken.
 proc clock_pin_of {pin} {
     if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} { return "" }
     if {[get_property $cell is_macro]} { return "" }
     lindex [get_pins -of_objects $cell -filter "is_clock"] 0
 }
 
-proc partner_pins {inst clock} {
+proc partner_pins {inst clock {side both}} {
     set pins {}
-    foreach pin [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -flat] {
-        if {[catch {get_property $pin is_clock} is_clock] || !$is_clock} continue
-        lappend pins $pin
+    if {$side ne "capture"} {
+        foreach pin [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -flat] {
+            if {[catch {get_property $pin is_clock} is_clock] || !$is_clock} continue
+            lappend pins $pin
+        }
     }
-    foreach pin [get_fanout -from [get_pins [$inst getName]/QN] -endpoints_only -flat] {
-        set clock_pin [clock_pin_of $pin]
-        if {$clock_pin ne ""} { lappend pins $clock_pin }
+    if {$side ne "launch"} {
+        foreach pin [get_fanout -from [get_pins [$inst getName]/QN] -endpoints_only -flat] {
+            set clock_pin [clock_pin_of $pin]
+            if {$clock_pin ne ""} { lappend pins $clock_pin }
+        }
     }
     set partners {}
     foreach pin [lsort -unique $pins] {
@@ -545,6 +556,27 @@ proc partner_pins {inst clock} {
         if {$clock in $clocks} { lappend partners $pin }
     }
     return $partners
+}
+
+set leaf_cost [expr {[info exists ::env(ECO_LEAF_COST)] ? $::env(ECO_LEAF_COST) : "mean"}]
+if {$leaf_cost ni {mean hold}} {
+    utl::error FLW 82 "ECO: ECO_LEAF_COST must be mean or hold, not $leaf_cost"
+}
+puts "ECO: clock leaf price $leaf_cost"
+
+# hold_cost ARRIVAL LAUNCH CAPTURE: ps by which a leaf at ARRIVAL lies after
+# the latest launching partner or before the earliest capturing partner
+proc hold_cost {arrival launch capture} {
+    set cost 0.0
+    if {[llength $launch]} {
+        set latest [tcl::mathfunc::max {*}$launch]
+        set cost [expr {$cost + max(0.0, $arrival - $latest)}]
+    }
+    if {[llength $capture]} {
+        set earliest [tcl::mathfunc::min {*}$capture]
+        set cost [expr {$cost + max(0.0, $earliest - $arrival)}]
+    }
+    return $cost
 }
 
 set added {}
@@ -557,12 +589,16 @@ foreach inst $registers {
     set place  [centre $inst]
     set partners [partner_pins $inst [dict get $domain_clock $domain]]
     set target [expr {[llength $partners] ? [mean [lmap pin $partners { get_property $pin arrival_max_rise }]] : ""}]
+    set launch  [lmap pin [partner_pins $inst [dict get $domain_clock $domain] launch] { get_property $pin arrival_max_rise }]
+    set capture [lmap pin [partner_pins $inst [dict get $domain_clock $domain] capture] { get_property $pin arrival_max_rise }]
 
     set best ""
     foreach leaf [open_leaves $domain] {
         if {[dict exists $added $leaf] && [dict get $added $leaf] >= 4} continue
         set reach [leaf_distance $leaf $place]
-        set offset [expr {$target eq "" ? 0 : abs([dict get $leaf_info $leaf arrival] - $target)}]
+        set arrival [dict get $leaf_info $leaf arrival]
+        set offset [expr {$target eq "" ? 0 : abs($arrival - $target)}]
+        if {$leaf_cost eq "hold"} { set offset [expr {$offset + [hold_cost $arrival $launch $capture]}] }
         set cost [expr {$offset + double($reach) / $dbu}]
         if {$best eq "" || $cost < [lindex $best 2]} { set best [list $leaf $reach $cost] }
     }

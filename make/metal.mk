@@ -26,7 +26,12 @@ METAL_KEEP    := DFFASRHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L $(SRAM_MACRO)
 METAL_TOML_DIR := $(if $(filter eco/%,$(ECO_SET)),signoff,$(ECO_SET))
 
 METAL_MAKE = $(ECO_MAKE) ECO_STAGE=metal ECO_TOML_DIR=$(METAL_TOML_DIR) ECO_NEW_NETLIST=$(ECO_BUILD)/spare/synth.v \
-             ECO_DIFF_ARGS="--patch --only $(SPARE_MASTERS) $(SPARE_FLOP)"
+             ECO_DIFF_ARGS="--patch --only $(SPARE_MASTERS) $(SPARE_FLOP)$(METAL_DECODES)"
+
+# Where the netlist keeps its write decodes as released nets (a derivative
+# synthesis setting), the comparison draws words that set each of them, so
+# that a change that uses a decode takes it from the layout.
+METAL_DECODES  = $(if $(SYNTH_KEEP_NETS), --decodes $(SYNTH_KEEP_NETS))
 
 # Checks that judge a metal-only change, run for each grade with its own
 # out folder. The goals of the limits need checks that are not run here, and
@@ -59,7 +64,7 @@ metal_named:
 # committed, so make rebuilds the base and stops here when its DEF or GDS
 # differs from the digests of the release record. Each layout has its own.
 BASE_DIGESTS_base    := runs/r22_release_3_0.digest
-BASE_DIGESTS_sram128 := runs/r24_release_3_1_sram128.digest
+BASE_DIGESTS_sram128 := runs/r25_release_3_2_sram128.digest
 BASE_DIGESTS         ?= $(BASE_DIGESTS_$(VARIANT))
 
 base_digest: gds
@@ -192,7 +197,7 @@ SPARE_SYNTH_DIR := $(BUILD)/spare
 SPARE_CELLS     := $(SPARE_MASTERS) $(SPARE_FLOP) $(METAL_KEEP)
 
 $(KEYS)/spare_synth.key: FORCE
-	@KEY_EXTRA="$(TOP) LVT $(SPARE_CELLS) $(RTL_FILES)" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES)
+	@KEY_EXTRA="$(TOP) LVT $(SPARE_CELLS) $(RTL_FILES)$(if $(SYNTH_KEEP_NETS), keep $(SYNTH_KEEP_NETS))" scripts/keyfile.sh $@ $(RTL_FILES) tools/synth.tcl $(FLOW_SDC_FILES)
 
 $(ECO_NEW_NETLIST): SYNTH_VT := LVT
 $(ECO_NEW_NETLIST): SYNTH_ONLY_CELLS := $(SPARE_CELLS)
@@ -211,7 +216,7 @@ $(ECO_NEW_NETLIST): $(KEYS)/spare_synth.key
 # the change, and the inventory counts the spares left. The final stage of
 # make/eco.mk writes the DEF, netlist, parasitics and GDS.
 $(KEYS)/eco.key: $(ECO_CHANGES) FORCE
-	@scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef \
+	@KEY_EXTRA="$(if $(SPARE_LEAF_COST),leaf $(SPARE_LEAF_COST))" scripts/keyfile.sh $@ $(KEYS)/diff.key $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef \
 	  $(RELEASE_BUILD)/scan/chains.txt eco/spare_change.tcl eco/spare_inventory.tcl flow/global_route.tcl \
 	  $(FLOW_SDC_FILES) $(ECO_SET)/settings.mk
 
@@ -221,13 +226,14 @@ define spare_change
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_START_SPEF=$(RELEASE_RESULTS)/6_final.spef \
 	ECO_CHANGES=$(1) ECO_PREFIX=metal_$(ECO) ECO_START_CHAIN_MAP=$(RELEASE_BUILD)/scan/chains.txt ECO_CHAIN_MAP=$(4) \
 	ECO_SDC=$(FLOW_SDC) ECO_ROUTE_SETTINGS=flow/global_route.tcl ECO_OUT=$(3) ECO_OUT_DB=$(2) \
+	$(if $(SPARE_LEAF_COST),ECO_LEAF_COST=$(SPARE_LEAF_COST)) \
 	  $(call pnr_script,eco/spare_change.tcl,$(3)/spare_change.log)
 endef
 
 # change_check CHANGES OUT_DIR: the changed layout's netlist against the
 # target, which must leave no change and prove every input that the list names
 change_check = python3 scripts/eco_diff.py --old $(2)/changed.v --new $(ECO_NEW_NETLIST) \
-	  --lib $(foreach lib,$(ECO_LIBS),"$(lib)") --unused 'spare_*' --rename $(2)/spare_map.txt \
+	  --lib $(foreach lib,$(ECO_LIBS),"$(lib)") --unused 'spare_*' --rename $(2)/spare_map.txt$(METAL_DECODES) \
 	  --check $(1) -o $(2)/changes_left.tcl > $(2)/check.log 2>&1
 
 $(ECO_DB): $(KEYS)/eco.key

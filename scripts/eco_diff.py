@@ -21,6 +21,15 @@ A match by simulation is not a proof: every match that the change rests on
 is then proved by an SMT solver (z3), and a match that is not proved is
 taken from the new netlist too.
 
+A full register word decode (a write strobe: the request, the write bit
+and all twelve address bits) is true in none of the random words, so its
+constant word would never be matched. With --decodes, each named released
+decode net adds a family of words drawn around one input that sets it,
+found by the solver in the released netlist: every leaf of the decode's
+cone takes that input's value, flipped at 1/32, and every other leaf is
+random at 1/2. The decode and the gates that use it are then matched and
+proved like any other net.
+
 The change is written as a Tcl file of three commands, read by the ECO
 script: eco_cell (a new cell and its pins), eco_pin (a changed input pin
 of a released register) and eco_enable (a changed enable of a released
@@ -49,6 +58,9 @@ sys.setrecursionlimit(100000)
 WORD_BITS = 1 << 15
 FAMILIES = (0.5, 0.125, 0.875, 0.0625, 0.9375, 0.5)
 MASK = (1 << (WORD_BITS * len(FAMILIES))) - 1
+
+# Leaf values of each decode family (--decodes), leaf name: 0 or 1
+DECODE_FAMILIES = []
 
 # A constant word says nothing of the function: its net is built anew from
 # the new netlist.
@@ -325,7 +337,50 @@ def leaf_word(name):
         if density > 0.5:
             part = ~part & ((1 << WORD_BITS) - 1)
         word |= part << (family * WORD_BITS)
+    for index, assignment in enumerate(DECODE_FAMILIES):
+        part = generator.getrandbits(WORD_BITS)
+        if name in assignment:
+            flips = generator.getrandbits(WORD_BITS)
+            for _ in range(4):
+                flips &= generator.getrandbits(WORD_BITS)
+            part = (((1 << WORD_BITS) - 1) if assignment[name] else 0) ^ flips
+        word |= part << ((len(FAMILIES) + index) * WORD_BITS)
     return word
+
+
+def decode_assignment(netlist, net, seconds=60):
+    """Leaf values that set the decode net, from the solver, by leaf name."""
+    if net not in netlist.driver:
+        sys.exit(f"eco_diff: decode {net} is no driven net of the released netlist")
+    names = {}
+    stack, seen = [net], set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        leaf = netlist.leaf(current)
+        if leaf is not None:
+            if not leaf.startswith("undriven"):
+                names[smt_name(leaf)] = leaf
+            continue
+        inst, _pin = netlist.driver[current]
+        master, pins = netlist.cells[inst]
+        stack += [other for other_pin, other in pins.items() if not netlist.is_output(master, other_pin)]
+    lines, done, leaves = [], set(), set()
+    term = smt_cone(netlist, net, "old", lines, done, leaves)
+    script = ["(set-option :timeout %d)" % (seconds * 1000)]
+    script += [f"(declare-const {leaf} Bool)" for leaf in sorted(leaves)]
+    script += lines + [f"(assert {term})", "(check-sat)", f"(get-value ({' '.join(sorted(leaves))}))"]
+    result = subprocess.run(["z3", "-in"], input="\n".join(script), capture_output=True, text=True)
+    verdict = result.stdout.split("\n", 1)[0].strip()
+    if verdict != "sat":
+        sys.exit(f"eco_diff: decode {net}: the solver found no input that sets it ({verdict or result.stderr[:300]})")
+    values = dict(re.findall(r"\((\|[^|]*\|)\s+(true|false)\)", result.stdout))
+    missing = sorted(leaves - set(values))
+    if missing or set(names) != leaves:
+        sys.exit(f"eco_diff: decode {net}: the solver's answer lacks {len(missing)} of {len(leaves)} leaves")
+    return {names[leaf]: int(value == "true") for leaf, value in values.items()}
 
 
 # ------------------------------------------------------------------------------
@@ -631,11 +686,19 @@ def main():
     parser.add_argument("--rename", help="file of used spares and the cells they stand for, a pair a line")
     parser.add_argument("--check", metavar="CHANGES",
                         help="the change list that the old netlist, a changed layout, must hold in full")
+    parser.add_argument("--decodes", nargs="*", default=[],
+                        help="released decode nets, each with a family of words that sets it")
     args = parser.parse_args()
 
+    global MASK
     library = liberty_cells([path for pattern in args.lib for path in sorted(glob.glob(pattern))])
     old = Netlist(args.old, library)
     new = Netlist(args.new, library)
+    for net in args.decodes:
+        DECODE_FAMILIES.append(decode_assignment(old, net))
+        print(f"eco_diff: decode {net}: a family of words around one input that sets it, "
+              f"{len(DECODE_FAMILIES[-1])} leaves")
+    MASK = (1 << (WORD_BITS * (len(FAMILIES) + len(DECODE_FAMILIES)))) - 1
     if args.rename:
         pairs = [line.split() for line in open(args.rename) if line.strip() and not line.startswith("#")]
         old.rename({spare: cell for spare, cell in pairs})
