@@ -33,6 +33,20 @@ foreach cell [get_fanout -only_cells -from $sram_outputs] {
     dict set kept [get_full_name $cell] 1
 }
 
+# The timer names a register of a bus without the database's escapes
+# (u_detector.te_b[2] against u_detector.te_b\[2\]), so without FLOORS_HELD
+# no such register matches the kept list and every one may be swapped, as in
+# release 3.0's layout, which is kept as released. With FLOORS_HELD (the
+# derivative) the names are compared unescaped, so that the registers of the
+# kept cones stay too: in the first layout of run r25 one detector register
+# taken to LVT cost skew integrator A 16 ps.
+set ::held_names [expr {[info exists ::env(FLOORS_HELD)] && $::env(FLOORS_HELD)}]
+
+proc kept_name {inst} {
+    if {$::held_names} { return [string map {\\ {}} [$inst getName]] }
+    return [$inst getName]
+}
+
 proc cell_slack {inst} {
     set worst ""
     foreach iterm [$inst getITerms] {
@@ -53,7 +67,7 @@ foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![string match *_SL $name]} continue
     incr slvt_cells
-    if {[dict exists $kept [$inst getName]]} continue
+    if {[dict exists $kept [kept_name $inst]]} continue
     set lvt [[ord::get_db] findMaster [regsub {_SL$} $name _L]]
     if {$lvt eq "NULL"} continue
     set slack [cell_slack $inst]
