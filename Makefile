@@ -303,11 +303,11 @@ SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures spare_repor
                  netlist_benches netlist_benches_case
 
 # Checks of each layout as a whole, once for both grades: the layout against
-# its release digests and further DRC draws. A release run draws a few more
-# windows only, because covering every window takes hundreds of draws.
-LAYOUT_STEPS  ?= base_digest route_drc route_drc_case drc_coverage drc_coverage_case
+# its release digests, the router's check of the whole die, the four-state
+# check on the routed netlist, and the DRC window table's check, which
+# draws three of its seeds again.
+LAYOUT_STEPS  ?= base_digest route_drc route_drc_case xcheck_routed xcheck_routed_case drc_check drc_check_case
 LAYOUT_DIR     = build/signoff/$(LAYOUT_NAME)_layout
-RELEASE_DRC_DRAWS ?= 3
 
 # Both layouts, and both grades of each, every configuration with every own
 # check. Every step runs even after one fails, so that one run lists every
@@ -339,7 +339,7 @@ signoff-variant: views
 	for step in $(LAYOUT_STEPS); do \
 	  echo "==== $(notdir $(LAYOUT_DIR)) $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory COVER_MAX_DRAWS=$(RELEASE_DRC_DRAWS) COVER_JOBS=$(THREADS) $$step; then result=pass; \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; \
 	  else result=FAIL; status=1; fi; \
 	  echo "$(notdir $(LAYOUT_DIR)) $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/steps.txt; \
 	done; \

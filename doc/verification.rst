@@ -190,6 +190,11 @@ resolved constraints       each resolved mode file of each corner gives the  a r
                            every port that the source constraints give
 views manifest             every file of the views folder is a known view,   a folder with a stray file, and one         none
                            and every view is there                           without the shift constraints
+routed four-state          the four-state check on each layout's routed      the routed netlist with the lock            none
+                           netlist                                           register's input tied to its own output
+DRC window table           the layout has the table's digests, three of its  a draw report failed on one rule, a table    none
+                           seeds drawn again give the table's windows and    with other windows for a seed, a table of
+                           verdicts, no draw failed, every window checked    one draw, and a GDS with one point moved
 =========================  ================================================  ==========================================  =========
 
 A fault is caught when its check passes on a clean copy of the project and
@@ -741,11 +746,17 @@ the main bench, the reset value of an entry's half-valid bits, and
 ``reset_drain`` catches it.
 
 Two RTL assertions of the store check that a valid entry whose SRAM is free
-takes its read or its write in that cycle, which fails when the store root
-gate stays closed while an entry waits, and that each data half of an entry
-holds while its leaf gate is closed. The first fails on a copy whose drain
-term is removed from the store root gate, in the main bench's store and
-core_reset runs.
+takes its read or its write in that cycle, which fails when the clock of
+the entries' control registers stays off while an entry waits, and that
+each data half of an entry holds while its leaf gate is closed. In release
+3.1 the first failed on a copy whose drain term was removed from the store
+root gate, in the main bench's store and core_reset runs. From release 3.2
+those registers hang on the write buffer gate, and the assertion fails in
+both runs on a copy whose drain term is removed from that gate (``entry 0
+write not taken``). A copy with the drain term removed from the store root
+gate alone, which then leaves the SRAMs unclocked while entries wait, fails
+both runs on the store's data (the SRAM word reads back unwritten); both
+copies were run once, outside the make targets.
 
 The four-state check runs a second bench (``recanati_tr_xcheck_store_tb``)
 on every design list. It writes the prior of set 5 while set loads fill

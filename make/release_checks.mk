@@ -2,56 +2,134 @@
 # release_checks.mk             DRC coverage, netlist benches, derivative CI
 # ==============================================================================
 
-.PHONY: drc_coverage drc_coverage_case route_drc route_drc_case netlist_benches netlist_benches_case
+.PHONY: drc_copy drc_draws drc_model drc_check drc_recheck_all drc_check_case route_drc route_drc_case netlist_benches netlist_benches_case
 .PHONY: ci-sram128-bench ci-sram128-place ci-sram128-equiv ci-sram128-early ci-sram128-floorplan
 .PHONY: ci-grade-bench ci-grade-early
 
 # ------------------------------------------------------------------------------
-# DRC window coverage
+# DRC windows
 # ------------------------------------------------------------------------------
-# The deck checks a weighted sample of the die's windows on each seed, and
-# windows with few wires are drawn rarely. Draws run one at a time, first
-# the layout's committed seeds and then further seeds, until every window
-# has been checked by a passing draw. Both grades read one layout and one
-# draw, so the 1.1 GHz configuration runs them. Release 3.0's wire counts
-# need about 260 draws, so the maximum leaves room for an unlucky order.
-# Each draw's windows are recorded from its cuts, and the cuts are then
-# removed, because a draw leaves about 300 MB.
-COVER_SEEDS_base    := runs/drc_seeds_r22.txt
-COVER_SEEDS_sram128 := runs/drc_seeds_r24.txt
-COVER_SEEDS         := $(COVER_SEEDS_$(VARIANT))
-COVER_CONFIG        := signoff/$(call grade_name,1100).toml
-COVER_DIR           := build/signoff/drc_coverage/$(LAYOUT_NAME)
-COVER_TABLE         := $(COVER_DIR)/windows.txt
-COVER_MAX_DRAWS     := 600
-COVER_JOBS          := 4
-COVER_CASE          := tests/cases/drc_draw_failed
+# Sign-off's deck checks 36 of the die's 176 windows a seed, weighted by the
+# windows' signal wires, so covering every window takes hundreds of draws.
+# Each layout keeps a committed table of every window, the seeds whose
+# passing draws checked it, each draw and the digests of the GDS and DEF
+# that the draws read (scripts/drc_coverage.py writes it after every draw).
+#
+#   drc_draws        more draws into the table, several in flight, on a
+#                    read-only copy of the layout whose digests must equal
+#                    the layout's release digests; a long campaign
+#   drc_check        the release check: this build's layout has the table's
+#                    digests, three of the table's seeds drawn again give
+#                    the table's windows and verdicts, no draw failed, and
+#                    every window is checked
+#   drc_recheck_all  every covering seed of the table drawn again
+#   drc_model        the windows that the model of the draws expects
+#   drc_check_case   the check and the campaign seen failing on bad inputs
+DRC_RUN_base        := r22
+DRC_RUN_sram128     := r25
+DRC_RUN             := $(DRC_RUN_$(VARIANT))
+DRC_TABLE           := runs/drc_windows_$(DRC_RUN).txt
+DRC_EXPECT_base     := runs/r22_release_3_0.digest
+DRC_EXPECT_sram128  := runs/r25_release_3_2_sram128.digest
+DRC_EXPECT          := $(DRC_EXPECT_$(VARIANT))
+# The 90th percentile of the draws needed to cover every window, from the
+# windows' wire weights of each layout (run r24's model).
+DRC_MAX_base        := 390
+DRC_MAX_sram128     := 470
+DRC_MAX             := $(DRC_MAX_$(VARIANT))
+DRC_CONFIG          := signoff/$(call grade_name,1100).toml
+DRC_HOME            := build/drc/$(LAYOUT_NAME)
+DRC_COPY            := $(DRC_HOME)/copy
+DRC_COPY_RESULTS    := $(DRC_COPY)/orfs/results/asap7/$(TOP)/base
+DRC_PARALLEL        ?= 3
+DRC_THREADS         ?= 4
+DRC_COUNT           ?= 0
+DRC_CHECK_DIR        = $(LAYOUT_DIR)/drc_check
+DRC_CASE            := tests/cases/drc_draw_failed
+DRC_ARGS             = --config $(DRC_CONFIG) --layout $(LAYOUT_NAME) --table $(DRC_TABLE)
 
-drc_coverage: $(FINAL_GDS)
-	mkdir -p $(COVER_DIR)
-	env $(addprefix -u ,$(MAKE_VARIABLES)) python3 scripts/drc_coverage.py --config $(COVER_CONFIG) \
-	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --seeds $(COVER_SEEDS) --root $(COVER_DIR) \
-	  --max-draws $(COVER_MAX_DRAWS) --jobs $(COVER_JOBS) --prune -o $(COVER_TABLE) --cover $(COVER_DIR)/seeds.txt
+# The copy holds the files that the configuration names, made read-only,
+# and is made only from a layout equal to the release digests.
+drc_copy: $(FINAL_GDS)
+	python3 scripts/base_digest.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --check $(DRC_EXPECT)
+	if [ -d $(DRC_COPY) ]; then chmod -R u+w $(DRC_COPY); rm -rf $(DRC_COPY); fi
+	mkdir -p $(DRC_COPY_RESULTS) $(DRC_COPY)/synth
+	cp $(FINAL_DEF) $(FINAL_GDS) $(DRC_COPY_RESULTS)/
+	cp $(NETLIST) $(DRC_COPY)/synth/synth.v
+	chmod -R a-w $(DRC_COPY)
+	python3 scripts/base_digest.py --def $(DRC_COPY_RESULTS)/6_final.def --gds $(DRC_COPY_RESULTS)/6_final.gds \
+	  --check $(DRC_EXPECT)
 
-# Two bad inputs, each read from the first committed seed's finished draw:
-# that draw alone leaves windows unchecked, and the same draw with a report
-# whose deck failed must fail the coverage too. The copy links the draw's
-# files, so its report is removed before the failed one is written.
-drc_coverage_case: $(FINAL_GDS)
-	rm -rf $(COVER_DIR)/case && mkdir -p $(COVER_DIR)/case/failed
-	grep -v '^#' $(COVER_SEEDS) | awk 'NF { print $$1; exit }' > $(COVER_DIR)/case/first_seed.txt
-	! env $(addprefix -u ,$(MAKE_VARIABLES)) python3 scripts/drc_coverage.py --config $(COVER_CONFIG) \
-	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --seeds $(COVER_DIR)/case/first_seed.txt --root $(COVER_DIR) \
-	  --max-draws 1 --read-only -o $(COVER_DIR)/case/windows.txt > $(COVER_DIR)/case/short.log 2>&1
-	grep 'windows unchecked after 1 draws' $(COVER_DIR)/case/short.log
-	seed=$$(cat $(COVER_DIR)/case/first_seed.txt); \
-	  cp -rs $(abspath $(COVER_DIR))/seed$$seed $(COVER_DIR)/case/failed/seed$$seed && \
-	  rm $(COVER_DIR)/case/failed/seed$$seed/report.json && \
-	  sed -f $(COVER_CASE)/fail.sed $(COVER_DIR)/seed$$seed/report.json > $(COVER_DIR)/case/failed/seed$$seed/report.json
-	! env $(addprefix -u ,$(MAKE_VARIABLES)) python3 scripts/drc_coverage.py --config $(COVER_CONFIG) \
-	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --seeds $(COVER_DIR)/case/first_seed.txt --root $(COVER_DIR)/case/failed \
-	  --max-draws 1 --read-only -o $(COVER_DIR)/case/failed.txt > $(COVER_DIR)/case/failed.log 2>&1
-	grep "the draws of seeds $$(cat $(COVER_DIR)/case/first_seed.txt) did not pass" $(COVER_DIR)/case/failed.log
+drc_draws:
+	test -d $(DRC_COPY) || $(MAKE) --no-print-directory drc_copy
+	env $(addprefix -u ,$(MAKE_VARIABLES)) python3 scripts/drc_coverage.py draw $(DRC_ARGS) \
+	  --var layout=$(patsubst build/%,%,$(DRC_COPY)) \
+	  --def $(DRC_COPY_RESULTS)/6_final.def --gds $(DRC_COPY_RESULTS)/6_final.gds --expect $(DRC_EXPECT) \
+	  --root $(DRC_HOME)/draws --max-draws $(DRC_MAX) --count $(DRC_COUNT) \
+	  --parallel $(DRC_PARALLEL) --jobs $(DRC_THREADS) --prune
+
+# The model of the draws: windows checked after each number of draws and the
+# draws that check every window, beside the table's own draws.
+drc_model: $(FINAL_DEF)
+	mkdir -p $(DRC_HOME)
+	python3 scripts/drc_model.py --def $(FINAL_DEF) $(if $(wildcard $(DRC_TABLE)),--table $(DRC_TABLE)) \
+	  > $(DRC_HOME)/model.txt
+	cat $(DRC_HOME)/model.txt
+
+drc_check: $(FINAL_GDS)
+	rm -rf $(DRC_CHECK_DIR)
+	env $(addprefix -u ,$(MAKE_VARIABLES)) python3 scripts/drc_coverage.py check $(DRC_ARGS) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --root $(DRC_CHECK_DIR) --rerun 3 --parallel 3 --jobs $(DRC_THREADS)
+
+drc_recheck_all: $(FINAL_GDS)
+	rm -rf $(DRC_HOME)/recheck
+	env $(addprefix -u ,$(MAKE_VARIABLES)) python3 scripts/drc_coverage.py check $(DRC_ARGS) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --root $(DRC_HOME)/recheck --rerun 0 \
+	  --parallel $(DRC_PARALLEL) --jobs $(DRC_THREADS) --prune
+
+# Four bad inputs, built from the first draw that drc_check drew again:
+#   failed   that draw's report with the deck failed on one rule, and a
+#            marker of that rule in its list: the check names the seed,
+#            rule, place and window and fails; it reads no pending list,
+#            so a pending row cannot pass it
+#   windows  the table with other windows for that seed: the check finds
+#            that the draw differs from the table
+#   short    a table of that draw alone: windows unchecked
+#   digest   a copy of the GDS with one point of one shape moved by a
+#            database unit: the campaign refuses to draw
+drc_check_case: $(FINAL_GDS)
+	rm -rf $(DRC_CHECK_DIR)/case && mkdir -p $(DRC_CHECK_DIR)/case/failed $(DRC_CHECK_DIR)/case/gds
+	seed=$$(ls -d $(DRC_CHECK_DIR)/seed* | sed 's/.*seed//' | sort -n | head -1); test -n "$$seed"; \
+	  echo $$seed > $(DRC_CHECK_DIR)/case/seed.txt; \
+	  cp -rs $(abspath $(DRC_CHECK_DIR))/seed$$seed $(DRC_CHECK_DIR)/case/failed/seed$$seed; \
+	  rm $(DRC_CHECK_DIR)/case/failed/seed$$seed/report.json $(DRC_CHECK_DIR)/case/failed/seed$$seed/drc/violations.txt; \
+	  python3 $(DRC_CASE)/failed_draw.py --draw $(DRC_CHECK_DIR)/seed$$seed --out $(DRC_CHECK_DIR)/case/failed/seed$$seed
+	seed=$$(cat $(DRC_CHECK_DIR)/case/seed.txt); \
+	! python3 scripts/drc_coverage.py check $(DRC_ARGS) --def $(FINAL_DEF) --gds $(FINAL_GDS) \
+	  --root $(DRC_CHECK_DIR)/case/failed --seeds $$seed --read-only --stagger 0 > $(DRC_CHECK_DIR)/case/failed.log 2>&1; \
+	  grep "DRC failure of the layout: seed $$seed, rule/$$(cat $(DRC_CASE)/rule.txt) at .*, window [0-9]*,[0-9]*" \
+	    $(DRC_CHECK_DIR)/case/failed.log && \
+	  grep "FAIL: .*seeds $$seed failed the deck" $(DRC_CHECK_DIR)/case/failed.log
+	seed=$$(cat $(DRC_CHECK_DIR)/case/seed.txt); \
+	  sed "/^draw $$seed /s/windows=[0-9]*,[0-9]*;/windows=/" $(DRC_TABLE) > $(DRC_CHECK_DIR)/case/windows.txt; \
+	  ! cmp -s $(DRC_TABLE) $(DRC_CHECK_DIR)/case/windows.txt && \
+	! python3 scripts/drc_coverage.py check $(DRC_ARGS:$(DRC_TABLE)=$(DRC_CHECK_DIR)/case/windows.txt) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --root $(DRC_CHECK_DIR) --seeds $$seed --read-only --stagger 0 \
+	  > $(DRC_CHECK_DIR)/case/windows.log 2>&1; \
+	  grep "seed $$seed: drew other windows than the table holds" $(DRC_CHECK_DIR)/case/windows.log
+	seed=$$(cat $(DRC_CHECK_DIR)/case/seed.txt); \
+	  grep -v '^draw ' $(DRC_TABLE) > $(DRC_CHECK_DIR)/case/short.txt; grep "^draw $$seed " $(DRC_TABLE) >> $(DRC_CHECK_DIR)/case/short.txt; \
+	! python3 scripts/drc_coverage.py check $(DRC_ARGS:$(DRC_TABLE)=$(DRC_CHECK_DIR)/case/short.txt) \
+	  --def $(FINAL_DEF) --gds $(FINAL_GDS) --root $(DRC_CHECK_DIR) --seeds $$seed --read-only --stagger 0 \
+	  > $(DRC_CHECK_DIR)/case/short.log 2>&1; \
+	  grep "windows unchecked after 1 draws" $(DRC_CHECK_DIR)/case/short.log
+	cp $(FINAL_DEF) $(DRC_CHECK_DIR)/case/gds/
+	python3 $(DRC_CASE)/changed_gds.py $(FINAL_GDS) $(DRC_CHECK_DIR)/case/gds/6_final.gds
+	! python3 scripts/drc_coverage.py draw $(DRC_ARGS:$(DRC_TABLE)=$(DRC_CHECK_DIR)/case/digest.txt) \
+	  --def $(DRC_CHECK_DIR)/case/gds/6_final.def --gds $(DRC_CHECK_DIR)/case/gds/6_final.gds --expect $(DRC_EXPECT) \
+	  --root $(DRC_CHECK_DIR)/case/draws --max-draws 1 > $(DRC_CHECK_DIR)/case/digest.log 2>&1
+	grep "drc_coverage: refused: .*6_final.gds has digest" $(DRC_CHECK_DIR)/case/digest.log
+	test ! -e $(DRC_CHECK_DIR)/case/draws/seed1.log
 
 # ------------------------------------------------------------------------------
 # Router's check of the whole die

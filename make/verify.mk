@@ -44,7 +44,7 @@ POWER_GRADE    = POWER_DESIGN=$(GRADE_DESIGN) POWER_SDC=$(GRADE_SDC) POWER_LIMIT
 # of its files keys the power runs instead.
 POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell sha256sum $(POWER_DEF) $(POWER_SPEF) | cut -c1-64))
 
-.PHONY: verify xcheck xcheck_netlist xcheck_case
+.PHONY: verify xcheck xcheck_netlist xcheck_case xcheck_routed xcheck_routed_case
 .PHONY: scan_shift scan_case power power_reports power_grt power_timed store_bench
 
 verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
@@ -65,6 +65,21 @@ xcheck_case:
 	cp -r rtl $(VERIFY)/xcheck_case/rtl
 	patch -s -p1 -d $(VERIFY)/xcheck_case < $(XCHECK_CASE)/lock_unreset.patch
 	! scripts/xcheck.sh --design $(DESIGN_JSON) --rtl $(VERIFY)/xcheck_case/rtl --out $(VERIFY)/xcheck_case/run
+
+# The check on the routed netlist of the layout, once for both grades, and
+# its bad case: that netlist with the lock register's data taken from its
+# own output, so that it keeps its power-up value through the reset.
+XCHECK_ROUTED_DIR = build/signoff/$(LAYOUT_NAME)_layout
+
+xcheck_routed: $(FINAL_DEF)
+	scripts/xcheck.sh --netlist $(SCAN_NETLIST) --out $(XCHECK_ROUTED_DIR)/xcheck_routed
+
+xcheck_routed_case: $(FINAL_DEF)
+	rm -rf $(XCHECK_ROUTED_DIR)/xcheck_routed_case && mkdir -p $(XCHECK_ROUTED_DIR)/xcheck_routed_case
+	python3 $(XCHECK_CASE)/routed_unreset.py $(SCAN_NETLIST) $(XCHECK_ROUTED_DIR)/xcheck_routed_case/6_final.v
+	! scripts/xcheck.sh --netlist $(XCHECK_ROUTED_DIR)/xcheck_routed_case/6_final.v \
+	  --out $(XCHECK_ROUTED_DIR)/xcheck_routed_case/run > $(XCHECK_ROUTED_DIR)/xcheck_routed_case/run.log 2>&1
+	grep 'xcheck: recanati_tr_xcheck_tb FAIL' $(XCHECK_ROUTED_DIR)/xcheck_routed_case/run.log
 
 # ------------------------------------------------------------------------------
 # Store bench on the RTL

@@ -32,8 +32,9 @@ WINDOW_UM = 10.0
 
 
 def read_def(path, wanted):
-    """Die box in um and, for each wanted net, its wire segments in um."""
-    segments = {name: [] for name in wanted}
+    """Die box in um and, for each wanted net (every net for None), its
+    wire segments in um."""
+    segments = {name: [] for name in wanted or ()}
     with open(path) as stream:
         text = stream.read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
@@ -45,7 +46,9 @@ def read_def(path, wanted):
         if not statement.startswith("- "):
             continue
         name = statement.split()[1].replace("\\", "")
-        if name not in segments:
+        if wanted is None:
+            segments.setdefault(name, [])
+        elif name not in segments:
             continue
         for part in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\+ NOSHIELD|\bNEW\b", statement)[1:]:
             points, last = [], None
