@@ -304,9 +304,11 @@ SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures spare_repor
 
 # Checks of each layout as a whole, once for both grades: the layout against
 # its release digests, the router's check of the whole die, the four-state
-# check on the routed netlist, and the DRC window table's check, which
-# draws three of its seeds again.
-LAYOUT_STEPS  ?= base_digest route_drc route_drc_case xcheck_routed xcheck_routed_case drc_check drc_check_case
+# check on the routed netlist, the endpoint groups against their floors at
+# 833 ps, and the DRC window table's check, which draws three of its seeds
+# again.
+LAYOUT_STEPS  ?= base_digest route_drc route_drc_case xcheck_routed xcheck_routed_case group_floors group_floors_case \
+                 drc_check drc_check_case
 LAYOUT_DIR     = build/signoff/$(LAYOUT_NAME)_layout
 
 # Both layouts, and both grades of each, every configuration with every own

@@ -192,6 +192,9 @@ views manifest             every file of the views folder is a known view,   a f
                            and every view is there                           without the shift constraints
 routed four-state          the four-state check on each layout's routed      the routed netlist with the lock            none
                            netlist                                           register's input tied to its own output
+endpoint group floors      each endpoint group's worst setup at SS at 833    the floors with skew integrator A raised    none
+                           ps, from the 1.2 GHz sign-off run, against its    to +60 ps
+                           floor
 DRC window table           the layout has the table's digests, three of its  a draw report failed on one rule, a table    none
                            seeds drawn again give the table's windows and    with other windows for a seed, a table of
                            verdicts, no draw failed, every window checked    one draw, and a GDS with one point moved

@@ -132,6 +132,28 @@ drc_check_case: $(FINAL_GDS)
 	test ! -e $(DRC_CHECK_DIR)/case/draws/seed1.log
 
 # ------------------------------------------------------------------------------
+# Endpoint group floors
+# ------------------------------------------------------------------------------
+# Sign-off does not judge the endpoint groups, so their worst setup at SS at
+# 833 ps, read from the 1.2 GHz sign-off run's timing, is held to the floors
+# of signoff/group_floors.txt. The case raises one floor above its slack.
+GROUP_FLOORS        := signoff/group_floors.txt
+GROUP_FLOORS_CASE   := tests/cases/group_floors_raised
+GROUP_CLASSES        = $(BUILD)/paths/$(call grade_name,1200)/path_classes.txt
+
+.PHONY: group_floors group_floors_case
+
+group_floors:
+	$(MAKE) --no-print-directory GRADE=1200 path_report
+	python3 scripts/group_floors.py --classes $(GROUP_CLASSES) --floors $(GROUP_FLOORS) --layout $(VARIANT)
+
+group_floors_case:
+	mkdir -p $(LAYOUT_DIR)
+	! python3 scripts/group_floors.py --classes $(GROUP_CLASSES) --floors $(GROUP_FLOORS_CASE)/group_floors.txt \
+	  --layout $(VARIANT) > $(LAYOUT_DIR)/group_floors_case.log 2>&1
+	grep 'group_floors: FAIL: skew integrator A' $(LAYOUT_DIR)/group_floors_case.log
+
+# ------------------------------------------------------------------------------
 # Router's check of the whole die
 # ------------------------------------------------------------------------------
 # Until the draws cover every window, the router's own check of every routed
