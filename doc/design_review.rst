@@ -455,3 +455,51 @@ R32   The full-buffer case could not fill the       medium    The case holds ``f
       buffer.                                                 waits.                                         with the wait removed
 ====  ============================================  ========  =============================================  ==========================
 
+
+10 Review of release 3.2
+========================
+
+Release 3.2 gives the derivative's write buffer registers a clock branch of
+their own, keeps its register write decodes for metal-only changes, and
+checks every DRC window of both layouts. Its plan was reviewed against the
+records of run r24, and its findings are listed in the following table.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+R33   A draw whose deck fails marks its window on   high      A failing draw is a DRC failure of its         ``make drc_check_case``:
+      every later draw too, so a table credited               layout, listed with its rule and place; the    a draw report failed on
+      by passing draws alone would stay short and             layout is repaired at the cause on its         one rule names the seed,
+      keep a tool row while the layout went to                routed database by a scripted stage and        rule, place and window,
+      masks.                                                  drawn again.                                   and fails the release
+                                                                                                             check, which reads no
+                                                                                                             pending list
+R34   The derivative's trial change missed on the   medium    The derivative's synthesis keeps a net for     run r25: ``make
+      held address to a spare flop, a crossing                each register word's write decode, the         VARIANT=sram128
+      bounded by one clk_core period, through a               comparison matches it, and spare flop leaves   metal-check
+      decode rebuilt from spares; the late clock              are priced for hold and their partners.        ECO=metal_trial`` passed
+      leaf played no part.                                                                                   at both grades, the clear
+                                                                                                             taken from the released
+                                                                                                             STATUS decode, +152.8 ps
+                                                                                                             at 833 ps
+R35   A second store gate could not be built in     medium    The top passes the access wait to the store,   run r25: release 3.0
+      the derivative's files alone, because the               which release 3.0's store leaves unread; the   rebuilt equal to run
+      store root gate's enable is formed in the               derivative's store forms the enable again      r22's digests, its
+      shared clock control.                                   for its write buffer gate.                     netlist byte for byte
+                                                                                                             that of run r22, the unit
+                                                                                                             proofs 15 of 15, the main
+                                                                                                             and store benches on both
+                                                                                                             layouts
+R36   A clock-tree or spare hook edited for the     medium    Each derivative flow change is switched on     run r25: release 3.0
+      derivative changes release 3.0's keys, and              by the derivative's settings; release 3.0's    rebuilt equal to run
+      draws on a GDS rebuilt in place could                   draws read a read-only copy of its released    r22's digests; ``make
+      certify another layout.                                 GDS, and each draw records the digest of the   drc_check_case``: a draw
+                                                              file that it read.                             refused on a GDS with one
+                                                                                                             point moved
+R37   The plan's hours needed draws in parallel     medium    Threads a draw and draws in flight set from    campaign record of run
+      that the coverage script could not run, and             a measured scaling; disjoint seeds and         r25: draws per hour at 4,
+      two copies on one layout took one seed and              folders under one lock; each layout's draws    8 and 12 threads with one
+      folder.                                                 stop at its 90th-percentile count.             and three in flight, and
+                                                                                                             the windows checked
+                                                                                                             against the model
+====  ============================================  ========  =============================================  ==========================

@@ -391,21 +391,23 @@ Since a full decode is true in none of the comparison's random words, the
 comparison draws a family of words around one input that sets each kept
 decode (Recanati-TR specification, section 14).
 
-On the layout of run r25 both ways were tried with the trial change of
-run r22, unchanged, and ``make VARIANT=sram128 metal-check
-ECO=metal_trial`` passed at both grades with either. The figures are given
-in the following table (SS at 833 ps and FF, sign-off's timing of the
-metal-check run at 1.2 GHz).
+Both ways were tried with the trial change of run r22, unchanged, on the
+first layout of run r25, and the kept decode again on its final layout,
+whose placement and islands are the same (run r25, section 4). ``make
+VARIANT=sram128 metal-check ECO=metal_trial`` passed at both grades in
+each case. The figures are given in the following table (SS at 833 ps and
+FF, sign-off's timing of the metal-check run at 1.2 GHz).
 
-=============================================  ===============  ===============
-Figure                                         Decode rebuilt   Decode kept
-=============================================  ===============  ===============
-spare cells used (of them flops)               29 (3)           22 (3)
-held address to the count flops, setup         +119.1 ps        +152.8 ps
-worst setup into the count flops               +99.5 ps         +133.1 ps
-worst hold into the new flops, FF              +45.8 ps         +43.3 ps
-whole design, setup at 833 ps and hold         +19.7, +13.7 ps  +19.7, +13.8 ps
-=============================================  ===============  ===============
+=============================================  ===============  ===============  ===============
+Figure                                         First layout,    First layout,    Final layout,
+                                               decode rebuilt   decode kept      decode kept
+=============================================  ===============  ===============  ===============
+spare cells used (of them flops)               29 (3)           22 (3)           22 (3)
+held address to the count flops, setup         +119.1 ps        +152.8 ps        +153.2 ps
+worst setup into the count flops               +99.5 ps         +133.1 ps        +134.7 ps
+worst hold into the new flops, FF              +45.8 ps         +43.3 ps         +43.1 ps
+whole design, setup at 833 ps and hold         +19.7, +13.7 ps  +19.7, +13.8 ps  +19.9, +14.3 ps
+=============================================  ===============  ===============  ===============
 
 The rebuilt decode meets the bound on this layout too, because the
 placement of run r25 has control islands beside the register port; the
@@ -420,8 +422,8 @@ in the derivative the time by which the leaf arrives after the latest
 partner that launches into the flop or before the earliest one that
 captures from it, since that time comes off hold (``ECO_LEAF_COST=hold``,
 set by ``SPARE_LEAF_COST`` of ``VARIANT=sram128``). In the trial the three
-flops took ``clk_loop_leaf_1``, 4 to 11 ps after their partners' mean at
-SS, with hold at FF of +43.3 ps or more into them.
+flops took ``clk_loop_leaf_1`` on the final layout, 3 to 11 ps after their
+partners' mean at SS, with hold at FF of +43.1 ps or more into them.
 
 6.7 Spare capacity of run r25's layout
 --------------------------------------

@@ -416,7 +416,9 @@ Its store holds four ``fakeram_256x128`` macros (16.72 x 84 um) in place of
 the eight ``fakeram_256x64``, with the same bits. Its hand-off views are
 built by ``make VARIANT=sram128`` into ``build/recanati_tr_sram128/views/``,
 each folder with a manifest naming its run and commit, and it is signed off
-in both grades beside release 3.0 (run r24).
+in both grades beside release 3.0 (run r24). Release 3.2 revises its clock
+tree and layout (run r25): the pins, ports and function are unchanged,
+and the figures of section 12.1 that differ are given with both runs.
 
 12.1 Differences for the SoC
 ----------------------------
@@ -431,29 +433,38 @@ points only.
   access keeps its release 3.0 cycle.
 * Clock insertion delay. The SoC balances clk_core and clk_cfg to the
   derivative's own figures, which are given in the following table from
-  run r24 (routed layout, mean register arrival).
+  run r25 (release 3.2's routed layout, mean register arrival).
 
   =========  =======  =======  =======
   Clock      SS (ps)  TT (ps)  FF (ps)
   =========  =======  =======  =======
-  clk_core   281      202      157
-  clk_cfg    170      124      97
+  clk_core   284      205      159
+  clk_cfg    179      130      102
   =========  =======  =======  =======
 
-  clk_core arrives 8, 5 and 4 ps later than in release 3.0 and clk_cfg 34,
-  26 and 20 ps later, since each tree is built for the derivative's own
-  placement. The port registers stay within 13.8 ps of the mean arrival, so
-  the port budgets of section 5.1 do not change.
+  clk_core arrives 11, 8 and 6 ps later than in release 3.0 and clk_cfg
+  43, 32 and 25 ps later, since each tree is built for the derivative's
+  own placement. Release 3.1's derivative (run r24) had 281, 202 and 157
+  ps and 170, 124 and 97 ps. The port registers stay within 18.6 ps of the
+  mean arrival at SS (limit 41.7 ps in the 1.2 GHz grade), so the port
+  budgets of section 5.1 do not change. From release 3.2 the write
+  buffer's registers are clocked with the rest of the registers, and the
+  register skew at SS is 40.3 ps (release 3.1: 121.8 ps).
 * SRAM power. Each 256x128 macro is taken at 6.0 mW at 1.1 GHz and 6.6 mW
   at 1.2 GHz, the mission's 3 mW for a 256x64 scaled with the word width,
   an estimate like that of section 9. The four macros thus count as
   24.0 and 26.4 mW, as release 3.0's eight do, and the block's own static
-  drop is 0.77% and 0.84% (section 8.2 gives release 3.0's).
+  drop is 0.59% and 0.65% on the layout of run r25 (0.77% and 0.84% in
+  release 3.1; section 8.2 gives release 3.0's).
 * Views. The GDS, DEF, netlists, SPEF, Liberty models and power reports
   are the derivative's own. The macro name in the netlist and the GDS is
   ``fakeram_256x128``, which the SoC's memory set must provide with its
   own abstract and model.
 
 Power, scan ports, test modes, resets, crossings and the formatter rules of
-sections 4 to 7 are those of release 3.0, with the figures of run r24.
+sections 4 to 7 are those of release 3.0. The derivative's own figures are
+those of run r25 (release 3.2, not yet signed off): full-load standard-cell
+power at TT of 7.328 mW at 909 ps and 7.991 mW at 833 ps, with idle and
+single-reader ratios of 6.9% and 60.3% at 909 ps. Release 3.1's derivative
+(run r24) had 7.177 and 7.826 mW.
 

@@ -6,10 +6,158 @@
 Recanati-TR releases
 ==================================
 
-1 Release 3.1
+1 Release 3.2
 =============
 
+Release 3.2 revises the derivative with four 256x128 SRAMs before its
+masks are made, and checks every DRC window of both layouts. Release 3.0's
+layout with eight 256x64 SRAMs is unchanged. Release 3.2 is not yet signed
+off: the draws of the DRC window tables go on, and the release run follows
+them (section 1.7).
+
 1.1 Change
+----------
+
+* Derivative clock. Run r24's register skew at SS of 121.8 ps came from
+  the write buffer's 56 control and forwarding registers, which shared the
+  store root gate's output with the SRAM clock pins, and the flow moves
+  that gate up the tree so that the SRAMs are clocked ahead. Those
+  registers now have a gate of their own in the store (``u_gate_buffer``,
+  the store root gate's enable terms, scan test enable), and the flow
+  hangs them on four leaves trimmed to the mean register arrival. The
+  store root gate clocks the SRAMs alone (Recanati-TR specification,
+  sections 10.4 and 15.3). The top passes the access wait to the store,
+  which release 3.0's store leaves unread.
+* Derivative spares. The derivative's synthesis keeps the write decode of
+  each register word as a net of its own, the metal-only comparison draws
+  words that set each kept decode, and a used spare flop's clock leaf is
+  priced also by the hold margin that it takes (Recanati-TR floorplan
+  notes, section 6.6).
+* Derivative closure. The threshold recovery after global routing
+  compared the timer's cell names with the database's, so no register of
+  a bus was kept, and one detector register taken to LVT cost skew
+  integrator A 16 ps. With the derivative's setting the registers of the
+  kept cones stay (run r25, section 3).
+* DRC windows. The draws of sign-off's DRC run several at once on a
+  read-only copy of each layout, into a committed table of every window
+  and the passing draw that checked it, and ``make signoff`` checks the
+  table (section 1.4). The four-state check also runs on each layout's
+  routed netlist.
+* Release 3.0. Every derivative change is switched on by the derivative's
+  settings. Release 3.0's synthesized netlist is byte for byte that of
+  run r22, its layout rebuilds equal to run r22's DEF and GDS digests, and
+  the unit proofs pass 15 of 15.
+
+1.2 Figures
+-----------
+
+The main figures of the revised derivative against release 3.1's (run
+r24) are given in the following table, from the recording runs of run r25
+on commit d95b13a with the derivative's layout of that commit. Power is
+the project's power check at TT; the other figures are sign-off's.
+
+==========================================  ===============  ===============  ===============
+Figure                                      Limit            Release 3.1      Release 3.2
+==========================================  ===============  ===============  ===============
+setup at SS, 833 ps / 909 ps                at least +10 ps  +17.7 / +93.7    +19.9 / +95.9
+hold at FF                                  at least +10 ps  +13.4 ps         +14.3 ps
+register skew at SS, clk_core               at most 46.9 ps  121.8 ps         40.3 ps
+SRAM clock pins against the mean, SS        ahead            ahead            37 to 61 ps ahead
+full load, TT, 833 ps / 909 ps              8.416 mW         7.826 / 7.177    7.991 / 7.328
+the same with the layout's delays, 833 ps   9.342 mW         9.003 mW         9.085 mW
+cell power in sign-off, 1.2 GHz             8.226 mW (goal)  7.661 mW         7.823 mW
+idle / full, 833 ps and 909 ps              15%              6.7%, 6.8%       6.8%, 6.9%
+single / full, 833 ps and 909 ps            62%              60.8%, 60.9%     60.3%, 60.3%
+SLVT share                                  32%              16.3%            15.7%
+static IR drop, 1.2 GHz / 1.1 GHz           3%               0.84% / 0.77%    0.65% / 0.59%
+cells synthesized / placed                  36,000           20,739 / 24,272  20,513 / 24,743
+die area                                    16,000-16,002    16,001 um2       16,001 um2
+==========================================  ===============  ===============  ===============
+
+Both configurations of the derivative gave SIGNOFF PASS in their
+recording runs, and every own check of each grade passed, 16 steps each.
+Every endpoint group keeps its floor at 833 ps (run r25, section 5.3),
+the ADC input registers the closest at +19.9 against +10.4 ps, and skew
+integrator A at +45.7 against +34.7 ps. Coverage and
+mutants meet the release bars, 100% of lines and branches and 27 of 30
+and 18 of 20 mutants. The pin tables generated from the abstract equal the
+committed ones.
+
+1.3 Metal-only readiness of the derivative
+------------------------------------------
+
+The trial change of run r22, unchanged, takes 22 spares on the revised
+derivative (3 flops), joins the released STATUS write decode, and passes
+``make VARIANT=sram128 metal-check ECO=metal_trial`` at both grades:
++153.2 ps at 833 ps from the held address to the new count, where run
+r24's decode rebuilt from spares missed by 18.7 ps, and hold at FF of
++43.1 ps or more into the new flops. On the same placement a decode
+rebuilt from spares also met the bound (+119.1 ps, 29 spares). The
+islands within 20 um of the control logic carry about 2.50 times a change
+of the release 1.1 kind in the patched form and 2.31 times in the rebuilt
+form, against 1.69 and 1.46 in release 3.1 (estimates; Recanati-TR
+floorplan notes, sections 6.6 and 6.7).
+
+1.4 DRC window campaign
+-----------------------
+
+Sign-off's deck runs on 36 of the die's 176 windows for each seed, drawn
+by signal wires, so a window over the SRAMs or at an edge comes up in
+about 1% of draws. Each layout keeps a table of every window
+(``runs/drc_windows_r22.txt`` for release 3.0, ``runs/drc_windows_r25.txt``
+for the derivative), written by ``make drc_draws`` after every draw, and
+``make signoff`` fails while a table misses a window, differs from its
+layout's digests or holds a failed draw. Measured on release 3.0's layout,
+one draw alone runs at 14.4, 26.5 and 36.0 draws an hour with 4, 8 and 12
+threads, and three at once at 45.4, 60.2 and 63.2, so the campaign runs
+three draws of three to five threads at once and splits the machine
+between the layouts. A model of the draw weighting gives a median of 278
+draws to check every window of release 3.0's layout and 352 for the
+derivative's, with 90th percentiles of 393 and 484; the campaign stops at
+run r24's 390 and 470 (run r25, section 6).
+
+At this commit release 3.0's table holds 44 draws covering
+138 of 176 windows, and the derivative's 7 draws
+covering 84. Every draw passed, and every draw read a GDS with
+its layout's release digest.
+
+1.5 Estimates
+-------------
+
+The SRAM paths and SRAM power rest on typical-only SRAM models, and the
+SRAMs are taken at the powers of release 3.1 (section 2.5). The spare
+capacity factors and the DRC draw model are estimates.
+
+1.6 Not checked
+---------------
+
+* DRC windows that no passing draw has reached yet (section 1.4). The
+  router's check of every routed shape of each whole die passes on both
+  layouts; it knows the routing rules only.
+* The release run on a clean checkout has not been made for release 3.2.
+* The write buffer gate and its branch rest on the benches, the RTL
+  assertions, the four-state check and the netlist benches, as the rest of
+  the new store does; the unit proofs cover only the units that the
+  derivative does not change.
+* LVS without device extraction, one seed for each layout, and hold
+  measured on the block alone, as in release 3.0 (section 3.7).
+
+1.7 Open items
+--------------
+
+* DRC windows of both layouts: the tables stand short, with their counts
+  in the pending list, until every window is checked or the draws reach
+  390 and 470.
+* The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+  checkout, follows the tables.
+* The derivative's full-load power rose by 0.165 mW at 833 ps against
+  release 3.1, most of it in reader B, whose placement moved with the new
+  netlist (run r25, section 5.1); it stays within the limit and the goal.
+
+2 Release 3.1
+=============
+
+2.1 Change
 ----------
 
 Release 3.1 adds a drop-in derivative of release 3.0 with four 256x128
@@ -48,7 +196,7 @@ derivative's DEF and GDS digests are in
 ``runs/r24_release_3_1_sram128.digest``, and ``make metal VARIANT=sram128``
 checks a rebuilt derivative against them.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The results of run r24 against the targets are given in the following
@@ -84,7 +232,7 @@ ends on a detector term register (+17.7 ps), and its endpoint groups each
 keep at least 8 ps over release 3.0's floors (the ADC input registers,
 +18.5 against +10.4 ps; run r24, section 3.3).
 
-1.3 Derivative against release 3.0
+2.3 Derivative against release 3.0
 ----------------------------------
 
 Full load at TT is 7.826 mW against 7.827 mW at 833 ps and 7.177 against
@@ -101,7 +249,7 @@ at SS is 121.8 ps against 36.9 ps, and the port registers stay within
 integration notes, section 12. The tables by unit, class, path class,
 endpoint group, clock tree and spares are in run r24, section 3.
 
-1.4 Checks of release 3.0's layout
+2.4 Checks of release 3.0's layout
 ----------------------------------
 
 Release 3.0 ran its extra benches on RTL only and sign-off's DRC on 36 of
@@ -116,33 +264,33 @@ and covering every window needs about 260 and 320 draws (about 25 and 30
 hours at four threads). Both stand open, with the router's check of every
 routed shape of each whole die in their place (no marker).
 
-1.5 Estimates
+2.5 Estimates
 -------------
 
 The SRAM paths and SRAM power rest on typical-only SRAM models. The drop
 analysis takes each 256x128 at 6.0 and 6.6 mW, the mission's 3 mW for a
 256x64 scaled with the word width at the same power per bit, and each
 256x64 at 3.0 and 3.3 mW. The figures with the layout's delays and the
-spare capacity factors are estimates as in release 3.0 (section 2.6).
+spare capacity factors are estimates as in release 3.0 (section 3.6).
 
-1.6 Not checked
+2.6 Not checked
 ---------------
 
 * The new store, the top's two new nets and the new terms of the store root
   gate and the register port rest on the benches, the RTL assertions and
   the four-state check. The unit proofs cover only the units that the
   derivative does not change.
-* DRC windows beyond the draws of section 1.4. The router's check knows the
+* DRC windows beyond the draws of section 2.4. The router's check knows the
   routing rules only, not the deck's cell and well rules.
 * LVS without device extraction, one seed for each layout, hold measured on
-  the block alone, as in release 3.0 (section 2.7).
+  the block alone, as in release 3.0 (section 3.7).
 * The trial stage was judged with one synthesis and one flow seed for each
   arrangement (run r23).
 
-1.7 Open items
+2.7 Open items
 --------------
 
-* DRC windows of both layouts, as in section 1.4. The rows stand in the
+* DRC windows of both layouts, as in section 2.4. The rows stand in the
   pending list.
 * The metal-only trial change on the derivative's base passes its checks
   at 1.1 GHz but misses setup at SS at 1.2 GHz by 18.7 ps on two
@@ -160,10 +308,10 @@ spare capacity factors are estimates as in release 3.0 (section 2.6).
   derivative's RTL the reset value of an entry's half-valid bits survived
   the main bench, and the store bench's reset_drain run catches it.
 
-2 Release 3.0
+3 Release 3.0
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 3.0 is an all-layer revision. It brings the 1.2 GHz grade's
@@ -200,9 +348,9 @@ every mask is new.
 The release commit of 3.0 is 2c28c66, signed off in run r22. Its DEF and
 GDS digests (``runs/r22_release_3_0.digest``) are the base of later
 metal-only changes, and ``make metal`` checks the rebuilt base against
-them. Release 2.2 is rebuilt from its own commit, 7028d10 (section 3.1).
+them. Release 2.2 is rebuilt from its own commit, 7028d10 (section 4.1).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The results of run r22 against the targets of each grade are given in the
@@ -242,7 +390,7 @@ input ``adc_a_data[4]`` into ``u_read_a.adc_q[4]``; the worst hold path is
 ``u_loop.skew_a[9]`` at FF, and the worst port hold is +14.9 ps from
 ``fmt_read_gate``.
 
-2.3 Power against release 2.2
+3.3 Power against release 2.2
 -----------------------------
 
 The standard-cell power of the three bench windows at TT is given in the
@@ -272,7 +420,7 @@ joint unit, which now ends the equalizer's reduction, and of the loop rose
 by 0.19 mW together (run r22, section 3.1). The single-reader ratio rose
 from 59.4% to 60.2%, because the saving lies in the readers.
 
-2.4 Reads closer than the 12-cycle gap
+3.4 Reads closer than the 12-cycle gap
 --------------------------------------
 
 Read gate must stay low for at least 12 cycles between reads. Where the
@@ -287,7 +435,7 @@ notes, section 8). The reference model is locked and keeps its own
 behaviour there, so the bench compares those cycles with its own values,
 as the verification notes give.
 
-2.5 Spare capacity
+3.5 Spare capacity
 ------------------
 
 The spares of the release layout and after the trial change are given in
@@ -299,7 +447,7 @@ register port (25 of 39) carry about 1.95 times a change of the release
 on this layout and passed every check that judges a metal-only change at
 both grades.
 
-2.6 Estimates
+3.6 Estimates
 -------------
 
 The SRAM paths and SRAM power rest on the typical-only SRAM model, and the
@@ -309,7 +457,7 @@ delays at TT, every register started at 0 and pulses shorter than a path's
 delay filtered, so glitch power is an estimate too (run r19, section 6).
 The spare capacity factors are scaled estimates.
 
-2.7 Not checked
+3.7 Not checked
 ---------------
 
 * The reader's equivalence with release 2.2's reader was not proven: a
@@ -334,7 +482,7 @@ The spare capacity factors are scaled estimates.
   groups by up to 40 ps at the trial stage (run r20), so the floors were
   judged on routed layouts only.
 
-2.8 Open items
+3.8 Open items
 --------------
 
 No item of the sign-off stands open, and there is no pending list. The
@@ -360,10 +508,10 @@ following differ from the plan and are kept:
   scenes loaded, and the repair's power recovery changed no cell on this
   design, so threshold recovery is a step of the project's own.
 
-3 Release 2.2
+4 Release 2.2
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.2 is the first metal-only change on the spare cells of release
@@ -396,9 +544,9 @@ proves the changed layout against the target netlist (Recanati-TR
 specification, section 14; run r17). The release
 commit of 2.2 is 7028d10, signed off in run r18. Release 2.1 is the base
 that ``make`` rebuilds; release 2.0 and earlier are rebuilt from their own
-commits (section 4.1).
+commits (section 5.1).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The results of the change's sign-off (run r18) against the targets of each
@@ -436,7 +584,7 @@ layout is proved against is that of the patched RTL (18,300 cells against
 cell is a spare. A before-and-after table by path class and loop-control
 group is in run r18.
 
-3.3 Spare capacity left
+4.3 Spare capacity left
 -----------------------
 
 The free spares after the change are given in the following table, from the
@@ -457,18 +605,18 @@ still carry about 1.27 times a change of that kind in the patched form,
 bound by the NOR2, and 1.15 times in the rebuilt form, bound by the AOI22,
 against 1.45 and 1.23 before this change. These factors are estimates.
 
-3.4 Estimates
+4.4 Estimates
 -------------
 
-The estimates of release 2.1 (section 4.3) hold for release 2.2. The stage's
+The estimates of release 2.1 (section 5.3) hold for release 2.2. The stage's
 own timing of the change is an estimate that sign-off replaces: on the
 first layout it read +47.6 ps on a path that sign-off timed at +12.7 ps
 (run r17).
 
-3.5 Not checked
+4.5 Not checked
 ---------------
 
-Everything in sections 4.5, 4.4 and 6.4 holds for release 2.2, with the
+Everything in sections 5.5, 5.4 and 7.4 holds for release 2.2, with the
 following changes and additions:
 
 * The DRC of sign-off samples windows. Further seeded draws (``make
@@ -492,17 +640,17 @@ following changes and additions:
   which were not derived.
 * The hold slack of 11.8 ps at FF is measured on the block alone.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 No item of the sign-off stands open. Islands c04 and c06, over the loop and
 register port, are nearly used up, so the next change near them takes
 spares from the neighbouring islands.
 
-4 Release 2.1
+5 Release 2.1
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 2.1 adds spare cells to the layout of release 2.0, so that a change
@@ -521,7 +669,7 @@ and every output open. The own checks that look at every flop pass over the
 unused spare flops by name, and the floorplan check in CI holds the islands'
 mix, ties, keep-outs and reach. A metal-only change stage (``make metal
 ECO=NAME``, Recanati-TR specification, section 14) maps a change onto the
-spares. Its trial change ran on three layouts before release (section 4.4). The bench
+spares. Its trial change ran on three layouts before release (section 5.4). The bench
 gains a core reset in the SRAM cycle of a store read, which kills the
 ``read_done`` mutant that survived at 833 ps, and its mismatch message now
 prints ns. The release commit of 2.1 is 5136c42, signed off in run r16.
@@ -529,7 +677,7 @@ Release 2.0 is rebuilt
 from its own commit, a4d0586: ``make`` on a checkout of that commit builds
 its layout and the views of both grades.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The results of the release run (run r16) against the targets of each grade
@@ -562,15 +710,15 @@ Full-load standard-cell power is 8.411 and 9.175 mW against 8.432 and
 SS. The path classes, the loop-control groups and the spare grid's three
 layouts are compared in run r14.
 
-4.3 Estimates
+5.3 Estimates
 -------------
 
-The estimates of release 2.0 (section 5.3) hold for release 2.1: SRAM
+The estimates of release 2.0 (section 6.3) hold for release 2.1: SRAM
 timing and power rest on the typical-only SRAM model, and the drop analysis
 takes each SRAM at 3 mW and 3.3 mW. The spare cells' leakage is Liberty's,
 with the state probabilities of the power tool.
 
-4.4 Trial metal-only change
+5.4 Trial metal-only change
 ---------------------------
 
 The trial change set ``tests/cases/metal_trial`` adds a two-bit count of
@@ -601,10 +749,10 @@ estimate, Recanati-TR floorplan notes, section 5.3). The grid and
 the tie scheme served as planned. The trial needed no constant, so it did
 not load the tie nets.
 
-4.5 Not checked
+5.5 Not checked
 ---------------
 
-Everything in sections 4.4 and 6.4 holds for release 2.1, with the
+Everything in sections 5.4 and 7.4 holds for release 2.1, with the
 following changes and additions:
 
 * The 1.2 GHz setup margin is now 14.2 ps, still on the ADC inputs, whose
@@ -620,7 +768,7 @@ following changes and additions:
 * The spare cells' placement is checked at global placement (the floorplan
   check) and in the final layout only by the sign-off checks and the spare
   report. The reach figure (17.3 um) is measured at global placement.
-* The trial change is judged by the checks of section 4.4 alone. The bench,
+* The trial change is judged by the checks of section 5.4 alone. The bench,
   gate-level runs, coverage, mutants, power, drop and the rtl check were
   not run on it, because the model and bench do not know the count. DRC
   sampled its default windows. The trial's patches are a test input and
@@ -630,7 +778,7 @@ following changes and additions:
   scale its type counts.
 * The hold slack of 11.8 ps at FF is measured on the block alone.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 No item of the sign-off stands open. Two weaknesses are listed for the next
@@ -640,10 +788,10 @@ buffer, because the leaves near the loop's islands hold 16 registers; and
 a change on the loop's compare cones needs a register stage, which only an
 RTL change that takes the input a cycle later can give.
 
-5 Release 2.0
+6 Release 2.0
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 2.0 closes the block at 833 ps and signs the one layout off in two
@@ -663,7 +811,7 @@ design list, and ``make`` builds one layout and the views of both grades.
 Release 1.1 is rebuilt from its own commit, 44d0d5c, and its change set
 with it. The release commit of 2.0 is a4d0586, signed off in run r13.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The results of the release run (run r13) against the targets of each grade
@@ -695,18 +843,18 @@ buffers to reach 833 ps. The single-reader ratio fell from 60.9% to 59.1%, so th
 2-point margin of releases 1.0 and 1.1 is now met and its open item is
 closed. The path classes at 909 and 833 ps are compared in run r12.
 
-5.3 Estimates
+6.3 Estimates
 -------------
 
 The SRAM figures rest on the typical-only SRAM model, as in release 1.0
-(section 7.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
+(section 8.3). The drop analysis takes each SRAM at 3 mW in the 1.1 GHz
 grade and at 3.3 mW in the 1.2 GHz grade, the estimate scaled with the
 clock.
 
-5.4 Not checked
+6.4 Not checked
 ---------------
 
-Everything in section 7.4 holds for release 2.0, with the following
+Everything in section 8.4 holds for release 2.0, with the following
 additions:
 
 * The 1.2 GHz setup margin of 5.6 ps, on the ADC input of reader B, rests on
@@ -727,17 +875,17 @@ additions:
   Its equivalence to the synthesized netlist is proved.
 * The hold slack of 11.2 ps at FF is measured on the block alone.
 
-5.5 Open items
+6.5 Open items
 --------------
 
-No item of the sign-off stands open. The weaknesses of section 5.4 are
+No item of the sign-off stands open. The weaknesses of section 6.4 are
 listed for the next release: the setup margin on the ADC inputs and the
 better test for the ``read_done`` mutant.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 adds the lock-loss status of the register port: STATUS bit 6
@@ -759,7 +907,7 @@ checkout of that commit builds the views of release 1.1 into
 ``build/recanati_tr_lock_loss/views/``, in the files of release 1.0.
 Release 2.0 folds the change into the sources (section 5).
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The results of run r11 against the specification's targets and the change's
@@ -794,16 +942,16 @@ moves wires next to the touched nets; run r11 keeps the miss and the goal set
 again. The worst hold path is ``fmt_zone[0]`` into ``u_store.set_q[0]``,
 whose margin fell from 9.6 to 6.7 ps when the router moved a wire on it.
 
-6.3 Estimates
+7.3 Estimates
 -------------
 
-The estimates of release 1.0 (section 7.3) hold for release 1.1. The change
+The estimates of release 1.0 (section 8.3) hold for release 1.1. The change
 adds no SRAM path.
 
-6.4 Not checked
+7.4 Not checked
 ---------------
 
-Everything in section 7.4 holds for release 1.1, with the following
+Everything in section 8.4 holds for release 1.1, with the following
 additions and changes:
 
 * The equivalence of the changed routed netlist to the changed RTL is not a
@@ -816,17 +964,17 @@ additions and changes:
   place, because the frozen placement keeps every start cell.
 * The hold slack of 6.7 ps at FF is measured on the block alone.
 
-6.5 Open items
+7.5 Open items
 --------------
 
 The open item of release 1.0 stays open, with the single-reader ratio at
 60.9% (1.1 points of margin where 2 were aimed at). It stands in
 signoff/pending.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 is the signed-off hard macro ``recanati_tr``: the joint timing
@@ -856,7 +1004,7 @@ stage. The Recanati-TR integration notes give the pins, supply straps,
 clocks, boundary constraints, scan chains, resets and power that the SoC
 works from.
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The results of run r10 against the specification's targets are given in
@@ -887,7 +1035,7 @@ its port to the mean register arrival is 252 ps at SS, 184 ps at TT and
 146 ps at FF, and its registers are clocked within 17.8 ps of each other at
 SS.
 
-7.3 Estimates
+8.3 Estimates
 -------------
 
 The following figures rest on estimates:
@@ -899,7 +1047,7 @@ The following figures rest on estimates:
 * The eight SRAM cells are empty in the GDS, because the kit has no layout
   for them. DRC and LVS cover the block around them, not their inside.
 
-7.4 Not checked
+8.4 Not checked
 ---------------
 
 The following were not run, or were run only in part, for this release:
@@ -926,7 +1074,7 @@ The following were not run, or were run only in part, for this release:
 * Timing of the block inside the SoC. Its hold slack of 9.1 ps at FF is
   measured on the block alone.
 
-7.5 Open items
+8.5 Open items
 --------------
 
 The open item of this release is given in the following table.

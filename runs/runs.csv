@@ -54,3 +54,9 @@ r24,06be8b3,routed (derivative; detector terms held),12,na,na,13.8,0.0,13.3,0,0,
 r24,06be8b3,sign-off (recording run; derivative),12,24272,3379,17.7,0.0,13.4,0,0,SIGNOFF PASS of recanati_tr_sram128 and recanati_tr_sram128_1200 (29 passed each) with every own check; power TT 7.826 mW at 833 ps and 7.177 mW at 909 ps (9.003 and 8.257 with delays); sign-off cell power 7.661 mW; every endpoint group at its floor; DEF 31536fb3
 r24,06be8b3,change (metal-only trial on the derivative's base),12,24272,3379,-18.7,na,13.5,0,0,32 spares (3 flops) and 91 nets; base digests equal; no cell added or moved; frozen equivalence routing DRC and electrical checks passed at both grades; slack passed at 909 ps and failed at 833 ps on two endpoints
 r24,88a9cb7,release sign-off,12,24272,3379,17.7,0.0,13.4,0,0,release 3.1; make signoff with the release bars from a clean checkout (87.0 min); SIGNOFF PASS of all four configurations (record 24 of 24 and 25 of 25 in each grade) and every own check but the DRC window coverage (66 and 70 of 176 windows in three draws; open); both layouts equal their digests; unit proofs 15 of 15
+r25,0800566,layout (derivative; write buffer branch; first layout),12,24742,3423,19.8,0.0,13.7,0,0,register skew at SS 40.4 ps (run r24: 121.8); SIGNOFF PASS of both derivative configurations in recording runs; skew integrator A +30.8 ps against its floor of +34.7 at 833 ps because the threshold recovery took a launching register to LVT; superseded
+r25,0800566,change (metal-only trial on the first layout; decode rebuilt from spares),12,24742,3423,19.7,na,13.7,0,0,29 spares (3 flops); frozen equivalence routing DRC slack and electrical checks passed at both grades; +119.1 ps from the held address at 833 ps; superseded
+r25,0800566,change (metal-only trial on the first layout; decode kept),12,24742,3423,19.7,na,13.8,0,0,22 spares (3 flops); clear from the released STATUS decode; passed at both grades; +152.8 ps from the held address at 833 ps; superseded
+r25,d95b13a,sign-off (recording run; derivative),12,24743,3423,19.9,0.0,14.3,0,0,SIGNOFF PASS of recanati_tr_sram128 and recanati_tr_sram128_1200 (29 passed each) with every own check; register skew at SS 40.3 ps; power TT 7.991 mW at 833 ps and 7.328 mW at 909 ps (9.085 and 8.331 with delays); sign-off cell power 7.823 mW; every endpoint group at its floor; DEF ae61813f
+r25,d95b13a,change (metal-only trial on the revised derivative),12,24743,3423,19.9,na,14.3,0,0,22 spares (3 flops) and 40 nets; clear from the released STATUS decode; no cell added or moved; frozen equivalence routing DRC slack and electrical checks and the scan shift passed at both grades; +153.2 ps from the held address at 833 ps
+r25,d95b13a,sign-off (release 3.0's layout rebuilt),12,20269,2837,17.9,0.0,14.7,0,0,DEF and GDS equal to run r22's digests; netlist byte for byte run r22's; SIGNOFF PASS of recanati_tr and recanati_tr_1200 (30 passed each with the record check); unit proofs 15 of 15

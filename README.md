@@ -21,13 +21,14 @@ lies in the north-east, reader B's in the south-east, and the logic west of
 them and in the channel between. The 39 spare cell islands are marked
 white. Supplies and fill are hidden.*
 
-![Routed layout of the derivative](doc/images/layout_r24_sram128.png)
+![Routed layout of the derivative](doc/images/layout_r25_sram128.png)
 
-*Routed layout of the derivative with four 256x128 SRAMs (run r24), drawn
-by `make VARIANT=sram128 layout_image`. The SRAMs form one row of two facing
-pairs against the north edge (YA, YB, XA, XB from west to east), with the
-logic west of them and in the strip below. The 37 spare cell islands are
-marked white.*
+*Routed layout of the revised derivative with four 256x128 SRAMs (run r25,
+commit d95b13a), drawn by `make VARIANT=sram128 layout_image`. The SRAMs
+form one row of two facing pairs against the north edge (YA, YB, XA, XB
+from west to east), with the logic west of them and in the strip below.
+The 42 spare cell islands are marked white. Release 3.1's derivative
+layout (run r24) is in `doc/images/layout_r24_sram128.png`.*
 
 ## Status
 
@@ -42,7 +43,7 @@ word, with a write buffer of one entry an SRAM that free cycles write back,
 and its port timing differs from release 3.0's in one case: a store write
 to an SRAM whose entry still holds another word waits for that entry's
 write-back ([doc/interface.rst](doc/interface.rst), section 6;
-[doc/release.rst](doc/release.rst), section 1;
+[doc/release.rst](doc/release.rst), section 2;
 [doc/integration.rst](doc/integration.rst), section 12).
 
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 88a9cb7 gave
@@ -51,17 +52,57 @@ each, record 24 of 24 and 25 of 25), and every own check passed but the
 DRC window coverage of each layout, which stands open (run r24, 87.0
 minutes, [runs/r24_release_3_1.rst](runs/r24_release_3_1.rst), section
 7). The recording run on aba3de2 (release 3.0's layout) and 06be8b3 (the
-derivative) made the figures of the table below; the commits after
-88a9cb7 change documents and run records only.
+derivative) made the figures of the release 3.1 table below. The commits
+after 88a9cb7 revise the derivative for release 3.2, which is not yet
+signed off; the head's derivative is that of run r25, and the head keeps
+release 3.0's layout unchanged.
 
-What is open (release note, sections 1.6 and 1.7, and `signoff/pending`):
-sign-off's DRC draws windows by their signal wires, so the windows over the
-SRAMs and at the edges come up in about 1.4% of draws; the passing draws
-cover 99 of release 3.0's 176 windows and 96 of the derivative's, full
-coverage needs about 260 and 320 draws, and the router's check of every
-routed shape of each whole die stands in (tool limit). The metal-only trial
-change passes on release 3.0's base at both grades but misses setup at 1.2
-GHz by 18.7 ps on the derivative's base. The derivative's new store rests
+### Release 3.2 (in progress)
+
+Release 3.2 revises the derivative before its masks are made and checks
+every DRC window of both layouts ([doc/release.rst](doc/release.rst),
+section 1; run record [runs/r25_release_3_2.rst](runs/r25_release_3_2.rst)).
+Closed at commit d95b13a (run r25): the derivative's write buffer
+registers have a clock branch of their own, so its register skew at SS is
+40.3 ps (target 46.9 ps, release 3.1: 121.8 ps) with the SRAMs still
+clocked 37 to 61 ps ahead; its write decodes stay in the netlist, and the
+trial metal-only change passes `make VARIANT=sram128 metal-check
+ECO=metal_trial` at both grades (+153.2 ps where release 3.1's derivative
+missed by 18.7 ps); release 3.0's layout rebuilds equal to run r22's
+digests and the unit proofs pass 15 of 15; all four configurations gave
+SIGNOFF PASS in run r25's runs with every own check of each grade, and
+the four-state check now also runs on each routed netlist. Open: the DRC
+window tables (138 of release 3.0's 176 windows after
+44 draws and 84 of the derivative's after
+7, every draw passing; the draws go on up to 390 and 470), the
+release run on a clean checkout, which follows the tables.
+The figures of the revised derivative are given in the following table.
+
+| Target | Limit | Derivative, 1.1 GHz (r25) | Derivative, 1.2 GHz (r25) |
+|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS (recording run) | PASS (recording run) |
+| Setup at SS / hold at FF | at least +10 ps | +95.9 ps / +14.3 ps | +19.9 ps / +14.3 ps |
+| Register skew at SS, clk_core | at most 46.9 ps | 40.3 ps | same layout |
+| Full-load standard-cell power, TT | at most 8.416 mW at 833 ps | 7.328 mW | 7.991 mW |
+| The same with the layout's delays | at most 9.342 mW at 833 ps | 8.331 mW | 9.085 mW |
+| Cell power in sign-off | at most 8.226 mW (goal, 1.2 GHz) | - | 7.823 mW |
+| Idle / single reader over full load | 15% / 62% | 6.9% / 60.3% | 6.8% / 60.3% |
+| SLVT share, IR drop | 32%, 3% | 15.7%, 0.59% | 15.7%, 0.65% |
+| Endpoint groups at 833 ps | run r24's floors | same layout | met, ADC input closest (+19.9 against +10.4) |
+| Metal-only trial change | passes metal-check | pass | pass |
+| DRC windows checked | 176 of 176 | 84 after 7 draws | same layout |
+| Cells, die | 36,000; 16,000 to 16,002 um2 | 20,513 synthesized, 24,743 placed; 16,001 um2 | same layout |
+
+### Release 3.1
+
+What is open in release 3.1 (release note, sections 2.6 and 2.7, and
+`signoff/pending`): sign-off's DRC draws windows by their signal wires, so
+the windows over the SRAMs and at the edges come up in about 1.4% of
+draws; the passing draws of run r24 cover 99 of release 3.0's 176 windows
+and 96 of the derivative's, and the router's check of every routed shape
+of each whole die stands in (tool limit). The metal-only trial change
+passes on release 3.0's base at both grades but misses setup at 1.2 GHz by
+18.7 ps on release 3.1's derivative base. The derivative's new store rests
 on the benches, assertions and four-state check; every unit it does not
 change is proven equal to release 3.0's.
 
@@ -119,19 +160,23 @@ the change made on it by `make`), and release 2.0 (run r13), release 1.1
 | `make metal-signoff ECO=NAME` | the whole sign-off of a metal-only change at both grades with every own check on the changed layout, and the cases of the base check, the enable check and the windows check |
 | `make drc_windows ECO=NAME` | further seeded DRC draws of sign-off until every window that holds changed metal of the change is checked, with the table of windows and draws |
 | `make metal-TARGET ECO=NAME` | a target of the change's build folder, such as `metal-scan_shift`, `metal-enable_case` or `metal-layout_image` |
-| `make base_digest` | compares the rebuilt layout's DEF and GDS with the digests of the release record that `BASE_DIGESTS` names (release 3.0's, `runs/r22_release_3_0.digest`, by default, and the derivative's, `runs/r24_release_3_1_sram128.digest`, with `VARIANT=sram128`) |
+| `make base_digest` | compares the rebuilt layout's DEF and GDS with the digests of the release record that `BASE_DIGESTS` names (release 3.0's, `runs/r22_release_3_0.digest`, by default, and the revised derivative's, `runs/r25_release_3_2_sram128.digest`, with `VARIANT=sram128`) |
 | `make spare_inventory` | the free spare cells of the routed layout by island, with their distance to the loop, detector and register port |
 | `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv` that is not a change) and the commit |
 | `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
 | `make layout_image` | the routed layout picture in `build/recanati_tr/image/layout.png`, with the spare islands marked |
 | `make spare_report` | the spare cells of the routed layout by island kind and master, and their leakage at SS, TT and FF |
-| `make signoff` | for each layout, the hand-off views, then the whole sign-off run and every own check at the 1.1 GHz and 1.2 GHz grades, the layout's digest check, the router's whole-die check and further DRC draws; then the unit proofs against release 3.0; listing each miss. `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
+| `make signoff` | for each layout, the hand-off views, then the whole sign-off run and every own check at the 1.1 GHz and 1.2 GHz grades, the layout's digest check, the router's whole-die check, the four-state check on the routed netlist and the DRC window table's check (three of its seeds drawn again; fails while a window is unchecked); then the unit proofs against release 3.0; listing each miss. `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make TARGET VARIANT=sram128` | any target on the derivative with four 256x128 SRAMs, in `build/recanati_tr_sram128` (`VARIANT=base`, release 3.0's layout, is the default) |
 | `make signoff-grade GRADE=1100` | the sign-off run and own checks of one grade (1100 or 1200) of one layout |
 | `make netlist_benches GRADE=1100` | the gating, reader mode and store benches on the layout's routed netlist at the grade's period |
 | `make store_bench` | the store bench on the RTL of the layout's design list |
 | `make equiv_units` | the derivative's units that it does not change, each proven equal to release 3.0's, and the derivative's netlist against its RTL |
-| `make drc_coverage` | further seeded DRC draws of sign-off on the layout, first the committed seeds, with the table of windows and the draws that checked them |
+| `make drc_draws` | the DRC window campaign of the layout: seeded draws of sign-off's DRC, `DRC_PARALLEL` at once of `DRC_THREADS` threads each, on a read-only copy whose digests must equal the release digests (`make drc_copy`), written into `runs/drc_windows_r22.txt` or `runs/drc_windows_r25.txt` after every draw, up to 390 or 470 draws |
+| `make drc_check` | the layout's DRC window table against this build: digests, three seeds drawn again, no failed draw, every window checked; `make drc_check_case` shows it failing on four bad inputs, and `make drc_recheck_all` draws every covering seed again |
+| `make drc_model` | the windows that the model of the draw weighting expects after each number of draws, beside the table's |
+| `make xcheck_routed` | the four-state check on the layout's routed netlist (`make xcheck_routed_case`: its bad case) |
+| `make group_floors` | each endpoint group's worst setup at SS at 833 ps, from the 1.2 GHz sign-off run, against the floors of `signoff/group_floors.txt` (`make group_floors_case`: its bad case) |
 | `make route_drc` | the router's check of every routed shape of the layout (no marker, no violation counted) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement and the placed timing report |
 | `make power GRADE=1100` | standard-cell power of the bench's workload, single and idle windows on the routed layout at the grade's period (1200 by default), and the check of its ratios, with the power by unit and clock subtree and by unit and class |
@@ -157,8 +202,8 @@ whose versions and steps are in [tools/README.rst](tools/README.rst).
 | [doc/interface.rst](doc/interface.rst) | ports, registers, register-port handshake, resets, ordering of requests |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, SRAM blocks, pins, power grid and spare cells, and the derivative's SRAM row |
 | [doc/integration.rst](doc/integration.rst) | what the SoC must provide and may assume |
-| [doc/release.rst](doc/release.rst) | releases 3.1, 3.0, 2.2, 2.1, 2.0, 1.1 and 1.0: contents, figures, spare capacity, estimates, what was not checked, open items |
+| [doc/release.rst](doc/release.rst) | releases 3.2 (in progress), 3.1, 3.0, 2.2, 2.1, 2.0, 1.1 and 1.0: contents, figures, spare capacity, estimates, what was not checked, open items |
 | [doc/verification.rst](doc/verification.rst) | bench runs, surviving mutants, own checks |
-| [doc/design_review.rst](doc/design_review.rst) | review findings, those of the release 1.1 change and of releases 2.0, 2.1, 2.2, 3.0 and 3.1 too, and the runs that cover them |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, those of the release 1.1 change and of releases 2.0, 2.1, 2.2, 3.0, 3.1 and 3.2 too, and the runs that cover them |
 | [eco/](eco/) | the change stages' scripts (functional change on free sites, metal-only change on the spare cells, spare inventory) (change sets of releases 1.1 and 2.2 are at their release commits) |
 | [runs/](runs/) | run table, sign-off figures and run records |
