@@ -42,7 +42,9 @@ them (section 1.7).
   read-only copy of each layout, into a committed table of every window
   and the passing draw that checked it, and ``make signoff`` checks the
   table (section 1.4). The four-state check also runs on each layout's
-  routed netlist.
+  routed netlist, and each endpoint group's worst setup at 833 ps is held
+  to its floor by an own check (``make group_floors``), which sign-off
+  does not judge.
 * Release 3.0. Every derivative change is switched on by the derivative's
   settings. Release 3.0's synthesized netlist is byte for byte that of
   run r22, its layout rebuilds equal to run r22's DEF and GDS digests, and
@@ -110,8 +112,8 @@ for the derivative), written by ``make drc_draws`` after every draw, and
 layout's digests or holds a failed draw. Measured on release 3.0's layout,
 one draw alone runs at 14.4, 26.5 and 36.0 draws an hour with 4, 8 and 12
 threads, and three at once at 45.4, 60.2 and 63.2, so the campaign runs
-three draws of three to five threads at once and splits the machine
-between the layouts. A model of the draw weighting gives a median of 278
+two or three draws of three threads at once on each layout, 15 threads in
+all. A model of the draw weighting gives a median of 278
 draws to check every window of release 3.0's layout and 352 for the
 derivative's, with 90th percentiles of 393 and 484; the campaign stops at
 run r24's 390 and 470 (run r25, section 6).
