@@ -347,9 +347,10 @@ to 390 and 470, and the tables are committed as they grow.
 -------------------
 
 ``make drc_check`` (a layout step of ``make signoff``) drew seeds 1, 23 and
-40 of release 3.0's table again on the rebuilt layout; each gave the
-table's windows and verdict, and the check failed, as it must, on the 42
-windows still unchecked. Its case failed on each bad input: a draw report
+40 of release 3.0's table again on the rebuilt layout, and seeds 1, 6 and
+12 of the derivative's table (then 12 draws) on the derivative's build;
+each gave the table's windows and verdict, and the check failed, as it
+must, on the windows still unchecked (42 and 77). Its case failed on each bad input: a draw report
 failed on one rule (``DRC failure of the layout: seed 1, rule/M2.S.1 at
 90.801,45.468, window 9,4``), a table with other windows for a seed, a
 table of one draw, and a GDS with one point moved, which the campaign
