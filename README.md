@@ -70,11 +70,12 @@ trial metal-only change passes `make VARIANT=sram128 metal-check
 ECO=metal_trial` at both grades (+153.2 ps where release 3.1's derivative
 missed by 18.7 ps); release 3.0's layout rebuilds equal to run r22's
 digests and the unit proofs pass 15 of 15; all four configurations gave
-SIGNOFF PASS in run r25's runs with every own check of each grade, and
-the four-state check now also runs on each routed netlist. Open: the DRC
+SIGNOFF PASS in run r25's runs with every own check of each grade; and
+the four-state check and a check of the endpoint group floors now also
+run on each routed layout. Open: the DRC
 window tables (138 of release 3.0's 176 windows after
 44 draws and 84 of the derivative's after
-7, every draw passing; the draws go on up to 390 and 470), the
+7, every draw passing; the draws go on up to 390 and 470) and the
 release run on a clean checkout, which follows the tables.
 The figures of the revised derivative are given in the following table.
 
@@ -88,7 +89,7 @@ The figures of the revised derivative are given in the following table.
 | Cell power in sign-off | at most 8.226 mW (goal, 1.2 GHz) | - | 7.823 mW |
 | Idle / single reader over full load | 15% / 62% | 6.9% / 60.3% | 6.8% / 60.3% |
 | SLVT share, IR drop | 32%, 3% | 15.7%, 0.59% | 15.7%, 0.65% |
-| Endpoint groups at 833 ps | run r24's floors | same layout | met, ADC input closest (+19.9 against +10.4) |
+| Endpoint groups at 833 ps | `signoff/group_floors.txt` | same layout | met, ADC input closest (+19.9 against +10.4) |
 | Metal-only trial change | passes metal-check | pass | pass |
 | DRC windows checked | 176 of 176 | 84 after 7 draws | same layout |
 | Cells, die | 36,000; 16,000 to 16,002 um2 | 20,513 synthesized, 24,743 placed; 16,001 um2 | same layout |
