@@ -111,16 +111,17 @@ for the derivative), written by ``make drc_draws`` after every draw, and
 ``make signoff`` fails while a table misses a window, differs from its
 layout's digests or holds a failed draw. Measured on release 3.0's layout,
 one draw alone runs at 14.4, 26.5 and 36.0 draws an hour with 4, 8 and 12
-threads, and three at once at 45.4, 60.2 and 63.2, so the campaign runs
-two or three draws of three threads at once on each layout, 15 threads in
-all. A model of the draw weighting gives a median of 278
+threads, and three at once at 45.4, 60.2 and 63.2. The campaign ran two
+or three draws of three threads at once on each layout, 15 threads in
+all, and at the end three of five threads on the derivative alone; either
+way the machine gave about 31 to 33 draws an hour. A model of the draw weighting gives a median of 278
 draws to check every window of release 3.0's layout and 352 for the
 derivative's, with 90th percentiles of 393 and 484; the campaign stops at
 run r24's 390 and 470 (run r25, section 6).
 
-At this commit release 3.0's table holds 44 draws covering
-138 of 176 windows, and the derivative's 7 draws
-covering 84. Every draw passed, and every draw read a GDS with
+At this commit release 3.0's table holds 56 draws covering
+142 of 176 windows, and the derivative's 54 draws
+covering 144. Every draw passed, and every draw read a GDS with
 its layout's release digest.
 
 1.5 Estimates

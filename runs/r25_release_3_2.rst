@@ -316,10 +316,17 @@ Threads  In flight   Draws  Mean s   Draws/h
 12       3           3      171      63.2
 =======  ==========  =====  =======  =======
 
-Three draws at once of four to five threads use the machine nearly as well
-as three of twelve, so the campaign runs two or three draws of three
-threads on each layout, 15 threads in all, beside the layout work. Beside
-the recording runs of this run the draws ran at 14 to 18 an hour.
+Three draws at once of four to eight threads use the machine nearly as
+well as three of twelve. Beside the layout and sign-off runs of this run,
+two draws of four threads at once on release 3.0's layout took 421 s each
+(17.1 an hour). With the machine left to the draws, two draws of three
+threads on release 3.0's layout and three on the derivative's, 15 threads
+in all, took 564 and 545 s (12.8 and 19.8 an hour, 32.6 in all), and the
+derivative's alone, three draws of five threads, took 350 s (30.9 an
+hour). A derivative draw takes about 1.5 times as long as one of release
+3.0 at the same setting, and the machine gave about 31 to 33 draws an
+hour in either split, half of the quiet measurement's 60; the cause was
+not traced.
 
 6.2 Windows against the model
 -----------------------------
@@ -334,12 +341,12 @@ to 393 between the 10th and 90th percentiles, and a median of 352 for the
 derivative's final layout, 263 to 484. The campaign stops at run r24's
 90th-percentile counts, 390 and 470.
 
-At the commit that records them, release 3.0's table holds 44 draws (seeds up
-to 44), covering 138 of 176 windows (model: 135.6, 130 to 141 between the 10th
-and 90th percentiles), and the derivative's 7 draws (seeds up to 7),
-covering 84 (model: 93.9, 89 to 98). Every draw passed, and every draw
+At the commit that records them, release 3.0's table holds 56 draws (seeds up
+to 56), covering 142 of 176 windows (model: 143.8, 138 to 149 between the 10th
+and 90th percentiles), and the derivative's 54 draws (seeds up to 54),
+covering 144 (model: 140.0, 134 to 146). Every draw passed, and every draw
 read a GDS with its layout's release digest. In this run's first two hours
-of draws, 28 draws of release 3.0 and 7 of the derivative finished, beside
+of draws, 28 draws of release 3.0 and 36 of the derivative finished, beside
 the recording runs, metal-only trials and power runs. The draws go on, up
 to 390 and 470, and the tables are committed as they grow.
 

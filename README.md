@@ -73,9 +73,9 @@ digests and the unit proofs pass 15 of 15; all four configurations gave
 SIGNOFF PASS in run r25's runs with every own check of each grade; and
 the four-state check and a check of the endpoint group floors now also
 run on each routed layout. Open: the DRC
-window tables (138 of release 3.0's 176 windows after
-44 draws and 84 of the derivative's after
-7, every draw passing; the draws go on up to 390 and 470) and the
+window tables (142 of release 3.0's 176 windows after
+56 draws and 144 of the derivative's after
+54, every draw passing; the draws go on up to 390 and 470) and the
 release run on a clean checkout, which follows the tables.
 The figures of the revised derivative are given in the following table.
 
@@ -91,7 +91,7 @@ The figures of the revised derivative are given in the following table.
 | SLVT share, IR drop | 32%, 3% | 15.7%, 0.59% | 15.7%, 0.65% |
 | Endpoint groups at 833 ps | `signoff/group_floors.txt` | same layout | met, ADC input closest (+19.9 against +10.4) |
 | Metal-only trial change | passes metal-check | pass | pass |
-| DRC windows checked | 176 of 176 | 84 after 7 draws | same layout |
+| DRC windows checked | 176 of 176 | 144 after 54 draws | same layout |
 | Cells, die | 36,000; 16,000 to 16,002 um2 | 20,513 synthesized, 24,743 placed; 16,001 um2 | same layout |
 
 ### Release 3.1
