@@ -367,13 +367,17 @@ refused before drawing:
 
     drc_coverage: refused: .../case/gds/6_final.gds has digest 7afeb2c6..., runs/r22_release_3_0.digest names ef2d3f84...
 
-7 Four-state check on the routed netlists
-=========================================
+7 Four-state check on the routed netlists, and CI
+=================================================
 
 ``make xcheck_routed`` runs the four-state check on each layout's routed
 netlist, and passed on both. Its case, the routed netlist with the lock
 register's input tied to its own output, failed with ``power-up: sd_lock
 is X``.
+
+The test command of the README, run by CI on a clean clone of commit
+28096a9 with an empty home folder, kept its 12 steps and passed in 555 s
+(834 s on an earlier commit while both DRC campaigns ran).
 
 8 Superseded and failed runs
 ============================
