@@ -247,7 +247,10 @@ The following rules bind the SoC's formatter and analog front end.
 
 * Read gate must stay low for at least 12 clk_core cycles between two reads.
 * ``fmt_single`` must be valid with ``fmt_select`` and with the rising edge of
-  ``fmt_read_gate``, and must match the read that follows a set load.
+  ``fmt_read_gate``, and must match the read that follows a set load. A set
+  load whose ``fmt_select`` comes with the first cycle of read gate takes the
+  previous read's mode, or dual mode when no read has started since a core
+  reset (Recanati-TR specification, section 8.2).
 * The AFE's sample clock must run at or above the symbol rate. A symbol rate
   above the sample rate sets the overrun status bit and drops ``sd_lock``.
 * The first valid output of a read appears EQ_TAPS + 13 = 25 cycles after the

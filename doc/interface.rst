@@ -185,8 +185,8 @@ second flop of its synchronizer.
   cycle, and the acknowledge rises at the edge that ends it.
 * The core acknowledge falls at the first clk_core edge at which the
   synchronized request is low. It is not reset by a core reset. A store read
-  that has started still raises it at its end, even if the synchronized
-  request has fallen meanwhile, and it then falls at the next edge.
+  whose synchronized request falls before its end, which only a configuration
+  reset causes, raises no acknowledge.
 * The synchronizers are not reset.
 * At the first clk_cfg edge at which the synchronized acknowledge is high, the
   clk_cfg side captures the result, raises ``cfg_ack``, updates the staging
@@ -322,6 +322,12 @@ mode the skew loops hold already, so skew_hold has no effect there.
 4 Resets
 ========
 
+The core is in reset from the second clk_core edge after core_rst_n falls to
+the fourth edge after it rises, a pulse shorter than a cycle included, and
+"in reset" and "asserted" in this document mean those cycles. The clk_cfg
+side is in reset in the same way, from the second clk_cfg edge after
+cfg_rst_n falls to the fourth clk_cfg edge after it rises.
+
 A core reset returns every clk_core register with a reset value to it:
 the loop and NCO state, the skews, the integrator, the taps (zero), the
 ``afe_*`` outputs (zero), the control registers, the lock state, the valid
@@ -365,6 +371,7 @@ fmt_select while read gate is high            The load takes effect from cycle c
 fmt_select during a firmware access           The load goes first, and the access waits as above.
 set load and loop update of I or a skew,      The load wins.
 same edge
+set load and core reset, same edge            The core reset wins.
 read start and a lock window end, same edge   The read start wins; lock is cleared.
 overrun and a STATUS write that clears it     The overrun bit stays set.
 lock loss and a STATUS write of 1 to bit 6,   lock_lost stays set.
@@ -448,7 +455,8 @@ then it is carried out in the cycle of section 3.1. When the entry holds
 another word, the write is carried out in the first cycle that meets the
 conditions of section 3.1 and follows the write-back's write. A cycle is free
 for an SRAM when sel_q is 0 or the core is in reset, and no store access to
-that SRAM is carried out in it. The write-back reads in the first free cycle
+that SRAM is carried out in it. The second cycle of a store read is free
+unless a set load reads in it. The write-back reads in the first free cycle
 after the store write's cycle and writes in the next cycle when that cycle is
 free, or else in the next free cycle. An entry that holds both halves of its
 word needs no read and is written in its first free cycle. A waiting write is

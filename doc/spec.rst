@@ -289,7 +289,8 @@ the edge that ends c0, with priority over that update.
 
 In stage 7, lane j drives ``sd_sample[8j+7:8j]`` with z, ``sd_decision[3j+2:3j]``
 with d and ``sd_valid[j]`` with 1 when the lane is valid, and all three with
-zero otherwise. ``sd_lock`` is the lock state of section 7.
+zero otherwise. ``sd_lock`` is the lock register of section 7 itself, so it
+equals STATUS bit 0 in every cycle.
 
 6 Loops
 =======
@@ -355,7 +356,8 @@ cycle with at least one valid symbol::
 w, thr_on and thr_off are fields of the lock registers. An overrun at the
 NCO clears the lock bit at the same edge, and a read start clears lock, acc
 and cnt. Both take priority over the window update. Lock is therefore never
-carried from one read into the next.
+carried from one read into the next. An overrun changes only the lock bit,
+and acc and cnt take the window update as usual.
 
 From release 1.1 the block also records losses of lock (Recanati-TR interface
 specification, section 3.3). A loss is an edge at which lock is 1, rg is 1 in
@@ -876,7 +878,8 @@ store write to an SRAM whose entry holds another word waits until that entry
 has been written back (section 15.4). A store write does not use the SRAM.
 
 A cycle is free for an SRAM when no set load reads in it and no store access
-to that SRAM is carried out in it. The write-back of an entry reads the SRAM
+to that SRAM is carried out in it. The second cycle of a store read is free
+unless a set load reads in it. The write-back of an entry reads the SRAM
 at the entry's word in the first free cycle and writes the whole word in the
 next cycle, taking each half from the entry where the entry holds it and
 from the read where it does not. If the cycle after the read is not free, the
