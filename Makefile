@@ -300,7 +300,7 @@ SIGNOFF_DIR   ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_NEEDS ?= place
 SIGNOFF_STEPS ?= signoff-full clock_report path_report final_figures spare_report xcheck xcheck_netlist \
                  xcheck_case scan_shift scan_case power abstract_case pin_check pin_check_case \
-                 netlist_benches netlist_benches_case
+                 netlist_benches netlist_benches_case acquire_bench acquire_taps6
 
 # Checks of each layout as a whole, once for both grades: the layout against
 # its release digests, the router's check of the whole die, the four-state

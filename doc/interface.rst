@@ -233,7 +233,15 @@ Address  Name        Type  Reset        Fields
 The read-only registers and STATUS are sampled in the cycle in which the core
 carries out the read. A register write takes effect at the edge that ends
 that cycle. An overrun in the same cycle as a write that clears it leaves the
-bit set.
+bit set. A LOCK_CTRL write may come during a read. When it makes the window
+length 2^w no longer than the number of valid cycles already counted in the
+window in progress, that window ends at its next cycle with a valid symbol (Recanati-TR
+specification, section 7), and the following windows have the new length.
+
+Before the first lock of a read, the NCO position takes a step of half a
+sample toward 0 after every second window whose error sum is above thr_off
+(Recanati-TR specification, section 6.3). PHASE and STATUS bits 3:2 show the
+position after the step. No register bit shows the step itself.
 
 3.3 Lock loss
 -------------
@@ -491,4 +499,7 @@ Release  Change
          clocks and registers are those of release 2.2.
 3.1      The derivative with four 256x128 SRAMs (section 6). Release 3.0
          itself is unchanged.
+3.2      Both layouts: the acquisition step of the NCO, and a LOCK_CTRL
+         write that lowers w ends the window in progress (section 3.2).
+         Ports, clocks and register fields are those of release 3.1.
 =======  ==================================================================

@@ -58,7 +58,7 @@ d(n)              3        decision, -2..2
 e_X(n)            11       Mueller-Muller term of z, p_A or p_B
 TE_J, TE_A, TE_B  12       sum of a cycle's e_J, e_A, e_B
 SE                8        sum of a cycle's abs(z(n) - 32 d(n))
-Pterm             20       (TE_J * 256) >>> kp
+Pterm             21       (TE_J * 256) >>> kp, or a half-sample step (section 6.3)
 I                 24       integrator, saturating
 f                 16       I >>> 8, frequency in 2^-20 sample per symbol
 phi               20       NCO phase, unsigned fraction of a sample
@@ -126,7 +126,8 @@ over its normal update:
 * the NCO: W = 0, phi = 0, one = 0;
 * the held reader mode: held_single = single_q;
 * the fill count: fill = 1;
-* the detector history (section 5.2) and the lock state (section 7): cleared.
+* the detector history (section 5.2), the lock state (section 7) and the
+  acquisition step state (section 6.3): cleared.
 
 The fill count is incremented at every edge that ends a read cycle other
 than c0, and saturates at T + 6. A sample pair in stage 0 during cycle c
@@ -214,7 +215,7 @@ stage 9::
                    W = floor(raw1 / 2^20), phi = raw1 mod 2^20, one = 1
     w2 = 2      :  W = 1, phi = 2^20 - 1, one = 0, overrun
 
-Since abs(f) < 2^15 and abs(Pterm) < 2^19, raw1 lies between -2^20 and
+Since abs(f) < 2^15 and abs(Pterm) <= 2^19, raw1 lies between -2^20 and
 2^15, so W is then -1 or 0.
 
 The NCO state is held in two copies, one for each reader's window position,
@@ -307,7 +308,8 @@ at least one valid symbol::
 and otherwise Pterm = 0 and I holds. kp and ki are the shifts of the loop
 control register. A negative TE_J means late sampling, which the loop
 answers with a larger delay. A set load writes I (section 8.2) and takes
-priority.
+priority. An acquisition step (section 6.3) takes the place of Pterm for
+one edge.
 
 6.2 Skew loops
 --------------
@@ -341,6 +343,74 @@ path, because the update of sk_B is the tightest loop-control path of
 release 2.1. The register view and the edges are given in the Recanati-TR
 interface specification, section 3.4.
 
+6.3 Acquisition step
+--------------------
+
+The ADC clock runs free, so a read can start at any phase of the symbols
+against the samples. Besides its zero at the symbol instants, the timing
+error of the five-level slicer has a second stable zero about half a sample
+away, where the decisions are often wrong and the window sums of the lock
+detector stay high. From release 3.2 the loop leaves that point by a step of
+the NCO position by half a sample toward the centre of the window range.
+
+The step is taken only in a read that has not yet locked. Four registers
+hold its state: H (the last window end was above thr_off), A (lock has been
+1 in this read), C (one high window counted) and N (steps taken, 4 bits). A
+core reset clears them and a pending step, and so does a read start at the
+edge that ends c0. At every other edge::
+
+    high = H and not lock and not A
+    step = C and high and N < 8
+    H    = window end and s > thr_off           (section 7)
+    A    = A or lock
+    C    = C xor high
+    N    = N + step
+
+When step is 1 at an edge, Pterm takes at the next edge, unless that edge
+ends a read start cycle, the value::
+
+    Pterm = -2^19  if W = -1
+    Pterm = +2^19  otherwise
+
+in place of the loop filter's, so the NCO update at the following edge moves
+the position by half a sample toward 0. Every second window end above
+thr_off before the first lock of a read therefore moves the NCO, and none
+after it, so a loss of lock later in the read is not answered by a step.
+With thr_off = 65535 no window is above it and no step is taken. A read that
+cannot lock (thr_on = 0, for example) takes eight steps and then keeps a
+steady loop. At the reset settings no read of the measurement below needed
+more than four.
+
+The step cannot move the position out of the window range. After a step
+from W = -1 the position is below 2^20 (w2 at most 1), and after a step
+from W >= 0 it is at least -2^19 - 2^17 - 2^16, where a wrap (w2 = -2)
+keeps W at -1 or 0 (section 4.3).
+
+At the reset settings of the loop and lock registers a read that starts at
+the second zero has two windows of 64 valid cycles above thr_off, and the
+step follows 3 cycles after the second. The acquisition time, from c0 to
+the first cycle with lock = 1, was measured (``make acquisition_survey``) on
+the channel of the Recanati-TR verification notes, section 10 (target
+1+2D+D^2, raised-cosine pulse with roll-off 0.5, 6 ADC codes per target
+unit, Gaussian noise of 0.3 code, symbol rate equal to the sample rate),
+with single-reader taps g_A[0] = 43 and dual-reader taps g_A[0] = g_B[0] =
+21, at 101 start phases across one symbol in each mode and with twelve noise
+sequences. The results are given in the following table, in cycles.
+
+====================  ======  ======  ======  ===============  =======
+Mode                  Reads   Mean    Median  99th percentile  Longest
+====================  ======  ======  ======  ===============  =======
+single reader         1,212   203     154     474              858
+dual reader           1,212   248     154     986              2,778
+====================  ======  ======  ======  ===============  =======
+
+The longest acquisition time at the reset settings is therefore 2,778
+cycles. Every read locked, and every decision after lock was right. The
+dual-reader reads that take longest start near half a sample from the
+symbol instants. The step brings them to the right phase within about 300
+cycles, and lock then waits for a window below thr_on, because the taps of
+this set give a window sum close to thr_on at that phase.
+
 7 Lock detector
 ===============
 
@@ -349,9 +419,13 @@ saturating at 65535) and the lock bit. At every edge that ends a stage-8
 cycle with at least one valid symbol::
 
     s   = min(acc + SE, 65535)
-    if cnt + 1 = 2^w :  lock = 1 if s < thr_on, 0 if s > thr_off, else unchanged
-                        acc = 0, cnt = 0
-    else             :  acc = s, cnt = cnt + 1
+    if cnt + 1 >= 2^w :  lock = 1 if s < thr_on, 0 if s > thr_off, else unchanged
+                         acc = 0, cnt = 0
+    else              :  acc = s, cnt = cnt + 1
+
+This edge is a window end. cnt + 1 exceeds 2^w only after a LOCK_CTRL write
+has lowered w below the window in progress, which then ends at its next
+cycle with a valid symbol.
 
 w, thr_on and thr_off are fields of the lock registers. An overrun at the
 NCO clears the lock bit at the same edge, and a read start clears lock, acc

@@ -26,13 +26,15 @@ comma := ,
 # ------------------------------------------------------------------------------
 # Units
 # ------------------------------------------------------------------------------
-# Every module of the derivative but the new store, its SRAM wrapper and the
-# top is proven alone against its text at release 3.0. Each is found in the
+# Every module of the derivative but the new store, its SRAM wrapper, the
+# loop and the top is proven alone against its text at release 3.0. The loop
+# of both layouts takes the acquisition step and the new window end from
+# release 3.2, which the acquisition bench covers. Each is found in the
 # netlist by one of its instances, and takes that instance's parameters.
 # Clock control and the register port are proven with the derivative's new
 # inputs held at 0, the value that release 3.0's store drives.
 EQUIV_UNITS := rtr_sync rtr_reset_sync rtr_clock_gate rtr_read_ctrl rtr_csa_tree.interp rtr_csa_tree.eq \
-               rtr_reader rtr_joint rtr_detector rtr_loop rtr_regport_cfg rtr_clock_ctrl rtr_regport_core
+               rtr_reader rtr_joint rtr_detector rtr_regport_cfg rtr_clock_ctrl rtr_regport_core
 
 #                          instance                             parameters                  clocks
 unit.rtr_sync            := rtr_regport_core/u_req_sync         WIDTH=1                     clk
@@ -44,7 +46,6 @@ unit.rtr_csa_tree.eq     := rtr_reader/g_eq_tree[0].u_tree      WIDTH=20,ROWS=60
 unit.rtr_reader          := recanati_tr/u_read_a                EQ_TAPS=12                  clk
 unit.rtr_joint           := recanati_tr/u_joint                 -                           clk
 unit.rtr_detector        := recanati_tr/u_detector              -                           clk
-unit.rtr_loop            := recanati_tr/u_loop                  -                           clk
 unit.rtr_regport_cfg     := recanati_tr/u_regport               -                           clk
 unit.rtr_clock_ctrl      := recanati_tr/u_clocks                -                           clk_core,clk_cfg
 unit.rtr_regport_core    := recanati_tr/u_regcore               -                           clk
@@ -52,8 +53,8 @@ unit.rtr_regport_core    := recanati_tr/u_regcore               -               
 held.rtr_clock_ctrl      := store_drain
 held.rtr_regport_core    := store_full
 
-# Modules that the derivative adds or changes
-EQUIV_UNITS_CHANGED := rtr_store rtr_sram128 recanati_tr
+# Modules that the derivative adds or changes, and the loop
+EQUIV_UNITS_CHANGED := rtr_store rtr_sram128 recanati_tr rtr_loop
 
 unit_field = $(subst $(comma), ,$(filter-out -,$(word $(2),$(unit.$(1)))))
 

@@ -46,6 +46,7 @@ POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell sha256sum $(POW
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case xcheck_routed xcheck_routed_case
 .PHONY: scan_shift scan_case power power_reports power_grt power_timed store_bench
+.PHONY: acquire_bench acquire_taps6 acquisition_survey
 
 verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
 
@@ -89,6 +90,37 @@ xcheck_routed_case: $(FINAL_DEF)
 # the bench for coverage and mutants.
 store_bench:
 	scripts/run_bench.sh --design $(GRADE_DESIGN) --top recanati_tr_store_tb
+
+# ------------------------------------------------------------------------------
+# Acquisition bench on the RTL
+# ------------------------------------------------------------------------------
+# Start phases across one symbol in both reader modes and LOCK_CTRL lowered in
+# mid-read, at the grade's period. Sign-off counts the bench for coverage and
+# mutants only, so these runs judge it.
+ACQUIRE_TOP   := recanati_tr_acquire_tb
+ACQUIRE_TAPS6 := $(VERIFY)/acquire_taps6
+
+acquire_bench:
+	scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP)
+
+# The same runs with six equalizer taps, on a copy whose top and model take
+# six as their default, because the benches leave parameters alone.
+acquire_taps6:
+	rm -rf $(ACQUIRE_TAPS6) && mkdir -p $(ACQUIRE_TAPS6)
+	cp -r rtl model tb scripts signoff $(DESIGN_STEM)*.json $(ACQUIRE_TAPS6)/
+	sed -i 's/^  parameter int EQ_TAPS = 12$$/  parameter int EQ_TAPS = 6/' $(ACQUIRE_TAPS6)/rtl/recanati_tr.sv
+	sed -i 's/^  parameter int EQ_TAPS    = 12,$$/  parameter int EQ_TAPS    = 6,/' $(ACQUIRE_TAPS6)/model/rtr_model.sv
+	grep -q '^  parameter int EQ_TAPS = 6$$' $(ACQUIRE_TAPS6)/rtl/recanati_tr.sv
+	grep -q '^  parameter int EQ_TAPS    = 6,$$' $(ACQUIRE_TAPS6)/model/rtr_model.sv
+	cd $(ACQUIRE_TAPS6) && scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP)
+
+# Acquisition times over 101 start phases and twelve noise seeds in each
+# mode, the figures of the specification's acquisition table.
+acquisition_survey:
+	scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP) window_lowered
+	python3 scripts/acquisition_survey.py --bench build/bench/verilator/$(basename $(GRADE_DESIGN))/$(ACQUIRE_TOP)/obj/bench \
+	  --period $$(python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])') \
+	  --out $(VERIFY)/acquisition_survey.txt
 
 # ------------------------------------------------------------------------------
 # Scan shift

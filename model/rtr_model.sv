@@ -289,6 +289,16 @@ module rtr_model #(
   int          nco_phi;
   logic        nco_one;
 
+  // acquisition step
+  localparam int STEP_WINDOWS = 2;
+  localparam int STEP_LIMIT   = 8;
+  localparam int HALF_SAMPLE  = 1 << 19;
+  bit          window_high;
+  bit          acquired;
+  int          high_windows;
+  int          steps_taken;
+  bit          step_due;
+
   // control registers
   logic [12:0] loop_ctrl;
   logic [3:0]  lock_ctrl;
@@ -464,6 +474,7 @@ module rtr_model #(
     bit          overrun;
     bit          clamped;
     bit          window_end;
+    bit          high_window_end;
     bit          window_drop;
     bit          loss;
     int          lock_sum;
@@ -743,7 +754,8 @@ module rtr_model #(
 
       lock_sum   = lock_acc + se[EXTRA];
       if (lock_sum > 65535) lock_sum = 65535;
-      window_end = (lock_count + 1 == (1 << lock_ctrl));
+      // a window that a lowered w has passed ends at once
+      window_end = (lock_count + 1 >= (1 << lock_ctrl));
       if (window_end) begin
         if (lock_sum < int'(lock_thr[15:0])) lock_next = 1;
         else if (lock_sum > int'(lock_thr[31:16])) lock_next = 0;
@@ -755,6 +767,33 @@ module rtr_model #(
       end
     end else begin
       pterm <= 0;
+    end
+
+    // ---- acquisition step ------------------------------------------------
+
+    // At every second window end above thr_off before the read's first
+    // lock, up to eight times, the next Pterm is a half-sample step toward
+    // the centre.
+    if (step_due && !read_start) begin
+      pterm <= (nco_w == -1) ? -HALF_SAMPLE : HALF_SAMPLE;
+    end
+    high_window_end = window_high && !lock && !acquired;
+    if (read_start) begin
+      window_high      <= 0;
+      acquired         <= 0;
+      high_windows     <= 0;
+      steps_taken      <= 0;
+      step_due         <= 0;
+    end else begin
+      window_high      <= window_end && lock_sum > int'(lock_thr[31:16]);
+      acquired         <= acquired || lock;
+      step_due         <= high_window_end && high_windows == STEP_WINDOWS - 1 && steps_taken < STEP_LIMIT;
+      if (high_window_end) begin
+        high_windows     <= (high_windows == STEP_WINDOWS - 1) ? 0 : high_windows + 1;
+        if (high_windows == STEP_WINDOWS - 1 && steps_taken < STEP_LIMIT) begin
+          steps_taken      <= steps_taken + 1;
+        end
+      end
     end
 
     if (overrun) lock_next = 0;
@@ -999,6 +1038,11 @@ module rtr_model #(
       lock             <= 0;
       lock_count       <= 0;
       lock_acc         <= 0;
+      window_high      <= 0;
+      acquired         <= 0;
+      high_windows     <= 0;
+      steps_taken      <= 0;
+      step_due         <= 0;
       nco_w            <= 0;
       nco_phi          <= 0;
       nco_one          <= 0;

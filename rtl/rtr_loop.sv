@@ -153,7 +153,9 @@ module rtr_loop (
   logic signed [24:0] integ_sum;
   logic signed [23:0] integ_next;
   logic signed [23:0] integ_prior;
-  logic signed [19:0] pterm_q;
+  logic signed [20:0] half_step;
+  logic signed [20:0] pterm_q;
+  logic               step_due_q;
 
   assign error_scaled = {te_j, 8'h00};
   assign integ_step   = error_scaled >>> ki;
@@ -177,11 +179,19 @@ module rtr_loop (
     end
   end
 
+  // The acquisition step takes the place of one proportional term, so the
+  // NCO update keeps its single subtraction of Pterm.
+  assign half_step = nco_w_a[1] ? -21'sd524288 : 21'sd524288;
+
   always_ff @(posedge clk) begin
-    if (rst || !te_valid) begin
-      pterm_q <= 20'sd0;
+    if (rst) begin
+      pterm_q <= 21'sd0;
+    end else if (step_due_q && !start) begin
+      pterm_q <= half_step;
+    end else if (!te_valid) begin
+      pterm_q <= 21'sd0;
     end else begin
-      pterm_q <= error_scaled >>> kp;
+      pterm_q <= 21'(error_scaled >>> kp);
     end
   end
 
@@ -327,11 +337,15 @@ module rtr_loop (
   logic        [15:0] error_window;
   logic        [16:0] window_length;
   logic               window_end;
+  logic               window_high;
 
   assign error_total   = 17'(error_sum_q) + 17'(se);
   assign error_window  = error_total[16] ? 16'hffff : error_total[15:0];
   assign window_length = 17'd1 << lock_w;
-  assign window_end    = te_valid && (17'(window_count_q) + 17'd1 == window_length);
+  // A window that a lowered w has already passed ends at the next valid
+  // cycle, instead of running on until the count wraps.
+  assign window_end    = te_valid && (17'(window_count_q) + 17'd1 >= window_length);
+  assign window_high   = window_end && error_window > thr_off;
 
   always_ff @(posedge clk_lock) begin
     if (rst || start || window_end) begin
@@ -348,8 +362,43 @@ module rtr_loop (
       lock <= 1'b0;
     end else if (window_end && error_window < thr_on) begin
       lock <= 1'b1;
-    end else if (window_end && error_window > thr_off) begin
+    end else if (window_high) begin
       lock <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Acquisition step
+  // ------------------------------------------------------------------------
+
+  logic       window_high_q;
+  logic       acquired_q;
+  logic       high_window_q;
+  logic [3:0] step_count_q;
+  logic       high_end;
+  logic       step_end;
+
+  // Every second window end above thr_off before the read's first lock
+  // steps the NCO, eight times at most, so that a read that cannot lock
+  // keeps a steady loop after them. The count reads the lock register one
+  // edge after the window end, so that the lock compare drives one more
+  // flop only.
+  assign high_end = window_high_q & ~lock & ~acquired_q;
+  assign step_end = high_end & high_window_q & ~step_count_q[3];
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      window_high_q <= 1'b0;
+      acquired_q    <= 1'b0;
+      high_window_q <= 1'b0;
+      step_count_q  <= 4'd0;
+      step_due_q    <= 1'b0;
+    end else begin
+      window_high_q <= window_high;
+      acquired_q    <= acquired_q | lock;
+      high_window_q <= high_window_q ^ high_end;
+      step_count_q  <= step_count_q + 4'(step_end);
+      step_due_q    <= step_end;
     end
   end
 

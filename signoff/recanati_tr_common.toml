@@ -74,6 +74,16 @@ files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_mode_tb
 plusargs = ["+test=single_hold", "+test=mode_hold", "+test=close_single", "+test=close_dual", "+test=tap_range"]
 
 # --------------------------------------------------------------------------
+# Acquisition and lock window cases
+# --------------------------------------------------------------------------
+# Reads from start phases across one symbol in both reader modes, and
+# LOCK_CTRL lowered mid-read. Sign-off runs it for coverage and mutants only.
+[[extra_bench]]
+top = "recanati_tr_acquire_tb"
+files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_acquire_tb.sv"]
+plusargs = ["+test=phase_single", "+test=phase_dual", "+test=window_lowered", "+test=loss_lowered"]
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 # The full-load window of the workload run, after the fill time.
