@@ -503,3 +503,55 @@ R37   The plan's hours needed draws in parallel     medium    Threads a draw and
                                                                                                              the windows checked
                                                                                                              against the model
 ====  ============================================  ========  =============================================  ==========================
+
+
+11 Review of the release 3.2 loop change
+========================================
+
+Release 3.2 also changes the loop and lock detector of both layouts. A read
+that starts about half a sample from the symbol instants settled at the
+second zero of the decision-directed timing error and never locked, and a
+LOCK_CTRL write that lowered w below the count of the window in progress
+stopped the lock detector until the count wrapped. The change (Recanati-TR
+specification, sections 6.3 and 7) was reviewed against the requirements
+and the specification, and the findings are listed in the following table
+with the two defects that it mends.
+
+====  ============================================  ========  =============================================  ==========================
+ID    Failing case                                  Severity  Fix                                            Covered by
+====  ============================================  ========  =============================================  ==========================
+R38   Reads at abs(tau) of 0.35 to 0.5 sample       high      Before the first lock, every second window     acquisition bench
+      settled at the second zero of the timing                end above thr_off steps the NCO by half a      phase_single and
+      error, never locked and decided a third of              sample toward the centre, at most eight        phase_dual, which fail on
+      their symbols wrongly.                                  times a read.                                  release 3.1's RTL;
+                                                                                                             ``make acquisition_survey``
+R39   LOCK_CTRL lowered below the count of the      high      A window ends when cnt + 1 >= 2^w.             acquisition bench
+      window in progress stopped lock and loss                                                               window_lowered and
+      detection for up to 65,536 valid cycles.                                                               loss_lowered
+R40   The step reached Pterm through a pending      high      Pterm takes the step at the edge that decides  acquisition bench
+      register, so its path from the ADC input                it, from registers only, so the path is 13     step_latency, which fails
+      register to the interpolators was 14 cycles             cycles plus the look-back.                     on a copy with the
+      plus a look-back of 3, against the limit of                                                            pending register
+      16.
+R41   With windows of a few cycles the window ends  medium    Window ends of the 15 edges after a step are   acquisition bench
+      just after a step still held symbols from               not counted. The step needs w >= 2; with w =   phase_short (w = 2),
+      before it, so the next step undid the first             0 or 1 a single window can raise lock at the   which fails on a copy
+      and all eight were spent (w = 2, tau =                  second zero, as the specification states.      that counts them
+      -0.40).
+R42   The acquisition time was stated as a bound    medium    The specification gives the measured table     ``make
+      from twelve noise seeds; at seeds 34 and 59             over seeds 1 to 60 with its channel, taps and  acquisition_survey``
+      dual-reader reads near tau = 0.43 locked                generator, as a measurement, and counts the
+      after 3,000 cycles.                                     three reads past 3,000 cycles.
+R43   The position bound after a step and the       low       The direction is taken from W of the cycle     the reference model's
+      range of f were misstated (-2^15 is                     that the loading edge ends; after a step raw2  assertion that W stays in
+      reachable, and the NCO update at the loading            lies within 2^20 + 2^17 of 0, so W stays in    -1..1, in every bench run
+      edge can take W across 0).                              -1..1 and no overrun follows.
+R44   The state H was described as lasting to the   low       H is 1 only in the cycle after a counted       acquisition bench, every
+      next window end, a read with thr_on = 0 was             window end; a read takes at most eight steps,  port compared with the
+      said to take eight steps, and the interface             which the interface names.                     reference model
+      left out the limit.
+R45   A read after a gap of fewer than 8 cycles     low       The interface specification, section 2.1,      not covered by a run; a
+      judges windows that hold pairs of the                   states it, with the last edge at which such a  formatter fault, not a
+      previous read, which can raise lock and so              step can move the NCO.                         mode of operation
+      stop its steps, or count toward a step.
+====  ============================================  ========  =============================================  ==========================

@@ -139,7 +139,11 @@ are then counted, with their error sums, in the first lock window of the
 second read. The proportional term of the last 8 - g pairs moves the NCO of
 the second read at the edges that end c1 to c(8 - g). The integrator takes
 every pair of the first read, as with any gap, since a read start does not
-reset it.
+reset it. The read start also clears the acquisition step's state, but a
+window of the second read that holds those pairs is judged as any other.
+With windows of a few cycles such a window can raise lock, which ends the
+steps of the second read, or count toward a step, which then moves the NCO
+as late as the edge that ends c(9 - g).
 
 With a gap of 8 cycles or more nothing of the first read reaches the second,
 and the two reads behave as with the gap of 12 cycles. After a short gap
@@ -239,9 +243,10 @@ window in progress, that window ends at its next cycle with a valid symbol (Reca
 specification, section 7), and the following windows have the new length.
 
 Before the first lock of a read, the NCO position takes a step of half a
-sample toward 0 after every second window whose error sum is above thr_off
-(Recanati-TR specification, section 6.3). PHASE and STATUS bits 3:2 show the
-position after the step. No register bit shows the step itself.
+sample toward 0 after every second window whose error sum is above thr_off,
+at most eight times a read (Recanati-TR specification, section 6.3). PHASE
+and STATUS bits 3:2 show the position after the step. No register bit shows
+the step itself. The step needs windows of at least 4 valid cycles (w >= 2).
 
 3.3 Lock loss
 -------------

@@ -111,7 +111,9 @@ cycles from a sample's cycle in the ADC input register to the first cycle in
 which the interpolator vector registers hold partial products made with a
 coefficient set that depends on it. It is 12 cycles plus the window's
 look-back (section 4.3), at most 3 cycles, so the worst case is 15 against
-the limit of 16.
+the limit of 16. The acquisition step (section 6.3) reaches the NCO one
+cycle later than Pterm, because it reads the lock register after the window
+end, so its path is 13 cycles plus the look-back, at most 16.
 
 3.2 Read cycles
 ---------------
@@ -215,8 +217,8 @@ stage 9::
                    W = floor(raw1 / 2^20), phi = raw1 mod 2^20, one = 1
     w2 = 2      :  W = 1, phi = 2^20 - 1, one = 0, overrun
 
-Since abs(f) < 2^15 and abs(Pterm) <= 2^19, raw1 lies between -2^20 and
-2^15, so W is then -1 or 0.
+Since -2^15 <= f < 2^15 and abs(Pterm) <= 2^19, raw1 lies between -2^20
+and 2^15, so W is then -1 or 0.
 
 The NCO state is held in two copies, one for each reader's window position,
 loaded with the same value at the same edges. Reader B's copy is gated with
@@ -353,63 +355,72 @@ away, where the decisions are often wrong and the window sums of the lock
 detector stay high. From release 3.2 the loop leaves that point by a step of
 the NCO position by half a sample toward the centre of the window range.
 
-The step is taken only in a read that has not yet locked. Four registers
-hold its state: H (the last window end was above thr_off), A (lock has been
-1 in this read), C (one high window counted) and N (steps taken, 4 bits). A
-core reset clears them and a pending step, and so does a read start at the
-edge that ends c0. At every other edge::
+The step is taken only in a read that has not yet locked. Its state is held
+in five registers: H, which is 1 in the cycle after a counted window end
+whose sum s is above thr_off (section 7), A (lock has been 1 in this read),
+C (one such window counted), N (steps taken, 4 bits) and R (edges left in
+which window ends are not counted, 4 bits). A core reset clears them, and
+so does a read start at the edge that ends c0. At every other edge::
 
     high = H and not lock and not A
     step = C and high and N < 8
-    H    = window end and s > thr_off           (section 7)
+    H    = window end and s > thr_off and R = 0
     A    = A or lock
     C    = C xor high
     N    = N + step
+    R    = 15 if step, else R - 1 if R > 0, else 0
 
-When step is 1 at an edge, Pterm takes at the next edge, unless that edge
-ends a read start cycle, the value::
+At an edge at which step is 1, and which does not end c0, Pterm takes the
+value::
 
     Pterm = -2^19  if W = -1
     Pterm = +2^19  otherwise
 
-in place of the loop filter's, so the NCO update at the following edge moves
-the position by half a sample toward 0. Every second window end above
-thr_off before the first lock of a read therefore moves the NCO, and none
-after it, so a loss of lock later in the read is not answered by a step.
-With thr_off = 65535 no window is above it and no step is taken. A read that
-cannot lock (thr_on = 0, for example) takes eight steps and then keeps a
-steady loop. At the reset settings no read of the measurement below needed
-more than four.
+in place of the loop filter's, with W the register value of the cycle that
+the edge ends. The NCO update at the next edge then moves the position by
+half a sample. Since the NCO moves once more at the edge that loads the
+step, the step can move the position away from 0 when that update takes W
+across 0. After a step raw2 lies between -2^20 - 2^17 and 2^20 + 2^17, so
+the step never causes an overrun, a wrap (w2 = -2, possible only with kp =
+0) is taken as in section 4.3, and W stays in -1..1.
 
-The step cannot move the position out of the window range. After a step
-from W = -1 the position is below 2^20 (w2 at most 1), and after a step
-from W >= 0 it is at least -2^19 - 2^17 - 2^16, where a wrap (w2 = -2)
-keeps W at -1 or 0 (section 4.3).
+Every second counted window end above thr_off before the first lock of a
+read therefore moves the NCO, and none after it, so a loss of lock later in
+the read is not answered by a step. The window ends of the 15 edges after a
+step hold symbols from before it and are not counted. A read takes at most
+eight steps and then keeps a steady loop, for example one that cannot lock
+because thr_on = 0. With thr_off = 65535 no window is above it and no step
+is taken. The step needs windows of at least 4 valid cycles (w >= 2) with
+thresholds that separate lock from the second zero. With w = 0 or 1 a
+single window can fall below thr_on at the second zero, lock then rises
+there, and no step follows.
 
 At the reset settings of the loop and lock registers a read that starts at
 the second zero has two windows of 64 valid cycles above thr_off, and the
-step follows 3 cycles after the second. The acquisition time, from c0 to
-the first cycle with lock = 1, was measured (``make acquisition_survey``) on
-the channel of the Recanati-TR verification notes, section 10 (target
-1+2D+D^2, raised-cosine pulse with roll-off 0.5, 6 ADC codes per target
-unit, Gaussian noise of 0.3 code, symbol rate equal to the sample rate),
-with single-reader taps g_A[0] = 43 and dual-reader taps g_A[0] = g_B[0] =
-21, at 101 start phases across one symbol in each mode and with twelve noise
-sequences. The results are given in the following table, in cycles.
+NCO moves at the second edge after the second window end. The acquisition
+time, from c0 to the first cycle with lock = 1, was measured (``make
+acquisition_survey``) with the acquisition bench on the channel of the
+Recanati-TR verification notes, section 10 (target 1+2D+D^2, raised-cosine
+pulse with roll-off 0.5, 6 ADC codes per target unit, Gaussian noise of 0.3
+code, symbol rate equal to the sample rate), with single-reader taps g_A[0]
+= 43 and dual-reader taps g_A[0] = g_B[0] = 21, at 101 start phases across
+one symbol in each mode, with the bench's noise generator at seeds 1 to 60.
+The results are given in the following table, in cycles.
 
 ====================  ======  ======  ======  ===============  =======
 Mode                  Reads   Mean    Median  99th percentile  Longest
 ====================  ======  ======  ======  ===============  =======
-single reader         1,212   203     154     474              858
-dual reader           1,212   248     154     986              2,778
+single reader         6,060   202     154     474              794
+dual reader           6,060   249     154     1,050            3,482
 ====================  ======  ======  ======  ===============  =======
 
-The longest acquisition time at the reset settings is therefore 2,778
-cycles. Every read locked, and every decision after lock was right. The
-dual-reader reads that take longest start near half a sample from the
-symbol instants. The step brings them to the right phase within about 300
-cycles, and lock then waits for a window below thr_on, because the taps of
-this set give a window sum close to thr_on at that phase.
+Every read locked, and every decision after lock was right. The figures are
+a measurement on this channel and these seeds, not a bound for every noise
+sequence. The dual-reader reads that take longest start near half a sample
+from the symbol instants. The step brings them to the right phase within
+about 300 cycles, and lock then waits for a window below thr_on, because
+the taps of this set give a window sum close to thr_on at that phase. Three
+of the 6,060 dual-reader reads locked after 3,000 cycles.
 
 7 Lock detector
 ===============

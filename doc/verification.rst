@@ -785,25 +785,30 @@ assertions and the four-state check alone.
 The acquisition bench (``recanati_tr_acquire_tb``) checks the acquisition
 step and the window end of the Recanati-TR specification, sections 6.3 and
 7, which the locked benches do not reach. It is built as the reader mode
-bench is, compares every port with the reference model in every cycle, and
-is an extra bench of every sign-off configuration. Its channel is the
-target 1+2D+D^2 with no post-cursor term, shaped by a raised-cosine pulse
-of roll-off 0.5, at 6 ADC codes per target unit (levels 0, +-12 and +-24
-before the interpolator), with Gaussian noise of 0.3 code and the symbol
-rate equal to the sample rate. Symbol k lies at time k + tau in samples,
-the same for both readers. The single-reader set has g_A[0] = 43 and the
-dual-reader set g_A[0] = g_B[0] = 21, every other tap and prior 0, and the
-loop and lock registers keep their reset values. Its runs are given in the
-following table.
+bench is, compares every port but ``scan_out`` with the reference model in
+every cycle, and is an extra bench of every sign-off configuration. Its
+channel is the target 1+2D+D^2 with no post-cursor term, shaped by a
+raised-cosine pulse of roll-off 0.5, at 6 ADC codes per target unit (levels
+0, +-12 and +-24 before the interpolator), with Gaussian noise of 0.3 code
+and the symbol rate equal to the sample rate. Symbol k lies at time k + tau
+in samples, the same for both readers. The single-reader set has g_A[0] =
+43 and the dual-reader set g_A[0] = g_B[0] = 21, every other tap and prior
+0. The noise comes from the readback package's generator at seed 1 (the
+``+seed`` argument). Its runs are given in the following table.
 
 ==============  ===================================================================
 Run             Cases
 ==============  ===================================================================
-phase_single    21 reads of 6,000 cycles in single-reader mode, tau from -0.5 to
-                +0.5 in steps of 0.05. Each must lock within 3,000 cycles of c0,
-                decide every symbol of its second half right, and end with the
-                NCO position within 0.1 sample of -tau modulo 1.
+phase_single    21 reads of 6,000 cycles in single-reader mode at the reset
+                settings, tau from -0.5 to +0.5 in steps of 0.05. Each must lock
+                within 3,000 cycles of c0, decide every symbol of its second
+                half right, and end with the NCO position within 0.1 sample of
+                -tau modulo 1.
 phase_dual      the same in dual-reader mode
+phase_short     the same as phase_single with windows of 4 valid cycles (w = 2)
+                and the reset thresholds scaled to them (thr_on = 24, thr_off =
+                48), where window ends soon after a step still hold symbols
+                from before it
 window_lowered  LOCK_CTRL = 15, thr_on = 1, thr_off = 65535, all-zero samples;
                 LOCK_CTRL = 3 written in read cycle 300. Lock must rise within
                 40 cycles of the cycle in which the write takes effect.
@@ -811,21 +816,34 @@ loss_lowered    lock on zero samples, then LOCK_CTRL = 15, then samples of 1
                 that give window sums above thr_off = 64, then LOCK_CTRL = 3
                 written after 8 counted cycles. Lock must fall within 40 cycles
                 of the write, and lock_lost and LOCK_LOSS must record one loss.
+step_latency    windows of one valid cycle on zero samples. One nonzero pair
+                moves the NCO through Pterm, and in a second read two pairs
+                whose windows are above thr_off = 5 move it by a step. The step
+                path must be exactly one cycle longer than the Pterm path.
 ==============  ===================================================================
 
-``make acquire_bench`` runs the bench at each grade's period, and ``make
-acquire_taps6`` runs it on a copy whose top and model have EQ_TAPS = 6;
-both are own checks of every sign-off configuration. Release 3.1's RTL and
-model fail all four runs on both layouts and at EQ_TAPS 12 and 6. In the
-sweeps 7 of 21 single-reader and 6 of 21 dual-reader start phases never
-lock, at abs(tau) of 0.40 to 0.50 and at tau = -0.35 in single-reader mode,
-and their positions end about half a sample from -tau (+0.084 for tau =
-+0.45). In window_lowered lock does not rise within 2,000 cycles of the
-write, and in loss_lowered lock is still 1 2,000 cycles after it. The
-acquisition step and the window end rule pass every run on both layouts at
-both grades and at EQ_TAPS 6.
+``make acquire_bench`` runs the bench at each grade's period, ``make
+acquire_taps6`` runs it on a copy whose top and model have EQ_TAPS = 6, and
+``make netlist_benches`` runs it on the routed netlist of each layout at
+each grade's period. All three are own checks of every sign-off
+configuration. The bench does not compare ``scan_out``, which follows the
+last register of a scan chain in the netlist and is not defined in
+functional mode.
 
-``make acquisition_survey`` runs both sweeps at 101 start phases with
-twelve noise sequences and gives the acquisition table of the
-specification, section 6.3. It fails when a read does not lock or decides
-a symbol wrongly.
+Release 3.1's RTL and model fail all six runs, on both layouts and at
+EQ_TAPS 12 and 6. In the sweeps at the reset settings 7 of 21
+single-reader and 6 of 21 dual-reader start phases never lock, at abs(tau)
+of 0.40 to 0.50 and at tau = -0.35 in single-reader mode, and their
+positions end about half a sample from -tau (+0.084 for tau = +0.45). In
+window_lowered lock does not rise within 2,000 cycles of the write, and in
+loss_lowered lock is still 1 2,000 cycles after it. phase_short also fails
+on a copy whose window ends just after a step are counted, and step_latency
+on a copy whose step reaches Pterm one edge later (run r26, section 2). The
+release 3.2 RTL and model pass every run on both layouts at both grades and
+at EQ_TAPS 6.
+
+``make acquisition_survey`` runs both sweeps at 101 start phases with seeds
+1 to 60 and gives the acquisition table of the specification, section 6.3.
+It fails when a read does not lock, decides a symbol wrongly or ends away
+from -tau, and counts reads that lock after the bench's 3,000 cycles apart.
+On release 3.1's RTL it fails with reads that never lock.

@@ -25,12 +25,12 @@
 #   drc_recheck_all  every covering seed of the table drawn again
 #   drc_model        the windows that the model of the draws expects
 #   drc_check_case   the check and the campaign seen failing on bad inputs
-DRC_RUN_base        := r22
-DRC_RUN_sram128     := r25
+DRC_RUN_base        := r26
+DRC_RUN_sram128     := r26_sram128
 DRC_RUN             := $(DRC_RUN_$(VARIANT))
 DRC_TABLE           := runs/drc_windows_$(DRC_RUN).txt
-DRC_EXPECT_base     := runs/r22_release_3_0.digest
-DRC_EXPECT_sram128  := runs/r25_release_3_2_sram128.digest
+DRC_EXPECT_base     := runs/r26_release_3_2.digest
+DRC_EXPECT_sram128  := runs/r26_release_3_2_sram128.digest
 DRC_EXPECT          := $(DRC_EXPECT_$(VARIANT))
 # The 90th percentile of the draws needed to cover every window, from the
 # windows' wire weights of each layout (run r24's model).
@@ -175,10 +175,10 @@ route_drc_case: $(FINAL_DEF)
 # ------------------------------------------------------------------------------
 # Extra benches on the routed netlist
 # ------------------------------------------------------------------------------
-# The gating, reader mode and store benches, every run of each, on the
-# layout's routed netlist at the grade's period. Sign-off runs these benches
-# on the RTL only.
-NETLIST_BENCHES     := recanati_tr_gating_tb recanati_tr_mode_tb recanati_tr_store_tb
+# The gating, reader mode, store and acquisition benches, every run of each,
+# on the layout's routed netlist at the grade's period. Sign-off runs these
+# benches on the RTL only.
+NETLIST_BENCHES     := recanati_tr_gating_tb recanati_tr_mode_tb recanati_tr_store_tb recanati_tr_acquire_tb
 NETLIST_BENCH_DIR    = $(VERIFY)/netlist_benches
 NETLIST_BENCH_CASE  := tests/cases/netlist_gate_open
 

@@ -114,11 +114,12 @@ acquire_taps6:
 	grep -q '^  parameter int EQ_TAPS    = 6,$$' $(ACQUIRE_TAPS6)/model/rtr_model.sv
 	cd $(ACQUIRE_TAPS6) && scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP)
 
-# Acquisition times over 101 start phases and twelve noise seeds in each
-# mode, the figures of the specification's acquisition table.
+# Acquisition times over 101 start phases and 60 noise seeds in each mode,
+# the figures of the specification's acquisition table.
 acquisition_survey:
 	scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP) window_lowered
 	python3 scripts/acquisition_survey.py --bench build/bench/verilator/$(basename $(GRADE_DESIGN))/$(ACQUIRE_TOP)/obj/bench \
+	  --seeds 60 --jobs $(THREADS) \
 	  --period $$(python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])') \
 	  --out $(VERIFY)/acquisition_survey.txt
 

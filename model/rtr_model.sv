@@ -292,12 +292,13 @@ module rtr_model #(
   // acquisition step
   localparam int STEP_WINDOWS = 2;
   localparam int STEP_LIMIT   = 8;
+  localparam int HOLDOFF      = 15;
   localparam int HALF_SAMPLE  = 1 << 19;
   bit          window_high;
   bit          acquired;
   int          high_windows;
   int          steps_taken;
-  bit          step_due;
+  int          holdoff;
 
   // control registers
   logic [12:0] loop_ctrl;
@@ -475,6 +476,7 @@ module rtr_model #(
     bit          clamped;
     bit          window_end;
     bit          high_window_end;
+    bit          half_step;
     bit          window_drop;
     bit          loss;
     int          lock_sum;
@@ -772,27 +774,31 @@ module rtr_model #(
     // ---- acquisition step ------------------------------------------------
 
     // At every second window end above thr_off before the read's first
-    // lock, up to eight times, the next Pterm is a half-sample step toward
-    // the centre.
-    if (step_due && !read_start) begin
+    // lock, up to eight times, Pterm takes a half-sample step toward the
+    // centre at the next edge. Window ends of the 15 edges after it are not
+    // counted.
+    high_window_end = window_high && !lock && !acquired;
+    half_step       = high_window_end && high_windows == STEP_WINDOWS - 1 && steps_taken < STEP_LIMIT;
+    if (half_step && !read_start) begin
       pterm <= (nco_w == -1) ? -HALF_SAMPLE : HALF_SAMPLE;
     end
-    high_window_end = window_high && !lock && !acquired;
     if (read_start) begin
       window_high      <= 0;
       acquired         <= 0;
       high_windows     <= 0;
       steps_taken      <= 0;
-      step_due         <= 0;
+      holdoff          <= 0;
     end else begin
-      window_high      <= window_end && lock_sum > int'(lock_thr[31:16]);
+      window_high      <= window_end && lock_sum > int'(lock_thr[31:16]) && holdoff == 0;
       acquired         <= acquired || lock;
-      step_due         <= high_window_end && high_windows == STEP_WINDOWS - 1 && steps_taken < STEP_LIMIT;
       if (high_window_end) begin
         high_windows     <= (high_windows == STEP_WINDOWS - 1) ? 0 : high_windows + 1;
-        if (high_windows == STEP_WINDOWS - 1 && steps_taken < STEP_LIMIT) begin
-          steps_taken      <= steps_taken + 1;
-        end
+      end
+      if (half_step) begin
+        steps_taken      <= steps_taken + 1;
+        holdoff          <= HOLDOFF;
+      end else if (holdoff > 0) begin
+        holdoff          <= holdoff - 1;
       end
     end
 
@@ -1042,7 +1048,7 @@ module rtr_model #(
       acquired         <= 0;
       high_windows     <= 0;
       steps_taken      <= 0;
-      step_due         <= 0;
+      holdoff          <= 0;
       nco_w            <= 0;
       nco_phi          <= 0;
       nco_one          <= 0;

@@ -155,7 +155,7 @@ module rtr_loop (
   logic signed [23:0] integ_prior;
   logic signed [20:0] half_step;
   logic signed [20:0] pterm_q;
-  logic               step_due_q;
+  logic               step_now;
 
   assign error_scaled = {te_j, 8'h00};
   assign integ_step   = error_scaled >>> ki;
@@ -186,7 +186,7 @@ module rtr_loop (
   always_ff @(posedge clk) begin
     if (rst) begin
       pterm_q <= 21'sd0;
-    end else if (step_due_q && !start) begin
+    end else if (step_now && !start) begin
       pterm_q <= half_step;
     end else if (!te_valid) begin
       pterm_q <= 21'sd0;
@@ -375,16 +375,18 @@ module rtr_loop (
   logic       acquired_q;
   logic       high_window_q;
   logic [3:0] step_count_q;
+  logic [3:0] holdoff_q;
   logic       high_end;
-  logic       step_end;
 
   // Every second window end above thr_off before the read's first lock
   // steps the NCO, eight times at most, so that a read that cannot lock
-  // keeps a steady loop after them. The count reads the lock register one
-  // edge after the window end, so that the lock compare drives one more
-  // flop only.
+  // keeps a steady loop after them. The decision reads the lock register
+  // one edge after the window end, so that the lock compare drives one more
+  // flop only, and Pterm takes the step at that edge to stay within the
+  // loop latency. Window ends of the next 15 edges still hold symbols from
+  // before the step and are not counted.
   assign high_end = window_high_q & ~lock & ~acquired_q;
-  assign step_end = high_end & high_window_q & ~step_count_q[3];
+  assign step_now = high_end & high_window_q & ~step_count_q[3];
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -392,13 +394,17 @@ module rtr_loop (
       acquired_q    <= 1'b0;
       high_window_q <= 1'b0;
       step_count_q  <= 4'd0;
-      step_due_q    <= 1'b0;
+      holdoff_q     <= 4'd0;
     end else begin
-      window_high_q <= window_high;
+      window_high_q <= window_high & (holdoff_q == 4'd0);
       acquired_q    <= acquired_q | lock;
       high_window_q <= high_window_q ^ high_end;
-      step_count_q  <= step_count_q + 4'(step_end);
-      step_due_q    <= step_end;
+      step_count_q  <= step_count_q + 4'(step_now);
+      if (step_now) begin
+        holdoff_q <= 4'd15;
+      end else if (holdoff_q != 4'd0) begin
+        holdoff_q <= holdoff_q - 4'd1;
+      end
     end
   end
 

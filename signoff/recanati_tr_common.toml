@@ -76,12 +76,14 @@ plusargs = ["+test=single_hold", "+test=mode_hold", "+test=close_single", "+test
 # --------------------------------------------------------------------------
 # Acquisition and lock window cases
 # --------------------------------------------------------------------------
-# Reads from start phases across one symbol in both reader modes, and
-# LOCK_CTRL lowered mid-read. Sign-off runs it for coverage and mutants only.
+# Reads from start phases across one symbol in both reader modes and with
+# short windows, and LOCK_CTRL lowered mid-read. Sign-off runs it for
+# coverage and mutants only.
 [[extra_bench]]
 top = "recanati_tr_acquire_tb"
 files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_acquire_tb.sv"]
-plusargs = ["+test=phase_single", "+test=phase_dual", "+test=window_lowered", "+test=loss_lowered"]
+plusargs = ["+test=phase_single", "+test=phase_dual", "+test=phase_short", "+test=window_lowered", "+test=loss_lowered",
+            "+test=step_latency"]
 
 # --------------------------------------------------------------------------
 # Power

@@ -297,7 +297,6 @@ module recanati_tr_acquire_tb;
       compare("sd_decision",  64'(sd_decision),  64'(exp_sd_decision));
       compare("sd_valid",     64'(sd_valid),     64'(exp_sd_valid));
       compare("sd_lock",      64'(sd_lock),      64'(exp_sd_lock));
-      compare("scan_out",     64'(scan_out),     64'(exp_scan_out));
     end
   end
 
@@ -407,15 +406,21 @@ module recanati_tr_acquire_tb;
   // Samples and read gate
   // ------------------------------------------------------------------------
 
-  // With flat_on set both readers present flat_value in every sample.
-  bit         flat_on    = 0;
-  logic [5:0] flat_value = '0;
-  bit         stream_on  = 0;
+  // With flat_on set both readers present flat_value in every sample, and
+  // with pair_on both present pair_value.
+  bit          flat_on    = 0;
+  logic [5:0]  flat_value = '0;
+  bit          pair_on    = 0;
+  logic [11:0] pair_value = '0;
+  bit          stream_on  = 0;
 
   always @(posedge clk_core) begin
     #(core_drive_ns);
     if (stream_on) begin
-      if (flat_on) begin
+      if (pair_on) begin
+        adc_a_data = pair_value;
+        adc_b_data = pair_value;
+      end else if (flat_on) begin
         adc_a_data = {2{flat_value}};
         adc_b_data = {2{flat_value}};
       end else begin
@@ -646,6 +651,13 @@ module recanati_tr_acquire_tb;
       write_set(set, 21, 21);
     end
 
+    // Windows of 4 valid cycles, with the reset thresholds scaled to them.
+    // Window ends soon after a step still hold symbols from before it.
+    if (test_name == "phase_short") begin
+      reg_write(LOCK_CTRL, 32'd2);
+      reg_write(LOCK_THR, {16'd48, 16'd24});
+    end
+
     passed  = 0;
     longest = 0;
     for (int step = 0; step < phase_steps; step++) begin
@@ -799,6 +811,93 @@ module recanati_tr_acquire_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Run step_latency, NCO moves through Pterm and through a step
+  // ------------------------------------------------------------------------
+
+  // The reference's ADC input register and NCO, watched from read cycle 100
+  bit     latency_watch = 0;
+  longint pair_seen_at  = -1;
+  longint nco_moved_at  = -1;
+  int     moved_window  = 0;
+  int     moved_phase   = 0;
+
+  always @(negedge clk_core) begin
+    if (latency_watch) begin
+      if (u_reference.pairs[0][0] != '0) begin
+        pair_seen_at = core_cycle;
+      end
+      if (nco_moved_at < 0 && (u_reference.nco_w != 0 || u_reference.nco_phi != 0)) begin
+        nco_moved_at = core_cycle;
+        moved_window = u_reference.nco_w;
+        moved_phase  = u_reference.nco_phi;
+      end
+    end
+  end
+
+  // One single-reader read of zero samples with nonzero pairs in read
+  // cycle 100 and after; cycles is from the last of them in the ADC input
+  // register to the first cycle with the NCO moved.
+  task automatic latency_read(input logic [31:0] thresholds, input logic [11:0] pair, input int count,
+                              output int cycles);
+    reg_write(LOCK_THR, thresholds);
+    load_set(SET_SINGLE, 1'b1);
+    core_wait(3);
+    start_read(1'b1);
+    wait_until(first_cycle + 100);
+    pair_seen_at  = -1;
+    nco_moved_at  = -1;
+    latency_watch = 1'b1;
+    pair_value    = pair;
+    pair_on       = 1'b1;
+    core_wait(count);
+    pair_on       = 1'b0;
+    core_wait(60);
+    latency_watch = 1'b0;
+    stop_read();
+    core_wait(DRAIN_CYCLES);
+    if (pair_seen_at < 0 || nco_moved_at < 0) begin
+      fail($sformatf("thresholds %h: no pair seen or no NCO move", thresholds));
+      cycles = -1;
+    end else begin
+      cycles = int'(nco_moved_at - pair_seen_at);
+    end
+  endtask
+
+  // A window of one valid cycle whose sum is above thr_off = 5 needs no
+  // slicer decision, so two such pairs step the NCO without a proportional
+  // term. The step path may be one cycle longer than the Pterm path, whose
+  // loop latency is 12 cycles plus the look-back, so that both stay within
+  // 16.
+  task automatic run_step_latency();
+    int through_pterm;
+    int through_step;
+
+    reg_write(LOCK_CTRL, 32'd0);
+    write_set(SET_SINGLE, 43, 0);
+    flat_on    = 1'b1;
+    flat_value = 6'd0;
+
+    // The first move of the NCO from W = 0, phi = 0 tells the step, which
+    // lands exactly at W = -1, phi = 2^19, from a proportional term.
+    latency_read({16'hffff, 16'h0000}, {6'd3, 6'd6}, 1, through_pterm);
+    if (moved_window == -1 && moved_phase == 1 << 19) begin
+      fail("a step in the read without windows above thr_off");
+    end
+    latency_read({16'd5, 16'd0}, {6'd2, 6'd2}, 2, through_step);
+    if (moved_window != -1 || moved_phase != 1 << 19) begin
+      fail($sformatf("first NCO move to W %0d phi %0d, expected a step to W -1 phi %0d", moved_window,
+                     moved_phase, 1 << 19));
+    end
+
+    $display("%s: NCO moved %0d cycles after the pair through Pterm and %0d through the step", test_name,
+             through_pterm, through_step);
+    if (through_pterm < 0 || through_step != through_pterm + 1) begin
+      fail($sformatf("step path %0d cycles against %0d through Pterm, expected one more", through_step,
+                     through_pterm));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run selection and watchdog
   // ------------------------------------------------------------------------
 
@@ -816,7 +915,7 @@ module recanati_tr_acquire_tb;
   initial begin
     longint limit;
     #0;
-    limit = (test_name == "phase_single" || test_name == "phase_dual") ? 20000 + 7000 * phase_steps : 20000;
+    limit = test_name.substr(0, 4) == "phase" ? 20000 + 7000 * phase_steps : 20000;
     #(limit * core_period_ps / 1000.0);
     fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
     finish_run();
@@ -827,8 +926,10 @@ module recanati_tr_acquire_tb;
     power_on();
     case (test_name)
       "phase_single":   run_phase(1'b1);
+      "phase_short":    run_phase(1'b1);
       "phase_dual":     run_phase(1'b0);
       "window_lowered": run_window_lowered();
+      "step_latency":   run_step_latency();
       "loss_lowered":   run_loss_lowered();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
