@@ -95,6 +95,7 @@ export MAX_ROUTING_LAYER  = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_post.tcl
 
 # ------------------------------------------------------------------------------
 # Finishing
