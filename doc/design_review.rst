@@ -534,10 +534,10 @@ R40   The step reached Pterm through a pending      high      Pterm takes the st
       plus a look-back of 3, against the limit of                                                            pending register
       16.
 R41   With windows of a few cycles the window ends  medium    Window ends of the 15 edges after a step are   acquisition bench
-      just after a step still held symbols from               not counted. The step needs w >= 2; with w =   phase_short (w = 2),
-      before it, so the next step undid the first             0 or 1 a single window can raise lock at the   which fails on a copy
-      and all eight were spent (w = 2, tau =                  second zero, as the specification states.      that counts them
-      -0.40).
+      just after a step still held symbols from               not counted. The step needs w >= 3; with       phase_short (w = 3),
+      before it, so the next step undid the first             shorter windows a single window can raise      which fails on a copy
+      and all eight were spent (w = 2, tau =                  lock at the second zero, as the specification  that counts them
+      -0.40).                                                 states.
 R42   The acquisition time was stated as a bound    medium    The specification gives the measured table     ``make
       from twelve noise seeds; at seeds 34 and 59             over seeds 1 to 60 with its channel, taps and  acquisition_survey``
       dual-reader reads near tau = 0.43 locked                generator, as a measurement, and counts the

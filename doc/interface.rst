@@ -246,7 +246,7 @@ Before the first lock of a read, the NCO position takes a step of half a
 sample toward 0 after every second window whose error sum is above thr_off,
 at most eight times a read (Recanati-TR specification, section 6.3). PHASE
 and STATUS bits 3:2 show the position after the step. No register bit shows
-the step itself. The step needs windows of at least 4 valid cycles (w >= 2).
+the step itself. The step needs windows of at least 8 valid cycles (w >= 3).
 
 3.3 Lock loss
 -------------

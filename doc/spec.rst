@@ -390,10 +390,11 @@ the read is not answered by a step. The window ends of the 15 edges after a
 step hold symbols from before it and are not counted. A read takes at most
 eight steps and then keeps a steady loop, for example one that cannot lock
 because thr_on = 0. With thr_off = 65535 no window is above it and no step
-is taken. The step needs windows of at least 4 valid cycles (w >= 2) with
-thresholds that separate lock from the second zero. With w = 0 or 1 a
+is taken. The step needs windows of at least 8 valid cycles (w >= 3) with
+thresholds that separate lock from the second zero. With shorter windows a
 single window can fall below thr_on at the second zero, lock then rises
-there, and no step follows.
+there, and no step follows (with w = 2 and the reset thresholds scaled to
+the window, 3 or 4 of 210 single-reader reads).
 
 At the reset settings of the loop and lock registers a read that starts at
 the second zero has two windows of 64 valid cycles above thr_off, and the

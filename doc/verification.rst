@@ -805,9 +805,9 @@ phase_single    21 reads of 6,000 cycles in single-reader mode at the reset
                 half right, and end with the NCO position within 0.1 sample of
                 -tau modulo 1.
 phase_dual      the same in dual-reader mode
-phase_short     the same as phase_single with windows of 4 valid cycles (w = 2)
-                and the reset thresholds scaled to them (thr_on = 24, thr_off =
-                48), where window ends soon after a step still hold symbols
+phase_short     the same as phase_single with windows of 8 valid cycles (w = 3)
+                and the reset thresholds scaled to them (thr_on = 48, thr_off =
+                96), where window ends soon after a step still hold symbols
                 from before it
 window_lowered  LOCK_CTRL = 15, thr_on = 1, thr_off = 65535, all-zero samples;
                 LOCK_CTRL = 3 written in read cycle 300. Lock must rise within

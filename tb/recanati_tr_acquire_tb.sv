@@ -651,11 +651,15 @@ module recanati_tr_acquire_tb;
       write_set(set, 21, 21);
     end
 
-    // Windows of 4 valid cycles, with the reset thresholds scaled to them.
-    // Window ends soon after a step still hold symbols from before it.
+    // Windows of 8 valid cycles (+short_w), with the reset thresholds
+    // scaled to them. Window ends soon after a step still hold symbols
+    // from before it.
     if (test_name == "phase_short") begin
-      reg_write(LOCK_CTRL, 32'd2);
-      reg_write(LOCK_THR, {16'd48, 16'd24});
+      int short_w;
+      short_w = 3;
+      void'($value$plusargs("short_w=%d", short_w));
+      reg_write(LOCK_CTRL, 32'(short_w));
+      reg_write(LOCK_THR, {16'(12 << short_w), 16'(6 << short_w)});
     end
 
     passed  = 0;
