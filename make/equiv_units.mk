@@ -82,19 +82,20 @@ endef
 # ------------------------------------------------------------------------------
 # Whole designs
 # ------------------------------------------------------------------------------
-# Release 3.0's configuration at the head against release 3.0's RTL, and the
-# derivative's netlist, as the layout's synthesis makes it, against its RTL
+# Each layout's netlist, as its synthesis makes it, against its RTL. The
+# eight-SRAM layout no longer equals release 3.0, whose loop release 3.2
+# changes.
 EQUIV_TOPS := recanati_tr.base recanati_tr.sram128
 
 #                           netlist        SRAM
 top.recanati_tr.base     := synth_base     fakeram_256x64
 top.recanati_tr.sram128  := synth_sram128  fakeram_256x128
 
-golden.recanati_tr.base           = $(RELEASE_30_FILES)
+golden.recanati_tr.base           = $(BASE_FILES)
 golden.recanati_tr.sram128        = $(SRAM128_FILES)
-golden_form.recanati_tr.base     := release 3.0 RTL
+golden_form.recanati_tr.base     := eight-SRAM RTL
 golden_form.recanati_tr.sram128  := derivative RTL
-candidate_form.recanati_tr.base    := head, release 3.0 list
+candidate_form.recanati_tr.base    := eight SRAMs, flat as laid out
 candidate_form.recanati_tr.sram128 := derivative, flat as laid out
 
 # top_proof JOB: the whole netlist of the job against its golden RTL

@@ -54,7 +54,7 @@ def main():
     result = "PASS" if proofs and missed == 0 else "FAIL"
 
     widths = [max(len(str(row[column])) for row in rows + [COLUMNS]) for column in range(len(COLUMNS))]
-    lines = ["Unit equivalence of release 3.1, written by make equiv_units", ""]
+    lines = ["Unit equivalence against release 3.0, written by make equiv_units", ""]
     for row in [COLUMNS] + rows:
         lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
     lines += ["", f"equiv_units: {result}, {passed} of {len(proofs)} proofs pass, {missed} rows not passed"]
