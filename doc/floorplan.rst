@@ -439,3 +439,20 @@ a change of that kind in the patched form (bound by the NOR2) and 2.31
 times in the rebuilt form (AOI22), and the control islands alone about
 1.82 and 1.54 times (AOI22). Release 3.1's factors, taken on run r23's
 layout, were about 1.69 and 1.46 times. These factors are estimates.
+
+6.8 Spare islands of run r26's layouts
+--------------------------------------
+
+The layouts of run r26, laid out again with the loop change of release
+3.2, place their islands on their own placement. The layout with eight
+SRAMs holds 16 control, 18 other and 8 channel islands (780 cells), and
+the derivative 13 control, 16 other and 8 channel islands (674 cells). The
+derivative's 19 islands within 20 um of the loop, detector and register
+port hold 51 INV, 19 BUF, 90 NAND2, 103 NOR2, 19 AOI22, 32 OAI22, 19 XOR2
+and 51 flops (``make VARIANT=sram128 spare_inventory``), about two thirds
+of run r25's. Scaled as in section 6.7 they carry about 1.61 times a
+change of the release 1.1 kind in the patched form (bound by the NOR2) and
+1.46 times in the rebuilt form (AOI22), about release 3.1's factors, and
+the control islands alone about 1.18 and 1.00 times (AOI22). These
+factors are estimates, and the trial change has not been made on these
+layouts.

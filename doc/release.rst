@@ -9,15 +9,27 @@ Recanati-TR releases
 1 Release 3.2
 =============
 
-Release 3.2 revises the derivative with four 256x128 SRAMs before its
-masks are made, and checks every DRC window of both layouts. Release 3.0's
-layout with eight 256x64 SRAMs is unchanged. Release 3.2 is not yet signed
-off: the draws of the DRC window tables go on, and the release run follows
-them (section 1.7).
+Release 3.2 mends the acquisition of the loop and the end of a lock window
+in both layouts, revises the derivative with four 256x128 SRAMs before its
+masks are made, and checks every DRC window of both layouts. The loop
+change lays out both configurations again (run r26), so release 3.0's
+layout of run r22 is replaced by run r26's layout with eight 256x64 SRAMs.
+Release 3.2 is not yet signed off: the DRC window tables of run r26's
+layouts have no draws yet, and the release run follows them (section 1.7).
 
 1.1 Change
 ----------
 
+* Acquisition step, both layouts. A read that started 0.35 to 0.5 sample
+  from the symbol instants settled at the second stable zero of the
+  decision-directed timing error and never locked. Before the first lock
+  of a read, every second window end above thr_off now steps the NCO by
+  half a sample toward the centre, at most eight times a read
+  (Recanati-TR specification, section 6.3). The step takes the place of
+  one Pterm, within the loop latency of 16 cycles.
+* Window end, both layouts. A window ends when cnt + 1 >= 2^w, so a
+  LOCK_CTRL write that lowers w during a read no longer stops the lock
+  detector until its count wraps (specification, section 7).
 * Derivative clock. Run r24's register skew at SS of 121.8 ps came from
   the write buffer's 56 control and forwarding registers, which shared the
   store root gate's output with the SRAM clock pins, and the flow moves
@@ -25,9 +37,9 @@ them (section 1.7).
   registers now have a gate of their own in the store (``u_gate_buffer``,
   the store root gate's enable terms, scan test enable), and the flow
   hangs them on four leaves trimmed to the mean register arrival. The
-  store root gate clocks the SRAMs alone (Recanati-TR specification,
-  sections 10.4 and 15.3). The top passes the access wait to the store,
-  which release 3.0's store leaves unread.
+  store root gate clocks the SRAMs alone (specification, sections 10.4 and
+  15.3). The top passes the access wait to the store, which the eight-SRAM
+  store leaves unread.
 * Derivative spares. The derivative's synthesis keeps the write decode of
   each register word as a net of its own, the metal-only comparison draws
   words that set each kept decode, and a used spare flop's clock leaf is
@@ -35,9 +47,11 @@ them (section 1.7).
   notes, section 6.6).
 * Derivative closure. The threshold recovery after global routing
   compared the timer's cell names with the database's, so no register of
-  a bus was kept, and one detector register taken to LVT cost skew
-  integrator A 16 ps. With the derivative's setting the registers of the
-  kept cones stay (run r25, section 3).
+  a bus was kept (run r25, section 3). After detailed routing the flow
+  times the derivative's endpoint groups again with each input path
+  referred to the mean clock arrival of each corner, as sign-off does, and
+  gives back hold buffer delay on a group under its floor (run r26,
+  section 4).
 * DRC windows. The draws of sign-off's DRC run several at once on a
   read-only copy of each layout, into a committed table of every window
   and the passing draw that checked it, and ``make signoff`` checks the
@@ -45,117 +59,131 @@ them (section 1.7).
   routed netlist, and each endpoint group's worst setup at 833 ps is held
   to its floor by an own check (``make group_floors``), which sign-off
   does not judge.
-* Release 3.0. Every derivative change is switched on by the derivative's
-  settings. Release 3.0's synthesized netlist is byte for byte that of
-  run r22, its layout rebuilds equal to run r22's DEF and GDS digests, and
-  the unit proofs pass 15 of 15.
+* Verification. The acquisition bench (Recanati-TR verification notes,
+  section 10) sweeps start phases in both reader modes and with short
+  windows, lowers LOCK_CTRL during reads, and measures the step's path.
+  It runs on the RTL at both grades and at EQ_TAPS 6 and on each routed
+  netlist. The unit proofs compare the derivative's units with release
+  3.0's except the store, its SRAM wrapper, the top and now the loop.
 
 1.2 Figures
 -----------
 
-The main figures of the revised derivative against release 3.1's (run
-r24) are given in the following table, from the recording runs of run r25
-on commit d95b13a with the derivative's layout of that commit. Power is
-the project's power check at TT; the other figures are sign-off's.
+The main figures of release 3.2's layouts (run r26, the recording runs on
+commit 76ad42f with the layouts of that commit) against those of release
+3.1's records (run r22's layout with eight SRAMs and run r25's revised
+derivative) are given in the following table. Power is the project's power
+check at TT; the other figures are sign-off's.
 
-==========================================  ===============  ===============  ===============
-Figure                                      Limit            Release 3.1      Release 3.2
-==========================================  ===============  ===============  ===============
-setup at SS, 833 ps / 909 ps                at least +10 ps  +17.7 / +93.7    +19.9 / +95.9
-hold at FF                                  at least +10 ps  +13.4 ps         +14.3 ps
-register skew at SS, clk_core               at most 46.9 ps  121.8 ps         40.3 ps
-SRAM clock pins against the mean, SS        ahead            ahead            37 to 61 ps ahead
-full load, TT, 833 ps / 909 ps              8.416 mW         7.826 / 7.177    7.991 / 7.328
-the same with the layout's delays, 833 ps   9.342 mW         9.003 mW         9.085 mW
-cell power in sign-off, 1.2 GHz             8.226 mW (goal)  7.661 mW         7.823 mW
-idle / full, 833 ps and 909 ps              15%              6.7%, 6.8%       6.8%, 6.9%
-single / full, 833 ps and 909 ps            62%              60.8%, 60.9%     60.3%, 60.3%
-SLVT share                                  32%              16.3%            15.7%
-static IR drop, 1.2 GHz / 1.1 GHz           3%               0.84% / 0.77%    0.65% / 0.59%
-cells synthesized / placed                  36,000           20,739 / 24,272  20,513 / 24,743
-die area                                    16,000-16,002    16,001 um2       16,001 um2
-==========================================  ===============  ===============  ===============
+==========================================  ===============  ===============  ===============  ===============  ===============
+Figure                                      Limit            Eight SRAMs,     Eight SRAMs,     Derivative,      Derivative,
+                                                             run r22          run r26          run r25          run r26
+==========================================  ===============  ===============  ===============  ===============  ===============
+setup at SS, 833 ps / 909 ps (ps)           at least +10     +17.9 / +93.9    +18.2 / +94.2    +19.9 / +95.9    +15.7 / +91.7
+hold at FF (ps)                             at least +10     +14.7            +13.3            +14.3            +11.9
+register skew at SS, clk_core (ps)          46.9 derivative  36.9             28.9             40.3             37.3
+full load, TT, 833 / 909 ps (mW)            8.416            7.827 / 7.176    7.870 / 7.217    7.991 / 7.328    8.029 / 7.362
+the same with the layout's delays, 833 ps   9.342            9.007            8.979            9.085            9.225
+cell power in sign-off, 1.2 GHz (mW)        8.226 (goal)     7.652            7.700            7.823            7.859
+idle / full, 833 and 909 ps                 15%              4.7%, 4.8%       4.7%, 4.8%       6.8%, 6.9%       5.8%, 5.9%
+single / full, 833 and 909 ps               62%              60.2%, 60.3%     60.9%, 61.0%     60.3%, 60.3%     60.7%, 60.8%
+SLVT share                                  32%              14.6%            16.1%            15.7%            15.4%
+static IR drop, 1.2 / 1.1 GHz               3%               0.66% / 0.60%    0.73% / 0.67%    0.65% / 0.59%    0.65% / 0.59%
+cells synthesized / placed                  36,000           17,672 / 20,269  17,637 / 20,081  20,513 / 24,743  20,975 / 24,639
+die area (um2)                              16,000-16,002    16,001           16,001           16,001           16,001
+==========================================  ===============  ===============  ===============  ===============  ===============
 
-Both configurations of the derivative gave SIGNOFF PASS in their
-recording runs, and every own check of each grade passed, 16 steps each.
-Every endpoint group keeps its floor at 833 ps (run r25, section 5.3),
-the ADC input registers the closest at +19.9 against +10.4 ps, and skew
-integrator A at +45.7 against +34.7 ps. Coverage and
-mutants meet the release bars, 100% of lines and branches and 27 of 30
-and 18 of 20 mutants. The pin tables generated from the abstract equal the
-committed ones.
+All four configurations gave SIGNOFF PASS in their recording runs (29
+passed each), and every own check of each grade passed, 18 steps each.
+Every endpoint group keeps its floor at 833 ps, the closest being skew
+integrator A on the eight-SRAM layout (+36.9 against +34.7 ps) and the ADC
+input registers on the derivative (+15.7 against +10.4 ps). Coverage
+reaches 100% of lines and branches. The release run on a clean checkout of
+7686cdb compared these figures again (record 24 of 24 and 25 of 25) and
+gave SIGNOFF PASS of all four configurations with 30 checks passed each;
+the main bench alone caught 28 of 30 and 18 of 20 mutants on the
+eight-SRAM layout and 26 of 30 and 18 of 20 on the derivative.
+The acquisition times are given in the Recanati-TR specification, section
+6.3, and the before-and-after tables of the change in run r26, sections 2
+to 5. The figures of run r25's derivative are in run r25, section 5.
 
 1.3 Metal-only readiness of the derivative
 ------------------------------------------
 
-The trial change of run r22, unchanged, takes 22 spares on the revised
-derivative (3 flops), joins the released STATUS write decode, and passes
-``make VARIANT=sram128 metal-check ECO=metal_trial`` at both grades:
-+153.2 ps at 833 ps from the held address to the new count, where run
-r24's decode rebuilt from spares missed by 18.7 ps, and hold at FF of
-+43.1 ps or more into the new flops. On the same placement a decode
-rebuilt from spares also met the bound (+119.1 ps, 29 spares). The
-islands within 20 um of the control logic carry about 2.50 times a change
-of the release 1.1 kind in the patched form and 2.31 times in the rebuilt
-form, against 1.69 and 1.46 in release 3.1 (estimates; Recanati-TR
-floorplan notes, sections 6.6 and 6.7).
+On run r25's derivative the trial change of run r22, unchanged, took 22
+spares (3 flops), joined the released STATUS write decode, and passed
+``make VARIANT=sram128 metal-check ECO=metal_trial`` at both grades: +153.2
+ps at 833 ps from the held address to the new count, where run r24's
+decode rebuilt from spares missed by 18.7 ps, and hold at FF of +43.1 ps or
+more into the new flops. The islands within 20 um of the control logic
+carry about 2.50 times a change of the release 1.1 kind in the patched
+form and 2.31 times in the rebuilt form (estimates; Recanati-TR floorplan
+notes, sections 6.6 and 6.7). The trial has not been made on run r26's
+layouts. Their islands follow the new placement, and the derivative's
+islands within 20 um of the control logic hold about two thirds of run
+r25's cells, about 1.61 and 1.46 times a change of the release 1.1 kind
+(estimates; floorplan notes, section 6.8).
 
 1.4 DRC window campaign
 -----------------------
 
 Sign-off's deck runs on 36 of the die's 176 windows for each seed, drawn
 by signal wires, so a window over the SRAMs or at an edge comes up in
-about 1% of draws. Each layout keeps a table of every window
-(``runs/drc_windows_r22.txt`` for release 3.0, ``runs/drc_windows_r25.txt``
-for the derivative), written by ``make drc_draws`` after every draw, and
-``make signoff`` fails while a table misses a window, differs from its
-layout's digests or holds a failed draw. Measured on release 3.0's layout,
-one draw alone runs at 14.4, 26.5 and 36.0 draws an hour with 4, 8 and 12
-threads, and three at once at 45.4, 60.2 and 63.2. The campaign ran two
-or three draws of three threads at once on each layout, 15 threads in
-all, and at the end three of five threads on the derivative alone; either
-way the machine gave about 31 to 33 draws an hour. A model of the draw weighting gives a median of 278
-draws to check every window of release 3.0's layout and 352 for the
-derivative's, with 90th percentiles of 393 and 484; the campaign stops at
-run r24's 390 and 470 (run r25, section 6).
+about 1% of draws. Each layout keeps a table of every window, written by
+``make drc_draws`` after every draw, and ``make signoff`` fails while a
+table misses a window, differs from its layout's digests or holds a failed
+draw. Measured on release 3.0's layout, one draw alone runs at 14.4, 26.5
+and 36.0 draws an hour with 4, 8 and 12 threads, and three at once at 45.4,
+60.2 and 63.2; two or three draws of three threads at once on each layout
+gave the machine's 31 to 33 draws an hour. A model of the draw weighting
+gives a median of 278 draws to check every window of run r22's layout and
+352 for run r25's derivative, with 90th percentiles of 393 and 484; the
+campaign stops at run r24's 390 and 470 (run r25, section 6).
 
-At this commit release 3.0's table holds 56 draws covering
-142 of 176 windows, and the derivative's 54 draws
-covering 144. Every draw passed, and every draw read a GDS with
-its layout's release digest.
+The tables of the earlier layouts hold 56 draws of run r22's layout
+covering 142 of 176 windows (``runs/drc_windows_r22.txt``) and 54 of run
+r25's derivative covering 144 (``runs/drc_windows_r25.txt``), every draw
+passing. Run r26's layouts replace both, and their tables
+(``runs/drc_windows_r26.txt`` and ``runs/drc_windows_r26_sram128.txt``)
+hold 7 and 7 draws at this commit, covering 89 and 84 of 176 windows,
+every draw passing.
 
 1.5 Estimates
 -------------
 
 The SRAM paths and SRAM power rest on typical-only SRAM models, and the
 SRAMs are taken at the powers of release 3.1 (section 2.5). The spare
-capacity factors and the DRC draw model are estimates.
+capacity factors and the DRC draw model are estimates. The acquisition
+times are a measurement on one channel and 60 noise seeds, not a bound.
 
 1.6 Not checked
 ---------------
 
-* DRC windows that no passing draw has reached yet (section 1.4). The
-  router's check of every routed shape of each whole die passes on both
-  layouts; it knows the routing rules only.
-* The release run on a clean checkout has not been made for release 3.2.
+* DRC windows that no passing draw has reached, which on run r26's
+  layouts are all of them (section 1.4). The router's check of every
+  routed shape of each whole die passes on both layouts; it knows the
+  routing rules only.
+* The trial metal-only change on run r26's layouts (section 1.3).
+* The acquisition step with lock windows of fewer than 8 valid cycles
+  (w < 3), where one window can raise lock at the second zero
+  (specification, section 6.3).
 * The write buffer gate and its branch rest on the benches, the RTL
   assertions, the four-state check and the netlist benches, as the rest of
   the new store does; the unit proofs cover only the units that the
-  derivative does not change.
+  derivative does not change, and the loop rests on the benches.
 * LVS without device extraction, one seed for each layout, and hold
   measured on the block alone, as in release 3.0 (section 3.7).
 
 1.7 Open items
 --------------
 
-* DRC windows of both layouts: the tables stand short, with their counts
-  in the pending list, until every window is checked or the draws reach
-  390 and 470.
-* The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-  checkout, follows the tables.
-* The derivative's full-load power rose by 0.165 mW at 833 ps against
-  release 3.1, most of it in reader B, whose placement moved with the new
-  netlist (run r25, section 5.1); it stays within the limit and the goal.
+* DRC windows of both layouts: the tables of run r26's layouts are to be
+  drawn until every window is checked or the draws reach 390 and 470.
+* The trial metal-only change on run r26's layouts.
+* The release run on a clean checkout of 7686cdb gave SIGNOFF PASS of
+  all four configurations with the release bars and every own check but
+  the DRC window tables (run r26, section 6). It is made again when the
+  tables are complete.
 
 2 Release 3.1
 =============

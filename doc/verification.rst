@@ -198,6 +198,12 @@ endpoint group floors      each endpoint group's worst setup at SS at 833    the
 DRC window table           the layout has the table's digests, three of its  a draw report failed on one rule, a table    none
                            seeds drawn again give the table's windows and    with other windows for a seed, a table of
                            verdicts, no draw failed, every window checked    one draw, and a GDS with one point moved
+acquisition bench          start-phase sweeps, short windows, LOCK_CTRL      release 3.1's RTL and model, and copies of  none
+                           lowered in mid-read and the step's path, on the   the step without the window hold-off and
+                           RTL at each grade, at EQ_TAPS 6 and on each       with its pending register (section 10)
+                           routed netlist
+acquisition survey         every read of 101 start phases and 60 seeds in    release 3.1's RTL and model                 none
+                           each mode locks and decides every symbol
 =========================  ================================================  ==========================================  =========
 
 A fault is caught when its check passes on a clean copy of the project and

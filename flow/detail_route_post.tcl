@@ -41,8 +41,8 @@ set sdc_text [read [open $::env(RESULTS_DIR)/5_1_grt.sdc]]
 if {![regexp {set_input_delay [^\n]*-reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{adc_} $sdc_text -> reference]} {
     error "Route floors: no reference pin of the ADC inputs in 5_1_grt.sdc"
 }
-# Register clock arrivals by corner, in ps, from the procedures of the
-# sign-off helper that the constraints source
+# Register clock arrivals by corner, in ps, from the procedures of
+# /opt/signoff/sdc.tcl, which the constraints source
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set by_corner {}

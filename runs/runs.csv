@@ -60,3 +60,9 @@ r25,0800566,change (metal-only trial on the first layout; decode kept),12,24742,
 r25,d95b13a,sign-off (recording run; derivative),12,24743,3423,19.9,0.0,14.3,0,0,SIGNOFF PASS of recanati_tr_sram128 and recanati_tr_sram128_1200 (29 passed each) with every own check; register skew at SS 40.3 ps; power TT 7.991 mW at 833 ps and 7.328 mW at 909 ps (9.085 and 8.331 with delays); sign-off cell power 7.823 mW; every endpoint group at its floor; DEF ae61813f
 r25,d95b13a,change (metal-only trial on the revised derivative),12,24743,3423,19.9,na,14.3,0,0,22 spares (3 flops) and 40 nets; clear from the released STATUS decode; no cell added or moved; frozen equivalence routing DRC slack and electrical checks and the scan shift passed at both grades; +153.2 ps from the held address at 833 ps
 r25,d95b13a,sign-off (release 3.0's layout rebuilt),12,20269,2837,17.9,0.0,14.7,0,0,DEF and GDS equal to run r22's digests; netlist byte for byte run r22's; SIGNOFF PASS of recanati_tr and recanati_tr_1200 (30 passed each with the record check); unit proofs 15 of 15
+r26,1ee8b82,layout (both; first form of the acquisition step),12,na,na,12.8,0.0,12.5,0,0,eight SRAMs +16.5 ps and derivative +12.8 ps setup at 833 ps from sign-off's slack check alone; every endpoint group at its floor; superseded by the review's changes before its recording runs ended
+r26,44a9872,layout (derivative; second form of the step),12,na,na,3.9,0.0,11.9,0,0,ADC input registers +3.9 ps against their floor of +10.4; the flow's input budgets count from one reference pin for both corners and sign-off's from the mean of each corner; not kept
+r26,44a9872,trial (derivative; ADC floor after global routing at the sign-off floor),12,na,na,1.9,0.0,12.5,0,0,ADC input registers +1.9 ps; the repairs after it judge the paths against the same pin; not kept
+r26,76ad42f,sign-off (recording run; eight SRAMs),12,20081,2824,18.2,0.0,13.3,0,0,SIGNOFF PASS of recanati_tr and recanati_tr_1200 (29 passed each) with every own check but the new layout's DRC window table; power TT 7.870 mW at 833 ps and 7.217 mW at 909 ps (8.979 and 8.234 with delays); DEF 21ce0cd7
+r26,76ad42f,sign-off (recording run; derivative; floors held after detailed routing),12,24639,3410,15.7,0.0,11.9,0,0,16 hold buffers on the ADC inputs made smaller after detailed routing; SIGNOFF PASS of recanati_tr_sram128 and recanati_tr_sram128_1200 (29 passed each) with every own check but the new layout's DRC window table; skew at SS 37.3 ps; power TT 8.029 mW at 833 ps and 7.362 mW at 909 ps (9.225 and 8.460 with delays); DEF 0b46741d
+r26,7686cdb,release sign-off (release run; not a release),12,24639,3410,15.7,0.0,11.9,0,0,make signoff with the release bars from a clean checkout (48 min); SIGNOFF PASS of all four configurations (30 passed each; record 24 of 24 and 25 of 25) and every own check but the DRC window tables of run r26's layouts (no draws at that commit); unit proofs 14 of 14; both layouts equal their digests

@@ -13,22 +13,24 @@ FF, and signed off in two grades: 1.1 GHz (ADCs at 2.2 GS/s) and 1.2 GHz
 (2.4 GS/s). The main layout holds eight 256x64 SRAMs, and a drop-in
 derivative with the same pins and outline holds four 256x128 SRAMs.
 
-![Routed layout of release 3.0](doc/images/layout_r22.png)
+![Routed layout with eight SRAMs](doc/images/layout_r26.png)
 
-*Routed layout with eight 256x64 SRAMs (release 3.0's, run r22, rebuilt
-unchanged in run r24), drawn by `make layout_image`. Reader A's SRAM block
-lies in the north-east, reader B's in the south-east, and the logic west of
-them and in the channel between. The 39 spare cell islands are marked
-white. Supplies and fill are hidden.*
+*Routed layout with eight 256x64 SRAMs of release 3.2 (run r26, commit
+76ad42f), drawn by `make layout_image`. Reader A's SRAM block lies in the
+north-east, reader B's in the south-east, and the logic west of them and
+in the channel between. The 42 spare cell islands are marked white.
+Supplies and fill are hidden. Release 3.0's layout (run r22) is in
+`doc/images/layout_r22.png`.*
 
-![Routed layout of the derivative](doc/images/layout_r25_sram128.png)
+![Routed layout of the derivative](doc/images/layout_r26_sram128.png)
 
-*Routed layout of the revised derivative with four 256x128 SRAMs (run r25,
-commit d95b13a), drawn by `make VARIANT=sram128 layout_image`. The SRAMs
-form one row of two facing pairs against the north edge (YA, YB, XA, XB
-from west to east), with the logic west of them and in the strip below.
-The 42 spare cell islands are marked white. Release 3.1's derivative
-layout (run r24) is in `doc/images/layout_r24_sram128.png`.*
+*Routed layout of the derivative with four 256x128 SRAMs of release 3.2
+(run r26, commit 76ad42f), drawn by `make VARIANT=sram128 layout_image`.
+The SRAMs form one row of two facing pairs against the north edge (YA, YB,
+XA, XB from west to east), with the logic west of them and in the strip
+below. The 37 spare cell islands are marked white. The derivative's
+layouts of runs r24 and r25 are in `doc/images/layout_r24_sram128.png`
+and `doc/images/layout_r25_sram128.png`.*
 
 ## Status
 
@@ -52,47 +54,64 @@ each, record 24 of 24 and 25 of 25), and every own check passed but the
 DRC window coverage of each layout, which stands open (run r24, 87.0
 minutes, [runs/r24_release_3_1.rst](runs/r24_release_3_1.rst), section
 7). The recording run on aba3de2 (release 3.0's layout) and 06be8b3 (the
-derivative) made the figures of the release 3.1 table below. The commits
-after 88a9cb7 revise the derivative for release 3.2, which is not yet
-signed off; the head's derivative is that of run r25, and the head keeps
-release 3.0's layout unchanged.
+derivative) made the figures of the release 3.1 table below. Release 3.1
+is rebuilt from its own commit: `git checkout 88a9cb7`, then `make` and
+`make VARIANT=sram128`. The commits after it make release 3.2, which is
+not yet signed off, and the head builds run r26's layouts.
 
 ### Release 3.2 (in progress)
 
-Release 3.2 revises the derivative before its masks are made and checks
-every DRC window of both layouts ([doc/release.rst](doc/release.rst),
-section 1; run record [runs/r25_release_3_2.rst](runs/r25_release_3_2.rst)).
-Closed at commit d95b13a (run r25): the derivative's write buffer
-registers have a clock branch of their own, so its register skew at SS is
-40.3 ps (target 46.9 ps, release 3.1: 121.8 ps) with the SRAMs still
-clocked 37 to 61 ps ahead; its write decodes stay in the netlist, and the
-trial metal-only change passes `make VARIANT=sram128 metal-check
-ECO=metal_trial` at both grades (+153.2 ps where release 3.1's derivative
-missed by 18.7 ps); release 3.0's layout rebuilds equal to run r22's
-digests and the unit proofs pass 15 of 15; all four configurations gave
-SIGNOFF PASS in run r25's runs with every own check of each grade; and
-the four-state check and a check of the endpoint group floors now also
-run on each routed layout. Open: the DRC
-window tables (142 of release 3.0's 176 windows after
-56 draws and 144 of the derivative's after
-54, every draw passing; the draws go on up to 390 and 470) and the
-release run on a clean checkout, which follows the tables.
-The figures of the revised derivative are given in the following table.
+Release 3.2 mends the loop's acquisition and lock window in both layouts,
+revises the derivative before its masks are made, and checks every DRC
+window of both layouts ([doc/release.rst](doc/release.rst), section 1; run
+records [runs/r26_release_3_2_loop.rst](runs/r26_release_3_2_loop.rst)
+and [runs/r25_release_3_2.rst](runs/r25_release_3_2.rst)). A read that
+started 0.35 to 0.5 sample from the symbol instants never locked; before
+its first lock the NCO now steps by half a sample after every second lock
+window above thr_off, and every read of the acquisition bench locks and
+decides every symbol from every start phase in both reader modes. A
+LOCK_CTRL write that lowered w during a read stopped the lock detector
+until its count wrapped; the window now ends when cnt + 1 >= 2^w. Both
+layouts were laid out again with the new loop (run r26), so release 3.0's
+layout of run r22 is replaced.
 
-| Target | Limit | Derivative, 1.1 GHz (r25) | Derivative, 1.2 GHz (r25) |
-|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS (recording run) | PASS (recording run) |
-| Setup at SS / hold at FF | at least +10 ps | +95.9 ps / +14.3 ps | +19.9 ps / +14.3 ps |
-| Register skew at SS, clk_core | at most 46.9 ps | 40.3 ps | same layout |
-| Full-load standard-cell power, TT | at most 8.416 mW at 833 ps | 7.328 mW | 7.991 mW |
-| The same with the layout's delays | at most 9.342 mW at 833 ps | 8.331 mW | 9.085 mW |
-| Cell power in sign-off | at most 8.226 mW (goal, 1.2 GHz) | - | 7.823 mW |
-| Idle / single reader over full load | 15% / 62% | 6.9% / 60.3% | 6.8% / 60.3% |
-| SLVT share, IR drop | 32%, 3% | 15.7%, 0.59% | 15.7%, 0.65% |
-| Endpoint groups at 833 ps | `signoff/group_floors.txt` | same layout | met, ADC input closest (+19.9 against +10.4) |
-| Metal-only trial change | passes metal-check | pass | pass |
-| DRC windows checked | 176 of 176 | 144 after 54 draws | same layout |
-| Cells, die | 36,000; 16,000 to 16,002 um2 | 20,513 synthesized, 24,743 placed; 16,001 um2 | same layout |
+Closed in run r26: `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of 7686cdb gave SIGNOFF PASS of all four configurations with the
+release bars (30 passed each, record 24 of 24 and 25 of 25, 48 minutes),
+and every own check of each grade passed (18 of 18 each), including the
+acquisition bench on the RTL at both grades, at EQ_TAPS 6 and on each
+routed netlist; of the layout checks only the DRC window tables failed,
+and the unit proofs passed 14 of 14. The derivative keeps its register
+skew target (37.3 ps at SS, target 46.9 ps) with the SRAMs clocked 65 to
+89 ps ahead, and every endpoint group keeps its floor at 833 ps. Open: the
+DRC window tables of run r26's layouts, which the campaign has begun
+(89 and 84 of 176 windows after 7 and 7 draws, every draw passing; the
+tables of runs r22 and r25 covered 142 and 144 windows of the earlier
+layouts), and the trial metal-only change on run r26's
+layouts, whose derivative islands near the control logic hold about two
+thirds of run r25's spares. The figures of release 3.2 are given in the
+following table, from run r26 (recording runs on 76ad42f, compared again
+by the release run).
+
+| Target | Limit | Eight SRAMs, 1.1 GHz | Eight SRAMs, 1.2 GHz | Derivative, 1.1 GHz | Derivative, 1.2 GHz |
+|---|---|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS (release run) | PASS (release run) | PASS (release run) | PASS (release run) |
+| Acquisition from every start phase, both reader modes | lock and right decisions | met (acquisition bench; 6,060 reads a mode, longest 794 / 3,482 cycles) | same RTL | same RTL | same RTL |
+| Loop latency, ADC register to interpolator phase | 16 cycles | 15 through Pterm, 16 through the acquisition step | same RTL | same RTL | same RTL |
+| Equalized samples per cycle, read gate high | 2.0 | 2.00 | 2.00 | 2.00 | 2.00 |
+| Setup at SS / hold at FF | at least +10 ps | +94.2 / +13.3 ps | +18.2 / +13.3 ps | +91.7 / +11.9 ps | +15.7 / +11.9 ps |
+| Register skew at SS, clk_core | at most 46.9 ps (derivative) | 28.9 ps | same layout | 37.3 ps | same layout |
+| Full-load standard-cell power, TT | at most 8.416 mW at 833 ps | 7.217 mW | 7.870 mW | 7.362 mW | 8.029 mW |
+| The same with the layout's delays | at most 9.342 mW at 833 ps | 8.234 mW | 8.979 mW | 8.460 mW | 9.225 mW |
+| Cell power in sign-off | at most 8.226 mW (goal, 1.2 GHz) | - | 7.700 mW | - | 7.859 mW |
+| Idle / single reader over full load | 15% / 62% | 4.8% / 61.0% | 4.7% / 60.9% | 5.9% / 60.8% | 5.8% / 60.7% |
+| SLVT share, IR drop | 32%, 3% | 16.1%, 0.67% | 16.1%, 0.73% | 15.4%, 0.59% | 15.4%, 0.65% |
+| Endpoint groups at 833 ps | `signoff/group_floors.txt` | same layout | met, skew integrator A closest (+36.9 against +34.7) | same layout | met, ADC input closest (+15.7 against +10.4) |
+| DRC windows checked | 176 of 176 | 89 after 7 draws | same layout | 84 after 7 draws | same layout |
+| Spares | release 2.1's plan, no cell farther than 20 um from an island | 42 islands, 780 cells | same layout | 37 islands, 674 cells (within 20 um of the control logic about two thirds of run r25's) | same layout |
+| Coverage, lines and branches | 90% | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% |
+| Mutants caught by the main bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Cells, die | 36,000; 16,000 to 16,002 um2 | 17,637 synthesized, 20,081 placed; 16,001 um2 | same layout | 20,975 synthesized, 24,639 placed; 16,001 um2 | same layout |
 
 ### Release 3.1
 
@@ -153,7 +172,7 @@ the change made on it by `make`), and release 2.0 (run r13), release 1.1
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of release 3.0's 1.2 GHz grade and the bench of its 1.1 GHz grade, flow through global placement with its checks, equivalence, early sign-off of both grades, floorplan checks; then the derivative's lock, design and bench at 1.2 GHz, its flow through global placement with its checks, equivalence, early sign-off of both its configurations and its floorplan checks |
-| `make` | RTL to the hand-off views of release 3.0's layout in `build/recanati_tr/views/` (`make VARIANT=sram128`: the derivative's in `build/recanati_tr_sram128/views/`): the layout's GDS, DEF, LEF, netlists, SPEF for SS, TT and FF and scan chain map, and in `grade_1100/` and `grade_1200/` each grade's Liberty at SS, TT and FF, resolved SDC of each mode and corner and three power reports with their activity, each folder with a manifest naming run and commit |
+| `make` | RTL to the hand-off views of the layout with eight 256x64 SRAMs in `build/recanati_tr/views/` (`make VARIANT=sram128`: the derivative's in `build/recanati_tr_sram128/views/`): the layout's GDS, DEF, LEF, netlists, SPEF for SS, TT and FF and scan chain map, and in `grade_1100/` and `grade_1200/` each grade's Liberty at SS, TT and FF, resolved SDC of each mode and corner and three power reports with their activity, each folder with a manifest naming run and commit |
 | `make eco ECO=NAME` | a functional change on the routed layout, for a functional change set in `eco/NAME` (the head holds none): the patched copy, its synthesis, the netlist comparison, the change stage and the change's views |
 | `make eco-TARGET ECO=NAME` | a target of the change's build folder, such as `eco-scan_shift`, `eco-power` or `eco-layout_image` |
 | `make metal ECO=NAME` | a metal-only change on the spare cells of the routed layout, for a change set in `eco/NAME` or `tests/cases/NAME`: the patched copy, its synthesis with the spare masters only, the netlist comparison, the mapping onto free spares, the routing of the touched nets and the timing through the used spares |
@@ -161,19 +180,21 @@ the change made on it by `make`), and release 2.0 (run r13), release 1.1
 | `make metal-signoff ECO=NAME` | the whole sign-off of a metal-only change at both grades with every own check on the changed layout, and the cases of the base check, the enable check and the windows check |
 | `make drc_windows ECO=NAME` | further seeded DRC draws of sign-off until every window that holds changed metal of the change is checked, with the table of windows and draws |
 | `make metal-TARGET ECO=NAME` | a target of the change's build folder, such as `metal-scan_shift`, `metal-enable_case` or `metal-layout_image` |
-| `make base_digest` | compares the rebuilt layout's DEF and GDS with the digests of the release record that `BASE_DIGESTS` names (release 3.0's, `runs/r22_release_3_0.digest`, by default, and the revised derivative's, `runs/r25_release_3_2_sram128.digest`, with `VARIANT=sram128`) |
+| `make base_digest` | compares the rebuilt layout's DEF and GDS with the digests of the release record that `BASE_DIGESTS` names (run r26's layout with eight SRAMs, `runs/r26_release_3_2.digest`, by default, and run r26's derivative, `runs/r26_release_3_2_sram128.digest`, with `VARIANT=sram128`) |
 | `make spare_inventory` | the free spare cells of the routed layout by island, with their distance to the loop, detector and register port |
 | `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv` that is not a change) and the commit |
 | `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
 | `make layout_image` | the routed layout picture in `build/recanati_tr/image/layout.png`, with the spare islands marked |
 | `make spare_report` | the spare cells of the routed layout by island kind and master, and their leakage at SS, TT and FF |
 | `make signoff` | for each layout, the hand-off views, then the whole sign-off run and every own check at the 1.1 GHz and 1.2 GHz grades, the layout's digest check, the router's whole-die check, the four-state check on the routed netlist and the DRC window table's check (three of its seeds drawn again; fails while a window is unchecked); then the unit proofs against release 3.0; listing each miss. `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
-| `make TARGET VARIANT=sram128` | any target on the derivative with four 256x128 SRAMs, in `build/recanati_tr_sram128` (`VARIANT=base`, release 3.0's layout, is the default) |
+| `make TARGET VARIANT=sram128` | any target on the derivative with four 256x128 SRAMs, in `build/recanati_tr_sram128` (`VARIANT=base`, the layout with eight 256x64 SRAMs, is the default) |
 | `make signoff-grade GRADE=1100` | the sign-off run and own checks of one grade (1100 or 1200) of one layout |
-| `make netlist_benches GRADE=1100` | the gating, reader mode and store benches on the layout's routed netlist at the grade's period |
+| `make netlist_benches GRADE=1100` | the gating, reader mode, store and acquisition benches on the layout's routed netlist at the grade's period |
 | `make store_bench` | the store bench on the RTL of the layout's design list |
-| `make equiv_units` | the derivative's units that it does not change, each proven equal to release 3.0's, and the derivative's netlist against its RTL |
-| `make drc_draws` | the DRC window campaign of the layout: seeded draws of sign-off's DRC, `DRC_PARALLEL` at once of `DRC_THREADS` threads each, on a read-only copy whose digests must equal the release digests (`make drc_copy`), written into `runs/drc_windows_r22.txt` or `runs/drc_windows_r25.txt` after every draw, up to 390 or 470 draws |
+| `make acquire_bench GRADE=1100` | the acquisition bench on the RTL of the layout's design list at the grade's period (`make acquire_taps6`: the same on a copy with EQ_TAPS 6) |
+| `make acquisition_survey` | acquisition times over 101 start phases and 60 noise seeds in each reader mode, the table of the specification's section 6.3 |
+| `make equiv_units` | the derivative's units that it does not change, each proven equal to release 3.0's, and each layout's netlist against its RTL |
+| `make drc_draws` | the DRC window campaign of the layout: seeded draws of sign-off's DRC, `DRC_PARALLEL` at once of `DRC_THREADS` threads each, on a read-only copy whose digests must equal the release digests (`make drc_copy`), written into `runs/drc_windows_r26.txt` or `runs/drc_windows_r26_sram128.txt` after every draw, up to 390 or 470 draws (the tables of the earlier layouts, `runs/drc_windows_r22.txt` and `runs/drc_windows_r25.txt`, are kept as their records) |
 | `make drc_check` | the layout's DRC window table against this build: digests, three seeds drawn again, no failed draw, every window checked; `make drc_check_case` shows it failing on four bad inputs, and `make drc_recheck_all` draws every covering seed again |
 | `make drc_model` | the windows that the model of the draw weighting expects after each number of draws, beside the table's |
 | `make xcheck_routed` | the four-state check on the layout's routed netlist (`make xcheck_routed_case`: its bad case) |
