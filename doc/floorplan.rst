@@ -454,5 +454,6 @@ of run r25's. Scaled as in section 6.7 they carry about 1.61 times a
 change of the release 1.1 kind in the patched form (bound by the NOR2) and
 1.46 times in the rebuilt form (AOI22), about release 3.1's factors, and
 the control islands alone about 1.18 and 1.00 times (AOI22). These
-factors are estimates, and the trial change has not been made on these
-layouts.
+factors are estimates. The trial change passes its checks on both
+layouts at both grades (25 spares on the layout with eight SRAMs, 23 on
+the derivative; run r26, section 6).

@@ -118,11 +118,15 @@ decode rebuilt from spares missed by 18.7 ps, and hold at FF of +43.1 ps or
 more into the new flops. The islands within 20 um of the control logic
 carry about 2.50 times a change of the release 1.1 kind in the patched
 form and 2.31 times in the rebuilt form (estimates; Recanati-TR floorplan
-notes, sections 6.6 and 6.7). The trial has not been made on run r26's
-layouts. Their islands follow the new placement, and the derivative's
-islands within 20 um of the control logic hold about two thirds of run
-r25's cells, about 1.61 and 1.46 times a change of the release 1.1 kind
-(estimates; floorplan notes, section 6.8).
+notes, sections 6.6 and 6.7). On run r26's layouts the same trial passes
+``make metal-check ECO=metal_trial`` at both grades on both layouts, with
+25 spares on the eight-SRAM layout and 23 on the derivative, setup at SS
+of +18.3 and +15.1 ps at 833 ps and hold at FF of +13.4 and +11.8 ps after
+the change, and the scan shift through every chain. Their islands follow
+the new placement, and the derivative's islands within 20 um of the
+control logic hold about two thirds of run r25's cells, about 1.61 and
+1.46 times a change of the release 1.1 kind (estimates; floorplan notes,
+section 6.8).
 
 1.4 DRC window campaign
 -----------------------
@@ -145,7 +149,7 @@ covering 142 of 176 windows (``runs/drc_windows_r22.txt``) and 54 of run
 r25's derivative covering 144 (``runs/drc_windows_r25.txt``), every draw
 passing. Run r26's layouts replace both, and their tables
 (``runs/drc_windows_r26.txt`` and ``runs/drc_windows_r26_sram128.txt``)
-hold 7 and 7 draws at this commit, covering 89 and 84 of 176 windows,
+hold 11 and 11 draws at this commit, covering 99 and 95 of 176 windows,
 every draw passing.
 
 1.5 Estimates
@@ -163,7 +167,6 @@ times are a measurement on one channel and 60 noise seeds, not a bound.
   layouts are all of them (section 1.4). The router's check of every
   routed shape of each whole die passes on both layouts; it knows the
   routing rules only.
-* The trial metal-only change on run r26's layouts (section 1.3).
 * The acquisition step with lock windows of fewer than 8 valid cycles
   (w < 3), where one window can raise lock at the second zero
   (specification, section 6.3).
@@ -179,7 +182,6 @@ times are a measurement on one channel and 60 noise seeds, not a bound.
 
 * DRC windows of both layouts: the tables of run r26's layouts are to be
   drawn until every window is checked or the draws reach 390 and 470.
-* The trial metal-only change on run r26's layouts.
 * The release run on a clean checkout of 7686cdb gave SIGNOFF PASS of
   all four configurations with the release bars and every own check but
   the DRC window tables (run r26, section 6). It is made again when the

@@ -238,6 +238,18 @@ in every draw are those of the Recanati-TR verification notes, section 2
 of that run name run r25, because the run table of 7686cdb had no row of
 run r26 yet.
 
+After the release run the trial metal-only change of run r22, unchanged,
+was made on both layouts of commit 2aaffcb (``make metal ECO=metal_trial``,
+then ``make metal-check``, each layout), and passed every check at both
+grades and the scan shift through every chain:
+
+::
+
+    ECO: 25 spares used, 54 nets rerouted, no cell added, moved or resized      (eight SRAMs)
+    ECO: 23 spares used, 49 nets rerouted, no cell added, moved or resized      (derivative)
+    recanati_tr_1200_metal_trial checks pass                                    setup +18.3 ps, hold +13.4 ps
+    recanati_tr_sram128_1200_metal_trial checks pass                            setup +15.1 ps, hold +11.8 ps
+
 Not checked or open:
 
 * The DRC window tables of run r26's layouts had no draws at the release
@@ -246,10 +258,10 @@ Not checked or open:
   it, on digest-checked copies (``runs/drc_windows_r26.txt`` and
   ``runs/drc_windows_r26_sram128.txt``, every draw passing so far). The
   tables of runs r22 and r25 are kept as the records of those layouts.
-* The trial metal-only change has not been made on run r26's layouts; the
-  spare islands moved with the placement (42 islands with 780 cells on the
-  eight-SRAM layout, 37 with 674 on the derivative, against 39 and 42
-  before).
+* The spare islands moved with the placement (42 islands with 780 cells
+  on the eight-SRAM layout, 37 with 674 on the derivative, against 39 and
+  42 before), and the derivative's islands near the control logic hold
+  about two thirds of run r25's spares (floorplan notes, section 6.8).
 * The acquisition times are a measurement on one channel and 60 noise
   seeds. The step with lock windows of fewer than 8 valid cycles is not
   relied on (section 2).

@@ -66,3 +66,5 @@ r26,44a9872,trial (derivative; ADC floor after global routing at the sign-off fl
 r26,76ad42f,sign-off (recording run; eight SRAMs),12,20081,2824,18.2,0.0,13.3,0,0,SIGNOFF PASS of recanati_tr and recanati_tr_1200 (29 passed each) with every own check but the new layout's DRC window table; power TT 7.870 mW at 833 ps and 7.217 mW at 909 ps (8.979 and 8.234 with delays); DEF 21ce0cd7
 r26,76ad42f,sign-off (recording run; derivative; floors held after detailed routing),12,24639,3410,15.7,0.0,11.9,0,0,16 hold buffers on the ADC inputs made smaller after detailed routing; SIGNOFF PASS of recanati_tr_sram128 and recanati_tr_sram128_1200 (29 passed each) with every own check but the new layout's DRC window table; skew at SS 37.3 ps; power TT 8.029 mW at 833 ps and 7.362 mW at 909 ps (9.225 and 8.460 with delays); DEF 0b46741d
 r26,7686cdb,release sign-off (release run; not a release),12,24639,3410,15.7,0.0,11.9,0,0,make signoff with the release bars from a clean checkout (48 min); SIGNOFF PASS of all four configurations (30 passed each; record 24 of 24 and 25 of 25) and every own check but the DRC window tables of run r26's layouts (no draws at that commit); unit proofs 14 of 14; both layouts equal their digests
+r26,2aaffcb,change (metal-only trial on the eight-SRAM layout of run r26),12,20081,na,18.3,na,13.4,0,0,25 spares and 54 nets; no cell added or moved; frozen equivalence routing DRC slack and electrical checks and the scan shift passed at both grades
+r26,2aaffcb,change (metal-only trial on the derivative of run r26),12,24639,na,15.1,na,11.8,0,0,23 spares (3 flops) and 49 nets; frozen equivalence routing DRC slack and electrical checks and the scan shift passed at both grades
