@@ -18,8 +18,9 @@ position and that reader's skew. A joint 2-D equalizer combines the two
 interpolated streams into one stream of two 8-bit samples per cycle. A
 Mueller-Muller detector slices the equalized samples to the five levels of
 the 1+2D+D^2 target and drives a shared second-order loop, whose NCO closes
-back to both interpolators. Two first-order skew loops align each reader to
-the shared decisions. A store of eight 256x64 SRAMs holds equalizer taps and
+back to both interpolators and steps by half a sample when a read settles
+away from the symbol instants. Two first-order skew loops align each reader
+to the shared decisions. A store of eight 256x64 SRAMs holds equalizer taps and
 loop and front-end priors for 512 head-zone sets, written by firmware through
 a register port on its own clock.
 
@@ -782,8 +783,9 @@ crossing bounds            909 ps               833 ps
 SRAM power for IR drop     3.0 mW a macro       3.3 mW a macro
 =========================  ===================  ===================
 
-The function, the pipeline of section 3, the loop latency of 15 cycles and
-the throughput of two samples a cycle are the same in both grades. Each
+The function, the pipeline of section 3, the loop latency (15 cycles
+through Pterm, 16 through the acquisition step) and the throughput of two
+samples a cycle are the same in both grades. Each
 grade has its own functional constraints, which set the period, the digital
 neighbours' budget and the crossing bounds and then read the common body,
 and its own design list, which gives the bench's clock period. Scan shift is

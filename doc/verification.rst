@@ -49,7 +49,8 @@ saturation   full-scale inputs, extreme taps, integrator at both limits, skews  
 ===========  ==================================================================  ============
 
 The bench measures two equalized samples per cycle with read gate high and a
-loop latency of 15 cycles (12 fixed and 3 of look-back).
+loop latency of 15 cycles (12 fixed and 3 of look-back) through Pterm. The
+acquisition step's path is one cycle longer (section 10).
 
 The gate bench (``recanati_tr_gating_tb``) runs the same testbench with a
 probe bound into every clock gate cell. It counts the edges that leave the
