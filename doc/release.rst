@@ -149,7 +149,7 @@ covering 142 of 176 windows (``runs/drc_windows_r22.txt``) and 54 of run
 r25's derivative covering 144 (``runs/drc_windows_r25.txt``), every draw
 passing. Run r26's layouts replace both, and their tables
 (``runs/drc_windows_r26.txt`` and ``runs/drc_windows_r26_sram128.txt``)
-hold 31 and 42 draws at this commit, covering 132 and 130 of 176 windows,
+hold 39 and 56 draws at this commit, covering 136 and 142 of 176 windows,
 every draw passing.
 
 1.5 Estimates

@@ -85,7 +85,7 @@ and the unit proofs passed 14 of 14. The derivative keeps its register
 skew target (37.3 ps at SS, target 46.9 ps) with the SRAMs clocked 65 to
 89 ps ahead, and every endpoint group keeps its floor at 833 ps. Open: the
 DRC window tables of run r26's layouts, which the campaign has begun
-(132 and 130 of 176 windows after 31 and 42 draws, every draw passing; the
+(136 and 142 of 176 windows after 39 and 56 draws, every draw passing; the
 tables of runs r22 and r25 covered 142 and 144 windows of the earlier
 layouts). The trial metal-only change passes its checks on both layouts
 at both grades, though the derivative's islands near the control logic
@@ -108,7 +108,7 @@ compared again by the release run).
 | SLVT share, IR drop | 32%, 3% | 16.1%, 0.67% | 16.1%, 0.73% | 15.4%, 0.59% | 15.4%, 0.65% |
 | Endpoint groups at 833 ps | `signoff/group_floors.txt` | same layout | met, skew integrator A closest (+36.9 against +34.7) | same layout | met, ADC input closest (+15.7 against +10.4) |
 | Metal-only trial change | passes metal-check | pass (25 spares) | pass | pass (23 spares) | pass |
-| DRC windows checked | 176 of 176 | 132 after 31 draws | same layout | 130 after 42 draws | same layout |
+| DRC windows checked | 176 of 176 | 136 after 39 draws | same layout | 142 after 56 draws | same layout |
 | Spares | release 2.1's plan, no cell farther than 20 um from an island | 42 islands, 780 cells | same layout | 37 islands, 674 cells (within 20 um of the control logic about two thirds of run r25's) | same layout |
 | Coverage, lines and branches | 90% | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% |
 | Mutants caught by the main bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
