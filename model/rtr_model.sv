@@ -294,7 +294,12 @@ module rtr_model #(
   localparam int STEP_LIMIT   = 8;
   localparam int HOLDOFF      = 15;
   localparam int HALF_SAMPLE  = 1 << 19;
-  bit          window_high;
+  localparam int ACQ_LENGTH   = 64;
+  localparam int ACQ_HIGH     = 768;
+  localparam int ACQ_LOW      = 384;
+  int          acq_count;
+  int          acq_acc;
+  bit          acq_high;
   bit          acquired;
   int          high_windows;
   int          steps_taken;
@@ -475,6 +480,8 @@ module rtr_model #(
     bit          overrun;
     bit          clamped;
     bit          window_end;
+    bit          acq_end;
+    int          acq_sum;
     bit          high_window_end;
     bit          half_step;
     bit          window_drop;
@@ -773,24 +780,40 @@ module rtr_model #(
 
     // ---- acquisition step ------------------------------------------------
 
-    // At every second window end above thr_off before the read's first
-    // lock, up to eight times, Pterm takes a half-sample step toward the
-    // centre at the next edge. Window ends of the 15 edges after it are not
-    // counted.
-    high_window_end = window_high && !lock && !acquired;
+    // The step has a window of its own: 64 valid cycles, high above 768,
+    // acquired below 384, cleared at the read start. At every second high
+    // window end before the read's first acquired one, up to eight times,
+    // Pterm takes a half-sample step toward the centre at the next edge.
+    // Window ends of the 15 edges after it are not counted.
+    acq_end = 0;
+    acq_sum = 0;
+    if (any_valid[EXTRA]) begin
+      acq_sum = acq_acc + se[EXTRA];
+      acq_end = (acq_count == ACQ_LENGTH - 1);
+      if (acq_end) begin
+        acq_acc   <= 0;
+        acq_count <= 0;
+      end else begin
+        acq_acc   <= acq_sum;
+        acq_count <= acq_count + 1;
+      end
+    end
+    high_window_end = acq_high && !acquired;
     half_step       = high_window_end && high_windows == STEP_WINDOWS - 1 && steps_taken < STEP_LIMIT;
     if (half_step && !read_start) begin
       pterm <= (nco_w == -1) ? -HALF_SAMPLE : HALF_SAMPLE;
     end
     if (read_start) begin
-      window_high      <= 0;
+      acq_acc          <= 0;
+      acq_count        <= 0;
+      acq_high         <= 0;
       acquired         <= 0;
       high_windows     <= 0;
       steps_taken      <= 0;
       holdoff          <= 0;
     end else begin
-      window_high      <= window_end && lock_sum > int'(lock_thr[31:16]) && holdoff == 0;
-      acquired         <= acquired || lock;
+      acq_high         <= acq_end && acq_sum > ACQ_HIGH && holdoff == 0;
+      acquired         <= acquired || (acq_end && acq_sum < ACQ_LOW);
       if (high_window_end) begin
         high_windows     <= (high_windows == STEP_WINDOWS - 1) ? 0 : high_windows + 1;
       end
@@ -1044,7 +1067,9 @@ module rtr_model #(
       lock             <= 0;
       lock_count       <= 0;
       lock_acc         <= 0;
-      window_high      <= 0;
+      acq_count        <= 0;
+      acq_acc          <= 0;
+      acq_high         <= 0;
       acquired         <= 0;
       high_windows     <= 0;
       steps_taken      <= 0;

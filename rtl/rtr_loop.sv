@@ -337,7 +337,6 @@ module rtr_loop (
   logic        [15:0] error_window;
   logic        [16:0] window_length;
   logic               window_end;
-  logic               window_high;
 
   assign error_total   = 17'(error_sum_q) + 17'(se);
   assign error_window  = error_total[16] ? 16'hffff : error_total[15:0];
@@ -345,7 +344,6 @@ module rtr_loop (
   // A window that a lowered w has already passed ends at the next valid
   // cycle, instead of running on until the count wraps.
   assign window_end    = te_valid && (17'(window_count_q) + 17'd1 >= window_length);
-  assign window_high   = window_end && error_window > thr_off;
 
   always_ff @(posedge clk_lock) begin
     if (rst || start || window_end) begin
@@ -362,7 +360,7 @@ module rtr_loop (
       lock <= 1'b0;
     end else if (window_end && error_window < thr_on) begin
       lock <= 1'b1;
-    end else if (window_high) begin
+    end else if (window_end && error_window > thr_off) begin
       lock <= 1'b0;
     end
   end
@@ -371,33 +369,57 @@ module rtr_loop (
   // Acquisition step
   // ------------------------------------------------------------------------
 
-  logic       window_high_q;
-  logic       acquired_q;
-  logic       high_window_q;
-  logic [3:0] step_count_q;
-  logic [3:0] holdoff_q;
-  logic       high_end;
+  // The step has a window of its own, of 64 valid cycles with the reset
+  // bounds of the lock detector (above 768 high, below 384 acquired),
+  // cleared at the read start, so that LOCK_CTRL and LOCK_THR decide the
+  // lock flag alone. 64 slicer errors of at most 255 sum to at most
+  // 16,320, which 14 bits hold without saturation.
+  localparam logic [13:0] ACQ_HIGH = 14'd768;
+  localparam logic [13:0] ACQ_LOW  = 14'd384;
 
-  // Every second window end above thr_off before the read's first lock
-  // steps the NCO, eight times at most, so that a read that cannot lock
-  // keeps a steady loop after them. The decision reads the lock register
-  // one edge after the window end, so that the lock compare drives one more
-  // flop only, and Pterm takes the step at that edge to stay within the
-  // loop latency. Window ends of the next 15 edges still hold symbols from
+  logic [5:0]  acq_count_q;
+  logic [13:0] acq_sum_q;
+  logic [13:0] acq_total;
+  logic        acq_end;
+  logic        acq_high_q;
+  logic        acquired_q;
+  logic        high_window_q;
+  logic [3:0]  step_count_q;
+  logic [3:0]  holdoff_q;
+  logic        high_end;
+
+  assign acq_total = acq_sum_q + 14'(se);
+  assign acq_end   = te_valid && acq_count_q == 6'd63;
+
+  always_ff @(posedge clk_lock) begin
+    if (rst || start || acq_end) begin
+      acq_count_q <= 6'd0;
+      acq_sum_q   <= 14'd0;
+    end else begin
+      acq_count_q <= acq_count_q + 6'd1;
+      acq_sum_q   <= acq_total;
+    end
+  end
+
+  // Every second window end above the high bound before the read's first
+  // window below the low bound steps the NCO, eight times at most, so that
+  // a read that cannot acquire keeps a steady loop after them. Pterm takes
+  // the step at the edge after the window end to stay within the loop
+  // latency. Window ends of the next 15 edges still hold symbols from
   // before the step and are not counted.
-  assign high_end = window_high_q & ~lock & ~acquired_q;
+  assign high_end = acq_high_q & ~acquired_q;
   assign step_now = high_end & high_window_q & ~step_count_q[3];
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      window_high_q <= 1'b0;
+      acq_high_q    <= 1'b0;
       acquired_q    <= 1'b0;
       high_window_q <= 1'b0;
       step_count_q  <= 4'd0;
       holdoff_q     <= 4'd0;
     end else begin
-      window_high_q <= window_high & (holdoff_q == 4'd0);
-      acquired_q    <= acquired_q | lock;
+      acq_high_q    <= acq_end & (acq_total > ACQ_HIGH) & (holdoff_q == 4'd0);
+      acquired_q    <= acquired_q | (acq_end & (acq_total < ACQ_LOW));
       high_window_q <= high_window_q ^ high_end;
       step_count_q  <= step_count_q + 4'(step_now);
       if (step_now) begin

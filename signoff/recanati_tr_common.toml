@@ -82,8 +82,9 @@ plusargs = ["+test=single_hold", "+test=mode_hold", "+test=close_single", "+test
 [[extra_bench]]
 top = "recanati_tr_acquire_tb"
 files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_acquire_tb.sv"]
-plusargs = ["+test=phase_single", "+test=phase_dual", "+test=phase_short", "+test=window_lowered", "+test=loss_lowered",
-            "+test=step_latency"]
+plusargs = ["+test=phase_single", "+test=phase_dual", "+test=phase_short", "+test=off_high_single +reps=1",
+            "+test=off_high_dual +reps=1", "+test=short_single +reps=10", "+test=short_dual +reps=10",
+            "+test=window_lowered", "+test=loss_lowered", "+test=step_latency"]
 
 # --------------------------------------------------------------------------
 # Power

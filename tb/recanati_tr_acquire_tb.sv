@@ -558,6 +558,9 @@ module recanati_tr_acquire_tb;
     return $sformatf("%s%0.3f", value < 0.0 ? "-" : "+", value < 0.0 ? -value : value);
   endfunction
 
+  // The lock settings of the run in progress, for the read labels
+  string setting_text = "";
+
   // One read at start phase tau: select, three idle cycles, 6,000 read
   // cycles, drain, then STATUS and PHASE.
   task automatic phase_read(input int set, input bit single, input real tau, output bit good, output int lock_after);
@@ -569,8 +572,9 @@ module recanati_tr_acquire_tb;
     real         offset;
     string       label;
     bit          decided;
+    logic        lock_at_end;
 
-    label            = $sformatf("%s tau %s", test_name, signed_text(tau));
+    label            = $sformatf("%s%s tau %s", test_name, setting_text, signed_text(tau));
     good             = 1'b1;
     channel.arrival  = '{tau, tau};
 
@@ -586,6 +590,7 @@ module recanati_tr_acquire_tb;
     decision_check.start();
     capture_on = 1'b1;
     wait_until(final_cycle - 1);
+    lock_at_end = sd_lock;
     stop_read();
     core_wait(DRAIN_CYCLES);
     capture_on = 1'b0;
@@ -602,14 +607,19 @@ module recanati_tr_acquire_tb;
     decided = decision_check.aligned && decision_check.errors == 0 && decision_check.inserted == 0 &&
               decision_check.deleted == 0;
 
-    $display("%s: lock %s, %0d decisions checked, %s, position %s, STATUS %h", label,
-             lock_after < 0 ? "never" : $sformatf("in read cycle %0d", lock_after), decision_check.decisions.size(),
+    $display("%s: lock %s, %s at the end, %0d decisions checked, %s, position %s, STATUS %h", label,
+             lock_after < 0 ? "never" : $sformatf("in read cycle %0d", lock_after), lock_at_end === 1'b1 ? "1" : "0",
+             decision_check.decisions.size(),
              decision_check.aligned ? $sformatf("%0d errors, %0d inserted, %0d deleted", decision_check.errors,
                                                 decision_check.inserted, decision_check.deleted) : "not aligned",
              signed_text(position), status);
 
     if (lock_after < 0 || lock_after > LOCK_BOUND) begin
       fail($sformatf("%s: no lock within %0d cycles of the read start", label, LOCK_BOUND));
+      good = 1'b0;
+    end
+    if (lock_at_end !== 1'b1) begin
+      fail($sformatf("%s: sd_lock 0 in the last read cycle", label));
       good = 1'b0;
     end
     if (!decision_check.aligned) begin
@@ -628,14 +638,9 @@ module recanati_tr_acquire_tb;
     end
   endtask
 
-  task automatic run_phase(input bit single);
-    int  set;
-    real tau;
-    bit  good;
-    int  lock_after;
-    int  passed;
-    int  longest;
-
+  // The clean channel of the acquisition measurement, and the set of the
+  // reader mode written
+  task automatic channel_and_set(input bit single, output int set);
     channel.amplitude     = 6.0;
     channel.noise_sigma   = 0.3;
     channel.rolloff       = 0.5;
@@ -650,6 +655,17 @@ module recanati_tr_acquire_tb;
       set = SET_DUAL;
       write_set(set, 21, 21);
     end
+  endtask
+
+  task automatic run_phase(input bit single);
+    int  set;
+    real tau;
+    bit  good;
+    int  lock_after;
+    int  passed;
+    int  longest;
+
+    channel_and_set(single, set);
 
     // Windows of 8 valid cycles (+short_w), with the reset thresholds
     // scaled to them. Window ends soon after a step still hold symbols
@@ -675,6 +691,76 @@ module recanati_tr_acquire_tb;
 
     $display("%s: %0d of %0d start phases locked and decided every symbol, longest acquisition %0d cycles",
              test_name, passed, phase_steps, longest);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Runs off_high_* and short_*, lock settings other than the reset ones
+  // ------------------------------------------------------------------------
+
+  // Start phases about the second zero of the detector, half a sample from
+  // the symbol instants, where a read needs the acquisition step.
+  localparam int  ZERO_PHASES = 7;
+  localparam real ZERO_TAU [ZERO_PHASES] = '{-0.50, -0.45, -0.40, -0.35, 0.35, 0.40, 0.45};
+
+  // Reads from the second zero at lock settings under which a read from
+  // the symbol instants locks: w = 6 with thr_off of 1,100 and 65,535
+  // (off_high_*), and w = 1 to 3 with the reset thresholds scaled to the
+  // window (short_*). Each setting reads every phase +reps times, each
+  // read with new noise; off_high_* also reads tau = 0.
+  task automatic run_settings(input bit single);
+    int set;
+    int reps;
+    bit good;
+    int lock_after;
+    int passed;
+    int reads;
+    int longest;
+    int windows [$];
+    int on_bound [$];
+    int off_bound [$];
+    real taus [$];
+
+    channel_and_set(single, set);
+    reps = 1;
+    void'($value$plusargs("reps=%d", reps));
+
+    for (int k = 0; k < ZERO_PHASES; k++) begin
+      taus.push_back(ZERO_TAU[k]);
+    end
+    if (test_name.substr(0, 7) == "off_high") begin
+      windows   = '{6, 6};
+      on_bound  = '{384, 384};
+      off_bound = '{1100, 65535};
+      taus.push_back(0.0);
+    end else begin
+      for (int w = 1; w <= 3; w++) begin
+        windows.push_back(w);
+        on_bound.push_back(384 >> (6 - w));
+        off_bound.push_back(768 >> (6 - w));
+      end
+    end
+
+    for (int k = 0; k < windows.size(); k++) begin
+      reg_write(LOCK_CTRL, 32'(windows[k]));
+      reg_write(LOCK_THR, {16'(off_bound[k]), 16'(on_bound[k])});
+      setting_text = $sformatf(" w %0d thr_on %0d thr_off %0d", windows[k], on_bound[k], off_bound[k]);
+      passed  = 0;
+      reads   = 0;
+      longest = 0;
+      for (int rep = 0; rep < reps; rep++) begin
+        foreach (taus[t]) begin
+          phase_read(set, single, taus[t], good, lock_after);
+          passed += good;
+          reads++;
+          if (lock_after > longest) begin
+            longest = lock_after;
+          end
+        end
+      end
+      $display("%s%s: %0d of %0d reads locked and decided every symbol, longest first lock %0d cycles", test_name,
+               setting_text, passed, reads, longest);
+    end
+    setting_text = "";
   endtask
 
   // ------------------------------------------------------------------------
@@ -867,17 +953,90 @@ module recanati_tr_acquire_tb;
     end
   endtask
 
-  // A window of one valid cycle whose sum is above thr_off = 5 needs no
-  // slicer decision, so two such pairs step the NCO without a proportional
-  // term. The step path may be one cycle longer than the Pterm path, whose
-  // loop latency is 12 cycles plus the look-back, so that both stay within
-  // 16.
+  // The reference's step window, watched from the read start: the cycles
+  // whose edge ended a window (its count back to 0 from 63), and the first
+  // cycle whose edge added a nonzero slicer error to its sum.
+  bit     step_watch    = 0;
+  longint acq_ends [$];
+  longint acq_added_at  = -1;
+  int     acq_count_was = 0;
+
+  always @(negedge clk_core) begin
+    if (step_watch) begin
+      if (u_reference.acq_count == 0 && acq_count_was == 63) begin
+        acq_ends.push_back(core_cycle);
+      end
+      if (acq_added_at < 0 && u_reference.acq_acc != 0) begin
+        acq_added_at = core_cycle;
+      end
+      acq_count_was = u_reference.acq_count;
+    end
+  end
+
+  // Flat samples of 1 with taps of 127 give SE = 16 a cycle with TE_J = 0
+  // (see loss_lowered), so every step window sums to 1,024, above its bound
+  // of 768, and the NCO moves only by the step at the end of the second
+  // window. The lock settings (one-cycle windows, thr_on = 0, thr_off =
+  // 65535) never change the lock flag and must not matter. A first read of
+  // zero samples with one such pair in read cycle 100 gives the depth from
+  // the ADC input register to the step window's sum, and so the cycle in
+  // which the pair that ended the second window was in that register. The
+  // step path may be one cycle longer than the Pterm path, whose loop
+  // latency is 12 cycles plus the look-back, so that both stay within 16.
+  task automatic step_read(input bit from_start, output int depth, output int cycles);
+    reg_write(LOCK_CTRL, 32'd0);
+    reg_write(LOCK_THR, {16'hffff, 16'h0000});
+    load_set(SET_FLAT, 1'b0);
+    flat_on    = 1'b1;
+    flat_value = from_start ? 6'd1 : 6'd0;
+    core_wait(3);
+    acq_ends.delete();
+    acq_added_at  = -1;
+    acq_count_was = 0;
+    start_read(1'b0);
+    wait_until(first_cycle);
+    pair_seen_at  = -1;
+    nco_moved_at  = -1;
+    latency_watch = 1'b1;
+    step_watch    = 1'b1;
+    if (!from_start) begin
+      wait_until(first_cycle + 100);
+      pair_value = {6'd1, 6'd1};
+      pair_on    = 1'b1;
+      core_wait(1);
+      pair_on    = 1'b0;
+    end
+    wait_until(first_cycle + 400);
+    latency_watch = 1'b0;
+    step_watch    = 1'b0;
+    stop_read();
+    core_wait(DRAIN_CYCLES);
+    flat_on = 1'b0;
+    depth   = -1;
+    cycles  = -1;
+    if (!from_start) begin
+      if (pair_seen_at < 0 || acq_added_at < 0) begin
+        fail("zero samples with one pair of 1: no pair seen or no slicer error added to the step window");
+      end else begin
+        depth = int'(acq_added_at - pair_seen_at);
+      end
+    end else if (acq_ends.size() < 2 || nco_moved_at < 0) begin
+      fail($sformatf("samples of 1: %0d step window ends and %s NCO move within 400 read cycles", acq_ends.size(),
+                     nco_moved_at < 0 ? "no" : "an"));
+    end else begin
+      cycles = int'(nco_moved_at - acq_ends[1]);
+    end
+  endtask
+
   task automatic run_step_latency();
     int through_pterm;
+    int depth;
+    int after_end;
     int through_step;
 
     reg_write(LOCK_CTRL, 32'd0);
     write_set(SET_SINGLE, 43, 0);
+    write_set(SET_FLAT, 127, 127);
     flat_on    = 1'b1;
     flat_value = 6'd0;
 
@@ -885,16 +1044,19 @@ module recanati_tr_acquire_tb;
     // lands exactly at W = -1, phi = 2^19, from a proportional term.
     latency_read({16'hffff, 16'h0000}, {6'd3, 6'd6}, 1, through_pterm);
     if (moved_window == -1 && moved_phase == 1 << 19) begin
-      fail("a step in the read without windows above thr_off");
+      fail("a step in the read of one pair");
     end
-    latency_read({16'd5, 16'd0}, {6'd2, 6'd2}, 2, through_step);
+
+    step_read(1'b0, depth, after_end);
+    step_read(1'b1, after_end, after_end);
     if (moved_window != -1 || moved_phase != 1 << 19) begin
       fail($sformatf("first NCO move to W %0d phi %0d, expected a step to W -1 phi %0d", moved_window,
                      moved_phase, 1 << 19));
     end
+    through_step = (depth < 0 || after_end < 0) ? -1 : depth + after_end;
 
-    $display("%s: NCO moved %0d cycles after the pair through Pterm and %0d through the step", test_name,
-             through_pterm, through_step);
+    $display("%s: NCO moved %0d cycles after the pair through Pterm and %0d through the step (window sum %0d cycles after the pair, NCO %0d after the window end)",
+             test_name, through_pterm, through_step, depth, after_end);
     if (through_pterm < 0 || through_step != through_pterm + 1) begin
       fail($sformatf("step path %0d cycles against %0d through Pterm, expected one more", through_step,
                      through_pterm));
@@ -914,12 +1076,22 @@ module recanati_tr_acquire_tb;
     $finish;
   endfunction
 
-  // A sweep takes about 6,300 cycles a start phase, and the window runs
-  // about 3,000.
+  // A read takes about 6,300 cycles, and the window runs about 3,000.
   initial begin
     longint limit;
+    int     reps;
     #0;
-    limit = test_name.substr(0, 4) == "phase" ? 20000 + 7000 * phase_steps : 20000;
+    reps = 1;
+    void'($value$plusargs("reps=%d", reps));
+    if (test_name.substr(0, 4) == "phase") begin
+      limit = 20000 + 7000 * phase_steps;
+    end else if (test_name.substr(0, 7) == "off_high") begin
+      limit = 20000 + 7000 * 2 * (ZERO_PHASES + 1) * reps;
+    end else if (test_name.substr(0, 4) == "short") begin
+      limit = 20000 + 7000 * 3 * ZERO_PHASES * reps;
+    end else begin
+      limit = 20000;
+    end
     #(limit * core_period_ps / 1000.0);
     fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
     finish_run();
@@ -932,6 +1104,10 @@ module recanati_tr_acquire_tb;
       "phase_single":   run_phase(1'b1);
       "phase_short":    run_phase(1'b1);
       "phase_dual":     run_phase(1'b0);
+      "off_high_single": run_settings(1'b1);
+      "off_high_dual":  run_settings(1'b0);
+      "short_single":   run_settings(1'b1);
+      "short_dual":     run_settings(1'b0);
       "window_lowered": run_window_lowered();
       "step_latency":   run_step_latency();
       "loss_lowered":   run_loss_lowered();
