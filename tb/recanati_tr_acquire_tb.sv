@@ -491,9 +491,15 @@ module recanati_tr_acquire_tb;
   end
 
   bit capture_on = 0;
+  int lock_cycles;
+  int locked_cycles;
 
   always @(negedge clk_core) begin
     logic [2:0] code;
+    if (capture_on && fmt_read_gate === 1'b1 && (lock_high_at >= 0 || sd_lock === 1'b1)) begin
+      lock_cycles++;
+      locked_cycles += (sd_lock === 1'b1);
+    end
     if (capture_on) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (sd_valid[lane] === 1'b1) begin
@@ -588,7 +594,9 @@ module recanati_tr_acquire_tb;
 
     wait_until(first_cycle + CAPTURE_FROM);
     decision_check.start();
-    capture_on = 1'b1;
+    lock_cycles   = 0;
+    locked_cycles = 0;
+    capture_on    = 1'b1;
     wait_until(final_cycle - 1);
     lock_at_end = sd_lock;
     stop_read();
@@ -607,9 +615,9 @@ module recanati_tr_acquire_tb;
     decided = decision_check.aligned && decision_check.errors == 0 && decision_check.inserted == 0 &&
               decision_check.deleted == 0;
 
-    $display("%s: lock %s, %s at the end, %0d decisions checked, %s, position %s, STATUS %h", label,
+    $display("%s: lock %s, %s at the end, 1 in %0d of %0d cycles of the second half from lock, %0d decisions checked, %s, position %s, STATUS %h", label,
              lock_after < 0 ? "never" : $sformatf("in read cycle %0d", lock_after), lock_at_end === 1'b1 ? "1" : "0",
-             decision_check.decisions.size(),
+             locked_cycles, lock_cycles, decision_check.decisions.size(),
              decision_check.aligned ? $sformatf("%0d errors, %0d inserted, %0d deleted", decision_check.errors,
                                                 decision_check.inserted, decision_check.deleted) : "not aligned",
              signed_text(position), status);
@@ -618,8 +626,13 @@ module recanati_tr_acquire_tb;
       fail($sformatf("%s: no lock within %0d cycles of the read start", label, LOCK_BOUND));
       good = 1'b0;
     end
-    if (lock_at_end !== 1'b1) begin
-      fail($sformatf("%s: sd_lock 0 in the last read cycle", label));
+    // With windows of a few cycles lock can fall for a window in a read
+    // that decides every symbol, so lock is judged over the read cycles of
+    // the second half from the first lock on. A read that never locks is
+    // failed above.
+    if (lock_cycles > 0 && locked_cycles * 10 < lock_cycles * 9) begin
+      fail($sformatf("%s: sd_lock 1 in %0d of %0d read cycles from read cycle %0d or the first lock, expected at least 90%%",
+                     label, locked_cycles, lock_cycles, CAPTURE_FROM));
       good = 1'b0;
     end
     if (!decision_check.aligned) begin
