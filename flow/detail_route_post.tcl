@@ -2,17 +2,15 @@
 # detail_route_post.tcl         Endpoint floors after detailed routing
 # ==============================================================================
 
-# The port budgets count from the register clock pin nearest the mean clock
-# arrival. Sign-off picks that pin for each corner alone, while the flow
-# sees both corners at once and keeps the pin picked after the clock tree,
-# so the flow's view of an input path can differ from sign-off's by several
-# ps. On run r26's derivative sign-off read the ADC input group 5 ps below
-# the estimate after global routing, under its floor. With FLOORS_HELD set,
-# each endpoint group is timed here on the extracted layout, with the slack
-# of a path from an input port moved to the mean arrival of each corner, and
-# a group below its sign-off floor plus a margin gets back the delay of the
-# hold buffers on its worst paths, one buffer at a time, as long as the hold
-# at FF keeps the same margin over its floor.
+# The flow's view of an input path can differ from sign-off's by several ps
+# (reference_offset.tcl). On run r26's derivative sign-off read the ADC
+# input group 5 ps below the estimate after global routing, under its
+# floor. With FLOORS_HELD set, each endpoint group is timed here on the
+# extracted layout, with the slack of a path from an input port moved to
+# the mean arrival of each corner, and a group below its sign-off floor plus
+# a margin gets back the delay of the hold buffers on its worst paths, one
+# buffer at a time, as long as the hold at FF keeps the same margin over its
+# floor.
 if {!([info exists ::env(FLOORS_HELD)] && $::env(FLOORS_HELD))} {
     return
 }
@@ -35,39 +33,9 @@ set group_floors {
     {u_read_?.adc_q*}                                           10.4
 }
 
-# Offsets that take a slack from the flow's reference pin to the mean
-# arrival: setup at the slow corner and hold at the fast one.
-set sdc_text [read [open $::env(RESULTS_DIR)/5_1_grt.sdc]]
-if {![regexp {set_input_delay [^\n]*-reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{adc_} $sdc_text -> reference]} {
-    error "Route floors: no reference pin of the ADC inputs in 5_1_grt.sdc"
-}
-# Register clock arrivals by corner, in ps, from the procedures of
-# /opt/signoff/sdc.tcl, which the constraints source
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-set by_corner {}
-if {[info commands ::clock_arrival::sinks] ne ""} {
-    set by_corner [::clock_arrival::sinks clk_core]
-} else {
-    lassign [::clock_arrival::measure clk_core] clock_name arrivals means
-    dict for {pin corners} $arrivals {
-        dict for {corner time} $corners { dict set by_corner $corner $pin [sta::time_sta_ui $time] }
-    }
-}
-set offsets {}
-dict for {corner pins} $by_corner {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
-    dict for {pin time} $pins {
-        if {[get_full_name $pin] eq $reference} { dict set offsets $corner [expr {$time - $mean}] }
-    }
-}
-if {![dict exists $offsets slow] || ![dict exists $offsets fast]} {
-    error "Route floors: no clock arrival at the reference pin $reference in both corners"
-}
-set ::setup_offset [dict get $offsets slow]
-set ::hold_offset  [expr {-[dict get $offsets fast]}]
-puts [format "Route floors: reference %s, setup %+.1f ps, hold %+.1f ps to the mean arrival" \
-    $reference $::setup_offset $::hold_offset]
+source [file join [file dirname [info script]] reference_offset.tcl]
+set port_offsets [port_reference_offsets $::env(RESULTS_DIR)/5_1_grt.sdc]
+lassign [dict get $port_offsets {adc_a_data[0]}] ::setup_offset ::hold_offset
 
 proc from_port {end check} {
     set path [lindex [find_timing_paths -to $end -path_delay $check] 0]

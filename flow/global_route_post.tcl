@@ -107,16 +107,29 @@ repair_timing -hold -hold_margin 15
 # branch, which is clocked after the mean arrival that their budgets count
 # from, and their hold slack fell 7 to 10 ps from this estimate to the
 # extracted layout. An input path under 25 ps of hold here gets a BUFx2 at
-# its register, where setup has 60 ps to spare.
+# its register, where setup has 45 ps to spare: the buffer takes about 20
+# ps at the slow corner, which leaves the ADC input floor of +10.4 ps and a
+# margin. Both are read against the mean arrival of each corner, as
+# sign-off reads them: on run r27's eight-SRAM layout the flow's reference
+# pin was 29 ps late at the slow corner and 17 ps at the fast one, and the
+# formatter and ADC inputs signed off under 5 ps of hold.
 set input_hold_margin 25
-set input_setup_room 60
+set input_setup_room 45
+source [file join [file dirname [info script]] reference_offset.tcl]
+set port_offsets [port_reference_offsets $::env(RESULTS_DIR)/4_cts.sdc]
 set added 0
 global_route -start_incremental
 foreach port [get_ports -quiet * -filter "direction == input"] {
     if {[get_full_name $port] in {clk_core clk_cfg scan_en}} continue
+    lassign {0.0 0.0} setup_offset hold_offset
+    if {[dict exists $port_offsets [get_full_name $port]]} {
+        lassign [dict get $port_offsets [get_full_name $port]] setup_offset hold_offset
+    }
     foreach end [get_fanout -flat -endpoints_only -from $port] {
         set hold  [get_property $end slack_min]
         set setup [get_property $end slack_max]
+        if {$hold ne "" && $hold ne "INF"} { set hold [expr {$hold + $hold_offset}] }
+        if {$setup ne "" && $setup ne "INF"} { set setup [expr {$setup + $setup_offset}] }
         if {$hold eq "" || $hold eq "INF" || $hold >= $input_hold_margin} continue
         if {$setup eq "" || $setup eq "INF" || $setup < $input_setup_room} continue
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $end] \

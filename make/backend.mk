@@ -13,8 +13,9 @@ FINAL_GDS     := $(RESULTS)/6_final.gds
 PLACE_INPUTS  += flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_unused.tcl flow/spare_cells.tcl
 
 CTS_INPUTS    := $(FLOW_CONFIGS) flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC_FILES)
-GRT_INPUTS    := $(FLOW_CONFIGS) flow/global_route.tcl flow/global_route_post.tcl flow/threshold_recovery.tcl
-ROUTE_INPUTS  := $(FLOW_CONFIGS) flow/detail_route_post.tcl
+GRT_INPUTS    := $(FLOW_CONFIGS) flow/global_route.tcl flow/global_route_post.tcl flow/threshold_recovery.tcl \
+                 flow/reference_offset.tcl
+ROUTE_INPUTS  := $(FLOW_CONFIGS) flow/detail_route_post.tcl flow/reference_offset.tcl
 FINAL_INPUTS  := $(FLOW_CONFIGS) flow/final_report.tcl
 
 .PHONY: detail_place cts grt route final gds clock_report spare_report path_report trial_report trial_image signoff-layout layout_image
