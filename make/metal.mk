@@ -63,8 +63,8 @@ metal_named:
 # The change is made on the released base layers. No routed database is
 # committed, so make rebuilds the base and stops here when its DEF or GDS
 # differs from the digests of the release record. Each layout has its own.
-BASE_DIGESTS_base    := runs/r26_release_3_2.digest
-BASE_DIGESTS_sram128 := runs/r26_release_3_2_sram128.digest
+BASE_DIGESTS_base    := runs/r27_release_3_2.digest
+BASE_DIGESTS_sram128 := runs/r27_release_3_2_sram128.digest
 BASE_DIGESTS         ?= $(BASE_DIGESTS_$(VARIANT))
 
 base_digest: gds

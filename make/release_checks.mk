@@ -25,12 +25,12 @@
 #   drc_recheck_all  every covering seed of the table drawn again
 #   drc_model        the windows that the model of the draws expects
 #   drc_check_case   the check and the campaign seen failing on bad inputs
-DRC_RUN_base        := r26
-DRC_RUN_sram128     := r26_sram128
+DRC_RUN_base        := r27
+DRC_RUN_sram128     := r27_sram128
 DRC_RUN             := $(DRC_RUN_$(VARIANT))
 DRC_TABLE           := runs/drc_windows_$(DRC_RUN).txt
-DRC_EXPECT_base     := runs/r26_release_3_2.digest
-DRC_EXPECT_sram128  := runs/r26_release_3_2_sram128.digest
+DRC_EXPECT_base     := runs/r27_release_3_2.digest
+DRC_EXPECT_sram128  := runs/r27_release_3_2_sram128.digest
 DRC_EXPECT          := $(DRC_EXPECT_$(VARIANT))
 # The 90th percentile of the draws needed to cover every window, from the
 # windows' wire weights of each layout (run r24's model).
