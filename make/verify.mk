@@ -115,12 +115,16 @@ acquire_taps6:
 	cd $(ACQUIRE_TAPS6) && scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP)
 
 # Acquisition times over 101 start phases and 60 noise seeds in each mode,
-# the figures of the specification's acquisition table.
+# the figures of the specification's acquisition table. The table is taken
+# at the 1.1 GHz grade's period, because the period moves the register
+# writes against the noise sequence and so changes the noise of each read.
+SURVEY_DESIGN := $(call grade_design,1100)
+
 acquisition_survey:
-	scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP) window_lowered
-	python3 scripts/acquisition_survey.py --bench build/bench/verilator/$(basename $(GRADE_DESIGN))/$(ACQUIRE_TOP)/obj/bench \
+	scripts/run_bench.sh --design $(SURVEY_DESIGN) --top $(ACQUIRE_TOP) window_lowered
+	python3 scripts/acquisition_survey.py --bench build/bench/verilator/$(basename $(SURVEY_DESIGN))/$(ACQUIRE_TOP)/obj/bench \
 	  --seeds 60 --jobs $(THREADS) \
-	  --period $$(python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])') \
+	  --period $$(python3 -c 'import json; print(json.load(open("$(SURVEY_DESIGN)"))["clocks"][0]["period_ns"])') \
 	  --out $(VERIFY)/acquisition_survey.txt
 
 # ------------------------------------------------------------------------------

@@ -68,3 +68,9 @@ r26,76ad42f,sign-off (recording run; derivative; floors held after detailed rout
 r26,7686cdb,release sign-off (release run; not a release),12,24639,3410,15.7,0.0,11.9,0,0,make signoff with the release bars from a clean checkout (48 min); SIGNOFF PASS of all four configurations (30 passed each; record 24 of 24 and 25 of 25) and every own check but the DRC window tables of run r26's layouts (no draws at that commit); unit proofs 14 of 14; both layouts equal their digests
 r26,2aaffcb,change (metal-only trial on the eight-SRAM layout of run r26),12,20081,na,18.3,na,13.4,0,0,25 spares and 54 nets; no cell added or moved; frozen equivalence routing DRC slack and electrical checks and the scan shift passed at both grades
 r26,2aaffcb,change (metal-only trial on the derivative of run r26),12,24639,na,15.1,na,11.8,0,0,23 spares (3 flops) and 49 nets; frozen equivalence routing DRC slack and electrical checks and the scan shift passed at both grades
+r27,96f91b3,sign-off (eight SRAMs; 1.1 GHz grade; step window of its own),12,17856,na,na,0.0,3.6,0,0,first layout of the step window with release 3.2's flow; SIGNOFF PASS but hold at FF +3.6 ps from fmt_zone and fmt_head into the store's set register against the +10 ps target; the flow's reference pin lay 16.8 ps after the fast corner's mean at global routing; not kept
+r27,96f91b3+,trial (both; input hold margin judged against the fast corner's mean),12,na,na,23.7,0.0,4.8,0,0,formatter inputs mended on the eight-SRAM layout but its ADC inputs +4.8 ps of hold: their setup room read against the flow's pin stayed under 60 ps; derivative +19.9 ps setup and +13.0 ps hold; not kept
+r27,96f91b3+,trial (both; constraints read after the hand-built clock branches),12,na,na,7.2,0.0,9.2,0,0,the pin picked there drifted as far by global routing (14.0 and -11.7 ps; derivative -19.3 and +7.4 ps); derivative ADC inputs +7.2 ps of setup; eight SRAMs +9.2 ps of hold from scan_in; not kept
+r27,8703533,layout (both; input hold and setup room against each corner's mean; 45 ps of setup room),12,na,na,22.4,0.0,12.8,0,0,eight SRAMs +23.7 ps setup at 833 ps and +14.2 ps hold; derivative +22.4 and +12.8; every endpoint group at its floor; same DEF and GDS at 7 and 8 threads
+r27,cd48bbb,sign-off (recording run; eight SRAMs),12,20679,2872,23.7,0.0,14.2,0,0,SIGNOFF PASS of recanati_tr and recanati_tr_1200 (29 passed each) with every own check but the new layout's DRC window table; power TT 7.857 mW at 833 ps and 7.205 mW at 909 ps (8.973 with delays at 833 ps); skew at SS 32.8 ps; DEF 9d81ac6b
+r27,cd48bbb,sign-off (recording run; derivative),12,25161,3452,22.4,0.0,12.8,0,0,SIGNOFF PASS of recanati_tr_sram128 and recanati_tr_sram128_1200 (29 passed each) with every own check but the new layout's DRC window table; power TT 8.028 mW at 833 ps and 7.363 mW at 909 ps; skew at SS 43.1 ps; single/full 61.4% at 909 ps; DEF 164d5e55

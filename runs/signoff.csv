@@ -8,19 +8,19 @@ recanati_tr,bench_single_from_ns,520
 recanati_tr,bench_single_to_ns,3248
 recanati_tr,bench_workload_from_ns,545
 recanati_tr,bench_workload_to_ns,4182
-recanati_tr,cell_area_um2,2828.64
+recanati_tr,cell_area_um2,2872.23
 recanati_tr,core_area_um2,14905.2
 recanati_tr,die_area_um2,16001.1
 recanati_tr,excepted_endpoints,3168
 recanati_tr,exceptions,16
-recanati_tr,hold_slack_ns,0.013315
+recanati_tr,hold_slack_ns,0.014196
 recanati_tr,max_delays_ns,15.909
 recanati_tr,period_ns,0.909
-recanati_tr,power_mw,32.0926
-recanati_tr,setup_slack_ns,0.09418
-recanati_tr,synth_cells,17637
-recanati_tr,timed_endpoints,9280
-recanati_tr,wire_length_um,159230
+recanati_tr,power_mw,32.0788
+recanati_tr,setup_slack_ns,0.099746
+recanati_tr,synth_cells,17856
+recanati_tr,timed_endpoints,9360
+recanati_tr,wire_length_um,157879
 recanati_tr_1200,bench_cycles,4695
 recanati_tr_1200,bench_eq_samples_per_cycle,2
 recanati_tr_1200,bench_idle_from_ns,908
@@ -30,20 +30,20 @@ recanati_tr_1200,bench_single_from_ns,515
 recanati_tr_1200,bench_single_to_ns,3014
 recanati_tr_1200,bench_workload_from_ns,545
 recanati_tr_1200,bench_workload_to_ns,3877
-recanati_tr_1200,cell_area_um2,2828.64
-recanati_tr_1200,cell_power_mw,7.69988
+recanati_tr_1200,cell_area_um2,2872.23
+recanati_tr_1200,cell_power_mw,7.68585
 recanati_tr_1200,core_area_um2,14905.2
 recanati_tr_1200,die_area_um2,16001.1
 recanati_tr_1200,excepted_endpoints,3168
 recanati_tr_1200,exceptions,16
-recanati_tr_1200,hold_slack_ns,0.013315
+recanati_tr_1200,hold_slack_ns,0.014196
 recanati_tr_1200,max_delays_ns,15.833
 recanati_tr_1200,period_ns,0.833
-recanati_tr_1200,power_mw,35.1311
-recanati_tr_1200,setup_slack_ns,0.01818
-recanati_tr_1200,synth_cells,17637
-recanati_tr_1200,timed_endpoints,9280
-recanati_tr_1200,wire_length_um,159230
+recanati_tr_1200,power_mw,35.117
+recanati_tr_1200,setup_slack_ns,0.023746
+recanati_tr_1200,synth_cells,17856
+recanati_tr_1200,timed_endpoints,9360
+recanati_tr_1200,wire_length_um,157879
 recanati_tr_1200_acquisition,bench_cycles,4695
 recanati_tr_1200_acquisition,bench_eq_samples_per_cycle,2
 recanati_tr_1200_acquisition,bench_idle_from_ns,908
@@ -119,19 +119,19 @@ recanati_tr_sram128,bench_single_from_ns,520
 recanati_tr_sram128,bench_single_to_ns,3248
 recanati_tr_sram128,bench_workload_from_ns,545
 recanati_tr_sram128,bench_workload_to_ns,4182
-recanati_tr_sram128,cell_area_um2,3413.72
+recanati_tr_sram128,cell_area_um2,3451.71
 recanati_tr_sram128,core_area_um2,14905.2
 recanati_tr_sram128,die_area_um2,16001.1
 recanati_tr_sram128,excepted_endpoints,3268
 recanati_tr_sram128,exceptions,16
-recanati_tr_sram128,hold_slack_ns,0.011902
+recanati_tr_sram128,hold_slack_ns,0.012781
 recanati_tr_sram128,max_delays_ns,15.909
 recanati_tr_sram128,period_ns,0.909
-recanati_tr_sram128,power_mw,31.7222
-recanati_tr_sram128,setup_slack_ns,0.091686
-recanati_tr_sram128,synth_cells,20975
-recanati_tr_sram128,timed_endpoints,11494
-recanati_tr_sram128,wire_length_um,203135
+recanati_tr_sram128,power_mw,31.7206
+recanati_tr_sram128,setup_slack_ns,0.098437
+recanati_tr_sram128,synth_cells,20945
+recanati_tr_sram128,timed_endpoints,11574
+recanati_tr_sram128,wire_length_um,201490
 recanati_tr_sram128_1200,bench_cycles,4695
 recanati_tr_sram128_1200,bench_eq_samples_per_cycle,2
 recanati_tr_sram128_1200,bench_idle_from_ns,908
@@ -141,17 +141,17 @@ recanati_tr_sram128_1200,bench_single_from_ns,515
 recanati_tr_sram128_1200,bench_single_to_ns,3014
 recanati_tr_sram128_1200,bench_workload_from_ns,545
 recanati_tr_sram128_1200,bench_workload_to_ns,3877
-recanati_tr_sram128_1200,cell_area_um2,3413.72
-recanati_tr_sram128_1200,cell_power_mw,7.85891
+recanati_tr_sram128_1200,cell_area_um2,3451.71
+recanati_tr_sram128_1200,cell_power_mw,7.85604
 recanati_tr_sram128_1200,core_area_um2,14905.2
 recanati_tr_sram128_1200,die_area_um2,16001.1
 recanati_tr_sram128_1200,excepted_endpoints,3268
 recanati_tr_sram128_1200,exceptions,16
-recanati_tr_sram128_1200,hold_slack_ns,0.011902
+recanati_tr_sram128_1200,hold_slack_ns,0.012781
 recanati_tr_sram128_1200,max_delays_ns,15.833
 recanati_tr_sram128_1200,period_ns,0.833
-recanati_tr_sram128_1200,power_mw,34.7745
-recanati_tr_sram128_1200,setup_slack_ns,0.015686
-recanati_tr_sram128_1200,synth_cells,20975
-recanati_tr_sram128_1200,timed_endpoints,11494
-recanati_tr_sram128_1200,wire_length_um,203135
+recanati_tr_sram128_1200,power_mw,34.7716
+recanati_tr_sram128_1200,setup_slack_ns,0.022437
+recanati_tr_sram128_1200,synth_cells,20945
+recanati_tr_sram128_1200,timed_endpoints,11574
+recanati_tr_sram128_1200,wire_length_um,201490
