@@ -46,7 +46,7 @@ POWER_LAYOUT_KEY = $(if $(wildcard $(KEYS)/extract.key),,$(shell sha256sum $(POW
 
 .PHONY: verify xcheck xcheck_netlist xcheck_case xcheck_routed xcheck_routed_case
 .PHONY: scan_shift scan_case power power_reports power_grt power_timed store_bench
-.PHONY: acquire_bench acquire_taps6 acquisition_survey
+.PHONY: acquire_bench acquisition_survey acquire_taps_all
 
 verify: xcheck xcheck_netlist xcheck_case scan_shift scan_case power
 
@@ -98,21 +98,31 @@ store_bench:
 # mid-read, at the grade's period. Sign-off counts the bench for coverage and
 # mutants only, so these runs judge it.
 ACQUIRE_TOP   := recanati_tr_acquire_tb
-ACQUIRE_TAPS6 := $(VERIFY)/acquire_taps6
 
 acquire_bench:
 	scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP)
 
-# The same runs with six equalizer taps, on a copy whose top and model take
-# six as their default, because the benches leave parameters alone.
-acquire_taps6:
-	rm -rf $(ACQUIRE_TAPS6) && mkdir -p $(ACQUIRE_TAPS6)
-	cp -r rtl model tb scripts signoff $(DESIGN_STEM)*.json $(ACQUIRE_TAPS6)/
-	sed -i 's/^  parameter int EQ_TAPS = 12$$/  parameter int EQ_TAPS = 6/' $(ACQUIRE_TAPS6)/rtl/recanati_tr.sv
-	sed -i 's/^  parameter int EQ_TAPS    = 12,$$/  parameter int EQ_TAPS    = 6,/' $(ACQUIRE_TAPS6)/model/rtr_model.sv
-	grep -q '^  parameter int EQ_TAPS = 6$$' $(ACQUIRE_TAPS6)/rtl/recanati_tr.sv
-	grep -q '^  parameter int EQ_TAPS    = 6,$$' $(ACQUIRE_TAPS6)/model/rtr_model.sv
-	cd $(ACQUIRE_TAPS6) && scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP)
+# The same runs with fewer equalizer taps, on a copy whose top and model take
+# that number as their default, because the benches leave parameters alone.
+# Six taps, the fewest the plan allows, is an own check of every sign-off
+# configuration; acquire_taps_all runs every count from 6 to 12 on the
+# layout's design list.
+ACQUIRE_TAPS_COUNTS := 6 7 8 9 10 11
+
+define acquire_taps_rule
+acquire_taps$(1):
+	rm -rf $(VERIFY)/acquire_taps$(1) && mkdir -p $(VERIFY)/acquire_taps$(1)
+	cp -r rtl model tb scripts signoff $(DESIGN_STEM)*.json $(VERIFY)/acquire_taps$(1)/
+	sed -i 's/^  parameter int EQ_TAPS = 12$$$$/  parameter int EQ_TAPS = $(1)/' $(VERIFY)/acquire_taps$(1)/rtl/recanati_tr.sv
+	sed -i 's/^  parameter int EQ_TAPS    = 12,$$$$/  parameter int EQ_TAPS    = $(1),/' $(VERIFY)/acquire_taps$(1)/model/rtr_model.sv
+	grep -q '^  parameter int EQ_TAPS = $(1)$$$$' $(VERIFY)/acquire_taps$(1)/rtl/recanati_tr.sv
+	grep -q '^  parameter int EQ_TAPS    = $(1),$$$$' $(VERIFY)/acquire_taps$(1)/model/rtr_model.sv
+	cd $(VERIFY)/acquire_taps$(1) && scripts/run_bench.sh --design $(GRADE_DESIGN) --top $(ACQUIRE_TOP)
+endef
+$(foreach taps,$(ACQUIRE_TAPS_COUNTS),$(eval $(call acquire_taps_rule,$(taps))))
+.PHONY: $(foreach taps,$(ACQUIRE_TAPS_COUNTS),acquire_taps$(taps))
+
+acquire_taps_all: $(foreach taps,$(ACQUIRE_TAPS_COUNTS),acquire_taps$(taps)) acquire_bench
 
 # Acquisition times over 101 start phases and 60 noise seeds in each mode,
 # the figures of the specification's acquisition table. The table is taken
