@@ -534,10 +534,10 @@ R40   The step reached Pterm through a pending      high      Pterm takes the st
       plus a look-back of 3, against the limit of                                                            pending register
       16.
 R41   With windows of a few cycles the window ends  medium    Window ends of the 15 edges after a step are   acquisition bench
-      just after a step still held symbols from               not counted. The step needs w >= 3; with       phase_short (w = 3),
-      before it, so the next step undid the first             shorter windows a single window can raise      which fails on a copy
-      and all eight were spent (w = 2, tau =                  lock at the second zero, as the specification  that counts them
-      -0.40).                                                 states.
+      just after a step still held symbols from               not counted. (The first form then needed       phase_short (w = 3),
+      before it, so the next step undid the first             w >= 3; R46 removes that condition.)           which fails on a copy
+      and all eight were spent (w = 2, tau =                                                                 that counts them
+      -0.40).
 R42   The acquisition time was stated as a bound    medium    The specification gives the measured table     ``make
       from twelve noise seeds; at seeds 34 and 59             over seeds 1 to 60 with its channel, taps and  acquisition_survey``
       dual-reader reads near tau = 0.43 locked                generator, as a measurement, and counts the
@@ -551,7 +551,16 @@ R44   The state H was described as lasting to the   low       H is 1 only in the
       said to take eight steps, and the interface             which the interface names.                     reference model
       left out the limit.
 R45   A read after a gap of fewer than 8 cycles     low       The interface specification, section 2.1,      not covered by a run; a
-      judges windows that hold pairs of the                   states it, with the last edge at which such a  formatter fault, not a
-      previous read, which can raise lock and so              step can move the NCO.                         mode of operation
+      judges windows that hold pairs of the                   states that the first step window of the       formatter fault, not a
+      previous read, which can raise lock and so              second read counts them.                       mode of operation
       stop its steps, or count toward a step.
+R46   The step took its window end, sum and first   high      The step has a window of its own, 64 valid     acquisition bench
+      lock from the lock detector, so LOCK_CTRL               cycles, high above 768 and acquired below      off_high_single,
+      and LOCK_THR decided acquisition: with                  384, cleared at the read start; LOCK_CTRL      off_high_dual,
+      thr_off above the window sum at the second              and LOCK_THR act on the lock flag alone. At    short_single and
+      zero (about 1,050; 65,535 too) no step was              the reset settings it decides at the same      short_dual, which fail on
+      taken, and with w = 1 to 3 one window below             edges as before.                               the first form (commit
+      thr_on there ended the steps. Such reads                                                               6ba6024)
+      never locked and decided a third of their
+      symbols wrongly.
 ====  ============================================  ========  =============================================  ==========================

@@ -440,20 +440,27 @@ times in the rebuilt form (AOI22), and the control islands alone about
 1.82 and 1.54 times (AOI22). Release 3.1's factors, taken on run r23's
 layout, were about 1.69 and 1.46 times. These factors are estimates.
 
-6.8 Spare islands of run r26's layouts
+6.8 Spare islands of run r27's layouts
 --------------------------------------
 
-The layouts of run r26, laid out again with the loop change of release
+The layouts of run r27, laid out again with the step window of release
 3.2, place their islands on their own placement. The layout with eight
-SRAMs holds 16 control, 18 other and 8 channel islands (780 cells), and
-the derivative 13 control, 16 other and 8 channel islands (674 cells). The
-derivative's 19 islands within 20 um of the loop, detector and register
-port hold 51 INV, 19 BUF, 90 NAND2, 103 NOR2, 19 AOI22, 32 OAI22, 19 XOR2
-and 51 flops (``make VARIANT=sram128 spare_inventory``), about two thirds
-of run r25's. Scaled as in section 6.7 they carry about 1.61 times a
-change of the release 1.1 kind in the patched form (bound by the NOR2) and
-1.46 times in the rebuilt form (AOI22), about release 3.1's factors, and
-the control islands alone about 1.18 and 1.00 times (AOI22). These
-factors are estimates. The trial change passes its checks on both
-layouts at both grades (25 spares on the layout with eight SRAMs, 23 on
-the derivative; run r26, section 6).
+SRAMs holds 17 control, 18 other and 8 channel islands (720 cells), and
+the derivative 13 control, 18 other and 8 channel islands (624 cells)
+(``make spare_inventory``). The numbers of each type within 20 um of the
+loop, detector and register port are given in the following table, with
+the factors of the release 1.1 change of section 5.3 (patched and rebuilt
+forms), which are estimates.
+
+=========================  =======  ===  ===  ====  ===  ===  ===  ===  =====  ===================
+Set                        Islands  INV  BUF  NAND  NOR  AOI  OAI  XOR  Flops  Factors
+=========================  =======  ===  ===  ====  ===  ===  ===  ===  =====  ===================
+eight SRAMs, within 20 um  29       75   29   126   143  29   46   29   75     2.23 / 2.13 (NOR2)
+eight SRAMs, control       17       51   17   102   119  17   34   17   51     1.55 / 1.31 (AOI22)
+derivative, within 20 um   20       53   20   92    105  20   33   20   53     1.64 (NOR2) / 1.54
+                                                                                (AOI22)
+derivative, control        13       39   13   78    91   13   26   13   39     1.18 / 1.00 (AOI22)
+=========================  =======  ===  ===  ====  ===  ===  ===  ===  =====  ===================
+
+Run r26's derivative held 19 islands within 20 um of that logic, for 1.61
+and 1.46 times, and run r25's 30, for 2.50 and 2.31 times.

@@ -421,7 +421,7 @@ built by ``make VARIANT=sram128`` into ``build/recanati_tr_sram128/views/``,
 each folder with a manifest naming its run and commit, and it is signed off
 in both grades beside release 3.0 (run r24). Release 3.2 revises its clock
 tree and layout (run r25) and lays it out again with the loop change of
-section 13 (run r26): the pins and ports are unchanged, and the figures of
+section 13 (run r27): the pins and ports are unchanged, and the figures of
 section 12.1 that differ are given with the runs.
 
 12.1 Differences for the SoC
@@ -437,28 +437,28 @@ points only.
   access keeps its release 3.0 cycle.
 * Clock insertion delay. The SoC balances clk_core and clk_cfg to the
   derivative's own figures, which are given in the following table from
-  run r26 (release 3.2's routed layout, mean register arrival).
+  run r27 (release 3.2's routed layout, mean register arrival).
 
   =========  =======  =======  =======
   Clock      SS (ps)  TT (ps)  FF (ps)
   =========  =======  =======  =======
-  clk_core   283      202      157
-  clk_cfg    160      116      90
+  clk_core   248      178      138
+  clk_cfg    177      128      101
   =========  =======  =======  =======
 
   Each tree is built for the derivative's own placement. Release 3.1's
   derivative (run r24) had 281, 202 and 157 ps and 170, 124 and 97 ps, and
   run r25's layout 284, 205 and 159 ps and 179, 130 and 102 ps. The port
-  registers stay within 17.2 ps of the mean arrival at SS (limit 41.7 ps
+  registers stay within 9.2 ps of the mean arrival at SS (limit 41.7 ps
   in the 1.2 GHz grade), so the port budgets of section 5.1 do not change.
   From release 3.2 the write buffer's registers are clocked with the rest
-  of the registers, and the register skew at SS is 37.3 ps (release 3.1:
+  of the registers, and the register skew at SS is 43.1 ps (release 3.1:
   121.8 ps).
 * SRAM power. Each 256x128 macro is taken at 6.0 mW at 1.1 GHz and 6.6 mW
   at 1.2 GHz, the mission's 3 mW for a 256x64 scaled with the word width,
   an estimate like that of section 9. The four macros thus count as
   24.0 and 26.4 mW, as release 3.0's eight do, and the block's own static
-  drop is 0.59% and 0.65% on the layout of run r26 (0.77% and 0.84% in
+  drop is 0.68% and 0.75% on the layout of run r27 (0.77% and 0.84% in
   release 3.1; section 8.2 gives release 3.0's).
 * Views. The GDS, DEF, netlists, SPEF, Liberty models and power reports
   are the derivative's own. The macro name in the netlist and the GDS is
@@ -467,44 +467,45 @@ points only.
 
 Power, scan ports, test modes, resets, crossings and the formatter rules of
 sections 4 to 7 are those of release 3.0. The derivative's own figures are
-those of run r26 (release 3.2, not yet signed off): full-load standard-cell
-power at TT of 7.362 mW at 909 ps and 8.029 mW at 833 ps, with idle and
-single-reader ratios of 5.9% and 60.8% at 909 ps. Release 3.1's derivative
+those of run r27 (release 3.2, not yet signed off): full-load standard-cell
+power at TT of 7.363 mW at 909 ps and 8.028 mW at 833 ps, with idle and
+single-reader ratios of 5.7% and 61.4% at 909 ps. Release 3.1's derivative
 (run r24) had 7.177 and 7.826 mW.
 
 13 Release 3.2
 ==============
 
 Release 3.2 changes the loop of both layouts (Recanati-TR specification,
-sections 6.3 and 7) and lays both out again (run r26). It is not yet
+sections 6.3 and 7) and lays both out again (run r27). It is not yet
 signed off. Pins, pin order, outline, supplies, ports, registers and port
 budgets are those of release 3.0. For the SoC it differs in the following
 points.
 
 * Acquisition. A read locks from any phase of the symbols against the ADC
-  samples: before the first lock of a read the NCO steps by half a sample
-  after every second lock window above thr_off, at most eight times. At
-  the reset loop and lock settings half of the reads lock within about
+  samples: until a read's first window of 64 valid cycles with an error
+  sum below 384, the NCO steps by half a sample after every second such
+  window above 768, at most eight times. These windows are the step's own,
+  so LOCK_CTRL and LOCK_THR decide the lock flag and not the acquisition.
+  At the reset loop and lock settings half of the reads lock within about
   150 cycles of the read start and, on the measured channel, all within
-  3,482 cycles (specification, section 6.3). Firmware that uses a lock
-  window of fewer than 8 valid cycles (w < 3) loses this.
+  3,482 cycles (specification, section 6.3).
 * LOCK_CTRL written during a read. A write that lowers w ends the window
   in progress at its next valid cycle (Recanati-TR interface
   specification, section 3.2).
 * Clock insertion delay. The layout with eight SRAMs has its own tree,
   and the SoC balances the clocks to the figures of the following table
-  (run r26, mean register arrival), in place of those of section 4.1. The
+  (run r27, mean register arrival), in place of those of section 4.1. The
   derivative's are in section 12.1.
 
   =========  =======  =======  =======
   Clock      SS (ps)  TT (ps)  FF (ps)
   =========  =======  =======  =======
-  clk_core   243      175      136
-  clk_cfg    168      122      95
+  clk_core   264      190      148
+  clk_cfg    149      108      85
   =========  =======  =======  =======
 
-* Timing and power. The worst hold slack at FF is +13.3 ps and the worst
-  setup slack at SS +18.2 ps at 833 ps and +94.2 ps at 909 ps. Full-load
-  standard-cell power at TT is 7.217 mW at 909 ps and 7.870 mW at 833 ps,
-  and the block's own static drop is 0.67% and 0.73%.
+* Timing and power. The worst hold slack at FF is +14.2 ps and the worst
+  setup slack at SS +23.7 ps at 833 ps and +99.7 ps at 909 ps. Full-load
+  standard-cell power at TT is 7.205 mW at 909 ps and 7.857 mW at 833 ps,
+  and the block's own static drop is 0.68% and 0.75%.
 

@@ -139,11 +139,9 @@ are then counted, with their error sums, in the first lock window of the
 second read. The proportional term of the last 8 - g pairs moves the NCO of
 the second read at the edges that end c1 to c(8 - g). The integrator takes
 every pair of the first read, as with any gap, since a read start does not
-reset it. The read start also clears the acquisition step's state, but a
-window of the second read that holds those pairs is judged as any other.
-With windows of a few cycles such a window can raise lock, which ends the
-steps of the second read, or count toward a step, which then moves the NCO
-as late as the edge that ends c(9 - g).
+reset it. The read start also clears the acquisition step's window and
+state, but the first step window of the second read counts the valid cycles
+of those pairs too, with their error sums, and is judged as any other.
 
 With a gap of 8 cycles or more nothing of the first read reaches the second,
 and the two reads behave as with the gap of 12 cycles. After a short gap
@@ -242,11 +240,16 @@ length 2^w no longer than the number of valid cycles already counted in the
 window in progress, that window ends at its next cycle with a valid symbol (Recanati-TR
 specification, section 7), and the following windows have the new length.
 
-Before the first lock of a read, the NCO position takes a step of half a
-sample toward 0 after every second window whose error sum is above thr_off,
-at most eight times a read (Recanati-TR specification, section 6.3). PHASE
-and STATUS bits 3:2 show the position after the step. No register bit shows
-the step itself. The step needs windows of at least 8 valid cycles (w >= 3).
+Until the first window of 64 valid cycles in a read whose error sum is
+below 384, the NCO position takes a step of half a sample after every second
+such window whose error sum is above 768, at most eight times a read
+(Recanati-TR specification, section 6.3). The step moves the position down
+when W is 0 or 1 and up when W is -1, W being the window position of the
+cycle in which the step is loaded; the NCO's own update in that cycle can
+still take the position across 0. These windows are the step's own: they
+start at the read start and are not set by LOCK_CTRL or LOCK_THR, which act
+on the lock flag alone. PHASE and STATUS bits 3:2 show the position after
+the step. No register bit shows the step itself.
 
 3.3 Lock loss
 -------------
@@ -504,7 +507,8 @@ Release  Change
          clocks and registers are those of release 2.2.
 3.1      The derivative with four 256x128 SRAMs (section 6). Release 3.0
          itself is unchanged.
-3.2      Both layouts: the acquisition step of the NCO, and a LOCK_CTRL
-         write that lowers w ends the window in progress (section 3.2).
+3.2      Both layouts: the acquisition step of the NCO, on windows of its
+         own, and a LOCK_CTRL write that lowers w ends the window in
+         progress (section 3.2).
          Ports, clocks and register fields are those of release 3.1.
 =======  ==================================================================

@@ -12,21 +12,23 @@ Recanati-TR releases
 Release 3.2 mends the acquisition of the loop and the end of a lock window
 in both layouts, revises the derivative with four 256x128 SRAMs before its
 masks are made, and checks every DRC window of both layouts. The loop
-change lays out both configurations again (run r26), so release 3.0's
-layout of run r22 is replaced by run r26's layout with eight 256x64 SRAMs.
-Release 3.2 is not yet signed off: the DRC window tables of run r26's
-layouts have no draws yet, and the release run follows them (section 1.7).
+change lays out both configurations again (run r27), so release 3.0's
+layout of run r22 is replaced by run r27's layout with eight 256x64 SRAMs.
+Release 3.2 is not yet signed off: the DRC window tables of run r27's
+layouts are being drawn (section 1.7).
 
 1.1 Change
 ----------
 
 * Acquisition step, both layouts. A read that started 0.35 to 0.5 sample
   from the symbol instants settled at the second stable zero of the
-  decision-directed timing error and never locked. Before the first lock
-  of a read, every second window end above thr_off now steps the NCO by
-  half a sample toward the centre, at most eight times a read
-  (Recanati-TR specification, section 6.3). The step takes the place of
-  one Pterm, within the loop latency of 16 cycles.
+  decision-directed timing error and never locked. Until a read's first
+  window of 64 valid cycles with an error sum below 384, every second such
+  window above 768 now steps the NCO by half a sample, at most eight
+  times a read (Recanati-TR specification, section 6.3). The windows are
+  the step's own, so LOCK_CTRL and LOCK_THR act on the lock flag alone.
+  The step takes the place of one Pterm, within the loop latency of 16
+  cycles.
 * Window end, both layouts. A window ends when cnt + 1 >= 2^w, so a
   LOCK_CTRL write that lowers w during a read no longer stops the lock
   detector until its count wraps (specification, section 7).
@@ -52,6 +54,10 @@ layouts have no draws yet, and the release run follows them (section 1.7).
   referred to the mean clock arrival of each corner, as sign-off does, and
   gives back hold buffer delay on a group under its floor (run r26,
   section 4).
+* Input hold, both layouts. The port budgets count from one register clock
+  pin, which moves away from the mean arrival as the tree is finished. The
+  hold margin step at the inputs after global routing now reads hold and
+  setup room against each corner's mean arrival (run r27, section 4).
 * DRC windows. The draws of sign-off's DRC run several at once on a
   read-only copy of each layout, into a committed table of every window
   and the passing draw that checked it, and ``make signoff`` checks the
@@ -60,8 +66,9 @@ layouts have no draws yet, and the release run follows them (section 1.7).
   to its floor by an own check (``make group_floors``), which sign-off
   does not judge.
 * Verification. The acquisition bench (Recanati-TR verification notes,
-  section 10) sweeps start phases in both reader modes and with short
-  windows, lowers LOCK_CTRL during reads, and measures the step's path.
+  section 10) sweeps start phases in both reader modes, reads from the
+  second zero at lock settings other than the reset ones, lowers
+  LOCK_CTRL during reads, and measures the step's path.
   It runs on the RTL at both grades and at EQ_TAPS 6 and on each routed
   netlist. The unit proofs compare the derivative's units with release
   3.0's except the store, its SRAM wrapper, the top and now the loop.
@@ -69,43 +76,51 @@ layouts have no draws yet, and the release run follows them (section 1.7).
 1.2 Figures
 -----------
 
-The main figures of release 3.2's layouts (run r26, the recording runs on
-commit 76ad42f with the layouts of that commit) against those of release
+The main figures of release 3.2's layouts (run r27, the recording runs on
+commit cd48bbb with the layouts of that commit) against those of release
 3.1's records (run r22's layout with eight SRAMs and run r25's revised
 derivative) are given in the following table. Power is the project's power
 check at TT; the other figures are sign-off's.
 
 ==========================================  ===============  ===============  ===============  ===============  ===============
 Figure                                      Limit            Eight SRAMs,     Eight SRAMs,     Derivative,      Derivative,
-                                                             run r22          run r26          run r25          run r26
+                                                             run r22          run r27          run r25          run r27
 ==========================================  ===============  ===============  ===============  ===============  ===============
-setup at SS, 833 ps / 909 ps (ps)           at least +10     +17.9 / +93.9    +18.2 / +94.2    +19.9 / +95.9    +15.7 / +91.7
-hold at FF (ps)                             at least +10     +14.7            +13.3            +14.3            +11.9
-register skew at SS, clk_core (ps)          46.9 derivative  36.9             28.9             40.3             37.3
-full load, TT, 833 / 909 ps (mW)            8.416            7.827 / 7.176    7.870 / 7.217    7.991 / 7.328    8.029 / 7.362
-the same with the layout's delays, 833 ps   9.342            9.007            8.979            9.085            9.225
-cell power in sign-off, 1.2 GHz (mW)        8.226 (goal)     7.652            7.700            7.823            7.859
-idle / full, 833 and 909 ps                 15%              4.7%, 4.8%       4.7%, 4.8%       6.8%, 6.9%       5.8%, 5.9%
-single / full, 833 and 909 ps               62%              60.2%, 60.3%     60.9%, 61.0%     60.3%, 60.3%     60.7%, 60.8%
-SLVT share                                  32%              14.6%            16.1%            15.7%            15.4%
-static IR drop, 1.2 / 1.1 GHz               3%               0.66% / 0.60%    0.73% / 0.67%    0.65% / 0.59%    0.65% / 0.59%
-cells synthesized / placed                  36,000           17,672 / 20,269  17,637 / 20,081  20,513 / 24,743  20,975 / 24,639
+setup at SS, 833 ps / 909 ps (ps)           at least +10     +17.9 / +93.9    +23.7 / +99.7    +19.9 / +95.9    +22.4 / +98.4
+hold at FF (ps)                             at least +10     +14.7            +14.2            +14.3            +12.8
+register skew at SS, clk_core (ps)          46.9 derivative  36.9             32.8             40.3             43.1
+full load, TT, 833 / 909 ps (mW)            8.416            7.827 / 7.176    7.857 / 7.205    7.991 / 7.328    8.028 / 7.363
+the same with the layout's delays, 833 ps   9.342            9.007            8.973            9.085            9.115
+cell power in sign-off, 1.2 GHz (mW)        8.226 (goal)     7.652            7.686            7.823            7.856
+idle / full, 833 and 909 ps                 15%              4.7%, 4.8%       4.9%, 5.0%       6.8%, 6.9%       5.5%, 5.7%
+single / full, 833 and 909 ps               62%              60.2%, 60.3%     60.1%, 60.1%     60.3%, 60.3%     61.3%, 61.4%
+SLVT share                                  32%              14.6%            17.3%            15.7%            15.3%
+static IR drop, 1.2 / 1.1 GHz               3%               0.66% / 0.60%    0.75% / 0.68%    0.65% / 0.59%    0.75% / 0.68%
+cells synthesized / placed                  36,000           17,672 / 20,269  17,856 / 20,679  20,513 / 24,743  20,945 / 25,161
 die area (um2)                              16,000-16,002    16,001           16,001           16,001           16,001
 ==========================================  ===============  ===============  ===============  ===============  ===============
 
 All four configurations gave SIGNOFF PASS in their recording runs (29
 passed each), and every own check of each grade passed, 18 steps each.
 Every endpoint group keeps its floor at 833 ps, the closest being skew
-integrator A on the eight-SRAM layout (+36.9 against +34.7 ps) and the ADC
-input registers on the derivative (+15.7 against +10.4 ps). Coverage
-reaches 100% of lines and branches. The release run on a clean checkout of
-7686cdb compared these figures again (record 24 of 24 and 25 of 25) and
-gave SIGNOFF PASS of all four configurations with 30 checks passed each;
-the main bench alone caught 28 of 30 and 18 of 20 mutants on the
-eight-SRAM layout and 26 of 30 and 18 of 20 on the derivative.
+integrator B on the eight-SRAM layout (+23.7 against +23.0 ps) and the ADC
+input registers on the derivative (+22.4 against +10.4 ps). Coverage
+reaches 100% of lines and branches, and the recording runs caught 29 of
+30 and 18 of 20 mutants with the extra benches. The derivative's register
+skew (43.1 ps) and single-reader ratio (61.4% at 909 ps) are its closest
+margins. The release run on a clean checkout of commit 6dd0a5b (``make
+signoff SIGNOFF_FLAGS=--release``, with the layouts of cd48bbb's digests)
+gave SIGNOFF PASS in all four configurations, 30 passed each, with the
+figures of the table, every own check of each grade (18 of 18 each) and
+the unit proofs. Of the layout checks it failed only ``drc_check`` and
+``drc_check_case`` on both layouts, since neither table covers every
+window yet (section 1.4). Its mutant bars count the main bench alone: 28
+of 30 and 17 of 20 on the eight-SRAM configurations and 26 of 30 and 17 of
+20 on the derivative's, at both grades.
 The acquisition times are given in the Recanati-TR specification, section
-6.3, and the before-and-after tables of the change in run r26, sections 2
-to 5. The figures of run r25's derivative are in run r25, section 5.
+6.3, and the change, its trials and its layouts in run r27. The figures of
+run r26's layouts are in run r26, section 5, and of run r25's derivative
+in run r25, section 5.
 
 1.3 Metal-only readiness of the derivative
 ------------------------------------------
@@ -118,15 +133,17 @@ decode rebuilt from spares missed by 18.7 ps, and hold at FF of +43.1 ps or
 more into the new flops. The islands within 20 um of the control logic
 carry about 2.50 times a change of the release 1.1 kind in the patched
 form and 2.31 times in the rebuilt form (estimates; Recanati-TR floorplan
-notes, sections 6.6 and 6.7). On run r26's layouts the same trial passes
-``make metal-check ECO=metal_trial`` at both grades on both layouts, with
-25 spares on the eight-SRAM layout and 23 on the derivative, setup at SS
-of +18.3 and +15.1 ps at 833 ps and hold at FF of +13.4 and +11.8 ps after
-the change, and the scan shift through every chain. Their islands follow
-the new placement, and the derivative's islands within 20 um of the
-control logic hold about two thirds of run r25's cells, about 1.61 and
-1.46 times a change of the release 1.1 kind (estimates; floorplan notes,
-section 6.8).
+notes, sections 6.6 and 6.7). On run r27's layouts the same trial change
+took 30 spares (3 flops) on the eight-SRAM layout and 22 (3 flops) on the
+derivative and passed ``make metal-check ECO=metal_trial`` at both grades
+on each: the new cells keep +106.2 and +80.9 ps of setup at 833 ps, hold at
+FF into the new flops is +21.4 and +18.1 ps, and sign-off's partial runs of
+the changed layouts give +23.7 and +20.5 ps of setup at 833 ps and +13.9
+and +12.8 ps of hold (run r27, section 6). Their islands follow
+the new placement: the derivative's 20 islands within 20 um of the
+control logic carry about 1.64 and 1.54 times a change of the release 1.1
+kind, and the eight-SRAM layout's 29 islands 2.23 and 2.13 times
+(estimates; floorplan notes, section 6.8).
 
 1.4 DRC window campaign
 -----------------------
@@ -147,10 +164,15 @@ campaign stops at run r24's 390 and 470 (run r25, section 6).
 The tables of the earlier layouts hold 56 draws of run r22's layout
 covering 142 of 176 windows (``runs/drc_windows_r22.txt``) and 54 of run
 r25's derivative covering 144 (``runs/drc_windows_r25.txt``), every draw
-passing. Run r26's layouts replace both, and their tables
+passing. Run r26's layouts replaced both, and their tables
 (``runs/drc_windows_r26.txt`` and ``runs/drc_windows_r26_sram128.txt``)
-hold 39 and 56 draws at this commit, covering 136 and 142 of 176 windows,
-every draw passing.
+held 39 and 56 draws covering 136 and 142 windows, every draw passing.
+Run r27's layouts replace those in turn. The eight-SRAM layout's table
+(``runs/drc_windows_r27.txt``) holds 131 draws at this commit, covering
+171 of 176 windows, every draw passing; no draw of the derivative has been
+made, so its table (``runs/drc_windows_r27_sram128.txt``) is not yet
+written. Each draw of run r27 still checks 36 windows drawn by signal
+wires, so the tool limit of the pending rows stands.
 
 1.5 Estimates
 -------------
@@ -163,13 +185,13 @@ times are a measurement on one channel and 60 noise seeds, not a bound.
 1.6 Not checked
 ---------------
 
-* DRC windows that no passing draw has reached, which on run r26's
-  layouts are all of them (section 1.4). The router's check of every
-  routed shape of each whole die passes on both layouts; it knows the
-  routing rules only.
-* The acquisition step with lock windows of fewer than 8 valid cycles
-  (w < 3), where one window can raise lock at the second zero
-  (specification, section 6.3).
+* DRC windows that no passing draw has reached on run r27's layouts
+  (section 1.4). The router's check of every routed shape of each whole
+  die passes on both layouts; it knows the routing rules only.
+* The acquisition step's windows at every setting of LOCK_CTRL and
+  LOCK_THR: the bench reads from the second zero at the reset settings,
+  at thr_off of 1,100 and 65,535 and at w = 1 to 3 with the thresholds
+  scaled, at EQ_TAPS 6 to 12, and not at every other setting.
 * The write buffer gate and its branch rest on the benches, the RTL
   assertions, the four-state check and the netlist benches, as the rest of
   the new store does; the unit proofs cover only the units that the
@@ -180,12 +202,13 @@ times are a measurement on one channel and 60 noise seeds, not a bound.
 1.7 Open items
 --------------
 
-* DRC windows of both layouts: the tables of run r26's layouts are to be
+* DRC windows of both layouts: the tables of run r27's layouts are to be
   drawn until every window is checked or the draws reach 390 and 470.
-* The release run on a clean checkout of 7686cdb gave SIGNOFF PASS of
-  all four configurations with the release bars and every own check but
-  the DRC window tables (run r26, section 6). It is made again when the
-  tables are complete.
+* Two mutants of the loop survive every bench (Recanati-TR verification
+  notes, section 10): the hold-off constant of the acquisition step, which
+  the step's own 64-cycle window makes unobservable, and, in the
+  eight-SRAM draw, the core reset term of the lock detector's gate enable,
+  whose proof did not finish in sign-off's time.
 
 2 Release 3.1
 =============

@@ -113,8 +113,9 @@ which the interpolator vector registers hold partial products made with a
 coefficient set that depends on it. It is 12 cycles plus the window's
 look-back (section 4.3), at most 3 cycles, so the worst case is 15 against
 the limit of 16. The acquisition step (section 6.3) reaches the NCO one
-cycle later than Pterm, because it reads the lock register after the window
-end, so its path is 13 cycles plus the look-back, at most 16.
+cycle later than Pterm, because its window decision is registered before
+Pterm takes the step, so its path is 13 cycles plus the look-back, at most
+16.
 
 3.2 Read cycles
 ---------------
@@ -356,17 +357,28 @@ away, where the decisions are often wrong and the window sums of the lock
 detector stay high. From release 3.2 the loop leaves that point by a step of
 the NCO position by half a sample toward the centre of the window range.
 
-The step is taken only in a read that has not yet locked. Its state is held
-in five registers: H, which is 1 in the cycle after a counted window end
-whose sum s is above thr_off (section 7), A (lock has been 1 in this read),
-C (one such window counted), N (steps taken, 4 bits) and R (edges left in
-which window ends are not counted, 4 bits). A core reset clears them, and
-so does a read start at the edge that ends c0. At every other edge::
+The step has a window of its own, apart from the lock detector's
+(section 7): a count m (6 bits) and a sum t (14 bits) of the slicer errors
+SE. At every edge that ends a stage-8 cycle with at least one valid
+symbol::
 
-    high = H and not lock and not A
+    t' = t + SE
+    if m = 63 :  step window end;  t = 0, m = 0
+    else      :  t = t', m = m + 1
+
+A window of 64 valid cycles sums to at most 64 x 255 = 16,320, so t needs
+no saturation. The step's decision is held in five more registers: H, which
+is 1 in the cycle after a counted step window end with t' above 768, A (a
+step window end with t' below 384 has been seen in this read), C (one high
+window counted), N (steps taken, 4 bits) and R (edges left in which window
+ends are not counted, 4 bits). A core reset clears m, t and the five
+registers, and so does a read start at the edge that ends c0. At every
+other edge::
+
+    high = H and not A
     step = C and high and N < 8
-    H    = window end and s > thr_off and R = 0
-    A    = A or lock
+    H    = step window end and t' > 768 and R = 0
+    A    = A or (step window end and t' < 384)
     C    = C xor high
     N    = N + step
     R    = 15 if step, else R - 1 if R > 0, else 0
@@ -379,35 +391,40 @@ value::
 
 in place of the loop filter's, with W the register value of the cycle that
 the edge ends. The NCO update at the next edge then moves the position by
-half a sample. Since the NCO moves once more at the edge that loads the
-step, the step can move the position away from 0 when that update takes W
-across 0. After a step raw2 lies between -2^20 - 2^17 and 2^20 + 2^17, so
-the step never causes an overrun, a wrap (w2 = -2, possible only with kp =
-0) is taken as in section 4.3, and W stays in -1..1.
+half a sample, down from W = 0 or 1 and up from W = -1. Since the NCO moves
+once more at the edge that loads the step, the step can move the position
+away from 0 when that update takes W across 0. After a step raw2 lies
+between -2^20 - 2^17 and 2^20 + 2^17, so the step never causes an overrun,
+a wrap (w2 = -2, possible only with kp = 0) is taken as in section 4.3, and
+W stays in -1..1.
 
-Every second counted window end above thr_off before the first lock of a
-read therefore moves the NCO, and none after it, so a loss of lock later in
-the read is not answered by a step. The window ends of the 15 edges after a
-step hold symbols from before it and are not counted. A read takes at most
-eight steps and then keeps a steady loop, for example one that cannot lock
-because thr_on = 0. With thr_off = 65535 no window is above it and no step
-is taken. The step needs windows of at least 8 valid cycles (w >= 3) with
-thresholds that separate lock from the second zero. With shorter windows a
-single window can fall below thr_on at the second zero, lock then rises
-there, and no step follows (with w = 2 and the reset thresholds scaled to
-the window, 3 or 4 of 210 single-reader reads).
+Every second counted high window end before the read's first step window
+below 384 therefore moves the NCO, and none after it, so a loss of lock
+later in the read is not answered by a step. The window ends of the 15
+edges after a step hold symbols from before it and are not counted. A read
+takes at most eight steps and then keeps a steady loop, for example on a
+channel whose step windows never fall below 384.
 
-At the reset settings of the loop and lock registers a read that starts at
-the second zero has two windows of 64 valid cycles above thr_off, and the
-NCO moves at the second edge after the second window end. The acquisition
-time, from c0 to the first cycle with lock = 1, was measured (``make
-acquisition_survey``) with the acquisition bench on the channel of the
+The window length and the bounds are those of the lock detector at the
+reset values of LOCK_CTRL and LOCK_THR (w = 6, thr_on = 384, thr_off =
+768). At those settings the step windows end at the lock detector's window
+ends, H follows its window ends above thr_off, and A rises at the edge at
+which lock first rises. LOCK_CTRL and LOCK_THR act on the lock flag alone
+(section 7), and through it on the skew hold of section 6.2; the step does
+not depend on them.
+
+At the reset settings of the loop register a read that starts at the second
+zero has two step windows above 768, and the NCO moves at the second edge
+after the second window end. The acquisition time, from c0 to the first
+cycle with lock = 1, was measured (``make acquisition_survey``) with the
+acquisition bench on the channel of the
 Recanati-TR verification notes, section 10 (target 1+2D+D^2, raised-cosine
 pulse with roll-off 0.5, 6 ADC codes per target unit, Gaussian noise of 0.3
 code, symbol rate equal to the sample rate), with single-reader taps g_A[0]
 = 43 and dual-reader taps g_A[0] = g_B[0] = 21, at 101 start phases across
-one symbol in each mode, with the bench's noise generator at seeds 1 to 60.
-The results are given in the following table, in cycles.
+one symbol in each mode, with the bench's noise generator at seeds 1 to 60
+and clk_core at 909 ps. The results are given in the following table, in
+cycles.
 
 ====================  ======  ======  ======  ===============  =======
 Mode                  Reads   Mean    Median  99th percentile  Longest
@@ -440,7 +457,8 @@ This edge is a window end. cnt + 1 exceeds 2^w only after a LOCK_CTRL write
 has lowered w below the window in progress, which then ends at its next
 cycle with a valid symbol.
 
-w, thr_on and thr_off are fields of the lock registers. An overrun at the
+w, thr_on and thr_off are fields of the lock registers. They do not act on
+the acquisition step, which has its own window (section 6.3). An overrun at the
 NCO clears the lock bit at the same edge, and a read start clears lock, acc
 and cnt. Both take priority over the window update. Lock is therefore never
 carried from one read into the next. An overrun changes only the lock bit,

@@ -803,54 +803,109 @@ in samples, the same for both readers. The single-reader set has g_A[0] =
 0. The noise comes from the readback package's generator at seed 1 (the
 ``+seed`` argument). Its runs are given in the following table.
 
-==============  ===================================================================
-Run             Cases
-==============  ===================================================================
-phase_single    21 reads of 6,000 cycles in single-reader mode at the reset
-                settings, tau from -0.5 to +0.5 in steps of 0.05. Each must lock
-                within 3,000 cycles of c0, decide every symbol of its second
-                half right, and end with the NCO position within 0.1 sample of
-                -tau modulo 1.
-phase_dual      the same in dual-reader mode
-phase_short     the same as phase_single with windows of 8 valid cycles (w = 3)
-                and the reset thresholds scaled to them (thr_on = 48, thr_off =
-                96), where window ends soon after a step still hold symbols
-                from before it
-window_lowered  LOCK_CTRL = 15, thr_on = 1, thr_off = 65535, all-zero samples;
-                LOCK_CTRL = 3 written in read cycle 300. Lock must rise within
-                40 cycles of the cycle in which the write takes effect.
-loss_lowered    lock on zero samples, then LOCK_CTRL = 15, then samples of 1
-                that give window sums above thr_off = 64, then LOCK_CTRL = 3
-                written after 8 counted cycles. Lock must fall within 40 cycles
-                of the write, and lock_lost and LOCK_LOSS must record one loss.
-step_latency    windows of one valid cycle on zero samples. One nonzero pair
-                moves the NCO through Pterm, and in a second read two pairs
-                whose windows are above thr_off = 5 move it by a step. The step
-                path must be exactly one cycle longer than the Pterm path.
-==============  ===================================================================
+================  ===================================================================
+Run               Cases
+================  ===================================================================
+phase_single      21 reads of 6,000 cycles in single-reader mode at the reset
+                  settings, tau from -0.5 to +0.5 in steps of 0.05. Each must lock
+                  within 3,000 cycles of c0, decide every symbol of its second
+                  half right, hold sd_lock = 1 in at least 90% of the read
+                  cycles of that half from its first lock on, and end with
+                  the NCO position within 0.1 sample of -tau modulo 1.
+phase_dual        the same in dual-reader mode
+phase_short       the same as phase_single with windows of 8 valid cycles (w = 3)
+                  and the reset thresholds scaled to them (thr_on = 48, thr_off =
+                  96)
+off_high_single   reads as in phase_single at w = 6 and thr_on = 384, with
+                  thr_off = 1,100 (above the window sum at the second zero,
+                  about 1,050) and then 65,535: each setting reads tau = -0.50,
+                  -0.45, -0.40, -0.35, +0.35, +0.40 and +0.45 (about the second
+                  zero) and tau = 0, with the same checks
+off_high_dual     the same in dual-reader mode
+short_single      reads as in phase_single at w = 1, 2 and 3 with the reset
+                  thresholds scaled to the window (thr_on = 384 / 2^(6 - w),
+                  thr_off = 768 / 2^(6 - w)): the seven phases about the second
+                  zero ten times each (``+reps=10``), every read with new
+                  noise, with the same checks
+short_dual        the same in dual-reader mode
+window_lowered    LOCK_CTRL = 15, thr_on = 1, thr_off = 65535, all-zero samples;
+                  LOCK_CTRL = 3 written in read cycle 300. Lock must rise within
+                  40 cycles of the cycle in which the write takes effect.
+loss_lowered      lock on zero samples, then LOCK_CTRL = 15, then samples of 1
+                  that give window sums above thr_off = 64, then LOCK_CTRL = 3
+                  written after 8 counted cycles. Lock must fall within 40 cycles
+                  of the write, and lock_lost and LOCK_LOSS must record one loss.
+step_latency      one nonzero pair in a read of zero samples moves the NCO
+                  through Pterm. In a dual-reader read of samples of 1 with taps
+                  of 127 (SE = 16 a cycle, TE_J = 0) every step window is above
+                  768, and the NCO moves only by the step after the second
+                  window end, with LOCK_CTRL = 0, thr_on = 0 and thr_off = 65535,
+                  which never change the lock flag. A read of zero samples with
+                  one pair of 1 gives the depth from the ADC input register to
+                  the step window's sum in the reference, and so the pair that
+                  ended the second window. The step must reach the NCO exactly
+                  one cycle later than Pterm does.
+================  ===================================================================
 
 ``make acquire_bench`` runs the bench at each grade's period, ``make
 acquire_taps6`` runs it on a copy whose top and model have EQ_TAPS = 6, and
 ``make netlist_benches`` runs it on the routed netlist of each layout at
 each grade's period. All three are own checks of every sign-off
-configuration. The bench does not compare ``scan_out``, which follows the
+configuration. ``make acquire_taps_all`` runs it at every EQ_TAPS from 6 to
+12 on the layout's design list, outside sign-off. The bench does not compare ``scan_out``, which follows the
 last register of a scan chain in the netlist and is not defined in
 functional mode.
 
-Release 3.1's RTL and model fail all six runs, on both layouts and at
-EQ_TAPS 12 and 6. In the sweeps at the reset settings 7 of 21
-single-reader and 6 of 21 dual-reader start phases never lock, at abs(tau)
-of 0.40 to 0.50 and at tau = -0.35 in single-reader mode, and their
-positions end about half a sample from -tau (+0.084 for tau = +0.45). In
-window_lowered lock does not rise within 2,000 cycles of the write, and in
-loss_lowered lock is still 1 2,000 cycles after it. phase_short also fails
-on a copy whose window ends just after a step are counted, and step_latency
-on a copy whose step reaches Pterm one edge later (run r26, section 2). The
-release 3.2 RTL and model pass every run on both layouts at both grades and
-at EQ_TAPS 6.
+Release 3.1's RTL and model failed the six runs of the bench's first form
+(phase_single, phase_dual, phase_short, window_lowered, loss_lowered and
+step_latency), on both layouts and at EQ_TAPS 12 and 6 (run r26, section
+1). In the sweeps at the reset settings 7 of 21 single-reader and 6 of 21
+dual-reader start phases never locked, at abs(tau) of 0.40 to 0.50 and at
+tau = -0.35 in single-reader mode, and their positions ended about half a
+sample from -tau (+0.084 for tau = +0.45). In window_lowered lock did not
+rise within 2,000 cycles of the write, and in loss_lowered lock was still 1
+2,000 cycles after it. phase_short also failed on a copy whose window ends
+just after a step were counted (run r26, section 2).
+
+The step of release 3.2's first form, which took its window end, sum and
+first lock from the lock detector (commit 6ba6024), fails off_high_single
+and off_high_dual (no step at thr_off = 1,100 or 65,535: no lock, about a
+third of the decisions wrong, position about half a sample from -tau) and
+short_single and short_dual (6 of 70 reads at w = 1 in each mode and 1 of
+70 dual-reader reads at w = 2 end with lock 0 and the position half a
+sample off). The RTL and model of this form pass every run on the RTL of
+both layouts at both grades, on copies with EQ_TAPS of 6 to 12 and on
+both routed netlists of run r27, and step_latency fails on a copy whose
+step reaches Pterm one edge later (run r27, section 2).
 
 ``make acquisition_survey`` runs both sweeps at 101 start phases with seeds
 1 to 60 and gives the acquisition table of the specification, section 6.3.
 It fails when a read does not lock, decides a symbol wrongly or ends away
 from -tau, and counts reads that lock after the bench's 3,000 cycles apart.
 On release 3.1's RTL it fails with reads that never lock.
+
+In run r27, ``signoff run --only lock,design,bench,coverage,mutants`` at
+909 ps caught 29 of 30 and 18 of 20 mutants with the extra benches on both
+design lists. The survivors of the new loop are listed here as misses:
+
+rtl/rtr_loop.sv line 426 (bit 3 of the hold-off constant 15 inverted, in both control draws)
+   The hold-off keeps window ends of the 15 edges after a step from
+   counting. The step takes the edge after its window's end, and that end
+   clears the step's window count, so the next end comes at least 63 edges
+   later, when the hold-off is 0 for any constant up to 63. By this
+   reasoning no input changes an output; no proof was run. The hold-off is
+   redundant with the step's own window, and the RTL keeps it.
+
+rtl/rtr_loop.sv line 99 (the core reset term of ``lock_enable`` stuck at 0, in the eight-SRAM draw)
+   The registers behind that gate are cleared at every read start, and a
+   core reset holds the read gate low, so every read after it begins with
+   a start before the first valid timing error. Release 2.2's proof that
+   this mutant changes no output finished (section 6); with the step's
+   window on the same gate, sign-off's proof did not finish in its time.
+
+The other survivors are those of the earlier sections: the reset value of
+``sym3_q`` (section 2) in both control draws and ``prior_sum[3]`` stuck at
+0 (section 2) in the derivative's draw. The release run's bars, which
+count the main bench alone, were 28 of 30 and 17 of 20 on the eight-SRAM
+configurations and 26 of 30 and 17 of 20 on the derivative's; the store
+bench, tap_range and the gate bench catch the rest.

@@ -74,3 +74,6 @@ r27,96f91b3+,trial (both; constraints read after the hand-built clock branches),
 r27,8703533,layout (both; input hold and setup room against each corner's mean; 45 ps of setup room),12,na,na,22.4,0.0,12.8,0,0,eight SRAMs +23.7 ps setup at 833 ps and +14.2 ps hold; derivative +22.4 and +12.8; every endpoint group at its floor; same DEF and GDS at 7 and 8 threads
 r27,cd48bbb,sign-off (recording run; eight SRAMs),12,20679,2872,23.7,0.0,14.2,0,0,SIGNOFF PASS of recanati_tr and recanati_tr_1200 (29 passed each) with every own check but the new layout's DRC window table; power TT 7.857 mW at 833 ps and 7.205 mW at 909 ps (8.973 with delays at 833 ps); skew at SS 32.8 ps; DEF 9d81ac6b
 r27,cd48bbb,sign-off (recording run; derivative),12,25161,3452,22.4,0.0,12.8,0,0,SIGNOFF PASS of recanati_tr_sram128 and recanati_tr_sram128_1200 (29 passed each) with every own check but the new layout's DRC window table; power TT 8.028 mW at 833 ps and 7.363 mW at 909 ps; skew at SS 43.1 ps; single/full 61.4% at 909 ps; DEF 164d5e55
+r27,6dd0a5b,sign-off (release run; both configurations),12,na,na,22.4,0.0,12.8,0,0,make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS of all four configurations (30 passed each) with the recording runs' figures; every own check of each grade; layout checks fail only drc_check and drc_check_case (tables incomplete); main bench alone 28 of 30 and 17 of 20 (eight SRAMs) and 26 of 30 and 17 of 20 (derivative)
+r27,6dd0a5b,metal-only trial change (eight SRAMs),12,na,na,23.7,0.0,13.9,0,0,30 spares (3 flops); new cells +106.2 ps at 833 ps; hold at FF +21.4 ps into the new flops; sign-off partial runs pass at both grades (setup +23.7 and +99.7 ps)
+r27,6dd0a5b,metal-only trial change (derivative),12,na,na,20.5,0.0,12.8,0,0,22 spares (3 flops); new cells +80.9 ps at 833 ps; hold at FF +18.1 ps into the new flops; sign-off partial runs pass at both grades (setup +20.5 and +96.5 ps)

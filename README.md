@@ -13,24 +13,24 @@ FF, and signed off in two grades: 1.1 GHz (ADCs at 2.2 GS/s) and 1.2 GHz
 (2.4 GS/s). The main layout holds eight 256x64 SRAMs, and a drop-in
 derivative with the same pins and outline holds four 256x128 SRAMs.
 
-![Routed layout with eight SRAMs](doc/images/layout_r26.png)
+![Routed layout with eight SRAMs](doc/images/layout_r27.png)
 
-*Routed layout with eight 256x64 SRAMs of release 3.2 (run r26, commit
-76ad42f), drawn by `make layout_image`. Reader A's SRAM block lies in the
+*Routed layout with eight 256x64 SRAMs of release 3.2 (run r27, commit
+cd48bbb), drawn by `make layout_image`. Reader A's SRAM block lies in the
 north-east, reader B's in the south-east, and the logic west of them and
-in the channel between. The 42 spare cell islands are marked white.
+in the channel between. The 43 spare cell islands are marked white.
 Supplies and fill are hidden. Release 3.0's layout (run r22) is in
-`doc/images/layout_r22.png`.*
+`doc/images/layout_r22.png`, and run r26's in `doc/images/layout_r26.png`.*
 
-![Routed layout of the derivative](doc/images/layout_r26_sram128.png)
+![Routed layout of the derivative](doc/images/layout_r27_sram128.png)
 
 *Routed layout of the derivative with four 256x128 SRAMs of release 3.2
-(run r26, commit 76ad42f), drawn by `make VARIANT=sram128 layout_image`.
+(run r27, commit cd48bbb), drawn by `make VARIANT=sram128 layout_image`.
 The SRAMs form one row of two facing pairs against the north edge (YA, YB,
 XA, XB from west to east), with the logic west of them and in the strip
-below. The 37 spare cell islands are marked white. The derivative's
-layouts of runs r24 and r25 are in `doc/images/layout_r24_sram128.png`
-and `doc/images/layout_r25_sram128.png`.*
+below. The 39 spare cell islands are marked white. The derivative's
+layouts of runs r24, r25 and r26 are in `doc/images/layout_r24_sram128.png`,
+`doc/images/layout_r25_sram128.png` and `doc/images/layout_r26_sram128.png`.*
 
 ## Status
 
@@ -57,62 +57,64 @@ minutes, [runs/r24_release_3_1.rst](runs/r24_release_3_1.rst), section
 derivative) made the figures of the release 3.1 table below. Release 3.1
 is rebuilt from its own commit: `git checkout 88a9cb7`, then `make` and
 `make VARIANT=sram128`. The commits after it make release 3.2, which is
-not yet signed off, and the head builds run r26's layouts.
+not yet signed off, and the head builds run r27's layouts.
 
 ### Release 3.2 (in progress)
 
 Release 3.2 mends the loop's acquisition and lock window in both layouts,
 revises the derivative before its masks are made, and checks every DRC
 window of both layouts ([doc/release.rst](doc/release.rst), section 1; run
-records [runs/r26_release_3_2_loop.rst](runs/r26_release_3_2_loop.rst)
-and [runs/r25_release_3_2.rst](runs/r25_release_3_2.rst)). A read that
-started 0.35 to 0.5 sample from the symbol instants never locked; before
-its first lock the NCO now steps by half a sample after every second lock
-window above thr_off, and every read of the acquisition bench locks and
-decides every symbol from every start phase in both reader modes. A
-LOCK_CTRL write that lowered w during a read stopped the lock detector
-until its count wrapped; the window now ends when cnt + 1 >= 2^w. Both
-layouts were laid out again with the new loop (run r26), so release 3.0's
-layout of run r22 is replaced.
+records [runs/r27_release_3_2_step_window.rst](runs/r27_release_3_2_step_window.rst),
+[runs/r26_release_3_2_loop.rst](runs/r26_release_3_2_loop.rst) and
+[runs/r25_release_3_2.rst](runs/r25_release_3_2.rst)). A read that started
+0.35 to 0.5 sample from the symbol instants never locked. Until a read's
+first window of 64 valid cycles with an error sum below 384, the NCO now
+steps by half a sample after every second such window above 768. These
+windows are the step's own, so LOCK_CTRL and LOCK_THR decide the lock flag
+and not the acquisition: every read of the acquisition bench locks and
+decides every symbol from every start phase in both reader modes, at the
+reset settings, at thr_off of 1,100 and 65,535 and with windows of 2 to 8
+valid cycles. A LOCK_CTRL write that lowered w during a read stopped the
+lock detector until its count wrapped; the window now ends when cnt + 1 >=
+2^w. Both layouts were laid out again with this loop (run r27), so release
+3.0's layout of run r22 is replaced.
 
-Closed in run r26: `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of 7686cdb gave SIGNOFF PASS of all four configurations with the
-release bars (30 passed each, record 24 of 24 and 25 of 25, 48 minutes),
-and every own check of each grade passed (18 of 18 each), including the
-acquisition bench on the RTL at both grades, at EQ_TAPS 6 and on each
-routed netlist; of the layout checks only the DRC window tables failed,
-and the unit proofs passed 14 of 14. The derivative keeps its register
-skew target (37.3 ps at SS, target 46.9 ps) with the SRAMs clocked 65 to
-89 ps ahead, and every endpoint group keeps its floor at 833 ps. Open: the
-DRC window tables of run r26's layouts, which the campaign has begun
-(136 and 142 of 176 windows after 39 and 56 draws, every draw passing; the
-tables of runs r22 and r25 covered 142 and 144 windows of the earlier
-layouts). The trial metal-only change passes its checks on both layouts
-at both grades, though the derivative's islands near the control logic
-hold about two thirds of run r25's spares. The figures of release 3.2 are
-given in the following table, from run r26 (recording runs on 76ad42f,
-compared again by the release run).
+Closed in run r27: both configurations gave SIGNOFF PASS at both grades in
+their recording runs on cd48bbb (29 passed each), with every own check of
+each grade (18 of 18 each), including the acquisition bench on the RTL at
+both grades, at EQ_TAPS 6 and on each routed netlist, and every layout
+check but the DRC window tables. Every endpoint group keeps its floor at
+833 ps, and the hold at FF is +14.2 and +12.8 ps. The flow now judges the
+hold and setup room of each input path at global routing against each
+corner's mean clock arrival, as sign-off does. Open: the DRC window tables
+of run r27's layouts, which the campaign has begun (171 of 176 windows after 131 passing draws on the eight-SRAM layout, none yet drawn on the derivative), and the mutants that no bench catches (verification notes, section 10).
+The release run on a clean checkout of 6dd0a5b (`make signoff
+SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS in all four configurations (30
+passed each) with the same figures and every own check, and failed only
+the DRC window tables' checks (`drc_check`, `drc_check_case`). The
+figures of release 3.2 are given in the following table, from run r27
+(recording runs on cd48bbb).
 
 | Target | Limit | Eight SRAMs, 1.1 GHz | Eight SRAMs, 1.2 GHz | Derivative, 1.1 GHz | Derivative, 1.2 GHz |
 |---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS (release run) | PASS (release run) | PASS (release run) | PASS (release run) |
-| Acquisition from every start phase, both reader modes | lock and right decisions | met (acquisition bench; 6,060 reads a mode, longest 794 / 3,482 cycles) | same RTL | same RTL | same RTL |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS (recording and release runs) | PASS (recording and release runs) | PASS (recording and release runs) | PASS (recording and release runs) |
+| Acquisition from every start phase, both reader modes, any lock setting | lock and right decisions | met (acquisition bench; 6,060 reads a mode at the reset settings, longest 794 / 3,482 cycles) | same RTL | same RTL | same RTL |
 | Loop latency, ADC register to interpolator phase | 16 cycles | 15 through Pterm, 16 through the acquisition step | same RTL | same RTL | same RTL |
 | Equalized samples per cycle, read gate high | 2.0 | 2.00 | 2.00 | 2.00 | 2.00 |
-| Setup at SS / hold at FF | at least +10 ps | +94.2 / +13.3 ps | +18.2 / +13.3 ps | +91.7 / +11.9 ps | +15.7 / +11.9 ps |
-| Register skew at SS, clk_core | at most 46.9 ps (derivative) | 28.9 ps | same layout | 37.3 ps | same layout |
-| Full-load standard-cell power, TT | at most 8.416 mW at 833 ps | 7.217 mW | 7.870 mW | 7.362 mW | 8.029 mW |
-| The same with the layout's delays | at most 9.342 mW at 833 ps | 8.234 mW | 8.979 mW | 8.460 mW | 9.225 mW |
-| Cell power in sign-off | at most 8.226 mW (goal, 1.2 GHz) | - | 7.700 mW | - | 7.859 mW |
-| Idle / single reader over full load | 15% / 62% | 4.8% / 61.0% | 4.7% / 60.9% | 5.9% / 60.8% | 5.8% / 60.7% |
-| SLVT share, IR drop | 32%, 3% | 16.1%, 0.67% | 16.1%, 0.73% | 15.4%, 0.59% | 15.4%, 0.65% |
-| Endpoint groups at 833 ps | `signoff/group_floors.txt` | same layout | met, skew integrator A closest (+36.9 against +34.7) | same layout | met, ADC input closest (+15.7 against +10.4) |
-| Metal-only trial change | passes metal-check | pass (25 spares) | pass | pass (23 spares) | pass |
-| DRC windows checked | 176 of 176 | 136 after 39 draws | same layout | 142 after 56 draws | same layout |
-| Spares | release 2.1's plan, no cell farther than 20 um from an island | 42 islands, 780 cells | same layout | 37 islands, 674 cells (within 20 um of the control logic about two thirds of run r25's) | same layout |
+| Setup at SS / hold at FF | at least +10 ps | +99.7 / +14.2 ps | +23.7 / +14.2 ps | +98.4 / +12.8 ps | +22.4 / +12.8 ps |
+| Register skew at SS, clk_core | at most 46.9 ps (derivative) | 32.8 ps | same layout | 43.1 ps | same layout |
+| Full-load standard-cell power, TT | at most 8.416 mW at 833 ps | 7.205 mW | 7.857 mW | 7.363 mW | 8.028 mW |
+| The same with the layout's delays | at most 9.342 mW at 833 ps | 8.228 mW | 8.973 mW | 8.362 mW | 9.115 mW |
+| Cell power in sign-off | at most 8.226 mW (goal, 1.2 GHz) | - | 7.686 mW | - | 7.856 mW |
+| Idle / single reader over full load | 15% / 62% | 5.0% / 60.1% | 4.9% / 60.1% | 5.7% / 61.4% | 5.5% / 61.3% |
+| SLVT share, IR drop | 32%, 3% | 17.3%, 0.68% | 17.3%, 0.75% | 15.3%, 0.68% | 15.3%, 0.75% |
+| Endpoint groups at 833 ps | `signoff/group_floors.txt` | same layout | met, skew integrator B closest (+23.7 against +23.0) | same layout | met, ADC input closest (+22.4 against +10.4) |
+| Metal-only trial change | passes metal-check | pass (30 spares) | pass | pass (22 spares) | pass |
+| DRC windows checked | 176 of 176 | 171 after 131 draws | same layout | none drawn | same layout |
+| Spares | release 2.1's plan, no cell farther than 20 um from an island | 43 islands, 720 cells | same layout | 39 islands, 624 cells | same layout |
 | Coverage, lines and branches | 90% | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% |
-| Mutants caught by the main bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| Cells, die | 36,000; 16,000 to 16,002 um2 | 17,637 synthesized, 20,081 placed; 16,001 um2 | same layout | 20,975 synthesized, 24,639 placed; 16,001 um2 | same layout |
+| Mutants caught, all and control | 26 of 30, 14 of 20 (main bench alone, at a release) | 29 of 30, 18 of 20 with the extra benches; 28 of 30, 17 of 20 main bench alone | same | 29 of 30, 18 of 20 with the extra benches; 26 of 30, 17 of 20 main bench alone | same |
+| Cells, die | 36,000; 16,000 to 16,002 um2 | 17,856 synthesized, 20,679 placed; 16,001 um2 | same layout | 20,945 synthesized, 25,161 placed; 16,001 um2 | same layout |
 
 ### Release 3.1
 
@@ -181,7 +183,7 @@ the change made on it by `make`), and release 2.0 (run r13), release 1.1
 | `make metal-signoff ECO=NAME` | the whole sign-off of a metal-only change at both grades with every own check on the changed layout, and the cases of the base check, the enable check and the windows check |
 | `make drc_windows ECO=NAME` | further seeded DRC draws of sign-off until every window that holds changed metal of the change is checked, with the table of windows and draws |
 | `make metal-TARGET ECO=NAME` | a target of the change's build folder, such as `metal-scan_shift`, `metal-enable_case` or `metal-layout_image` |
-| `make base_digest` | compares the rebuilt layout's DEF and GDS with the digests of the release record that `BASE_DIGESTS` names (run r26's layout with eight SRAMs, `runs/r26_release_3_2.digest`, by default, and run r26's derivative, `runs/r26_release_3_2_sram128.digest`, with `VARIANT=sram128`) |
+| `make base_digest` | compares the rebuilt layout's DEF and GDS with the digests of the release record that `BASE_DIGESTS` names (run r27's layout with eight SRAMs, `runs/r27_release_3_2.digest`, by default, and run r27's derivative, `runs/r27_release_3_2_sram128.digest`, with `VARIANT=sram128`) |
 | `make spare_inventory` | the free spare cells of the routed layout by island, with their distance to the loop, detector and register port |
 | `make manifest RUN=rNN` | the manifest of the views, naming the run given (by default the last row of `runs/runs.csv` that is not a change) and the commit |
 | `make pin_table` | the pin and supply tables of the integration notes, from the built LEF |
@@ -192,10 +194,10 @@ the change made on it by `make`), and release 2.0 (run r13), release 1.1
 | `make signoff-grade GRADE=1100` | the sign-off run and own checks of one grade (1100 or 1200) of one layout |
 | `make netlist_benches GRADE=1100` | the gating, reader mode, store and acquisition benches on the layout's routed netlist at the grade's period |
 | `make store_bench` | the store bench on the RTL of the layout's design list |
-| `make acquire_bench GRADE=1100` | the acquisition bench on the RTL of the layout's design list at the grade's period (`make acquire_taps6`: the same on a copy with EQ_TAPS 6) |
-| `make acquisition_survey` | acquisition times over 101 start phases and 60 noise seeds in each reader mode, the table of the specification's section 6.3 |
+| `make acquire_bench GRADE=1100` | the acquisition bench on the RTL of the layout's design list at the grade's period (`make acquire_taps6`: the same on a copy with EQ_TAPS 6; `make acquire_taps_all`: every EQ_TAPS from 6 to 12) |
+| `make acquisition_survey` | acquisition times over 101 start phases and 60 noise seeds in each reader mode at the 1.1 GHz grade's period, the table of the specification's section 6.3 |
 | `make equiv_units` | the derivative's units that it does not change, each proven equal to release 3.0's, and each layout's netlist against its RTL |
-| `make drc_draws` | the DRC window campaign of the layout: seeded draws of sign-off's DRC, `DRC_PARALLEL` at once of `DRC_THREADS` threads each, on a read-only copy whose digests must equal the release digests (`make drc_copy`), written into `runs/drc_windows_r26.txt` or `runs/drc_windows_r26_sram128.txt` after every draw, up to 390 or 470 draws (the tables of the earlier layouts, `runs/drc_windows_r22.txt` and `runs/drc_windows_r25.txt`, are kept as their records) |
+| `make drc_draws` | the DRC window campaign of the layout: seeded draws of sign-off's DRC, `DRC_PARALLEL` at once of `DRC_THREADS` threads each, on a read-only copy whose digests must equal the release digests (`make drc_copy`), written into `runs/drc_windows_r27.txt` or `runs/drc_windows_r27_sram128.txt` after every draw, up to 390 or 470 draws (the tables of the earlier layouts, `runs/drc_windows_r22.txt`, `runs/drc_windows_r25.txt`, `runs/drc_windows_r26.txt` and `runs/drc_windows_r26_sram128.txt`, are kept as their records) |
 | `make drc_check` | the layout's DRC window table against this build: digests, three seeds drawn again, no failed draw, every window checked; `make drc_check_case` shows it failing on four bad inputs, and `make drc_recheck_all` draws every covering seed again |
 | `make drc_model` | the windows that the model of the draw weighting expects after each number of draws, beside the table's |
 | `make xcheck_routed` | the four-state check on the layout's routed netlist (`make xcheck_routed_case`: its bad case) |
