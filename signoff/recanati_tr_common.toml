@@ -74,17 +74,17 @@ files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_mode_tb
 plusargs = ["+test=single_hold", "+test=mode_hold", "+test=close_single", "+test=close_dual", "+test=tap_range"]
 
 # --------------------------------------------------------------------------
-# Acquisition and lock window cases
+# Acquisition, lock window and overrun cases
 # --------------------------------------------------------------------------
 # Reads from start phases across one symbol in both reader modes and with
-# short windows, and LOCK_CTRL lowered mid-read. Sign-off runs it for
-# coverage and mutants only.
+# short windows, LOCK_CTRL lowered mid-read, and the overrun flag across core
+# resets. Sign-off runs it for coverage and mutants only.
 [[extra_bench]]
 top = "recanati_tr_acquire_tb"
 files = ["model/rtr_model.sv", "tb/rtr_readback_pkg.sv", "tb/recanati_tr_acquire_tb.sv"]
 plusargs = ["+test=phase_single", "+test=phase_dual", "+test=phase_short", "+test=off_high_single +reps=1",
             "+test=off_high_dual +reps=1", "+test=short_single +reps=10", "+test=short_dual +reps=10",
-            "+test=window_lowered", "+test=loss_lowered", "+test=step_latency"]
+            "+test=window_lowered", "+test=loss_lowered", "+test=step_latency", "+test=overrun_reset"]
 
 # --------------------------------------------------------------------------
 # Power

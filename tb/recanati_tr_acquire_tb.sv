@@ -1,5 +1,5 @@
 // ==========================================================================
-// recanati_tr_acquire_tb.sv : start-phase acquisition and lock window testbench
+// recanati_tr_acquire_tb.sv : start-phase acquisition, lock window and overrun reset testbench
 // ==========================================================================
 
 `timescale 1ns/1ps
@@ -21,6 +21,7 @@ module recanati_tr_acquire_tb;
   localparam int SET_SINGLE = 40;
   localparam int SET_DUAL   = 42;
   localparam int SET_FLAT   = 44;
+  localparam int SET_FAST   = 46;
 
   localparam int  REPORT_LIMIT  = 80;
   localparam int  ACK_LIMIT     = 400;
@@ -32,6 +33,7 @@ module recanati_tr_acquire_tb;
   localparam real POSITION_SPAN = 0.1;
   localparam int  WINDOW_BOUND  = 40;
   localparam int  WINDOW_WAIT   = 2000;
+  localparam int  OVERRUN_BOUND = 3000;
 
   // ------------------------------------------------------------------------
   // Ports of the design and of the reference
@@ -370,7 +372,7 @@ module recanati_tr_acquire_tb;
   // Sets
   // ------------------------------------------------------------------------
 
-  task automatic write_set(input int set, input int tap_a, input int tap_b);
+  task automatic write_set(input int set, input int tap_a, input int tap_b, input int frequency = 0);
     logic [7:0]  taps_a[12];
     logic [7:0]  taps_b[12];
     port_step    entry;
@@ -381,7 +383,7 @@ module recanati_tr_acquire_tb;
       taps_a[i] = (i == 0) ? 8'(tap_a) : 8'd0;
       taps_b[i] = (i == 0) ? 8'(tap_b) : 8'd0;
     end
-    program_steps.set_data(set, taps_a, taps_b, prior(0, 0, 0, 0), prior(0, 0, 0, 0));
+    program_steps.set_data(set, taps_a, taps_b, prior(0, 0, 0, frequency), prior(0, 0, 0, frequency));
 
     while (program_steps.steps.size() > 0) begin
       entry = program_steps.steps.pop_front();
@@ -1077,6 +1079,89 @@ module recanati_tr_acquire_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Run overrun_reset, the overrun flag across core resets
+  // ------------------------------------------------------------------------
+
+  // core_rst_n low for the given number of clk_core edges, driven as the
+  // bench drives its other inputs
+  task automatic core_reset_pulse(input int cycles);
+    core_wait(1);
+    core_rst_n = 1'b0;
+    core_wait(cycles);
+    core_rst_n = 1'b1;
+  endtask
+
+  // A single-reader read until the reference sets its overrun flag, and
+  // 100 cycles more with the position held at its upper edge.
+  task automatic overrun_read(input string what);
+    int waited;
+    load_set(SET_FAST, 1'b1);
+    core_wait(3);
+    start_read(1'b1);
+    waited = 0;
+    while (u_reference.overrun_seen !== 1'b1 && waited < OVERRUN_BOUND) begin
+      core_wait(1);
+      waited++;
+    end
+    if (u_reference.overrun_seen !== 1'b1) begin
+      fail($sformatf("%s: no overrun within %0d read cycles", what, OVERRUN_BOUND));
+    end else begin
+      $display("%s: first overrun in read cycle %0d", what, core_cycle - first_cycle);
+    end
+    core_wait(100);
+  endtask
+
+  task automatic status_check(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(STATUS, value);
+    $display("%s: STATUS %h", what, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: STATUS reads %h, expected %h under mask %h", what, value, expected, mask));
+    end
+  endtask
+
+  // Symbols 2,000 ppm faster than samples, with the integrator prior at the
+  // same offset, take the window position to its upper edge, which sets
+  // STATUS bit 1 (Recanati-TR specification, section 4.3). A core reset
+  // returns it to 0 (Recanati-TR interface specification, section 4), after
+  // the read and in mid-read with an overrun at every edge. Besides these
+  // reads, every cfg_rdata is compared with the reference.
+  task automatic run_overrun_reset();
+    int  frequency;
+    real ppm;
+    int  set;
+
+    status_check(32'hff, 32'h0, "overrun_reset: STATUS after power-up");
+    channel_and_set(1'b1, set);
+    frequency             = $rtoi($floor(2000.0e-6 * 1048576.0 / 16.0 + 0.5));
+    ppm                   = frequency * 16.0 / 1048576.0 * 1.0e6;
+    channel.frequency_ppm = -ppm;
+    write_set(SET_FAST, 43, 0, -frequency);
+
+    // reset in idle, after the read
+    overrun_read("overrun_reset: reset after the read");
+    stop_read();
+    core_wait(DRAIN_CYCLES);
+    status_check(32'h2, 32'h2, "overrun_reset: overrun set before the reset after the read");
+    core_reset_pulse(8);
+    status_check(32'hff, 32'h0, "overrun_reset: STATUS after the reset after the read");
+
+    // reset in mid-read; the read gate falls while the core is in reset
+    overrun_read("overrun_reset: reset in mid-read");
+    status_check(32'h2, 32'h2, "overrun_reset: overrun set before the reset in mid-read");
+    fork
+      core_reset_pulse(8);
+      begin
+        core_wait(3);
+        stop_read();
+      end
+    join
+    core_wait(DRAIN_CYCLES);
+    status_check(32'hff, 32'h0, "overrun_reset: STATUS after the reset in mid-read");
+    channel.frequency_ppm = 0.0;
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run selection and watchdog
   // ------------------------------------------------------------------------
 
@@ -1124,6 +1209,7 @@ module recanati_tr_acquire_tb;
       "window_lowered": run_window_lowered();
       "step_latency":   run_step_latency();
       "loss_lowered":   run_loss_lowered();
+      "overrun_reset":  run_overrun_reset();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
