@@ -68,8 +68,8 @@ layouts are being drawn (section 1.7).
 * Verification. The acquisition bench (Recanati-TR verification notes,
   section 10) sweeps start phases in both reader modes, reads from the
   second zero at lock settings other than the reset ones, lowers
-  LOCK_CTRL during reads, and measures the step's path.
-  It runs on the RTL at both grades and at EQ_TAPS 6 and on each routed
+  LOCK_CTRL during reads, measures the step's path, and reads STATUS
+  after core resets that find the overrun flag set. It runs on the RTL at both grades and at EQ_TAPS 6 and on each routed
   netlist. The unit proofs compare the derivative's units with release
   3.0's except the store, its SRAM wrapper, the top and now the loop.
 

@@ -199,10 +199,11 @@ endpoint group floors      each endpoint group's worst setup at SS at 833    the
 DRC window table           the layout has the table's digests, three of its  a draw report failed on one rule, a table    none
                            seeds drawn again give the table's windows and    with other windows for a seed, a table of
                            verdicts, no draw failed, every window checked    one draw, and a GDS with one point moved
-acquisition bench          start-phase sweeps, short windows, LOCK_CTRL      release 3.1's RTL and model, and copies of  none
-                           lowered in mid-read and the step's path, on the   the step without the window hold-off and
-                           RTL at each grade, at EQ_TAPS 6 and on each       with its pending register (section 10)
-                           routed netlist
+acquisition bench          start-phase sweeps, short windows, LOCK_CTRL      release 3.1's RTL and model, copies of the  none
+                           lowered in mid-read, the step's path and the      step without the window hold-off and with
+                           overrun flag across core resets, on the RTL at    its pending register, and a copy without
+                           each grade, at EQ_TAPS 6 and on each routed       the overrun flag's reset (section 10)
+                           netlist
 acquisition survey         every read of 101 start phases and 60 seeds in    release 3.1's RTL and model                 none
                            each mode locks and decides every symbol
 =========================  ================================================  ==========================================  =========
@@ -791,7 +792,8 @@ assertions and the four-state check alone.
 
 The acquisition bench (``recanati_tr_acquire_tb``) checks the acquisition
 step and the window end of the Recanati-TR specification, sections 6.3 and
-7, which the locked benches do not reach. It is built as the reader mode
+7, and the overrun flag across core resets, which the locked benches do
+not reach. It is built as the reader mode
 bench is, compares every port but ``scan_out`` with the reference model in
 every cycle, and is an extra bench of every sign-off configuration. Its
 channel is the target 1+2D+D^2 with no post-cursor term, shaped by a
@@ -845,6 +847,13 @@ step_latency      one nonzero pair in a read of zero samples moves the NCO
                   the step window's sum in the reference, and so the pair that
                   ended the second window. The step must reach the NCO exactly
                   one cycle later than Pterm does.
+overrun_reset     STATUS must read 0 after power-up. Single-reader reads of
+                  symbols 1,999 ppm faster than samples, with the integrator
+                  prior at the same offset, reach the overrun within 3,000 read
+                  cycles (in read cycle 545 to 594) and run 100 cycles more;
+                  STATUS bit 1 must then read 1. A core reset of 8 cycles, once
+                  after the read has drained and once in mid-read with the read
+                  gate falling during the reset, must leave STATUS reading 0.
 ================  ===================================================================
 
 ``make acquire_bench`` runs the bench at each grade's period, ``make
@@ -902,6 +911,29 @@ rtl/rtr_loop.sv line 99 (the core reset term of ``lock_enable`` stuck at 0, in t
    a start before the first valid timing error. Release 2.2's proof that
    this mutant changes no output finished (section 6); with the step's
    window on the same gate, sign-off's proof did not finish in its time.
+
+The overrun_reset run answers the mutant at rtl/rtr_loop.sv line 322,
+which removes the core reset of the overrun flag (STATUS bit 1), and
+which every earlier run let through: the locked benches clear the flag
+by a STATUS write before each core reset (the freq and lock_loss runs),
+and the lock_loss run's core reset case reads only lock_lost from STATUS.
+The flag reaches the ports only through cfg_rdata in a STATUS read, so a
+read after a core reset that finds the flag set shows the mutant. On a
+copy of the RTL with that line removed the run fails on both design lists
+at both grades: after each of the two resets STATUS reads 0x02 against
+the reference's 0x00, in the run's own check and in the cfg_rdata
+comparison. With the bench script's random start of the registers
+(Verilator, seed 1), and in the four-state simulator, where it reads X,
+the flag also shows at power-up; with a start of zeros only the two
+resets show it. The run passes on the RTL of both design lists at both
+grades, in both simulators, and on both routed netlists of run r27. At a
+release only the main bench counts for mutants, and the main bench is
+locked, so this mutant still survives the main bench alone if a release
+draw picks it. The function groups of sign-off on commit 36d2744, which
+adds the run, caught the same counts as in run r27 in all four
+configurations, with the same survivors. Their draw holds line 322 only
+with its reset value inverted, which the main bench's single run catches,
+and not the removed reset.
 
 The other survivors are those of the earlier sections: the reset value of
 ``sym3_q`` (section 2) in both control draws and ``prior_sum[3]`` stuck at

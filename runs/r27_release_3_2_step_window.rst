@@ -254,3 +254,44 @@ release, so its table is not yet committed. Both stay open in
 ``make acquire_taps_all GRADE=1100``, added with this record, ran on
 commit 01a6a1b on both design lists: every run of the bench passed at each
 EQ_TAPS from 6 to 12 (7 of 7 bench runs with 0 failures on each list).
+
+7 Overrun flag across core resets
+=================================
+
+The acquisition bench's overrun_reset run (commit 36d2744; Recanati-TR
+verification notes, section 10) reads STATUS after core resets that find
+the overrun flag set. It answers the mutant at rtl/rtr_loop.sv line 322
+that removes the flag's core reset, which every earlier bench run let
+through. On a copy of 36d2744 with that line removed (``overrun <=
+1'b0;`` replaced by ``;``), ``scripts/run_bench.sh --top
+recanati_tr_acquire_tb overrun_reset`` failed on each of the four design
+lists, with Verilator and with the four-state simulator (``--team``). The
+eight-SRAM list at 909 ps gave:
+
+::
+
+    overrun_reset: STATUS after power-up: STATUS 00000002
+    overrun_reset: reset after the read: first overrun in read cycle 594
+    overrun_reset: overrun set before the reset after the read: STATUS 000000d6
+    overrun_reset: STATUS after the reset after the read: STATUS 00000002
+    overrun_reset: reset in mid-read: first overrun in read cycle 560
+    overrun_reset: overrun set before the reset in mid-read: STATUS 00000076
+    overrun_reset: STATUS after the reset in mid-read: STATUS 00000002
+    BENCH FAIL overrun_reset: 6 failures, first: overrun_reset: STATUS after power-up: STATUS reads 00000002, expected 00000000 under mask 000000ff
+
+The power-up read fails there because the bench script starts registers
+at random values (seed 1); the four-state simulator reads X at power-up.
+The same build with a start of zeros (``+verilator+rand+reset+0``) passes
+the power-up read and fails both reads after the resets (4 failures: the
+run's own check and the cfg_rdata comparison, each twice).
+
+On 36d2744 itself the run passed on the RTL of each design list with both
+simulators, and on both routed netlists of this run at both grades (the
+acquisition bench cut to this run in a scratch copy of the sign-off
+configuration, ``scripts/netlist_benches.sh``). ``make acquire_bench``
+passed every run (11 of 11) on both design lists at both grades, and
+``make acquire_taps6 GRADE=1100`` passed 11 of 11 on the eight-SRAM list. ``signoff run --only
+lock,design,bench,coverage,mutants -j 3`` passed in all four
+configurations with the counts of section 6: 29 of 30 and 18 of 20 with
+the extra benches, 28 of 30 and 17 of 20 (eight SRAMs) and 26 of 30 and
+17 of 20 (derivative) by the main bench alone, and the same survivors.

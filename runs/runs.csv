@@ -77,3 +77,4 @@ r27,cd48bbb,sign-off (recording run; derivative),12,25161,3452,22.4,0.0,12.8,0,0
 r27,6dd0a5b,sign-off (release run; both configurations),12,na,na,22.4,0.0,12.8,0,0,make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS of all four configurations (30 passed each) with the recording runs' figures; every own check of each grade; layout checks fail only drc_check and drc_check_case (tables incomplete); main bench alone 28 of 30 and 17 of 20 (eight SRAMs) and 26 of 30 and 17 of 20 (derivative)
 r27,6dd0a5b,metal-only trial change (eight SRAMs),12,na,na,23.7,0.0,13.9,0,0,30 spares (3 flops); new cells +106.2 ps at 833 ps; hold at FF +21.4 ps into the new flops; sign-off partial runs pass at both grades (setup +23.7 and +99.7 ps)
 r27,6dd0a5b,metal-only trial change (derivative),12,na,na,20.5,0.0,12.8,0,0,22 spares (3 flops); new cells +80.9 ps at 833 ps; hold at FF +18.1 ps into the new flops; sign-off partial runs pass at both grades (setup +20.5 and +96.5 ps)
+r27,36d2744,sign-off function groups (overrun_reset run added; all four configurations),12,na,na,na,na,na,na,na,signoff run --only lock;design;bench;coverage;mutants -j 3: PARTIAL with 5 of 5 groups passed in each configuration; mutants with the extra benches 29 of 30 and 18 of 20; main bench alone 28 of 30 and 17 of 20 (eight SRAMs) and 26 of 30 and 17 of 20 (derivative); the run fails on a copy without the overrun flag reset

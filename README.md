@@ -93,7 +93,12 @@ SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS in all four configurations (30
 passed each) with the same figures and every own check, and failed only
 the DRC window tables' checks (`drc_check`, `drc_check_case`). The
 figures of release 3.2 are given in the following table, from run r27
-(recording runs on cd48bbb).
+(recording runs on cd48bbb). The acquisition bench's overrun_reset run
+(commit 36d2744) reads STATUS after core resets that find the overrun flag
+set, and catches the mutant that removes the flag's core reset, which no
+earlier run caught; a release counts the locked main bench alone, which
+still lets that mutant through (verification notes, section 10; run
+record r27, section 7).
 
 | Target | Limit | Eight SRAMs, 1.1 GHz | Eight SRAMs, 1.2 GHz | Derivative, 1.1 GHz | Derivative, 1.2 GHz |
 |---|---|---|---|---|---|
